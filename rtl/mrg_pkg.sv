@@ -1,0 +1,41 @@
+// Shared sizes, record fields and the merge order of the compaction engine.
+package mrg_pkg;
+
+  // SIZES
+  localparam int FAN_IN = 8;                    // runs, run buffers and fence and bracket memories
+  localparam int RUN_BITS = $clog2(FAN_IN);
+  localparam int RECORD_BITS = 256;
+  localparam int KEY_BITS = 128;
+  localparam int SEQ_BITS = 56;
+  localparam int ORDER_BITS = KEY_BITS + SEQ_BITS;
+  localparam int MAX_RUN_RECORDS = 16384;
+  localparam int LENGTH_BITS = 15;              // 0 to 16,384 records
+  localparam int BLOCK_RECORDS = 64;            // records behind one fence
+  localparam int BUFFER_RECORDS = 64;           // records in one run buffer
+  localparam int ROUND_RECORDS = 16384;
+  localparam int LANES = 4;
+  localparam int SEGMENT_COUNT_BITS = 13;       // 0 to 4,096 records of one run in one segment
+
+  typedef logic [RECORD_BITS-1:0] record_t;
+  typedef logic [ORDER_BITS-1:0] order_t;
+
+  // RECORD FIELDS
+  // Key byte 0 sits in bits [7:0] and is the most significant byte of the comparison.
+  function automatic logic [KEY_BITS-1:0] record_key(input record_t record);
+    logic [KEY_BITS-1:0] key;
+    for (int i = 0; i < KEY_BITS / 8; i++) begin
+      key[KEY_BITS-1-8*i -: 8] = record[8*i +: 8];
+    end
+    return key;
+  endfunction
+
+  function automatic logic [SEQ_BITS-1:0] record_sequence(input record_t record);
+    return record[KEY_BITS +: SEQ_BITS];
+  endfunction
+
+  // Ascending order value: key, then sequence descending.
+  function automatic order_t record_order(input record_t record);
+    return {record_key(record), ~record_sequence(record)};
+  endfunction
+
+endpackage

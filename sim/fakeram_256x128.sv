@@ -1,0 +1,23 @@
+// Behavioural model of the 256-word by 128-bit memory macro: registered read, whole-word write.
+module fakeram_256x128 (
+  input  logic             clk,
+  input  logic             ce_in,
+  input  logic             we_in,
+  input  logic [7:0]       addr_in,
+  input  logic [127:0]     wd_in,
+  output logic [127:0]     rd_out
+);
+
+  logic [127:0] memory [256];
+
+  // A write returns the old word; the design never uses read data after a write.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
