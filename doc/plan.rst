@@ -1,6 +1,143 @@
 Devizes-MRG plan
 ================
 
+Devizes-MRG merges up to eight sorted runs of 32-byte records into one sorted run, newest version first. It runs at 900 MHz in ASAP7 at the slow corner (SS, 0.63 V, 100 C) and holds about 119,000 cells and 48 SRAM macros. The runs are read through two 512-bit AXI4 read ports, and the merged run leaves on four 256-bit record streams, one segment per stream and round. Software sets up and starts a job through a request/acknowledge register port. Everything seen at the ports and registers is specified in the interface note, which this plan does not repeat.
+
+We build the engine in three levels:
+
+- four identical lane partitions (`mrg_lane`, instances `u_lane0` to `u_lane3`), each merging its share of a round into one segment
+- the split partition (`mrg_split`, instance `u_split`), which finds the lane boundaries of every round
+- the top (`mrg_engine`), which fetches the runs, steers read data into the partitions, reconciles keys across lane boundaries and drives the ports.
+
+A job flows through them as follows.
+
+1. The top reads every run's fence table (the key of each 64-record block) into the split partition's fence memories.
+2. Output is produced in rounds of 16,384 input records. While round n merges, the split partition finds the four boundaries of round n+1, first over the fences and then over the records of the blocks that bracket each run's position.
+3. Two consecutive boundaries give one lane its segment as a start index and a record count for every run. The top turns these into fetch ranges, sends the lane its counts as a descriptor, and keeps the boundary's straddle flag.
+4. The two fetch schedulers stream the ranges into the lanes' run buffers. Port 0 serves lanes 0 and 1 and runs 0 to 3 of the split partition, and port 1 serves lanes 2 and 3 and runs 4 to 7.
+5. Each lane merges its eight ranges into one segment. The top's output stage removes a shadowed first record and passes the segment to its record stream.
+
+A lane starts its next segment as soon as it has the counts, so the lanes need not finish a round together. Segments are ordered lane 0 to lane 3 within a round, and round by round.
+
+Records and order
+-----------------
+
+The record layout is given in the interface note. We order records by three fields: key ascending (128 bits, byte 0 most significant), then sequence number descending (56 bits), then run index ascending. Type and value handle are carried and never compared.
+
+Each merge node compares the 184-bit order value, the key followed by the inverted sequence number (`record_order` in `mrg_pkg`). On equality it takes its lower input. The lower input of every node is fed by the lower-indexed runs, so the tree breaks ties by run index without carrying it. Two records of one run never meet in a node, because a run presents one head at a time.
+
+The split search has no such positional order. It compares 187 bits, the 184-bit order value followed by the 3-bit run index, and takes position within a run from the address.
+
+Of the records that share a key only the first in input order is emitted. The others are shadowed and dropped. Tombstones are records like any other.
+
+Jobs and rounds
+---------------
+
+A job has up to eight runs of at most 16,384 records each, so N is at most 131,072 records and R at most 8 rounds. Rounds, the last round's size M(n) and the four shares of each round are defined in the interface note (section Jobs and rounds). Every round but the last has M = 16,384 and gives each lane 4,096 input records. The last round takes the remainder, and its shares differ by at most one record.
+
+=======  ==  ======  ============================  ====================================
+N        R   Last M  Last round's shares           Note
+=======  ==  ======  ============================  ====================================
+131,072  8   16,384  4,096 each                    throughput workload
+39,999   3   7,231   1,807, 1,808, 1,808, 1,808    39,999 - 2 x 16,384 = 7,231
+32,768   2   16,384  4,096 each                    an exact multiple gives a full round
+3        1   3       0, 1, 1, 1                    stream 0 carries an empty segment
+0        1   0       0 each                        four empty segments
+=======  ==  ======  ============================  ====================================
+
+The shares of the second row follow from floor(k x 7,231 / 4) for k = 1 to 4, which gives the boundaries 1,807, 3,615, 5,423 and 7,231 within the round.
+
+Segments and shadowed records
+-----------------------------
+
+Every stream carries exactly one segment per round. A non-empty segment has one record per transfer and `last` on its final record. A segment without records is a single transfer with `last` and `empty` high and zero data.
+
+Shadowed records are removed at two points:
+
+- Within a lane. The lane's drop stage compares each record's key with the key of the record before it in the same segment and drops the record when they are equal. The first record of a segment always passes, because the lane does not see the segment before it.
+- Across a lane boundary. The split partition reports, for each boundary, whether the record just below and the record just above it share a key (`bound_straddle`). The output stage drops the first record of a segment whose starting boundary straddles a key. The lane has already removed that key's later versions, so the top drops at most one record per segment. When that record was the segment's only one, the output stage closes the segment with a single `last` and `empty` transfer.
+
+The starting boundary of stream 0 in round n+1 is the fourth boundary of round n, so the same rule covers round edges. The job's first boundary, at rank 0, never straddles. A key with more than 4,096 versions can fill a whole segment. The lane then emits that key once, the output stage drops it, and the segment leaves empty. The next segment's starting boundary straddles as well and is handled in the same way. An empty segment has no first record to drop, and the segment after it, whose starting boundary is at the same rank, drops its own.
+
+.. include:: search.rst
+
+Units
+-----
+
+Lane:
+
+- Run buffer control. Eight circular 64-record buffers, one single-port SRAM each. Writes from the top have priority over reads, reads refill the leaves, and every freed slot returns a credit to the top.
+- Leaves. A head and a next register for each run, so that one run can win on consecutive cycles. An exhausted run presents an end marker.
+- Merge tree. FAN_IN - 1 two-input nodes in log2(FAN_IN) levels (7 nodes in 3 levels at FAN_IN = 8). Each node compares 184 bits and selects in one cycle, and a two-entry buffer on each node output keeps `ready` registered.
+- Drop and output. Drops shadowed versions within the segment, marks the segment end and registers the output.
+- Descriptor. Per-run counts of the current and the next segment.
+
+Split partition:
+
+- Fence store. Eight 256x128 SRAMs, one per run, written at job start.
+- Fence search. The co-rank search over the fences for each boundary.
+- Bracket store and record search. Eight 64x256 SRAMs, each holding one bracketing block of its run, and the exact search on key, inverted sequence and run index, repeated until every position is exact. It also finds the straddling key.
+- Boundary output. Boundaries to the top over a narrow bus, and the bracketing block fetch requests.
+
+Top:
+
+- Register port on `reg_clk`, with the job registers, status and the crossings to `clk`.
+- Job controller. Sequences the fence load and the rounds, turns boundaries into descriptors and fetch ranges, and ends the job.
+- Fetch schedulers, one per read port. A credit counter per run buffer, one single-beat read per cycle, and an ID per destination.
+- Read steering, one per read port. A landing FIFO of at least two beats, `rready` from a register, and serialisation of beats into records for the lanes and the split partition.
+- Output stages, one per stream. The straddling-key drop, `last` and `empty`, and a skid buffer at the stream port.
+- Band registers. Register stages on the north band's long paths (split write paths, descriptor buses).
+
+Sizes
+-----
+
+The estimates count the cells of the synthesized netlist.
+
+=========  ===========================  ==========  ==========================
+Level      Unit                         Instances   Cells, estimate
+=========  ===========================  ==========  ==========================
+lane       run buffer control           1           1,500
+lane       leaves                       1           5,500
+lane       merge tree                   1           12,000
+lane       drop and output              1           1,800
+lane       descriptor                   1           800
+lane       total                                    21,600
+split      fence store                  1           500
+split      fence search                 1           5,000
+split      bracket store and search     1           8,500
+split      boundary output              1           3,500
+split      total                                    17,500
+top        register port                1           1,500
+top        job controller               1           2,000
+top        fetch scheduler              2           3,000 for both
+top        read steering                2           4,600 for both
+top        output stage                 4           2,800 for all four
+top        band registers               1           800
+top        total                                    14,700
+engine     4 lanes, split and top                   118,600
+=========  ===========================  ==========  ==========================
+
+The engine total is 4 x 21,600 + 17,500 + 14,700 = 118,600 cells, against 4 x 22,000 + 18,000 + 13,000 = 119,000 in the statement of work. The top is 1,700 cells above its share, which the landing FIFOs and the band registers account for. The lane and the split partition stay below theirs.
+
+FAN_IN (default 8, accepted 6 to 8) moves size most. It sets the number of runs, run buffers, fence and bracket memories and merge nodes. We set it once, after the first synthesis, to the value that comes nearest to the planned size. The measured counts of that synthesis will be entered in this table, per unit and per level.
+
+Memories
+--------
+
+=====================  ===============  ==================  =====  ==============  ===============
+Use                    Macro            Wrapper             Count  Size (um)       Area each (um2)
+=====================  ===============  ==================  =====  ==============  ===============
+run buffer             fakeram7_64x256  `mrg_sram_64x256`   32     33.25 x 46.8    1,556.1
+bracketing block       fakeram7_64x256  `mrg_sram_64x256`   8      33.25 x 46.8    1,556.1
+fence keys             fakeram_256x128  `mrg_sram_256x128`  8      16.72 x 84.0    1,404.5
+=====================  ===============  ==================  =====  ==============  ===============
+
+Each lane holds one run buffer per run (8 x 1,556.1 = 12,449 um2). The split partition holds one bracket memory and one fence memory per run (12,449 + 8 x 1,404.5 = 23,685 um2). At FAN_IN = 8 that makes 4 x 8 + 8 + 8 = 48 macros.
+
+Every SRAM is reached only through its wrapper. Read data is valid in the cycle after the read and is captured into a register at once. The PDK ships only a black box for fakeram7_64x256, so we keep our own simulation models of both macros in `sim/`. In those models a write also returns the old word, which the design never uses.
+
+The macros' Liberty views are characterised at the typical corner only (0.7 V, 25 C). Sign-off derates them by 10%, and every figure that rests on them is an estimate. All signal pins of both macros sit on the west edge on M4 (521 on fakeram7_64x256, 267 on fakeram_256x128).
+
 Partition interfaces
 --------------------
 
@@ -59,3 +196,250 @@ Port                   Width  Dir  Use
 After `job_start` the top writes every fence of every run: run r has ceil(L(r)/64) fences, fence b being the key of record 64b. The split counts them and starts searching when all have arrived. For a fetch request the top writes the records of that block at addresses 0 upwards, and the split counts them to know when the block is loaded. The split never has two requests of one run outstanding. Writes are never refused.
 
 For a job of R rounds, the split gives 4R boundaries in order: for each round n and k = 1 to 4, the boundary at input rank 16,384n + floor(k M(n) / 4), as defined in the interface note. The last is at rank N, with the run lengths as co-ranks. A boundary's co-ranks are the numbers of records of each run whose input rank is below the boundary's rank. `bound_straddle` is 1 when both the record just below and the record just above the boundary exist and have the same key.
+
+Clocks, resets and modes
+------------------------
+
+The core runs on `clk` and the register port on `reg_clk`, which is asynchronous to it. Both enter on the west edge. The partitions take `clk` only.
+
+=========  ==========================  ===========  ===========
+Mode       `scan_en`, `test_mode`      `clk`        `reg_clk`
+=========  ==========================  ===========  ===========
+`func`     0, 0                        1.111 ns     10 ns
+`shift`    1, 1                        10 ns        10 ns
+`capture`  0, 1                        10 ns        10 ns
+=========  ==========================  ===========  ===========
+
+Signals between the two clocks cross only through `mrg_sync` (level and toggle signals) and `mrg_reset_sync`. A multi-bit value, such as the job registers copied at START, crosses only while its source is held stable.
+
+Resets
+~~~~~~
+
+`rst_n` is the core reset and `reg_rst_n` the register port reset. Both are active low, asserted asynchronously and released through a synchroniser. ASAP7 has no scan flop with an asynchronous reset, so every register uses a synchronous reset from its region's synchroniser. Data registers covered by a valid bit carry no reset. Only the synchronisers' own flops are reset asynchronously. They stay off the scan chains, and in `test_mode` the raw reset bypasses them so that capture controls the reset.
+
+Every region has its own synchroniser on the raw reset, so that assertion reaches all regions at once:
+
+========================  =========  ===========  =============
+Region                    Clock      Reset        Synchronisers
+========================  =========  ===========  =============
+west region               `reg_clk`  `reg_rst_n`  1
+west region               `clk`      `rst_n`      1
+port channels 0 and 1     `clk`      `rst_n`      2
+north and south bands     `clk`      `rst_n`      2
+lanes and split           `clk`      `rst_n`      5, inside each partition
+========================  =========  ===========  =============
+
+Release can fall on different edges in different regions, because the raw reset reaches them at different times. Logic between two regions must therefore tolerate a neighbour leaving reset one cycle earlier or later. No port accepts a transfer while the logic behind it is in reset.
+
+Each reset can be asserted alone. The outcomes seen at the ports are tabled in the interface note (section Resets).
+
+- `rst_n` alone abandons the job. It is also the interface reset of both read ports and of the four record streams, and the NoC bridge and the block builder are reset with it. No beat of the abandoned job can therefore arrive after the reset ends, and a new job may reuse every buffer ID at once. The job registers on the `reg_clk` side keep their values.
+- `reg_rst_n` alone clears the register port, the job registers and the status. A running job continues with the values copied at its START.
+
+Read errors
+~~~~~~~~~~~
+
+A read response other than OKAY is landed as data, so the credits stay whole and every segment is still produced. The first failing address, in order of arrival, is latched and the job runs to its end, where READ_ERROR is set with DONE. When the failed beat held fences or bracketing-block records, the search may be unable to place a boundary exactly. It then stops on its own limit, forces the positions and sets SEARCH_ERROR (section Boundary search).
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Scan is muxed-D with SDFH flops, which have a QN output only, so every chain inverts from stage to stage. Shift runs at 10 ns on both clocks.
+
+==============  ======  =========================  =============================================
+Level           Chains  Ports                      Contents
+==============  ======  =========================  =============================================
+lane, split     4 each  `scan_in[3:0]`,            the partition's own flops
+                        `scan_out[3:0]`
+top, `clk`      7       `scan_in[6:0]`,            the 20 partition chains and the top's `clk`
+                        `scan_out[6:0]`            flops, stitched to near-equal length
+top, `reg_clk`  1       `scan_in[7]`,              the `reg_clk` flops alone
+                        `scan_out[7]`
+==============  ======  =========================  =============================================
+
+The lanes hold about 30,000 `clk` flops against fewer than 1,500 `reg_clk` flops, so eight equal chains with the `reg_clk` flops on chains of their own cannot be built. We balance the seven `clk` chains and accept a short chain 7. No chain ends on the first stage of a synchroniser.
+
+Clock gates are ICGx1_ASAP7_75t_R cells behind `mrg_clock_gate`, with the test enable tied to `scan_en`, so every gate is open during shift.
+
+Floorplan
+---------
+
+The engine is a strip between the NoC bridge to the north and the block builder to the south, at about 6:1 as the neighbours set it. From west to east:
+
+===================  ==========  ===============  ===============================================
+Region               Width (um)  x (um)           Contents
+===================  ==========  ===============  ===============================================
+west region          40          0 to 40          register port, reset synchronisers, clock
+                                                  entry, scan ports
+lane 0, R0           203         40 to 243
+port 0 channel       24          243 to 267       landing FIFO, serialisers, fetch scheduler 0
+lane 1, MY           203         267 to 470       mirror of lane 0
+plain channel        10          470 to 480
+split partition      302         480 to 782
+plain channel        10          782 to 792
+lane 2, R0           203         792 to 995
+port 1 channel       24          995 to 1,019     as port 0 channel, for read port 1
+lane 3, MY           203         1,019 to 1,222
+===================  ==========  ===============  ===============================================
+
+The partitions are 172 um tall. A north band of 14 um above them carries the clock trunk, the job controller, the descriptor buses and the split partition's write paths from each port channel across the neighbouring lane. A south band of 12 um below them holds the four output stages directly under their lanes, so that the record streams run straight south. The outline is therefore 1,222 x (14 + 172 + 12) = 1,222 x 198 um, a ratio of 6.2. The two plain channels stay within the 12 um limit. The port channels and the west region hold top logic and are not plain channels.
+
+Port 0 serves lanes 0 and 1, and port 1 lanes 2 and 3, so each port's 512-bit data spans only its own pair of lanes. Lanes 1 and 3 are mirrored, so that every lane's write pins, on its east edge before mirroring, face its port channel.
+
+Partition sizes
+~~~~~~~~~~~~~~~
+
+Utilisation is the area of standard cells, taps and macros over the partition's core, as OpenROAD reports it. The targets are 50% in the lanes and 52% in the split partition.
+
+===============  ============  ============  ===========  ==============  ===============
+Partition        Macros (um2)  Cells (um2)   Utilisation  Core (um2)      Outline (um)
+===============  ============  ============  ===========  ==============  ===============
+lane             12,449        about 5,000   50%          34,898          203 x 172
+split            23,685        about 3,300   52%          51,894          302 x 172
+===============  ============  ============  ===========  ==============  ===============
+
+The core follows as (macros + cells) / utilisation, for example (12,449 + 5,000) / 0.50 = 34,898 um2 for a lane, and the outlines give 34,916 um2 and 51,944 um2. The cell areas are estimates. The outline is recomputed from the measured cell area at RTL freeze.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Macros are placed only in R0, MY, MX or R180, with their pin edge facing a logic channel.
+
+In a lane the eight run buffers stand in two rows of four. Their width is 4 x 33.25 = 133 um, which leaves 70 um of the 203 um for two vertical logic channels. Each channel has a column of MY macros on its west side and a column of R0 macros on its east side, so that four run buffers face it. The channel holds those four runs' leaves and first-level nodes. The rows take 2 x 46.8 = 93.6 um of the 172 um height, and the remaining 78.4 um holds the middle band between the rows and the output area at the south edge. The second level and the root sit in the middle band, and the drop stage and the output registers at the south edge above the output pins.
+
+In the split partition the north row holds the eight fence memories and two bracket memories (8 x 16.72 + 2 x 33.25 = 200.3 um), and the south row the other six bracket memories (6 x 33.25 = 199.5 um). Each row keeps about 100 um for pin channels. The fence memories are 84 um tall and the bracket memories 46.8 um, which leaves a middle band of 172 - 84 - 46.8 = 41.2 um. Runs 0 to 3 stay in the west half and runs 4 to 7 in the east half, with the search logic in the channels and the middle band. Putting all eight bracket memories in one row would leave 302 - 8 x 33.25 = 36 um, four channels of 9 um, each facing the 2 x 521 = 1,042 pins of two macros. On M3 (36 nm pitch) and M5 (48 nm) a 9 um channel holds 250 + 187 = 437 vertical tracks against about 790 nets, which is why the fence memories share the north row.
+
+Pins
+~~~~
+
+=======  ==========================  ========  ==========================================
+Side     Interface                   Pins      Placement
+=======  ==========================  ========  ==========================================
+north    read port 0 (`axi0_`)       584       about 48 um centred on port 0 channel,
+                                               x 231 to 279
+north    read port 1 (`axi1_`)       584       x 983 to 1,031
+south    record stream k (`reck_`)   260 each  below lane k
+west     register port (`csr_`)      75
+west     clocks, resets, scan        22
+=======  ==========================  ========  ==========================================
+
+A read port has 61 address-channel and 523 data-channel signals, 584 in all. At two-track spacing on M5 (96 nm) and M7 (128 nm) a 24 um channel offers 250 + 187 = 437 pin places, which is too few, while 48 um offers 500 + 375 = 875. Each port's pins are therefore spread over about 48 um of the north edge, centred on its channel. A record stream has 260 signals below a 203 um lane and needs no such care.
+
+Inside the partitions the write and credit pins sit on the edge facing the port channel, the output pins on the south edge, and the descriptor, fetch and boundary pins on the north edge under the north band. Each partition's clock pin is at the centre of its north edge.
+
+Routing layers and power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions route on M1 to M6 and the top on M1 to M7. The top can cross a partition only on M7, which runs north-south, so every east-west top path runs in the north or south band.
+
+The partitions carry M1 and M2 rails and M5 and M6 straps, with macro grids over the SRAMs and their power pins on M6. The top adds M7 straps over the whole strip, joined to the partitions' M6 pins. The chip's M8 straps cross ours, and we model the feed at those crossings, every 30 um along each M7 strap.
+
+Static IR drop is limited to 3% of 0.63 V, 18.9 mV per rail. Drops at the two levels add, so we share the limit as 1% (6.3 mV) inside each partition, from its M6 pins to its cells, and 2% (12.6 mV) at the top, from the M8 crossings to the partition pins. Each SRAM is taken at 2 mW, so the 48 macros draw 96 mW, about 152 mA at 0.63 V.
+
+Timing
+------
+
+The core period is 1.111 ns, with 33 ps of setup and 5 ps of hold uncertainty. Timing is signed off at the slow and the fast corner, with extracted parasitics and 5% OCV. That leaves 1,111 - 33 - 56 = 1,022 ps, about 1,020 ps, per cycle for logic and wire at the slow corner. We keep to about ten levels of wide logic per cycle.
+
+RVT is the base flavour, and LVT and SLVT serve where speed needs them, with SLVT at most 28% of cells. Max transition is 160 ps on data nets and 80 ps on clock nets. Hold buffers stay under 10% of the cell area at every level.
+
+Merge node and SRAM paths
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The longest planned path is a merge node:
+
+==============================================  ==============
+Step                                            At SS (ps)
+==============================================  ==============
+184-bit compare of the two head registers       about 300
+select fanout to about 768 mux inputs           about 100
+launch register, 2:1 mux, wire and setup        about 200
+total                                           about 600
+==============================================  ==============
+
+It fits the 1,020 ps with room for placement beside the wide macros. SRAM clock-to-output is 218 ps in the typical view, 240 ps derated, and the read data goes straight into a register.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every top port is driven by a register, or feeds a register, through at most a buffer. The budgets are external delays in `func`, counted from the mean clock arrival at the port registers. Ports are driven by BUFx4_ASAP7_75t_R and loaded with 5 fF.
+
+================  ==============  ==============================
+Interface         External delay  Left inside (max)
+================  ==============  ==============================
+read ports        500 ps          1,111 - 500 - 33 = 578 ps
+record streams    445 ps          1,111 - 445 - 33 = 633 ps
+register port     5 ns            10,000 - 5,000 - 33 = 4,967 ps
+================  ==============  ==============================
+
+A registered `ready` cannot stop an output register in time, so a ready input (`rec*_ready`, `axi*_arready`) may also drive the load enable of its own interface's output register through a buffer tree and a mux. That path has the whole inside share, 633 ps for a stream and 578 ps for a read port.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every partition port is registered under the same rule. The partition constraints give the outside 70% of the period on each side, 0.7 x 1,111 = 778 ps, which leaves 333 ps inside. A path between two partitions spends at most 333 ps in each, so 1,111 - 33 - 2 x 333 = 412 ps, about 410 ps, remain for the top wire. Top paths longer than about 300 um, such as the descriptor buses and the split write paths, get a register stage in the north band.
+
+Clock tree and skew
+~~~~~~~~~~~~~~~~~~~
+
+The top clock trunk runs from the west edge along the north band to x = 631 um, the centre of the split partition. From there it branches in balanced pairs to the partitions' clock pins: 262.5 um to lanes 1 and 2 (x = 368.5 and 893.5) and 489.5 um to lanes 0 and 3 (x = 141.5 and 1,120.5). The top's own delay on each branch is matched to the partition's insertion delay.
+
+The top registers that face a partition (port channel, output stage, band stages) are clocked from that partition's branch and balanced to its insertion delay.
+
+=========================================  ======
+Scope                                      Skew
+=========================================  ======
+within a partition                         80 ps
+across the hierarchy                       100 ps
+top register to partition register         20 ps
+=========================================  ======
+
+With 100 ps of skew at a boundary, hold at 5 ps uncertainty would need about 85 ps of padding on each of about 1,250 boundary bits. That is about 365 um2 of hold buffers against about 295 um2 allowed at the top, so boundary paths are held to 20 ps.
+
+Throughput and buffer depths
+----------------------------
+
+Each read port returns one 64-byte beat, two records, per cycle, so two ports peak at four records per cycle. Every read is a single beat, because a beat's two records go to one single-port run buffer that takes one record per cycle. The scheduler alternates its two lanes, so that each receives at most one beat every two cycles. Each read's ID names its destination buffer, and data is steered by `rid`.
+
+A round reads:
+
+===============================================  ===================================
+Reads                                            Beats
+===============================================  ===================================
+records, 16,384 / 2                              8,192
+bracketing blocks, 4 boundaries x 8 runs x 32    1,024
+total                                            9,216, or 4,608 cycles on two ports
+===============================================  ===================================
+
+The bracketing reads assume one search pass per boundary, which is what the throughput workload needs. Steady state can therefore reach 16,384 / 4,608 = 3.56 records per cycle. The target of 3.4 leaves 1 - 3.4 / 3.56 = 4.4% for bubbles. The fence tables (8 runs x 256 fences x 16 bytes = 512 beats) are read once at job start, before round 0.
+
+A returned beat reaches a lane's buffer a few cycles after it lands, and the credit comes back a few cycles after the record leaves. We take the round trip as 408 cycles at 400 cycles of read latency. Each port must keep about 400 reads in flight, one issued per cycle over the latency.
+
+At 3.4 records per cycle each of the 32 run buffers drains 3.4 / 32 = 0.106 records per cycle. Over 408 cycles that puts 0.106 x 408 = 43 records in flight per buffer and leaves 64 - 43 = 21 resident.
+
+A lane emits one record per cycle only while its runs' buffers hold data. A single run cannot feed a lane faster than one buffer's 64 records per round trip, 64 / 408 = 0.157 records per cycle. Runs of disjoint key ranges put each lane's segment in one run, and the block then merges at about 4 x 0.157 = 0.63 records per cycle. This bound is part of the specification, and a testbench run shows it.
+
+FAN_IN below 8 puts the target at risk. At FAN_IN = 6 each run buffer drains 3.4 / 24 = 0.142 records per cycle, so 0.142 x 408 = 58 records are in flight and only about 6 stay resident.
+
+Returns in issue order run at one beat per cycle, and the throughput target assumes them. A return out of issue order can bring two beats for one lane in consecutive cycles, so each port lands beats in a FIFO of at least two beats and lowers `rready` from a register when it fills.
+
+Lane latency from a leaf head to the lane output is one cycle per tree level, one for the drop stage and one for the output register, 3 + 1 + 1 = 5 cycles at FAN_IN = 8 against a limit of 7. A run buffer read adds one cycle before the head.
+
+Measurement
+~~~~~~~~~~~
+
+The testbench measures throughput on eight equal, interleaved runs of 16,384 records (record i of run r has key 8i + r), with 400 cycles of read latency and in-order returns. The window runs from the cycle in which round 0's last segment has completed on all four streams to the cycle in which round 6's has. Rounds 1 to 6 lie in it, 6 x 16,384 = 98,304 input records, while the lanes are in steady state. The bench prints the ratio as `FIGURE input_records_per_cycle` and the whole job's cycles, from START to DONE, as `FIGURE cycles`. At 3.4 the window may take at most 98,304 / 3.4 = 28,913 cycles, and the read ports alone need 6 x 4,608 = 27,648.
+
+Stepping B0
+-----------
+
+A0 tapes out with the limits above. B0 raises the hold uncertainty to 10 ps and lowers the max transition on data nets to 120 ps. It is delivered as an ECO on each level's routed A0 database:
+
+- outline, macros, pins, clock tree and power grid stay as routed
+- cells may be added, resized or moved, at most 4% of the level's instances
+- setup stays met in every mode
+- equivalence to A0 is proved
+
+On the estimates, 4% allows 0.04 x 21,600 = 864 changes in a lane, 700 in the split partition and 588 at the top. The limit is taken on the routed database's own count. An A0 closed without regard to B0 can need far more. The top has 1,044 read-port inputs with zero minimum input delay, and a lane has about 8,190 data flops with short scan paths, each of which can fail hold at 10 ps.
+
+Before A0 is frozen, we therefore time every level at B0's limits and predict the changes the ECO will need. Where the count exceeds 4% we add hold slack, stronger drivers and free sites in A0 until it fits, and A0's own limits stay unchanged. The hold margin used in the A0 flow is a designer's setting, chosen per level and recorded with the run. The ECO is a script on the frozen database, with its own sign-off configuration under the same limits and B0's two changes.
