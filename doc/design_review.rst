@@ -1,0 +1,91 @@
+Devizes-MRG design review
+=========================
+
+Before design work the plan was reviewed against the statement of work by working concrete cases through it: area and pin counts against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Every finding below was shown with a failing case, and the plan was fixed. DR-14 and DR-15 come from a second review of the plan after those fixes.
+
+Testbench runs are named by their plusarg. Rows whose check comes from a later stage name the run that will cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Eight runs, boundary at rank 4,096. The fences of runs 1 to 7 are the same whether their records 513 to 575 hold keys 9,100 to 9,603 (set A) or 20,000 to 20,503 (set B), yet run 0's co-rank is 64 in A and 505 in B. One bracketing block per run cannot serve both, and lane 0 emits keys above lane 1's. A key with 192 versions gives fences K, K, K.
+     - high
+     - The record search repeats, loading for each run not yet exact the block that its latest bounds point to, until all positions are exact. The plan bounds the passes. A run's bracketing block holds its last record below the boundary.
+     - `+test=fences`: sets A and B, a key with more than 64 versions across blocks and a lane boundary, hidden block-0 contents of runs 2 to 7 moving run 0 by up to 7 x 63 records
+   * - DR-2
+     - Ranks 4,095 and 4,096 hold (K, sequence 7) from run 0 and from run 1. On key and sequence alone no co-rank sums to 4,096, or run 1's copy lands in lane 0 and run 0's is dropped.
+     - medium
+     - The order is key, inverted sequence, run index, both in the tree (the lower input wins ties) and in the split search.
+     - `+test=fences`: equal key and sequence in two runs on a lane boundary and on a round boundary
+   * - DR-3
+     - A co-rank on the first record of the loaded block leaves the record below the boundary unfetched, but the straddle test needs its key.
+     - medium
+     - The bracketing block is the one holding the last record below the boundary. The first record above is then in it, or is the next block's first record, whose key is that block's fence.
+     - `+test=fences`: every boundary on a block edge with keys straddling it. `+test=workload` also has every boundary on a block edge.
+   * - DR-4
+     - About 400 reads are in flight per port when `rst_n` pulses alone. A job started in the first cycle after release reuses the buffer IDs, and beats of the old job land as its records.
+     - high
+     - `rst_n` is also the interface reset of both read ports and the record streams, and the NoC bridge and block builder are reset with it. Each region has its own synchroniser, so assertion is simultaneous.
+     - `+test=resets`: core reset alone in mid-traffic with slave and sink reset with it and a START in the first cycle after release, register port reset alone in mid-job, an access in the first cycle after each reset
+   * - DR-5
+     - `rresp` = SLVERR on one beat had no defined outcome, so the credits or the job could hang.
+     - medium
+     - The beat is landed as data, the first failing address is latched, the job runs to its end and READ_ERROR is set.
+     - `+test=errors`: status, error address, completion and segment framing
+   * - DR-6
+     - `rec0_ready` falls while record 100 is presented. A ready that reaches only a flop lets the output register load record 101, and record 100 is lost. On the address channel a read is lost and its buffer hangs.
+     - medium
+     - A ready input may drive the load enable of its own interface's output register through a buffer tree and a mux, within the port budget (633 ps for a stream, 578 ps for a read port).
+     - `+test=random` and `+test=reorder`: random back-pressure and `arready`, every record checked once. Timing of these paths at the port budgets in the first placed top.
+   * - DR-7
+     - Port 0 issues reads for lanes 0, 1, 0, 1 in cycles 0 to 3, and the slave returns both lane 0 beats in cycles 400 and 401. Lane 0 takes one record per cycle, and a registered `rready` cannot stop the second beat.
+     - high
+     - Each port lands beats in a FIFO of at least two beats and lowers `rready` from a register when it fills. The throughput target assumes in-order returns.
+     - `+test=reorder`: a slave that reorders IDs and inserts gaps, all records checked. `+test=workload` runs in order.
+   * - DR-8
+     - Disjoint runs put each lane's segment in one run. 64 records per 408-cycle round trip give 0.157 records per cycle per lane, about 0.6 for the block.
+     - medium
+     - The specification states the bound, and that a lane emits one record per cycle only while its buffers hold data. FAN_IN below 8 is recorded as a throughput risk.
+     - `+test=disjoint`: output checked, rate reported against the bound
+   * - DR-9
+     - At the fast corner a port channel flop and a lane flop 5 um apart share no clock below the strip's centre. 100 ps of skew needs about 85 ps of hold padding on each of about 1,250 boundary bits, 365 um2 of hold buffers against about 295 um2 allowed at the top.
+     - high
+     - Top registers facing a partition are clocked from that partition's branch and balanced to its insertion delay, with a boundary skew budget of 20 ps. Repairing A0 hold to B0's 10 ps was not adopted, because A0's hold margin is a flow setting that the designers choose and record.
+     - First routed top: flat timing across the hierarchy at FF, with boundary skew and hold, and hold-buffer area per level
+   * - DR-10
+     - Eight 33.25 um bracket macros in one 302 um row leave four 9 um channels, each facing 1,042 pins, with about 790 nets on 437 tracks.
+     - medium
+     - The north row holds the eight fence memories and two bracket memories, and the south row the other six bracket memories, which leaves about 100 um of channels per row.
+     - First placed and globally routed split partition: congestion map and overflow in its run record
+   * - DR-11
+     - A read port has 584 signal pins against 437 pin places at two-track spacing on M5 and M7 over its 24 um channel.
+     - medium
+     - Each port's pins are spread over about 48 um of the north edge centred on its channel, 875 places.
+     - Floorplan check in CI (pin sides and spacing), and the top's first global route
+   * - DR-12
+     - About 30,000 `clk` flops in the lanes against fewer than 1,500 `reg_clk` flops. Eight near-equal chains and separate `reg_clk` chains cannot both hold.
+     - low
+     - Seven balanced `clk` chains, and chain 7 for the `reg_clk` flops alone.
+     - Scan shift simulation through every chain, and the CI check of the seven `clk` chain lengths
+   * - DR-13
+     - The lane units summed to 21,600 cells, not the stated 22,100, and the band register stages belonged to no unit.
+     - low
+     - Sums corrected, and band registers listed as a top unit.
+     - Cell count per unit at the first synthesis, entered in the plan's size table
+   * - DR-14
+     - The fence beat for blocks 8 to 11 of run 0 returns an error with zero data, and the true position is 512. The zero fences put the lower bound at 705, while loading block 11 shows an upper bound of 704. The bounds cross, the search repeats for ever and the job hangs.
+     - high
+     - The search ends when the bounds cross or the pass limit is reached. It then forces positions that sum to the rank and never precede the previous boundary, and SEARCH_ERROR is set.
+     - `+test=errors`: SEARCH_ERROR and READ_ERROR set, exactly R segments on every stream. The same case in the split partition's search model and unit testbench.
+   * - DR-15
+     - A0 closed with no provision for B0, whose ECO may change only 4% of instances. At the top that is 588 changes (4% of 14,700 cells) against 1,044 read-port inputs with zero minimum input delay. In a lane it is 864 changes against about 8,190 data flops with short scan paths.
+     - high
+     - Before A0 is frozen, every level is timed at B0's limits, and hold slack, stronger drivers and free sites are added in A0 until the predicted changes fit within 4%. A0's own limits stay unchanged.
+     - Each level's routed A0 timed at 10 ps hold uncertainty and 120 ps data transition before freeze, with the predicted change count in its run record. The B0 ECO run's count of changed instances per level.
