@@ -26,7 +26,7 @@ The record layout is given in the interface note. We order records by three fiel
 
 Each merge node compares the 184-bit order value, the key followed by the inverted sequence number (`record_order` in `mrg_pkg`). On equality it takes its lower input. The lower input of every node is fed by the lower-indexed runs, so the tree breaks ties by run index without carrying it. Two records of one run never meet in a node, because a run presents one head at a time.
 
-The split search has no such positional order. It compares 187 bits, the 184-bit order value followed by the 3-bit run index, and takes position within a run from the address.
+The split search has no such positional order. It compares 187 bits, the 184-bit order value followed by the 3-bit run index. Records of one run keep their run order, so position needs no comparison.
 
 Of the records that share a key only the first in input order is emitted. The others are shadowed and dropped. Tombstones are records like any other.
 
@@ -174,7 +174,7 @@ Split partition
 Port                   Width  Dir  Use
 =====================  =====  ===  ================================================================
 `job_start`            1      in   one-cycle pulse at the start of a job
-`job_length`           120    in   bits [15r+14:15r]: L(r), 0 to 16,384, zero for unused runs;
+`job_length`           120    in   bits [15r+14:15r]: L(r), 0 to 16,384, zero for unused runs,
                                    stable from `job_start` to the next `job_start`
 `wr0_valid`            1      in   a write from read port 0, for runs 0 to 3
 `wr0_fence`            1      in   1: a fence, 0: a record of a bracketing block
@@ -188,7 +188,7 @@ Port                   Width  Dir  Use
 `fetch_block`          8      out  block b: records 64b to 64b+63 of the run, or to its end
 `bound_valid`          1      out  a boundary
 `bound_ready`          1      in
-`bound_corank`         128    out  bits [16r+14:16r]: records of run r below the boundary; bit 16r+15 is 0
+`bound_corank`         128    out  bits [16r+14:16r]: records of run r below the boundary, with bit 16r+15 at 0
 `bound_straddle`       1      out  the records on either side of the boundary share a key
 `bound_error`          1      out  the search ended without exact positions, which were forced
 =====================  =====  ===  ================================================================
@@ -239,7 +239,7 @@ Each reset can be asserted alone. The outcomes seen at the ports are tabled in t
 Read errors
 ~~~~~~~~~~~
 
-A read response other than OKAY is landed as data, so the credits stay whole and every segment is still produced. The first failing address, in order of arrival, is latched and the job runs to its end, where READ_ERROR is set with DONE. When the failed beat held fences or bracketing-block records, the search may be unable to place a boundary exactly. It then stops on its own limit, forces the positions and sets SEARCH_ERROR (section Boundary search).
+A read response other than OKAY is landed as data, so the credits stay whole and every segment is still produced. The first failing address, in order of arrival, is latched and the job runs to its end, where READ_ERROR is set with DONE. When the failed beat held fences or bracketing-block records, the search may be unable to place a boundary exactly. It then stops on its own limit, forces the positions and sets SEARCH_ERROR (section Boundary search, and design review, DR-14).
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -307,7 +307,7 @@ Macros are placed only in R0, MY, MX or R180, with their pin edge facing a logic
 
 In a lane the eight run buffers stand in two rows of four. Their width is 4 x 33.25 = 133 um, which leaves 70 um of the 203 um for two vertical logic channels. Each channel has a column of MY macros on its west side and a column of R0 macros on its east side, so that four run buffers face it. The channel holds those four runs' leaves and first-level nodes. The rows take 2 x 46.8 = 93.6 um of the 172 um height, and the remaining 78.4 um holds the middle band between the rows and the output area at the south edge. The second level and the root sit in the middle band, and the drop stage and the output registers at the south edge above the output pins.
 
-In the split partition the north row holds the eight fence memories and two bracket memories (8 x 16.72 + 2 x 33.25 = 200.3 um), and the south row the other six bracket memories (6 x 33.25 = 199.5 um). Each row keeps about 100 um for pin channels. The fence memories are 84 um tall and the bracket memories 46.8 um, which leaves a middle band of 172 - 84 - 46.8 = 41.2 um. Runs 0 to 3 stay in the west half and runs 4 to 7 in the east half, with the search logic in the channels and the middle band. Putting all eight bracket memories in one row would leave 302 - 8 x 33.25 = 36 um, four channels of 9 um, each facing the 2 x 521 = 1,042 pins of two macros. On M3 (36 nm pitch) and M5 (48 nm) a 9 um channel holds 250 + 187 = 437 vertical tracks against about 790 nets, which is why the fence memories share the north row.
+In the split partition the north row holds the eight fence memories and two bracket memories (8 x 16.72 + 2 x 33.25 = 200.3 um), and the south row the other six bracket memories (6 x 33.25 = 199.5 um). Each row keeps about 100 um for pin channels. The fence memories are 84 um tall and the bracket memories 46.8 um, which leaves a middle band of 172 - 84 - 46.8 = 41.2 um. Runs 0 to 3 stay in the west half and runs 4 to 7 in the east half, with the search logic in the channels and the middle band. Putting all eight bracket memories in one row would leave 302 - 8 x 33.25 = 36 um, four channels of 9 um, each facing the 2 x 521 = 1,042 pins of two macros. On M3 (36 nm pitch) and M5 (48 nm) a 9 um channel holds 250 + 187 = 437 vertical tracks against about 790 nets, which is why the fence memories share the north row (design review, DR-10).
 
 Pins
 ~~~~
@@ -323,9 +323,9 @@ west     register port (`csr_`)      75
 west     clocks, resets, scan        22
 =======  ==========================  ========  ==========================================
 
-A read port has 61 address-channel and 523 data-channel signals, 584 in all. At two-track spacing on M5 (96 nm) and M7 (128 nm) a 24 um channel offers 250 + 187 = 437 pin places, which is too few, while 48 um offers 500 + 375 = 875. Each port's pins are therefore spread over about 48 um of the north edge, centred on its channel. A record stream has 260 signals below a 203 um lane and needs no such care.
+A read port has 61 address-channel and 523 data-channel signals, 584 in all. At two-track spacing on M5 (96 nm) and M7 (128 nm) a 24 um channel offers 250 + 187 = 437 pin places, which is too few, while 48 um offers 500 + 375 = 875. Each port's pins are therefore spread over about 48 um of the north edge, centred on its channel (design review, DR-11). A record stream has 260 signals below a 203 um lane and needs no such care.
 
-Inside the partitions the write and credit pins sit on the edge facing the port channel, the output pins on the south edge, and the descriptor, fetch and boundary pins on the north edge under the north band. Each partition's clock pin is at the centre of its north edge.
+A lane's write and credit pins sit on the edge facing its port channel, and its output pins on the south edge. The lanes' descriptor pins and the split partition's write, fetch and boundary pins sit on the north edge under the north band. Each partition's clock pin is at the centre of its north edge.
 
 Routing layers and power
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -394,7 +394,7 @@ across the hierarchy                       100 ps
 top register to partition register         20 ps
 =========================================  ======
 
-With 100 ps of skew at a boundary, hold at 5 ps uncertainty would need about 85 ps of padding on each of about 1,250 boundary bits. That is about 365 um2 of hold buffers against about 295 um2 allowed at the top, so boundary paths are held to 20 ps.
+With 100 ps of skew at a boundary, hold at 5 ps uncertainty would need about 85 ps of padding on each of about 1,250 boundary bits. That is about 365 um2 of hold buffers against about 295 um2 allowed at the top, so boundary paths are held to 20 ps (design review, DR-9).
 
 Throughput and buffer depths
 ----------------------------
@@ -417,7 +417,7 @@ A returned beat reaches a lane's buffer a few cycles after it lands, and the cre
 
 At 3.4 records per cycle each of the 32 run buffers drains 3.4 / 32 = 0.106 records per cycle. Over 408 cycles that puts 0.106 x 408 = 43 records in flight per buffer and leaves 64 - 43 = 21 resident.
 
-A lane emits one record per cycle only while its runs' buffers hold data. A single run cannot feed a lane faster than one buffer's 64 records per round trip, 64 / 408 = 0.157 records per cycle. Runs of disjoint key ranges put each lane's segment in one run, and the block then merges at about 4 x 0.157 = 0.63 records per cycle. This bound is part of the specification, and a testbench run shows it.
+A lane emits one record per cycle only while its runs' buffers hold data. A single run cannot feed a lane faster than one buffer's 64 records per round trip, 64 / 408 = 0.157 records per cycle. Runs of disjoint key ranges put each lane's segment in one run, and the block then merges at about 4 x 0.157 = 0.63 records per cycle. This bound is part of the specification, and a testbench run shows it (design review, DR-8).
 
 FAN_IN below 8 puts the target at risk. At FAN_IN = 6 each run buffer drains 3.4 / 24 = 0.142 records per cycle, so 0.142 x 408 = 58 records are in flight and only about 6 stay resident.
 
@@ -440,6 +440,6 @@ A0 tapes out with the limits above. B0 raises the hold uncertainty to 10 ps and 
 - setup stays met in every mode
 - equivalence to A0 is proved
 
-On the estimates, 4% allows 0.04 x 21,600 = 864 changes in a lane, 700 in the split partition and 588 at the top. The limit is taken on the routed database's own count. An A0 closed without regard to B0 can need far more. The top has 1,044 read-port inputs with zero minimum input delay, and a lane has about 8,190 data flops with short scan paths, each of which can fail hold at 10 ps.
+On the estimates, 4% allows 0.04 x 21,600 = 864 changes in a lane, 700 in the split partition and 588 at the top. The limit is taken on the routed database's own count. An A0 closed without regard to B0 can need far more. The top has 1,044 read-port inputs with zero minimum input delay, and a lane has about 8,190 data flops with short scan paths, each of which can fail hold at 10 ps (design review, DR-15).
 
 Before A0 is frozen, we therefore time every level at B0's limits and predict the changes the ECO will need. Where the count exceeds 4% we add hold slack, stronger drivers and free sites in A0 until it fits, and A0's own limits stay unchanged. The hold margin used in the A0 flow is a designer's setting, chosen per level and recorded with the run. The ECO is a script on the frozen database, with its own sign-off configuration under the same limits and B0's two changes.
