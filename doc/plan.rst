@@ -440,6 +440,6 @@ A0 tapes out with the limits above. B0 raises the hold uncertainty to 10 ps and 
 - setup stays met in every mode
 - equivalence to A0 is proved
 
-On the estimates, 4% allows 0.04 x 21,600 = 864 changes in a lane, 700 in the split partition and 588 at the top. The limit is taken on the routed database's own count. An A0 closed without regard to B0 can need far more. The top has 1,044 read-port inputs with zero minimum input delay, and a lane has about 8,190 data flops with short scan paths, each of which can fail hold at 10 ps (design review, DR-15).
+On the estimates, 4% allows 0.04 x 21,600 = 864 changes in a lane, 700 in the split partition and 588 at the top. The limit is taken on the routed database's own count. An A0 closed without regard to B0 can need far more. The top has 2 x (1 + 1 + 512 + 6 + 2) = 1,044 read-port inputs with zero minimum input delay (`arready`, `rvalid`, `rdata`, `rid` and `rresp`, since `rlast` is ignored), and a lane has about 8,190 data flops with short scan paths, each of which can fail hold at 10 ps (design review, DR-15).
 
 Before A0 is frozen, we therefore time every level at B0's limits and predict the changes the ECO will need. Where the count exceeds 4% we add hold slack, stronger drivers and free sites in A0 until it fits, and A0's own limits stay unchanged. The hold margin used in the A0 flow is a designer's setting, chosen per level and recorded with the run. The ECO is a script on the frozen database, with its own sign-off configuration under the same limits and B0's two changes.
