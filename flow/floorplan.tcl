@@ -1,0 +1,205 @@
+source flow/common.tcl
+
+# DESIGN
+read_lefs
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $level
+read_constraints
+
+# DIE AND CORE
+proc core_box {width height} {
+  set margin $::core_margin
+  return [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+}
+
+# A macro origin on this pitch puts the memories' M4 pins on the M4 tracks and their edges on rows.
+set macro_y_step 2.16
+set macro_x_step $site_width
+
+proc place_memory {inst x y orientation} {
+  set x [snap $x $::macro_x_step]
+  set y [snap $y $::macro_y_step]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+proc macro_size {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# Place a row of macros west to east. Items are macros (inst orientation) or channels (a width in um).
+proc place_row {items x y_bottom y_top align} {
+  foreach item $items {
+    if {[llength $item] == 1} {
+      set x [expr {$x + $item}]
+      continue
+    }
+    lassign $item inst orientation
+    lassign [macro_size [[$inst getMaster] getName]] width height
+    if {$align eq "top"} {
+      set y [expr {$y_top - $height}]
+    } else {
+      set y [snap_up $y_bottom $::macro_y_step]
+    }
+    set x [snap_up $x $::macro_x_step]
+    place_memory $inst $x $y $orientation
+    set x [expr {$x + $width}]
+  }
+}
+
+# Width of each channel in a row that spans the core with macros flush at both ends.
+proc channel_width {items core_width channels} {
+  set used 0
+  foreach item $items {
+    lassign $item inst
+    lassign [macro_size [[$inst getMaster] getName]] width
+    set used [expr {$used + $width}]
+  }
+  # One site per macro is held back for snapping.
+  return [expr {($core_width - $used - [llength $items] * $::site_width) / $channels}]
+}
+
+proc hold_strip {x0 y0 x1 y1} {
+  create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $::hold_strip_density
+}
+
+switch $level {
+  mrg_lane {
+    lassign $die_size($level) width height
+    lassign [core_box $width $height] cx0 cy0 cx1 cy1
+    initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list $cx0 $cy0 $cx1 $cy1] -site $site
+    source $platform_dir/openRoad/make_tracks.tcl
+
+    # RUN BUFFERS
+    # Runs 0-3 share the west channel and runs 4-7 the east one. Within a channel, the runs of one
+    # first-level node sit in one row, so the node lands between its two buffers.
+    set buffers [macros_of fakeram7_64x256]
+    if {[llength $buffers] != 8} {
+      error "expected eight run buffers, found [llength $buffers]"
+    }
+    lassign [macro_size fakeram7_64x256] buffer_width buffer_height
+    set middle [snap [expr {($cx0 + $cx1) / 2.0}] $site_width]
+    set column_x [list $cx0 [expr {$middle - $buffer_width}] $middle [expr {$cx1 - $buffer_width}]]
+    set column_orientation {MY R0 MY R0}
+    set top_y [expr {$height - $lane_north_band - $buffer_height}]
+    set bottom_y [snap_up $lane_south_band $macro_y_step]
+    foreach run {0 1 4 5 2 3 6 7} slot {0 1 2 3 4 5 6 7} {
+      set column [expr {$slot % 4}]
+      set y [expr {$slot < 4 ? $top_y : $bottom_y}]
+      place_memory [lindex $buffers $run] [lindex $column_x $column] $y [lindex $column_orientation $column]
+    }
+
+    # KEEP-OUTS
+    # Room for hold buffers along the ports and in front of the memories' pin edges.
+    hold_strip [expr {$cx1 - $hold_strip_width}] $cy0 $cx1 $cy1
+    hold_strip $cx0 $cy0 [expr {$cx1 - $hold_strip_width}] [expr {$cy0 + $hold_strip_width}]
+    hold_strip $cx0 [expr {$cy1 - $hold_strip_width}] [expr {$cx1 - $hold_strip_width}] $cy1
+  }
+
+  mrg_split {
+    lassign $die_size($level) width height
+    lassign [core_box $width $height] cx0 cy0 cx1 cy1
+    initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list $cx0 $cy0 $cx1 $cy1] -site $site
+    source $platform_dir/openRoad/make_tracks.tcl
+
+    set fences [macros_of fakeram_256x128]
+    set brackets [macros_of fakeram7_64x256]
+    if {[llength $fences] != 8 || [llength $brackets] != 8} {
+      error "expected eight fence and eight bracket memories"
+    }
+    lassign $fences f0 f1 f2 f3 f4 f5 f6 f7
+    lassign $brackets b0 b1 b2 b3 b4 b5 b6 b7
+
+    # NORTH ROW
+    # Fences of runs 0-3 and the bracket of run 3 in the west half, mirrored in the east half.
+    # Fence pairs stand back to back, and the two brackets face the centre channel.
+    set north [list [list $f0 MY] [list $f1 R0] [list $f2 MY] [list $f3 R0] [list $b3 MY] \
+                    [list $b4 R0] [list $f4 MY] [list $f5 R0] [list $f6 MY] [list $f7 R0]]
+    set channel [channel_width $north [expr {$cx1 - $cx0}] 5]
+    set north_items [list [lindex $north 0] $channel [lindex $north 1] [lindex $north 2] $channel \
+                          [lindex $north 3] [lindex $north 4] $channel [lindex $north 5] \
+                          [lindex $north 6] $channel [lindex $north 7] [lindex $north 8] $channel \
+                          [lindex $north 9]]
+    place_row $north_items $cx0 $cy0 $cy1 top
+
+    # SOUTH ROW
+    set south [list [list $b0 MY] [list $b1 R0] [list $b2 MY] [list $b5 R0] [list $b6 MY] [list $b7 R0]]
+    set channel [channel_width $south [expr {$cx1 - $cx0}] 3]
+    set south_items [list [lindex $south 0] $channel [lindex $south 1] [lindex $south 2] $channel \
+                          [lindex $south 3] [lindex $south 4] $channel [lindex $south 5]]
+    place_row $south_items $cx0 $cy0 $cy1 bottom
+
+    # KEEP-OUTS
+    hold_strip $cx0 [expr {$cy1 - $hold_strip_width}] $cx1 $cy1
+  }
+
+  mrg_engine {
+    # STRIP
+    # Slots are cut on a pitch of whole sites and M3 and M5 tracks.
+    set pitch 0.432
+    set width $core_margin
+    set slots {}
+    foreach {name kind orientation} $strip {
+      if {[string is double $kind]} {
+        set slot_width [expr {round($kind / $pitch) * $pitch}]
+      } else {
+        lassign $die_size($kind) slot_width
+      }
+      lappend slots [list $name $kind $orientation $width $slot_width]
+      set width [expr {$width + $slot_width}]
+    }
+    set width [expr {$width + $core_margin}]
+    set partition_height [lindex $die_size(mrg_lane) 1]
+    set partition_y [snap_up $top_south_band 2.16]
+    set height [snap [expr {$partition_y + $partition_height + $top_north_band + $row_height}] $row_height]
+    lassign [core_box $width $height] cx0 cy0 cx1 cy1
+    initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list $cx0 $cy0 $cx1 $cy1] -site $site
+    source $platform_dir/openRoad/make_tracks.tcl
+
+    # PARTITIONS
+    # Instances of each partition fill its slots in name order, lanes 0 to 3 west to east.
+    foreach partition $partitions {
+      set instances($partition) [macros_of $partition]
+    }
+    foreach slot $slots {
+      lassign $slot name kind orientation x slot_width
+      if {[info exists instances($kind)]} {
+        set inst [lindex $instances($kind) 0]
+        set instances($kind) [lrange $instances($kind) 1 end]
+        # A mirrored copy moves by half an M5 pitch, so that its pins stay on the tracks.
+        if {$orientation eq "MY"} {
+          set x [expr {$x + 0.024}]
+        }
+        place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation $orientation -exact
+        $inst setPlacementStatus FIRM
+        set region($name) [list $x $partition_y [expr {$x + $slot_width}] [expr {$partition_y + $partition_height}]]
+        set slot_of([$inst getName]) $name
+      } else {
+        set region($name) [list $x $cy0 [expr {$x + $slot_width}] $cy1]
+      }
+    }
+
+    # KEEP-OUTS
+    # The plain channels carry wires only.
+    foreach name [array names region plain_*] {
+      lassign $region($name) x0 y0 x1 y1
+      create_blockage -region [list $x0 $y0 $x1 $y1]
+    }
+    # The far lanes take their clock last, so room for hold buffers is kept in the bands beside them.
+    set lane_slots [lsort [array names region lane*]]
+    foreach name [list [lindex $lane_slots 0] [lindex $lane_slots end]] {
+      lassign $region($name) x0 y0 x1 y1
+      hold_strip $x0 [expr {$y0 - $hold_strip_width}] $x1 $y0
+      hold_strip $x0 $y1 $x1 [expr {$y1 + $hold_strip_width}]
+    }
+  }
+}
+
+# HALOS
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+report_stage 2_floorplan 0
+save_checkpoint 2_floorplan

@@ -1,0 +1,88 @@
+# PHYSICAL STAGES
+# Every stage of a level reads the checkpoint of the stage before and writes its own under build/LEVEL/.
+
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+ifndef PNR_RUN
+include tools/tools.mk
+endif
+
+PARTITIONS := mrg_lane mrg_split
+FLOW_SETUP := flow/common.tcl flow/settings.tcl
+flow_sdc = constraints/$(1)_func.sdc $(wildcard constraints/$(1)_ports.sdc)
+flow_netlist = $(or $(NETLIST_$(1)),build/$(1)/1_synth.v)
+
+# Stage script, then log name.
+define run_stage
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/$(1)_func.sdc NETLIST=$(call flow_netlist,$(1)) \
+	  $(PNR_RUN) -log build/$(1)/logs/$(3).log flow/$(2).tcl > /dev/null 2>&1 \
+	  || (grep -E "ERROR|Error" build/$(1)/logs/$(3).log | tail -5; exit 1)
+	@grep -E "^(setup|hold) |^Design area" build/$(1)/logs/$(3).log || true
+endef
+
+STAGES := 2_floorplan 3_scan 4_pins 5_taps 6_pdn 7_gpl 8_dpl 9_repair
+.PRECIOUS: $(foreach stage,$(STAGES),build/%/$(stage).odb)
+.SECONDEXPANSION:
+
+build/%/2_floorplan.odb: $$(call flow_netlist,$$*) flow/floorplan.tcl $(FLOW_SETUP) $$(call flow_sdc,$$*)
+	$(call run_stage,$*,floorplan,2_floorplan)
+
+build/%/3_scan.odb: build/%/2_floorplan.odb flow/scan.tcl $(FLOW_SETUP)
+	$(call run_stage,$*,scan,3_scan)
+
+build/%/4_pins.odb: build/%/3_scan.odb flow/pins.tcl $(FLOW_SETUP)
+	$(call run_stage,$*,pins,4_pins)
+
+build/%/5_taps.odb: build/%/4_pins.odb flow/taps.tcl $(FLOW_SETUP)
+	$(call run_stage,$*,taps,5_taps)
+
+build/%/6_pdn.odb: build/%/5_taps.odb flow/pdn.tcl $(FLOW_SETUP)
+	$(call run_stage,$*,pdn,6_pdn)
+
+build/%/7_gpl.odb: build/%/6_pdn.odb flow/global_place.tcl $(FLOW_SETUP) $$(call flow_sdc,$$*)
+	$(call run_stage,$*,global_place,7_gpl)
+
+build/%/8_dpl.odb: build/%/7_gpl.odb flow/detail_place.tcl $(FLOW_SETUP)
+	$(call run_stage,$*,detail_place,8_dpl)
+
+build/%/9_repair.odb: build/%/8_dpl.odb flow/repair.tcl $(FLOW_SETUP) $$(call flow_sdc,$$*)
+	$(call run_stage,$*,repair,9_repair)
+
+build/%/7_gpl.def: build/%/7_gpl.odb ;
+build/%/9_repair.def: build/%/9_repair.odb ;
+
+# PICTURES
+build/%/reports/placed.png: build/%/9_repair.def flow/image.tcl
+	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$(CURDIR)/$@ IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -exit -no_splash flow/image.tcl > build/$*/logs/placed_image.log 2>&1
+
+doc/images/%_placed.png: build/%/9_repair.def flow/image.tcl
+	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$(CURDIR)/$@ IMAGE_WIDTH=$(if $(filter mrg_engine,$*),1200,500) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_splash flow/image.tcl > build/$*/logs/doc_image.log 2>&1
+
+# PARTITION VIEWS
+# A LEF abstract, and a timing view per corner, each corner in a session of its own so that the
+# fast view keeps its own clock-to-output delays.
+define partition_views
+build/$(1)/$(1).lef: build/$(1)/9_repair.odb flow/abstract.tcl $(FLOW_SETUP)
+	$$(call run_stage,$(1),abstract,abstract_lef)
+
+build/$(1)/$(1)_%.lib: build/$(1)/9_repair.odb flow/abstract.tcl $(FLOW_SETUP) $$$$(call flow_sdc,$(1))
+	@mkdir -p build/$(1)/logs
+	CORNER=$$* LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/$(1)_func.sdc \
+	  $$(PNR_RUN) -log build/$(1)/logs/abstract_$$*.log flow/abstract.tcl > /dev/null 2>&1
+
+build/mrg_engine/2_floorplan.odb: build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_fast.lib
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
+
+# TARGETS
+.PHONY: place place-% views-%
+place-%: build/%/9_repair.odb build/%/reports/placed.png ;
+
+views-%: $$(addprefix build/$$*/$$*,.lef _slow.lib _fast.lib) ;
+
+place: place-mrg_lane place-mrg_split place-mrg_engine

@@ -1,0 +1,75 @@
+# LEVELS
+set partitions {mrg_lane mrg_split}
+
+# CELLS
+# Weak xp33 cells and the flop without a scan twin are kept out of every stage.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQ* *DFFHQNV* *DFFHQNH2V* *DFHV2X*}
+
+# FLOORPLAN
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set core_margin 1.08                ;# between die and core, all four sides
+set macro_halo 1.08                 ;# rows cut around every macro
+
+# The lane outline and the split outline are the plan's partition sizes on the site and track grid.
+set die_size(mrg_lane)  {203.04 172.08}
+set die_size(mrg_split) {302.4 172.08}
+
+# Lane: two rows of four run buffers. Each pair of columns faces one logic channel.
+set lane_south_band 20.0            ;# drop stage and output registers
+set lane_north_band 20.0            ;# descriptors and credit return
+
+# Strip of the top, west to east: region, width or partition, orientation.
+set strip {
+  west_region   40.0      -
+  lane0         mrg_lane  R0
+  port0_channel 24.0      -
+  lane1         mrg_lane  MY
+  plain_west    10.0      -
+  split         mrg_split R0
+  plain_east    10.0      -
+  lane2         mrg_lane  R0
+  port1_channel 24.0      -
+  lane3         mrg_lane  MY
+}
+set top_south_band 12.0             ;# output stages
+set top_north_band 14.04            ;# clock trunk, job controller, band registers
+
+# Hold buffers for the far lanes' ports go in these strips, kept half empty.
+set hold_strip_width 6.0
+set hold_strip_density 50
+
+# SCAN
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# PINS
+set pin_layers_horizontal(partition) {M4 M6}
+set pin_layers_vertical(partition)   {M5}
+set pin_layers_horizontal(top)       {M4 M6}
+set pin_layers_vertical(top)         {M5 M7}
+set read_port_span 48.0             ;# north edge over each port channel
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# POWER GRID
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.128 pitch 10.8 offset 2.0}
+set macro_strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 1.0}
+set cut_pitch_m6_m7 {0.34 0.08}
+
+# PLACEMENT
+set routing_layers(partition) M2-M6
+set routing_layers(top) M2-M7
+set clock_routing_layers M4-M6
+set place_density 0.62
+set routing_adjustment 0.25
+
+# REPAIR
+set slew_margin 10
+set cap_margin 10
+set setup_margin 0.0
