@@ -121,6 +121,8 @@ proc report_stage {stage {placed 1}} {
     estimate_parasitics -placement
   }
 
+  # The first timing update prints the libraries' warnings to the log, not to the figures below.
+  report_wns
   tee -file $report -append {report_design_area}
   tee -file $report -append {report_vt_mix}
   tee -file $report -append -quiet {report_cell_usage}

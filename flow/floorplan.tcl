@@ -62,8 +62,9 @@ proc channel_width {items core_width channels} {
   return [expr {($core_width - $used - [llength $items] * $::site_width) / $channels}]
 }
 
+# Global placement leaves these strips empty, and later buffers may still be legalised into them.
 proc hold_strip {x0 y0 x1 y1} {
-  create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $::hold_strip_density
+  create_blockage -region [list $x0 $y0 $x1 $y1] -soft
 }
 
 switch $level {

@@ -23,4 +23,5 @@ save_checkpoint 9_repair
 
 # CONGESTION
 # A trial global route for overflow; its routes are not kept.
-tee -file $report_dir/9_repair.rpt -append {global_route -allow_congestion -congestion_report_file $report_dir/9_repair_congestion.rpt}
+tee -file $report_dir/9_repair.rpt -append \
+  [list global_route -allow_congestion -congestion_report_file $report_dir/9_repair_congestion.rpt]

@@ -53,5 +53,71 @@ foreach inst [$block getInsts] {
 }
 puts "Plain flops left: $plain_left"
 
+# CLOCK GATES
+# Synthesis ties the test enable of the clock gates it infers low. Every gate must open in shift,
+# so each test enable that a tie cell drives, directly or through buffers, joins scan_en.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc tied_off {net} {
+  while {[set driver [driver_of $net]] ne "NULL"} {
+    set master_name [[$driver getMaster] getName]
+    if {[string match TIE* $master_name]} {
+      return 1
+    }
+    if {![string match BUF* $master_name]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set gates_joined 0
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set test_enable [$inst findITerm SE]
+  if {[tied_off [$test_enable getNet]]} {
+    $test_enable disconnect
+    $test_enable connect $enable_net
+    incr gates_joined
+  }
+}
+puts "Clock gates: $gates, test enables joined to scan_en: $gates_joined"
+
+# Tie cells and the buffers behind them that now drive nothing are removed.
+set removed 0
+while 1 {
+  set unloaded {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set net [$output getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      lappend unloaded $inst
+    }
+  }
+  if {$unloaded eq {}} {
+    break
+  }
+  foreach inst $unloaded {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "Unloaded tie and buffer cells removed: $removed"
+
 report_stage 3_scan 0
 save_checkpoint 3_scan

@@ -36,9 +36,8 @@ set strip {
 set top_south_band 12.0             ;# output stages
 set top_north_band 14.04            ;# clock trunk, job controller, band registers
 
-# Hold buffers for the far lanes' ports go in these strips, kept half empty.
+# Hold buffers for the far lanes' ports go in these strips.
 set hold_strip_width 6.0
-set hold_strip_density 50
 
 # SCAN
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
