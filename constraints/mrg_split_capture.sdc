@@ -1,0 +1,10 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+
+# MODE
+# Capture mode: the flip-flops take their functional inputs.
+set_case_analysis 0 [get_ports scan_en]
+# Capture mode: the raw reset bypasses the synchroniser, as the tester drives it.
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/mrg_split_ports.sdc

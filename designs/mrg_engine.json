@@ -1,0 +1,78 @@
+{
+  "top": "mrg_engine",
+  "files": [
+    "rtl/mrg_pkg.sv",
+    "rtl/mrg_reset_sync.sv",
+    "rtl/mrg_sram_64x256.sv",
+    "rtl/mrg_run_buffers.sv",
+    "rtl/mrg_leaf.sv",
+    "rtl/mrg_merge_node.sv",
+    "rtl/mrg_merge_tree.sv",
+    "rtl/mrg_lane_output.sv",
+    "rtl/mrg_lane_descriptor.sv",
+    "rtl/mrg_lane.sv",
+    "rtl/mrg_sram_256x128.sv",
+    "rtl/mrg_split.sv",
+    "rtl/mrg_clock_gate.sv",
+    "rtl/mrg_sync.sv",
+    "rtl/mrg_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mrg_engine_tb",
+    "files": [
+      "tb/mrg_engine_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": null,
+  "macros": [
+    "mrg_lane",
+    "mrg_split",
+    "fakeram7_64x256",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mrg_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_input_records_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

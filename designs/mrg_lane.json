@@ -1,0 +1,61 @@
+{
+  "top": "mrg_lane",
+  "files": [
+    "rtl/mrg_pkg.sv",
+    "rtl/mrg_reset_sync.sv",
+    "rtl/mrg_sram_64x256.sv",
+    "rtl/mrg_run_buffers.sv",
+    "rtl/mrg_leaf.sv",
+    "rtl/mrg_merge_node.sv",
+    "rtl/mrg_merge_tree.sv",
+    "rtl/mrg_lane_output.sv",
+    "rtl/mrg_lane_descriptor.sv",
+    "rtl/mrg_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "mrg_engine_tb",
+    "files": [
+      "rtl/mrg_sram_256x128.sv",
+      "rtl/mrg_split.sv",
+      "rtl/mrg_clock_gate.sv",
+      "rtl/mrg_sync.sv",
+      "rtl/mrg_engine.sv",
+      "tb/mrg_engine_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": null,
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mrg_lane_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
