@@ -1,0 +1,361 @@
+set level $::env(LEVEL)
+set def $::env(DEF)
+set platform_dir $::env(PLATFORM_DIR)
+source flow/settings.tcl
+
+# TARGETS
+set utilisation_target(mrg_lane) 50.0
+set utilisation_target(mrg_split) 52.0
+set utilisation_tolerance 1.0
+set chain_count(mrg_lane) 4
+set chain_count(mrg_split) 4
+set chain_count(mrg_engine) 8
+set top_layer(mrg_lane) M6
+set top_layer(mrg_split) M6
+set top_layer(mrg_engine) M7
+set slvt_share_limit 28.0
+set channel_depth 5.0                ;# clear space in front of a memory's pin edge
+
+# Pin sides: the first pattern that matches a port gives its edge.
+set pin_sides(mrg_lane) {wr_* E credit* E out_* S * N}
+set pin_sides(mrg_split) {* N}
+set pin_sides(mrg_engine) {axi* N rec* S * W}
+
+# Spans along the edge, in um, for the ports that must sit over a region.
+set pin_spans(mrg_lane) {}
+set pin_spans(mrg_split) {wr0_* {0 151} wr1_* {151 302}}
+set pin_spans(mrg_engine) {
+  axi0_* {231 279} axi1_* {983 1031}
+  rec0_* {40 243} rec1_* {267 470} rec2_* {792 995} rec3_* {1019 1222}
+}
+
+# READ
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram7_64x256.lef
+read_lef $platform_dir/lef/fakeram_256x128.lef
+if {$level eq "mrg_engine"} {
+  foreach partition $partitions {
+    read_lef build/$partition/$partition.lef
+  }
+}
+read_def $def
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDefUnits]
+set failures 0
+
+# A check fails when its list of offenders is not empty, or when it is given as failed.
+proc result {item detail offenders {passed ""}} {
+  global failures
+  if {$passed eq ""} {
+    set passed [expr {![llength $offenders]}]
+  }
+  if {[llength $offenders]} {
+    append detail "; [join [lrange $offenders 0 9] {, }]"
+    if {[llength $offenders] > 10} {
+      append detail " and [expr {[llength $offenders] - 10}] more"
+    }
+  }
+  puts "[expr {$passed ? "PASS" : "FAIL"}] $item: $detail"
+  if {!$passed} {
+    incr failures
+  }
+}
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+proc box_of {shape} {
+  return [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+}
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc inside {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 >= $bx0 && $ay0 >= $by0 && $ax1 <= $bx1 && $ay1 <= $by1}]
+}
+
+proc grow {box margin} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+
+set die [box_of [$block getDieArea]]
+set core [box_of [$block getCoreArea]]
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {[$master getType] ne "CORE_SPACER"} {
+    lappend cells $inst
+  }
+}
+
+# UTILISATION
+if {[info exists utilisation_target($level)]} {
+  set area 0.0
+  foreach inst [concat $macros $cells] {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  lassign $core x0 y0 x1 y1
+  set percent [expr {100.0 * $area / ([um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]])}]
+  set target $utilisation_target($level)
+  result utilisation [format "%.1f%% of the core, target %.0f%% within %.0f point" $percent $target $utilisation_tolerance] {} \
+    [expr {abs($percent - $target) <= $utilisation_tolerance}]
+}
+
+# MACROS
+set memories {}
+foreach inst $macros {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    lappend memories $inst
+  }
+}
+set bad {}
+foreach inst $macros {
+  if {[$inst getOrient] ni {R0 MY MX R180}} {
+    lappend bad "[$inst getName] [$inst getOrient]"
+  }
+}
+result macro_orientation "[llength $macros] macros, each in R0, MY, MX or R180" $bad
+
+# A memory's pins lie on the west edge of its master, which MY and R180 turn east.
+set bad {}
+foreach inst $memories {
+  set box [box_of [$inst getBBox]]
+  lassign $box x0 y0 x1 y1
+  set depth [expr {round($channel_depth * $dbu)}]
+  if {[$inst getOrient] in {R0 MX}} {
+    set front [list [expr {$x0 - $depth}] $y0 $x0 $y1]
+  } else {
+    set front [list $x1 $y0 [expr {$x1 + $depth}] $y1]
+  }
+  set blocked [expr {![inside $front $core]}]
+  foreach other $macros {
+    if {$other ne $inst && [overlaps $front [box_of [$other getBBox]]]} {
+      set blocked 1
+    }
+  }
+  if {$blocked} {
+    lappend bad [$inst getName]
+  }
+}
+result macro_pin_edges "[llength $memories] memories, each with [format %.0f $channel_depth] um free in front of its pins" $bad
+
+# KEEP-OUTS
+set halo [expr {round($macro_halo * $dbu) - 1}]
+set bad {}
+foreach inst $macros {
+  set keep_out [grow [box_of [$inst getBBox]] $halo]
+  set crossing 0
+  foreach row [$block getRows] {
+    if {[overlaps $keep_out [box_of [$row getBBox]]]} {
+      incr crossing
+    }
+  }
+  foreach cell $cells {
+    if {[$cell isPlaced] && [overlaps $keep_out [box_of [$cell getBBox]]]} {
+      incr crossing
+    }
+  }
+  if {$crossing} {
+    lappend bad "[$inst getName] ($crossing rows or cells)"
+  }
+}
+result keep_outs "[format %.2f $macro_halo] um clear of rows and cells around every macro" $bad
+
+# PINS
+proc side_of {box} {
+  global die
+  lassign $box x0 y0 x1 y1
+  lassign $die dx0 dy0 dx1 dy1
+  set gaps [list W [expr {$x0 - $dx0}] E [expr {$dx1 - $x1}] S [expr {$y0 - $dy0}] N [expr {$dy1 - $y1}]]
+  set best {}
+  foreach {side gap} $gaps {
+    if {$best eq {} || $gap < [lindex $best 1]} {
+      set best [list $side $gap]
+    }
+  }
+  return [lindex $best 0]
+}
+
+set wrong_side {}
+set wrong_span {}
+set wrong_layer {}
+set unplaced {}
+set layer_limit [[$tech findLayer $top_layer($level)] getRoutingLevel]
+set by_track {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [$bterm getBPins]
+  if {![llength $pins] || [[lindex $pins 0] getPlacementStatus] eq "NONE"} {
+    lappend unplaced $name
+    continue
+  }
+  set shape [lindex [[lindex $pins 0] getBoxes] 0]
+  set box [box_of $shape]
+  set layer [$shape getTechLayer]
+  set side [side_of $box]
+  foreach {pattern expected} $pin_sides($level) {
+    if {[string match $pattern $name]} {
+      break
+    }
+  }
+  if {$side ne $expected} {
+    lappend wrong_side "$name $side"
+  }
+  foreach {pattern span} $pin_spans($level) {
+    if {[string match $pattern $name]} {
+      lassign $box x0 y0 x1 y1
+      set centre [expr {$side in {N S} ? [um [expr {($x0 + $x1) / 2}]] : [um [expr {($y0 + $y1) / 2}]]}]
+      if {$centre < [lindex $span 0] || $centre > [lindex $span 1]} {
+        lappend wrong_span "$name at [format %.1f $centre]"
+      }
+      break
+    }
+  }
+  if {[$layer getRoutingLevel] > $layer_limit} {
+    lappend wrong_layer "$name [$layer getName]"
+  }
+  lassign $box x0 y0 x1 y1
+  set along [expr {$side in {N S} ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]
+  dict lappend by_track "$side [$layer getName]" $along
+}
+result pins_placed "[llength [$block getBTerms]] ports, each placed" $unplaced
+result pin_sides "every port on its planned edge" $wrong_side
+result pin_spans "ports over their planned regions" $wrong_span
+result pin_layers "pins at or below $top_layer($level)" $wrong_layer
+
+# Two pins on one edge and layer must stand at least a track apart.
+set crowded {}
+dict for {key places} $by_track {
+  set pitch [[$tech findLayer [lindex $key 1]] getPitch]
+  set places [lsort -integer $places]
+  foreach a [lrange $places 0 end-1] b [lrange $places 1 end] {
+    if {$b - $a < $pitch} {
+      lappend crowded "$key at [format %.3f [um $a]]"
+    }
+  }
+}
+result pin_spacing "at most one pin on a track" $crowded
+
+# ROUTING LAYERS
+set kind [expr {$level in $partitions ? "partition" : "top"}]
+set flow_top [lindex [split $routing_layers($kind) -] 1]
+result flow_routing_layers "the flow routes signals on $routing_layers($kind), limit $top_layer($level)" {} [expr {$flow_top eq $top_layer($level)}]
+
+set high {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      set layer [$shape getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $layer_limit} {
+        lappend high "[$net getName] [$layer getName]"
+        break
+      }
+    }
+  }
+}
+result supply_layers "power grid at or below $top_layer($level)" $high
+
+# THRESHOLD FLAVOURS
+set slvt 0
+set logic 0
+foreach inst $cells {
+  set name [[$inst getMaster] getName]
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour] && ![string match TAPCELL* $name]} {
+    incr logic
+    if {$flavour eq "SL"} {
+      incr slvt
+    }
+  }
+}
+set share [expr {$logic ? 100.0 * $slvt / $logic : 0.0}]
+result slvt_share [format "%.1f%% of %d cells, limit %.0f%%" $share $logic $slvt_share_limit] {} [expr {$share <= $slvt_share_limit}]
+
+# SCAN
+set plain {}
+set scan_flops {}
+foreach inst $cells {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^DFF(HQN|LQN|HQ|LQ)x} $name]} {
+    lappend plain [$inst getName]
+  } elseif {[regexp {^SDF[HL]x} $name]} {
+    lappend scan_flops $inst
+  }
+}
+result scan_flops "[llength $scan_flops] scan flip-flops, [llength $plain] plain ones left" $plain [expr {![llength $plain] && [llength $scan_flops]}]
+
+# A chain runs from a scan_in port through SI and QN of each flop, and through the matching scan pins of a partition.
+proc next_stages {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} {
+      lappend found [list flop $inst [[$inst findITerm QN] getNet]]
+    } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+      lappend found [list partition $inst [[$inst findITerm "scan_out\[$bit\]"] getNet]]
+    }
+  }
+  return $found
+}
+
+set lengths {}
+set on_chain {}
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set flops {}
+  set ends ""
+  set visited {}
+  while {$net ne "NULL" && ![dict exists $visited [$net getName]]} {
+    dict set visited [$net getName] 1
+    foreach out [$net getBTerms] {
+      if {[string match scan_out* [$out getName]]} {
+        set ends [$out getName]
+      }
+    }
+    set stages [next_stages $net]
+    if {$ends ne "" || [llength $stages] != 1} {
+      break
+    }
+    lassign [lindex $stages 0] kind inst net
+    if {$kind eq "flop"} {
+      lappend flops [$inst getName]
+    }
+  }
+  if {$ends ne "" && [llength $flops]} {
+    lappend lengths "[$bterm getName] to $ends: [llength $flops]"
+    foreach flop $flops {
+      dict set on_chain $flop 1
+    }
+  }
+}
+set expected $chain_count($level)
+result scan_chains "[llength $lengths] stitched chains, $expected planned" $lengths [expr {[llength $lengths] == $expected}]
+result scan_coverage "[dict size $on_chain] of [llength $scan_flops] scan flip-flops on a chain" {} \
+  [expr {[llength $scan_flops] && [dict size $on_chain] == [llength $scan_flops]}]
+
+puts "floorplan check of $level: $failures failed"
+exit [expr {$failures ? 1 : 0}]
