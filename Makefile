@@ -4,65 +4,74 @@ THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD := build/$(LEVEL)
-SDC ?= constraints/$(LEVEL)_func.sdc
 
-export LEVEL THREADS PLATFORM_DIR SDC
+export THREADS PLATFORM_DIR
+
+.SECONDEXPANSION:
 
 include tools/tools.mk
 -include flow/flow.mk
 
 # DESIGNS
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
-RTL_FILES := $(call design_files,$(LEVEL))
-BLACKBOXES_mrg_engine := mrg_lane mrg_split
-BLACKBOXES := $(BLACKBOXES_$(LEVEL))
-CLOCKS_mrg_engine := clk reg_clk
-CLOCKS := $(or $(CLOCKS_$(LEVEL)),clk)
+blackboxes_mrg_engine := mrg_lane mrg_split
+clocks_mrg_engine := clk reg_clk
+clocks = $(or $(clocks_$(1)),clk)
 
-.PHONY: all synth equiv equiv-gpl early check check-bad-input signoff ci clean $(addprefix synth-,$(LEVELS))
+.PHONY: all synth equiv equiv-gpl early check check-bad-input signoff ci clean
+.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 
 all: synth
 
 # SYNTHESIS
 synth: $(BUILD)/1_synth.v
 
-$(addprefix synth-,$(LEVELS)): synth-%:
-	$(MAKE) synth LEVEL=$*
+$(addprefix synth-,$(LEVELS)): synth-%: build/%/1_synth.v
 
-$(BUILD)/1_synth.v: designs/$(LEVEL).json $(RTL_FILES) $(wildcard constraints/$(LEVEL)_*.sdc) $(SYNTH_SCRIPT)
-	mkdir -p $(BUILD)/logs
-	RESULTS=$(BUILD) REPORTS=$(BUILD)/reports RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" \
-	  $(SYNTH_RUN) > $(BUILD)/logs/1_synth.log 2>&1 || (tail -20 $(BUILD)/logs/1_synth.log; exit 1)
-	cat $(BUILD)/reports/synth_units.txt
+build/%/1_synth.v: designs/%.json $$(call design_files,$$*) $$(wildcard constraints/$$*_*.sdc) $(SYNTH_SCRIPT)
+	mkdir -p build/$*/logs
+	LEVEL=$* SDC=constraints/$*_func.sdc RESULTS=build/$* REPORTS=build/$*/reports \
+	  RTL_FILES="$(call design_files,$*)" BLACKBOXES="$(blackboxes_$*)" \
+	  $(SYNTH_RUN) > build/$*/logs/1_synth.log 2>&1 || (tail -20 build/$*/logs/1_synth.log; exit 1)
+	cat build/$*/reports/synth_units.txt
 
 # EQUIVALENCE
-equiv: $(BUILD)/equiv/synth.pass
+# The synthesised netlist, and the netlist that global placement leaves, are each proved equal to the RTL.
+equiv: equiv-$(LEVEL)
 
-$(BUILD)/equiv/synth.pass: $(BUILD)/1_synth.v
-	RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" CLOCKS="$(CLOCKS)" HINTS=$(BUILD)/synth/hints \
-	  $(EQUIV_RUN) $(LEVEL) $< $(BUILD)/equiv/synth
+$(addprefix equiv-,$(LEVELS)): equiv-%: build/%/equiv/synth.pass
+
+equiv-gpl: build/$(LEVEL)/equiv/gpl.pass
+
+build/%/7_gpl.v: build/%/7_gpl.odb checks/write_netlist.tcl
+	ODB=$< NETLIST=$@ $(PNR_RUN) checks/write_netlist.tcl > build/$*/logs/7_gpl_netlist.log 2>&1
+
+build/%/equiv/synth.pass: build/%/1_synth.v tools/equiv.sh tools/equiv.yaml
+	RTL_FILES="$(call design_files,$*)" BLACKBOXES="$(blackboxes_$*)" CLOCKS="$(call clocks,$*)" \
+	  HINTS=build/$*/synth/hints $(EQUIV_RUN) $* $< build/$*/equiv/synth
 	touch $@
 
-equiv-gpl: $(BUILD)/equiv/gpl.pass
-
-$(BUILD)/7_gpl.v: $(BUILD)/7_gpl.odb checks/write_netlist.tcl
-	ODB=$< NETLIST=$@ $(PNR_RUN) checks/write_netlist.tcl > $(BUILD)/logs/7_gpl_netlist.log 2>&1
-
-$(BUILD)/equiv/gpl.pass: $(BUILD)/7_gpl.v $(BUILD)/1_synth.v
-	RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" CLOCKS="$(CLOCKS)" HINTS=$(BUILD)/synth/hints \
-	  $(EQUIV_RUN) $(LEVEL) $< $(BUILD)/equiv/gpl
+build/%/equiv/gpl.pass: build/%/7_gpl.v build/%/1_synth.v tools/equiv.sh tools/equiv.yaml
+	RTL_FILES="$(call design_files,$*)" BLACKBOXES="$(blackboxes_$*)" CLOCKS="$(call clocks,$*)" \
+	  HINTS=build/$*/synth/hints $(EQUIV_RUN) $* $< build/$*/equiv/gpl
 	touch $@
 
 # CHECKS
+# The early sign-off run holds a level's constraints to its limits, on a placed DEF where there is one.
 EARLY_INPUT ?= $(BUILD)/1_synth.v
 
-early: $(EARLY_INPUT)
-	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT)
+early:
+	$(MAKE) early-$(LEVEL) EARLY_INPUT_$(LEVEL)=$(EARLY_INPUT)
 
-check: $(BUILD)/$(LEVEL).def
+$(addprefix early-,$(LEVELS)): early-%: $$(or $$(EARLY_INPUT_$$*),build/$$*/1_synth.v)
+	signoff run signoff/$*.toml --early $<
+
+CHECK_DEF ?= $(BUILD)/$(LEVEL).def
+
+check: $(CHECK_DEF)
 	mkdir -p $(BUILD)/reports
-	DEF=$< $(PNR_RUN) checks/floorplan.tcl > $(BUILD)/reports/floorplan_check.txt 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL|floorplan)" $(BUILD)/reports/floorplan_check.txt; exit $$status
+	LEVEL=$(LEVEL) DEF=$< $(PNR_RUN) checks/floorplan.tcl > $(BUILD)/reports/floorplan_check.txt 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|floorplan)|Error" $(BUILD)/reports/floorplan_check.txt; exit $$status
 
 # The kept bad floorplan must be refused, or the check has stopped looking.
 check-bad-input:
@@ -71,6 +80,7 @@ check-bad-input:
 	grep -E "^(FAIL|floorplan)" build/checks/bad_lane_floorplan.txt
 
 # SIGN-OFF
+# The partitions are signed off first, since the top reads their runs.
 signoff:
 	$(MAKE) synth-mrg_lane synth-mrg_split synth-mrg_engine
 	signoff run signoff/mrg_lane.toml

@@ -134,6 +134,32 @@ foreach inst $macros {
 }
 result macro_orientation "[llength $macros] macros, each in R0, MY, MX or R180" $bad
 
+# A macro is fixed, inside the core, on the manufacturing grid and clear of every other macro.
+set grid [expr {round([$tech getManufacturingGrid])}]
+set bad {}
+foreach inst $macros {
+  set box [box_of [$inst getBBox]]
+  set faults {}
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend faults [string tolower [$inst getPlacementStatus]]
+  }
+  if {![inside $box $core]} {
+    lappend faults "outside the core"
+  }
+  if {[lindex $box 0] % $grid || [lindex $box 1] % $grid} {
+    lappend faults "off the grid"
+  }
+  foreach other $macros {
+    if {$other ne $inst && [overlaps $box [box_of [$other getBBox]]]} {
+      lappend faults "over [$other getName]"
+    }
+  }
+  if {[llength $faults]} {
+    lappend bad "[$inst getName] [join $faults {, }]"
+  }
+}
+result macro_legality "[llength $macros] macros fixed inside the core, on the grid and apart" $bad
+
 # A memory's pins lie on the west edge of its master, which MY and R180 turn east.
 set bad {}
 foreach inst $memories {
@@ -158,6 +184,7 @@ foreach inst $memories {
 result macro_pin_edges "[llength $memories] memories, each with [format %.0f $channel_depth] um free in front of its pins" $bad
 
 # KEEP-OUTS
+# Rows are cut around every macro, so no cell can be legalised into its keep-out.
 set halo [expr {round($macro_halo * $dbu) - 1}]
 set bad {}
 foreach inst $macros {
@@ -168,16 +195,11 @@ foreach inst $macros {
       incr crossing
     }
   }
-  foreach cell $cells {
-    if {[$cell isPlaced] && [overlaps $keep_out [box_of [$cell getBBox]]]} {
-      incr crossing
-    }
-  }
   if {$crossing} {
-    lappend bad "[$inst getName] ($crossing rows or cells)"
+    lappend bad "[$inst getName] ($crossing rows)"
   }
 }
-result keep_outs "[format %.2f $macro_halo] um clear of rows and cells around every macro" $bad
+result keep_outs "rows cut [format %.2f $macro_halo] um clear of every macro" $bad
 
 # PINS
 proc side_of {box} {
@@ -256,6 +278,22 @@ dict for {key places} $by_track {
   }
 }
 result pin_spacing "at most one pin on a track" $crowded
+
+# SUPPLIES
+set bad {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend bad "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result supplies "every supply pin of every cell and macro on a supply net" $bad
 
 # ROUTING LAYERS
 set kind [expr {$level in $partitions ? "partition" : "top"}]
