@@ -121,7 +121,8 @@ print_unit $channel $usage $top 1 [flat_count $usage $top cells] [flat_count $us
 
 # THRESHOLD FLAVOURS
 set flavours {R 0 L 0 SL 0}
-dict for {master count} [dict get $usage "" masters] {
+set flat [expr {[dict exists $usage ""] ? "" : $top}]
+dict for {master count} [dict get $usage $flat masters] {
   regexp {_ASAP7_75t_(\w+)$} $master -> flavour
   dict incr flavours $flavour $count
 }
