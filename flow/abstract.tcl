@@ -12,9 +12,14 @@ if {![info exists ::env(CORNER)]} {
 set corner $::env(CORNER)
 read_libraries [list $corner]
 read_db $build_dir/9_repair.odb
-read_constraints
 
-# The top's own drivers time the partition's inputs, so the view is written with ideal input drive.
-set_drive 0 [all_inputs]
+# The top's own cells drive the partition's inputs, so the view must not count the constraints' driver
+# into its arcs. set_driving_cell is skipped while they are read.
+rename set_driving_cell set_driving_cell_skipped
+proc set_driving_cell {args} {}
+read_constraints
+rename set_driving_cell {}
+rename set_driving_cell_skipped set_driving_cell
+
 estimate_parasitics -placement
 write_timing_model -corner $corner -library_name ${level}_$corner $build_dir/${level}_$corner.lib

@@ -141,7 +141,7 @@ switch $level {
     # STRIP
     # Slots are cut on a pitch of whole sites and M3 and M5 tracks.
     set pitch 0.432
-    set width $core_margin
+    set width 0.0
     set slots {}
     foreach {name kind orientation} $strip {
       if {[string is double $kind]} {
@@ -152,7 +152,8 @@ switch $level {
       lappend slots [list $name $kind $orientation $width $slot_width]
       set width [expr {$width + $slot_width}]
     }
-    set width [expr {$width + $core_margin}]
+    # The east lane sits inside the core, with room for its mirror shift.
+    set width [snap_up [expr {$width + $core_margin + 0.024}] $site_width]
     set partition_height [lindex $die_size(mrg_lane) 1]
     set partition_y [snap_up $top_south_band 2.16]
     set height [snap [expr {$partition_y + $partition_height + $top_north_band + $row_height}] $row_height]

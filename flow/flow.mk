@@ -1,6 +1,9 @@
 # PHYSICAL STAGES
 # Every stage of a level reads the checkpoint of the stage before and writes its own under build/LEVEL/.
 
+# The including Makefile keeps its own default goal.
+flow_default_goal := $(.DEFAULT_GOAL)
+
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -53,6 +56,7 @@ build/%/9_repair.odb: build/%/8_dpl.odb flow/repair.tcl $(FLOW_SETUP) $$(call fl
 
 build/%/7_gpl.def: build/%/7_gpl.odb ;
 build/%/9_repair.def: build/%/9_repair.odb ;
+$(foreach level,$(PARTITIONS) mrg_engine,$(eval build/$(level)/$(level).def: build/$(level)/9_repair.odb ;))
 
 # PICTURES
 build/%/reports/placed.png: build/%/9_repair.def flow/image.tcl
@@ -86,3 +90,5 @@ place-%: build/%/9_repair.odb build/%/reports/placed.png ;
 views-%: $$(addprefix build/$$*/$$*,.lef _slow.lib _fast.lib) ;
 
 place: place-mrg_lane place-mrg_split place-mrg_engine
+
+.DEFAULT_GOAL := $(flow_default_goal)

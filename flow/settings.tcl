@@ -43,7 +43,7 @@ set hold_strip_width 6.0
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # PINS
-set pin_layers_horizontal(partition) {M4 M6}
+set pin_layers_horizontal(partition) {M4}
 set pin_layers_vertical(partition)   {M5}
 set pin_layers_horizontal(top)       {M4 M6}
 set pin_layers_vertical(top)         {M5 M7}
