@@ -18,17 +18,17 @@ Testbench runs are named by their plusarg. Rows whose check comes from a later s
      - Eight runs, boundary at rank 4,096. The fences of runs 1 to 7 are the same whether their records 513 to 575 hold keys 9,100 to 9,603 (set A) or 20,000 to 20,503 (set B), yet run 0's co-rank is 64 in A and 505 in B. One bracketing block per run cannot serve both, and lane 0 emits keys above lane 1's. A key with 192 versions gives fences K, K, K.
      - high
      - The record search repeats, loading for each run not yet exact the block that its latest bounds point to, until all positions are exact. The plan bounds the passes. A run's bracketing block holds its last record below the boundary.
-     - `+test=fences`: sets A and B, a key with more than 64 versions across blocks and a lane boundary, hidden block-0 contents of runs 2 to 7 moving run 0 by up to 7 x 63 records
+     - `+test=directed`: sets A and B, a key with more than 64 versions across blocks and a lane boundary, hidden block-0 contents of runs 2 to 7 moving run 0 by up to 7 x 63 records
    * - DR-2
      - Ranks 4,095 and 4,096 hold (K, sequence 7) from run 0 and from run 1. On key and sequence alone no co-rank sums to 4,096, or run 1's copy lands in lane 0 and run 0's is dropped.
      - medium
      - The order is key, inverted sequence, run index, both in the tree (the lower input wins ties) and in the split search.
-     - `+test=fences`: equal key and sequence in two runs on a lane boundary and on a round boundary
+     - `+test=directed`: equal key and sequence in two runs on a lane boundary and on a round boundary
    * - DR-3
      - A co-rank on the first record of the loaded block leaves the record below the boundary unfetched, but the straddle test needs its key.
      - medium
      - The bracketing block is the one holding the last record below the boundary. The first record above is then in it, or is the next block's first record, whose key is that block's fence.
-     - `+test=fences`: every boundary on a block edge with keys straddling it. `+test=workload` also has every boundary on a block edge.
+     - `+test=directed`: every boundary on a block edge with keys straddling it. `+test=workload` also has every boundary on a block edge.
    * - DR-4
      - About 400 reads are in flight per port when `rst_n` pulses alone. A job started in the first cycle after release reuses the buffer IDs, and beats of the old job land as its records.
      - high
@@ -43,7 +43,7 @@ Testbench runs are named by their plusarg. Rows whose check comes from a later s
      - `rec0_ready` falls while record 100 is presented. A ready that reaches only a flop lets the output register load record 101, and record 100 is lost. On the address channel a read is lost and its buffer hangs.
      - medium
      - A ready input may drive the load enable of its own interface's output register through a buffer tree and a mux, within the port budget (633 ps for a stream, 578 ps for a read port).
-     - `+test=random` and `+test=reorder`: random back-pressure and `arready`, every record checked once. Timing of these paths at the port budgets in the first placed top.
+     - `+test=random` (two seeds) and `+test=reorder`: random back-pressure and `arready`, every record checked once. Timing of these paths at the port budgets in the first placed top.
    * - DR-7
      - Port 0 issues reads for lanes 0, 1, 0, 1 in cycles 0 to 3, and the slave returns both lane 0 beats in cycles 400 and 401. Lane 0 takes one record per cycle, and a registered `rready` cannot stop the second beat.
      - high

@@ -94,7 +94,7 @@ Sizes
 The estimates count the cells of the synthesized netlist.
 
 =========  ===========================  ==========  ==========================
-Level      Unit                         Instances   Cells, estimate
+Level      Unit                         Copies      Cells, estimate
 =========  ===========================  ==========  ==========================
 lane       run buffer control           1           1,500
 lane       leaves                       1           5,500
