@@ -89,7 +89,7 @@ When a START is taken, the job registers are copied into the core, BUSY is set a
 Read ports
 ----------
 
-Each read port is an AXI4 read-only manager with 512-bit data, on `clk`, reset by `rst_n`. Every request is a single beat: `arlen` = 0, `arsize` = 6 (64 bytes) and `arburst` = 1 (INCR), at a 64-byte aligned address. Record beats carry records 2j and 2j+1 of a run, at the run's base address plus 64j. Fence beats carry fences 4j to 4j+3, at the fence table address plus 64j. A beat may hold records or fences that the job does not use, which are ignored.
+Each read port is an AXI4 read-only manager with 512-bit data, on `clk`, reset by `rst_n`. Every request is a single beat: `arlen` = 0, `arsize` = 6 (64 bytes) and `arburst` = 1 (INCR), at a 64-byte aligned address. Record beats carry records 2j and 2j+1 of a run, at the run's base address plus 64j. Fence beats carry fences 4j to 4j+3, at the fence table address plus 64j, fence 4j+i in bytes 16i to 16i+15 with its key byte 0 first, as the table holds them in memory. A beat may hold records or fences that the job does not use, which are ignored.
 
 The slave must return `rid` equal to the request's `arid` and keep the order of responses that share an ID. Responses with different IDs may return in any order and with any gaps. Which port fetches a given address, the order of requests and the ID values are not specified. At most one request is issued per port per cycle. `rlast` is ignored (every response is one beat).
 
