@@ -3,9 +3,9 @@ create_clock -name clk -period 1111 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 
 # MODE
-# Functional mode: the flip-flops never take their scan inputs.
+# No flip-flop takes its scan input in functional mode.
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode: the reset synchronisers drive the logic.
+# The reset synchronisers drive the logic in functional mode.
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/mrg_engine_ports.sdc

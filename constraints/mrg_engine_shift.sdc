@@ -3,9 +3,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 
 # MODE
-# Shift mode: every scan flip-flop takes its scan input.
+# Every scan flip-flop takes its scan input while the chains shift.
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode: the raw resets bypass the synchronisers, as the tester drives them.
+# In test mode the raw resets bypass the synchronisers, so that the tester drives them.
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/mrg_engine_ports.sdc

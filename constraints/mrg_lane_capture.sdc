@@ -2,9 +2,9 @@
 create_clock -name clk -period 10000 [get_ports clk]
 
 # MODE
-# Capture mode: the flip-flops take their functional inputs.
+# The flip-flops take their functional inputs in the capture cycle.
 set_case_analysis 0 [get_ports scan_en]
-# Capture mode: the raw reset bypasses the synchroniser, as the tester drives it.
+# In test mode the raw reset bypasses the synchroniser, so that the tester drives it.
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/mrg_lane_ports.sdc

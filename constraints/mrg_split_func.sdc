@@ -2,9 +2,9 @@
 create_clock -name clk -period 1111 [get_ports clk]
 
 # MODE
-# Functional mode: the flip-flops never take their scan inputs.
+# No flip-flop takes its scan input in functional mode.
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode: the reset synchroniser drives the logic.
+# The reset synchroniser drives the logic in functional mode.
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/mrg_split_ports.sdc
