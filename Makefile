@@ -80,12 +80,15 @@ check-bad-input:
 	grep -E "^(FAIL|floorplan)" build/checks/bad_lane_floorplan.txt
 
 # SIGN-OFF
-# The partitions are signed off first, since the top reads their runs.
+# Every level is built, then checked: the partitions first, since the top reads their runs.
 signoff:
-	$(MAKE) synth-mrg_lane synth-mrg_split synth-mrg_engine
-	signoff run signoff/mrg_lane.toml
-	signoff run signoff/mrg_split.toml
-	signoff run signoff/mrg_engine.toml
+	$(MAKE) synth-mrg_lane synth-mrg_split synth-mrg_engine place
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) check LEVEL=$$level || status=1; \
+	  signoff run signoff/$$level.toml || status=1; \
+	done; \
+	exit $$status
 
 ci:
 	bash .ci/run
