@@ -185,10 +185,11 @@ switch $level {
     }
 
     # KEEP-OUTS
-    # The plain channels carry wires only.
+    # The plain channels carry wires and their repeaters only. A hard blockage would also hold the taps
+    # of their rows, which then fail the placement check.
     foreach name [array names region plain_*] {
       lassign $region($name) x0 y0 x1 y1
-      create_blockage -region [list $x0 $y0 $x1 $y1]
+      create_blockage -region [list $x0 $y0 $x1 $y1] -soft
     }
     # The far lanes take their clock last, so room for hold buffers is kept in the bands beside them.
     set lane_slots [lsort [array names region lane*]]
