@@ -135,8 +135,10 @@ proc report_stage {stage {placed 1}} {
     tee -file $report -append [list puts "$label: [string trim $value] ps"]
   }
   tee -file $report -append -quiet {report_checks -path_delay max -scenes slow -group_path_count 20 -format end}
-  tee -file $report -append -quiet {report_checks -path_delay max -scenes slow -group_path_count 5 \
-    -endpoint_path_count 1 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1}
+  foreach clock [all_clocks] {
+    tee -file $report -append -quiet [list report_checks -path_delay max -scenes slow -path_group [get_name $clock] \
+      -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1]
+  }
   tee -file $report -append -quiet {report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1}
   tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 }
