@@ -88,9 +88,9 @@ proc flat_count {usage module key} {
   return $total
 }
 
-# Copies of one module that synthesis built apart (name$1, name$2) are counted as one unit.
-proc print_unit {channel usage module count cells macros depth} {
-  puts $channel [format "%-40s %9d %12d %12d %7d" "[string repeat {  } $depth]$module" $count \
+# Copies of one module that synthesis built apart (name$1) or by parameters (name__1a2b3c4d) count as one unit.
+proc print_unit {channel usage module label count cells macros depth} {
+  puts $channel [format "%-40s %9d %12d %12d %7d" "[string repeat {  } $depth]$label" $count \
     [expr {$cells / $count}] $cells $macros]
   if {![dict exists $usage $module]} {
     return
@@ -100,7 +100,7 @@ proc print_unit {channel usage module count cells macros depth} {
   set macros {}
   set first {}
   dict for {child number} [dict get $usage $module children] {
-    set base [regsub {\$\d+$} $child ""]
+    set base [regsub {(__[0-9a-f]{8})?(\$\d+)?$} $child ""]
     dict incr instances $base $number
     dict incr cells $base [expr {$number * [flat_count $usage $child cells]}]
     dict incr macros $base [expr {$number * [flat_count $usage $child macros]}]
@@ -109,7 +109,7 @@ proc print_unit {channel usage module count cells macros depth} {
     }
   }
   dict for {base child} $first {
-    print_unit $channel $usage $child [dict get $instances $base] [dict get $cells $base] [dict get $macros $base] \
+    print_unit $channel $usage $child $base [dict get $instances $base] [dict get $cells $base] [dict get $macros $base] \
       [expr {$depth + 1}]
   }
 }
@@ -117,7 +117,7 @@ proc print_unit {channel usage module count cells macros depth} {
 set usage [parse_usage $reports/synth_cells.txt]
 set channel [open $reports/synth_units.txt w]
 puts $channel [format "%-40s %9s %12s %12s %7s" unit instances "cells each" cells macros]
-print_unit $channel $usage $top 1 [flat_count $usage $top cells] [flat_count $usage $top macros] 0
+print_unit $channel $usage $top $top 1 [flat_count $usage $top cells] [flat_count $usage $top macros] 0
 
 # THRESHOLD FLAVOURS
 set flavours {R 0 L 0 SL 0}
