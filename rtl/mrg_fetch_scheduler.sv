@@ -1,0 +1,760 @@
+// Fetch scheduler of one read port: fence loads, bracketing blocks and the run buffers of two lanes.
+module mrg_fetch_scheduler
+  import mrg_pkg::*;
+#(
+  parameter int PORT = 0                   // 0: lanes 0-1 and split runs 0-3, 1: lanes 2-3 and runs 4-7
+) (
+  input  logic                                           clk,
+  input  logic                                           reset_n,
+  input  logic                                           scan_en,
+
+  // JOB, COPIED AT job_load
+  input  logic                                           job_load,
+  input  logic [FAN_IN-1:0][33:0]                        job_base,
+  input  logic [FAN_IN/2-1:0][33:0]                      job_fence,
+  input  logic [FAN_IN/2-1:0][LENGTH_BITS-1:0]           job_length,
+
+  // SEGMENTS OF THE TWO LANES
+  input  logic                                           segment_valid,
+  input  logic                                           segment_side,      // 0: lane 2*PORT, 1: lane 2*PORT+1
+  input  logic [FAN_IN-1:0][LENGTH_BITS-1:0]             segment_start,
+  input  logic [FAN_IN-1:0][SEGMENT_COUNT_BITS-1:0]      segment_count,
+
+  // BRACKETING BLOCK REQUESTS
+  input  logic                                           bracket_valid,
+  input  logic [1:0]                                     bracket_run,
+  input  logic [7:0]                                     bracket_block,
+
+  // RUN BUFFER CREDITS
+  input  logic [1:0][FAN_IN-1:0]                         lane_credit,
+
+  // READ ADDRESS CHANNEL
+  output logic                                           arvalid,
+  input  logic                                           arready,
+  output logic [39:0]                                    araddr,
+  output logic [5:0]                                     arid,
+
+  // LANDING
+  input  logic                                           land_valid,
+  input  logic [5:0]                                     land_id,
+  input  logic                                           land_error,
+  output logic [3:0]                                     land_mask,
+  output logic [7:0]                                     land_address,
+
+  output logic                                           error_valid,
+  output logic [39:0]                                    error_address,
+  output logic                                           idle
+);
+
+  localparam int HALF = FAN_IN / 2;
+  localparam int HALF_BITS = $clog2(HALF);
+  localparam int BEAT_BITS = LENGTH_BITS - 2;      // 64-byte beats of a run: 0 to 8,191
+  localparam int TABLE_BITS = RUN_BITS + 1;        // record bases, then fence tables
+  localparam int CREDIT_BITS = $clog2(BUFFER_RECORDS) + 1;
+
+  // Read IDs. Each names one destination, and a destination's beats must
+  // come back in order.
+  //   00 s rrr : run buffer of run r in lane 2*PORT+s
+  //   01 00 qq : bracketing block of split run HALF*PORT+q
+  //   01 01 qq : fence table of split run HALF*PORT+q
+  localparam logic [1:0] ID_LANE = 2'b00;
+  localparam logic [3:0] ID_BRACKET = 4'b0100;
+  localparam logic [3:0] ID_FENCE = 4'b0101;
+
+  // JOB COPY
+  logic                                  job_clk;
+  logic [FAN_IN-1:0][33:0]               base;
+  logic [HALF-1:0][33:0]                 fence;
+  logic [HALF-1:0][LENGTH_BITS-1:0]      length;
+
+  mrg_clock_gate u_job_gate (
+    .clk        (clk),
+    .enable     (job_load),
+    .test_enable(scan_en),
+    .gated_clk  (job_clk)
+  );
+
+  // The register side holds these values until the core has acknowledged the
+  // start, so the copy takes them straight across.
+  always_ff @(posedge job_clk) begin
+    base <= job_base;
+    fence <= job_fence;
+    length <= job_length;
+  end
+
+  function automatic logic [33:0] table_base(input logic [TABLE_BITS-1:0] index,
+                                             input logic [FAN_IN-1:0][33:0] bases,
+                                             input logic [HALF-1:0][33:0] fences);
+    if (index[TABLE_BITS-1]) begin
+      return fences[index[HALF_BITS-1:0]];
+    end
+    return bases[index[RUN_BITS-1:0]];
+  endfunction
+
+  // CREDIT CAPTURE
+  logic [1:0][FAN_IN-1:0] credit_in;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credit_in <= '0;
+    end else begin
+      credit_in <= lane_credit;
+    end
+  end
+
+  // SEGMENT TABLES
+  // Each lane has two segment slots. Every run walks them in order twice,
+  // once to issue its range and once to land it, and a slot is freed when
+  // all runs have landed their ranges from it. The job controller sends at
+  // most two segments to a lane ahead of the last one emitted, so a free
+  // slot is always waiting.
+  logic [1:0][1:0]                                   slot_valid;
+  logic [1:0]                                        write_slot;
+  logic [1:0][1:0]                                   slot_load;
+  logic [1:0][1:0]                                   slot_free;
+  logic [1:0][1:0][FAN_IN-1:0][BEAT_BITS-1:0]        first_beat;
+  logic [1:0][1:0][FAN_IN-1:0][BEAT_BITS-1:0]        last_beat;
+  logic [1:0][1:0][FAN_IN-1:0]                       skip_first;    // the range starts on an odd record
+  logic [1:0][1:0][FAN_IN-1:0]                       skip_last;     // the range ends on an even record
+  logic [1:0][1:0][FAN_IN-1:0]                       nonempty;
+  logic [FAN_IN-1:0][LENGTH_BITS-1:0]                range_end;
+  logic [FAN_IN-1:0][LENGTH_BITS-1:0]                range_last;
+
+  for (genvar r = 0; r < FAN_IN; r++) begin : g_range
+    assign range_end[r] = segment_start[r] + LENGTH_BITS'(segment_count[r]);
+    assign range_last[r] = range_end[r] - 1'b1;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_side_table
+    for (genvar w = 0; w < 2; w++) begin : g_slot
+      logic slot_clk;
+
+      assign slot_load[s][w] = segment_valid && segment_side == 1'(s) && write_slot[s] == 1'(w);
+
+      mrg_clock_gate u_slot_gate (
+        .clk        (clk),
+        .enable     (slot_load[s][w]),
+        .test_enable(scan_en),
+        .gated_clk  (slot_clk)
+      );
+
+      logic [FAN_IN-1:0][BEAT_BITS-1:0] slot_first_beat;
+      logic [FAN_IN-1:0][BEAT_BITS-1:0] slot_last_beat;
+      logic [FAN_IN-1:0]                slot_skip_first;
+      logic [FAN_IN-1:0]                slot_skip_last;
+      logic [FAN_IN-1:0]                slot_nonempty;
+
+      always_ff @(posedge slot_clk) begin
+        for (int r = 0; r < FAN_IN; r++) begin
+          slot_first_beat[r] <= segment_start[r][BEAT_BITS:1];
+          slot_last_beat[r] <= range_last[r][BEAT_BITS:1];
+          slot_skip_first[r] <= segment_start[r][0];
+          slot_skip_last[r] <= range_end[r][0];
+          slot_nonempty[r] <= segment_count[r] != '0;
+        end
+      end
+
+      assign first_beat[s][w] = slot_first_beat;
+      assign last_beat[s][w] = slot_last_beat;
+      assign skip_first[s][w] = slot_skip_first;
+      assign skip_last[s][w] = slot_skip_last;
+      assign nonempty[s][w] = slot_nonempty;
+    end
+  end
+
+  // RUN STATE
+  logic [1:0][FAN_IN-1:0][1:0]             issue_unpassed;   // per slot: range not yet entered
+  logic [1:0][FAN_IN-1:0]                  issue_slot;
+  logic [1:0][FAN_IN-1:0]                  issue_busy;
+  logic [1:0][FAN_IN-1:0]                  issue_first;
+  logic [1:0][FAN_IN-1:0][BEAT_BITS-1:0]   issue_cursor;
+  logic [1:0][FAN_IN-1:0][CREDIT_BITS-1:0] credits;
+  logic [1:0][FAN_IN-1:0]                  eligible;
+  logic [1:0][FAN_IN-1:0][1:0]             cost;
+  logic [1:0][FAN_IN-1:0]                  issue_last;
+  logic [1:0][FAN_IN-1:0][1:0]             land_unpassed;
+  logic [1:0][FAN_IN-1:0]                  land_slot;
+  logic [1:0][FAN_IN-1:0]                  land_busy;
+  logic [1:0][FAN_IN-1:0]                  land_first;
+  logic [1:0][FAN_IN-1:0][BEAT_BITS-1:0]   land_cursor;
+  logic [1:0][FAN_IN-1:0]                  land_at_last;
+  logic [1:0][FAN_IN-1:0][1:0]             lane_mask;
+  logic [1:0][FAN_IN-1:0]                  lane_pick;
+  logic [1:0][FAN_IN-1:0]                  lane_land;
+
+  // LANDING DECODE
+  logic                   land_lane;
+  logic                   land_bracket;
+  logic                   land_fence;
+  logic                   land_side;
+  logic [RUN_BITS-1:0]    land_run;
+  logic [1:0]             land_half_run;
+
+  assign land_lane = land_id[5:4] == ID_LANE;
+  assign land_bracket = land_id[5:2] == ID_BRACKET;
+  assign land_fence = land_id[5:2] == ID_FENCE;
+  assign land_side = land_id[3];
+  assign land_run = land_id[RUN_BITS-1:0];
+  assign land_half_run = land_id[1:0];
+
+  for (genvar s = 0; s < 2; s++) begin : g_side
+    for (genvar r = 0; r < FAN_IN; r++) begin : g_run
+      logic issue_enter;
+      logic land_enter;
+      logic issue_at_last;
+      logic [1:0] issue_cost;
+      logic land_next;
+
+      // issue
+      assign issue_at_last = issue_cursor[s][r] == last_beat[s][issue_slot[s][r]][r];
+      assign issue_cost = 2'd2 - 2'(issue_first[s][r] && skip_first[s][issue_slot[s][r]][r])
+                               - 2'(issue_at_last && skip_last[s][issue_slot[s][r]][r]);
+      assign issue_enter = !issue_busy[s][r] && issue_unpassed[s][r][issue_slot[s][r]];
+
+      // land
+      assign land_at_last[s][r] = land_cursor[s][r] == last_beat[s][land_slot[s][r]][r];
+      assign lane_mask[s][r] = {!(land_at_last[s][r] && skip_last[s][land_slot[s][r]][r]),
+                                !(land_first[s][r] && skip_first[s][land_slot[s][r]][r])};
+      assign lane_land[s][r] = land_valid && land_lane && land_side == 1'(s) && land_run == RUN_BITS'(r)
+                             && land_busy[s][r];
+      assign land_enter = !land_busy[s][r] && land_unpassed[s][r][land_slot[s][r]];
+      assign land_next = !land_slot[s][r];
+
+      // Eligibility is registered. A run picked in one cycle is seen again
+      // only two cycles later, because its lane is never picked twice in a row.
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          eligible[s][r] <= 1'b0;
+        end else begin
+          eligible[s][r] <= issue_busy[s][r] && credits[s][r] >= CREDIT_BITS'(issue_cost);
+        end
+        cost[s][r] <= issue_cost;
+        issue_last[s][r] <= issue_at_last;
+      end
+
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          issue_unpassed[s][r] <= '0;
+          issue_slot[s][r] <= 1'b0;
+          issue_busy[s][r] <= 1'b0;
+          issue_first[s][r] <= 1'b0;
+          credits[s][r] <= CREDIT_BITS'(BUFFER_RECORDS);
+          land_unpassed[s][r] <= '0;
+          land_slot[s][r] <= 1'b0;
+          land_busy[s][r] <= 1'b0;
+          land_first[s][r] <= 1'b0;
+        end else begin
+          credits[s][r] <= credits[s][r] + CREDIT_BITS'(credit_in[s][r])
+                         - (lane_pick[s][r] ? CREDIT_BITS'(cost[s][r]) : '0);
+
+          // issue walk
+          for (int w = 0; w < 2; w++) begin
+            if (slot_load[s][w]) begin
+              issue_unpassed[s][r][w] <= 1'b1;
+            end
+          end
+          if (lane_pick[s][r]) begin
+            issue_cursor[s][r] <= issue_cursor[s][r] + 1'b1;
+            issue_first[s][r] <= 1'b0;
+            if (issue_last[s][r]) begin
+              issue_busy[s][r] <= 1'b0;
+              issue_slot[s][r] <= !issue_slot[s][r];
+            end
+          end else if (issue_enter) begin
+            issue_unpassed[s][r][issue_slot[s][r]] <= 1'b0;
+            if (nonempty[s][issue_slot[s][r]][r]) begin
+              issue_busy[s][r] <= 1'b1;
+              issue_first[s][r] <= 1'b1;
+              issue_cursor[s][r] <= first_beat[s][issue_slot[s][r]][r];
+            end else begin
+              issue_slot[s][r] <= !issue_slot[s][r];
+            end
+          end
+
+          // land walk
+          // After the last beat of a range the next range is entered at once,
+          // because its first beat may land in the very next cycle.
+          for (int w = 0; w < 2; w++) begin
+            if (slot_load[s][w]) begin
+              land_unpassed[s][r][w] <= 1'b1;
+            end
+          end
+          if (lane_land[s][r]) begin
+            land_first[s][r] <= 1'b0;
+            if (!land_at_last[s][r]) begin
+              land_cursor[s][r] <= land_cursor[s][r] + 1'b1;
+            end else if (land_unpassed[s][r][land_next]) begin
+              land_unpassed[s][r][land_next] <= 1'b0;
+              if (nonempty[s][land_next][r]) begin
+                land_slot[s][r] <= land_next;
+                land_first[s][r] <= 1'b1;
+                land_cursor[s][r] <= first_beat[s][land_next][r];
+              end else begin
+                land_busy[s][r] <= 1'b0;
+              end
+            end else begin
+              land_busy[s][r] <= 1'b0;
+              land_slot[s][r] <= land_next;
+            end
+          end else if (land_enter) begin
+            land_unpassed[s][r][land_slot[s][r]] <= 1'b0;
+            if (nonempty[s][land_slot[s][r]][r]) begin
+              land_busy[s][r] <= 1'b1;
+              land_first[s][r] <= 1'b1;
+              land_cursor[s][r] <= first_beat[s][land_slot[s][r]][r];
+            end else begin
+              land_slot[s][r] <= land_next;
+            end
+          end
+        end
+      end
+
+      no_credit_overflow : assert property (@(posedge clk) disable iff (!reset_n)
+        !(credit_in[s][r] && credits[s][r] == CREDIT_BITS'(BUFFER_RECORDS)));
+      no_stray_beat : assert property (@(posedge clk) disable iff (!reset_n)
+        !(land_valid && land_lane && land_side == 1'(s) && land_run == RUN_BITS'(r) && !land_busy[s][r]));
+    end
+
+    // slots
+    for (genvar w = 0; w < 2; w++) begin : g_slot_state
+      logic [FAN_IN-1:0] run_clear;
+
+      for (genvar r = 0; r < FAN_IN; r++) begin : g_run
+        assign run_clear[r] = !issue_unpassed[s][r][w] && !land_unpassed[s][r][w]
+                            && !(issue_busy[s][r] && issue_slot[s][r] == 1'(w))
+                            && !(land_busy[s][r] && land_slot[s][r] == 1'(w));
+      end
+
+      assign slot_free[s][w] = slot_valid[s][w] && &run_clear;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        slot_valid[s] <= '0;
+        write_slot[s] <= 1'b0;
+      end else begin
+        for (int w = 0; w < 2; w++) begin
+          if (slot_load[s][w]) begin
+            slot_valid[s][w] <= 1'b1;
+          end else if (slot_free[s][w]) begin
+            slot_valid[s][w] <= 1'b0;
+          end
+        end
+        if (segment_valid && segment_side == 1'(s)) begin
+          write_slot[s] <= !write_slot[s];
+        end
+      end
+    end
+
+    no_slot_overwrite : assert property (@(posedge clk) disable iff (!reset_n)
+      !(segment_valid && segment_side == 1'(s) && slot_valid[s][write_slot[s]]));
+  end
+
+  // BRACKETING BLOCKS
+  logic [HALF-1:0]                  bracket_busy;        // beats left to issue
+  logic [HALF-1:0]                  bracket_landing;     // beats left to land
+  logic [HALF-1:0][7:0]             block;
+  logic [HALF-1:0][4:0]             bracket_cursor;
+  logic [HALF-1:0][4:0]             bracket_land_cursor;
+  logic [HALF-1:0][4:0]             bracket_last;
+  logic [HALF-1:0]                  bracket_odd;         // the block ends on an even record
+  logic [HALF-1:0]                  bracket_pick;
+  logic [HALF-1:0]                  bracket_land;
+
+  for (genvar q = 0; q < HALF; q++) begin : g_bracket
+    logic [LENGTH_BITS:0] beyond;
+    logic [6:0]           records;
+    logic                 request;
+
+    // records of the block: the run's length less 64 per block before it, at most 64
+    assign beyond = {1'b0, length[q]} - {1'b0, bracket_block, 6'b0};
+    assign records = beyond[LENGTH_BITS] ? 7'd0
+                   : beyond[LENGTH_BITS-1:6] != '0 ? 7'd64
+                   : 7'(beyond[5:0]);
+    assign request = bracket_valid && bracket_run == 2'(q) && records != '0;
+    assign bracket_land[q] = land_valid && land_bracket && land_half_run == 2'(q) && bracket_landing[q];
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        bracket_busy[q] <= 1'b0;
+        bracket_landing[q] <= 1'b0;
+      end else begin
+        if (request) begin
+          bracket_busy[q] <= 1'b1;
+          bracket_landing[q] <= 1'b1;
+          bracket_cursor[q] <= '0;
+          bracket_land_cursor[q] <= '0;
+          block[q] <= bracket_block;
+          bracket_last[q] <= 5'((records - 1'b1) >> 1);
+          bracket_odd[q] <= records[0];
+        end else begin
+          if (bracket_pick[q]) begin
+            bracket_cursor[q] <= bracket_cursor[q] + 1'b1;
+            if (bracket_cursor[q] == bracket_last[q]) begin
+              bracket_busy[q] <= 1'b0;
+            end
+          end
+          if (bracket_land[q]) begin
+            bracket_land_cursor[q] <= bracket_land_cursor[q] + 1'b1;
+            if (bracket_land_cursor[q] == bracket_last[q]) begin
+              bracket_landing[q] <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+
+    no_second_request : assert property (@(posedge clk) disable iff (!reset_n)
+      !(bracket_valid && bracket_run == 2'(q) && bracket_landing[q]));
+  end
+
+  // FENCE TABLES
+  logic                              job_started;
+  logic                              fence_active;
+  logic [1:0]                        fence_run;
+  logic [6:0]                        fence_cursor;
+  logic [HALF-1:0][6:0]              fence_beats;
+  logic [HALF-1:0][8:0]              fence_count;
+  logic [HALF-1:0][6:0]              fence_land_cursor;
+  logic                              fence_available;
+  logic                              fence_pick;
+  logic [HALF-1:0]                   fence_land;
+
+  for (genvar q = 0; q < HALF; q++) begin : g_fence
+    assign fence_beats[q] = 7'((length[q] + 15'd255) >> 8);
+    assign fence_count[q] = 9'((length[q] + 15'd63) >> 6);
+    assign fence_land[q] = land_valid && land_fence && land_half_run == 2'(q);
+  end
+
+  assign fence_available = fence_active && fence_cursor != fence_beats[fence_run];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      job_started <= 1'b0;
+      fence_active <= 1'b0;
+    end else begin
+      job_started <= job_load;
+      if (job_started) begin
+        fence_active <= 1'b1;
+        fence_run <= '0;
+        fence_cursor <= '0;
+        fence_land_cursor <= '0;
+      end else begin
+        if (fence_pick) begin
+          fence_cursor <= fence_cursor + 1'b1;
+        end else if (fence_active && !fence_available) begin
+          if (fence_run == 2'(HALF - 1)) begin
+            fence_active <= 1'b0;
+          end
+          fence_run <= fence_run + 1'b1;
+          fence_cursor <= '0;
+        end
+        for (int q = 0; q < HALF; q++) begin
+          if (fence_land[q]) begin
+            fence_land_cursor[q] <= fence_land_cursor[q] + 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // PICK
+  // One read per cycle. A lane, or the split partition, never gets two
+  // consecutive cycles, because each takes at most a record per cycle.
+  localparam logic [1:0] LAST_NONE = 2'd0;
+  localparam logic [1:0] LAST_SPLIT = 2'd1;
+  localparam logic [1:0] LAST_SIDE0 = 2'd2;
+  localparam logic [1:0] LAST_SIDE1 = 2'd3;
+
+  logic [1:0]                        last_class;
+  logic                              last_side;
+  logic [1:0][RUN_BITS-1:0]          pointer;
+  logic [1:0]                        side_ready;
+  logic [1:0]                        side_pick;
+  logic [1:0][RUN_BITS-1:0]          side_run;
+  logic [HALF_BITS-1:0]           bracket_pointer;
+  logic [HALF_BITS-1:0]           bracket_choice;
+  logic                              split_ready;
+  logic                              pick_allowed;
+  logic                              pick;
+  logic [5:0]                        pick_id;
+  logic [TABLE_BITS-1:0]             pick_table;
+  logic [BEAT_BITS-1:0]              pick_beat;
+
+  function automatic logic [RUN_BITS-1:0] round_robin(input logic [FAN_IN-1:0] request,
+                                                      input logic [RUN_BITS-1:0] start);
+    logic [RUN_BITS-1:0] choice;
+    logic                found;
+    choice = start;
+    found = 1'b0;
+    for (int i = 0; i < FAN_IN; i++) begin
+      if (!found && request[RUN_BITS'(start + RUN_BITS'(i))]) begin
+        choice = RUN_BITS'(start + RUN_BITS'(i));
+        found = 1'b1;
+      end
+    end
+    return choice;
+  endfunction
+
+  always_comb begin
+    bracket_choice = bracket_pointer;
+    for (int i = HALF - 1; i >= 0; i--) begin
+      if (bracket_busy[HALF_BITS'(bracket_pointer + HALF_BITS'(i))]) begin
+        bracket_choice = HALF_BITS'(bracket_pointer + HALF_BITS'(i));
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_side_pick
+    assign side_run[s] = round_robin(eligible[s], pointer[s]);
+  end
+
+  assign split_ready = (fence_available || |bracket_busy) && last_class != LAST_SPLIT;
+  assign side_ready[0] = |eligible[0] && last_class != LAST_SIDE0;
+  assign side_ready[1] = |eligible[1] && last_class != LAST_SIDE1;
+
+  always_comb begin
+    side_pick = '0;
+    if (pick_allowed && !split_ready) begin
+      if (side_ready[0] && side_ready[1]) begin
+        side_pick[!last_side] = 1'b1;
+      end else begin
+        side_pick = side_ready;
+      end
+    end
+  end
+
+  assign fence_pick = pick_allowed && split_ready && fence_available;
+  assign bracket_pick = (pick_allowed && split_ready && !fence_available) ? HALF'(1) << bracket_choice : '0;
+
+  for (genvar s = 0; s < 2; s++) begin : g_lane_pick
+    for (genvar r = 0; r < FAN_IN; r++) begin : g_run
+      assign lane_pick[s][r] = side_pick[s] && side_run[s] == RUN_BITS'(r);
+    end
+  end
+
+  assign pick = fence_pick || |bracket_pick || |side_pick;
+
+  always_comb begin
+    if (fence_pick) begin
+      pick_id = {ID_FENCE, fence_run};
+      pick_table = {1'b1, RUN_BITS'(fence_run)};
+      pick_beat = BEAT_BITS'(fence_cursor);
+    end else if (|bracket_pick) begin
+      pick_id = {ID_BRACKET, 2'(bracket_choice)};
+      pick_table = {1'b0, RUN_BITS'(HALF * PORT) + RUN_BITS'(bracket_choice)};
+      pick_beat = {block[bracket_choice], bracket_cursor[bracket_choice]};
+    end else begin
+      pick_id = {ID_LANE, side_pick[1], 3'(side_run[side_pick[1]])};
+      pick_table = {1'b0, side_run[side_pick[1]]};
+      pick_beat = issue_cursor[side_pick[1]][side_run[side_pick[1]]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      last_class <= LAST_NONE;
+      last_side <= 1'b0;
+      pointer <= '0;
+      bracket_pointer <= '0;
+    end else begin
+      last_class <= fence_pick || |bracket_pick ? LAST_SPLIT
+                  : side_pick[0] ? LAST_SIDE0
+                  : side_pick[1] ? LAST_SIDE1
+                  : LAST_NONE;
+      for (int s = 0; s < 2; s++) begin
+        if (side_pick[s]) begin
+          last_side <= 1'(s);
+          pointer[s] <= side_run[s] + 1'b1;
+        end
+      end
+      if (|bracket_pick) begin
+        bracket_pointer <= bracket_choice + 1'b1;
+      end
+    end
+  end
+
+  // REQUEST PIPELINE
+  // A picked read is held in the pick register, then in a spare register
+  // while the skid buffer at the port is full. A pick is allowed only when
+  // the spare is sure to be free, so the pick register can always move on.
+  logic                  pick_valid;
+  logic [5:0]            pick_id_q;
+  logic [TABLE_BITS-1:0] pick_table_q;
+  logic [BEAT_BITS-1:0]  pick_beat_q;
+  logic [33:0]           pick_address;
+  logic                  spare_valid;
+  logic [33:0]           spare_address;
+  logic [5:0]            spare_id;
+  logic                  spare_load;
+  logic                  spare_clk;
+  logic                  skid_valid;
+  logic [33:0]           skid_address;
+  logic [5:0]            skid_id;
+  logic                  skid_ready;
+  logic                  skid_load;
+  logic                  skid_clk;
+  logic                  upstream_valid;
+  logic [33:0]           upstream_address;
+  logic [5:0]            upstream_id;
+  logic                  output_load;
+  logic                  output_clk;
+  logic [33:0]           output_address;
+
+  assign pick_address = table_base(pick_table_q, base, fence) + 34'(pick_beat_q);
+
+  assign skid_ready = !skid_valid;
+  assign upstream_valid = skid_ready && (spare_valid || pick_valid);
+  assign upstream_address = spare_valid ? spare_address : pick_address;
+  assign upstream_id = spare_valid ? spare_id : pick_id_q;
+  assign spare_load = pick_valid && (spare_valid ? skid_ready : !skid_ready);
+  assign pick_allowed = !(spare_load || (spare_valid && !skid_ready));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pick_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      pick_valid <= pick;
+      spare_valid <= spare_load || (spare_valid && !skid_ready);
+    end
+    if (pick) begin
+      pick_id_q <= pick_id;
+      pick_table_q <= pick_table;
+      pick_beat_q <= pick_beat;
+    end
+  end
+
+  mrg_clock_gate u_spare_gate (
+    .clk        (clk),
+    .enable     (spare_load),
+    .test_enable(scan_en),
+    .gated_clk  (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_address <= pick_address;
+    spare_id <= pick_id_q;
+  end
+
+  // SKID BUFFER AT THE PORT
+  // arready reaches only the load enables of the output and skid registers.
+  assign output_load = !arvalid || arready;
+  assign skid_load = !output_load && upstream_valid;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      arvalid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (output_load) begin
+      arvalid <= skid_valid || upstream_valid;
+      skid_valid <= 1'b0;
+    end else if (upstream_valid) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  mrg_clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (output_load),
+    .test_enable(scan_en),
+    .gated_clk  (output_clk)
+  );
+
+  mrg_clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (skid_load),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    output_address <= skid_valid ? skid_address : upstream_address;
+    arid <= skid_valid ? skid_id : upstream_id;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_address <= upstream_address;
+    skid_id <= upstream_id;
+  end
+
+  assign araddr = {output_address, 6'b0};
+
+  // LANDING LOOKUP
+  // Bracket and fence beats always hold a wanted first record, so only run
+  // buffer beats can lose record 0.
+  logic [TABLE_BITS-1:0] land_table;
+  logic [BEAT_BITS-1:0]  land_beat;
+
+  always_comb begin
+    land_mask = '0;
+    land_address = '0;
+    land_table = '0;
+    land_beat = '0;
+    if (land_lane) begin
+      land_mask = {2'b00, lane_mask[land_side][land_run]};
+      land_table = {1'b0, land_run};
+      land_beat = land_cursor[land_side][land_run];
+    end else if (land_bracket) begin
+      land_mask = {2'b00, !(bracket_land_cursor[land_half_run] == bracket_last[land_half_run]
+                            && bracket_odd[land_half_run]), 1'b1};
+      land_address = {2'b0, bracket_land_cursor[land_half_run], 1'b0};
+      land_table = {1'b0, RUN_BITS'(HALF * PORT) + RUN_BITS'(land_half_run)};
+      land_beat = {block[land_half_run], bracket_land_cursor[land_half_run]};
+    end else if (land_fence) begin
+      for (int m = 0; m < 4; m++) begin
+        land_mask[m] = {fence_land_cursor[land_half_run], 2'b0} + 9'(m) < fence_count[land_half_run];
+      end
+      land_address = {fence_land_cursor[land_half_run][5:0], 2'b0};
+      land_table = {1'b1, RUN_BITS'(land_half_run)};
+      land_beat = BEAT_BITS'(fence_land_cursor[land_half_run]);
+    end
+  end
+
+  // READ ERROR
+  // Only the first failing beat of the job is reported; its address is formed
+  // in the cycle after.
+  logic                  error_seen;
+  logic                  error_pending;
+  logic [TABLE_BITS-1:0] error_table;
+  logic [BEAT_BITS-1:0]  error_beat;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      error_seen <= 1'b0;
+      error_pending <= 1'b0;
+      error_valid <= 1'b0;
+    end else begin
+      error_pending <= 1'b0;
+      error_valid <= error_pending;
+      if (job_load) begin
+        error_seen <= 1'b0;
+      end else if (land_valid && land_error && !error_seen) begin
+        error_seen <= 1'b1;
+        error_pending <= 1'b1;
+      end
+    end
+    if (land_valid && land_error && !error_seen) begin
+      error_table <= land_table;
+      error_beat <= land_beat;
+    end
+    if (error_pending) begin
+      error_address <= {table_base(error_table, base, fence) + 34'(error_beat), 6'b0};
+    end
+  end
+
+  // OUTSTANDING READS
+  logic [10:0] outstanding;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      outstanding <= '0;
+      idle <= 1'b1;
+    end else begin
+      outstanding <= outstanding + 11'(pick) - 11'(land_valid);
+      idle <= outstanding == '0 && !pick && !pick_valid && !spare_valid && !arvalid && !skid_valid
+           && !job_started && !fence_active && bracket_busy == '0 && bracket_landing == '0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,302 @@
+// Job controller: starts the split partition, turns boundaries into lane segments, and ends the job.
+module mrg_job_control
+  import mrg_pkg::*;
+(
+  input  logic                                           clk,
+  input  logic                                           reset_n,
+  input  logic                                           scan_en,
+
+  // JOB
+  input  logic                                           job_load,
+  input  logic [FAN_IN-1:0][LENGTH_BITS-1:0]             job_length_in,     // held while a start is copied
+  output logic                                           job_end,
+  output logic                                           read_error,
+  output logic                                           search_error,
+  output logic [39:0]                                    error_address,
+
+  // SPLIT PARTITION
+  output logic                                           job_start,
+  output logic [FAN_IN*LENGTH_BITS-1:0]                  job_length,
+  input  logic                                           fetch_valid,
+  output logic                                           fetch_ready,
+  input  logic [RUN_BITS-1:0]                            fetch_run,
+  input  logic [7:0]                                     fetch_block,
+  input  logic                                           bound_valid,
+  output logic                                           bound_ready,
+  input  logic [FAN_IN*16-1:0]                           bound_corank,
+  input  logic                                           bound_straddle,
+  input  logic                                           bound_error,
+
+  // BRACKETING BLOCK REQUESTS, PER READ PORT
+  output logic [1:0]                                     bracket_valid,
+  output logic [1:0]                                     bracket_run,
+  output logic [7:0]                                     bracket_block,
+
+  // SEGMENTS
+  output logic                                           segment_valid,
+  output logic [1:0]                                     segment_lane,
+  output logic [FAN_IN-1:0][LENGTH_BITS-1:0]             segment_start,
+  output logic [FAN_IN-1:0][SEGMENT_COUNT_BITS-1:0]      segment_count,
+  output logic                                           segment_straddle,
+
+  // PROGRESS
+  input  logic [LANES-1:0]                               descriptor_taken,
+  input  logic [LANES-1:0]                               segment_done,
+  input  logic [1:0]                                     port_idle,
+  input  logic [1:0]                                     port_error_valid,
+  input  logic [1:0][39:0]                               port_error_address
+);
+
+  localparam int HALF = FAN_IN / 2;
+  localparam int TOTAL_BITS = $clog2(FAN_IN * MAX_RUN_RECORDS + 1);
+  localparam int ROUND_SHIFT = $clog2(ROUND_RECORDS);
+
+  // Segments sent to a lane and not yet emitted. This also bounds the
+  // straddle flags held by the output stage and the scheduler's two slots.
+  localparam int SEGMENTS_AHEAD = 2;
+
+  // JOB START
+  logic job_clk;
+  logic running;
+
+  mrg_clock_gate u_job_gate (
+    .clk        (clk),
+    .enable     (job_load),
+    .test_enable(scan_en),
+    .gated_clk  (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_length <= job_length_in;
+  end
+
+  // ROUND COUNT
+  // The job has max(1, ceil(N / 16,384)) rounds. N is summed one run per cycle.
+  logic [RUN_BITS:0]      sum_index;
+  logic                   summing;
+  logic [TOTAL_BITS-1:0]  total;
+  logic [3:0]             rounds;
+  logic                   rounds_known;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      job_start <= 1'b0;
+      summing <= 1'b0;
+      rounds_known <= 1'b0;
+    end else begin
+      job_start <= job_load;
+      if (job_load) begin
+        summing <= 1'b1;
+        rounds_known <= 1'b0;
+        sum_index <= '0;
+        total <= '0;
+      end else if (summing) begin
+        total <= total + TOTAL_BITS'(job_length[sum_index[RUN_BITS-1:0]*LENGTH_BITS +: LENGTH_BITS]);
+        sum_index <= sum_index + 1'b1;
+        if (sum_index == (RUN_BITS+1)'(FAN_IN - 1)) begin
+          summing <= 1'b0;
+        end
+      end else if (!rounds_known) begin
+        rounds_known <= 1'b1;
+        rounds <= total == '0 ? 4'd1 : 4'((total + TOTAL_BITS'(ROUND_RECORDS - 1)) >> ROUND_SHIFT);
+      end
+    end
+  end
+
+  // BOUNDARY CAPTURE
+  // The capture register loads only while bound_ready is high. bound_ready is
+  // lowered after every load, so a boundary takes two cycles at least.
+  logic                                 bound_clk;
+  logic                                 bound_in;
+  logic [FAN_IN-1:0][LENGTH_BITS-1:0]   corank;
+  logic                                 straddle;
+  logic                                 forced;
+  logic                                 bound_used;
+  logic                                 bound_full;
+  logic                                 bound_take;
+
+  mrg_clock_gate u_bound_gate (
+    .clk        (clk),
+    .enable     (bound_ready),
+    .test_enable(scan_en),
+    .gated_clk  (bound_clk)
+  );
+
+  always_ff @(posedge bound_clk) begin
+    bound_in <= bound_valid;
+    for (int r = 0; r < FAN_IN; r++) begin
+      corank[r] <= bound_corank[16*r +: LENGTH_BITS];
+    end
+    straddle <= bound_straddle;
+    forced <= bound_error;
+  end
+
+  assign bound_full = bound_in && !bound_used;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      bound_used <= 1'b1;
+      bound_ready <= 1'b0;
+    end else begin
+      bound_used <= bound_ready ? 1'b0 : bound_used || bound_take;
+      bound_ready <= !bound_ready && !(bound_full && !bound_take);
+    end
+  end
+
+  // FETCH REQUEST CAPTURE
+  logic                 fetch_clk;
+  logic                 fetch_in;
+  logic [RUN_BITS-1:0]  fetch_run_in;
+  logic [7:0]           fetch_block_in;
+  logic                 fetch_used;
+  logic                 fetch_full;
+
+  mrg_clock_gate u_fetch_gate (
+    .clk        (clk),
+    .enable     (fetch_ready),
+    .test_enable(scan_en),
+    .gated_clk  (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    fetch_in <= fetch_valid;
+    fetch_run_in <= fetch_run;
+    fetch_block_in <= fetch_block;
+  end
+
+  assign fetch_full = fetch_in && !fetch_used;
+
+  // Every request is passed on in the cycle after it is captured.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fetch_used <= 1'b1;
+      fetch_ready <= 1'b0;
+      bracket_valid <= '0;
+    end else begin
+      fetch_used <= fetch_ready ? 1'b0 : 1'b1;
+      fetch_ready <= !fetch_ready;
+      bracket_valid <= '0;
+      if (fetch_full) begin
+        bracket_valid[fetch_run_in >= RUN_BITS'(HALF)] <= 1'b1;
+      end
+    end
+    if (fetch_full) begin
+      bracket_run <= 2'(fetch_run_in);
+      bracket_block <= fetch_block_in;
+    end
+  end
+
+  // SEGMENTS
+  // Boundary k of a round closes the segment of lane k-1 (of lane 3 for k = 0
+  // of the next round). Its straddle flag belongs to the segment it opens.
+  logic [FAN_IN-1:0][LENGTH_BITS-1:0]   previous;
+  logic                                 previous_straddle;
+  logic [1:0]                           lane;
+  logic [LANES-1:0]                     descriptor_busy;
+  logic [LANES-1:0][1:0]                ahead;
+  logic [LANES-1:0][3:0]                emitted;
+  logic                                 segment_clk;
+
+  assign bound_take = running && bound_full && !descriptor_busy[lane] && ahead[lane] != 2'(SEGMENTS_AHEAD);
+
+  mrg_clock_gate u_segment_gate (
+    .clk        (clk),
+    .enable     (bound_take),
+    .test_enable(scan_en),
+    .gated_clk  (segment_clk)
+  );
+
+  always_ff @(posedge segment_clk) begin
+    segment_lane <= lane;
+    segment_start <= previous;
+    segment_straddle <= previous_straddle;
+    for (int r = 0; r < FAN_IN; r++) begin
+      segment_count[r] <= SEGMENT_COUNT_BITS'(corank[r] - previous[r]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      segment_valid <= 1'b0;
+      descriptor_busy <= '0;
+      ahead <= '0;
+      emitted <= '0;
+    end else begin
+      segment_valid <= bound_take;
+      for (int k = 0; k < LANES; k++) begin
+        if (bound_take && lane == 2'(k)) begin
+          descriptor_busy[k] <= 1'b1;
+        end else if (descriptor_taken[k]) begin
+          descriptor_busy[k] <= 1'b0;
+        end
+        ahead[k] <= ahead[k] + 2'(bound_take && lane == 2'(k)) - 2'(segment_done[k]);
+        if (job_load) begin
+          emitted[k] <= '0;
+        end else if (segment_done[k]) begin
+          emitted[k] <= emitted[k] + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_load) begin
+      previous <= '0;
+      previous_straddle <= 1'b0;
+      lane <= '0;
+    end else if (bound_take) begin
+      previous <= corank;
+      previous_straddle <= straddle;
+      lane <= lane + 1'b1;
+    end
+  end
+
+  // JOB END
+  logic all_emitted;
+
+  always_comb begin
+    all_emitted = 1'b1;
+    for (int k = 0; k < LANES; k++) begin
+      all_emitted = all_emitted && emitted[k] == rounds;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      running <= 1'b0;
+      job_end <= 1'b0;
+    end else begin
+      job_end <= 1'b0;
+      if (job_load) begin
+        running <= 1'b1;
+      end else if (running && rounds_known && all_emitted && &port_idle && !bound_full && !fetch_full) begin
+        running <= 1'b0;
+        job_end <= 1'b1;
+      end
+    end
+  end
+
+  // ERRORS
+  // Both ports report through pipelines of equal length, so the first report
+  // is the first failing beat to arrive; port 0 wins a tie.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_error <= 1'b0;
+      search_error <= 1'b0;
+      error_address <= '0;
+    end else if (job_load) begin
+      read_error <= 1'b0;
+      search_error <= 1'b0;
+      error_address <= '0;
+    end else begin
+      if (bound_take && forced) begin
+        search_error <= 1'b1;
+      end
+      if (!read_error && |port_error_valid) begin
+        read_error <= 1'b1;
+        error_address <= port_error_valid[0] ? port_error_address[0] : port_error_address[1];
+      end
+    end
+  end
+
+endmodule
