@@ -63,8 +63,11 @@ EARLY_INPUT ?= $(BUILD)/1_synth.v
 early:
 	$(MAKE) early-$(LEVEL) EARLY_INPUT_$(LEVEL)=$(EARLY_INPUT)
 
+# The top's partitions stand as black boxes until their views are built.
+EARLY_FLAGS_mrg_engine ?= -D partitions=unbuilt
+
 $(addprefix early-,$(LEVELS)): early-%: $$(or $$(EARLY_INPUT_$$*),build/$$*/1_synth.v)
-	signoff run signoff/$*.toml --early $<
+	signoff run signoff/$*.toml --early $< $(EARLY_FLAGS_$*)
 
 CHECK_DEF ?= $(BUILD)/$(LEVEL).def
 

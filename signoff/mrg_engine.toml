@@ -1,22 +1,14 @@
-include = "signoff/mrg_engine.limits.toml"
+include = ["signoff/mrg_engine.limits.toml", "signoff/mrg_engine_partitions_$partitions.toml"]
 design = "designs/mrg_engine.json"
+
+# The partitions' views exist once their layouts are built; until then (-D partitions=unbuilt) they are black boxes.
+[vars]
+partitions = "built"
 
 [files]
 synth = "build/mrg_engine/1_synth.v"
 def = "build/mrg_engine/mrg_engine.def"
 gds = "build/mrg_engine/mrg_engine.gds"
-
-[[macro]]
-name = "mrg_lane"
-lef = "build/mrg_lane/mrg_lane.lef"
-gds = "build/mrg_lane/mrg_lane.gds"
-lib = { slow = "build/mrg_lane/mrg_lane_slow.lib", typical = "build/mrg_lane/mrg_lane_typical.lib", fast = "build/mrg_lane/mrg_lane_fast.lib" }
-
-[[macro]]
-name = "mrg_split"
-lef = "build/mrg_split/mrg_split.lef"
-gds = "build/mrg_split/mrg_split.gds"
-lib = { slow = "build/mrg_split/mrg_split_slow.lib", typical = "build/mrg_split/mrg_split_typical.lib", fast = "build/mrg_split/mrg_split_fast.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -25,6 +17,14 @@ model = ["sim/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
+
+# Ports that the specification gives no budget, and every port in the test modes, take the tightest budget.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
 
 [[mode]]
 name = "func"

@@ -1,0 +1,5 @@
+[[macro]]
+name = "mrg_lane"
+
+[[macro]]
+name = "mrg_split"
