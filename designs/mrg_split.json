@@ -32,6 +32,13 @@
       "rtl/mrg_lane.sv",
       "rtl/mrg_clock_gate.sv",
       "rtl/mrg_sync.sv",
+      "rtl/mrg_register_port.sv",
+      "rtl/mrg_job_control.sv",
+      "rtl/mrg_fetch_scheduler.sv",
+      "rtl/mrg_read_steering.sv",
+      "rtl/mrg_descriptor_stage.sv",
+      "rtl/mrg_band_stage.sv",
+      "rtl/mrg_output_stage.sv",
       "rtl/mrg_engine.sv",
       "tb/mrg_engine_tb.sv"
     ],
