@@ -4,7 +4,6 @@ module mrg_descriptor_stage
 (
   input  logic                                  clk,
   input  logic                                  reset_n,
-  input  logic                                  scan_en,
 
   // SEGMENT FROM THE JOB CONTROLLER
   input  logic                                  segment_valid,
@@ -21,7 +20,6 @@ module mrg_descriptor_stage
   output logic                                  flag_straddle
 );
 
-  logic count_clk;
   logic shown;
 
   // desc_ready reaches only the valid register. The controller sends a new
@@ -40,18 +38,17 @@ module mrg_descriptor_stage
     end
   end
 
-  mrg_clock_gate u_count_gate (
-    .clk        (clk),
-    .enable     (segment_valid),
-    .test_enable(scan_en),
-    .gated_clk  (count_clk)
-  );
-
-  always_ff @(posedge count_clk) begin
-    desc_count <= segment_count;
-    flag_straddle <= segment_straddle;
+  always_ff @(posedge clk) begin
+    if (segment_valid) begin
+      desc_count <= segment_count;
+      flag_straddle <= segment_straddle;
+    end
   end
 
-  no_overwrite : assert property (@(posedge clk) disable iff (!reset_n) !(segment_valid && desc_valid));
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      no_overwrite : assert (!(segment_valid && desc_valid));
+    end
+  end
 
 endmodule

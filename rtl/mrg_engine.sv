@@ -222,7 +222,6 @@ module mrg_engine
   mrg_job_control u_job_control (
     .clk               (clk),
     .reset_n           (north_reset_n),
-    .scan_en           (scan_en),
     .job_load          (load_control),
     .job_length_in     (job_length),
     .job_end           (control_end),
@@ -389,7 +388,6 @@ module mrg_engine
       mrg_descriptor_stage u_descriptor (
         .clk             (clk),
         .reset_n         (north_reset_n),
-        .scan_en         (scan_en),
         .segment_valid   (segment_here && segment_side == 1'(side)),
         .segment_count   (segment_count_here),
         .segment_straddle(segment_straddle_here),
@@ -405,7 +403,6 @@ module mrg_engine
     mrg_fetch_scheduler #(.PORT(p)) u_scheduler (
       .clk          (clk),
       .reset_n      (port_reset_n[p]),
-      .scan_en      (scan_en),
       .job_load     (p == 0 ? load_port0 : load_port1),
       .job_base     (job_base),
       .job_fence    (job_fence[HALF*p +: HALF]),
@@ -435,7 +432,6 @@ module mrg_engine
     mrg_read_steering u_steering (
       .clk             (clk),
       .reset_n         (port_reset_n[p]),
-      .scan_en         (scan_en),
       .rvalid          (rvalid[p]),
       .rready          (rready[p]),
       .rdata           (rdata[p]),
@@ -601,7 +597,6 @@ module mrg_engine
     mrg_output_stage u_output (
       .clk          (clk),
       .reset_n      (south_reset_n),
-      .scan_en      (scan_en),
       .lane_valid   (out_valid[k]),
       .lane_ready   (out_ready[k]),
       .lane_data    (out_data[k]),

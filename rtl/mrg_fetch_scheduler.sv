@@ -6,7 +6,6 @@ module mrg_fetch_scheduler
 ) (
   input  logic                                           clk,
   input  logic                                           reset_n,
-  input  logic                                           scan_en,
 
   // JOB, COPIED AT job_load
   input  logic                                           job_load,
@@ -62,24 +61,18 @@ module mrg_fetch_scheduler
   localparam logic [3:0] ID_FENCE = 4'b0101;
 
   // JOB COPY
-  logic                                  job_clk;
   logic [FAN_IN-1:0][33:0]               base;
   logic [HALF-1:0][33:0]                 fence;
   logic [HALF-1:0][LENGTH_BITS-1:0]      length;
 
-  mrg_clock_gate u_job_gate (
-    .clk        (clk),
-    .enable     (job_load),
-    .test_enable(scan_en),
-    .gated_clk  (job_clk)
-  );
-
   // The register side holds these values until the core has acknowledged the
   // start, so the copy takes them straight across.
-  always_ff @(posedge job_clk) begin
-    base <= job_base;
-    fence <= job_fence;
-    length <= job_length;
+  always_ff @(posedge clk) begin
+    if (job_load) begin
+      base <= job_base;
+      fence <= job_fence;
+      length <= job_length;
+    end
   end
 
   function automatic logic [33:0] table_base(input logic [TABLE_BITS-1:0] index,
@@ -127,16 +120,8 @@ module mrg_fetch_scheduler
 
   for (genvar s = 0; s < 2; s++) begin : g_side_table
     for (genvar w = 0; w < 2; w++) begin : g_slot
-      logic slot_clk;
 
       assign slot_load[s][w] = segment_valid && segment_side == 1'(s) && write_slot[s] == 1'(w);
-
-      mrg_clock_gate u_slot_gate (
-        .clk        (clk),
-        .enable     (slot_load[s][w]),
-        .test_enable(scan_en),
-        .gated_clk  (slot_clk)
-      );
 
       logic [FAN_IN-1:0][BEAT_BITS-1:0] slot_first_beat;
       logic [FAN_IN-1:0][BEAT_BITS-1:0] slot_last_beat;
@@ -144,13 +129,15 @@ module mrg_fetch_scheduler
       logic [FAN_IN-1:0]                slot_skip_last;
       logic [FAN_IN-1:0]                slot_nonempty;
 
-      always_ff @(posedge slot_clk) begin
-        for (int r = 0; r < FAN_IN; r++) begin
-          slot_first_beat[r] <= segment_start[r][BEAT_BITS:1];
-          slot_last_beat[r] <= range_last[r][BEAT_BITS:1];
-          slot_skip_first[r] <= segment_start[r][0];
-          slot_skip_last[r] <= range_end[r][0];
-          slot_nonempty[r] <= segment_count[r] != '0;
+      always_ff @(posedge clk) begin
+        if (slot_load[s][w]) begin
+          for (int r = 0; r < FAN_IN; r++) begin
+            slot_first_beat[r] <= segment_start[r][BEAT_BITS:1];
+            slot_last_beat[r] <= range_last[r][BEAT_BITS:1];
+            slot_skip_first[r] <= segment_start[r][0];
+            slot_skip_last[r] <= range_end[r][0];
+            slot_nonempty[r] <= segment_count[r] != '0;
+          end
         end
       end
 
@@ -309,10 +296,16 @@ module mrg_fetch_scheduler
         end
       end
 
-      no_credit_overflow : assert property (@(posedge clk) disable iff (!reset_n)
-        !(credit_in[s][r] && credits[s][r] == CREDIT_BITS'(BUFFER_RECORDS)));
-      no_stray_beat : assert property (@(posedge clk) disable iff (!reset_n)
-        !(land_valid && land_lane && land_side == 1'(s) && land_run == RUN_BITS'(r) && !land_busy[s][r]));
+      always_ff @(posedge clk) begin
+        if (reset_n) begin
+          no_credit_overflow : assert (!(credit_in[s][r] && credits[s][r] == CREDIT_BITS'(BUFFER_RECORDS)));
+        end
+      end
+      always_ff @(posedge clk) begin
+        if (reset_n) begin
+          no_stray_beat : assert (!(land_valid && land_lane && land_side == 1'(s) && land_run == RUN_BITS'(r) && !land_busy[s][r]));
+        end
+      end
     end
 
     // slots
@@ -346,8 +339,11 @@ module mrg_fetch_scheduler
       end
     end
 
-    no_slot_overwrite : assert property (@(posedge clk) disable iff (!reset_n)
-      !(segment_valid && segment_side == 1'(s) && slot_valid[s][write_slot[s]]));
+    always_ff @(posedge clk) begin
+      if (reset_n) begin
+        no_slot_overwrite : assert (!(segment_valid && segment_side == 1'(s) && slot_valid[s][write_slot[s]]));
+      end
+    end
   end
 
   // BRACKETING BLOCKS
@@ -404,8 +400,11 @@ module mrg_fetch_scheduler
       end
     end
 
-    no_second_request : assert property (@(posedge clk) disable iff (!reset_n)
-      !(bracket_valid && bracket_run == 2'(q) && bracket_landing[q]));
+    always_ff @(posedge clk) begin
+      if (reset_n) begin
+        no_second_request : assert (!(bracket_valid && bracket_run == 2'(q) && bracket_landing[q]));
+      end
+    end
   end
 
   // FENCE TABLES
@@ -587,18 +586,15 @@ module mrg_fetch_scheduler
   logic [33:0]           spare_address;
   logic [5:0]            spare_id;
   logic                  spare_load;
-  logic                  spare_clk;
   logic                  skid_valid;
   logic [33:0]           skid_address;
   logic [5:0]            skid_id;
   logic                  skid_ready;
   logic                  skid_load;
-  logic                  skid_clk;
   logic                  upstream_valid;
   logic [33:0]           upstream_address;
   logic [5:0]            upstream_id;
   logic                  output_load;
-  logic                  output_clk;
   logic [33:0]           output_address;
 
   assign pick_address = table_base(pick_table_q, base, fence) + 34'(pick_beat_q);
@@ -625,16 +621,11 @@ module mrg_fetch_scheduler
     end
   end
 
-  mrg_clock_gate u_spare_gate (
-    .clk        (clk),
-    .enable     (spare_load),
-    .test_enable(scan_en),
-    .gated_clk  (spare_clk)
-  );
-
-  always_ff @(posedge spare_clk) begin
-    spare_address <= pick_address;
-    spare_id <= pick_id_q;
+  always_ff @(posedge clk) begin
+    if (spare_load) begin
+      spare_address <= pick_address;
+      spare_id <= pick_id_q;
+    end
   end
 
   // SKID BUFFER AT THE PORT
@@ -654,28 +645,18 @@ module mrg_fetch_scheduler
     end
   end
 
-  mrg_clock_gate u_output_gate (
-    .clk        (clk),
-    .enable     (output_load),
-    .test_enable(scan_en),
-    .gated_clk  (output_clk)
-  );
-
-  mrg_clock_gate u_skid_gate (
-    .clk        (clk),
-    .enable     (skid_load),
-    .test_enable(scan_en),
-    .gated_clk  (skid_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    output_address <= skid_valid ? skid_address : upstream_address;
-    arid <= skid_valid ? skid_id : upstream_id;
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      output_address <= skid_valid ? skid_address : upstream_address;
+      arid <= skid_valid ? skid_id : upstream_id;
+    end
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid_address <= upstream_address;
-    skid_id <= upstream_id;
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_address <= upstream_address;
+      skid_id <= upstream_id;
+    end
   end
 
   assign araddr = {output_address, 6'b0};

@@ -4,7 +4,6 @@ module mrg_job_control
 (
   input  logic                                           clk,
   input  logic                                           reset_n,
-  input  logic                                           scan_en,
 
   // JOB
   input  logic                                           job_load,
@@ -56,18 +55,12 @@ module mrg_job_control
   localparam int SEGMENTS_AHEAD = 2;
 
   // JOB START
-  logic job_clk;
   logic running;
 
-  mrg_clock_gate u_job_gate (
-    .clk        (clk),
-    .enable     (job_load),
-    .test_enable(scan_en),
-    .gated_clk  (job_clk)
-  );
-
-  always_ff @(posedge job_clk) begin
-    job_length <= job_length_in;
+  always_ff @(posedge clk) begin
+    if (job_load) begin
+      job_length <= job_length_in;
+    end
   end
 
   // ROUND COUNT
@@ -106,7 +99,6 @@ module mrg_job_control
   // BOUNDARY CAPTURE
   // The capture register loads only while bound_ready is high. bound_ready is
   // lowered after every load, so a boundary takes two cycles at least.
-  logic                                 bound_clk;
   logic                                 bound_in;
   logic [FAN_IN-1:0][LENGTH_BITS-1:0]   corank;
   logic                                 straddle;
@@ -115,20 +107,15 @@ module mrg_job_control
   logic                                 bound_full;
   logic                                 bound_take;
 
-  mrg_clock_gate u_bound_gate (
-    .clk        (clk),
-    .enable     (bound_ready),
-    .test_enable(scan_en),
-    .gated_clk  (bound_clk)
-  );
-
-  always_ff @(posedge bound_clk) begin
-    bound_in <= bound_valid;
-    for (int r = 0; r < FAN_IN; r++) begin
-      corank[r] <= bound_corank[16*r +: LENGTH_BITS];
+  always_ff @(posedge clk) begin
+    if (bound_ready) begin
+      bound_in <= bound_valid;
+      for (int r = 0; r < FAN_IN; r++) begin
+        corank[r] <= bound_corank[16*r +: LENGTH_BITS];
+      end
+      straddle <= bound_straddle;
+      forced <= bound_error;
     end
-    straddle <= bound_straddle;
-    forced <= bound_error;
   end
 
   assign bound_full = bound_in && !bound_used;
@@ -144,24 +131,18 @@ module mrg_job_control
   end
 
   // FETCH REQUEST CAPTURE
-  logic                 fetch_clk;
   logic                 fetch_in;
   logic [RUN_BITS-1:0]  fetch_run_in;
   logic [7:0]           fetch_block_in;
   logic                 fetch_used;
   logic                 fetch_full;
 
-  mrg_clock_gate u_fetch_gate (
-    .clk        (clk),
-    .enable     (fetch_ready),
-    .test_enable(scan_en),
-    .gated_clk  (fetch_clk)
-  );
-
-  always_ff @(posedge fetch_clk) begin
-    fetch_in <= fetch_valid;
-    fetch_run_in <= fetch_run;
-    fetch_block_in <= fetch_block;
+  always_ff @(posedge clk) begin
+    if (fetch_ready) begin
+      fetch_in <= fetch_valid;
+      fetch_run_in <= fetch_run;
+      fetch_block_in <= fetch_block;
+    end
   end
 
   assign fetch_full = fetch_in && !fetch_used;
@@ -195,23 +176,17 @@ module mrg_job_control
   logic [LANES-1:0]                     descriptor_busy;
   logic [LANES-1:0][1:0]                ahead;
   logic [LANES-1:0][3:0]                emitted;
-  logic                                 segment_clk;
 
   assign bound_take = running && bound_full && !descriptor_busy[lane] && ahead[lane] != 2'(SEGMENTS_AHEAD);
 
-  mrg_clock_gate u_segment_gate (
-    .clk        (clk),
-    .enable     (bound_take),
-    .test_enable(scan_en),
-    .gated_clk  (segment_clk)
-  );
-
-  always_ff @(posedge segment_clk) begin
-    segment_lane <= lane;
-    segment_start <= previous;
-    segment_straddle <= previous_straddle;
-    for (int r = 0; r < FAN_IN; r++) begin
-      segment_count[r] <= SEGMENT_COUNT_BITS'(corank[r] - previous[r]);
+  always_ff @(posedge clk) begin
+    if (bound_take) begin
+      segment_lane <= lane;
+      segment_start <= previous;
+      segment_straddle <= previous_straddle;
+      for (int r = 0; r < FAN_IN; r++) begin
+        segment_count[r] <= SEGMENT_COUNT_BITS'(corank[r] - previous[r]);
+      end
     end
   end
 

@@ -4,7 +4,6 @@ module mrg_output_stage
 (
   input  logic    clk,
   input  logic    reset_n,
-  input  logic    scan_en,
 
   // LANE OUTPUT
   input  logic    lane_valid,
@@ -30,7 +29,6 @@ module mrg_output_stage
   // CAPTURE
   // The capture register loads only while lane_ready is high, so that the
   // lane's pins reach it with no logic in between.
-  logic    capture_clk;
   logic    capture_valid;
   record_t capture_data;
   logic    capture_last;
@@ -38,18 +36,13 @@ module mrg_output_stage
   logic    capture_done;
   logic    capture_full;
 
-  mrg_clock_gate u_capture_gate (
-    .clk        (clk),
-    .enable     (lane_ready),
-    .test_enable(scan_en),
-    .gated_clk  (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    capture_valid <= lane_valid;
-    capture_data <= lane_data;
-    capture_last <= lane_last;
-    capture_empty <= lane_empty;
+  always_ff @(posedge clk) begin
+    if (lane_ready) begin
+      capture_valid <= lane_valid;
+      capture_data <= lane_data;
+      capture_last <= lane_last;
+      capture_empty <= lane_empty;
+    end
   end
 
   assign capture_full = capture_valid && !capture_done;
@@ -92,12 +85,15 @@ module mrg_output_stage
     end
   end
 
-  no_flag_overflow : assert property (@(posedge clk) disable iff (!reset_n) !(flag_valid && !flag_pop && flag_count == 2'd2));
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      no_flag_overflow : assert (!(flag_valid && !flag_pop && flag_count == 2'd2));
+    end
+  end
 
   // DROP
   // The first record of a segment whose starting boundary straddles a key is
   // dropped. If it was the only record, the segment closes empty.
-  logic    spare_clk;
   logic    spare_full;
   record_t spare_data;
   logic    spare_last;
@@ -113,8 +109,6 @@ module mrg_output_stage
   logic    segment_start;
   logic    output_load;
   logic    skid_load;
-  logic    output_clk;
-  logic    skid_clk;
   logic    skid_valid;
   record_t skid_data;
   logic    skid_last;
@@ -158,17 +152,12 @@ module mrg_output_stage
   assign upstream_last = spare_full ? spare_last : present_last;
   assign upstream_empty = spare_full ? spare_empty : present_empty;
 
-  mrg_clock_gate u_spare_gate (
-    .clk        (clk),
-    .enable     (spare_load),
-    .test_enable(scan_en),
-    .gated_clk  (spare_clk)
-  );
-
-  always_ff @(posedge spare_clk) begin
-    spare_data <= present_data;
-    spare_last <= present_last;
-    spare_empty <= present_empty;
+  always_ff @(posedge clk) begin
+    if (spare_load) begin
+      spare_data <= present_data;
+      spare_last <= present_last;
+      spare_empty <= present_empty;
+    end
   end
 
   // CAPTURE AND SPARE STATE
@@ -218,28 +207,18 @@ module mrg_output_stage
     end
   end
 
-  mrg_clock_gate u_output_gate (
-    .clk        (clk),
-    .enable     (output_load),
-    .test_enable(scan_en),
-    .gated_clk  (output_clk)
-  );
-
-  mrg_clock_gate u_skid_gate (
-    .clk        (clk),
-    .enable     (skid_load),
-    .test_enable(scan_en),
-    .gated_clk  (skid_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    rec_data <= skid_valid ? skid_data : upstream_data;
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      rec_data <= skid_valid ? skid_data : upstream_data;
+    end
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= upstream_data;
-    skid_last <= upstream_last;
-    skid_empty <= upstream_empty;
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_data <= upstream_data;
+      skid_last <= upstream_last;
+      skid_empty <= upstream_empty;
+    end
   end
 
   // SEGMENT COUNT

@@ -4,7 +4,6 @@ module mrg_read_steering
 (
   input  logic                          clk,
   input  logic                          reset_n,
-  input  logic                          scan_en,
 
   // READ DATA CHANNEL
   input  logic                          rvalid,
@@ -52,7 +51,6 @@ module mrg_read_steering
   // LANDING REGISTER
   // It loads only in cycles with rready high, straight from the pins, and
   // holds its beat otherwise.
-  logic         landing_clk;
   logic         in_valid;
   logic [511:0] in_data;
   logic [5:0]   in_id;
@@ -61,18 +59,13 @@ module mrg_read_steering
   logic         in_done;
   logic         in_has;
 
-  mrg_clock_gate u_landing_gate (
-    .clk        (clk),
-    .enable     (rready),
-    .test_enable(scan_en),
-    .gated_clk  (landing_clk)
-  );
-
-  always_ff @(posedge landing_clk) begin
-    in_valid <= rvalid;
-    in_data <= rdata;
-    in_id <= rid;
-    in_resp <= rresp;
+  always_ff @(posedge clk) begin
+    if (rready) begin
+      in_valid <= rvalid;
+      in_data <= rdata;
+      in_id <= rid;
+      in_resp <= rresp;
+    end
   end
 
   assign in_has = in_valid && !in_done;
@@ -102,7 +95,6 @@ module mrg_read_steering
 
   // SPARE
   // The spare holds the older beat and has the first claim on its port.
-  logic         spare_clk;
   logic         spare_full;
   logic [511:0] spare_data;
   logic [5:0]   spare_id;
@@ -125,18 +117,13 @@ module mrg_read_steering
   assign in_move = in_has && in_rest != '0 && spare_frees;
   assign in_leave = in_has && (in_rest == '0 || in_move);
 
-  mrg_clock_gate u_spare_gate (
-    .clk        (clk),
-    .enable     (in_move),
-    .test_enable(scan_en),
-    .gated_clk  (spare_clk)
-  );
-
-  always_ff @(posedge spare_clk) begin
-    spare_data <= in_data;
-    spare_id <= in_id;
-    spare_mask <= in_mask;
-    spare_address <= in_address;
+  always_ff @(posedge clk) begin
+    if (in_move) begin
+      spare_data <= in_data;
+      spare_id <= in_id;
+      spare_mask <= in_mask;
+      spare_address <= in_address;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -196,47 +183,35 @@ module mrg_read_steering
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_lane
-    logic                lane_clk;
     logic [RUN_BITS-1:0] run;
     record_t             data;
 
-    mrg_clock_gate u_lane_gate (
-      .clk        (clk),
-      .enable     (port_send[k]),
-      .test_enable(scan_en),
-      .gated_clk  (lane_clk)
-    );
-
-    always_ff @(posedge lane_clk) begin
-      run <= port_id[k][RUN_BITS-1:0];
-      data <= from_spare[k] ? spare_record : in_record;
+    always_ff @(posedge clk) begin
+      if (port_send[k]) begin
+        run <= port_id[k][RUN_BITS-1:0];
+        data <= from_spare[k] ? spare_record : in_record;
+      end
     end
 
     assign lane_wr_run[k] = run;
     assign lane_wr_data[k] = data;
   end
 
-  logic split_clk;
   logic split_fence;
 
   assign split_fence = port_id[PORT_SPLIT][2];
 
-  mrg_clock_gate u_split_gate (
-    .clk        (clk),
-    .enable     (port_send[PORT_SPLIT]),
-    .test_enable(scan_en),
-    .gated_clk  (split_clk)
-  );
-
-  always_ff @(posedge split_clk) begin
-    split_wr_fence <= split_fence;
-    split_wr_run <= port_id[PORT_SPLIT][1:0];
-    if (from_spare[PORT_SPLIT]) begin
-      split_wr_address <= spare_address + 8'(spare_position);
-      split_wr_data <= split_fence ? RECORD_BITS'(spare_fence) : spare_record;
-    end else begin
-      split_wr_address <= in_address + 8'(in_position);
-      split_wr_data <= split_fence ? RECORD_BITS'(in_fence) : in_record;
+  always_ff @(posedge clk) begin
+    if (port_send[PORT_SPLIT]) begin
+      split_wr_fence <= split_fence;
+      split_wr_run <= port_id[PORT_SPLIT][1:0];
+      if (from_spare[PORT_SPLIT]) begin
+        split_wr_address <= spare_address + 8'(spare_position);
+        split_wr_data <= split_fence ? RECORD_BITS'(spare_fence) : spare_record;
+      end else begin
+        split_wr_address <= in_address + 8'(in_position);
+        split_wr_data <= split_fence ? RECORD_BITS'(in_fence) : in_record;
+      end
     end
   end
 
