@@ -55,3 +55,23 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift", "capture"]
 reason = "in test mode the raw resets bypass the synchronisers, so that the tester drives them in step with the clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.done_toggle", "u_register_port.job_active", "u_register_port.start_request", "u_register_port.start_seen"]
+reason = "single-bit levels and toggles of the START and DONE handshake between the register port and the core"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_register_port.core_ready", "u_register_port.register_ready"]
+reason = "each side tells the other that it has left reset, so that no access is taken while the other is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_job_control.search_error", "u_job_control.read_error", "u_job_control.error_address"]
+reason = "the job's error status is held from the end of the job and taken when the synchronised done toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.run_count", "u_register_port.run_length", "u_register_port.base_low", "u_register_port.base_high", "u_register_port.fence_low", "u_register_port.fence_high"]
+reason = "the job registers are copied into the core at START while the register port holds them, on the synchronised start request"
