@@ -18,9 +18,9 @@ read_liberty $libraries
 read_liberty [list $platform/lib/NLDM/fakeram7_64x256.lib $platform/lib/NLDM/fakeram_256x128.lib]
 
 # CELLS
-# Flip-flops without a scan twin (DFFHQx4, DFFLQx4) stay out, so that every register can become an SDFH later.
+# Only DFFHQN flip-flops are mapped, since the scan step swaps each for its SDFH twin. DFFHQx4 has no twin.
 # The asynchronous DFFASRHQNx1 stays in for the reset synchronisers, which are kept off the chains.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 unset_dont_use ICGx1_ASAP7_75t_R
 
 # SETTINGS
