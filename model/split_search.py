@@ -489,9 +489,9 @@ def write_case(job, directory, results):
         out.write('job %s\n' % lengths)
         for run, segments in enumerate(job.segments):
             for count, key, key_step, seq, seq_step in segments:
-                out.write('seg %d %d %032x %032x %014x %d\n' % (run, count, key, key_step, seq, seq_step))
+                out.write('seg %d %d %x %x %x %d\n' % (run, count, key, key_step, seq, seq_step))
         for (run, index), key in sorted(job.fence_override.items()):
-            out.write('fence %d %d %032x\n' % (run, index, key))
+            out.write('fence %d %d %x\n' % (run, index, key))
         for coranks, straddle, error, stats in results:
             out.write('bound %s %d %d\n' % (' '.join(str(c) for c in coranks), straddle, error))
         out.write('end\n')
@@ -568,11 +568,25 @@ def short_job(count):
 
 
 def several_rounds_job():
+    # Runs of arithmetic segments with different strides, some key versions, and a short last round.
     rng = random.Random(11)
+    lengths = [5000, 6100, 0, 4093, 7000, 3, 6000, 7210]
     runs = []
     for r in range(FAN_IN):
-        length = [5000, 6100, 0, 4093, 7000, 3, 6000, 7210][r]
-        runs.append(random_segments(rng, length, 1 << 20))
+        segments = []
+        key = rng.randrange(100)
+        left = lengths[r]
+        while left:
+            count = min(left, rng.randint(1, 1500))
+            if rng.random() < 0.2:
+                segments.append((count, key, 0, 1 << 30, -rng.randint(1, 3)))
+                key += 1
+            else:
+                step = rng.randint(1, 9)
+                segments.append((count, key, step, rng.randrange(1 << 20), 0))
+                key += step * count + rng.randrange(50)
+            left -= count
+        runs.append(segments)
     return Job('several_rounds', runs)
 
 
@@ -591,7 +605,7 @@ def random_segments(rng, length, key_range, versions=4):
     return segments
 
 
-def random_job(rng, name):
+def random_job(rng, name, longest=MAX_RUN):
     runs = []
     count = rng.randint(1, FAN_IN)
     key_range = rng.choice([40, 300, 5000, 1 << 30])
@@ -603,6 +617,7 @@ def random_job(rng, name):
             length = rng.choice([0, 64, 3000, 9000, 16384])
         else:
             length = rng.choice([0, 1, 63, 64, 65, rng.randint(0, 2500)])
+        length = min(length, longest)
         if style == 'disjoint':
             base = r * key_range
             segments = [(s[0], s[1] + base, s[2], s[3], s[4]) for s in random_segments(rng, length, key_range)]
@@ -647,7 +662,7 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.cases, exist_ok=True)
     rng = random.Random(args.seed)
-    jobs = directed_jobs() + [random_job(rng, 'random_%d' % i) for i in range(args.random)]
+    jobs = directed_jobs() + [random_job(rng, 'random_%d' % i, 1000) for i in range(args.random)]
     names = []
     for job in jobs:
         results = run_job(job.runs, job.fence_override)
