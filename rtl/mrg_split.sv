@@ -106,6 +106,8 @@ module mrg_split
   logic                          boundary_error;
   logic [FAN_IN-1:0]             load;
   logic [FAN_IN*8-1:0]           load_block;
+  logic [FAN_IN*8-1:0]           block;
+  logic [FAN_IN-1:0]             block_valid;
 
   mrg_split_output #(
     .RANK_BITS(RANK_BITS)
@@ -123,7 +125,7 @@ module mrg_split
     .boundary_straddle(boundary_straddle),
     .boundary_error   (boundary_error),
     .load             (load),
-    .load_block       (load_block),
+    .block            (block),
     .fetch_valid      (fetch_valid),
     .fetch_ready      (fetch_ready),
     .fetch_run        (fetch_run),
@@ -270,8 +272,6 @@ module mrg_split
   );
 
   // BRACKET STORE AND RECORD SEARCH
-  logic [FAN_IN*8-1:0]           block;
-  logic [FAN_IN-1:0]             block_valid;
   logic [1:0]                    bracket_read_valid;
   logic [1:0][1:0]               bracket_read_run;
   logic [1:0][5:0]               bracket_read_address;

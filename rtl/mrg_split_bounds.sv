@@ -43,6 +43,7 @@ module mrg_split_bounds
 
   typedef enum logic [2:0] {
     IDLE,
+    START_APPLY,
     RESULT_SUM,
     RESULT_APPLY,
     BOUND_SUM,
@@ -88,35 +89,33 @@ module mrg_split_bounds
     end
   end
 
-  // SUM CONSTRAINT
-  logic [FAN_IN-1:0][LENGTH_BITS-1:0] lo_tight;
-  logic [FAN_IN-1:0][LENGTH_BITS-1:0] hi_tight;
+  // SUM CONSTRAINT AND START VALUES, ONE RUN OF EACH HALF PER CYCLE
+  logic [1:0]                    index;
+  logic [1:0][LENGTH_BITS-1:0]   lo_next;
+  logic [1:0][LENGTH_BITS-1:0]   hi_next;
 
   always_comb begin
-    for (int t = 0; t < FAN_IN; t++) begin
-      logic [RANK_BITS:0] raised;
-      logic [RANK_BITS:0] lowered;
+    for (int h = 0; h < 2; h++) begin
+      int t;
+      logic [RANK_BITS:0]   raised;
+      logic [RANK_BITS:0]   lowered;
+      logic [RANK_BITS-1:0] reach;
+      t = 4 * h + int'(index);
       raised = lift + (RANK_BITS + 1)'(hi_q[t]);
       lowered = drop + (RANK_BITS + 1)'(lo_q[t]);
-      lo_tight[t] = lo_q[t];
-      hi_tight[t] = hi_q[t];
-      if (!raised[RANK_BITS] && raised[RANK_BITS-1:0] > RANK_BITS'(lo_q[t])) begin
-        lo_tight[t] = raised[LENGTH_BITS-1:0];
+      reach = RANK_BITS'(lo_q[t]) + step;
+      lo_next[h] = lo_q[t];
+      hi_next[h] = hi_q[t];
+      if (state == START_APPLY) begin
+        hi_next[h] = (reach < RANK_BITS'(length_run[t])) ? reach[LENGTH_BITS-1:0] : length_run[t];
+      end else begin
+        if (!raised[RANK_BITS] && raised[RANK_BITS-1:0] > RANK_BITS'(lo_q[t])) begin
+          lo_next[h] = raised[LENGTH_BITS-1:0];
+        end
+        if (!lowered[RANK_BITS] && lowered[RANK_BITS-1:0] < RANK_BITS'(hi_q[t])) begin
+          hi_next[h] = lowered[LENGTH_BITS-1:0];
+        end
       end
-      if (!lowered[RANK_BITS] && lowered[RANK_BITS-1:0] < RANK_BITS'(hi_q[t])) begin
-        hi_tight[t] = lowered[LENGTH_BITS-1:0];
-      end
-    end
-  end
-
-  // START VALUES
-  logic [FAN_IN-1:0][LENGTH_BITS-1:0] hi_start;
-
-  always_comb begin
-    for (int t = 0; t < FAN_IN; t++) begin
-      logic [RANK_BITS-1:0] reach;
-      reach = RANK_BITS'(prev_q[t]) + step;
-      hi_start[t] = (reach < RANK_BITS'(length_run[t])) ? reach[LENGTH_BITS-1:0] : length_run[t];
     end
   end
 
@@ -124,6 +123,7 @@ module mrg_split_bounds
   always_ff @(posedge clk) begin
     if (!reset_n || job_start) begin
       state <= IDLE;
+      index <= '0;
       decided <= 1'b0;
       crossed <= 1'b0;
       prev_q <= '0;
@@ -132,11 +132,11 @@ module mrg_split_bounds
     end else begin
       case (state)
         IDLE: begin
+          index <= '0;
           if (start) begin
             lo_q <= prev_q;
-            hi_q <= hi_start;
             crossed <= 1'b0;
-            state <= BOUND_SUM;
+            state <= START_APPLY;
           end else if (decide) begin
             own_valid_q <= own_valid;
             own_run_q <= own_run;
@@ -146,6 +146,7 @@ module mrg_split_bounds
             prev_q <= commit_run;
           end else if (force_write) begin
             lo_q[force_run] <= force_value;
+            hi_q[force_run] <= force_value;
           end
         end
         RESULT_SUM: begin
@@ -179,10 +180,15 @@ module mrg_split_bounds
             state <= BOUND_APPLY;
           end
         end
-        BOUND_APPLY: begin
-          lo_q <= lo_tight;
-          hi_q <= hi_tight;
-          state <= FINAL_SUM;
+        START_APPLY, BOUND_APPLY: begin
+          for (int h = 0; h < 2; h++) begin
+            lo_q[4 * h + int'(index)] <= lo_next[h];
+            hi_q[4 * h + int'(index)] <= hi_next[h];
+          end
+          index <= index + 2'd1;
+          if (index == 2'd3) begin
+            state <= (state == START_APPLY) ? BOUND_SUM : FINAL_SUM;
+          end
         end
         default: begin
           state <= IDLE;
@@ -204,11 +210,28 @@ module mrg_split_bounds
   end
 
   // COUNT RESULT REGISTERS
+  // The write ports are registered first, which takes the searches' result logic off these paths.
+  logic [1:0]                    write_valid;
+  logic [1:0][1:0]               write_run;
+  logic [1:0][LENGTH_BITS-1:0]   write_low;
+  logic [1:0][LENGTH_BITS-1:0]   write_high;
+
   always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_valid <= '0;
+    end else begin
+      write_valid <= result_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_run <= result_run;
+    write_low <= result_low;
+    write_high <= result_high;
     for (int h = 0; h < 2; h++) begin
-      if (result_valid[h]) begin
-        low_q[4 * h + int'(result_run[h])] <= result_low[h];
-        high_q[4 * h + int'(result_run[h])] <= result_high[h];
+      if (write_valid[h]) begin
+        low_q[4 * h + int'(write_run[h])] <= write_low[h];
+        high_q[4 * h + int'(write_run[h])] <= write_high[h];
       end
     end
   end

@@ -44,9 +44,9 @@ module mrg_split_bracket_store
   for (genvar t = 0; t < FAN_IN; t++) begin : g_run
     localparam int HALF = t / 4;
     localparam int INDEX = t % 4;
-    logic write_here;
-    logic read_here;
-    logic [LENGTH_BITS-1:0] remaining;
+    logic       write_here;
+    logic       read_here;
+    logic [8:0] final_block;
 
     assign write_here = write_valid[HALF] && write_run[HALF] == 2'(INDEX);
     assign read_here = read_valid[HALF] && read_run[HALF] == 2'(INDEX);
@@ -62,7 +62,8 @@ module mrg_split_bracket_store
     );
 
     // LOAD TRACKING
-    assign remaining = length_run[t] - {load_block_run[t], 6'd0};
+    // Every block holds 64 records but the run's last, which holds the rest.
+    assign final_block = 9'((length_run[t] - 15'd1) >> 6);
 
     always_ff @(posedge clk) begin
       if (!reset_n || job_start) begin
@@ -82,7 +83,8 @@ module mrg_split_bracket_store
     always_ff @(posedge clk) begin
       if (load[t]) begin
         block_q[t] <= load_block_run[t];
-        expected[t] <= (remaining > LENGTH_BITS'(BLOCK_RECORDS)) ? 7'd64 : remaining[6:0];
+        expected[t] <= ({1'b0, load_block_run[t]} == final_block && length_run[t][5:0] != 6'd0)
+                       ? {1'b0, length_run[t][5:0]} : 7'd64;
       end
     end
   end

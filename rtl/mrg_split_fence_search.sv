@@ -32,8 +32,7 @@ module mrg_split_fence_search
 
   typedef enum logic [3:0] {
     IDLE,
-    SELECT_PAIRS,
-    SELECT_FINAL,
+    SELECT,
     PROBE_READ,
     PROBE_WAIT,
     PROBE_CAPTURE,
@@ -43,10 +42,11 @@ module mrg_split_fence_search
     CHECK
   } state_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     RUN_START,
+    RUN_SIZE,
     RUN_SEARCH,
-    RUN_FINAL,
+    RUN_RESULT,
     RUN_DONE
   } run_state_t;
 
@@ -55,70 +55,47 @@ module mrg_split_fence_search
   logic [FAN_IN-1:0][LENGTH_BITS-1:0] lo_run;
   logic [FAN_IN-1:0][LENGTH_BITS-1:0] hi_run;
   logic [FAN_IN-1:0]                  settled;
-  logic [FAN_IN-1:0]                  open_run;
-  logic [FAN_IN-1:0][8:0]             first_block;     // block of the first unknown record
-  logic [FAN_IN-1:0][8:0]             last_block;      // block of the last unknown record
-  logic [FAN_IN-1:0][8:0]             span;            // blocks from first to last
-  logic [FAN_IN-1:0][8:0]             top_fence;
-  logic [FAN_IN-1:0]                  eligible;
-
-  assign length_run = length;
-  assign lo_run = lo;
-  assign hi_run = hi;
-
-  // RUN SPANS
-  always_comb begin
-    for (int t = 0; t < FAN_IN; t++) begin
-      logic [8:0] fences;
-      logic [8:0] above;
-      open_run[t] = lo_run[t] < hi_run[t];
-      first_block[t] = 9'(lo_run[t] >> 6);
-      last_block[t] = 9'((hi_run[t] - 15'd1) >> 6);
-      span[t] = last_block[t] - first_block[t] + 9'd1;
-      fences = 9'((length_run[t] + 15'd63) >> 6);
-      above = last_block[t] + 9'd1;
-      top_fence[t] = (above < fences - 9'd1) ? above : fences - 9'd1;
-      eligible[t] = open_run[t] && !settled[t] && span[t] >= 9'd3;
-    end
-  end
-
-  // WIDEST RUN
-  logic [1:0]                         pair_valid;
-  logic [1:0][RUN_BITS-1:0]           pair_run;
-  logic [1:0][8:0]                    pair_span;
+  logic [RUN_BITS-1:0]                select_run;
+  logic                               best_valid;
+  logic [8:0]                         best_blocks;
   logic [RUN_BITS-1:0]                probe_run;
   logic [8:0]                         probe_first;
   logic [8:0]                         probe_last;
   logic [7:0]                         probe_index;
 
+  assign length_run = length;
+  assign lo_run = lo;
+  assign hi_run = hi;
+
+  // SPAN OF ONE RUN
+  logic [RUN_BITS-1:0]                span_run;
+  logic                               span_open;
+  logic [8:0]                         span_first;      // block of the first unknown record
+  logic [8:0]                         span_last;       // block of the last unknown record
+  logic [8:0]                         span_blocks;
+
+  assign span_run = (state == SELECT) ? select_run : probe_run;
+  assign span_open = lo_run[span_run] < hi_run[span_run];
+  assign span_first = 9'(lo_run[span_run] >> 6);
+  assign span_last = 9'((hi_run[span_run] - 15'd1) >> 6);
+  assign span_blocks = span_last - span_first + 9'd1;
+
+  // WIDEST RUN, ONE RUN PER CYCLE
+
   always_ff @(posedge clk) begin
-    if (state == SELECT_PAIRS) begin
-      for (int h = 0; h < 2; h++) begin
-        logic                 best_valid;
-        logic [RUN_BITS-1:0]  best_run;
-        logic [8:0]           best_span;
-        best_valid = 1'b0;
-        best_run = '0;
-        best_span = '0;
-        for (int i = 0; i < 4; i++) begin
-          if (eligible[4 * h + i] && (!best_valid || span[4 * h + i] > best_span)) begin
-            best_valid = 1'b1;
-            best_run = RUN_BITS'(4 * h + i);
-            best_span = span[4 * h + i];
-          end
-        end
-        pair_valid[h] <= best_valid;
-        pair_run[h] <= best_run;
-        pair_span[h] <= best_span;
+    if (state != SELECT) begin
+      best_valid <= 1'b0;
+      select_run <= '0;
+    end else begin
+      select_run <= select_run + RUN_BITS'(1);
+      if (span_open && !settled[select_run] && span_blocks >= 9'd3 && (!best_valid || span_blocks > best_blocks)) begin
+        best_valid <= 1'b1;
+        best_blocks <= span_blocks;
+        probe_run <= select_run;
+        probe_first <= span_first;
+        probe_last <= span_last;
+        probe_index <= 8'(span_first + ((span_blocks + 9'd1) >> 1));
       end
-    end
-    if (state == SELECT_FINAL) begin
-      logic [RUN_BITS-1:0] run;
-      run = (pair_valid[1] && (!pair_valid[0] || pair_span[1] > pair_span[0])) ? pair_run[1] : pair_run[0];
-      probe_run <= run;
-      probe_first <= first_block[run];
-      probe_last <= last_block[run];
-      probe_index <= 8'(first_block[run] + ((span[run] + 9'd1) >> 1));
     end
   end
 
@@ -131,104 +108,53 @@ module mrg_split_fence_search
     end
   end
 
-  // COUNTING, FOUR RUNS PER HALF IN TURN
+  // PER-RUN SEARCH STATE
+  run_state_t [FAN_IN-1:0]            run_state;
+  logic [FAN_IN-1:0][8:0]             base;            // first fence searched, then fences below the key
+  logic [FAN_IN-1:0][6:0]             low_step;
+  logic [FAN_IN-1:0][6:0]             high_step;
+  logic [FAN_IN-1:0][8:0]             top;             // last fence searched
   logic [1:0]                         slot;
   logic [1:0][1:0]                    pipe_valid;      // read issued one and two cycles ago
   logic [1:0][1:0][1:0]               pipe_run;
-  logic [1:0]                         below;           // fence key below the probe key
+  logic [1:0][1:0][6:0]               pipe_middle;
   logic [FAN_IN-1:0]                  run_done;
-  logic [FAN_IN-1:0]                  run_read;
-  logic [FAN_IN-1:0][7:0]             run_address;
-  logic [FAN_IN-1:0]                  run_result;
-  logic [FAN_IN-1:0][LENGTH_BITS-1:0] run_low;
-  logic [FAN_IN-1:0][LENGTH_BITS-1:0] run_high;
 
-  for (genvar h = 0; h < 2; h++) begin : g_compare
-    assign below[h] = read_key[h] < probe_key;
+  for (genvar t = 0; t < FAN_IN; t++) begin : g_done
+    assign run_done[t] = run_state[t] == RUN_DONE;
   end
 
-  for (genvar t = 0; t < FAN_IN; t++) begin : g_count
-    localparam int HALF = t / 4;
-    localparam int INDEX = t % 4;
-    run_state_t run_state;
-    logic [7:0] base;
-    logic [6:0] low_step;
-    logic [6:0] high_step;
-    logic [8:0] fences_below;
-    logic [6:0] middle;
-    logic       turn;
-    logic       compare_here;
-    logic [LENGTH_BITS-1:0] count_low;
-    logic [LENGTH_BITS-1:0] count_high;
+  // COUNTING, ONE RUN OF EACH HALF PER CYCLE
+  logic [1:0]                         turn_read;
+  logic [1:0][6:0]                    turn_middle;
 
-    assign turn = (state == COUNT) && slot == 2'(INDEX);
-    assign compare_here = pipe_valid[HALF][1] && pipe_run[HALF][1] == 2'(INDEX);
-    assign middle = 7'((8'(low_step) + 8'(high_step)) >> 1);
-
-    // Fences below the probe key give between 64(f-1)+1 and 64f records below it.
-    assign count_low = (fences_below == 9'd0) ? '0 : {fences_below[8:0] - 9'd1, 6'd1};
-    assign count_high = ({fences_below, 6'd0} < length_run[t]) ? {fences_below, 6'd0} : length_run[t];
-
-    always_ff @(posedge clk) begin
-      if (!reset_n || job_start || state == PROBE_CAPTURE) begin
-        run_state <= RUN_START;
-      end else if (turn) begin
-        case (run_state)
-          RUN_START: begin
-            base <= first_block[t][7:0];
-            low_step <= '0;
-            high_step <= 7'(top_fence[t] - first_block[t] + 9'd1);
-            run_state <= open_run[t] ? RUN_SEARCH : RUN_DONE;
-          end
-          RUN_SEARCH: begin
-            if (low_step == high_step) begin
-              fences_below <= 9'(base) + 9'(low_step);
-              run_state <= RUN_FINAL;
-            end
-          end
-          RUN_FINAL: begin
-            run_state <= RUN_DONE;
-          end
-          default: begin
-          end
-        endcase
-      end else if (compare_here) begin
-        if (below[HALF]) begin
-          low_step <= middle + 7'd1;
-        end else begin
-          high_step <= middle;
-        end
-      end
-    end
-
-    assign run_done[t] = run_state == RUN_DONE;
-    assign run_read[t] = turn && run_state == RUN_SEARCH && low_step != high_step;
-    assign run_address[t] = base + 8'(middle);
-    assign run_result[t] = turn && ((run_state == RUN_START && !open_run[t]) || run_state == RUN_FINAL);
-
-    always_comb begin
-      if (run_state == RUN_START) begin
-        run_low[t] = lo_run[t];
-        run_high[t] = lo_run[t];
-      end else begin
-        run_low[t] = (count_low < lo_run[t]) ? lo_run[t] : (count_low > hi_run[t]) ? hi_run[t] : count_low;
-        run_high[t] = (count_high < lo_run[t]) ? lo_run[t] : (count_high > hi_run[t]) ? hi_run[t] : count_high;
-      end
-    end
-  end
-
-  // HALF PORTS
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      int t;
+      int                     t;
+      logic [LENGTH_BITS-1:0] count_low;
+      logic [LENGTH_BITS-1:0] count_high;
+      logic [8:0]             below;
       t = 4 * h + int'(slot);
-      read_valid[h] = run_read[t];
-      read_run[h] = slot;
-      read_address[h] = run_address[t];
-      result_valid[h] = run_result[t];
+      below = base[t];
+      turn_middle[h] = 7'((8'(low_step[t]) + 8'(high_step[t])) >> 1);
+      turn_read[h] = state == COUNT && run_state[t] == RUN_SEARCH && low_step[t] != high_step[t];
+
+      // Fences below the probe key give between 64(f-1)+1 and 64f records below it.
+      count_low = (below == 9'd0) ? '0 : {below - 9'd1, 6'd1};
+      count_high = ({below, 6'd0} < length_run[t]) ? {below, 6'd0} : length_run[t];
+      result_valid[h] = state == COUNT && (run_state[t] == RUN_RESULT
+                                           || (run_state[t] == RUN_START && lo_run[t] == hi_run[t]));
       result_run[h] = slot;
-      result_low[h] = run_low[t];
-      result_high[h] = run_high[t];
+      result_low[h] = lo_run[t];
+      result_high[h] = lo_run[t];
+      if (run_state[t] == RUN_RESULT) begin
+        result_low[h] = (count_low < lo_run[t]) ? lo_run[t] : (count_low > hi_run[t]) ? hi_run[t] : count_low;
+        result_high[h] = (count_high < lo_run[t]) ? lo_run[t] : (count_high > hi_run[t]) ? hi_run[t] : count_high;
+      end
+
+      read_valid[h] = turn_read[h];
+      read_run[h] = slot;
+      read_address[h] = 8'(base[t] + 9'(turn_middle[h]));
       if (state == PROBE_READ) begin
         read_valid[h] = probe_run[2] == 1'(h);
         read_run[h] = probe_run[1:0];
@@ -238,12 +164,64 @@ module mrg_split_fence_search
   end
 
   always_ff @(posedge clk) begin
+    if (!reset_n || job_start || state == PROBE_CAPTURE) begin
+      for (int t = 0; t < FAN_IN; t++) begin
+        run_state[t] <= RUN_START;
+      end
+    end else if (state == COUNT) begin
+      for (int h = 0; h < 2; h++) begin
+        int         t;
+        logic [8:0] last;
+        logic [8:0] final_fence;
+        t = 4 * h + int'(slot);
+        last = 9'((hi_run[t] - 15'd1) >> 6);
+        final_fence = 9'((length_run[t] - 15'd1) >> 6);
+        case (run_state[t])
+          RUN_START: begin
+            base[t] <= 9'(lo_run[t] >> 6);
+            top[t] <= (last < final_fence) ? last + 9'd1 : final_fence;
+            low_step[t] <= '0;
+            run_state[t] <= (lo_run[t] < hi_run[t]) ? RUN_SIZE : RUN_DONE;
+          end
+          RUN_SIZE: begin
+            high_step[t] <= 7'(top[t] - base[t] + 9'd1);
+            run_state[t] <= RUN_SEARCH;
+          end
+          RUN_SEARCH: begin
+            if (low_step[t] == high_step[t]) begin
+              base[t] <= base[t] + 9'(low_step[t]);
+              run_state[t] <= RUN_RESULT;
+            end
+          end
+          RUN_RESULT: begin
+            run_state[t] <= RUN_DONE;
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+    for (int h = 0; h < 2; h++) begin
+      int t;
+      t = 4 * h + int'(pipe_run[h][1]);
+      if (pipe_valid[h][1]) begin
+        if (read_key[h] < probe_key) begin
+          low_step[t] <= pipe_middle[h][1] + 7'd1;
+        end else begin
+          high_step[t] <= pipe_middle[h][1];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!reset_n || job_start) begin
       pipe_valid <= '0;
     end else begin
       for (int h = 0; h < 2; h++) begin
-        pipe_valid[h] <= {pipe_valid[h][0], state == COUNT && read_valid[h]};
-        pipe_run[h] <= {pipe_run[h][0], read_run[h]};
+        pipe_valid[h] <= {pipe_valid[h][0], turn_read[h]};
+        pipe_run[h] <= {pipe_run[h][0], slot};
+        pipe_middle[h] <= {pipe_middle[h][0], turn_middle[h]};
       end
     end
   end
@@ -263,18 +241,17 @@ module mrg_split_fence_search
         IDLE: begin
           if (start) begin
             settled <= '0;
-            state <= SELECT_PAIRS;
+            state <= SELECT;
           end
         end
-        SELECT_PAIRS: begin
-          state <= SELECT_FINAL;
-        end
-        SELECT_FINAL: begin
-          if (pair_valid == 2'b00) begin
-            done <= 1'b1;
-            state <= IDLE;
-          end else begin
-            state <= PROBE_READ;
+        SELECT: begin
+          if (select_run == RUN_BITS'(FAN_IN - 1)) begin
+            if (best_valid || (span_open && !settled[select_run] && span_blocks >= 9'd3)) begin
+              state <= PROBE_READ;
+            end else begin
+              done <= 1'b1;
+              state <= IDLE;
+            end
           end
         end
         PROBE_READ: begin
@@ -307,11 +284,10 @@ module mrg_split_fence_search
             done <= 1'b1;
             state <= IDLE;
           end else begin
-            if (!decided || (open_run[probe_run] && first_block[probe_run] == probe_first
-                             && last_block[probe_run] == probe_last)) begin
+            if (!decided || (span_open && span_first == probe_first && span_last == probe_last)) begin
               settled[probe_run] <= 1'b1;
             end
-            state <= SELECT_PAIRS;
+            state <= SELECT;
           end
         end
       endcase

@@ -22,9 +22,9 @@ module mrg_split_output
   input  logic                          boundary_straddle,
   input  logic                          boundary_error,
 
-  // BLOCK LOADS FROM THE RECORD SEARCH
+  // BLOCK LOADS FROM THE RECORD SEARCH, BLOCK NUMBERS FROM THE BRACKET STORE
   input  logic [FAN_IN-1:0]             load,
-  input  logic [FAN_IN*8-1:0]           load_block,
+  input  logic [FAN_IN*8-1:0]           block,
 
   // PORTS
   output logic                          fetch_valid,
@@ -50,7 +50,7 @@ module mrg_split_output
   state_t                             state;
   logic [FAN_IN-1:0][LENGTH_BITS-1:0] length_run;
   logic [FAN_IN-1:0][LENGTH_BITS-1:0] corank_run;
-  logic [FAN_IN-1:0][7:0]             load_block_run;
+  logic [FAN_IN-1:0][7:0]             block_run;
   logic [3:0]                         last_round;
   logic [3:0]                         round;
   logic [1:0]                         lane;          // boundary k - 1 within the round
@@ -59,7 +59,7 @@ module mrg_split_output
 
   assign length_run = length;
   assign corank_run = boundary_corank;
-  assign load_block_run = load_block;
+  assign block_run = block;
 
   // JOB SIZE
   always_ff @(posedge clk) begin
@@ -87,7 +87,8 @@ module mrg_split_output
   end
 
   // SEQUENCE OF BOUNDARIES
-  assign boundary_ready = !bound_valid || bound_ready;
+  // A result is taken only into an empty boundary register, so that bound_ready drives that register alone.
+  assign boundary_ready = !bound_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n || job_start) begin
@@ -146,7 +147,6 @@ module mrg_split_output
 
   // BLOCK REQUESTS
   logic [FAN_IN-1:0]                  waiting;
-  logic [FAN_IN-1:0][7:0]             waiting_block;
   logic [RUN_BITS-1:0]                next_run;
   logic                               next_valid;
   logic                               fetch_free;
@@ -161,7 +161,7 @@ module mrg_split_output
     end
   end
 
-  assign fetch_free = !fetch_valid || fetch_ready;
+  assign fetch_free = !fetch_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n || job_start) begin
@@ -170,7 +170,9 @@ module mrg_split_output
     end else begin
       logic [FAN_IN-1:0] taken;
       taken = '0;
-      if (fetch_free) begin
+      if (fetch_valid && fetch_ready) begin
+        fetch_valid <= 1'b0;
+      end else if (fetch_free) begin
         fetch_valid <= next_valid;
         if (next_valid) begin
           taken[next_run] = 1'b1;
@@ -181,14 +183,9 @@ module mrg_split_output
   end
 
   always_ff @(posedge clk) begin
-    for (int t = 0; t < FAN_IN; t++) begin
-      if (load[t]) begin
-        waiting_block[t] <= load_block_run[t];
-      end
-    end
     if (fetch_free && next_valid) begin
       fetch_run <= next_run;
-      fetch_block <= waiting_block[next_run];
+      fetch_block <= block_run[next_run];
     end
   end
 

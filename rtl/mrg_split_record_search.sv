@@ -80,6 +80,7 @@ module mrg_split_record_search
     LOAD,
     LOAD_WAIT,
     SEARCH_NEXT,
+    MIDDLE,
     SCAN,
     READ,
     READ_WAIT,
@@ -102,12 +103,6 @@ module mrg_split_record_search
     STEP_ABOVE        // records above the boundary against it
   } step_t;
 
-  typedef enum logic [1:0] {
-    RESULT_SEARCHED,
-    RESULT_COPY,
-    RESULT_LENGTHS
-  } result_t;
-
   typedef enum logic [2:0] {
     RUN_START,
     RUN_SEARCH,
@@ -118,7 +113,6 @@ module mrg_split_record_search
 
   state_t                             state;
   step_t                              search_step;
-  result_t                            result_kind;
   logic [FAN_IN-1:0][LENGTH_BITS-1:0] length_run;
   logic [FAN_IN-1:0][LENGTH_BITS-1:0] lo_run;
   logic [FAN_IN-1:0][LENGTH_BITS-1:0] hi_run;
@@ -134,29 +128,26 @@ module mrg_split_record_search
   assign prev_run = prev;
   assign block_run = block;
 
-  // LOADED PARTS OF THE WINDOWS
+  // RUN FLAGS
   logic [FAN_IN-1:0]                  exact_run;
-  logic [FAN_IN-1:0][LENGTH_BITS-1:0] part_start;      // first record of the loaded block
-  logic [FAN_IN-1:0][LENGTH_BITS-1:0] part_end;        // end of the loaded block
-  logic [FAN_IN-1:0][LENGTH_BITS-1:0] part_first;
-  logic [FAN_IN-1:0][LENGTH_BITS-1:0] part_last;
-  logic [FAN_IN-1:0]                  part_open;
+  logic [FAN_IN-1:0]                  part_open;       // the loaded block holds a record of the window
   logic [FAN_IN-1:0]                  above_missing;
   logic [FAN_IN-1:0]                  below_missing;
   logic                               all_exact;
+  logic [FAN_IN-1:0]                  stuck;
+  logic [FAN_IN-1:0]                  middle_eligible;
+  logic [RUN_BITS-1:0]                middle_run;
+  logic [LENGTH_BITS-1:0]             middle_position;
 
   always_comb begin
     for (int t = 0; t < FAN_IN; t++) begin
-      logic [LENGTH_BITS-1:0] reach;
       logic [LENGTH_BITS-1:0] c;
+      logic [8:0]             last_block;
       c = lo_run[t];
+      last_block = 9'((hi_run[t] - 15'd1) >> 6);
       exact_run[t] = lo_run[t] == hi_run[t];
-      part_start[t] = {1'b0, block_run[t], 6'd0};
-      reach = part_start[t] + LENGTH_BITS'(BLOCK_RECORDS);
-      part_end[t] = (reach < length_run[t]) ? reach : length_run[t];
-      part_first[t] = (lo_run[t] > part_start[t]) ? lo_run[t] : part_start[t];
-      part_last[t] = (hi_run[t] < part_end[t]) ? hi_run[t] : part_end[t];
-      part_open[t] = !exact_run[t] && block_valid[t] && part_first[t] < part_last[t];
+      part_open[t] = !exact_run[t] && block_valid[t] && lo_run[t][14:6] <= {1'b0, block_run[t]}
+                     && last_block >= {1'b0, block_run[t]};
       above_missing[t] = c < length_run[t] && c[5:0] != 6'd0
                          && !(block_valid[t] && block_run[t] == c[13:6]);
       below_missing[t] = c > prev_run[t]
@@ -165,6 +156,35 @@ module mrg_split_record_search
   end
 
   assign all_exact = &exact_run;
+
+  // LOADED PART OF ONE RUN'S WINDOW PER HALF
+  // Counting, scans and the choice of a middle probe look at one run of each half at a time.
+  logic [1:0][1:0]                    part_select;
+  logic [1:0][LENGTH_BITS-1:0]        part_start;      // first record of the loaded block
+  logic [1:0][LENGTH_BITS-1:0]        part_end;        // end of the loaded block
+  logic [1:0][LENGTH_BITS-1:0]        part_first;
+  logic [1:0][LENGTH_BITS-1:0]        part_last;
+  logic [1:0][LENGTH_BITS-1:0]        part_lo;
+  logic [1:0][LENGTH_BITS-1:0]        part_hi;
+  logic [1:0][LENGTH_BITS-1:0]        part_length;
+  logic [1:0][LENGTH_BITS-1:0]        part_prev;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      int                     t;
+      logic [LENGTH_BITS-1:0] reach;
+      t = 4 * h + int'(part_select[h]);
+      part_lo[h] = lo_run[t];
+      part_hi[h] = hi_run[t];
+      part_length[h] = length_run[t];
+      part_prev[h] = prev_run[t];
+      part_start[h] = {1'b0, block_run[t], 6'd0};
+      reach = part_start[h] + LENGTH_BITS'(BLOCK_RECORDS);
+      part_end[h] = (reach < part_length[h]) ? reach : part_length[h];
+      part_first[h] = (part_lo[h] > part_start[h]) ? part_lo[h] : part_start[h];
+      part_last[h] = (part_hi[h] < part_end[h]) ? part_hi[h] : part_end[h];
+    end
+  end
 
   // PROBE RECORD
   logic [KEY_BITS-1:0]                probe_key;
@@ -192,10 +212,13 @@ module mrg_split_record_search
   // READ PIPELINE TAGS
   logic [1:0]                         read_issue;
   logic [1:0]                         read_fence;
-  logic [1:0][1:0]                    issue_run;
+  logic [1:0][6:0]                    read_middle;
+  logic [1:0][LENGTH_BITS-1:0]        read_position;
   logic [1:0][1:0]                    pipe_valid;
   logic [1:0][1:0]                    pipe_fence;
   logic [1:0][1:0][1:0]               pipe_run;
+  logic [1:0][1:0][6:0]               pipe_middle;
+  logic [1:0][1:0][LENGTH_BITS-1:0]   pipe_position;
   logic [1:0]                         compare_valid;
 
   always_ff @(posedge clk) begin
@@ -205,7 +228,9 @@ module mrg_split_record_search
       for (int h = 0; h < 2; h++) begin
         pipe_valid[h] <= {pipe_valid[h][0], read_issue[h]};
         pipe_fence[h] <= {pipe_fence[h][0], read_fence[h]};
-        pipe_run[h] <= {pipe_run[h][0], issue_run[h]};
+        pipe_run[h] <= {pipe_run[h][0], part_select[h]};
+        pipe_middle[h] <= {pipe_middle[h][0], read_middle[h]};
+        pipe_position[h] <= {pipe_position[h][0], read_position[h]};
       end
     end
   end
@@ -218,236 +243,235 @@ module mrg_split_record_search
     end
   end
 
-  // SCANS
-  logic [3:0]                         scan_index;
+  // PER-RUN COUNT STATE
+  run_state_t [FAN_IN-1:0]            run_state;
+  logic [FAN_IN-1:0][5:0]             first_offset;    // window part within the block
+  logic [FAN_IN-1:0][6:0]             last_offset;
+  logic [FAN_IN-1:0][6:0]             low_step;
+  logic [FAN_IN-1:0][6:0]             high_step;
+  logic [FAN_IN-1:0]                  last_is_hi;
+  logic [FAN_IN-1:0]                  last_is_edge;
+  logic [FAN_IN-1:0]                  edge_fence;      // the edge is the next block's fence, else the block's first record
+  logic [FAN_IN-1:0]                  edge_below;
+  logic [FAN_IN-1:0]                  run_done;
+  logic [1:0]                         slot;
+  logic [4:0]                         scan_index;       // one candidate run every two cycles
+  logic [1:0]                         take;             // the compared candidate goes into the probe
+  logic [RUN_BITS-1:0]                take_run;
+  logic [LENGTH_BITS-1:0]             take_position;
   logic                               scan_found;
-  logic                               cut_valid;
-  logic                               cut_straddle;
-  logic                               cut_missing;
-  logic [FAN_IN-1:0]                  scan_candidate;
-  logic [FAN_IN-1:0][LENGTH_BITS-1:0] scan_position;
-  logic [FAN_IN-1:0]                  scan_fence;
 
+  for (genvar t = 0; t < FAN_IN; t++) begin : g_done
+    assign run_done[t] = run_state[t] == RUN_DONE;
+  end
+
+  // HALF PORTS
+  logic [FAN_IN-1:0]                  scan_candidate;
+
+  // Run of each half looked at in this cycle
   always_comb begin
-    for (int t = 0; t < FAN_IN; t++) begin
-      logic [LENGTH_BITS-1:0] c;
-      c = lo_run[t];
-      scan_fence[t] = 1'b0;
-      case (search_step)
-        STEP_FIRST_HIGH: begin
-          scan_candidate[t] = part_open[t];
-          scan_position[t] = part_first[t];
-        end
-        STEP_BELOW: begin
-          scan_candidate[t] = c > prev_run[t] && !below_missing[t];
-          scan_position[t] = c - 15'd1;
-        end
-        STEP_ABOVE: begin
-          scan_candidate[t] = c < length_run[t];
-          scan_position[t] = c;
-          scan_fence[t] = c[5:0] == 6'd0;
-        end
-        default: begin
-          scan_candidate[t] = part_open[t];
-          scan_position[t] = part_last[t] - 15'd1;
-        end
+    for (int h = 0; h < 2; h++) begin
+      case (state)
+        SCAN: part_select[h] = scan_index[2:1];
+        MIDDLE, READ: part_select[h] = probe_run[1:0];
+        CHOOSE: part_select[h] = choose_index[1:0];
+        FORCE: part_select[h] = force_index[1:0];
+        default: part_select[h] = slot;
       endcase
     end
   end
 
-  // COUNTING, FOUR RUNS PER HALF IN TURN
-  logic [1:0]                         slot;
-  logic [FAN_IN-1:0]                  run_done;
-  logic [FAN_IN-1:0]                  run_read;
-  logic [FAN_IN-1:0]                  run_read_fence;
-  logic [FAN_IN-1:0][7:0]             run_address;
-  logic [FAN_IN-1:0]                  run_result;
-  logic [FAN_IN-1:0][LENGTH_BITS-1:0] run_low;
-  logic [FAN_IN-1:0][LENGTH_BITS-1:0] run_high;
+  logic [1:0]                         count_turn;
+  logic [1:0]                         count_read;
 
-  for (genvar t = 0; t < FAN_IN; t++) begin : g_count
-    localparam int HALF = t / 4;
-    localparam int INDEX = t % 4;
-    run_state_t             run_state;
-    logic [LENGTH_BITS-1:0] first;
-    logic [LENGTH_BITS-1:0] last;
-    logic [LENGTH_BITS-1:0] edge_end;
-    logic [6:0]             size;
-    logic [6:0]             low_step;
-    logic [6:0]             high_step;
-    logic [6:0]             middle;
-    logic                   last_is_hi;
-    logic                   last_is_edge;
-    logic                   edge_fence;        // the edge is the next block's fence, else the block's first record
-    logic                   edge_below;
-    logic                   turn;
-    logic                   compare_here;
-    logic                   own;
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      int                     t;
+      logic [6:0]             middle;
+      logic [6:0]             size;
+      logic [LENGTH_BITS-1:0] first;
+      logic [LENGTH_BITS-1:0] last;
+      logic [LENGTH_BITS-1:0] found;
+      logic [LENGTH_BITS-1:0] c;
 
-    assign turn = (state == COUNT) && slot == 2'(INDEX);
-    assign compare_here = compare_valid[HALF] && pipe_run[HALF][1] == 2'(INDEX);
-    assign middle = 7'((8'(low_step) + 8'(high_step)) >> 1);
-    assign own = probe_run == RUN_BITS'(t);
+      t = 4 * h + int'(part_select[h]);
+      c = lo_run[t];
+      middle = 7'((8'(low_step[t]) + 8'(high_step[t])) >> 1);
+      size = last_offset[t] - 7'(first_offset[t]);
+      first = part_start[h] + LENGTH_BITS'(first_offset[t]);
+      last = part_start[h] + LENGTH_BITS'(last_offset[t]);
+      found = first + LENGTH_BITS'(low_step[t]);
 
-    always_ff @(posedge clk) begin
-      if (!reset_n || job_start || state == READ_CAPTURE || (state == SCAN && scan_index == 4'd0)) begin
-        run_state <= RUN_START;
-      end else if (turn) begin
-        case (run_state)
+      // Counting turn
+      count_turn[h] = state == COUNT;
+      count_read[h] = count_turn[h] && ((run_state[t] == RUN_SEARCH && low_step[t] != high_step[t])
+                                        || run_state[t] == RUN_EDGE_READ);
+      read_issue[h] = count_read[h];
+      read_fence[h] = run_state[t] == RUN_EDGE_READ && edge_fence[t];
+      read_middle[h] = middle;
+      read_position[h] = '0;
+      read_valid[h] = 1'b0;
+      read_run[h] = part_select[h];
+      read_address[h] = (run_state[t] == RUN_EDGE_READ) ? 6'd0 : first_offset[t] + 6'(middle);
+      fence_read_valid[h] = 1'b0;
+      fence_read_run[h] = part_select[h];
+      fence_read_address[h] = 8'(part_end[h] >> 6);
+
+      // Result of the run's count, clamped to its bounds
+      count_valid[h] = 1'b0;
+      count_run[h] = part_select[h];
+      count_low[h] = part_lo[h];
+      count_high[h] = part_hi[h];
+      if (count_turn[h]) begin
+        case (run_state[t])
           RUN_START: begin
-            first <= part_first[t];
-            last <= part_last[t];
-            edge_end <= part_end[t];
-            size <= 7'(part_last[t] - part_first[t]);
-            low_step <= '0;
-            high_step <= 7'(part_last[t] - part_first[t]);
-            last_is_hi <= part_last[t] == hi_run[t];
-            last_is_edge <= part_last[t] == part_end[t] && part_end[t] < length_run[t];
-            if (own || exact_run[t]) begin
-              run_state <= RUN_DONE;
-            end else if (part_open[t]) begin
-              run_state <= RUN_SEARCH;
-            end else if (lo_run[t] >= part_end[t]) begin
-              edge_fence <= 1'b1;
-              run_state <= (lo_run[t] == part_end[t]) ? RUN_EDGE_READ : RUN_DONE;
-            end else begin
-              edge_fence <= 1'b0;
-              run_state <= RUN_EDGE_READ;
+            if (probe_run == RUN_BITS'(t)) begin
+              count_valid[h] = 1'b1;
+              count_low[h] = probe_position + 15'd1;
+              count_high[h] = probe_position + 15'd1;
+            end else if (exact_run[t]) begin
+              count_valid[h] = 1'b1;
+              count_high[h] = part_lo[h];
+            end else if (!part_open[t] && part_lo[h] > part_end[h]) begin
+              count_valid[h] = 1'b1;
             end
           end
           RUN_SEARCH: begin
-            if (low_step == high_step) begin
-              if (low_step == size && !last_is_hi && last_is_edge) begin
-                edge_fence <= 1'b1;
-                run_state <= RUN_EDGE_READ;
+            if (low_step[t] == high_step[t]) begin
+              if (low_step[t] != 7'd0 && low_step[t] != size) begin
+                count_valid[h] = 1'b1;
+                count_low[h] = found;
+                count_high[h] = found;
+              end else if (low_step[t] == 7'd0) begin
+                count_valid[h] = 1'b1;
+                count_high[h] = first;
+              end else if (last_is_hi[t]) begin
+                count_valid[h] = 1'b1;
+                count_low[h] = part_hi[h];
+              end else if (!last_is_edge[t]) begin
+                count_valid[h] = 1'b1;
+                count_low[h] = last;
+              end
+            end
+          end
+          RUN_EDGE_WAIT: begin
+            count_valid[h] = 1'b1;
+            if (edge_fence[t]) begin
+              count_low[h] = part_end[h];
+              count_high[h] = edge_below[t] ? part_end[h] : part_hi[h];
+            end else if (edge_below[t]) begin
+              count_low[h] = part_hi[h];
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+
+      // Scans read one candidate record of one run per cycle
+      if (state == SCAN) begin
+        read_issue[h] = scan_index < 5'd16 && !scan_index[0] && int'(scan_index[3]) == h && scan_candidate[t];
+        read_fence[h] = 1'b0;
+        case (search_step)
+          STEP_FIRST_HIGH: read_position[h] = part_first[h];
+          STEP_BELOW: read_position[h] = c - 15'd1;
+          STEP_ABOVE: begin
+            read_position[h] = c;
+            read_fence[h] = c[5:0] == 6'd0;
+          end
+          default: read_position[h] = part_last[h] - 15'd1;
+        endcase
+        read_address[h] = read_position[h][5:0];
+        fence_read_address[h] = read_position[h][13:6];
+      end else if (state == READ) begin
+        read_issue[h] = int'(probe_run[2]) == h;
+        read_fence[h] = 1'b0;
+        read_address[h] = probe_position[5:0];
+      end
+      read_valid[h] = read_issue[h] && !read_fence[h];
+      fence_read_valid[h] = read_issue[h] && read_fence[h];
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < FAN_IN; t++) begin
+      case (search_step)
+        STEP_BELOW: scan_candidate[t] = lo_run[t] > prev_run[t] && !below_missing[t];
+        STEP_ABOVE: scan_candidate[t] = lo_run[t] < length_run[t];
+        default: scan_candidate[t] = part_open[t];
+      endcase
+    end
+  end
+
+  // COUNT STATE UPDATES
+  always_ff @(posedge clk) begin
+    if (!reset_n || job_start || state == READ_CAPTURE || (state == SCAN && scan_index == 5'd0)) begin
+      for (int t = 0; t < FAN_IN; t++) begin
+        run_state[t] <= RUN_START;
+      end
+    end else if (state == COUNT) begin
+      for (int h = 0; h < 2; h++) begin
+        int         t;
+        logic [6:0] size;
+        t = 4 * h + int'(slot);
+        size = last_offset[t] - 7'(first_offset[t]);
+        case (run_state[t])
+          RUN_START: begin
+            first_offset[t] <= part_first[h][5:0];
+            last_offset[t] <= 7'(part_last[h] - part_start[h]);
+            low_step[t] <= '0;
+            high_step[t] <= 7'(part_last[h] - part_first[h]);
+            last_is_hi[t] <= part_last[h] == part_hi[h];
+            last_is_edge[t] <= part_last[h] == part_end[h] && part_end[h] < part_length[h];
+            if (probe_run == RUN_BITS'(t) || exact_run[t]) begin
+              run_state[t] <= RUN_DONE;
+            end else if (part_open[t]) begin
+              run_state[t] <= RUN_SEARCH;
+            end else if (part_lo[h] >= part_end[h]) begin
+              edge_fence[t] <= 1'b1;
+              run_state[t] <= (part_lo[h] == part_end[h]) ? RUN_EDGE_READ : RUN_DONE;
+            end else begin
+              edge_fence[t] <= 1'b0;
+              run_state[t] <= RUN_EDGE_READ;
+            end
+          end
+          RUN_SEARCH: begin
+            if (low_step[t] == high_step[t]) begin
+              if (low_step[t] == size && !last_is_hi[t] && last_is_edge[t]) begin
+                edge_fence[t] <= 1'b1;
+                run_state[t] <= RUN_EDGE_READ;
               end else begin
-                run_state <= RUN_DONE;
+                run_state[t] <= RUN_DONE;
               end
             end
           end
           RUN_EDGE_READ: begin
-            run_state <= RUN_EDGE_WAIT;
+            run_state[t] <= RUN_EDGE_WAIT;
           end
           RUN_EDGE_WAIT: begin
-            run_state <= RUN_DONE;
+            run_state[t] <= RUN_DONE;
           end
           default: begin
           end
         endcase
-      end else if (compare_here) begin
-        if (run_state == RUN_SEARCH) begin
-          if (order_less[HALF]) begin
-            low_step <= middle + 7'd1;
+      end
+    end
+    if (state == COUNT) begin
+      for (int h = 0; h < 2; h++) begin
+        int t;
+        t = 4 * h + int'(pipe_run[h][1]);
+        if (compare_valid[h]) begin
+          if (run_state[t] == RUN_SEARCH) begin
+            if (order_less[h]) begin
+              low_step[t] <= pipe_middle[h][1] + 7'd1;
+            end else begin
+              high_step[t] <= pipe_middle[h][1];
+            end
           end else begin
-            high_step <= middle;
+            // A fence above the probe key, or a first record below the probe.
+            edge_below[t] <= edge_fence[t] ? !(key_less[h] || key_equal[h]) : order_less[h];
           end
-        end else begin
-          // A fence above the probe key, or a first record below the probe.
-          edge_below <= edge_fence ? !(key_less[HALF] || key_equal[HALF]) : order_less[HALF];
         end
-      end
-    end
-
-    assign run_done[t] = run_state == RUN_DONE;
-    assign run_read[t] = turn && ((run_state == RUN_SEARCH && low_step != high_step) || run_state == RUN_EDGE_READ);
-    assign run_read_fence[t] = run_state == RUN_EDGE_READ && edge_fence;
-    assign run_address[t] = (run_state == RUN_EDGE_READ) ? (edge_fence ? edge_end[13:6] : 8'd0)
-                                                         : {2'b00, first[5:0] + 6'(middle)};
-
-    // Result of this run's count, clamped to its bounds, written at the turn that finishes it.
-    always_comb begin
-      run_result[t] = 1'b0;
-      run_low[t] = lo_run[t];
-      run_high[t] = hi_run[t];
-      if (turn) begin
-        case (run_state)
-          RUN_START: begin
-            if (own) begin
-              run_result[t] = 1'b1;
-              run_low[t] = probe_position + 15'd1;
-              run_high[t] = probe_position + 15'd1;
-            end else if (exact_run[t]) begin
-              run_result[t] = 1'b1;
-              run_high[t] = lo_run[t];
-            end else if (!part_open[t] && lo_run[t] > part_end[t]) begin
-              run_result[t] = 1'b1;
-            end
-          end
-          RUN_SEARCH: begin
-            if (low_step == high_step) begin
-              if (low_step != 7'd0 && low_step != size) begin
-                run_result[t] = 1'b1;
-                run_low[t] = first + 15'(low_step);
-                run_high[t] = first + 15'(low_step);
-              end else if (low_step == 7'd0) begin
-                run_result[t] = 1'b1;
-                run_high[t] = first;
-              end else if (last_is_hi) begin
-                run_result[t] = 1'b1;
-                run_low[t] = hi_run[t];
-              end else if (!last_is_edge) begin
-                run_result[t] = 1'b1;
-                run_low[t] = last;
-              end
-            end
-          end
-          RUN_EDGE_WAIT: begin
-            run_result[t] = 1'b1;
-            if (edge_fence) begin
-              run_low[t] = edge_end;
-              run_high[t] = edge_below ? edge_end : hi_run[t];
-            end else if (edge_below) begin
-              run_low[t] = hi_run[t];
-            end
-          end
-          default: begin
-          end
-        endcase
-      end
-    end
-  end
-
-  // HALF PORTS
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      int t;
-      t = 4 * h + int'(slot);
-      read_issue[h] = run_read[t];
-      read_fence[h] = run_read_fence[t];
-      issue_run[h] = slot;
-      count_valid[h] = run_result[t];
-      count_run[h] = slot;
-      count_low[h] = run_low[t];
-      count_high[h] = run_high[t];
-      if (state == SCAN) begin
-        t = int'(scan_index[2:0]);
-        read_issue[h] = scan_index < 4'd8 && t / 4 == h && scan_candidate[t];
-        read_fence[h] = scan_fence[t];
-        issue_run[h] = 2'(t % 4);
-      end else if (state == READ) begin
-        read_issue[h] = int'(probe_run[2]) == h;
-        read_fence[h] = 1'b0;
-        issue_run[h] = probe_run[1:0];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      int t;
-      t = 4 * h + int'(slot);
-      read_valid[h] = read_issue[h] && !read_fence[h];
-      read_run[h] = issue_run[h];
-      read_address[h] = run_address[t][5:0];
-      fence_read_valid[h] = read_issue[h] && read_fence[h];
-      fence_read_run[h] = issue_run[h];
-      fence_read_address[h] = run_address[t];
-      if (state == SCAN) begin
-        t = int'(scan_index[2:0]);
-        read_address[h] = scan_position[t][5:0];
-        fence_read_address[h] = scan_position[t][13:6];
-      end else if (state == READ) begin
-        read_address[h] = probe_position[5:0];
       end
     end
   end
@@ -492,13 +516,25 @@ module mrg_split_record_search
     end
   end
 
+  // The run's bounds ride along the estimate pipeline, so it reads them only once.
+  logic [LENGTH_BITS-1:0]             product_lo;
+  logic [LENGTH_BITS-1:0]             product_hi;
+  logic [LENGTH_BITS-1:0]             estimate_lo;
+  logic [LENGTH_BITS-1:0]             estimate_hi;
+
   always_ff @(posedge clk) begin
-    logic [12:0] spread;
-    spread = 13'(hi_run[choose_index[2:0]] - lo_run[choose_index[2:0]]);
-    product <= 20'(spread) * 20'(fraction);
+    logic [LENGTH_BITS-1:0] choose_lo;
+    logic [LENGTH_BITS-1:0] choose_hi;
+    choose_lo = part_lo[choose_index[2]];
+    choose_hi = part_hi[choose_index[2]];
+    product <= 20'(13'(choose_hi - choose_lo)) * 20'(fraction);
+    product_lo <= choose_lo;
+    product_hi <= choose_hi;
     product_run <= choose_index[2:0];
     product_valid <= state == CHOOSE && choose_index < 4'd8;
-    estimate <= lo_run[product_run] + 15'(product >> FRACTION_BITS);
+    estimate <= product_lo + 15'(product >> FRACTION_BITS);
+    estimate_lo <= product_lo;
+    estimate_hi <= product_hi;
     estimate_run <= product_run;
     estimate_valid <= product_valid;
   end
@@ -517,17 +553,17 @@ module mrg_split_record_search
       logic [7:0] pick;
       logic       need;
       t = int'(estimate_run);
-      first_block = 9'(lo_run[t] >> 6);
-      last_block = 9'((hi_run[t] - 15'd1) >> 6);
+      first_block = 9'(estimate_lo >> 6);
+      last_block = 9'((estimate_hi - 15'd1) >> 6);
       blocks = last_block - first_block + 9'd1;
       floor_block = first_block + (blocks >> 2);
       ceiling_block = last_block - (blocks >> 2);
       guess = (estimate == '0) ? 9'd0 : 9'((estimate - 15'd1) >> 6);
-      if (!exact_run[t]) begin
+      if (estimate_lo != estimate_hi) begin
         pick = (guess < floor_block) ? floor_block[7:0] : (guess > ceiling_block) ? ceiling_block[7:0] : guess[7:0];
         need = 1'b1;
       end else begin
-        pick = 8'((lo_run[t] - 15'd1) >> 6);
+        pick = 8'((estimate_lo - 15'd1) >> 6);
         need = above_missing[t] || (below_missing[t] && (open_pass || below_needed));
       end
       chosen[t] <= pick;
@@ -539,15 +575,15 @@ module mrg_split_record_search
   assign load_block = chosen;
 
   // CONTROL
-  logic [FAN_IN-1:0]                  stuck;
   logic                               extremes_done;
   logic                               high_changed;
+  logic                               cut_valid;
+  logic                               cut_straddle;
+  logic                               cut_missing;
   logic                               first_turn;
   logic [FAN_IN-1:0]                  pending;
   logic [RUN_BITS-1:0]                force_index;
   logic [RANK_BITS-1:0]               remaining;
-  logic [FAN_IN-1:0]                  middle_eligible;
-  logic [RUN_BITS-1:0]                middle_run;
 
   assign middle_eligible = part_open & ~stuck;
 
@@ -560,11 +596,12 @@ module mrg_split_record_search
     end
   end
 
+  assign middle_position = (part_first[probe_run[2]] + part_last[probe_run[2]] - 15'd1) >> 1;
+
   always_ff @(posedge clk) begin
     if (!reset_n || job_start) begin
       state <= IDLE;
       search_step <= STEP_LAST;
-      result_kind <= RESULT_SEARCHED;
       prev_rank <= '0;
       prev_straddle <= 1'b0;
       prev_error <= 1'b0;
@@ -592,22 +629,21 @@ module mrg_split_record_search
         end
 
         // SET-UP
+        // A repeated rank keeps the previous positions and the last rank takes the run lengths; both go
+        // through the forcing loop, which adds nothing to the previous positions or all that is left.
         BEGIN: begin
           step <= rank - prev_rank;
           passes <= '0;
           below_needed <= 1'b0;
           if (rank == prev_rank) begin
-            result_kind <= RESULT_COPY;
             boundary_straddle <= prev_straddle;
             boundary_error <= prev_error;
-            state <= EMIT;
+            state <= FORCE;
           end else if (rank == total) begin
-            result_kind <= RESULT_LENGTHS;
             boundary_straddle <= 1'b0;
             boundary_error <= 1'b0;
-            state <= EMIT;
+            state <= FORCE;
           end else begin
-            result_kind <= RESULT_SEARCHED;
             bounds_start <= 1'b1;
             state <= INIT_WAIT;
           end
@@ -615,6 +651,8 @@ module mrg_split_record_search
         INIT_WAIT: begin
           if (!bounds_busy && !bounds_start) begin
             if (crossed) begin
+              boundary_straddle <= 1'b0;
+              boundary_error <= 1'b1;
               state <= FORCE;
             end else begin
               fence_start <= 1'b1;
@@ -624,7 +662,13 @@ module mrg_split_record_search
         end
         FENCE_WAIT: begin
           if (fence_done) begin
-            state <= crossed ? FORCE : LOOP;
+            if (crossed) begin
+              boundary_straddle <= 1'b0;
+              boundary_error <= 1'b1;
+              state <= FORCE;
+            end else begin
+              state <= LOOP;
+            end
           end
         end
 
@@ -636,6 +680,8 @@ module mrg_split_record_search
             scan_found <= 1'b0;
             state <= SCAN;
           end else if (passes == 7'(PASS_LIMIT)) begin
+            boundary_straddle <= 1'b0;
+            boundary_error <= 1'b1;
             state <= FORCE;
           end else begin
             passes <= passes + 7'd1;
@@ -681,8 +727,7 @@ module mrg_split_record_search
           end else if (middle_eligible != '0) begin
             search_step <= STEP_MIDDLE;
             probe_run <= middle_run;
-            probe_position <= (part_first[middle_run] + part_last[middle_run] - 15'd1) >> 1;
-            state <= READ;
+            state <= MIDDLE;
           end else if (extremes_done) begin
             state <= LOOP;
           end else begin
@@ -694,8 +739,8 @@ module mrg_split_record_search
           end
         end
         SCAN: begin
-          scan_index <= scan_index + 4'd1;
-          if (scan_index == 4'd9) begin
+          scan_index <= scan_index + 5'd1;
+          if (scan_index == 5'd18) begin
             slot <= '0;
             if (search_step == STEP_BELOW) begin
               if (scan_found) begin
@@ -712,6 +757,10 @@ module mrg_split_record_search
               state <= AFTER_PROBE;
             end
           end
+        end
+        MIDDLE: begin
+          probe_position <= middle_position;
+          state <= READ;
         end
         READ: begin
           state <= READ_WAIT;
@@ -742,6 +791,8 @@ module mrg_split_record_search
           logic changed;
           changed = scan_found && decided;
           if (crossed) begin
+            boundary_straddle <= 1'b0;
+            boundary_error <= 1'b1;
             state <= FORCE;
           end else begin
             case (search_step)
@@ -776,12 +827,16 @@ module mrg_split_record_search
         // CUT CHECK
         CUT_DONE: begin
           if (!cut_valid) begin
+            boundary_straddle <= 1'b0;
+            boundary_error <= 1'b1;
             state <= FORCE;
           end else if (cut_straddle || !cut_missing) begin
             boundary_straddle <= cut_straddle;
             boundary_error <= 1'b0;
             state <= EMIT;
           end else if (passes == 7'(PASS_LIMIT)) begin
+            boundary_straddle <= 1'b0;
+            boundary_error <= 1'b1;
             state <= FORCE;
           end else begin
             below_needed <= 1'b1;
@@ -791,7 +846,7 @@ module mrg_split_record_search
           end
         end
 
-        // ERROR EXIT
+        // FORCED POSITIONS: THE PREVIOUS ONES, THEN WHAT IS LEFT OF THE RANK FROM RUN 0 UPWARDS
         FORCE: begin
           if (first_turn) begin
             force_index <= '0;
@@ -799,16 +854,14 @@ module mrg_split_record_search
           end else begin
             logic [RANK_BITS-1:0] room;
             logic [RANK_BITS-1:0] add;
-            room = RANK_BITS'(length_run[force_index] - prev_run[force_index]);
+            room = RANK_BITS'(part_length[force_index[2]] - part_prev[force_index[2]]);
             add = (room < remaining) ? room : remaining;
             force_write <= 1'b1;
             force_run <= force_index;
-            force_value <= prev_run[force_index] + LENGTH_BITS'(add);
+            force_value <= part_prev[force_index[2]] + LENGTH_BITS'(add);
             remaining <= remaining - add;
             force_index <= force_index + RUN_BITS'(1);
             if (force_index == RUN_BITS'(FAN_IN - 1)) begin
-              boundary_straddle <= 1'b0;
-              boundary_error <= 1'b1;
               state <= EMIT;
             end
           end
@@ -817,9 +870,7 @@ module mrg_split_record_search
         // RESULT
         EMIT: begin
           if (boundary_valid && boundary_ready) begin
-            if (result_kind != RESULT_COPY) begin
-              commit <= 1'b1;
-            end
+            commit <= 1'b1;
             prev_rank <= rank;
             prev_straddle <= boundary_straddle;
             prev_error <= boundary_error;
@@ -832,16 +883,19 @@ module mrg_split_record_search
       endcase
 
       // SCAN AND PROBE REGISTERS
+      // A scan compares a candidate in one cycle and loads it into the probe in the next, while the capture
+      // register still holds it.
+      take <= '0;
       if (state == SCAN) begin
-        if (scan_index == 4'd0) begin
+        if (scan_index == 5'd0) begin
           cut_valid <= 1'b1;
           cut_straddle <= 1'b0;
           if (search_step == STEP_BELOW) begin
             cut_missing <= 1'b0;
           end
         end
-        if (search_step == STEP_BELOW && scan_index < 4'd8) begin
-          if (lo_run[scan_index[2:0]] > prev_run[scan_index[2:0]] && below_missing[scan_index[2:0]]) begin
+        if (search_step == STEP_BELOW && scan_index < 5'd16 && !scan_index[0]) begin
+          if (part_lo[scan_index[3]] > part_prev[scan_index[3]] && below_missing[scan_index[3:1]]) begin
             cut_missing <= 1'b1;
           end
         end
@@ -854,13 +908,18 @@ module mrg_split_record_search
               if (key_equal[h]) begin
                 cut_straddle <= 1'b1;
               end
-            end else if (!scan_found || (search_step == STEP_LAST_LOW) == order_less[h]) begin
-              probe_key <= read_order[h][ORDER_BITS-1:SEQ_BITS];
-              probe_sequence <= read_order[h][SEQ_BITS-1:0];
-              probe_run <= operand_run[h];
-              probe_position <= scan_position[operand_run[h]];
-              scan_found <= 1'b1;
+            end else begin
+              take[h] <= !scan_found || (search_step == STEP_LAST_LOW) == order_less[h];
+              take_run <= operand_run[h];
+              take_position <= pipe_position[h][1];
             end
+          end
+          if (take[h]) begin
+            probe_key <= read_order[h][ORDER_BITS-1:SEQ_BITS];
+            probe_sequence <= read_order[h][SEQ_BITS-1:0];
+            probe_run <= take_run;
+            probe_position <= take_position;
+            scan_found <= 1'b1;
           end
         end
       end else if (state == READ_CAPTURE) begin
@@ -876,16 +935,9 @@ module mrg_split_record_search
   end
 
   // BOUNDARY RESULT
-  always_comb begin
-    case (result_kind)
-      RESULT_COPY: commit_value = prev;
-      RESULT_LENGTHS: commit_value = length;
-      default: commit_value = lo;
-    endcase
-  end
-
+  assign commit_value = lo;
   assign boundary_valid = state == EMIT && !force_write;
-  assign boundary_corank = commit_value;
+  assign boundary_corank = lo;
   assign own_run = probe_run;
   assign own_position = probe_position;
 

@@ -319,10 +319,9 @@ module mrg_split_tb;
 
   always @(posedge clk) begin
     if (debug && int'(dut.u_fence_search.state) != last_fence_state) begin
-      $display("%0d: fence state %0d probe run %0d index %0d settled %b eligible %b slot %0d done %b", cycle,
+      $display("%0d: fence state %0d probe run %0d index %0d settled %b done %b", cycle,
                dut.u_fence_search.state, dut.u_fence_search.probe_run, dut.u_fence_search.probe_index,
-               dut.u_fence_search.settled, dut.u_fence_search.eligible, dut.u_fence_search.slot,
-               dut.u_fence_search.run_done);
+               dut.u_fence_search.settled, dut.u_fence_search.run_done);
       last_fence_state <= int'(dut.u_fence_search.state);
     end
   end
