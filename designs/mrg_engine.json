@@ -12,6 +12,12 @@
     "rtl/mrg_lane_descriptor.sv",
     "rtl/mrg_lane.sv",
     "rtl/mrg_sram_256x128.sv",
+    "rtl/mrg_split_fence_store.sv",
+    "rtl/mrg_split_fence_search.sv",
+    "rtl/mrg_split_bracket_store.sv",
+    "rtl/mrg_split_record_search.sv",
+    "rtl/mrg_split_bounds.sv",
+    "rtl/mrg_split_output.sv",
     "rtl/mrg_split.sv",
     "rtl/mrg_clock_gate.sv",
     "rtl/mrg_sync.sv",
@@ -56,11 +62,23 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=directed",
+      "+test=reorder",
+      "+test=errors",
+      "+test=disjoint",
+      "+test=limits",
+      "+test=resets",
+      "+test=registers"
+    ],
+    "data": [
+      "tests/cases"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "model/mrg_model.py",
   "macros": [
     "mrg_lane",
     "mrg_split",

@@ -5,6 +5,12 @@
     "rtl/mrg_reset_sync.sv",
     "rtl/mrg_sram_64x256.sv",
     "rtl/mrg_sram_256x128.sv",
+    "rtl/mrg_split_fence_store.sv",
+    "rtl/mrg_split_fence_search.sv",
+    "rtl/mrg_split_bracket_store.sv",
+    "rtl/mrg_split_record_search.sv",
+    "rtl/mrg_split_bounds.sv",
+    "rtl/mrg_split_output.sv",
     "rtl/mrg_split.sv"
   ],
   "inc": [],
@@ -43,13 +49,25 @@
       "tb/mrg_engine_tb.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_split",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=directed",
+      "+test=reorder",
+      "+test=errors",
+      "+test=disjoint",
+      "+test=limits",
+      "+test=resets",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "model/mrg_model.py",
   "macros": [
     "fakeram7_64x256",
     "fakeram_256x128"
