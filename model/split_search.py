@@ -19,6 +19,17 @@ EXTREME_LIMIT = 1        # rounds of extreme probes in one pass
 ESTIMATE_BITS = 6        # fraction bits of the slack estimate that picks blocks
 READ_LATENCY = 400
 
+# CYCLES OF THE RTL, FOR THE ESTIMATES
+TURN_CYCLES = 4          # one turn of every run of a half
+SELECT_CYCLES = 9        # widest-run choice of the fence search
+FENCE_PROBE_CYCLES = 26  # choice, probe read and decision, besides the turns
+RECORD_PROBE_CYCLES = 14 # decision, besides the turns
+MIDDLE_READ_CYCLES = 5
+SCAN_CYCLES = 19
+CHOICE_CYCLES = 20       # estimate division and block choice
+REQUEST_CYCLES = 2
+BOUNDARY_CYCLES = 19     # set-up and result
+
 
 # ORDER AND BOUNDARIES
 
@@ -141,6 +152,7 @@ class SplitSearch:
             return coranks, 0, 0, self.stats
 
         step = rank - self.prev_rank
+        self.stats.cycles += BOUNDARY_CYCLES
         self.lo = list(self.prev)
         self.hi = [min(self.length[t], self.prev[t] + step) for t in range(FAN_IN)]
         self.below_needed = False
@@ -196,6 +208,7 @@ class SplitSearch:
                     if blocks >= 3 and (widest is None or blocks > widest[1]):
                         widest = (t, blocks)
             if widest is None:
+                self.stats.cycles += SELECT_CYCLES
                 return True
             run, blocks = widest
             first, last = self.span(run)
@@ -220,7 +233,7 @@ class SplitSearch:
                 high = min(self.length[t], BLOCK * fences_below)
                 low_counts.append(min(max(low, self.lo[t]), self.hi[t]))
                 high_counts.append(min(max(high, self.lo[t]), self.hi[t]))
-            self.stats.cycles += 3 + 4 * max(half_steps) + 3 + 4
+            self.stats.cycles += FENCE_PROBE_CYCLES + TURN_CYCLES * (max(half_steps) + 3)
             before = self.span(run)
             if sum(high_counts) <= self.rank:
                 self.lo = low_counts
@@ -278,9 +291,9 @@ class SplitSearch:
                 self.stats.block_loads += 1
                 requests += 1
                 port_records[t // 4] += min(BLOCK, self.length[t] - BLOCK * block)
-        self.stats.cycles += 12
+        self.stats.cycles += CHOICE_CYCLES
         if requests:
-            self.stats.cycles += requests + self.latency + max(port_records)
+            self.stats.cycles += REQUEST_CYCLES * requests + self.latency + max(port_records)
 
     def open_runs(self):
         runs = []
@@ -304,6 +317,7 @@ class SplitSearch:
             if candidates:
                 run = candidates[0]
                 first, last, start, end = self.part(run)
+                self.stats.cycles += MIDDLE_READ_CYCLES
                 changed = self.probe(run, (first + last - 1) >> 1)
                 if changed is None:
                     return False
@@ -334,7 +348,7 @@ class SplitSearch:
             if best is None or (value < best[0] if kind == 'min_last' else value > best[0]):
                 best = (value, t, position)
         self.stats.scans += 1
-        self.stats.cycles += 12
+        self.stats.cycles += SCAN_CYCLES
         if best is None:
             return False
         return self.probe(best[1], best[2])
@@ -359,7 +373,7 @@ class SplitSearch:
                 half_steps[t // 4] = max(half_steps[t // 4], steps)
                 low_counts.append(low)
                 high_counts.append(high)
-        self.stats.cycles += 3 + 4 * max(half_steps) + 3 + 4
+        self.stats.cycles += RECORD_PROBE_CYCLES + TURN_CYCLES * (max(half_steps) + 2)
         old = (list(self.lo), list(self.hi))
         if sum(high_counts) <= self.rank:
             self.lo = low_counts
@@ -448,7 +462,7 @@ class SplitSearch:
                 if key == below[0]:
                     straddle = 1
         self.stats.scans += 2
-        self.stats.cycles += 24
+        self.stats.cycles += 2 * SCAN_CYCLES + 1
         return valid, straddle, missing
 
 
