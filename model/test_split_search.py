@@ -151,6 +151,13 @@ if __name__ == '__main__':
             function()
             print('pass', name)
     print('passes per boundary:')
+    random_passes = []
     for name, passes in sorted(PASS_COUNTS.items()):
-        print('  %-26s max %2d mean %.2f  %s' % (name, max(passes), sum(passes) / len(passes),
-                                                   ' '.join(str(p) for p in passes[:16])))
+        if name.startswith('random_'):
+            random_passes += passes
+        else:
+            print('  %-26s max %2d mean %.2f  %s' % (name, max(passes), sum(passes) / len(passes),
+                                                       ' '.join(str(p) for p in passes[:16])))
+    print('  %-26s max %2d mean %.2f  over %d boundaries' % ('random jobs', max(random_passes),
+                                                             sum(random_passes) / len(random_passes),
+                                                             len(random_passes)))

@@ -105,7 +105,7 @@ module mrg_split
   logic                          boundary_straddle;
   logic                          boundary_error;
   logic [FAN_IN-1:0]             load;
-  logic [FAN_IN*8-1:0]           load_block;
+  logic [7:0]                    load_block;
   logic [FAN_IN*8-1:0]           block;
   logic [FAN_IN-1:0]             block_valid;
 
@@ -225,6 +225,10 @@ module mrg_split
   logic [1:0][1:0]               fence_read_run;
   logic [1:0][7:0]               fence_read_address;
   logic [1:0][KEY_BITS-1:0]      fence_read_key;
+  logic                          fence_probe_load;
+  logic                          fence_probe_half;
+  logic                          fence_compare;
+  logic [1:0]                    fence_key_below;
 
   for (genvar h = 0; h < 2; h++) begin : g_fence_read
     assign fence_read_valid[h] = search_read_valid[h] || record_fence_valid[h];
@@ -268,7 +272,10 @@ module mrg_split
     .read_valid  (search_read_valid),
     .read_run    (search_read_run),
     .read_address(search_read_address),
-    .read_key    (fence_read_key)
+    .probe_load  (fence_probe_load),
+    .probe_half  (fence_probe_half),
+    .compare     (fence_compare),
+    .key_below   (fence_key_below)
   );
 
   // BRACKET STORE AND RECORD SEARCH
@@ -336,6 +343,10 @@ module mrg_split
     .sum_hi            (sum_hi),
     .fence_start       (fence_start),
     .fence_done        (fence_done),
+    .fence_probe_load  (fence_probe_load),
+    .fence_probe_half  (fence_probe_half),
+    .fence_compare     (fence_compare),
+    .fence_key_below   (fence_key_below),
     .fence_read_valid  (record_fence_valid),
     .fence_read_run    (record_fence_run),
     .fence_read_address(record_fence_address),

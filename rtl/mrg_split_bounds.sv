@@ -89,10 +89,16 @@ module mrg_split_bounds
     end
   end
 
-  // SUM CONSTRAINT AND START VALUES, ONE RUN OF EACH HALF PER CYCLE
+  // START VALUES, SUM CONSTRAINT AND FORCED POSITIONS, ONE RUN OF EACH HALF PER CYCLE
   logic [1:0]                    index;
+  logic [1:0]                    write_index;
+  logic [1:0]                    half_write;
   logic [1:0][LENGTH_BITS-1:0]   lo_next;
   logic [1:0][LENGTH_BITS-1:0]   hi_next;
+  logic                          forcing;
+
+  assign forcing = state == IDLE && force_write && !start && !decide && !commit;
+  assign write_index = forcing ? force_run[1:0] : index;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -100,13 +106,18 @@ module mrg_split_bounds
       logic [RANK_BITS:0]   raised;
       logic [RANK_BITS:0]   lowered;
       logic [RANK_BITS-1:0] reach;
-      t = 4 * h + int'(index);
+      t = 4 * h + int'(write_index);
       raised = lift + (RANK_BITS + 1)'(hi_q[t]);
       lowered = drop + (RANK_BITS + 1)'(lo_q[t]);
-      reach = RANK_BITS'(lo_q[t]) + step;
+      reach = RANK_BITS'(prev_q[t]) + step;
+      half_write[h] = state == START_APPLY || state == BOUND_APPLY || (forcing && int'(force_run[2]) == h);
       lo_next[h] = lo_q[t];
       hi_next[h] = hi_q[t];
-      if (state == START_APPLY) begin
+      if (forcing) begin
+        lo_next[h] = force_value;
+        hi_next[h] = force_value;
+      end else if (state == START_APPLY) begin
+        lo_next[h] = prev_q[t];
         hi_next[h] = (reach < RANK_BITS'(length_run[t])) ? reach[LENGTH_BITS-1:0] : length_run[t];
       end else begin
         if (!raised[RANK_BITS] && raised[RANK_BITS-1:0] > RANK_BITS'(lo_q[t])) begin
@@ -134,7 +145,6 @@ module mrg_split_bounds
         IDLE: begin
           index <= '0;
           if (start) begin
-            lo_q <= prev_q;
             crossed <= 1'b0;
             state <= START_APPLY;
           end else if (decide) begin
@@ -144,9 +154,6 @@ module mrg_split_bounds
             state <= RESULT_SUM;
           end else if (commit) begin
             prev_q <= commit_run;
-          end else if (force_write) begin
-            lo_q[force_run] <= force_value;
-            hi_q[force_run] <= force_value;
           end
         end
         RESULT_SUM: begin
@@ -181,10 +188,6 @@ module mrg_split_bounds
           end
         end
         START_APPLY, BOUND_APPLY: begin
-          for (int h = 0; h < 2; h++) begin
-            lo_q[4 * h + int'(index)] <= lo_next[h];
-            hi_q[4 * h + int'(index)] <= hi_next[h];
-          end
           index <= index + 2'd1;
           if (index == 2'd3) begin
             state <= (state == START_APPLY) ? BOUND_SUM : FINAL_SUM;
@@ -194,6 +197,12 @@ module mrg_split_bounds
           state <= IDLE;
         end
       endcase
+      for (int h = 0; h < 2; h++) begin
+        if (half_write[h]) begin
+          lo_q[4 * h + int'(write_index)] <= lo_next[h];
+          hi_q[4 * h + int'(write_index)] <= hi_next[h];
+        end
+      end
     end
   end
 

@@ -10,7 +10,7 @@ module mrg_split_bracket_store
 
   // BLOCK LOADS
   input  logic [FAN_IN-1:0]             load,
-  input  logic [FAN_IN*8-1:0]           load_block,
+  input  logic [7:0]                    load_block,
   output logic [FAN_IN*8-1:0]           block,
   output logic [FAN_IN-1:0]             valid,
 
@@ -30,7 +30,6 @@ module mrg_split_bracket_store
   localparam int PAD_BITS = RECORD_BITS - ORDER_BITS;
 
   logic [FAN_IN-1:0][LENGTH_BITS-1:0] length_run;
-  logic [FAN_IN-1:0][7:0]             load_block_run;
   logic [FAN_IN-1:0][7:0]             block_q;
   logic [FAN_IN-1:0][6:0]             expected;
   logic [FAN_IN-1:0][6:0]             written;
@@ -38,7 +37,6 @@ module mrg_split_bracket_store
   logic [1:0][1:0]                    read_run_q;
 
   assign length_run = length;
-  assign load_block_run = load_block;
   assign block = block_q;
 
   for (genvar t = 0; t < FAN_IN; t++) begin : g_run
@@ -82,8 +80,8 @@ module mrg_split_bracket_store
 
     always_ff @(posedge clk) begin
       if (load[t]) begin
-        block_q[t] <= load_block_run[t];
-        expected[t] <= ({1'b0, load_block_run[t]} == final_block && length_run[t][5:0] != 6'd0)
+        block_q[t] <= load_block;
+        expected[t] <= ({1'b0, load_block} == final_block && length_run[t][5:0] != 6'd0)
                        ? {1'b0, length_run[t][5:0]} : 7'd64;
       end
     end

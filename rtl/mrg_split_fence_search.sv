@@ -23,11 +23,14 @@ module mrg_split_fence_search
   output logic [1:0][LENGTH_BITS-1:0]   result_low,
   output logic [1:0][LENGTH_BITS-1:0]   result_high,
 
-  // FENCE READS
+  // FENCE READS, COMPARED IN THE RECORD SEARCH'S COMPARATORS
   output logic [1:0]                    read_valid,
   output logic [1:0][1:0]               read_run,
   output logic [1:0][7:0]               read_address,
-  input  logic [1:0][KEY_BITS-1:0]      read_key
+  output logic                          probe_load,      // the record search takes the probe key
+  output logic                          probe_half,
+  output logic                          compare,         // the comparators look at fence keys
+  input  logic [1:0]                    key_below        // fence key below the probe key
 );
 
   typedef enum logic [3:0] {
@@ -100,13 +103,9 @@ module mrg_split_fence_search
   end
 
   // PROBE KEY
-  logic [KEY_BITS-1:0]                probe_key;
-
-  always_ff @(posedge clk) begin
-    if (state == PROBE_CAPTURE) begin
-      probe_key <= read_key[probe_run[2]];
-    end
-  end
+  assign probe_load = state == PROBE_CAPTURE;
+  assign probe_half = probe_run[2];
+  assign compare = state == COUNT;
 
   // PER-RUN SEARCH STATE
   run_state_t [FAN_IN-1:0]            run_state;
@@ -205,7 +204,7 @@ module mrg_split_fence_search
       int t;
       t = 4 * h + int'(pipe_run[h][1]);
       if (pipe_valid[h][1]) begin
-        if (read_key[h] < probe_key) begin
+        if (key_below[h]) begin
           low_step[t] <= pipe_middle[h][1] + 7'd1;
         end else begin
           high_step[t] <= pipe_middle[h][1];

@@ -42,7 +42,11 @@ module mrg_split_record_search
   output logic                          fence_start,
   input  logic                          fence_done,
 
-  // FENCE READS
+  // FENCE READS, AND THE FENCE SEARCH'S USE OF THE COMPARATORS
+  input  logic                          fence_probe_load,
+  input  logic                          fence_probe_half,
+  input  logic                          fence_compare,
+  output logic [1:0]                    fence_key_below,
   output logic [1:0]                    fence_read_valid,
   output logic [1:0][1:0]               fence_read_run,
   output logic [1:0][7:0]               fence_read_address,
@@ -50,7 +54,7 @@ module mrg_split_record_search
 
   // BRACKETING BLOCKS
   output logic [FAN_IN-1:0]             load,
-  output logic [FAN_IN*8-1:0]           load_block,
+  output logic [7:0]                    load_block,
   input  logic [FAN_IN*8-1:0]           block,
   input  logic [FAN_IN-1:0]             block_valid,
   output logic [1:0]                    read_valid,
@@ -199,6 +203,9 @@ module mrg_split_record_search
   logic [1:0]                         key_equal;
   logic [1:0]                         order_less;       // operand precedes the probe
 
+  // The fence search counts with these comparators too, against a probe key it loads here.
+  assign fence_key_below = key_less;
+
   for (genvar h = 0; h < 2; h++) begin : g_compare
     logic [KEY_BITS-1:0] key;
     logic [SEQ_BITS-1:0] inverted_sequence;
@@ -238,7 +245,7 @@ module mrg_split_record_search
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       compare_valid[h] = pipe_valid[h][1];
-      operand_fence[h] = pipe_fence[h][1];
+      operand_fence[h] = pipe_fence[h][1] || fence_compare;
       operand_run[h] = {1'(h), pipe_run[h][1]};
     end
   end
@@ -487,7 +494,6 @@ module mrg_split_record_search
   logic [LENGTH_BITS-1:0]             estimate;
   logic [RUN_BITS-1:0]                estimate_run;
   logic                               estimate_valid;
-  logic [FAN_IN-1:0][7:0]             chosen;
   logic [FAN_IN-1:0]                  load_mask;
   logic                               open_pass;
   logic                               below_needed;
@@ -539,7 +545,9 @@ module mrg_split_record_search
     estimate_valid <= product_valid;
   end
 
+  // A run whose block changes is loaded as soon as the block is chosen.
   always_ff @(posedge clk) begin
+    load <= '0;
     if (state == LOOP || state == CUT_DONE) begin
       load_mask <= '0;
     end else if (estimate_valid) begin
@@ -552,6 +560,7 @@ module mrg_split_record_search
       logic [8:0] guess;
       logic [7:0] pick;
       logic       need;
+      logic       go;
       t = int'(estimate_run);
       first_block = 9'(estimate_lo >> 6);
       last_block = 9'((estimate_hi - 15'd1) >> 6);
@@ -566,13 +575,13 @@ module mrg_split_record_search
         pick = 8'((estimate_lo - 15'd1) >> 6);
         need = above_missing[t] || (below_missing[t] && (open_pass || below_needed));
       end
-      chosen[t] <= pick;
-      load_mask[t] <= need && length_run[t] != '0 && !(block_valid[t] && block_run[t] == pick);
+      go = need && length_run[t] != '0 && !(block_valid[t] && block_run[t] == pick);
+      load_mask[t] <= go;
+      load[t] <= go;
+      load_block <= pick;
     end
   end
 
-  assign load = (state == LOAD) ? load_mask : '0;
-  assign load_block = chosen;
 
   // CONTROL
   logic                               extremes_done;
@@ -922,6 +931,8 @@ module mrg_split_record_search
             scan_found <= 1'b1;
           end
         end
+      end else if (fence_probe_load) begin
+        probe_key <= fence_read_key[fence_probe_half];
       end else if (state == READ_CAPTURE) begin
         probe_key <= read_order[probe_run[2]][ORDER_BITS-1:SEQ_BITS];
         probe_sequence <= read_order[probe_run[2]][SEQ_BITS-1:0];
