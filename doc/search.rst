@@ -104,7 +104,8 @@ Record probe                  14 + 4 (s + 2), s the longest count of a run (7 fo
 Middle probe read             5
 Scan (largest or smallest)    19
 Block choice of a pass        20
-Fetch                         2 per request + read latency + records of the busier port (1 per cycle)
+Fetch                         2 per request + read latency + records of the busier port (1 per cycle),
+                              the first request leaving during the block choice
 Cut check                     39
 Boundary set-up and result    19
 ============================  =======================================================================
@@ -116,15 +117,15 @@ Step                          Cycles
 ============================  ======
 Fence search (5 probes)       290
 Block choice                  20
-Fetch of 8 blocks             670
+Fetch of 8 blocks             663
 Record search (1 probe)       71
 Cut check                     39
 Set-up and result             19
-Boundary                      1,110
-Round of four boundaries      4,440
+Boundary                      1,101
+Round of four boundaries      4,404
 ============================  ======
 
-A round merges in about 4,608 cycles (16,384 records at 3.56 records per cycle), so the four boundaries of round n+1 are ready with 168 cycles, or 3.6%, to spare. The margin is thin. Running the fence search of the next boundary during the current boundary's fetch would save its 290 cycles, but that needs a second set of bounds and is not built.
+A round merges in about 4,608 cycles (16,384 records at 3.56 records per cycle), so the four boundaries of round n+1 are ready with 204 cycles, or 4.4%, to spare. The engine testbench's workload run, with the top's own fetch scheduling, takes in 3.572 input records per cycle, so the split keeps pace there. The margin is thin all the same. Running the fence search of the next boundary during the current boundary's fetch would save its 290 cycles, but that needs a second set of bounds and is not built.
 
 The model estimates other workloads with the same costs:
 
