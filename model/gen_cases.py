@@ -427,7 +427,24 @@ def write_case(name, jobs):
     return len(lines)
 
 
+def random_sweep(first_seed, count, directory):
+    """Extra random cases for a longer search, written outside the repository."""
+    global CASE_DIRECTORY
+    CASE_DIRECTORY = directory
+    os.makedirs(directory, exist_ok=True)
+    for seed in range(first_seed, first_seed + count):
+        rng = random.Random(seed * 7919)
+        run_count = rng.randrange(1, 9)
+        scale = rng.getrandbits(rng.choice([1, 40, 100, 110])) | 1
+        large = random_merge(rng, seed % 200, run_count, rng.randrange(4000, 34000), 1500, scale)
+        small = random_merge(rng, (seed + 100) % 200, rng.randrange(1, 9), 1500, 1500, scale)
+        write_case("random_%d" % seed, [(seed % 200, large), ((seed + 100) % 200, small)])
+
+
 def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "--sweep":
+        random_sweep(int(sys.argv[2]), int(sys.argv[3]), os.path.join(os.getcwd(), "build", "bench", "sweep"))
+        return
     cases = {
         "workload": [(1, workload(1))],
         "random_1": [(10, random_merge(random.Random(1), 10, 8, 20000, 1500, 0x0001_0000_0000_0000_0000_0001_0000_0003)),

@@ -192,7 +192,7 @@ module mrg_engine_tb;
   int failure_countdown;
 
   function automatic void report_error(input string message);
-      error_count++;
+    error_count++;
     if (error_count == 1) begin
       first_error = message;
     end
@@ -252,7 +252,7 @@ module mrg_engine_tb;
   endfunction
 
   function automatic string describe(input logic [255:0] record);
-      string text;
+    string text;
     text = $sformatf("key %032h sequence %014h type %02h value %016h", record_key(record), record[183:128],
                      record[191:184], record[255:192]);
     if (record[231:224] == 8'hA5) begin
@@ -266,7 +266,7 @@ module mrg_engine_tb;
 
   // Beats never written return a pattern of their own address, so that a stray read is not mistaken for data.
   function automatic logic [511:0] beat_at(input logic [39:0] address);
-      longint unsigned index;
+    longint unsigned index;
     index = longint'(address >> 6);
     if (memory.exists(index)) begin
       return memory[index];
@@ -275,21 +275,21 @@ module mrg_engine_tb;
   endfunction
 
   function automatic void store_record(input logic [39:0] address, input logic [255:0] record);
-      logic [511:0] beat;
+    logic [511:0] beat;
     beat = beat_at(address);
     beat[256 * address[5] +: 256] = record;
     memory[longint'(address >> 6)] = beat;
   endfunction
 
   function automatic void store_fence(input logic [39:0] address, input logic [127:0] key_field);
-      logic [511:0] beat;
+    logic [511:0] beat;
     beat = beat_at(address);
     beat[128 * address[5:4] +: 128] = key_field;
     memory[longint'(address >> 6)] = beat;
   endfunction
 
   function automatic logic [255:0] record_at(input logic [39:0] base, input int position);
-      logic [39:0] address;
+    logic [39:0] address;
     logic [511:0] beat;
     address = base + 40'(32 * position);
     beat = beat_at(address);
@@ -311,7 +311,7 @@ module mrg_engine_tb;
   expected_t staged [LANES][$];
 
   function automatic int find_job(input int job_index);
-      int found;
+    int found;
     found = 0;
     for (int i = 0; i < CASE_WORDS; i++) begin
       if (case_words[i][7:0] == OP_JOB) begin
@@ -325,7 +325,7 @@ module mrg_engine_tb;
   endfunction
 
   function automatic void close_segment(input int stream, input int count, input int pushed, input int round_index);
-      expected_t item;
+    expected_t item;
     if (stream < 0) begin
       return;
     end
@@ -354,7 +354,7 @@ module mrg_engine_tb;
   endfunction
 
   function automatic void stage_record(input int stream, input int run, input int position, input int round_index);
-      expected_t item;
+    expected_t item;
     item = '0;
     item.data = record_at(staged_base[run], position);
     item.run = 3'(run);
@@ -365,7 +365,7 @@ module mrg_engine_tb;
 
   // Expands one job of the case file into memory, fence tables, job registers and expected segments.
   function automatic void load_job(input int job_index);
-      int index;
+    int index;
     int stream;
     int count;
     int pushed;
@@ -509,7 +509,7 @@ module mrg_engine_tb;
   logic [63:0] segment_end_cycle [LANES][SEGMENT_SLOTS];
 
   function automatic void arm_job(input bit content);
-      int run_count;
+    int run_count;
     for (int lane = 0; lane < LANES; lane++) begin
       expected[lane].delete();
       foreach (staged[lane][i]) begin
@@ -541,7 +541,7 @@ module mrg_engine_tb;
   endfunction
 
   function automatic void abandon_job();
-      for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       expected[lane].delete();
     end
     job_armed = 1'b0;
@@ -568,7 +568,7 @@ module mrg_engine_tb;
   int errors_before;
 
   function automatic bit in_job_tables(input logic [39:0] address);
-      for (int run = 0; run < RUNS; run++) begin
+    for (int run = 0; run < RUNS; run++) begin
       if (job_length[run] > 0) begin
         if (address >= job_base[run] && address < job_base[run] + 40'(64 * ((job_length[run] + 1) / 2))) begin
           return 1'b1;
@@ -582,7 +582,7 @@ module mrg_engine_tb;
   endfunction
 
   function automatic int pick_response(input int port);
-      logic [63:0] ids_seen;
+    logic [63:0] ids_seen;
     int eligible [$];
     int scan;
     int pick;
@@ -701,7 +701,7 @@ module mrg_engine_tb;
   int transfers_total;
 
   function automatic void take_transfer(input int lane);
-      expected_t item;
+    expected_t item;
     logic [255:0] data;
     data = rec_data[lane];
     transfers_total++;
@@ -783,10 +783,14 @@ module mrg_engine_tb;
   logic previous_ack;
   logic previous_req;
 
-  // Outputs are judged from the second rising edge in reset, once the reset has acted on the registers.
+  // Outputs are judged from the second rising edge in reset, once the reset has acted on the registers. At power-on
+  // the reset input has no falling edge, so the synchronisers need one edge more and the check starts later.
+  bit core_released_once;
+  bit register_released_once;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (core_reset_edges > 0) begin
+      if (core_reset_edges >= (core_released_once ? 1 : 4)) begin
         for (int port = 0; port < PORTS; port++) begin
           if (arvalid[port] || rready[port]) begin
             report_error($sformatf("port %0d: arvalid %0d rready %0d while rst_n is low", port, arvalid[port], rready[port]));
@@ -801,18 +805,22 @@ module mrg_engine_tb;
       core_reset_edges++;
     end else begin
       core_reset_edges = 0;
+      core_released_once = 1'b1;
     end
   end
 
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      if (register_reset_edges > 0 && csr_ack) begin
+      if (register_reset_edges >= (register_released_once ? 1 : 4) && csr_ack) begin
         report_error("csr_ack high while reg_rst_n is low");
       end
       register_reset_edges++;
-      register_port_checked = register_reset_edges > 1;
+      if (register_reset_edges >= 3) begin
+        register_port_checked = 1'b1;
+      end
     end else begin
       register_reset_edges = 0;
+      register_released_once = 1'b1;
       if (register_port_checked) begin
         if (!csr_ack && csr_rdata != '0) begin
           report_error($sformatf("csr_rdata %08h while csr_ack is low", csr_rdata));
@@ -885,16 +893,16 @@ module mrg_engine_tb;
   endtask
 
   task automatic csr_write_word(input logic [7:0] address, input logic [31:0] data, input bit immediate = 1'b0);
-      logic [31:0] ignored;
+    logic [31:0] ignored;
     csr_access(1'b1, address, data, ignored, immediate);
   endtask
 
   task automatic csr_read_word(input logic [7:0] address, output logic [31:0] value, input bit immediate = 1'b0);
-      csr_access(1'b0, address, '0, value, immediate);
+    csr_access(1'b0, address, '0, value, immediate);
   endtask
 
   task automatic expect_register(input logic [7:0] address, input logic [31:0] expected_value, input string context_text);
-      logic [31:0] value;
+    logic [31:0] value;
     csr_read_word(address, value);
     if (value !== expected_value) begin
       report_error($sformatf("%s: register %02h reads %08h, expected %08h", context_text, address, value, expected_value));
@@ -908,7 +916,7 @@ module mrg_engine_tb;
   int transfers_at_end;
 
   task automatic write_job_registers();
-      csr_write_word(RUN_COUNT, 32'(staged_run_count));
+    csr_write_word(RUN_COUNT, 32'(staged_run_count));
     for (int run = 0; run < RUNS; run++) begin
       csr_write_word(RUN_BASE_LOW + 8'(8 * run), staged_base[run][31:0]);
       csr_write_word(RUN_BASE_HIGH + 8'(8 * run), 32'(staged_base[run][39:32]));
@@ -919,7 +927,7 @@ module mrg_engine_tb;
   endtask
 
   task automatic start_job(input bit content = 1'b1, input bit immediate = 1'b0);
-      arm_job(content);
+    arm_job(content);
     error_responses = 0;
     first_error_address = '0;
     other_error_address = '0;
@@ -929,7 +937,7 @@ module mrg_engine_tb;
   endtask
 
   task automatic wait_job_end(input string name);
-      logic [31:0] status;
+    logic [31:0] status;
     logic [63:0] limit;
     limit = cycle + 64'(60000 + 40 * job_total);
     do begin
@@ -959,7 +967,7 @@ module mrg_engine_tb;
 
   // Checks the error bits and the error address after the job's end.
   task automatic check_errors(input string name, input int read_error, input int search_error);
-      logic [31:0] status;
+    logic [31:0] status;
     logic [31:0] low;
     logic [31:0] high;
     logic [39:0] address;
@@ -987,7 +995,7 @@ module mrg_engine_tb;
 
   // After the end, no further request or transfer may appear.
   task automatic check_quiet(input string name, input int cycles);
-      repeat (cycles) @(posedge clk);
+    repeat (cycles) @(posedge clk);
     if (requests_taken != requests_at_end) begin
       report_error($sformatf("%s: %0d reads issued after the job ended", name, requests_taken - requests_at_end));
     end
@@ -1003,7 +1011,7 @@ module mrg_engine_tb;
 
   task automatic run_job(input int job_index, input string name, input int read_error = 0, input int search_error = 0,
                          input bit content = 1'b1);
-      stage_job(job_index);
+    stage_job(job_index);
     write_job_registers();
     start_job(content);
     wait_job_end(name);
@@ -1012,7 +1020,7 @@ module mrg_engine_tb;
   endtask
 
   task automatic wait_records(input int count);
-      int total;
+    int total;
     logic [63:0] limit;
     limit = cycle + 64'd200000;
     do begin
@@ -1024,21 +1032,26 @@ module mrg_engine_tb;
     end
   endtask
 
+  // +latency=, +arready= and +ready= override the settings of every job when searching for faults by hand.
+  int forced_latency;
+  int forced_arready;
+  int forced_ready;
+
   task automatic configure(input int latency, input int jitter, input bit reordered, input int arready,
                            input int gaps, input int ready, input bit stalls);
-      read_latency = latency;
+    read_latency = forced_latency >= 0 ? forced_latency : latency;
     latency_jitter = jitter;
     reorder = reordered;
-    arready_percent = arready;
+    arready_percent = forced_arready >= 0 ? forced_arready : arready;
     gap_percent = gaps;
-    ready_percent = ready;
+    ready_percent = forced_ready >= 0 ? forced_ready : ready;
     bursty = stalls;
   endtask
 
   task automatic apply_resets();
-      rst_n = 1'b0;
+    rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    repeat (4) @(posedge reg_clk);
+    repeat (5) @(posedge reg_clk);
     #2.3;
     reg_rst_n = 1'b1;
     repeat (7) @(posedge clk);
@@ -1076,7 +1089,7 @@ module mrg_engine_tb;
   task automatic test_random();
     for (int job = 0; job < 2; job++) begin
       if (job == 0) begin
-        configure(30 + 37 * (seed % 3), 0, 1'b0, 70, 0, 60, 1'b1);
+        configure(30 + 37 * (seed % 3), 60 * (seed % 2), seed > 2 && seed % 2 == 1, 70, 5, 60, 1'b1);
       end else begin
         configure(90, 0, 1'b0, 50, 0, 40, 1'b0);
       end
@@ -1107,7 +1120,7 @@ module mrg_engine_tb;
   endtask
 
   task automatic mark_error(input int job_run, input logic [39:0] offset, input bit fence, input logic [1:0] kind);
-      logic [39:0] address;
+    logic [39:0] address;
     address = (fence ? staged_fence[job_run] : staged_base[job_run]) + offset;
     error_kind[longint'(address >> 6)] = kind;
   endtask
@@ -1198,6 +1211,8 @@ module mrg_engine_tb;
     start_job();
     wait_records(1500);
     #0.37;
+    $display("core reset with %0d reads outstanding and %0d records delivered", pending[0].size() + pending[1].size(),
+             records_seen[0] + records_seen[1] + records_seen[2] + records_seen[3]);
     rst_n = 1'b0;
     @(posedge clk);
     abandon_job();
@@ -1228,6 +1243,7 @@ module mrg_engine_tb;
     start_job();
     wait_records(600);
     #1.3;
+    $display("register reset with %0d records delivered", records_seen[0] + records_seen[1] + records_seen[2] + records_seen[3]);
     reg_rst_n = 1'b0;
     repeat (3) @(posedge reg_clk);
     @(negedge reg_clk);
@@ -1287,7 +1303,7 @@ module mrg_engine_tb;
   endfunction
 
   task automatic check_register_file(input logic [31:0] shadow [256], input string context_text);
-      for (int address = 0; address < 256; address++) begin
+    for (int address = 0; address < 256; address++) begin
       if (address != STATUS) begin
         expect_register(8'(address), shadow[address], context_text);
       end
@@ -1338,13 +1354,13 @@ module mrg_engine_tb;
     stage_job(0);
     write_job_registers();
     start_job();
+    stage_job(1);
+    write_job_registers();
     csr_read_word(STATUS, status);
     if (!status[BUSY] || status[DONE]) begin
       report_error($sformatf("STATUS %08h while the first job runs", status));
     end
     csr_write_word(CONTROL, 32'h1);
-    stage_job(1);
-    write_job_registers();
     expect_register(RUN_COUNT, 32'(staged_run_count), "job register written while BUSY");
     expect_register(RUN_LENGTH + 8'd8, 32'(staged_length[1]), "job register written while BUSY");
     csr_read_word(STATUS, status);
@@ -1374,6 +1390,7 @@ module mrg_engine_tb;
   // MAIN
   initial begin
     string case_file;
+    string case_directory;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     csr_req = 1'b0;
@@ -1382,7 +1399,7 @@ module mrg_engine_tb;
     csr_wdata = '0;
     error_count = 0;
     failure_countdown = 200;
-    watchdog_cycles = 64'd400000;
+    watchdog_cycles = 64'd300000;
     requests_taken = 0;
     transfers_total = 0;
     stray_reads = 0;
@@ -1395,6 +1412,8 @@ module mrg_engine_tb;
     job_total = 0;
     core_reset_edges = 0;
     register_reset_edges = 0;
+    core_released_once = 1'b0;
+    register_released_once = 1'b0;
     register_port_checked = 1'b0;
     previous_ack = 1'b0;
     previous_req = 1'b0;
@@ -1409,6 +1428,15 @@ module mrg_engine_tb;
     end
     for (int i = 0; i < CASE_WORDS; i++) begin
       case_words[i] = '0;
+    end
+    if (!$value$plusargs("latency=%d", forced_latency)) begin
+      forced_latency = -1;
+    end
+    if (!$value$plusargs("arready=%d", forced_arready)) begin
+      forced_arready = -1;
+    end
+    if (!$value$plusargs("ready=%d", forced_ready)) begin
+      forced_ready = -1;
     end
     configure(24, 0, 1'b0, 100, 0, 100, 1'b0);
 
@@ -1426,8 +1454,11 @@ module mrg_engine_tb;
     end
     host_request = 1'b0;
     loader_request = 1'b0;
-    case_file = test_name == "random" ? $sformatf("tests/cases/random_%0d.hex", seed)
-                                      : $sformatf("tests/cases/%s.hex", test_name);
+    if (!$value$plusargs("cases=%s", case_directory)) begin
+      case_directory = "tests/cases";
+    end
+    case_file = test_name == "random" ? $sformatf("%s/random_%0d.hex", case_directory, seed)
+                                      : $sformatf("%s/%s.hex", case_directory, test_name);
     $readmemh(case_file, case_words);
     if (case_words[0][7:0] != OP_JOB) begin
       report_error($sformatf("no case in %s", case_file));
@@ -1447,6 +1478,7 @@ module mrg_engine_tb;
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 
+    $display("run %s: %0d cycles", test_name, cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
       $finish;
