@@ -93,7 +93,7 @@ Within a pass there are at most 75 probes: 1 of the largest last record, 56 deci
 Cycle budget
 ~~~~~~~~~~~~
 
-Each search has one comparator per half of the partition (runs 0-3 and 4-7). The four runs of a half take turns, one per cycle, so a binary search step of a run takes one turn of four cycles. This covers the memory read, the capture register and the compare.
+The two searches share one comparator per half of the partition (runs 0-3 and 4-7) and one probe register. The four runs of a half take turns, one per cycle, so a binary search step of a run takes one turn of four cycles. This covers the memory read, the capture register and the compare.
 
 ============================  =======================================================================
 Step                          Cycles

@@ -86,7 +86,7 @@ module mrg_split_fence_search
   // WIDEST RUN, ONE RUN PER CYCLE
 
   always_ff @(posedge clk) begin
-    if (state != SELECT) begin
+    if (!reset_n || state != SELECT) begin
       best_valid <= 1'b0;
       select_run <= '0;
     end else begin

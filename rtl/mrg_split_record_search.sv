@@ -164,6 +164,8 @@ module mrg_split_record_search
   // LOADED PART OF ONE RUN'S WINDOW PER HALF
   // Counting, scans and the choice of a middle probe look at one run of each half at a time.
   logic [1:0][1:0]                    part_select;
+  logic [3:0]                         choose_index;
+  logic [RUN_BITS-1:0]                force_index;
   logic [1:0][LENGTH_BITS-1:0]        part_start;      // first record of the loaded block
   logic [1:0][LENGTH_BITS-1:0]        part_end;        // end of the loaded block
   logic [1:0][LENGTH_BITS-1:0]        part_first;
@@ -487,7 +489,6 @@ module mrg_split_record_search
   logic [6:0]                         fraction;
   logic [RANK_BITS:0]                 remainder;
   logic [2:0]                         divide_count;
-  logic [3:0]                         choose_index;
   logic [19:0]                        product;
   logic [RUN_BITS-1:0]                product_run;
   logic                               product_valid;
@@ -591,8 +592,9 @@ module mrg_split_record_search
   logic                               cut_missing;
   logic                               first_turn;
   logic [FAN_IN-1:0]                  pending;
-  logic [RUN_BITS-1:0]                force_index;
   logic [RANK_BITS-1:0]               remaining;
+  logic                               force_phase;      // room of the run, then its forced position
+  logic [RANK_BITS-1:0]               force_room;
 
   assign middle_eligible = part_open & ~stuck;
 
@@ -624,6 +626,17 @@ module mrg_split_record_search
       slot <= '0;
       passes <= '0;
       pending <= '0;
+      stuck <= '0;
+      extremes_done <= 1'b0;
+      high_changed <= 1'b0;
+      below_needed <= 1'b0;
+      open_pass <= 1'b0;
+      scan_found <= 1'b0;
+      cut_valid <= 1'b0;
+      cut_straddle <= 1'b0;
+      cut_missing <= 1'b0;
+      take <= '0;
+      force_phase <= 1'b0;
     end else begin
       bounds_start <= 1'b0;
       fence_start <= 1'b0;
@@ -857,14 +870,16 @@ module mrg_split_record_search
 
         // FORCED POSITIONS: THE PREVIOUS ONES, THEN WHAT IS LEFT OF THE RANK FROM RUN 0 UPWARDS
         FORCE: begin
+          force_phase <= !force_phase;
           if (first_turn) begin
             force_index <= '0;
+            force_phase <= 1'b0;
             remaining <= rank - prev_rank;
+          end else if (!force_phase) begin
+            force_room <= RANK_BITS'(part_length[force_index[2]] - part_prev[force_index[2]]);
           end else begin
-            logic [RANK_BITS-1:0] room;
             logic [RANK_BITS-1:0] add;
-            room = RANK_BITS'(part_length[force_index[2]] - part_prev[force_index[2]]);
-            add = (room < remaining) ? room : remaining;
+            add = (force_room < remaining) ? force_room : remaining;
             force_write <= 1'b1;
             force_run <= force_index;
             force_value <= part_prev[force_index[2]] + LENGTH_BITS'(add);
@@ -942,7 +957,11 @@ module mrg_split_record_search
   end
 
   always_ff @(posedge clk) begin
-    first_turn <= state != FORCE;
+    if (!reset_n) begin
+      first_turn <= 1'b1;
+    end else begin
+      first_turn <= state != FORCE;
+    end
   end
 
   // BOUNDARY RESULT
