@@ -103,7 +103,7 @@ class SplitSearch:
         self.prev_straddle = 0
         self.prev_error = 0
 
-    # helpers on bounds
+    # bounds
 
     def tighten(self):
         sum_lo = sum(self.lo)
