@@ -170,3 +170,17 @@ def segments(job):
     for _, stream, first, end in shares(job.total):
         result[stream].append([order[rank] for rank in range(first, end) if not dropped[rank]])
     return result
+
+
+def stream_transfers(job):
+    """Every transfer of every stream as (run, position, last, empty); an empty segment has no record."""
+    result = []
+    for stream_segments in segments(job):
+        transfers = []
+        for emitted in stream_segments:
+            if not emitted:
+                transfers.append((None, None, True, True))
+            for index, (run, position) in enumerate(emitted):
+                transfers.append((run, position, index == len(emitted) - 1, False))
+        result.append(transfers)
+    return result

@@ -107,6 +107,21 @@ class ModelTest(unittest.TestCase):
             for rank in rng.sample(range(job.total + 1), min(4, job.total + 1)):
                 self.assertEqual(model.coranks(job, rank), brute_coranks(job, rank))
 
+    def test_transfers(self):
+        job = model.Job([[model.Record(5, 0, 0, 0)] * 3, [model.Record(7, 0, 0, 0)]] + [[]] * 6, 2, [3, 1])
+        transfers = model.stream_transfers(job)
+        self.assertEqual(transfers[0], [(0, 0, True, False)])
+        self.assertEqual(transfers[1], [(None, None, True, True)])
+        self.assertEqual(transfers[2], [(None, None, True, True)])
+        self.assertEqual(transfers[3], [(1, 0, True, False)])
+        rng = random.Random(6)
+        for _ in range(30):
+            job = random_job(rng)
+            for stream, transfers in enumerate(model.stream_transfers(job)):
+                self.assertEqual(sum(1 for transfer in transfers if transfer[2]), len(model.round_sizes(job.total)))
+                records = [(run, position) for run, position, _, empty in transfers if not empty]
+                self.assertEqual(records, [item for segment in brute_segments(job)[stream] for item in segment])
+
     def test_multiple_rounds(self):
         rng = random.Random(2)
         for _ in range(3):
