@@ -21,6 +21,11 @@ set pin_sides(mrg_lane) {wr_* E credit* E out_* S * N}
 set pin_sides(mrg_split) {* N}
 set pin_sides(mrg_engine) {axi* N rec* S * W}
 
+# Tracks between neighbouring pins on one layer, where the plan asks for more than one.
+set pin_tracks(mrg_lane) {}
+set pin_tracks(mrg_split) {}
+set pin_tracks(mrg_engine) {axi* 2}
+
 # Spans along the edge, in um, for the ports that must sit over a region.
 set pin_spans(mrg_lane) {}
 set pin_spans(mrg_split) {wr0_* {0 151} wr1_* {151 302}}
@@ -259,25 +264,32 @@ foreach bterm [$block getBTerms] {
   }
   lassign $box x0 y0 x1 y1
   set along [expr {$side in {N S} ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]
-  dict lappend by_track "$side [$layer getName]" $along
+  set tracks 1
+  foreach {pattern count} $pin_tracks($level) {
+    if {[string match $pattern $name]} {
+      set tracks $count
+    }
+  }
+  dict lappend by_track "$side [$layer getName]" [list $along $tracks]
 }
 result pins_placed "[llength [$block getBTerms]] ports, each placed" $unplaced
 result pin_sides "every port on its planned edge" $wrong_side
 result pin_spans "ports over their planned regions" $wrong_span
 result pin_layers "pins at or below $top_layer($level)" $wrong_layer
 
-# Two pins on one edge and layer must stand at least a track apart.
+# Two pins on one edge and layer must stand at least a track apart, or as many as the plan asks.
 set crowded {}
 dict for {key places} $by_track {
   set pitch [[$tech findLayer [lindex $key 1]] getPitch]
-  set places [lsort -integer $places]
+  set places [lsort -integer -index 0 $places]
   foreach a [lrange $places 0 end-1] b [lrange $places 1 end] {
-    if {$b - $a < $pitch} {
-      lappend crowded "$key at [format %.3f [um $a]]"
+    set tracks [expr {max([lindex $a 1], [lindex $b 1])}]
+    if {[lindex $b 0] - [lindex $a 0] < $tracks * $pitch} {
+      lappend crowded "$key at [format %.3f [um [lindex $a 0]]]"
     }
   }
 }
-result pin_spacing "at most one pin on a track" $crowded
+result pin_spacing "pins on one edge and layer a track apart, read ports two" $crowded
 
 # SUPPLIES
 set bad {}
