@@ -1204,10 +1204,21 @@ module mrg_engine_tb;
     logic [31:0] status;
     logic [31:0] value;
 
-    // Core reset alone in mid-traffic
+    // Core reset alone while the first boundaries are searched
     configure(200, 0, 1'b0, 80, 0, 70, 1'b0);
     stage_job(0);
     write_job_registers();
+    start_job();
+    repeat (600) @(posedge clk);
+    #0.21;
+    rst_n = 1'b0;
+    @(posedge clk);
+    abandon_job();
+    repeat (30) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (10) @(posedge clk);
+
+    // Core reset alone in mid-traffic
     start_job();
     wait_records(1500);
     #0.37;
