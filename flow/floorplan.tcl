@@ -95,9 +95,10 @@ switch $level {
 
     # KEEP-OUTS
     # Room for hold buffers along the ports and in front of the memories' pin edges.
-    hold_strip [expr {$cx1 - $hold_strip_width}] $cy0 $cx1 $cy1
-    hold_strip $cx0 $cy0 [expr {$cx1 - $hold_strip_width}] [expr {$cy0 + $hold_strip_width}]
-    hold_strip $cx0 [expr {$cy1 - $hold_strip_width}] [expr {$cx1 - $hold_strip_width}] $cy1
+    set strip $hold_strip_width(partition)
+    hold_strip [expr {$cx1 - $strip}] $cy0 $cx1 $cy1
+    hold_strip $cx0 $cy0 [expr {$cx1 - $strip}] [expr {$cy0 + $strip}]
+    hold_strip $cx0 [expr {$cy1 - $strip}] [expr {$cx1 - $strip}] $cy1
   }
 
   mrg_split {
@@ -134,7 +135,7 @@ switch $level {
     place_row $south_items $cx0 $cy0 $cy1 bottom
 
     # KEEP-OUTS
-    hold_strip $cx0 [expr {$cy1 - $hold_strip_width}] $cx1 $cy1
+    hold_strip $cx0 [expr {$cy1 - $hold_strip_width(partition)}] $cx1 $cy1
   }
 
   mrg_engine {
@@ -195,8 +196,8 @@ switch $level {
     set lane_slots [lsort [array names region lane*]]
     foreach name [list [lindex $lane_slots 0] [lindex $lane_slots end]] {
       lassign $region($name) x0 y0 x1 y1
-      hold_strip $x0 [expr {$y0 - $hold_strip_width}] $x1 $y0
-      hold_strip $x0 $y1 $x1 [expr {$y1 + $hold_strip_width}]
+      hold_strip $x0 [expr {$y0 - $hold_strip_width(top)}] $x1 $y0
+      hold_strip $x0 $y1 $x1 [expr {$y1 + $hold_strip_width(top)}]
     }
   }
 }

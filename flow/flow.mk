@@ -27,7 +27,7 @@ define run_stage
 endef
 
 STAGES := 2_floorplan 3_scan 4_pins 5_taps 6_pdn 7_gpl 8_dpl 9_repair
-.PRECIOUS: $(foreach stage,$(STAGES),build/%/$(stage).odb) build/%/reports/placed.png
+.NOTINTERMEDIATE: $(foreach stage,$(STAGES),build/%/$(stage).odb) build/%/reports/placed.png
 .SECONDEXPANSION:
 
 build/%/2_floorplan.odb: $$(call flow_netlist,$$*) flow/floorplan.tcl $(FLOW_SETUP) $$(call flow_sdc,$$*)

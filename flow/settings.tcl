@@ -36,8 +36,10 @@ set strip {
 set top_south_band 12.0             ;# output stages
 set top_north_band 14.04            ;# clock trunk, job controller, band registers
 
-# Hold buffers for the far lanes' ports go in these strips.
-set hold_strip_width 6.0
+# Hold buffers for the far lanes' ports go in these strips, inside every lane and in the top's bands
+# beside lanes 0 and 3.
+set hold_strip_width(partition) 6.0
+set hold_strip_width(top) 2.16
 
 # SCAN
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
