@@ -30,6 +30,13 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# At the top a cell is under a pixel, so the picture shows the placement density instead.
+if {$level eq "mrg_engine"} {
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  gui::set_heatmap Placement ShowLegend 1
+  gui::set_heatmap Placement rebuild
+}
+
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]

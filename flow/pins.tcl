@@ -34,23 +34,24 @@ proc place_clock_pin {} {
     -force_to_die_boundary
 }
 
+set pin_spacing 2
+
 switch $level {
   mrg_lane {
     set horizontal $pin_layers_horizontal(partition)
     set vertical $pin_layers_vertical(partition)
 
     # WRITE PORT
-    # East edge, in the middle band between the buffer rows, facing the port channel.
-    set row_tops {}
-    set row_bottoms {}
+    # East edge, above the upper row of buffers, so that the read data that enters the port channel
+    # from the north turns straight into the lane and leaves the rest of the channel free.
+    set row_top 0
     foreach inst [macros_of fakeram7_64x256] {
-      lassign [box_um $inst] x0 y0 x1 y1
-      lappend row_bottoms $y0
-      lappend row_tops $y1
+      set row_top [expr {max($row_top, [lindex [box_um $inst] 3])}]
     }
-    set band_bottom [expr {[lindex [lsort -real $row_tops] 0] + $macro_halo}]
-    set band_top [expr {[lindex [lsort -real $row_bottoms] end] - $macro_halo}]
-    set_io_pin_constraint -pin_names [ports wr_* credit*] -region right:[edge_range $band_bottom $band_top]
+    set_io_pin_constraint -pin_names [ports wr_* credit*] \
+      -region right:[edge_range [expr {$row_top + $macro_halo}] $die_height]
+    # The 265 write pins fit that stretch only a track apart.
+    set pin_spacing 1
 
     # RECORD OUTPUT
     set_io_pin_constraint -pin_names [ports out_*] -region bottom:*
@@ -105,7 +106,8 @@ switch $level {
   }
 }
 
-place_pins -hor_layers $horizontal -ver_layers $vertical -corner_avoidance 2.0
+place_pins -hor_layers $horizontal -ver_layers $vertical -corner_avoidance 2.0 \
+  -min_distance $pin_spacing -min_distance_in_tracks
 
 report_stage 4_pins 0
 save_checkpoint 4_pins

@@ -49,7 +49,7 @@ set pin_layers_horizontal(partition) {M4}
 set pin_layers_vertical(partition)   {M5}
 set pin_layers_horizontal(top)       {M4 M6}
 set pin_layers_vertical(top)         {M5 M7}
-set read_port_span 48.0             ;# north edge over each port channel
+set read_port_span 46.0             ;# north edge over each port channel, inside the plan's 48 um
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R

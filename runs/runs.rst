@@ -4,13 +4,26 @@ Placement runs
 Every placed run of the physical flow has a row here. Timing is at the slow corner with 5% OCV derates,
 33 ps setup uncertainty and ideal clocks, on wires estimated from the placement. Hold is the worst hold
 slack over both corners before any hold repair, which waits for the clock tree. Overflow comes from a
-trial global route after repair, and the area is that of cells, taps and macros, with the utilisation
-over the core. Nothing is routed yet, so there is no DRC count. Figures that rest on the memories'
-typical-only views or on partition abstracts are estimates.
+trial global route after repair: "none" means that no gcell edge needs more than its full capacity.
+Area is that of cells, taps and macros (at the top, the partitions too), with the utilisation of the
+core. Nothing is routed yet, so there is no DRC count. The top's figures rest on the partitions'
+placed views and the memories' typical-only views, and are estimates.
 
-=========================  ==========  =============  =========  ========  =========  ===============  =====  ==================  ==============================
-Run                        Level       Stage reached  WNS (ps)   TNS (ps)  Hold (ps)  Overflow         DRC    Area (um2)          Record
-=========================  ==========  =============  =========  ========  =========  ===============  =====  ==================  ==============================
-lane-01                    mrg_lane    9_repair       +86.2      0         -2.3       0 (9 edges at    n/a    18,132 (53%)        `lane-01 <lane-01.rst>`_
-                                                                                      capacity + 1)
-=========================  ==========  =============  =========  ========  =========  ===============  =====  ==================  ==============================
+=========  ==========  =============  ==========  ===============  =========  ====================  =====  ================  =======================
+Run        Level       Stage reached  WNS (ps)    TNS (ps)         Hold (ps)  Overflow              DRC    Area (um2)        Record
+=========  ==========  =============  ==========  ===============  =========  ====================  =====  ================  =======================
+lane-01    mrg_lane    9_repair       +86.2       0                -2.3       none                  n/a    18,132 (53%)      lane-01.rst
+split-01   mrg_split   9_repair       +63.2       0                -6.0       none                  n/a    27,967 (55%)      split-01.rst
+engine-01  mrg_engine  9_repair       -260.2      -10,300.9        -6.4       not recorded          n/a    203,556 (85%)     engine-02.rst
+engine-02  mrg_engine  9_repair       -8,148.2    -15,884,743.0    -7.6       not recorded          n/a    210,734 (87%)     engine-02.rst
+engine-03  mrg_engine  9_repair       -1,214.4    -275,844.3       -4.1       not recorded          n/a    206,014 (86%)     engine-02.rst
+engine-04  mrg_engine  7_gpl          stopped                                                       n/a                      engine-02.rst
+engine-05  mrg_engine  9_repair       +30.2       0                -6.0       13% of the die,       n/a    203,720 (85%)     engine-07.rst
+                                                                              up to 653%
+engine-06  mrg_engine  9_repair       +46.3       0                -5.4       11% of the die,       n/a    203,322 (84%)     engine-07.rst
+                                                                              up to 604%
+split-02   mrg_split   9_repair       +58.8       0                -4.3       none                  n/a    27,865 (55%)
+lane-02    mrg_lane    9_repair       +98.7       0                -2.5       none                  n/a    18,142 (53%)      engine-07.rst
+engine-07  mrg_engine  9_repair       -137.3      -683.0           -3.7       13% of the die,       n/a    203,705 (85%)     engine-07.rst
+                                                                              up to 358%
+=========  ==========  =============  ==========  ===============  =========  ====================  =====  ================  =======================
