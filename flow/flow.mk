@@ -63,9 +63,10 @@ build/%/reports/placed.png: build/%/9_repair.def flow/image.tcl
 	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$(CURDIR)/$@ IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -exit -no_splash flow/image.tcl > build/$*/logs/placed_image.log 2>&1
 
-doc/images/%_placed.png: build/%/9_repair.def flow/image.tcl
-	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$(CURDIR)/$@ IMAGE_WIDTH=$(if $(filter mrg_engine,$*),1200,500) \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_splash flow/image.tcl > build/$*/logs/doc_image.log 2>&1
+# The documents take the placed pictures scaled down.
+doc/images/%_placed.png: build/%/reports/placed.png
+	@mkdir -p doc/images
+	convert $< -resize $(if $(filter mrg_engine,$*),1200,600)x -colors 64 $@
 
 # PARTITION VIEWS
 # A LEF abstract, and a timing view per corner, each corner in a session of its own so that the
