@@ -79,6 +79,7 @@ module mrg_engine
   // One synchroniser per region on each raw reset, so that assertion reaches
   // every region together. Regions may leave reset a cycle apart.
   logic       register_reset_n;
+  logic       core_reset_seen_n;
   logic       west_reset_n;
   logic       north_reset_n;
   logic       south_reset_n;
@@ -89,6 +90,14 @@ module mrg_engine
     .reset_n     (reg_rst_n),
     .test_mode   (test_mode),
     .sync_reset_n(register_reset_n)
+  );
+
+  // rst_n also reaches the register side, so that a START is held while the core is in reset.
+  mrg_reset_sync u_core_reset_register (
+    .clk         (reg_clk),
+    .reset_n     (rst_n),
+    .test_mode   (test_mode),
+    .sync_reset_n(core_reset_seen_n)
   );
 
   mrg_reset_sync u_west_reset (
@@ -145,6 +154,7 @@ module mrg_engine
     .reset_n           (west_reset_n),
     .reg_clk           (reg_clk),
     .reg_reset_n       (register_reset_n),
+    .core_reset_seen_n (core_reset_seen_n),
     .csr_req           (csr_req),
     .csr_ack           (csr_ack),
     .csr_write         (csr_write),

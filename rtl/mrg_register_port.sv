@@ -6,6 +6,7 @@ module mrg_register_port
   input  logic                                  reset_n,           // core, synchronised
   input  logic                                  reg_clk,
   input  logic                                  reg_reset_n,       // register port, synchronised
+  input  logic                                  core_reset_seen_n, // core reset, synchronised to reg_clk
 
   // REGISTER PORT
   input  logic                                  csr_req,
@@ -28,9 +29,11 @@ module mrg_register_port
   input  logic [39:0]                           core_error_address
 );
 
-  // Hold-off between the core's job-active flag and its start or done toggle.
-  // It must exceed two reg_clk periods (20 ns) so that the register side
-  // never sees the toggle before the flag; 32 cycles of clk give 35 ns.
+  // Hold-off between the core's job-active flag and its start or done toggle,
+  // and between leaving reset and core_ready. It must exceed two reg_clk
+  // periods (20 ns) so that the register side never sees the toggle before
+  // the flag, nor a stale core_ready after a short core reset; 32 cycles of
+  // clk give 35 ns.
   localparam int HOLD_CYCLES = 32;
 
   localparam logic [7:0] CONTROL = 8'h00;
@@ -65,6 +68,7 @@ module mrg_register_port
   logic                                  core_ready;
   logic [5:0]                            ack_wait;
   logic [5:0]                            end_wait;
+  logic [5:0]                            ready_wait;
 
   // SYNCHRONISED COPIES
   logic                                  job_active_sync;
@@ -180,14 +184,16 @@ module mrg_register_port
           csr_rdata <= read_data;
           csr_ack <= 1'b1;
         end else if (start_write) begin
-          if (busy) begin
-            csr_ack <= 1'b1;
-          end else if (core_ready_sync) begin
-            start_request <= !start_request;
-            done <= 1'b0;
-            read_error <= 1'b0;
-            search_error <= 1'b0;
-            error_address <= '0;
+          // A START waits while the core is in reset or not yet ready, so
+          // that BUSY is judged on the core's state after the reset.
+          if (core_reset_seen_n && core_ready_sync) begin
+            if (!busy) begin
+              start_request <= !start_request;
+              done <= 1'b0;
+              read_error <= 1'b0;
+              search_error <= 1'b0;
+              error_address <= '0;
+            end
             csr_ack <= 1'b1;
           end
         end else if (job_access) begin
@@ -238,9 +244,14 @@ module mrg_register_port
       job_load <= 1'b0;
       ack_wait <= '0;
       end_wait <= '0;
+      ready_wait <= 6'(HOLD_CYCLES);
     end else begin
-      core_ready <= 1'b1;
       job_load <= 1'b0;
+      if (ready_wait != '0) begin
+        ready_wait <= ready_wait - 1'b1;
+      end else begin
+        core_ready <= 1'b1;
+      end
 
       // start
       if (ack_wait != '0) begin

@@ -9,6 +9,7 @@ module mrg_register_port_tb;
   logic                               reg_rst_n = 1'b0;
   logic                               core_reset_n;
   logic                               register_reset_n;
+  logic                               core_reset_seen_n;
   logic                               csr_req = 1'b0;
   logic                               csr_ack;
   logic                               csr_write = 1'b0;
@@ -45,11 +46,19 @@ module mrg_register_port_tb;
     .sync_reset_n(register_reset_n)
   );
 
+  mrg_reset_sync u_core_reset_seen (
+    .clk         (reg_clk),
+    .reset_n     (rst_n),
+    .test_mode   (1'b0),
+    .sync_reset_n(core_reset_seen_n)
+  );
+
   mrg_register_port dut (
     .clk               (clk),
     .reset_n           (core_reset_n),
     .reg_clk           (reg_clk),
     .reg_reset_n       (register_reset_n),
+    .core_reset_seen_n (core_reset_seen_n),
     .csr_req           (csr_req),
     .csr_ack           (csr_ack),
     .csr_write         (csr_write),
@@ -293,6 +302,20 @@ module mrg_register_port_tb;
     if (wait_cycles < 10) fail($sformatf("START acknowledged after %0d cycles, before the core left reset", wait_cycles));
     if (loads != loads_before + 1) fail("START in core reset did not run a job");
     wait_status(32'h2, 100, "DONE after a START held in core reset");
+
+    // a one-cycle core reset in mid-job, then START at once: the START waits for the core
+    job_cycles = 5000;
+    start_job();
+    repeat (20) @(posedge reg_clk);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    @(posedge clk);
+    rst_n <= 1'b1;
+    loads_before = loads;
+    job_cycles = 200;
+    start_job();
+    wait_status(32'h2, 100, "DONE after a START right after a short core reset");
+    if (loads != loads_before + 1) fail("START right after a short core reset did not run a job");
 
     // register port reset alone in mid-job: registers cleared, the job runs on and sets DONE
     job_cycles = 2000;
