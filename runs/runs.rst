@@ -26,4 +26,5 @@ split-02   mrg_split   9_repair       +58.8       0                -4.3       no
 lane-02    mrg_lane    9_repair       +98.7       0                -2.5       none                  n/a    18,142 (53%)      engine-07.rst
 engine-07  mrg_engine  9_repair       -137.3      -683.0           -3.7       13% of the die,       n/a    203,705 (85%)     engine-07.rst
                                                                               up to 358%
+engine-08  mrg_engine  9_repair       +40.6       0                -3.7       none                  n/a    202,863 (79%)     engine-08.rst
 =========  ==========  =============  ==========  ===============  =========  ====================  =====  ================  =======================
