@@ -467,7 +467,8 @@ module mrg_fetch_scheduler
 
   logic [1:0]                        last_class;
   logic                              last_side;
-  logic [1:0][RUN_BITS-1:0]          pointer;
+  logic [1:0][FAN_IN-1:0]            pointer;          // runs at or above the last grant's successor
+  logic [1:0][FAN_IN-1:0]            side_grant;
   logic [1:0]                        side_ready;
   logic [1:0]                        side_pick;
   logic [1:0][RUN_BITS-1:0]          side_run;
@@ -480,19 +481,23 @@ module mrg_fetch_scheduler
   logic [TABLE_BITS-1:0]             pick_table;
   logic [BEAT_BITS-1:0]              pick_beat;
 
-  function automatic logic [RUN_BITS-1:0] round_robin(input logic [FAN_IN-1:0] request,
-                                                      input logic [RUN_BITS-1:0] start);
-    logic [RUN_BITS-1:0] choice;
-    logic                found;
-    choice = start;
-    found = 1'b0;
+  // Lowest requester at or above the pointer, else the lowest of all, as a one-hot grant.
+  function automatic logic [FAN_IN-1:0] round_robin(input logic [FAN_IN-1:0] request,
+                                                    input logic [FAN_IN-1:0] above);
+    logic [FAN_IN-1:0] upper;
+    logic [FAN_IN-1:0] choice;
+    upper = request & above;
+    choice = upper != '0 ? upper : request;
+    return choice & (~choice + 1'b1);
+  endfunction
+
+  function automatic logic [RUN_BITS-1:0] one_hot_index(input logic [FAN_IN-1:0] grant);
+    logic [RUN_BITS-1:0] index;
+    index = '0;
     for (int i = 0; i < FAN_IN; i++) begin
-      if (!found && request[RUN_BITS'(start + RUN_BITS'(i))]) begin
-        choice = RUN_BITS'(start + RUN_BITS'(i));
-        found = 1'b1;
-      end
+      index |= grant[i] ? RUN_BITS'(i) : '0;
     end
-    return choice;
+    return index;
   endfunction
 
   always_comb begin
@@ -505,7 +510,8 @@ module mrg_fetch_scheduler
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_side_pick
-    assign side_run[s] = round_robin(eligible[s], pointer[s]);
+    assign side_grant[s] = round_robin(eligible[s], pointer[s]);
+    assign side_run[s] = one_hot_index(side_grant[s]);
   end
 
   assign split_ready = (fence_available || |bracket_busy) && last_class != LAST_SPLIT;
@@ -528,7 +534,7 @@ module mrg_fetch_scheduler
 
   for (genvar s = 0; s < 2; s++) begin : g_lane_pick
     for (genvar r = 0; r < FAN_IN; r++) begin : g_run
-      assign lane_pick[s][r] = side_pick[s] && side_run[s] == RUN_BITS'(r);
+      assign lane_pick[s][r] = side_pick[s] && side_grant[s][r];
     end
   end
 
@@ -564,7 +570,7 @@ module mrg_fetch_scheduler
       for (int s = 0; s < 2; s++) begin
         if (side_pick[s]) begin
           last_side <= 1'(s);
-          pointer[s] <= side_run[s] + 1'b1;
+          pointer[s] <= ~((side_grant[s] << 1) - 1'b1);
         end
       end
       if (|bracket_pick) begin
@@ -579,7 +585,7 @@ module mrg_fetch_scheduler
   // the spare is sure to be free, so the pick register can always move on.
   logic                  pick_valid;
   logic [5:0]            pick_id_q;
-  logic [TABLE_BITS-1:0] pick_table_q;
+  logic [33:0]           pick_base_q;
   logic [BEAT_BITS-1:0]  pick_beat_q;
   logic [33:0]           pick_address;
   logic                  spare_valid;
@@ -597,7 +603,7 @@ module mrg_fetch_scheduler
   logic                  output_load;
   logic [33:0]           output_address;
 
-  assign pick_address = table_base(pick_table_q, base, fence) + 34'(pick_beat_q);
+  assign pick_address = pick_base_q + 34'(pick_beat_q);
 
   assign skid_ready = !skid_valid;
   assign upstream_valid = skid_ready && (spare_valid || pick_valid);
@@ -616,7 +622,7 @@ module mrg_fetch_scheduler
     end
     if (pick) begin
       pick_id_q <= pick_id;
-      pick_table_q <= pick_table;
+      pick_base_q <= table_base(pick_table, base, fence);
       pick_beat_q <= pick_beat;
     end
   end
@@ -697,7 +703,7 @@ module mrg_fetch_scheduler
   // in the cycle after.
   logic                  error_seen;
   logic                  error_pending;
-  logic [TABLE_BITS-1:0] error_table;
+  logic [33:0]           error_base;
   logic [BEAT_BITS-1:0]  error_beat;
 
   always_ff @(posedge clk) begin
@@ -716,11 +722,11 @@ module mrg_fetch_scheduler
       end
     end
     if (land_valid && land_error && !error_seen) begin
-      error_table <= land_table;
+      error_base <= table_base(land_table, base, fence);
       error_beat <= land_beat;
     end
     if (error_pending) begin
-      error_address <= {table_base(error_table, base, fence) + 34'(error_beat), 6'b0};
+      error_address <= {error_base + 34'(error_beat), 6'b0};
     end
   end
 
