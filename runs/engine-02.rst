@@ -21,15 +21,16 @@ with the north band over its two lanes.
 Runs
 ----
 
-- engine-02, all units fenced, the port regions each a channel and a band box. Global placement ended at
-  an overflow of 0.40 with GPL-9023 (cells past the room of a fence), legalisation moved cells up to
-  407 um, and repair ended at -8.1 ns.
+- engine-02, all units fenced, the port regions each a channel and a band box. Global placement ended
+  at an overflow of 0.40, with the fenced cells grown past the room of their fences. Legalisation then
+  moved cells up to 407 um, and repair ended at -8.1 ns.
 - engine-03, only the register port, the output stages and the job controller fenced, each in one box.
   Placement converged, but the schedulers, no longer able to use the west region, spread further east
   and into the south band, and repair ended at -1.2 ns.
 - engine-04, every region one box, the steering in its channel and the rest of each port in the band
-  over its lanes. Global placement again reported short room (GPL-9032) and estimated the routes at 136
-  times the target with 12 million um of wire, against 1.5 million without fences. We stopped it.
+  over its lanes. Global placement again ran short of room for its buffers and estimated the routes
+  at 136 times the target with 12 million um of wire, against 1.5 million without fences. We stopped
+  it.
 
 =========  ==========================  ========  ======================
 Run        Fences                      WNS (ps)  Global placement

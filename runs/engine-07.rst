@@ -3,12 +3,9 @@ engine-07: the top's routing room, and the lanes' write pins
 
 With the split partition's own netlist and the top RTL of commit a65f760, the top placed without fences
 and met setup at placement (engine-05, +30.2 ps, and engine-06 on a later synthesis, +46.3 ps). The
-trial global route after repair, however, showed that the top will not route:
-
-::
-
-    [WARNING GRT-9012] 13% of the die asks for more than detailed routing can fill, up to 653% near
-    (267.9, 157.3) um. With 287220 tracks over 115% and 125379 gcell edges short of free tracks ...
+trial global route after repair, however, showed that the top will not route. In engine-05, 13% of the
+die needed more tracks than it has, the worst gcell 653% of its capacity (at x = 268 um, y = 157 um),
+with 287,220 tracks over 115% of capacity and 125,379 gcell edges short of free tracks.
 
 Sorting the congestion report by region of the strip gave two causes.
 

@@ -18,10 +18,8 @@ repair buffers                 23,299          14,305
 repair buffer area (um2)       2,177           1,306
 =============================  ==============  ==============
 
-::
-
-    engine-07  [WARNING GRT-9012] 13% of the die asks for more than detailed routing can fill, up to 358% ...
-    engine-08  [INFO GRT-9010] 687 gcell edges exceed the adjusted capacity by 720 tracks; all have free tracks.
+In engine-08 the global router found 687 gcell edges over their adjusted capacity, by 720 tracks in
+all, and none over the full capacity.
 
 With room in the band, each fetch scheduler gathers in one place between its port channel and the
 centre (port 0 from x = 350 to 600 um, port 1 from 650 to 800 um), next to the job controller and the

@@ -14,7 +14,7 @@ Problems and fixes
 ------------------
 
 - The hold strips along the ports were first partial blockages at 50% density. Detailed placement then
-  failed its own check (DPL-0033) on the 610 taps under them. They are now soft blockages, which keep
+  failed its own check on the 610 taps under them. They are now soft blockages, which keep
   global placement out and still let later hold buffers be legalised into them.
 - Synthesis tied the test enable of all 1,129 clock gates to a tie cell, so the gated flops would get no
   clock in shift. The scan stage now traces each gate's test enable back through buffers and, where a tie
@@ -63,7 +63,7 @@ Not checked
 -----------
 
 - Hold is untouched until the clock tree is built. The fast corner misses XOR and XNOR arcs that the
-  kit's FF library words differently from the SS one (STA-1122), so fast-corner hold through those
+  kit's FF library words differently from the SS one, so fast-corner hold through those
   cells is not yet trustworthy.
 - Nothing is routed, so there is no DRC count and the wires are estimates.
 - The scan chains are not stitched. Every SDFH takes its own output as scan input until then.
