@@ -118,34 +118,27 @@ module mrg_fetch_scheduler
     assign range_last[r] = range_end[r] - 1'b1;
   end
 
-  for (genvar s = 0; s < 2; s++) begin : g_side_table
-    for (genvar w = 0; w < 2; w++) begin : g_slot
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int w = 0; w < 2; w++) begin
+        slot_load[s][w] = segment_valid && segment_side == 1'(s) && write_slot[s] == 1'(w);
+      end
+    end
+  end
 
-      assign slot_load[s][w] = segment_valid && segment_side == 1'(s) && write_slot[s] == 1'(w);
-
-      logic [FAN_IN-1:0][BEAT_BITS-1:0] slot_first_beat;
-      logic [FAN_IN-1:0][BEAT_BITS-1:0] slot_last_beat;
-      logic [FAN_IN-1:0]                slot_skip_first;
-      logic [FAN_IN-1:0]                slot_skip_last;
-      logic [FAN_IN-1:0]                slot_nonempty;
-
-      always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      for (int w = 0; w < 2; w++) begin
         if (slot_load[s][w]) begin
           for (int r = 0; r < FAN_IN; r++) begin
-            slot_first_beat[r] <= segment_start[r][BEAT_BITS:1];
-            slot_last_beat[r] <= range_last[r][BEAT_BITS:1];
-            slot_skip_first[r] <= segment_start[r][0];
-            slot_skip_last[r] <= range_end[r][0];
-            slot_nonempty[r] <= segment_count[r] != '0;
+            first_beat[s][w][r] <= segment_start[r][BEAT_BITS:1];
+            last_beat[s][w][r] <= range_last[r][BEAT_BITS:1];
+            skip_first[s][w][r] <= segment_start[r][0];
+            skip_last[s][w][r] <= range_end[r][0];
+            nonempty[s][w][r] <= segment_count[r] != '0;
           end
         end
       end
-
-      assign first_beat[s][w] = slot_first_beat;
-      assign last_beat[s][w] = slot_last_beat;
-      assign skip_first[s][w] = slot_skip_first;
-      assign skip_last[s][w] = slot_skip_last;
-      assign nonempty[s][w] = slot_nonempty;
     end
   end
 
@@ -299,11 +292,8 @@ module mrg_fetch_scheduler
       always_ff @(posedge clk) begin
         if (reset_n) begin
           no_credit_overflow : assert (!(credit_in[s][r] && credits[s][r] == CREDIT_BITS'(BUFFER_RECORDS)));
-        end
-      end
-      always_ff @(posedge clk) begin
-        if (reset_n) begin
-          no_stray_beat : assert (!(land_valid && land_lane && land_side == 1'(s) && land_run == RUN_BITS'(r) && !land_busy[s][r]));
+          no_stray_beat : assert (!(land_valid && land_lane && land_side == 1'(s) && land_run == RUN_BITS'(r)
+                                    && !land_busy[s][r]));
         end
       end
     end
@@ -472,8 +462,8 @@ module mrg_fetch_scheduler
   logic [1:0]                        side_ready;
   logic [1:0]                        side_pick;
   logic [1:0][RUN_BITS-1:0]          side_run;
-  logic [HALF_BITS-1:0]           bracket_pointer;
-  logic [HALF_BITS-1:0]           bracket_choice;
+  logic [HALF_BITS-1:0]              bracket_pointer;
+  logic [HALF_BITS-1:0]              bracket_choice;
   logic                              split_ready;
   logic                              pick_allowed;
   logic                              pick;
