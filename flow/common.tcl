@@ -80,19 +80,15 @@ proc save_checkpoint {stage} {
 }
 
 # QUERIES
+# Instances of a master in name order, so that index r is run r or lane r.
 proc macros_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $master_name} {
-      lappend found $inst
+      lappend found [list [$inst getName] $inst]
     }
   }
-  return [lsort -dictionary -command compare_inst_names $found]
-}
-
-proc compare_inst_names {a b} {
-  return [string compare -nocase [join [regexp -all -inline {\d+|\D+} [$a getName]]] \
-                                    [join [regexp -all -inline {\d+|\D+} [$b getName]]]]
+  return [lmap item [lsort -dictionary -index 0 $found] {lindex $item 1}]
 }
 
 proc bus_bits {port first last} {

@@ -94,7 +94,7 @@ switch $level {
     }
 
     # KEEP-OUTS
-    # Room for hold buffers along the ports and in front of the memories' pin edges.
+    # Room for hold buffers along the three edges that carry ports.
     set strip $hold_strip_width(partition)
     hold_strip [expr {$cx1 - $strip}] $cy0 $cx1 $cy1
     hold_strip $cx0 $cy0 [expr {$cx1 - $strip}] [expr {$cy0 + $strip}]

@@ -2,8 +2,8 @@
 set partitions {mrg_lane mrg_split}
 
 # CELLS
-# Weak xp33 cells and the flop without a scan twin are kept out of every stage.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQ* *DFFHQNV* *DFFHQNH2V* *DFHV2X*}
+# Weak xp33 cells and the flops without a scan twin are kept out of every stage.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
 
 # FLOORPLAN
 set site asap7sc7p5t
@@ -18,7 +18,7 @@ set die_size(mrg_split) {302.4 172.08}
 
 # Lane: two rows of four run buffers. Each pair of columns faces one logic channel.
 set lane_south_band 20.0            ;# drop stage and output registers
-set lane_north_band 20.0            ;# descriptors and credit return
+set lane_north_band 20.0            ;# descriptors, write pins and credit return
 
 # Strip of the top, west to east: region, width or partition, orientation.
 set strip {
