@@ -72,6 +72,20 @@ The error address is an adder on a table lookup, about 975 ps of cells in 20 lev
 and the steering's write valids depend on the scheduler's state through 12 levels and a round trip
 between the channel and the band. The plan allows about ten levels of wide logic a cycle.
 
+Later run
+---------
+
+engine-09 placed the top again, with the plan's band, after the scheduler RTL of commit 47e5d60 (bases
+of the tables picked a cycle early). The new `pick_base_q` registers took the worst paths, and the
+router's estimate grew to 16% of the die over capacity, the worst gcell at 860%:
+
+::
+
+      -410.7 ps  logic 11  buffers 22  cells 1132 ps  wires 213 ps  route 1178 um  g_port[1].u_scheduler/pointer[14] -> pick_base_q[7]
+      -392.3 ps  logic 13  buffers 18  cells 1075 ps  wires 240 ps  route 1062 um  g_port[1].u_scheduler/pointer[14] -> pick_base_q[33]
+
+Port 1's scheduler again lies along 400 um of the band, so 18 to 22 buffers carry each of these paths.
+
 Not checked
 -----------
 

@@ -27,4 +27,6 @@ lane-02    mrg_lane    9_repair       +98.7       0                -2.5       no
 engine-07  mrg_engine  9_repair       -137.3      -683.0           -3.7       13% of the die,       n/a    203,705 (85%)     engine-07.rst
                                                                               up to 358%
 engine-08  mrg_engine  9_repair       +40.6       0                -3.7       none                  n/a    202,863 (79%)     engine-08.rst
+engine-09  mrg_engine  9_repair       -410.7      -15,669.8        -3.7       16% of the die,       n/a    203,877 (85%)     engine-07.rst
+                                                                              up to 860%
 =========  ==========  =============  ==========  ===============  =========  ====================  =====  ================  =======================
