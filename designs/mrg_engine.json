@@ -19,7 +19,6 @@
     "rtl/mrg_split_bounds.sv",
     "rtl/mrg_split_output.sv",
     "rtl/mrg_split.sv",
-    "rtl/mrg_clock_gate.sv",
     "rtl/mrg_sync.sv",
     "rtl/mrg_register_port.sv",
     "rtl/mrg_job_control.sv",

@@ -36,7 +36,6 @@
       "rtl/mrg_lane_output.sv",
       "rtl/mrg_lane_descriptor.sv",
       "rtl/mrg_lane.sv",
-      "rtl/mrg_clock_gate.sv",
       "rtl/mrg_sync.sv",
       "rtl/mrg_register_port.sv",
       "rtl/mrg_job_control.sv",
