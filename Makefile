@@ -91,6 +91,7 @@ signoff:
 	  $(MAKE) check LEVEL=$$level || status=1; \
 	  signoff run signoff/$$level.toml || status=1; \
 	done; \
+	$(MAKE) checks || status=1; \
 	exit $$status
 
 ci:
@@ -98,3 +99,118 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# OWN SIGN-OFF CHECKS
+# What the sign-off command does not measure: timing flat across the levels, clock skew, the plain channels,
+# the SLVT share of the whole engine and the hold buffer area. Utilisation and each level's SLVT share are held
+# by the floorplan check. Clock nets are held to 80 ps by the sign-off command, which reads the constraints'
+# clock path transition limit.
+CHECK_MODES ?= func shift capture
+CHECK_CORNERS ?= slow fast
+FAR_LANES ?= u_lane0 u_lane3
+SKEW_CLOCK ?= clk
+CHECK_REPORTS := build/mrg_engine/checks
+PARTITIONS ?= mrg_lane mrg_split
+
+# Final views of each level. Until the routed ones exist, the netlist and the parasitics are written from the
+# placed DEF with estimated wires, and the checks say so. Old estimates are removed first, so that a failed
+# estimate fails the checks instead of leaving them a stale file.
+final_def = $(or $(FINAL_DEF_$(1)),build/$(1)/$(1).def)
+final_lef = $(or $(FINAL_LEF_$(1)),build/$(1)/$(1).lef)
+final_netlist = $(or $(FINAL_NETLIST_$(1)),build/$(1)/checks/placed.v)
+final_spef = $(or $(FINAL_SPEF_$(1)_$(2)),build/$(1)/checks/placed.spef)
+estimated_levels = $(foreach level,$(LEVELS),$(if $(FINAL_SPEF_$(level)_slow)$(FINAL_SPEF_$(level)_fast),,$(level)))
+
+timing_inputs = PLATFORM_DIR=$(PLATFORM_DIR) FAR_LANES="$(FAR_LANES)" SKEW_CLOCK=$(SKEW_CLOCK) \
+  ESTIMATED="$(estimated_levels)" $(foreach level,$(LEVELS),NETLIST_$(level)=$(call final_netlist,$(level)) CLOCK_PORTS_$(level)="$(call clocks,$(level))" \
+    $(foreach corner,$(CHECK_CORNERS),SPEF_$(level)_$(corner)=$(call final_spef,$(level),$(corner))))
+
+area_inputs = $(foreach level,$(LEVELS),--def $(level)=$(call final_def,$(level))) \
+  $(foreach flavour,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(foreach partition,$(PARTITIONS),--lef $(call final_lef,$(partition)))
+
+# A session's report is kept, its verdicts are printed, and one that ends without its summary shows its last lines.
+show_report = grep -E "^(PASS|FAIL|NOTE)|: [0-9]+ failed \(" $(1); grep -qE ": [0-9]+ failed \(" $(1) || tail -3 $(1)
+
+.PHONY: checks checks-parasitics checks-flat checks-skew checks-areas checks-bad-input
+
+checks:
+	@status=0; \
+	$(MAKE) --no-print-directory checks-parasitics || status=1; \
+	$(MAKE) --no-print-directory checks-flat || status=1; \
+	$(MAKE) --no-print-directory checks-skew || status=1; \
+	$(MAKE) --no-print-directory checks-areas || status=1; \
+	exit $$status
+
+checks-parasitics:
+	@$(foreach level,$(estimated_levels), \
+	  mkdir -p build/$(level)/checks && rm -f build/$(level)/checks/placed.* && started=$$(date +%s) && \
+	  LEVEL=$(level) PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(call final_def,$(level)) \
+	    PARTITION_LEFS="$(if $(filter mrg_engine,$(level)),$(foreach partition,$(PARTITIONS),$(call final_lef,$(partition))))" \
+	    SPEF=build/$(level)/checks/placed.spef NETLIST=build/$(level)/checks/placed.v \
+	    $(PNR_RUN) checks/parasitics.tcl > build/$(level)/checks/parasitics.log 2>&1 \
+	    || { tail -3 build/$(level)/checks/parasitics.log; exit 1; } && \
+	  echo "estimated parasitics of $(level) from $(call final_def,$(level)) ($$(($$(date +%s) - started)) s)" &&) true
+
+# Each mode and corner is timed in a session of its own.
+checks-flat:
+	@mkdir -p $(CHECK_REPORTS)
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    report=$(CHECK_REPORTS)/flat_timing_$${mode}_$${corner}.txt; \
+	    env TOP=mrg_engine MODE=$$mode CORNER=$$corner SDC_$$mode=constraints/mrg_engine_$$mode.sdc $(timing_inputs) \
+	      $(PNR_RUN) checks/flat_timing.tcl > $$report 2>&1 || status=1; \
+	    $(call show_report,$$report); \
+	  done; \
+	done; \
+	exit $$status
+
+# Skew within a partition is measured on the partition alone, and across the hierarchy on the flat top.
+checks-skew:
+	@mkdir -p $(CHECK_REPORTS)
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  for level in $(LEVELS); do \
+	    report=$(CHECK_REPORTS)/clock_skew_$${level}_$${corner}.txt; \
+	    TOP=$$level CORNER=$$corner SDC_func=constraints/$${level}_func.sdc $(timing_inputs) \
+	      $(PNR_RUN) checks/clock_skew.tcl > $$report 2>&1 || status=1; \
+	    $(call show_report,$$report); \
+	  done; \
+	done; \
+	exit $$status
+
+checks-areas:
+	@mkdir -p $(CHECK_REPORTS)
+	@python3 checks/areas.py $(area_inputs) > $(CHECK_REPORTS)/areas.txt 2>&1; status=$$?; \
+	$(call show_report,$(CHECK_REPORTS)/areas.txt); \
+	exit $$status
+
+# The kept bad inputs must be refused, each for the fault that it holds, or the checks have stopped looking.
+BAD_HIERARCHY := tests/cases/bad_hierarchy
+BAD_AREAS := tests/cases/bad_areas
+bad_hierarchy_inputs = PLATFORM_DIR=$(PLATFORM_DIR) FAR_LANES="u_lane0 u_lane3" SKEW_CLOCK=clk CORNER=fast \
+  SDC_func=$(BAD_HIERARCHY)/mrg_engine_func.sdc \
+  $(foreach level,$(LEVELS),NETLIST_$(level)=$(BAD_HIERARCHY)/$(level).v CLOCK_PORTS_$(level)=clk \
+    SPEF_$(level)_fast=$(BAD_HIERARCHY)/$(level).spef)
+
+checks-bad-input:
+	mkdir -p build/checks
+	! TOP=mrg_engine MODE=func $(bad_hierarchy_inputs) $(PNR_RUN) checks/flat_timing.tcl > build/checks/bad_hierarchy_flat.txt 2>&1
+	grep -E "^FAIL" build/checks/bad_hierarchy_flat.txt
+	grep -q "^FAIL boundary_hold: u_lane0" build/checks/bad_hierarchy_flat.txt
+	grep -q "^FAIL boundary_skew: u_lane0" build/checks/bad_hierarchy_flat.txt
+	! TOP=mrg_lane $(bad_hierarchy_inputs) $(PNR_RUN) checks/clock_skew.tcl > build/checks/bad_hierarchy_lane_skew.txt 2>&1
+	grep -E "^FAIL" build/checks/bad_hierarchy_lane_skew.txt
+	grep -q "^FAIL partition_skew: mrg_lane" build/checks/bad_hierarchy_lane_skew.txt
+	! TOP=mrg_engine $(bad_hierarchy_inputs) $(PNR_RUN) checks/clock_skew.tcl > build/checks/bad_hierarchy_skew.txt 2>&1
+	grep -E "^FAIL" build/checks/bad_hierarchy_skew.txt
+	grep -q "^FAIL hierarchy_skew: mrg_engine" build/checks/bad_hierarchy_skew.txt
+	! python3 checks/areas.py $(foreach level,$(LEVELS),--def $(level)=$(BAD_AREAS)/$(level).def) \
+	  $(foreach flavour,R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	  --lef $(BAD_AREAS)/partitions.lef > build/checks/bad_areas.txt 2>&1
+	grep -E "^FAIL" build/checks/bad_areas.txt
+	grep -q "^FAIL plain_channel: u_lane1 to u_split" build/checks/bad_areas.txt
+	grep -q "^FAIL slvt_share" build/checks/bad_areas.txt
+	grep -q "^FAIL hold_buffers: mrg_engine" build/checks/bad_areas.txt

@@ -1,0 +1,52 @@
+source checks/load_design.tcl
+set clock_name $::env(SKEW_CLOCK)
+if {$top eq "mrg_engine"} {
+  set item hierarchy_skew
+  set limit 100.0
+} else {
+  set item partition_skew
+  set limit 80.0
+}
+
+# CLOCK TREE
+# Skew means nothing on ideal clocks, so a design without its tree fails here rather than passing on zeros.
+set bare [bare_clock_roots]
+if {[llength $bare]} {
+  result clock_tree "$top at $corner, no clock tree" $bare 0
+  result $item "$top at $corner, no clock tree" {} 0
+  finish "clock skew of $top at $corner"
+}
+set clock_tree_built 1
+read_sdc [input_file SDC_func]
+set_propagated_clock [all_clocks]
+result parasitics "every net with a load annotated" [unannotated_loads]
+
+# ARRIVALS
+# Each flip-flop's arrival is taken midway between early and late. Memories and clock gates are not sinks of the tree.
+set arrivals {}
+foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
+  set cell [get_property $pin instance]
+  if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} {
+    continue
+  }
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {![regexp "\\($clock_name \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+    result arrivals "no arrival of $clock_name at [get_full_name $pin]" {} 0
+    continue
+  }
+  lappend arrivals [list [get_full_name $pin] [expr {($early + $late) / 2}]]
+}
+
+# SKEW
+if {![llength $arrivals]} {
+  result $item "$top at $corner, no flip-flop on $clock_name" {} 0
+} else {
+  set arrivals [lsort -real -index 1 $arrivals]
+  lassign [lindex $arrivals 0] earliest_pin earliest
+  lassign [lindex $arrivals end] latest_pin latest
+  set skew [expr {$latest - $earliest}]
+  result $item [format "%s at %s, %.1f ps over %d flip-flops on %s, from %.1f ps at %s to %.1f ps at %s, limit %.0f ps" \
+    $top $corner $skew [llength $arrivals] $clock_name $earliest $earliest_pin $latest $latest_pin $limit] {} [expr {$skew <= $limit}]
+}
+
+finish "clock skew of $top at $corner"
