@@ -110,6 +110,7 @@ module mrg_fetch_scheduler
   logic [1:0][1:0][FAN_IN-1:0]                       skip_first;    // the range starts on an odd record
   logic [1:0][1:0][FAN_IN-1:0]                       skip_last;     // the range ends on an even record
   logic [1:0][1:0][FAN_IN-1:0]                       nonempty;
+  logic [1:0][1:0][FAN_IN-1:0]                       single;        // the range has one beat
   logic [FAN_IN-1:0][LENGTH_BITS-1:0]                range_end;
   logic [FAN_IN-1:0][LENGTH_BITS-1:0]                range_last;
 
@@ -136,6 +137,8 @@ module mrg_fetch_scheduler
             skip_first[s][w][r] <= segment_start[r][0];
             skip_last[s][w][r] <= range_end[r][0];
             nonempty[s][w][r] <= segment_count[r] != '0;
+            single[s][w][r] <= segment_count[r] == SEGMENT_COUNT_BITS'(1)
+                             || (segment_count[r] == SEGMENT_COUNT_BITS'(2) && !segment_start[r][0]);
           end
         end
       end
@@ -155,10 +158,9 @@ module mrg_fetch_scheduler
   logic [1:0][FAN_IN-1:0][1:0]             land_unpassed;
   logic [1:0][FAN_IN-1:0]                  land_slot;
   logic [1:0][FAN_IN-1:0]                  land_busy;
-  logic [1:0][FAN_IN-1:0]                  land_first;
   logic [1:0][FAN_IN-1:0][BEAT_BITS-1:0]   land_cursor;
-  logic [1:0][FAN_IN-1:0]                  land_at_last;
-  logic [1:0][FAN_IN-1:0][1:0]             lane_mask;
+  logic [1:0][FAN_IN-1:0]                  land_last;        // the next beat to land ends its range
+  logic [1:0][FAN_IN-1:0][1:0]             lane_mask;        // records of the next beat that are written
   logic [1:0][FAN_IN-1:0]                  lane_pick;
   logic [1:0][FAN_IN-1:0]                  lane_land;
 
@@ -184,6 +186,9 @@ module mrg_fetch_scheduler
       logic issue_at_last;
       logic [1:0] issue_cost;
       logic land_next;
+      logic land_step;
+      logic land_enter_slot;
+      logic step_last;
 
       // issue
       assign issue_at_last = issue_cursor[s][r] == last_beat[s][issue_slot[s][r]][r];
@@ -192,13 +197,15 @@ module mrg_fetch_scheduler
       assign issue_enter = !issue_busy[s][r] && issue_unpassed[s][r][issue_slot[s][r]];
 
       // land
-      assign land_at_last[s][r] = land_cursor[s][r] == last_beat[s][land_slot[s][r]][r];
-      assign lane_mask[s][r] = {!(land_at_last[s][r] && skip_last[s][land_slot[s][r]][r]),
-                                !(land_first[s][r] && skip_first[s][land_slot[s][r]][r])};
+      // The mask of the next beat to land is kept in a register, so that the
+      // steering's lookup is a plain selection.
       assign lane_land[s][r] = land_valid && land_lane && land_side == 1'(s) && land_run == RUN_BITS'(r)
                              && land_busy[s][r];
       assign land_enter = !land_busy[s][r] && land_unpassed[s][r][land_slot[s][r]];
       assign land_next = !land_slot[s][r];
+      assign land_step = lane_land[s][r] && !land_last[s][r];
+      assign land_enter_slot = land_busy[s][r] ? land_next : land_slot[s][r];
+      assign step_last = land_cursor[s][r] + 1'b1 == last_beat[s][land_slot[s][r]][r];
 
       // Eligibility is registered. A run picked in one cycle is seen again
       // only two cycles later, because its lane is never picked twice in a row.
@@ -222,7 +229,6 @@ module mrg_fetch_scheduler
           land_unpassed[s][r] <= '0;
           land_slot[s][r] <= 1'b0;
           land_busy[s][r] <= 1'b0;
-          land_first[s][r] <= 1'b0;
         end else begin
           credits[s][r] <= credits[s][r] + CREDIT_BITS'(credit_in[s][r])
                          - (lane_pick[s][r] ? CREDIT_BITS'(cost[s][r]) : '0);
@@ -259,15 +265,13 @@ module mrg_fetch_scheduler
               land_unpassed[s][r][w] <= 1'b1;
             end
           end
-          if (lane_land[s][r]) begin
-            land_first[s][r] <= 1'b0;
-            if (!land_at_last[s][r]) begin
-              land_cursor[s][r] <= land_cursor[s][r] + 1'b1;
-            end else if (land_unpassed[s][r][land_next]) begin
+          if (land_step) begin
+            land_cursor[s][r] <= land_cursor[s][r] + 1'b1;
+          end else if (lane_land[s][r]) begin
+            if (land_unpassed[s][r][land_next]) begin
               land_unpassed[s][r][land_next] <= 1'b0;
               if (nonempty[s][land_next][r]) begin
                 land_slot[s][r] <= land_next;
-                land_first[s][r] <= 1'b1;
                 land_cursor[s][r] <= first_beat[s][land_next][r];
               end else begin
                 land_busy[s][r] <= 1'b0;
@@ -280,12 +284,23 @@ module mrg_fetch_scheduler
             land_unpassed[s][r][land_slot[s][r]] <= 1'b0;
             if (nonempty[s][land_slot[s][r]][r]) begin
               land_busy[s][r] <= 1'b1;
-              land_first[s][r] <= 1'b1;
               land_cursor[s][r] <= first_beat[s][land_slot[s][r]][r];
             end else begin
               land_slot[s][r] <= land_next;
             end
           end
+        end
+      end
+
+      // next beat's mask
+      always_ff @(posedge clk) begin
+        if (land_step) begin
+          land_last[s][r] <= step_last;
+          lane_mask[s][r] <= {!(step_last && skip_last[s][land_slot[s][r]][r]), 1'b1};
+        end else if (lane_land[s][r] || land_enter) begin
+          land_last[s][r] <= single[s][land_enter_slot][r];
+          lane_mask[s][r] <= {!(single[s][land_enter_slot][r] && skip_last[s][land_enter_slot][r]),
+                              !skip_first[s][land_enter_slot][r]};
         end
       end
 
@@ -343,6 +358,7 @@ module mrg_fetch_scheduler
   logic [HALF-1:0][4:0]             bracket_cursor;
   logic [HALF-1:0][4:0]             bracket_land_cursor;
   logic [HALF-1:0][4:0]             bracket_last;
+  logic [HALF-1:0]                  bracket_land_last;   // the next beat to land is the block's last
   logic [HALF-1:0]                  bracket_odd;         // the block ends on an even record
   logic [HALF-1:0]                  bracket_pick;
   logic [HALF-1:0]                  bracket_land;
@@ -372,6 +388,7 @@ module mrg_fetch_scheduler
           bracket_land_cursor[q] <= '0;
           block[q] <= bracket_block;
           bracket_last[q] <= 5'((records - 1'b1) >> 1);
+          bracket_land_last[q] <= records <= 7'd2;
           bracket_odd[q] <= records[0];
         end else begin
           if (bracket_pick[q]) begin
@@ -382,7 +399,8 @@ module mrg_fetch_scheduler
           end
           if (bracket_land[q]) begin
             bracket_land_cursor[q] <= bracket_land_cursor[q] + 1'b1;
-            if (bracket_land_cursor[q] == bracket_last[q]) begin
+            bracket_land_last[q] <= bracket_land_cursor[q] + 5'd1 == bracket_last[q];
+            if (bracket_land_last[q]) begin
               bracket_landing[q] <= 1'b0;
             end
           end
@@ -405,6 +423,8 @@ module mrg_fetch_scheduler
   logic [HALF-1:0][6:0]              fence_beats;
   logic [HALF-1:0][8:0]              fence_count;
   logic [HALF-1:0][6:0]              fence_land_cursor;
+  logic [HALF-1:0]                   fence_land_last;     // the next beat to land is the table's last
+  logic [HALF-1:0][3:0]              fence_tail;          // fences held by the last beat
   logic                              fence_available;
   logic                              fence_pick;
   logic [HALF-1:0]                   fence_land;
@@ -412,6 +432,10 @@ module mrg_fetch_scheduler
   for (genvar q = 0; q < HALF; q++) begin : g_fence
     assign fence_beats[q] = 7'((length[q] + 15'd255) >> 8);
     assign fence_count[q] = 9'((length[q] + 15'd63) >> 6);
+    assign fence_tail[q] = {fence_count[q][1:0] == 2'd0,
+                            fence_count[q][1:0] == 2'd0 || fence_count[q][1:0] == 2'd3,
+                            fence_count[q][1:0] != 2'd1,
+                            1'b1};
     assign fence_land[q] = land_valid && land_fence && land_half_run == 2'(q);
   end
 
@@ -428,6 +452,9 @@ module mrg_fetch_scheduler
         fence_run <= '0;
         fence_cursor <= '0;
         fence_land_cursor <= '0;
+        for (int q = 0; q < HALF; q++) begin
+          fence_land_last[q] <= fence_beats[q] == 7'd1;
+        end
       end else begin
         if (fence_pick) begin
           fence_cursor <= fence_cursor + 1'b1;
@@ -441,6 +468,7 @@ module mrg_fetch_scheduler
         for (int q = 0; q < HALF; q++) begin
           if (fence_land[q]) begin
             fence_land_cursor[q] <= fence_land_cursor[q] + 1'b1;
+            fence_land_last[q] <= fence_land_cursor[q] + 7'd2 == fence_beats[q];
           end
         end
       end
@@ -673,15 +701,12 @@ module mrg_fetch_scheduler
       land_table = {1'b0, land_run};
       land_beat = land_cursor[land_side][land_run];
     end else if (land_bracket) begin
-      land_mask = {2'b00, !(bracket_land_cursor[land_half_run] == bracket_last[land_half_run]
-                            && bracket_odd[land_half_run]), 1'b1};
+      land_mask = {2'b00, !(bracket_land_last[land_half_run] && bracket_odd[land_half_run]), 1'b1};
       land_address = {2'b0, bracket_land_cursor[land_half_run], 1'b0};
       land_table = {1'b0, RUN_BITS'(HALF * PORT) + RUN_BITS'(land_half_run)};
       land_beat = {block[land_half_run], bracket_land_cursor[land_half_run]};
     end else if (land_fence) begin
-      for (int m = 0; m < 4; m++) begin
-        land_mask[m] = {fence_land_cursor[land_half_run], 2'b0} + 9'(m) < fence_count[land_half_run];
-      end
+      land_mask = fence_land_last[land_half_run] ? fence_tail[land_half_run] : 4'b1111;
       land_address = {fence_land_cursor[land_half_run][5:0], 2'b0};
       land_table = {1'b1, RUN_BITS'(land_half_run)};
       land_beat = BEAT_BITS'(fence_land_cursor[land_half_run]);

@@ -158,15 +158,15 @@ module mrg_read_steering
   end
 
   // WRITE PORTS
-  // Each port register is loaded from the spare or the landing register.
-  // The choice and the position come from registers; only the valid bit
-  // waits for the scheduler's lookup.
+  // Records leave straight from the landing register or the spare. The lanes
+  // register them at their pins, and the band stage on the way to the split
+  // partition. The choice and the position come from registers; only the
+  // valid bits wait for the scheduler's lookup.
   record_t                 spare_record;
   record_t                 in_record;
   logic [KEY_BITS-1:0]     spare_fence;
   logic [KEY_BITS-1:0]     in_fence;
   logic [PORTS-1:0]        port_send;
-  logic [PORTS-1:0]        port_written;
   logic [PORTS-1:0]        from_spare;
   logic [PORTS-1:0][5:0]   port_id;
 
@@ -179,52 +179,31 @@ module mrg_read_steering
     assign from_spare[p] = spare_full && spare_port == 2'(p);
     assign port_send[p] = from_spare[p] || (in_send && in_port == 2'(p));
     assign port_id[p] = from_spare[p] ? spare_id : in_id;
-    assign port_written[p] = port_send[p] && (from_spare[p] ? spare_mask[spare_position] : in_mask[in_position]);
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_lane
-    logic [RUN_BITS-1:0] run;
-    record_t             data;
-
-    always_ff @(posedge clk) begin
-      if (port_send[k]) begin
-        run <= port_id[k][RUN_BITS-1:0];
-        data <= from_spare[k] ? spare_record : in_record;
-      end
-    end
-
-    assign lane_wr_run[k] = run;
-    assign lane_wr_data[k] = data;
+    assign lane_wr_valid[k] = port_send[k] && (from_spare[k] ? spare_mask[spare_position] : in_mask[in_position]);
+    assign lane_wr_run[k] = port_id[k][RUN_BITS-1:0];
+    assign lane_wr_data[k] = from_spare[k] ? spare_record : in_record;
   end
 
-  logic split_fence;
+  logic split_from_spare;
 
-  assign split_fence = port_id[PORT_SPLIT][2];
+  assign split_from_spare = from_spare[PORT_SPLIT];
+  assign split_wr_valid = port_send[PORT_SPLIT]
+                       && (split_from_spare ? spare_mask[spare_position] : in_mask[in_position]);
+  assign split_wr_fence = port_id[PORT_SPLIT][2];
+  assign split_wr_run = port_id[PORT_SPLIT][1:0];
+  assign split_wr_address = split_from_spare ? spare_address + 8'(spare_position) : in_address + 8'(in_position);
 
-  always_ff @(posedge clk) begin
-    if (port_send[PORT_SPLIT]) begin
-      split_wr_fence <= split_fence;
-      split_wr_run <= port_id[PORT_SPLIT][1:0];
-      if (from_spare[PORT_SPLIT]) begin
-        split_wr_address <= spare_address + 8'(spare_position);
-        split_wr_data <= split_fence ? RECORD_BITS'(spare_fence) : spare_record;
-      end else begin
-        split_wr_address <= in_address + 8'(in_position);
-        split_wr_data <= split_fence ? RECORD_BITS'(in_fence) : in_record;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      lane_wr_valid <= '0;
-      split_wr_valid <= 1'b0;
+  always_comb begin
+    if (split_from_spare) begin
+      split_wr_data = split_wr_fence ? RECORD_BITS'(spare_fence) : spare_record;
     end else begin
-      lane_wr_valid <= port_written[1:0];
-      split_wr_valid <= port_written[PORT_SPLIT];
+      split_wr_data = split_wr_fence ? RECORD_BITS'(in_fence) : in_record;
     end
   end
 
-  assign idle = !in_has && !spare_full && lane_wr_valid == '0 && !split_wr_valid;
+  assign idle = !in_has && !spare_full;
 
 endmodule
