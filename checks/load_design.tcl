@@ -83,7 +83,12 @@ foreach partition $partitions {
   read_spef -path $inst [input_file SPEF_${level}_$corner]
 }
 
-set estimated [expr {[info exists ::env(ESTIMATED)] ? $::env(ESTIMATED) : {}}]
+set estimated {}
+foreach level $levels {
+  if {[info exists ::env(ESTIMATED)] && $level in $::env(ESTIMATED)} {
+    lappend estimated $level
+  }
+}
 if {[llength $estimated]} {
   puts "NOTE parasitics of [join $estimated {, }] are estimated from the placement, not extracted from routed wires"
 }
