@@ -112,14 +112,15 @@ SKEW_CLOCK ?= clk
 CHECK_REPORTS := build/mrg_engine/checks
 PARTITIONS ?= mrg_lane mrg_split
 
-# Final views of each level. Until the routed ones exist, the netlist and the parasitics are written from the
-# placed DEF with estimated wires, and the checks say so. Old estimates are removed first, so that a failed
-# estimate fails the checks instead of leaving them a stale file.
+# Final views of each level: the routed netlist and parasitics where the level has them (LEVEL.v, LEVEL.spef),
+# else a netlist and parasitics written from the placed DEF with estimated wires, and the checks say so. Old
+# estimates are removed first, so that a failed estimate fails the checks instead of leaving them a stale file.
+routed_spef = $(wildcard build/$(1)/$(1).spef)
 final_def = $(or $(FINAL_DEF_$(1)),build/$(1)/$(1).def)
 final_lef = $(or $(FINAL_LEF_$(1)),build/$(1)/$(1).lef)
-final_netlist = $(or $(FINAL_NETLIST_$(1)),build/$(1)/checks/placed.v)
-final_spef = $(or $(FINAL_SPEF_$(1)_$(2)),build/$(1)/checks/placed.spef)
-estimated_levels = $(foreach level,$(LEVELS),$(if $(FINAL_SPEF_$(level)_slow)$(FINAL_SPEF_$(level)_fast),,$(level)))
+final_netlist = $(or $(FINAL_NETLIST_$(1)),$(if $(call routed_spef,$(1)),build/$(1)/$(1).v,build/$(1)/checks/placed.v))
+final_spef = $(or $(FINAL_SPEF_$(1)_$(2)),$(call routed_spef,$(1)),build/$(1)/checks/placed.spef)
+estimated_levels = $(foreach level,$(LEVELS),$(if $(filter %/checks/placed.spef,$(foreach corner,$(CHECK_CORNERS),$(call final_spef,$(level),$(corner)))),$(level)))
 
 timing_inputs = PLATFORM_DIR=$(PLATFORM_DIR) FAR_LANES="$(FAR_LANES)" SKEW_CLOCK=$(SKEW_CLOCK) \
   ESTIMATED="$(estimated_levels)" $(foreach level,$(LEVELS),NETLIST_$(level)=$(call final_netlist,$(level)) CLOCK_PORTS_$(level)="$(call clocks,$(level))" \
