@@ -1,53 +1,70 @@
-// Descriptor register facing one lane, with the segment's straddle flag sent on to its output stage.
+// Segment register of one read port in the north band, holding a segment for its lane and its fetch scheduler.
 module mrg_descriptor_stage
   import mrg_pkg::*;
 (
-  input  logic                                  clk,
-  input  logic                                  reset_n,
+  input  logic                                       clk,
+  input  logic                                       reset_n,
 
   // SEGMENT FROM THE JOB CONTROLLER
-  input  logic                                  segment_valid,
-  input  logic [FAN_IN*SEGMENT_COUNT_BITS-1:0]  segment_count,
-  input  logic                                  segment_straddle,
+  input  logic                                       segment_valid,
+  input  logic                                       segment_side,     // 0: the port's first lane, 1: its second
+  input  logic [FAN_IN-1:0][LENGTH_BITS-1:0]         segment_start,
+  input  logic [FAN_IN-1:0][SEGMENT_COUNT_BITS-1:0]  segment_count,
+  input  logic                                       segment_straddle,
 
-  // LANE
-  output logic                                  desc_valid,
-  input  logic                                  desc_ready,
-  output logic [FAN_IN*SEGMENT_COUNT_BITS-1:0]  desc_count,
+  // SEGMENT FOR THE FETCH SCHEDULER
+  output logic                                       fetch_valid,
+  output logic                                       fetch_side,
+  output logic [FAN_IN-1:0][LENGTH_BITS-1:0]         fetch_start,
+  output logic [FAN_IN-1:0][SEGMENT_COUNT_BITS-1:0]  fetch_count,
 
-  output logic                                  desc_taken,      // the lane took the descriptor
-  output logic                                  flag_valid,
-  output logic                                  flag_straddle
+  // LANES
+  output logic [1:0]                                 desc_valid,
+  input  logic [1:0]                                 desc_ready,
+  output logic [FAN_IN*SEGMENT_COUNT_BITS-1:0]       desc_count,
+
+  output logic                                       desc_taken,       // a lane took the descriptor
+  output logic [1:0]                                 flag_valid,
+  output logic                                       flag_straddle
 );
 
   logic shown;
 
-  // desc_ready reaches only the valid register. The controller sends a new
-  // segment only after desc_taken, so a load never meets a pending one.
+  // The segment is held until its lane takes the descriptor. The controller
+  // sends the port a new segment only after desc_taken, and desc_ready
+  // reaches only the valid registers.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      desc_valid <= 1'b0;
-      shown <= 1'b0;
-      desc_taken <= 1'b0;
-      flag_valid <= 1'b0;
-    end else begin
-      desc_valid <= segment_valid || (desc_valid && !desc_ready);
-      shown <= desc_valid;
-      desc_taken <= shown && !desc_valid;
-      flag_valid <= segment_valid;
+    if (segment_valid) begin
+      fetch_side <= segment_side;
+      fetch_start <= segment_start;
+      fetch_count <= segment_count;
+      flag_straddle <= segment_straddle;
     end
   end
 
+  assign desc_count = fetch_count;
+
   always_ff @(posedge clk) begin
-    if (segment_valid) begin
-      desc_count <= segment_count;
-      flag_straddle <= segment_straddle;
+    if (!reset_n) begin
+      fetch_valid <= 1'b0;
+      desc_valid <= '0;
+      shown <= 1'b0;
+      desc_taken <= 1'b0;
+      flag_valid <= '0;
+    end else begin
+      fetch_valid <= segment_valid;
+      for (int side = 0; side < 2; side++) begin
+        desc_valid[side] <= (segment_valid && segment_side == 1'(side)) || (desc_valid[side] && !desc_ready[side]);
+        flag_valid[side] <= segment_valid && segment_side == 1'(side);
+      end
+      shown <= desc_valid != '0;
+      desc_taken <= shown && desc_valid == '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset_n) begin
-      no_overwrite : assert (!(segment_valid && desc_valid));
+      no_overwrite : assert (!(segment_valid && desc_valid != '0));
     end
   end
 

@@ -218,8 +218,8 @@ module mrg_engine
   logic [FAN_IN-1:0][LENGTH_BITS-1:0]         segment_start;
   logic [FAN_IN-1:0][SEGMENT_COUNT_BITS-1:0]  segment_count;
   logic                                       segment_straddle;
-  logic [LANES-1:0]                           descriptor_taken;
-  logic [LANES-1:0]                           descriptor_taken_band;
+  logic [1:0]                                 descriptor_taken;
+  logic [1:0]                                 descriptor_taken_band;
   logic [LANES-1:0]                           segment_done;
   logic [LANES-1:0]                           segment_done_band;
   logic [1:0]                                 port_idle;
@@ -265,7 +265,7 @@ module mrg_engine
   );
 
   // RETURNS ALONG THE BANDS
-  mrg_band_stage #(.WIDTH(LANES), .RESET(1'b1)) u_taken_band (
+  mrg_band_stage #(.WIDTH(2), .RESET(1'b1)) u_taken_band (
     .clk(clk), .rst_n(north_reset_n), .in(descriptor_taken), .out(descriptor_taken_band)
   );
 
@@ -290,7 +290,7 @@ module mrg_engine
   logic [LANES-1:0]                                desc_ready;
   logic [LANES-1:0][FAN_IN*SEGMENT_COUNT_BITS-1:0] desc_count;
   logic [LANES-1:0]                                flag_valid;
-  logic [LANES-1:0]                                flag_straddle;
+  logic [1:0]                                      flag_straddle;
   logic [LANES-1:0]                                out_valid;
   logic [LANES-1:0]                                out_ready;
   record_t [LANES-1:0]                             out_data;
@@ -351,7 +351,7 @@ module mrg_engine
     logic                                       segment_side;
     logic [FAN_IN-1:0][LENGTH_BITS-1:0]         segment_start_here;
     logic [FAN_IN-1:0][SEGMENT_COUNT_BITS-1:0]  segment_count_here;
-    logic                                       segment_straddle_here;
+    logic [FAN_IN*SEGMENT_COUNT_BITS-1:0]       port_desc_count;
     logic                                       bracket_here;
     logic [1:0]                                 bracket_run_here;
     logic [7:0]                                 bracket_block_here;
@@ -365,19 +365,28 @@ module mrg_engine
     logic                                       split_write_valid;
 
     // segment bus, half of the north band
-    mrg_band_stage #(.WIDTH(1), .RESET(1'b1)) u_segment_valid_band (
-      .clk  (clk),
-      .rst_n(north_reset_n),
-      .in   (segment_valid && segment_lane[1] == 1'(p)),
-      .out  (segment_here)
+    mrg_descriptor_stage u_descriptor (
+      .clk             (clk),
+      .reset_n         (north_reset_n),
+      .segment_valid   (segment_valid && segment_lane[1] == 1'(p)),
+      .segment_side    (segment_lane[0]),
+      .segment_start   (segment_start),
+      .segment_count   (segment_count),
+      .segment_straddle(segment_straddle),
+      .fetch_valid     (segment_here),
+      .fetch_side      (segment_side),
+      .fetch_start     (segment_start_here),
+      .fetch_count     (segment_count_here),
+      .desc_valid      (desc_valid[2*p +: 2]),
+      .desc_ready      (desc_ready[2*p +: 2]),
+      .desc_count      (port_desc_count),
+      .desc_taken      (descriptor_taken[p]),
+      .flag_valid      (flag_valid[2*p +: 2]),
+      .flag_straddle   (flag_straddle[p])
     );
 
-    mrg_band_stage #(.WIDTH(2 + FAN_IN * (LENGTH_BITS + SEGMENT_COUNT_BITS))) u_segment_band (
-      .clk  (clk),
-      .rst_n(north_reset_n),
-      .in   ({segment_lane[0], segment_straddle, segment_start, segment_count}),
-      .out  ({segment_side, segment_straddle_here, segment_start_here, segment_count_here})
-    );
+    assign desc_count[2*p] = port_desc_count;
+    assign desc_count[2*p+1] = port_desc_count;
 
     // bracketing block requests
     mrg_band_stage #(.WIDTH(1), .RESET(1'b1)) u_bracket_valid_band (
@@ -390,25 +399,6 @@ module mrg_engine
       .in   ({bracket_run, bracket_block}),
       .out  ({bracket_run_here, bracket_block_here})
     );
-
-    // descriptors of the port's two lanes
-    for (genvar side = 0; side < 2; side++) begin : g_descriptor
-      localparam int K = 2 * p + side;
-
-      mrg_descriptor_stage u_descriptor (
-        .clk             (clk),
-        .reset_n         (north_reset_n),
-        .segment_valid   (segment_here && segment_side == 1'(side)),
-        .segment_count   (segment_count_here),
-        .segment_straddle(segment_straddle_here),
-        .desc_valid      (desc_valid[K]),
-        .desc_ready      (desc_ready[K]),
-        .desc_count      (desc_count[K]),
-        .desc_taken      (descriptor_taken[K]),
-        .flag_valid      (flag_valid[K]),
-        .flag_straddle   (flag_straddle[K])
-      );
-    end
 
     mrg_fetch_scheduler #(.PORT(p)) u_scheduler (
       .clk          (clk),
@@ -613,7 +603,7 @@ module mrg_engine
       .lane_last    (out_last[k]),
       .lane_empty   (out_empty[k]),
       .flag_valid   (flag_valid[k]),
-      .flag_straddle(flag_straddle[k]),
+      .flag_straddle(flag_straddle[k/2]),
       .rec_valid    (rec_valid[k]),
       .rec_ready    (rec_ready[k]),
       .rec_data     (rec_data[k]),

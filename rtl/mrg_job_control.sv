@@ -31,7 +31,7 @@ module mrg_job_control
   output logic [1:0]                                     bracket_run,
   output logic [7:0]                                     bracket_block,
 
-  // SEGMENTS
+  // SEGMENTS, FOR ONE CYCLE EACH
   output logic                                           segment_valid,
   output logic [1:0]                                     segment_lane,
   output logic [FAN_IN-1:0][LENGTH_BITS-1:0]             segment_start,
@@ -39,7 +39,7 @@ module mrg_job_control
   output logic                                           segment_straddle,
 
   // PROGRESS
-  input  logic [LANES-1:0]                               descriptor_taken,
+  input  logic [1:0]                                     descriptor_taken,  // per read port
   input  logic [LANES-1:0]                               segment_done,
   input  logic [1:0]                                     port_idle,
   input  logic [1:0]                                     port_error_valid,
@@ -96,114 +96,78 @@ module mrg_job_control
     end
   end
 
-  // BOUNDARY CAPTURE
-  // The capture register loads only while bound_ready is high. bound_ready is
-  // lowered after every load, so a boundary takes two cycles at least.
-  logic                                 bound_in;
-  logic [FAN_IN-1:0][LENGTH_BITS-1:0]   corank;
-  logic                                 straddle;
-  logic                                 forced;
-  logic                                 bound_used;
-  logic                                 bound_full;
-  logic                                 bound_take;
+  // BOUNDARIES
+  // The split partition holds a boundary on its pins until it is taken, so
+  // the segment is formed from the pins in the cycle bound_ready is high.
+  // bound_ready rises for one cycle once the boundary's segment can be sent.
+  logic bound_take;
+  logic bound_allowed;
 
-  always_ff @(posedge clk) begin
-    if (bound_ready) begin
-      bound_in <= bound_valid;
-      for (int r = 0; r < FAN_IN; r++) begin
-        corank[r] <= bound_corank[16*r +: LENGTH_BITS];
-      end
-      straddle <= bound_straddle;
-      forced <= bound_error;
-    end
-  end
-
-  assign bound_full = bound_in && !bound_used;
+  assign bound_take = bound_ready;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      bound_used <= 1'b1;
       bound_ready <= 1'b0;
     end else begin
-      bound_used <= bound_ready ? 1'b0 : bound_used || bound_take;
-      bound_ready <= !bound_ready && !(bound_full && !bound_take);
+      bound_ready <= !bound_ready && bound_valid && bound_allowed;
     end
   end
 
-  // FETCH REQUEST CAPTURE
-  logic                 fetch_in;
-  logic [RUN_BITS-1:0]  fetch_run_in;
-  logic [7:0]           fetch_block_in;
-  logic                 fetch_used;
-  logic                 fetch_full;
-
-  always_ff @(posedge clk) begin
-    if (fetch_ready) begin
-      fetch_in <= fetch_valid;
-      fetch_run_in <= fetch_run;
-      fetch_block_in <= fetch_block;
-    end
-  end
-
-  assign fetch_full = fetch_in && !fetch_used;
-
-  // Every request is passed on in the cycle after it is captured.
+  // FETCH REQUESTS
+  // Every request is passed on to its read port in the cycle after it is taken.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      fetch_used <= 1'b1;
       fetch_ready <= 1'b0;
       bracket_valid <= '0;
     end else begin
-      fetch_used <= fetch_ready ? 1'b0 : 1'b1;
       fetch_ready <= !fetch_ready;
       bracket_valid <= '0;
-      if (fetch_full) begin
-        bracket_valid[fetch_run_in >= RUN_BITS'(HALF)] <= 1'b1;
+      if (fetch_valid && fetch_ready) begin
+        bracket_valid[fetch_run >= RUN_BITS'(HALF)] <= 1'b1;
       end
     end
-    if (fetch_full) begin
-      bracket_run <= 2'(fetch_run_in);
-      bracket_block <= fetch_block_in;
+    if (fetch_valid && fetch_ready) begin
+      bracket_run <= 2'(fetch_run);
+      bracket_block <= fetch_block;
     end
   end
 
   // SEGMENTS
   // Boundary k of a round closes the segment of lane k-1 (of lane 3 for k = 0
   // of the next round). Its straddle flag belongs to the segment it opens.
+  // A read port's descriptor stage holds one segment until its lane takes it.
   logic [FAN_IN-1:0][LENGTH_BITS-1:0]   previous;
   logic                                 previous_straddle;
   logic [1:0]                           lane;
-  logic [LANES-1:0]                     descriptor_busy;
+  logic [1:0]                           descriptor_busy;
   logic [LANES-1:0][1:0]                ahead;
   logic [LANES-1:0][3:0]                emitted;
 
-  assign bound_take = running && bound_full && !descriptor_busy[lane] && ahead[lane] != 2'(SEGMENTS_AHEAD);
+  assign bound_allowed = running && !descriptor_busy[lane[1]] && ahead[lane] != 2'(SEGMENTS_AHEAD);
 
-  always_ff @(posedge clk) begin
-    if (bound_take) begin
-      segment_lane <= lane;
-      segment_start <= previous;
-      segment_straddle <= previous_straddle;
-      for (int r = 0; r < FAN_IN; r++) begin
-        segment_count[r] <= SEGMENT_COUNT_BITS'(corank[r] - previous[r]);
-      end
-    end
+  assign segment_valid = bound_take;
+  assign segment_lane = lane;
+  assign segment_start = previous;
+  assign segment_straddle = previous_straddle;
+
+  for (genvar r = 0; r < FAN_IN; r++) begin : g_count
+    assign segment_count[r] = SEGMENT_COUNT_BITS'(bound_corank[16*r +: LENGTH_BITS] - previous[r]);
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      segment_valid <= 1'b0;
       descriptor_busy <= '0;
       ahead <= '0;
       emitted <= '0;
     end else begin
-      segment_valid <= bound_take;
-      for (int k = 0; k < LANES; k++) begin
-        if (bound_take && lane == 2'(k)) begin
-          descriptor_busy[k] <= 1'b1;
-        end else if (descriptor_taken[k]) begin
-          descriptor_busy[k] <= 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        if (bound_take && lane[1] == 1'(p)) begin
+          descriptor_busy[p] <= 1'b1;
+        end else if (descriptor_taken[p]) begin
+          descriptor_busy[p] <= 1'b0;
         end
+      end
+      for (int k = 0; k < LANES; k++) begin
         ahead[k] <= ahead[k] + 2'(bound_take && lane == 2'(k)) - 2'(segment_done[k]);
         if (job_load) begin
           emitted[k] <= '0;
@@ -220,8 +184,10 @@ module mrg_job_control
       previous_straddle <= 1'b0;
       lane <= '0;
     end else if (bound_take) begin
-      previous <= corank;
-      previous_straddle <= straddle;
+      for (int r = 0; r < FAN_IN; r++) begin
+        previous[r] <= bound_corank[16*r +: LENGTH_BITS];
+      end
+      previous_straddle <= bound_straddle;
       lane <= lane + 1'b1;
     end
   end
@@ -244,7 +210,7 @@ module mrg_job_control
       job_end <= 1'b0;
       if (job_load) begin
         running <= 1'b1;
-      end else if (running && rounds_known && all_emitted && &port_idle && !bound_full && !fetch_full) begin
+      end else if (running && rounds_known && all_emitted && &port_idle && !bound_ready && bracket_valid == '0) begin
         running <= 1'b0;
         job_end <= 1'b1;
       end
@@ -264,7 +230,7 @@ module mrg_job_control
       search_error <= 1'b0;
       error_address <= '0;
     end else begin
-      if (bound_take && forced) begin
+      if (bound_take && bound_error) begin
         search_error <= 1'b1;
       end
       if (!read_error && |port_error_valid) begin
