@@ -51,19 +51,19 @@ set_output_delay {*}$register -max 7000 [get_ports {scan_out[7]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[7]}]
 
 # RESETS
-# The raw core reset is asynchronous and feeds only reset synchronisers, so it is bounded rather than budgeted.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+# The raw core reset is asynchronous and feeds only reset synchronisers, so it is bounded by one core period rather than budgeted. In test mode it bypasses them and the bound is the test period.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # The register port reset is bounded by its own clock period for the same reason.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
 # Each partition synchronises the raw core reset itself, so its reset pin takes the same bound.
-set_max_delay 1111 -ignore_clock_latency -to [get_pins {u_lane0/rst_n u_lane1/rst_n u_lane2/rst_n u_lane3/rst_n u_split/rst_n}]
+set_max_delay $core_period -ignore_clock_latency -to [get_pins {u_lane0/rst_n u_lane1/rst_n u_lane2/rst_n u_lane3/rst_n u_split/rst_n}]
 
 # CLOCK CROSSINGS
 # reg_clk and clk are asynchronous and meet only at synchronisers, so a crossing is bounded by one core period.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # The phase between the two clocks is arbitrary, so a hold check across them means nothing.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Status returns to the register port through synchronisers, under the same bound.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # The phase between the two clocks is arbitrary, so a hold check across them means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 10000 [get_ports clk]
+set core_period 10000
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 
 # MODE

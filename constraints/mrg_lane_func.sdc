@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 1111 [get_ports clk]
+set core_period 1111
+create_clock -name clk -period $core_period [get_ports clk]
 
 # MODE
 # No flip-flop takes its scan input in functional mode.

@@ -48,4 +48,4 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # RESET
 # The raw reset is asynchronous and feeds only the reset synchroniser, so it is bounded rather than budgeted.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
