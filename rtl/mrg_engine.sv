@@ -227,7 +227,6 @@ module mrg_engine
   logic [1:0]                                 port_error_valid;
   logic [1:0][39:0]                           port_error_address;
   logic [1:0]                                 port_error_valid_band;
-  logic [1:0][39:0]                           port_error_address_band;
 
   mrg_job_control u_job_control (
     .clk               (clk),
@@ -261,7 +260,7 @@ module mrg_engine
     .segment_done      (segment_done_band),
     .port_idle         (port_idle_band),
     .port_error_valid  (port_error_valid_band),
-    .port_error_address(port_error_address_band)
+    .port_error_address(port_error_address)
   );
 
   // RETURNS ALONG THE BANDS
@@ -279,10 +278,6 @@ module mrg_engine
 
   mrg_band_stage #(.WIDTH(2), .RESET(1'b1)) u_error_valid_band (
     .clk(clk), .rst_n(north_reset_n), .in(port_error_valid), .out(port_error_valid_band)
-  );
-
-  mrg_band_stage #(.WIDTH(80)) u_error_address_band (
-    .clk(clk), .rst_n(north_reset_n), .in(port_error_address), .out(port_error_address_band)
   );
 
   // LANE CONNECTIONS

@@ -84,17 +84,6 @@ module mrg_fetch_scheduler
     return bases[index[RUN_BITS-1:0]];
   endfunction
 
-  // CREDIT CAPTURE
-  logic [1:0][FAN_IN-1:0] credit_in;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      credit_in <= '0;
-    end else begin
-      credit_in <= lane_credit;
-    end
-  end
-
   // SEGMENT TABLES
   // Each lane has two segment slots. Every run walks them in order twice,
   // once to issue its range and once to land it, and a slot is freed when
@@ -230,7 +219,7 @@ module mrg_fetch_scheduler
           land_slot[s][r] <= 1'b0;
           land_busy[s][r] <= 1'b0;
         end else begin
-          credits[s][r] <= credits[s][r] + CREDIT_BITS'(credit_in[s][r])
+          credits[s][r] <= credits[s][r] + CREDIT_BITS'(lane_credit[s][r])
                          - (lane_pick[s][r] ? CREDIT_BITS'(cost[s][r]) : '0);
 
           // issue walk
@@ -306,7 +295,7 @@ module mrg_fetch_scheduler
 
       always_ff @(posedge clk) begin
         if (reset_n) begin
-          no_credit_overflow : assert (!(credit_in[s][r] && credits[s][r] == CREDIT_BITS'(BUFFER_RECORDS)));
+          no_credit_overflow : assert (!(lane_credit[s][r] && credits[s][r] == CREDIT_BITS'(BUFFER_RECORDS)));
           no_stray_beat : assert (!(land_valid && land_lane && land_side == 1'(s) && land_run == RUN_BITS'(r)
                                     && !land_busy[s][r]));
         end
@@ -620,6 +609,9 @@ module mrg_fetch_scheduler
   logic [5:0]            upstream_id;
   logic                  output_load;
   logic [33:0]           output_address;
+  logic                  error_pending;     // the first failing beat takes the pick register
+  logic [TABLE_BITS-1:0] error_table;
+  logic [BEAT_BITS-1:0]  error_beat;
 
   assign pick_address = pick_base_q + 34'(pick_beat_q);
 
@@ -628,7 +620,7 @@ module mrg_fetch_scheduler
   assign upstream_address = spare_valid ? spare_address : pick_address;
   assign upstream_id = spare_valid ? spare_id : pick_id_q;
   assign spare_load = pick_valid && (spare_valid ? skid_ready : !skid_ready);
-  assign pick_allowed = !(spare_load || (spare_valid && !skid_ready));
+  assign pick_allowed = !(spare_load || (spare_valid && !skid_ready)) && !error_pending;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -638,10 +630,10 @@ module mrg_fetch_scheduler
       pick_valid <= pick;
       spare_valid <= spare_load || (spare_valid && !skid_ready);
     end
-    if (pick) begin
+    if (pick || error_pending) begin
       pick_id_q <= pick_id;
-      pick_base_q <= table_base(pick_table, base, fence);
-      pick_beat_q <= pick_beat;
+      pick_base_q <= table_base(error_pending ? error_table : pick_table, base, fence);
+      pick_beat_q <= error_pending ? error_beat : pick_beat;
     end
   end
 
@@ -714,36 +706,41 @@ module mrg_fetch_scheduler
   end
 
   // READ ERROR
-  // Only the first failing beat of the job is reported; its address is formed
-  // in the cycle after.
-  logic                  error_seen;
-  logic                  error_pending;
-  logic [33:0]           error_base;
-  logic [BEAT_BITS-1:0]  error_beat;
+  // Only the first failing beat of the job is reported, and at once, so that
+  // the two ports report in order of arrival. Its address is formed later by
+  // the pick register's adder, in a cycle kept free of picks.
+  logic        error_seen;
+  logic        error_forming;
+  logic [33:0] error_offset;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       error_seen <= 1'b0;
       error_pending <= 1'b0;
+      error_forming <= 1'b0;
       error_valid <= 1'b0;
     end else begin
       error_pending <= 1'b0;
-      error_valid <= error_pending;
+      error_forming <= error_pending;
+      error_valid <= 1'b0;
       if (job_load) begin
         error_seen <= 1'b0;
       end else if (land_valid && land_error && !error_seen) begin
         error_seen <= 1'b1;
         error_pending <= 1'b1;
+        error_valid <= 1'b1;
       end
     end
     if (land_valid && land_error && !error_seen) begin
-      error_base <= table_base(land_table, base, fence);
+      error_table <= land_table;
       error_beat <= land_beat;
     end
-    if (error_pending) begin
-      error_address <= {error_base + 34'(error_beat), 6'b0};
+    if (error_forming) begin
+      error_offset <= pick_address;
     end
   end
+
+  assign error_address = {error_offset, 6'b0};
 
   // OUTSTANDING READS
   logic [10:0] outstanding;
@@ -755,7 +752,8 @@ module mrg_fetch_scheduler
     end else begin
       outstanding <= outstanding + 11'(pick) - 11'(land_valid);
       idle <= outstanding == '0 && !pick && !pick_valid && !spare_valid && !arvalid && !skid_valid
-           && !job_started && !fence_active && bracket_busy == '0 && bracket_landing == '0;
+           && !job_started && !fence_active && bracket_busy == '0 && bracket_landing == '0
+           && !error_pending && !error_forming;
     end
   end
 

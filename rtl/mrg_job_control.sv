@@ -218,26 +218,31 @@ module mrg_job_control
   end
 
   // ERRORS
-  // Both ports report through pipelines of equal length, so the first report
-  // is the first failing beat to arrive; port 0 wins a tie.
+  // Both ports report a failing beat in the cycle after it lands, so the first
+  // report is the first to arrive; port 0 wins a tie. The address stays in the
+  // port's scheduler, which has formed it by the end of the job.
+  logic error_port;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_error <= 1'b0;
       search_error <= 1'b0;
-      error_address <= '0;
     end else if (job_load) begin
       read_error <= 1'b0;
       search_error <= 1'b0;
-      error_address <= '0;
     end else begin
       if (bound_take && bound_error) begin
         search_error <= 1'b1;
       end
       if (!read_error && |port_error_valid) begin
         read_error <= 1'b1;
-        error_address <= port_error_valid[0] ? port_error_address[0] : port_error_address[1];
       end
     end
+    if (!read_error && |port_error_valid) begin
+      error_port <= !port_error_valid[0];
+    end
   end
+
+  assign error_address = read_error ? port_error_address[error_port] : '0;
 
 endmodule

@@ -558,7 +558,8 @@ module mrg_read_port_tb;
     run_job(12, 900, 1'b1);
     $display("reordered: %0d reads", issued);
 
-    // read errors: the first failing beat by arrival is reported once
+    // read errors: the first failing beat by arrival is reported once, and
+    // its address is held by the time the port is idle
     first_error_seen = 1'b0;
     error_per_mille = 20;
     job_done = 1'b0;
@@ -574,14 +575,14 @@ module mrg_read_port_tb;
           @(posedge clk);
           if (error_valid) begin
             reports++;
-            if (error_address != first_error_address) begin
-              $display("ERROR: error address %h, first failing read was %h", error_address, first_error_address);
-              errors++;
-            end
           end
         end
         if (reports != 1 || !first_error_seen) begin
           $display("ERROR: %0d error reports", reports);
+          errors++;
+        end
+        if (error_address != first_error_address) begin
+          $display("ERROR: error address %h, first failing read was %h", error_address, first_error_address);
           errors++;
         end
       end
