@@ -102,11 +102,12 @@ module mrg_output_stage
   end
 
   // OUTPUT REGISTER AND SPARE
-  // rec_ready reaches only the load enables of the output register and the
-  // spare. The lane sees the spare's free flag, so a record it sends while the
-  // stream stalls always has a place.
+  // rec_ready reaches only the load enable of the output register and the
+  // spare's full flag. The lane sees the spare's free flag, so a record it
+  // sends while the stream stalls always has a place.
   logic    output_load;
   record_t spare_data;
+  logic    spare_clear;
   logic    spare_last;
   logic    spare_empty;
 
@@ -130,13 +131,17 @@ module mrg_output_stage
 
   always_ff @(posedge clk) begin
     if (output_load) begin
-      rec_data <= spare_full ? spare_data : kept_data;
+      rec_data <= spare_full ? (spare_clear ? '0 : spare_data) : kept_data;
     end
   end
 
+  // While it is free, the spare takes whatever the lane presents, so that its
+  // load enable is a register. It keeps the record as it came, and a dropped
+  // key's data is cleared on the way out.
   always_ff @(posedge clk) begin
-    if (!output_load && keep) begin
-      spare_data <= kept_data;
+    if (!spare_full) begin
+      spare_data <= lane_data;
+      spare_clear <= convert;
       spare_last <= lane_last;
       spare_empty <= kept_empty;
     end
