@@ -76,21 +76,20 @@ module mrg_read_steering
   assign land_error = in_resp != 2'b00;
 
   // LANDING STATE
+  // A beat sends its first position from the landing register only when it
+  // moves on to the spare at the same edge, so the landing register always
+  // presents position 0 and its records need no selection.
   logic [3:0] in_mask_kept;
   logic [7:0] in_address_kept;
-  logic [1:0] in_position_kept;
   logic [3:0] in_mask;
   logic [7:0] in_address;
-  logic [1:0] in_position;
   logic [1:0] in_port;
   logic       in_send;
   logic [2:0] in_rest;
   logic       in_move;
-  logic       in_leave;
 
   assign in_mask = in_fresh ? land_mask : in_mask_kept;
   assign in_address = in_fresh ? land_address : in_address_kept;
-  assign in_position = in_fresh ? 2'd0 : in_position_kept;
   assign in_port = write_port(in_id[4], in_id[3]);
 
   // SPARE
@@ -112,10 +111,9 @@ module mrg_read_steering
   assign spare_last = 3'(spare_position) == positions(spare_id[4], spare_id[2]) - 1'b1;
   assign spare_frees = !spare_full || spare_last;
 
-  assign in_send = in_has && !(spare_full && spare_port == in_port);
-  assign in_rest = positions(in_id[4], in_id[2]) - 3'(in_position) - 3'(in_send);
-  assign in_move = in_has && in_rest != '0 && spare_frees;
-  assign in_leave = in_has && (in_rest == '0 || in_move);
+  assign in_move = in_has && spare_frees;
+  assign in_send = in_move && !(spare_full && spare_port == in_port);
+  assign in_rest = positions(in_id[4], in_id[2]) - 3'(in_send);
 
   always_ff @(posedge clk) begin
     if (in_move) begin
@@ -129,9 +127,8 @@ module mrg_read_steering
   always_ff @(posedge clk) begin
     in_mask_kept <= in_mask;
     in_address_kept <= in_address;
-    in_position_kept <= in_position + 2'(in_send);
     if (in_move) begin
-      spare_position <= in_position + 2'(in_send);
+      spare_position <= 2'(in_send);
     end else begin
       spare_position <= spare_position + 1'b1;
     end
@@ -139,7 +136,7 @@ module mrg_read_steering
 
   // rready is raised only if the landing register is sure to be free by the
   // next edge, assuming a beat arrives now and its port is taken.
-  assign in_has_next = rready || (in_has && !in_leave);
+  assign in_has_next = rready || (in_has && !in_move);
   assign spare_full_next = in_move || (spare_full && !spare_last);
   assign spare_rest_next = in_move ? in_rest : positions(spare_id[4], spare_id[2]) - 3'(spare_position) - 3'd1;
 
@@ -152,7 +149,7 @@ module mrg_read_steering
     end else begin
       rready <= !in_has_next || !spare_full_next || spare_rest_next == 3'd1;
       in_fresh <= rready;
-      in_done <= rready ? 1'b0 : in_done || in_leave;
+      in_done <= rready ? 1'b0 : in_done || in_move;
       spare_full <= spare_full_next;
     end
   end
@@ -171,9 +168,9 @@ module mrg_read_steering
   logic [PORTS-1:0][5:0]   port_id;
 
   assign spare_record = spare_data[RECORD_BITS*spare_position[0] +: RECORD_BITS];
-  assign in_record = in_data[RECORD_BITS*in_position[0] +: RECORD_BITS];
+  assign in_record = in_data[RECORD_BITS-1:0];
   assign spare_fence = spare_data[KEY_BITS*spare_position +: KEY_BITS];
-  assign in_fence = in_data[KEY_BITS*in_position +: KEY_BITS];
+  assign in_fence = in_data[KEY_BITS-1:0];
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     assign from_spare[p] = spare_full && spare_port == 2'(p);
@@ -182,7 +179,7 @@ module mrg_read_steering
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_lane
-    assign lane_wr_valid[k] = port_send[k] && (from_spare[k] ? spare_mask[spare_position] : in_mask[in_position]);
+    assign lane_wr_valid[k] = port_send[k] && (from_spare[k] ? spare_mask[spare_position] : in_mask[0]);
     assign lane_wr_run[k] = port_id[k][RUN_BITS-1:0];
     assign lane_wr_data[k] = from_spare[k] ? spare_record : in_record;
   end
@@ -191,10 +188,10 @@ module mrg_read_steering
 
   assign split_from_spare = from_spare[PORT_SPLIT];
   assign split_wr_valid = port_send[PORT_SPLIT]
-                       && (split_from_spare ? spare_mask[spare_position] : in_mask[in_position]);
+                       && (split_from_spare ? spare_mask[spare_position] : in_mask[0]);
   assign split_wr_fence = port_id[PORT_SPLIT][2];
   assign split_wr_run = port_id[PORT_SPLIT][1:0];
-  assign split_wr_address = split_from_spare ? spare_address + 8'(spare_position) : in_address + 8'(in_position);
+  assign split_wr_address = split_from_spare ? spare_address + 8'(spare_position) : in_address;
 
   always_comb begin
     if (split_from_spare) begin
