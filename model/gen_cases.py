@@ -296,6 +296,32 @@ def block_edges(tag):
     return job
 
 
+def wide_windows(tag):
+    """Versions of one key in every run leave windows of four blocks or more after the fence search, and the
+    estimate of the record passes lands above the middle half of a window."""
+    builder = Builder(tag)
+    key = 5000
+    for run, (first, step, count, sequence, sequence_step, versions, after, after_step, after_count) in enumerate(
+            [(997, 215, 10, 793673, 1202, 600, 5416, 4, 10), (700, 1, 1000, 956948, 1285, 600, 0, 0, 0),
+             (0, 0, 0, 739992, 1476, 200, 5377, 5, 10), (602, 256, 10, 776447, 1450, 50, 6858, 4, 1000)]):
+        if count:
+            builder.span(run, count, first, step, sequence=9)
+        builder.span(run, versions, key, 0, sequence=sequence, sequence_step=sequence_step, type_=0x01 + run % 2)
+        if after_count:
+            builder.span(run, after_count, after, after_step, sequence=9)
+    job = builder.job()
+    assert job.total == 3490
+    return job
+
+
+def block_edge_run(tag):
+    """One run of 1,024 records, so that every boundary falls on a block edge and only the record above it is
+    loaded at first."""
+    builder = Builder(tag)
+    builder.span(0, 1024, 10, 10)
+    return builder.job()
+
+
 def disjoint(tag):
     builder = Builder(tag)
     for run in range(4):
@@ -452,7 +478,8 @@ def main():
         "random_2": [(20, random_merge(random.Random(2), 20, 7, 18000, 1500, 0x0000_0000_0001_0000_0000_0000_0100_0001)),
                      (21, random_merge(random.Random(21), 21, 3, 1500, 1500, 1 << 64 | 5))],
         "directed": [(30, hidden_blocks(30, "A")), (31, hidden_blocks(31, "B")), (32, hidden_blocks(32, "C")),
-                     (33, many_versions(33)), (34, equal_versions(34)), (35, block_edges(35))],
+                     (33, many_versions(33)), (34, equal_versions(34)), (35, block_edges(35)),
+                     (36, wide_windows(36))],
         "reorder": [(40, random_merge(random.Random(3), 40, 8, 12000, 1200, 0x0000_0001_0000_0000_0000_0000_0000_0007)),
                     (41, interleaved(41, 8, 1024).job())],
         "errors": [(50, interleaved(50, 8, 1024, scale=1 << 64 | 1).job()),
@@ -462,9 +489,10 @@ def main():
         "disjoint": [(60, disjoint(60))],
         "limits": [(70, one_run(70)), (71, uneven(71)), (72, few_records(72, [2, 0, 1])), (73, few_records(73, [0, 1])),
                    (74, few_records(74, [0, 0, 0, 0])), (75, no_runs(75)), (76, partial_round(76)),
-                   (77, shadowed_segment(77))],
+                   (77, shadowed_segment(77)), (78, block_edge_run(78))],
         "resets": [(80, chunked(80, 8, 1000, chunk=50).job()), (81, interleaved(81, 6, 1500, scale=3).job()),
                    (82, interleaved(82, 8, 1000).job()), (83, interleaved(83, 3, 300).job())],
+        "reset_sequence": [(84, interleaved(84, 4, 200).job()), (85, interleaved(85, 3, 300, scale=7).job())],
         "registers": [(90, chunked(90, 4, 1536, chunk=32).job()), (91, interleaved(91, 6, 200, scale=5).job()),
                       (92, clamped_length(92)), (93, large_run_count(93))],
     }

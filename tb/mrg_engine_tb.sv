@@ -63,6 +63,7 @@ module mrg_engine_tb;
   logic reg_clk;
   logic rst_n;
   logic reg_rst_n;
+  logic test_mode;
   logic [63:0] cycle;
 
   initial begin
@@ -126,7 +127,7 @@ module mrg_engine_tb;
     .rst_n          (rst_n),
     .reg_rst_n      (reg_rst_n),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (8'h00),
     .scan_out       (scan_out),
     .csr_req        (csr_req),
@@ -1098,12 +1099,12 @@ module mrg_engine_tb;
   endtask
 
   task automatic test_directed();
-    string names [6];
+    string names [7];
     names = '{"hidden blocks, set A", "hidden blocks, set B", "hidden blocks, mixed",
               "many versions over blocks and lane boundaries", "equal key and sequence on boundaries",
-              "boundaries on block edges"};
+              "boundaries on block edges", "windows of one key's versions"};
     configure(64, 0, 1'b0, 90, 0, 90, 1'b0);
-    for (int job = 0; job < 6; job++) begin
+    for (int job = 0; job < 7; job++) begin
       run_job(job, names[job]);
     end
   endtask
@@ -1191,11 +1192,11 @@ module mrg_engine_tb;
   endtask
 
   task automatic test_limits();
-    string names [8];
+    string names [9];
     names = '{"one run", "an empty run and unequal lengths", "three records", "one record", "runs of length zero",
-              "run count zero", "partial last round", "a whole segment shadowed"};
+              "run count zero", "partial last round", "a whole segment shadowed", "one run cut on block edges"};
     configure(24, 0, 1'b0, 80, 0, 80, 1'b0);
-    for (int job = 0; job < 8; job++) begin
+    for (int job = 0; job < 9; job++) begin
       run_job(job, names[job]);
     end
   endtask
@@ -1294,6 +1295,51 @@ module mrg_engine_tb;
     wait_job_end("job started during a core reset");
     check_errors("job started during a core reset", 0, 0);
     check_quiet("job started during a core reset", 100);
+
+    // In test mode the raw resets reach the logic without the synchronisers, so both are changed between edges.
+    test_mode = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (3) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    expect_register(RUN_COUNT, '0, "job registers after a register reset in test mode");
+    run_job(3, "job after raw resets in test mode");
+    test_mode = 1'b0;
+  endtask
+
+  // A register reset a few cycles after a core reset ends, while the core still holds off its ready flag, must start
+  // no job. The first job leaves one START taken, so that the start handshake is not at its reset value.
+  task automatic test_reset_sequence();
+    logic [31:0] status;
+    configure(24, 0, 1'b0, 100, 0, 100, 1'b0);
+    run_job(0, "job before the resets");
+    for (int gap = 4; gap <= 28; gap += 8) begin
+      #0.21;
+      rst_n = 1'b0;
+      repeat (10) @(posedge clk);
+      rst_n = 1'b1;
+      repeat (gap) @(posedge clk);
+      reg_rst_n = 1'b0;
+      repeat (3) @(posedge reg_clk);
+      @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+      requests_at_end = requests_taken;
+      transfers_at_end = transfers_total;
+      repeat (2000) @(posedge clk);
+      if (requests_taken != requests_at_end || transfers_total != transfers_at_end) begin
+        report_error($sformatf("register reset %0d cycles after a core reset: %0d reads and %0d transfers without a START",
+                               gap, requests_taken - requests_at_end, transfers_total - transfers_at_end));
+      end
+      csr_read_word(STATUS, status);
+      if (status != '0) begin
+        report_error($sformatf("register reset %0d cycles after a core reset: STATUS %08h, expected 0", gap, status));
+      end
+    end
+    run_job(1, "job after the resets");
   endtask
 
   function automatic logic [31:0] register_mask(input logic [7:0] address);
@@ -1404,6 +1450,7 @@ module mrg_engine_tb;
     string case_directory;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
+    test_mode = 1'b0;
     csr_req = 1'b0;
     csr_write = 1'b0;
     csr_addr = '0;
@@ -1486,6 +1533,7 @@ module mrg_engine_tb;
       "limits": test_limits();
       "resets": test_resets();
       "registers": test_registers();
+      "reset_sequence": test_reset_sequence();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 
