@@ -215,3 +215,32 @@ checks-bad-input:
 	grep -q "^FAIL plain_channel: u_lane1 to u_split" build/checks/bad_areas.txt
 	grep -q "^FAIL slvt_share" build/checks/bad_areas.txt
 	grep -q "^FAIL hold_buffers: mrg_engine" build/checks/bad_areas.txt
+
+# SIMULATION CHECKS
+# The engine from power-up in the four-state simulator: once both resets are released, no control output may be
+# unknown, through a small job and some hundreds of cycles. The kept patch takes the reset off csr_ack, and the
+# check must refuse that copy of the RTL for it.
+FOUR_STATE_BENCH := tests/unit/mrg_engine_four_state_tb.sv
+FOUR_STATE_BAD := tests/cases/four_state_no_reset.patch
+SIMULATE := bash tools/simulate.sh
+
+.PHONY: four-state four-state-bad-input bench-reset-sequence
+
+four-state:
+	$(SIMULATE) build/four_state/check.log mrg_engine_four_state_tb "FOUR-STATE PASS" \
+	  sim/*.sv $(call design_files,mrg_engine) $(FOUR_STATE_BENCH)
+
+four-state-bad-input:
+	rm -rf build/four_state/bad
+	mkdir -p build/four_state/bad
+	cp -r rtl build/four_state/bad/
+	patch -s -p1 -d build/four_state/bad < $(FOUR_STATE_BAD)
+	! $(SIMULATE) build/four_state/bad/check.log mrg_engine_four_state_tb "FOUR-STATE PASS" \
+	  sim/*.sv $(addprefix build/four_state/bad/,$(call design_files,mrg_engine)) $(FOUR_STATE_BENCH)
+	grep -q "unknown after reset: csr_ack" build/four_state/bad/check.log
+
+# The testbench run that is kept out of the sign-off list until the register port no longer starts a job on a
+# register reset in the core's hold-off after a core reset.
+bench-reset-sequence:
+	$(SIMULATE) build/reset_sequence/check.log mrg_engine_tb "BENCH PASS" \
+	  sim/*.sv $(call design_files,mrg_engine) tb/mrg_engine_tb.sv +test=reset_sequence
