@@ -42,7 +42,7 @@ proc read_libraries {{corners {slow fast}}} {
   global lib_dir
   define_corners {*}$corners
   foreach corner $corners {
-    set process [dict get {slow SS fast FF} $corner]
+    set process [dict get {slow SS typical TT fast FF} $corner]
     foreach file [cell_libraries $process] {
       read_liberty -corner $corner $file
     }
@@ -57,11 +57,24 @@ proc read_libraries {{corners {slow fast}}} {
   }
 }
 
+# Once the tree is built, port budgets count from the registers' mean clock arrival.
 proc read_constraints {} {
   global platform_dir
   read_sdc $::env(SDC)
   source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::dont_use_cells
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# The flow leaves the scan enable free after the tree, so that the chains' shift paths are timed and
+# repaired with the functional ones. No mode times a change of the enable itself, which is a
+# constant in each of them.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
 }
 
 # CHECKPOINTS
@@ -73,10 +86,9 @@ proc open_checkpoint {stage} {
 }
 
 proc save_checkpoint {stage} {
-  global build_dir level
+  global build_dir
   write_db $build_dir/$stage.odb
   write_def $build_dir/$stage.def
-  file copy -force $build_dir/$stage.def $build_dir/$level.def
 }
 
 # QUERIES
@@ -108,13 +120,16 @@ proc snap_up {value step} {
 }
 
 # REPORTS
-proc report_stage {stage {placed 1}} {
+# Parasitics: 0 for none, 1 or placement, global_routing, or extracted when they are already read.
+proc report_stage {stage {parasitics placement}} {
   global report_dir
   file mkdir $report_dir
   set report $report_dir/$stage.rpt
   close [open $report w]
-  if {$placed} {
+  if {$parasitics in {1 placement}} {
     estimate_parasitics -placement
+  } elseif {$parasitics eq "global_routing"} {
+    estimate_parasitics -global_routing
   }
 
   # The first timing update prints the libraries' warnings to the log, not to the figures below.
@@ -137,6 +152,11 @@ proc report_stage {stage {placed 1}} {
   }
   tee -file $report -append -quiet {report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1}
   tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach scene {slow fast} {
+      tee -file $report -append -quiet [list report_clock_skew -scenes $scene -digits 1]
+    }
+  }
 }
 
 proc report_vt_mix {} {

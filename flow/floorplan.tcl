@@ -46,7 +46,7 @@ proc place_row {items x y_bottom y_top align} {
     }
     set x [snap_up $x $::macro_x_step]
     place_memory $inst $x $y $orientation
-    set x [expr {$x + $width}]
+    set x [expr {$x + $width + $::macro_gap}]
   }
 }
 
@@ -58,8 +58,8 @@ proc channel_width {items core_width channels} {
     lassign [macro_size [[$inst getMaster] getName]] width
     set used [expr {$used + $width}]
   }
-  # One site per macro is held back for snapping.
-  return [expr {($core_width - $used - [llength $items] * $::site_width) / $channels}]
+  # One site per macro is held back for snapping, with the gap that follows each macro.
+  return [expr {($core_width - $used - [llength $items] * ($::site_width + $::macro_gap)) / $channels}]
 }
 
 # Global placement leaves these strips empty, and later buffers may still be legalised into them.
@@ -83,7 +83,7 @@ switch $level {
     }
     lassign [macro_size fakeram7_64x256] buffer_width buffer_height
     set middle [snap [expr {($cx0 + $cx1) / 2.0}] $site_width]
-    set column_x [list $cx0 [expr {$middle - $buffer_width}] $middle [expr {$cx1 - $buffer_width}]]
+    set column_x [list $cx0 [expr {$middle - $buffer_width - $macro_gap}] $middle [expr {$cx1 - $buffer_width}]]
     set column_orientation {MY R0 MY R0}
     set top_y [expr {$height - $lane_north_band - $buffer_height}]
     set bottom_y [snap_up $lane_south_band $macro_y_step]

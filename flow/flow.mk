@@ -8,6 +8,7 @@ THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 ifndef PNR_RUN
 include tools/tools.mk
 endif
@@ -56,40 +57,101 @@ build/%/9_repair.odb: build/%/8_dpl.odb flow/repair.tcl $(FLOW_SETUP) $$(call fl
 
 build/%/7_gpl.def: build/%/7_gpl.odb ;
 build/%/9_repair.def: build/%/9_repair.odb ;
-$(foreach level,$(PARTITIONS) mrg_engine,$(eval build/$(level)/$(level).def: build/$(level)/9_repair.odb ;))
+
+# ROUTING STAGES
+# The partitions go on from placement to a routed database. The top's chains join the partitions'
+# segments, so these stages are not built for it.
+ROUTE_STAGES := 10_stitch 11_cts 12_grt 13_drt 14_final
+partition_stage = $(PARTITIONS:%=build/%/$(1).odb)
+.NOTINTERMEDIATE: $(foreach stage,$(ROUTE_STAGES),$(call partition_stage,$(stage)))
+
+$(call partition_stage,10_stitch): build/%/10_stitch.odb: build/%/9_repair.odb flow/stitch.tcl $(FLOW_SETUP)
+	$(call run_stage,$*,stitch,10_stitch)
+
+$(call partition_stage,11_cts): build/%/11_cts.odb: build/%/10_stitch.odb flow/cts.tcl $(FLOW_SETUP) $$(call flow_sdc,$$*)
+	$(call run_stage,$*,cts,11_cts)
+
+$(call partition_stage,12_grt): build/%/12_grt.odb: build/%/11_cts.odb flow/global_route.tcl $(FLOW_SETUP)
+	$(call run_stage,$*,global_route,12_grt)
+
+$(call partition_stage,13_drt): build/%/13_drt.odb: build/%/12_grt.odb flow/detail_route.tcl $(FLOW_SETUP)
+	$(call run_stage,$*,detail_route,13_drt)
+
+$(call partition_stage,14_final): build/%/14_final.odb: build/%/13_drt.odb flow/final.tcl $(FLOW_SETUP)
+	$(call run_stage,$*,final,14_final)
+
+# The level's DEF is its last stage: the routed database for a partition, the placement for the top.
+define partition_layout
+build/$(1)/$(1).def: build/$(1)/14_final.odb
+	cp build/$(1)/14_final.def $$@
+
+build/$(1)/14_final.def build/$(1)/$(1).v build/$(1)/$(1).spef: build/$(1)/14_final.odb ;
+build/$(1)/scan_chains.txt: build/$(1)/10_stitch.odb ;
+
+build/$(1)/$(1).gds: build/$(1)/14_final.odb flow/stream_out.py
+	$(KLAYOUT) -zz -r flow/stream_out.py -rd def_file=build/$(1)/14_final.def -rd gds_file=$$@ -rd top=$(1) \
+	  -rd platform=$(PLATFORM_DIR) > build/$(1)/logs/gds.log 2>&1 || (tail -5 build/$(1)/logs/gds.log; exit 1)
+
+build/$(1)/reports/ir.rpt: build/$(1)/14_final.odb flow/power.tcl $(FLOW_SETUP)
+	$$(call run_stage,$(1),power,ir)
+	@grep -E "^(PASS|FAIL) ir_drop" $$@
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_layout,$(partition))))
+
+build/mrg_engine/mrg_engine.def: build/mrg_engine/9_repair.odb
+	cp build/mrg_engine/9_repair.def $@
 
 # PICTURES
 build/%/reports/placed.png: build/%/9_repair.def flow/image.tcl
 	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$(CURDIR)/$@ IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -exit -no_splash flow/image.tcl > build/$*/logs/placed_image.log 2>&1
 
-# The documents take the placed pictures scaled down.
+build/%/reports/routed.png: build/%/14_final.def flow/image.tcl
+	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$(CURDIR)/$@ IMAGE_WIDTH=1600 ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -exit -no_splash flow/image.tcl > build/$*/logs/routed_image.log 2>&1
+
+# The documents take the pictures scaled down.
 doc/images/%_placed.png: build/%/reports/placed.png
 	@mkdir -p doc/images
 	convert $< -resize $(if $(filter mrg_engine,$*),1200,600)x -colors 64 $@
 
+doc/images/%_routed.png: build/%/reports/routed.png
+	@mkdir -p doc/images
+	convert $< -resize 600x -colors 64 $@
+
 # PARTITION VIEWS
 # A LEF abstract, and a timing view per corner, each corner in a session of its own so that the
-# fast view keeps its own clock-to-output delays.
+# fast view keeps its own clock-to-output delays. They come from the routed database, or from an
+# earlier stage given as PARTITION_VIEW_STAGE when the top must start before the partitions are routed.
+PARTITION_VIEW_STAGE ?= 14_final
+export PARTITION_VIEW_STAGE
+
 define partition_views
-build/$(1)/$(1).lef: build/$(1)/9_repair.odb flow/abstract.tcl $(FLOW_SETUP)
+build/$(1)/$(1).lef: build/$(1)/$(PARTITION_VIEW_STAGE).odb flow/abstract.tcl $(FLOW_SETUP)
 	$$(call run_stage,$(1),abstract,abstract_lef)
 
-build/$(1)/$(1)_%.lib: build/$(1)/9_repair.odb flow/abstract.tcl $(FLOW_SETUP) $$$$(call flow_sdc,$(1))
+build/$(1)/$(1)_%.lib: build/$(1)/$(PARTITION_VIEW_STAGE).odb flow/abstract.tcl $(FLOW_SETUP) $$$$(call flow_sdc,$(1))
 	@mkdir -p build/$(1)/logs
 	CORNER=$$* LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/$(1)_func.sdc \
-	  $$(PNR_RUN) -log build/$(1)/logs/abstract_$$*.log flow/abstract.tcl > /dev/null 2>&1
+	  $$(PNR_RUN) -log build/$(1)/logs/abstract_$$*.log flow/abstract.tcl > /dev/null 2>&1 \
+	  || (grep -E "ERROR|Error" build/$(1)/logs/abstract_$$*.log | tail -5; exit 1)
 
 build/mrg_engine/2_floorplan.odb: build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_fast.lib
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
 
 # TARGETS
-.PHONY: place place-% views-%
+.PHONY: place place-% views-% route route-%
 place-%: build/%/9_repair.odb build/%/reports/placed.png ;
 
-views-%: $$(addprefix build/$$*/$$*,.lef _slow.lib _fast.lib) ;
+views-%: $$(addprefix build/$$*/$$*,.lef _slow.lib _typical.lib _fast.lib) ;
+
+# A routed partition: its database and DEF, GDS, views, drop and picture.
+route-%: $$(addprefix build/$$*/$$*,.def .gds .v .spef) build/$$*/scan_chains.txt views-% \
+  build/$$*/reports/ir.rpt build/$$*/reports/routed.png ;
 
 place: place-mrg_lane place-mrg_split place-mrg_engine
+
+route: route-mrg_lane route-mrg_split
 
 .DEFAULT_GOAL := $(flow_default_goal)

@@ -30,6 +30,14 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# A routed picture shows the signal wires over the cells.
+if {[info exists ::env(ROUTED)]} {
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+}
+
 # At the top a cell is under a pixel, so the picture shows the placement density instead.
 if {$level eq "mrg_engine"} {
   gui::set_display_controls "Heat Maps/Placement Density" visible true

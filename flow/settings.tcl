@@ -11,6 +11,7 @@ set row_height 0.27
 set site_width 0.054
 set core_margin 1.08                ;# between die and core, all four sides
 set macro_halo 1.08                 ;# rows cut around every macro
+set macro_gap 0.216                 ;# between memories that stand back to back, for the spacing of their blockages
 
 # The lane outline and the split outline are the plan's partition sizes on the site and track grid.
 set die_size(mrg_lane)  {203.04 172.08}
@@ -43,6 +44,10 @@ set hold_strip_width(top) 2.16
 
 # SCAN
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chain_count 4              ;# per partition
+set scan_band_height 2.7            ;# ten rows per serpentine band of a chain
+set scan_port_buffer BUFx2_ASAP7_75t_R
+set synchroniser_first_stages {*/stage1*}
 
 # PINS
 set pin_layers_horizontal(partition) {M4}
@@ -74,3 +79,21 @@ set routing_adjustment 0.25
 set slew_margin 10
 set cap_margin 10
 set setup_margin 0.0
+
+# CLOCK TREE
+set clock_wire_layer M5             ;# the platform's clock estimate is 51 ohm/um, M5 has 19
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_skew_limit 50             ;# ps, of the 80 allowed, to leave room for routing
+set memory_clock_buffer BUFx12f_ASAP7_75t_L
+set memory_clock_levels 0           ;# tree levels above the registers' leaf buffers
+set hold_margin 10                  ;# ps, for the raised hold uncertainty of B0 and flat timing
+
+# ROUTING
+set detail_routing_layers {M2 M6}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# POWER
+set memory_power 0.002              ;# W, every SRAM
+set net_activity 0.2                ;# toggles per clock cycle of every net, for the drop
+set ir_drop_budget 1.0              ;# percent of the supply, inside a partition

@@ -1,0 +1,140 @@
+source flow/common.tcl
+open_checkpoint 10_stitch
+
+set block [ord::get_db_block]
+set kind [expr {$level in $partitions ? "partition" : "top"}]
+set_routing_layers -signal $routing_layers($kind) -clock $clock_routing_layers
+set_global_routing_layer_adjustment $routing_layers($kind) $routing_adjustment
+
+# MEMORY CLOCKS
+# The memories come off the clock while the tree is built. Left on, they get a tree of their own that
+# reaches them well before the registers.
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set clock_pin [$inst findITerm clk]
+    lappend memories [list $inst [$clock_pin getNet]]
+    $clock_pin disconnect
+  }
+}
+
+# CLOCK TREE
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew_limit
+set_propagated_clock [all_clocks]
+
+# MEMORY CLOCKS ON THE TREE
+# Each memory gets a buffer of its own, fed from the tree a level or more above its nearest leaf
+# buffer. The memory is then clocked a little ahead of the registers around it, which pays its
+# input hold and leaves its read data more time.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc is_tree_cell {inst} {
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+
+set leaves {}
+set visited [dict create]
+set pending {}
+foreach memory $memories {
+  lappend pending [lindex $memory 1]
+}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $visited [$net getName]]} {
+    continue
+  }
+  dict set visited [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![is_tree_cell $inst]} {
+      continue
+    }
+    set output_net [[$inst findITerm Y] getNet]
+    set feeds_sinks 0
+    foreach load [$output_net getITerms] {
+      if {[$load getInst] ne $inst && ![is_tree_cell [$load getInst]]} {
+        set feeds_sinks 1
+      }
+    }
+    if {$feeds_sinks} {
+      lappend leaves $inst
+    }
+    lappend pending $output_net
+  }
+}
+if {![llength $leaves]} {
+  error "no leaf buffer found on the clock tree"
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+foreach memory $memories {
+  lassign $memory inst clock_net
+  set clock_pin [$inst findITerm clk]
+  lassign [pin_centre $clock_pin] x y
+  set nearest ""
+  set best 0
+  foreach leaf $leaves {
+    lassign [pin_centre [$leaf findITerm Y]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  set tap [[$nearest findITerm A] getNet]
+  for {set level 0} {$level < $memory_clock_levels} {incr level} {
+    set driver [driver_of $tap]
+    if {$driver eq "NULL" || ![is_tree_cell $driver]} {
+      break
+    }
+    set tap [[$driver findITerm A] getNet]
+  }
+  set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] "clock_buffer_$name"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $tap
+  set memory_net [odb::dbNet_create $block "clock_$name"]
+  $memory_net setSigType CLOCK
+  [$buffer findITerm Y] connect $memory_net
+  $clock_pin connect $memory_net
+  puts [format "%s clocked beside %s, %.1f um away" [$inst getName] [$nearest getName] \
+    [expr {double($best) / [$block getDbUnitsPerMicron]}]]
+}
+detailed_placement
+
+# CONSTRAINTS AFTER THE TREE
+# Sourced again so that the port budgets count from the mean clock arrival at the registers.
+set clock_tree_built 1
+read_constraints
+free_scan_enable
+
+# TIMING REPAIR
+# Both corners are loaded, so hold is repaired where the fast corner needs it, with setup kept at the slow one.
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+
+report_stage 11_cts
+save_checkpoint 11_cts
