@@ -142,8 +142,11 @@ module mrg_fetch_scheduler
   logic [1:0][FAN_IN-1:0][BEAT_BITS-1:0]   issue_cursor;
   logic [1:0][FAN_IN-1:0][CREDIT_BITS-1:0] credits;
   logic [1:0][FAN_IN-1:0]                  eligible;
-  logic [1:0][FAN_IN-1:0][1:0]             cost;
-  logic [1:0][FAN_IN-1:0]                  issue_last;
+  logic [1:0][FAN_IN-1:0]                  issue_step;       // picked in the last cycle
+  logic [BEAT_BITS-1:0]                    issue_next;
+  logic                                    pick_valid;
+  logic [5:0]                              pick_id_q;
+  logic [BEAT_BITS-1:0]                    pick_beat_q;
   logic [1:0][FAN_IN-1:0][1:0]             land_unpassed;
   logic [1:0][FAN_IN-1:0]                  land_slot;
   logic [1:0][FAN_IN-1:0]                  land_busy;
@@ -152,6 +155,7 @@ module mrg_fetch_scheduler
   logic [1:0][FAN_IN-1:0][1:0]             lane_mask;        // records of the next beat that are written
   logic [1:0][FAN_IN-1:0]                  lane_pick;
   logic [1:0][FAN_IN-1:0]                  lane_land;
+  logic [BEAT_BITS-1:0]                    land_next_beat;
 
   // LANDING DECODE
   logic                   land_lane;
@@ -167,6 +171,12 @@ module mrg_fetch_scheduler
   assign land_side = land_id[3];
   assign land_run = land_id[RUN_BITS-1:0];
   assign land_half_run = land_id[1:0];
+
+  // Only one run of a port is picked, and only one lands, in a cycle, so each
+  // walk has one incrementer. The picked run's cursor moves on a cycle late,
+  // because the run is not picked again in that cycle.
+  assign issue_next = pick_beat_q + 1'b1;
+  assign land_next_beat = land_cursor[land_side][land_run] + 1'b1;
 
   for (genvar s = 0; s < 2; s++) begin : g_side
     for (genvar r = 0; r < FAN_IN; r++) begin : g_run
@@ -194,18 +204,18 @@ module mrg_fetch_scheduler
       assign land_next = !land_slot[s][r];
       assign land_step = lane_land[s][r] && !land_last[s][r];
       assign land_enter_slot = land_busy[s][r] ? land_next : land_slot[s][r];
-      assign step_last = land_cursor[s][r] + 1'b1 == last_beat[s][land_slot[s][r]][r];
+      assign step_last = land_next_beat == last_beat[s][land_slot[s][r]][r];
+      assign issue_step[s][r] = pick_valid && pick_id_q == {ID_LANE, 1'(s), 3'(r)};
 
-      // Eligibility is registered. A run picked in one cycle is seen again
-      // only two cycles later, because its lane is never picked twice in a row.
+      // Eligibility is registered, and holds back two credits whatever the
+      // beat. A run picked in one cycle is seen again only two cycles later,
+      // because its lane is never picked twice in a row.
       always_ff @(posedge clk) begin
         if (!reset_n) begin
           eligible[s][r] <= 1'b0;
         end else begin
-          eligible[s][r] <= issue_busy[s][r] && credits[s][r] >= CREDIT_BITS'(issue_cost);
+          eligible[s][r] <= issue_busy[s][r] && credits[s][r] >= CREDIT_BITS'(2);
         end
-        cost[s][r] <= issue_cost;
-        issue_last[s][r] <= issue_at_last;
       end
 
       always_ff @(posedge clk) begin
@@ -220,7 +230,7 @@ module mrg_fetch_scheduler
           land_busy[s][r] <= 1'b0;
         end else begin
           credits[s][r] <= credits[s][r] + CREDIT_BITS'(lane_credit[s][r])
-                         - (lane_pick[s][r] ? CREDIT_BITS'(cost[s][r]) : '0);
+                         - (lane_pick[s][r] ? CREDIT_BITS'(issue_cost) : '0);
 
           // issue walk
           for (int w = 0; w < 2; w++) begin
@@ -228,10 +238,12 @@ module mrg_fetch_scheduler
               issue_unpassed[s][r][w] <= 1'b1;
             end
           end
+          if (issue_step[s][r]) begin
+            issue_cursor[s][r] <= issue_next;
+          end
           if (lane_pick[s][r]) begin
-            issue_cursor[s][r] <= issue_cursor[s][r] + 1'b1;
             issue_first[s][r] <= 1'b0;
-            if (issue_last[s][r]) begin
+            if (issue_at_last) begin
               issue_busy[s][r] <= 1'b0;
               issue_slot[s][r] <= !issue_slot[s][r];
             end
@@ -255,7 +267,7 @@ module mrg_fetch_scheduler
             end
           end
           if (land_step) begin
-            land_cursor[s][r] <= land_cursor[s][r] + 1'b1;
+            land_cursor[s][r] <= land_next_beat;
           end else if (lane_land[s][r]) begin
             if (land_unpassed[s][r][land_next]) begin
               land_unpassed[s][r][land_next] <= 1'b0;
@@ -590,10 +602,7 @@ module mrg_fetch_scheduler
   // A picked read is held in the pick register, then in a spare register
   // while the skid buffer at the port is full. A pick is allowed only when
   // the spare is sure to be free, so the pick register can always move on.
-  logic                  pick_valid;
-  logic [5:0]            pick_id_q;
   logic [33:0]           pick_base_q;
-  logic [BEAT_BITS-1:0]  pick_beat_q;
   logic [33:0]           pick_address;
   logic                  spare_valid;
   logic [33:0]           spare_address;
