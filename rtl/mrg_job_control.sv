@@ -202,6 +202,10 @@ module mrg_job_control
     end
   end
 
+  logic finishing;
+
+  assign finishing = running && rounds_known && all_emitted && &port_idle && !bound_ready && bracket_valid == '0;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       running <= 1'b0;
@@ -210,7 +214,7 @@ module mrg_job_control
       job_end <= 1'b0;
       if (job_load) begin
         running <= 1'b1;
-      end else if (running && rounds_known && all_emitted && &port_idle && !bound_ready && bracket_valid == '0) begin
+      end else if (finishing) begin
         running <= 1'b0;
         job_end <= 1'b1;
       end
@@ -219,17 +223,20 @@ module mrg_job_control
 
   // ERRORS
   // Both ports report a failing beat in the cycle after it lands, so the first
-  // report is the first to arrive; port 0 wins a tie. The address stays in the
-  // port's scheduler, which has formed it by the end of the job.
+  // report is the first to arrive; port 0 wins a tie. The address is formed in
+  // that port's scheduler and copied here as the job ends, for the register
+  // port to take with the status.
   logic error_port;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_error <= 1'b0;
       search_error <= 1'b0;
+      error_address <= '0;
     end else if (job_load) begin
       read_error <= 1'b0;
       search_error <= 1'b0;
+      error_address <= '0;
     end else begin
       if (bound_take && bound_error) begin
         search_error <= 1'b1;
@@ -237,12 +244,13 @@ module mrg_job_control
       if (!read_error && |port_error_valid) begin
         read_error <= 1'b1;
       end
+      if (finishing && read_error) begin
+        error_address <= port_error_address[error_port];
+      end
     end
     if (!read_error && |port_error_valid) begin
       error_port <= !port_error_valid[0];
     end
   end
-
-  assign error_address = read_error ? port_error_address[error_port] : '0;
 
 endmodule
