@@ -119,7 +119,48 @@ engine     4 lanes, split and top                   118,600
 
 The engine total is 4 x 21,600 + 17,500 + 14,700 = 118,600 cells, against 4 x 22,000 + 18,000 + 13,000 = 119,000 in the statement of work. The top is 1,700 cells above its share, which the landing FIFOs and the band registers account for. The lane and the split partition stay below theirs.
 
-FAN_IN (default 8, accepted 6 to 8) moves size most. It sets the number of runs, run buffers, fence and bracket memories and merge nodes. We set it once, after the first synthesis, to the value that comes nearest to the planned size. The measured counts of that synthesis will be entered in this table, per unit and per level.
+FAN_IN (default 8, accepted 6 to 8) moves size most. It sets the number of runs, run buffers, fence and bracket memories and merge nodes.
+
+Measured sizes
+~~~~~~~~~~~~~~
+
+The first synthesis of the whole design, at FAN_IN = 8 and the slow corner, gave the counts below (synthesis unit report, RTL of commit f6cd62c for the top and of the first partition landings for the lanes and the split partition). Cells are those of the netlist, buffers and inverters included. A module's count includes the modules inside it, and the cells that synthesis leaves at a level's own boundary (the lane's 1,129 clock gates among them) are counted only in the level's total.
+
+=========  ===========================  ======  ===========  ===========
+Level      Unit                         Copies  Cells each   Cells
+=========  ===========================  ======  ===========  ===========
+lane       run buffer control           1       1,401        1,401
+lane       leaves                       8       1,186        9,495
+lane       merge tree (7 nodes)         1       12,095       12,095
+lane       drop and output              1       1,804        1,804
+lane       descriptor                   1       324          324
+lane       total                                             27,828
+split      fence store                  1       1,256        1,256
+split      fence search                 1       1,720        1,720
+split      bracket store                1       2,170        2,170
+split      record search                1       5,735        5,735
+split      bounds                       1       4,534        4,534
+split      boundary output              1       762          762
+split      total                                             21,341
+top        register port                1       2,533        2,533
+top        job controller               1       957          957
+top        fetch scheduler              2       9,239        18,479
+top        read steering                2       1,524        3,048
+top        output stage                 4       1,164        4,657
+top        band and descriptor stages   19                   2,500
+top        total                                             37,986
+engine     4 lanes, split and top                            170,639
+=========  ===========================  ======  ===========  ===========
+
+The engine comes to 170,639 cells against the plan's 118,600, 44% over. Registers dominate: a lane holds 9,309 flip-flops, mostly 256-bit record registers (a head and a next per run, two entries per node), and the only scan flip-flop of the library has an inverted output alone, so most registers carry an inverter as well. The top's fetch schedulers keep per-run range state for sixteen run buffers, which the plan's estimate of 1,500 cells each did not allow for.
+
+We scaled the units that grow with the run count to estimate the other fan-ins: a lane comes to about 24,300 cells at FAN_IN = 7 and 20,900 at FAN_IN = 6, the split partition to about 18,700 and 16,000, and the engine to about 151,000 and 133,000. FAN_IN = 6 would come nearest the planned size. We keep FAN_IN = 8 all the same, for three reasons:
+
+- The statement of work fixes 48 SRAM macros, which only FAN_IN = 8 gives (36 at FAN_IN = 6).
+- At FAN_IN = 6 a run's share of a lane is 1/6 of a record per cycle, above the 0.157 records per cycle that one 64-record buffer can fetch per read round trip, so a lane could no longer emit one record per cycle and the throughput target of 3.4 would rest on a thin margin (see Throughput and buffer depths).
+- The lower fan-in would not remove the main excess, which lies in the record registers and the top's range state rather than in the run count.
+
+The size limits of the sign-off configuration (1.5 times the locked planned size of each level) are met at FAN_IN = 8: lane 27,828 against 66,000, split 21,341 against 54,000 and top 37,986 against 39,000.
 
 Memories
 --------
