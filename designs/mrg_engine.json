@@ -70,7 +70,8 @@
       "+test=disjoint",
       "+test=limits",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_sequence"
     ],
     "data": [
       "tests/cases"

@@ -141,9 +141,10 @@ module mrg_register_port
   end
 
   // REGISTER SIDE
-  // In reset the start toggle is held, so that the core sees no start, and
-  // the done copy follows the core, so that no DONE is set. With the core in
-  // reset as well both settle at zero.
+  // In reset the start toggle is cleared only from the second cycle on, once
+  // register_ready has been low for a reg_clk period, because the core
+  // follows the toggle only while it sees register_ready low. The first
+  // cycle out of reset takes no START for the same reason.
   always_ff @(posedge reg_clk) begin
     if (!reg_reset_n) begin
       csr_ack <= 1'b0;
@@ -159,13 +160,17 @@ module mrg_register_port
       search_error <= 1'b0;
       error_address <= '0;
       register_ready <= 1'b0;
-      start_request <= core_ready_sync ? start_request : 1'b0;
+      start_request <= register_ready ? start_request : 1'b0;
       done_seen <= done_toggle_sync;
     end else begin
       register_ready <= 1'b1;
 
       // job end
-      if (done_toggle_sync != done_seen) begin
+      // The core clears its done toggle in reset, so the toggle is followed
+      // from the raw core reset until the core is ready again.
+      if (!core_reset_seen_n || !core_ready_sync) begin
+        done_seen <= done_toggle_sync;
+      end else if (done_toggle_sync != done_seen) begin
         done_seen <= done_toggle_sync;
         done <= 1'b1;
         read_error <= core_read_error;
@@ -186,7 +191,7 @@ module mrg_register_port
         end else if (start_write) begin
           // A START waits while the core is in reset or not yet ready, so
           // that BUSY is judged on the core's state after the reset.
-          if (core_reset_seen_n && core_ready_sync) begin
+          if (register_ready && core_reset_seen_n && core_ready_sync) begin
             if (!busy) begin
               start_request <= !start_request;
               done <= 1'b0;
@@ -232,13 +237,12 @@ module mrg_register_port
   end
 
   // CORE SIDE
-  // In reset the last-seen start follows the request, so that a reset never
-  // makes a start, and the done toggle is held unless the register side is in
-  // reset too.
+  // The last-seen start follows the request in reset and while the register
+  // side is in reset, so that neither reset makes a start.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       start_seen <= start_request_sync;
-      done_toggle <= register_ready_sync ? done_toggle : 1'b0;
+      done_toggle <= 1'b0;
       job_active <= 1'b0;
       core_ready <= 1'b0;
       job_load <= 1'b0;
@@ -260,7 +264,7 @@ module mrg_register_port
           start_seen <= start_request_sync;
         end
       end else if (start_request_sync != start_seen) begin
-        if (job_active) begin
+        if (job_active || !register_ready_sync) begin
           start_seen <= start_request_sync;
         end else begin
           job_active <= 1'b1;
