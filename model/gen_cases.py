@@ -322,6 +322,20 @@ def block_edge_run(tag):
     return builder.job()
 
 
+def shifted_interleave(tag):
+    """The throughput workload's interleave with runs 3 to 7 starting 512 or 1,024 records late. Every boundary
+    after the first stays on a block edge of every run, and the runs' co-ranks at the lane boundaries differ in
+    bits 9 and 10 of their beat numbers."""
+    builder = Builder(tag)
+    for run, delay in enumerate([0, 0, 0, 512, 512, 512, 1024, 1024]):
+        builder.span(run, 8192, 8 * delay + run, 8, sequence=0x30_0000 + run)
+    job = builder.job()
+    for rank, counts, straddle in model.boundaries(job)[1:]:
+        assert all(count % 64 == 0 for count in counts), rank
+    assert model.coranks(job, 32768)[6] == 3520
+    return job
+
+
 def disjoint(tag):
     builder = Builder(tag)
     for run in range(4):
@@ -479,9 +493,10 @@ def main():
                      (21, random_merge(random.Random(21), 21, 3, 1500, 1500, 1 << 64 | 5))],
         "directed": [(30, hidden_blocks(30, "A")), (31, hidden_blocks(31, "B")), (32, hidden_blocks(32, "C")),
                      (33, many_versions(33)), (34, equal_versions(34)), (35, block_edges(35)),
-                     (36, wide_windows(36))],
+                     (36, wide_windows(36)), (37, shifted_interleave(37))],
         "reorder": [(40, random_merge(random.Random(3), 40, 8, 12000, 1200, 0x0000_0001_0000_0000_0000_0000_0000_0007)),
-                    (41, interleaved(41, 8, 1024).job())],
+                    (41, interleaved(41, 8, 1024).job()), (42, interleaved(42, 8, 240, scale=3).job()),
+                    (43, chunked(43, 6, 320, chunk=40).job())],
         "errors": [(50, interleaved(50, 8, 1024, scale=1 << 64 | 1).job()),
                    (51, interleaved(51, 8, 1024, scale=1 << 64 | 1).job()),
                    (52, interleaved(52, 8, 1024, scale=1 << 64 | 1).job()),

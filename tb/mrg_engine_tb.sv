@@ -695,6 +695,7 @@ module mrg_engine_tb;
   // STREAM SINKS
   int ready_percent;
   bit bursty;
+  bit held [LANES];                            // ready held low by the test
   logic [63:0] sink_random [LANES];
   int stall_cycles [LANES];
   logic stream_stalled [LANES];
@@ -771,7 +772,7 @@ module mrg_engine_tb;
         end else if (bursty && chance(xorshift(sink_random[lane]), 1)) begin
           stall_cycles[lane] = int'(sink_random[lane][5:0]) * 2;
         end
-        sink_ready[lane] <= stall_cycles[lane] == 0 && chance(sink_random[lane], ready_percent);
+        sink_ready[lane] <= !held[lane] && stall_cycles[lane] == 0 && chance(sink_random[lane], ready_percent);
         sink_random[lane] = xorshift(xorshift(sink_random[lane]));
       end
     end
@@ -1099,14 +1100,26 @@ module mrg_engine_tb;
   endtask
 
   task automatic test_directed();
-    string names [7];
+    string names [8];
     names = '{"hidden blocks, set A", "hidden blocks, set B", "hidden blocks, mixed",
               "many versions over blocks and lane boundaries", "equal key and sequence on boundaries",
-              "boundaries on block edges", "windows of one key's versions"};
+              "boundaries on block edges", "windows of one key's versions", "runs interleaved from staggered starts"};
     configure(64, 0, 1'b0, 90, 0, 90, 1'b0);
     for (int job = 0; job < 7; job++) begin
       run_job(job, names[job]);
     end
+
+    // At the workload's latency the lanes trail the search, so each lane enters its next range of a run straight
+    // after the last beat of the range before. The only failing beat opens lane 0's range of run 6 in round 2
+    // (record 3,520), and its address must be reported.
+    configure(400, 0, 1'b0, 100, 0, 100, 1'b0);
+    stage_job(7);
+    mark_error(6, 40'(64 * 1760), 1'b0, 2'd1);
+    write_job_registers();
+    start_job();
+    wait_job_end(names[7]);
+    check_errors(names[7], 1, 0);
+    check_quiet(names[7], 100);
   endtask
 
   task automatic test_reorder();
@@ -1118,6 +1131,45 @@ module mrg_engine_tb;
       end
       run_job(job, job == 0 ? "random with reordered returns" : "interleaved with reordered returns");
     end
+    configure(60, 40, 1'b1, 90, 5, 90, 1'b0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      run_held_job(2 + lane % 2, $sformatf("stream %0d held to the end", lane), lane);
+    end
+  endtask
+
+  // One stream is held until the others have carried all their segments and every read has returned, and then
+  // drains its buffered records while the read ports are idle. DONE must wait for it.
+  task automatic run_held_job(input int job_index, input string name, input int lane_held);
+    stage_job(job_index);
+    write_job_registers();
+    held[lane_held] = 1'b1;
+    start_job();
+    fork
+      begin
+        logic [63:0] limit;
+        int quiet;
+        limit = cycle + 64'd60000;
+        quiet = 0;
+        while (quiet < 1000 && cycle < limit) begin
+          bit others_done;
+          @(posedge clk);
+          others_done = 1'b1;
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (!held[lane] && segments_seen[lane] != job_rounds) begin
+              others_done = 1'b0;
+            end
+          end
+          quiet = others_done && slaves_idle() ? quiet + 1 : 0;
+        end
+        if (quiet < 1000) begin
+          report_error($sformatf("%s: the streams that were not held did not finish", name));
+        end
+        held[lane_held] = 1'b0;
+      end
+    join_none
+    wait_job_end(name);
+    check_errors(name, 0, 0);
+    check_quiet(name, 100);
   endtask
 
   task automatic mark_error(input int job_run, input logic [39:0] offset, input bit fence, input logic [1:0] kind);
@@ -1308,6 +1360,51 @@ module mrg_engine_tb;
     rst_n = 1'b1;
     expect_register(RUN_COUNT, '0, "job registers after a register reset in test mode");
     run_job(3, "job after raw resets in test mode");
+
+    // A core reset over a single edge must clear every stream, even with each output register and its spare full.
+    // Each stream is held once it has carried 200 records.
+    configure(40, 0, 1'b0, 100, 0, 100, 1'b0);
+    stage_job(2);
+    write_job_registers();
+    start_job();
+    begin
+      logic [63:0] limit;
+      limit = cycle + 64'd50000;
+      while (!(held[0] && held[1] && held[2] && held[3]) && cycle < limit) begin
+        @(posedge clk);
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (records_seen[lane] >= 200) begin
+            held[lane] = 1'b1;
+          end
+        end
+      end
+    end
+    repeat (40) @(posedge clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!rec_valid[lane]) begin
+        report_error($sformatf("stream %0d is not stalled with a record when the one-edge reset is applied", lane));
+      end
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    abandon_job();
+    @(negedge clk);
+    rst_n = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      held[lane] = 1'b0;
+    end
+    requests_at_end = requests_taken;
+    transfers_at_end = transfers_total;
+    repeat (300) @(posedge clk);
+    if (requests_taken != requests_at_end || transfers_total != transfers_at_end) begin
+      report_error($sformatf("one-edge core reset in test mode: %0d reads and %0d transfers of the abandoned job",
+                             requests_taken - requests_at_end, transfers_total - transfers_at_end));
+    end
+    csr_read_word(STATUS, status);
+    if (status[BUSY] || status[DONE]) begin
+      report_error($sformatf("STATUS %08h after a one-edge core reset in test mode, expected BUSY and DONE low", status));
+    end
+    run_job(3, "job after a one-edge core reset in test mode");
     test_mode = 1'b0;
   endtask
 
@@ -1483,6 +1580,7 @@ module mrg_engine_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       segments_seen[lane] = 0;
       records_seen[lane] = 0;
+      held[lane] = 1'b0;
     end
     for (int i = 0; i < CASE_WORDS; i++) begin
       case_words[i] = '0;
