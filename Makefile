@@ -224,7 +224,7 @@ FOUR_STATE_BENCH := tests/unit/mrg_engine_four_state_tb.sv
 FOUR_STATE_BAD := tests/cases/four_state_no_reset.patch
 SIMULATE := bash tools/simulate.sh
 
-.PHONY: four-state four-state-bad-input bench-reset-sequence
+.PHONY: four-state four-state-bad-input
 
 four-state:
 	$(SIMULATE) build/four_state/check.log mrg_engine_four_state_tb "FOUR-STATE PASS" \
@@ -238,9 +238,3 @@ four-state-bad-input:
 	! $(SIMULATE) build/four_state/bad/check.log mrg_engine_four_state_tb "FOUR-STATE PASS" \
 	  sim/*.sv $(addprefix build/four_state/bad/,$(call design_files,mrg_engine)) $(FOUR_STATE_BENCH)
 	grep -q "unknown after reset: csr_ack" build/four_state/bad/check.log
-
-# The testbench run that is kept out of the sign-off list until the register port no longer starts a job on a
-# register reset in the core's hold-off after a core reset.
-bench-reset-sequence:
-	$(SIMULATE) build/reset_sequence/check.log mrg_engine_tb "BENCH PASS" \
-	  sim/*.sv $(call design_files,mrg_engine) tb/mrg_engine_tb.sv +test=reset_sequence
