@@ -81,6 +81,7 @@ set cap_margin 10
 set setup_margin 0.0
 
 # CLOCK TREE
+set port_buffer BUFx4_ASAP7_75t_R    ;# one on every switching input, ahead of the tree
 set clock_wire_layer M5             ;# the platform's clock estimate is 51 ohm/um, M5 has 19
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
