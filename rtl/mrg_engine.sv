@@ -73,8 +73,6 @@ module mrg_engine
   output logic         rec3_empty
 );
 
-  localparam int HALF = FAN_IN / 2;
-
   // RESETS
   // One synchroniser per region on each raw reset, so that assertion reaches
   // every region together. Regions may leave reset a cycle apart.
@@ -140,9 +138,9 @@ module mrg_engine
   assign unused_inputs = ^{scan_in, lane_scan_out, split_scan_out, axi0_rlast, axi1_rlast};
 
   // REGISTER PORT
-  logic [FAN_IN-1:0][33:0]            job_base;
-  logic [FAN_IN-1:0][33:0]            job_fence;
-  logic [FAN_IN-1:0][LENGTH_BITS-1:0] job_length;
+  logic                               job_write;
+  logic [4:0]                         job_entry;
+  logic [33:0]                        job_value;
   logic                               job_load;
   logic                               job_end;
   logic                               read_error;
@@ -161,9 +159,9 @@ module mrg_engine
     .csr_addr          (csr_addr),
     .csr_wdata         (csr_wdata),
     .csr_rdata         (csr_rdata),
-    .job_base          (job_base),
-    .job_fence         (job_fence),
-    .job_length        (job_length),
+    .job_write         (job_write),
+    .job_entry         (job_entry),
+    .job_value         (job_value),
     .job_load          (job_load),
     .job_end           (job_end),
     .core_read_error   (read_error),
@@ -171,23 +169,37 @@ module mrg_engine
     .core_error_address(error_address)
   );
 
-  // JOB START AND END ALONG THE NORTH BAND
-  logic       load_port0;
-  logic       load_control;
-  logic       load_port1;
-  logic       control_end;
-  logic       end_west;
+  // JOB COPY, START AND END ALONG THE NORTH BAND
+  // The job copy passes each unit on its way east, and job_load follows its
+  // last entry by a cycle at every stage.
+  logic [2:0]       copy_write;
+  logic [2:0][38:0] copy_data;
+  logic [2:0]       copy_load;
+  logic             control_end;
+  logic             end_west;
 
-  mrg_band_stage #(.WIDTH(1), .RESET(1'b1)) u_load_west (
-    .clk(clk), .rst_n(north_reset_n), .in(job_load), .out(load_port0)
+  mrg_band_stage #(.WIDTH(2), .RESET(1'b1)) u_load_west (
+    .clk(clk), .rst_n(north_reset_n), .in({job_load, job_write}), .out({copy_load[0], copy_write[0]})
   );
 
-  mrg_band_stage #(.WIDTH(1), .RESET(1'b1)) u_load_centre (
-    .clk(clk), .rst_n(north_reset_n), .in(load_port0), .out(load_control)
+  mrg_band_stage #(.WIDTH(39)) u_copy_west (
+    .clk(clk), .rst_n(north_reset_n), .in({job_entry, job_value}), .out(copy_data[0])
   );
 
-  mrg_band_stage #(.WIDTH(1), .RESET(1'b1)) u_load_east (
-    .clk(clk), .rst_n(north_reset_n), .in(load_control), .out(load_port1)
+  mrg_band_stage #(.WIDTH(2), .RESET(1'b1)) u_load_centre (
+    .clk(clk), .rst_n(north_reset_n), .in({copy_load[0], copy_write[0]}), .out({copy_load[1], copy_write[1]})
+  );
+
+  mrg_band_stage #(.WIDTH(39)) u_copy_centre (
+    .clk(clk), .rst_n(north_reset_n), .in(copy_data[0]), .out(copy_data[1])
+  );
+
+  mrg_band_stage #(.WIDTH(2), .RESET(1'b1)) u_load_east (
+    .clk(clk), .rst_n(north_reset_n), .in({copy_load[1], copy_write[1]}), .out({copy_load[2], copy_write[2]})
+  );
+
+  mrg_band_stage #(.WIDTH(39)) u_copy_east (
+    .clk(clk), .rst_n(north_reset_n), .in(copy_data[1]), .out(copy_data[2])
   );
 
   mrg_band_stage #(.WIDTH(1), .RESET(1'b1)) u_end_centre (
@@ -215,8 +227,10 @@ module mrg_engine
   logic [7:0]                                 bracket_block;
   logic                                       segment_valid;
   logic [1:0]                                 segment_lane;
-  logic [FAN_IN-1:0][LENGTH_BITS-1:0]         segment_start;
-  logic [FAN_IN-1:0][SEGMENT_COUNT_BITS-1:0]  segment_count;
+  logic [RUN_BITS-1:0]                        segment_run;
+  logic [LENGTH_BITS-1:0]                     segment_start;
+  logic [SEGMENT_COUNT_BITS-1:0]              segment_count;
+  logic                                       segment_last;
   logic                                       segment_straddle;
   logic [1:0]                                 descriptor_taken;
   logic [1:0]                                 descriptor_taken_band;
@@ -231,8 +245,10 @@ module mrg_engine
   mrg_job_control u_job_control (
     .clk               (clk),
     .reset_n           (north_reset_n),
-    .job_load          (load_control),
-    .job_length_in     (job_length),
+    .length_write      (copy_write[1] && copy_data[1][38]),
+    .length_run        (copy_data[1][34 +: RUN_BITS]),
+    .length_value      (copy_data[1][LENGTH_BITS-1:0]),
+    .job_load          (copy_load[1]),
     .job_end           (control_end),
     .read_error        (read_error),
     .search_error      (search_error),
@@ -253,8 +269,10 @@ module mrg_engine
     .bracket_block     (bracket_block),
     .segment_valid     (segment_valid),
     .segment_lane      (segment_lane),
+    .segment_run       (segment_run),
     .segment_start     (segment_start),
     .segment_count     (segment_count),
+    .segment_last      (segment_last),
     .segment_straddle  (segment_straddle),
     .descriptor_taken  (descriptor_taken_band),
     .segment_done      (segment_done_band),
@@ -311,7 +329,7 @@ module mrg_engine
   logic [1:0][1:0]                            split_wr_run;
   logic [1:0][7:0]                            split_wr_address;
   record_t [1:0]                              split_wr_data;
-  logic [1:0][RECORD_BITS+11:0]               split_write_band;
+  logic [1:0][ORDER_BITS+11:0]                split_write_band;
 
   assign axi0_arvalid = arvalid[0];
   assign arready[0] = axi0_arready;
@@ -344,8 +362,10 @@ module mrg_engine
   for (genvar p = 0; p < 2; p++) begin : g_port
     logic                                       segment_here;
     logic                                       segment_side;
-    logic [FAN_IN-1:0][LENGTH_BITS-1:0]         segment_start_here;
-    logic [FAN_IN-1:0][SEGMENT_COUNT_BITS-1:0]  segment_count_here;
+    logic [RUN_BITS-1:0]                        segment_run_here;
+    logic [LENGTH_BITS-1:0]                     segment_start_here;
+    logic [SEGMENT_COUNT_BITS-1:0]              segment_count_here;
+    logic                                       segment_last_here;
     logic [FAN_IN*SEGMENT_COUNT_BITS-1:0]       port_desc_count;
     logic                                       bracket_here;
     logic [1:0]                                 bracket_run_here;
@@ -362,16 +382,20 @@ module mrg_engine
     // segment bus, half of the north band
     mrg_descriptor_stage u_descriptor (
       .clk             (clk),
-      .reset_n         (north_reset_n),
+      .reset_n         (port_reset_n[p]),
       .segment_valid   (segment_valid && segment_lane[1] == 1'(p)),
       .segment_side    (segment_lane[0]),
+      .segment_run     (segment_run),
       .segment_start   (segment_start),
       .segment_count   (segment_count),
+      .segment_last    (segment_last),
       .segment_straddle(segment_straddle),
       .fetch_valid     (segment_here),
       .fetch_side      (segment_side),
+      .fetch_run       (segment_run_here),
       .fetch_start     (segment_start_here),
       .fetch_count     (segment_count_here),
+      .fetch_last      (segment_last_here),
       .desc_valid      (desc_valid[2*p +: 2]),
       .desc_ready      (desc_ready[2*p +: 2]),
       .desc_count      (port_desc_count),
@@ -385,7 +409,7 @@ module mrg_engine
 
     // bracketing block requests
     mrg_band_stage #(.WIDTH(1), .RESET(1'b1)) u_bracket_valid_band (
-      .clk(clk), .rst_n(north_reset_n), .in(bracket_valid[p]), .out(bracket_here)
+      .clk(clk), .rst_n(port_reset_n[p]), .in(bracket_valid[p]), .out(bracket_here)
     );
 
     mrg_band_stage #(.WIDTH(10)) u_bracket_band (
@@ -398,14 +422,16 @@ module mrg_engine
     mrg_fetch_scheduler #(.PORT(p)) u_scheduler (
       .clk          (clk),
       .reset_n      (port_reset_n[p]),
-      .job_load     (p == 0 ? load_port0 : load_port1),
-      .job_base     (job_base),
-      .job_fence    (job_fence[HALF*p +: HALF]),
-      .job_length   (job_length[HALF*p +: HALF]),
+      .job_write    (copy_write[2*p]),
+      .job_entry    (copy_data[2*p][38:34]),
+      .job_value    (copy_data[2*p][33:0]),
+      .job_load     (copy_load[2*p]),
       .segment_valid(segment_here),
       .segment_side (segment_side),
+      .segment_run  (segment_run_here),
       .segment_start(segment_start_here),
       .segment_count(segment_count_here),
+      .segment_last (segment_last_here),
       .bracket_valid(bracket_here),
       .bracket_run  (bracket_run_here),
       .bracket_block(bracket_block_here),
@@ -449,18 +475,20 @@ module mrg_engine
     );
 
     // split write path across the neighbouring lane
+    // The split partition reads only the key and sequence number of a record,
+    // so the band carries those alone.
     mrg_band_stage #(.WIDTH(1), .RESET(1'b1)) u_split_valid_band (
-      .clk(clk), .rst_n(north_reset_n), .in(split_wr_valid[p]), .out(split_write_valid)
+      .clk(clk), .rst_n(port_reset_n[p]), .in(split_wr_valid[p]), .out(split_write_valid)
     );
 
-    mrg_band_stage #(.WIDTH(RECORD_BITS + 11)) u_split_band (
+    mrg_band_stage #(.WIDTH(ORDER_BITS + 11)) u_split_band (
       .clk  (clk),
-      .rst_n(north_reset_n),
-      .in   ({split_wr_fence[p], split_wr_run[p], split_wr_address[p], split_wr_data[p]}),
-      .out  (split_write_band[p][RECORD_BITS+10:0])
+      .rst_n(port_reset_n[p]),
+      .in   ({split_wr_fence[p], split_wr_run[p], split_wr_address[p], split_wr_data[p][ORDER_BITS-1:0]}),
+      .out  (split_write_band[p][ORDER_BITS+10:0])
     );
 
-    assign split_write_band[p][RECORD_BITS+11] = split_write_valid;
+    assign split_write_band[p][ORDER_BITS+11] = split_write_valid;
     assign port_idle[p] = scheduler_idle && steering_idle && !split_write_valid;
   end
 
@@ -560,16 +588,16 @@ module mrg_engine
     .scan_out      (split_scan_out),
     .job_start     (split_job_start),
     .job_length    (split_job_length),
-    .wr0_valid     (split_write_band[0][RECORD_BITS+11]),
-    .wr0_fence     (split_write_band[0][RECORD_BITS+10]),
-    .wr0_run       (split_write_band[0][RECORD_BITS+9 -: 2]),
-    .wr0_address   (split_write_band[0][RECORD_BITS+7 -: 8]),
-    .wr0_data      (split_write_band[0][RECORD_BITS-1:0]),
-    .wr1_valid     (split_write_band[1][RECORD_BITS+11]),
-    .wr1_fence     (split_write_band[1][RECORD_BITS+10]),
-    .wr1_run       (split_write_band[1][RECORD_BITS+9 -: 2]),
-    .wr1_address   (split_write_band[1][RECORD_BITS+7 -: 8]),
-    .wr1_data      (split_write_band[1][RECORD_BITS-1:0]),
+    .wr0_valid     (split_write_band[0][ORDER_BITS+11]),
+    .wr0_fence     (split_write_band[0][ORDER_BITS+10]),
+    .wr0_run       (split_write_band[0][ORDER_BITS+9 -: 2]),
+    .wr0_address   (split_write_band[0][ORDER_BITS+7 -: 8]),
+    .wr0_data      (RECORD_BITS'(split_write_band[0][ORDER_BITS-1:0])),
+    .wr1_valid     (split_write_band[1][ORDER_BITS+11]),
+    .wr1_fence     (split_write_band[1][ORDER_BITS+10]),
+    .wr1_run       (split_write_band[1][ORDER_BITS+9 -: 2]),
+    .wr1_address   (split_write_band[1][ORDER_BITS+7 -: 8]),
+    .wr1_data      (RECORD_BITS'(split_write_band[1][ORDER_BITS-1:0])),
     .fetch_valid   (fetch_valid),
     .fetch_ready   (fetch_ready),
     .fetch_run     (fetch_run),

@@ -7,17 +7,19 @@ module mrg_fetch_scheduler
   input  logic                                           clk,
   input  logic                                           reset_n,
 
-  // JOB, COPIED AT job_load
+  // JOB COPY, ONE ENTRY A CYCLE, THEN job_load
+  input  logic                                           job_write,
+  input  logic [4:0]                                     job_entry,         // 0-7 bases, 8-15 fences, 16-23 lengths
+  input  logic [33:0]                                    job_value,
   input  logic                                           job_load,
-  input  logic [FAN_IN-1:0][33:0]                        job_base,
-  input  logic [FAN_IN/2-1:0][33:0]                      job_fence,
-  input  logic [FAN_IN/2-1:0][LENGTH_BITS-1:0]           job_length,
 
-  // SEGMENTS OF THE TWO LANES
+  // SEGMENTS OF THE TWO LANES, ONE RUN PER ENTRY
   input  logic                                           segment_valid,
   input  logic                                           segment_side,      // 0: lane 2*PORT, 1: lane 2*PORT+1
-  input  logic [FAN_IN-1:0][LENGTH_BITS-1:0]             segment_start,
-  input  logic [FAN_IN-1:0][SEGMENT_COUNT_BITS-1:0]      segment_count,
+  input  logic [RUN_BITS-1:0]                            segment_run,
+  input  logic [LENGTH_BITS-1:0]                         segment_start,
+  input  logic [SEGMENT_COUNT_BITS-1:0]                  segment_count,
+  input  logic                                           segment_last,      // the segment's last entry
 
   // BRACKETING BLOCK REQUESTS
   input  logic                                           bracket_valid,
@@ -65,13 +67,29 @@ module mrg_fetch_scheduler
   logic [HALF-1:0][33:0]                 fence;
   logic [HALF-1:0][LENGTH_BITS-1:0]      length;
 
-  // The register side holds these values until the core has acknowledged the
-  // start, so the copy takes them straight across.
+  // Every port keeps all record bases, and the fences and lengths of its own
+  // half of the runs.
+  logic                 own_half;
+  logic [HALF_BITS-1:0] half_run;
+
+  assign own_half = job_entry[RUN_BITS-1] == 1'(PORT);
+  assign half_run = job_entry[HALF_BITS-1:0];
+
   always_ff @(posedge clk) begin
-    if (job_load) begin
-      base <= job_base;
-      fence <= job_fence;
-      length <= job_length;
+    if (job_write) begin
+      case (job_entry[4:3])
+        2'd0: base[job_entry[RUN_BITS-1:0]] <= job_value;
+        2'd1: begin
+          if (own_half) begin
+            fence[half_run] <= job_value;
+          end
+        end
+        default: begin
+          if (own_half) begin
+            length[half_run] <= job_value[LENGTH_BITS-1:0];
+          end
+        end
+      endcase
     end
   end
 
@@ -89,9 +107,11 @@ module mrg_fetch_scheduler
   // once to issue its range and once to land it, and a slot is freed when
   // all runs have landed their ranges from it. The job controller sends at
   // most two segments to a lane ahead of the last one emitted, so a free
-  // slot is always waiting.
+  // slot is always waiting. A segment's runs are written into the free slot
+  // one per entry, and its last entry opens the slot.
   logic [1:0][1:0]                                   slot_valid;
   logic [1:0]                                        write_slot;
+  logic [1:0][1:0]                                   slot_write;
   logic [1:0][1:0]                                   slot_load;
   logic [1:0][1:0]                                   slot_free;
   logic [1:0][1:0][FAN_IN-1:0][BEAT_BITS-1:0]        first_beat;
@@ -100,18 +120,17 @@ module mrg_fetch_scheduler
   logic [1:0][1:0][FAN_IN-1:0]                       skip_last;     // the range ends on an even record
   logic [1:0][1:0][FAN_IN-1:0]                       nonempty;
   logic [1:0][1:0][FAN_IN-1:0]                       single;        // the range has one beat
-  logic [FAN_IN-1:0][LENGTH_BITS-1:0]                range_end;
-  logic [FAN_IN-1:0][LENGTH_BITS-1:0]                range_last;
+  logic [LENGTH_BITS-1:0]                            range_end;
+  logic [BEAT_BITS-1:0]                              range_last_beat;
 
-  for (genvar r = 0; r < FAN_IN; r++) begin : g_range
-    assign range_end[r] = segment_start[r] + LENGTH_BITS'(segment_count[r]);
-    assign range_last[r] = range_end[r] - 1'b1;
-  end
+  assign range_end = segment_start + LENGTH_BITS'(segment_count);
+  assign range_last_beat = BEAT_BITS'((range_end - 1'b1) >> 1);
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int w = 0; w < 2; w++) begin
-        slot_load[s][w] = segment_valid && segment_side == 1'(s) && write_slot[s] == 1'(w);
+        slot_write[s][w] = segment_valid && segment_side == 1'(s) && write_slot[s] == 1'(w);
+        slot_load[s][w] = slot_write[s][w] && segment_last;
       end
     end
   end
@@ -119,15 +138,15 @@ module mrg_fetch_scheduler
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       for (int w = 0; w < 2; w++) begin
-        if (slot_load[s][w]) begin
-          for (int r = 0; r < FAN_IN; r++) begin
-            first_beat[s][w][r] <= segment_start[r][BEAT_BITS:1];
-            last_beat[s][w][r] <= range_last[r][BEAT_BITS:1];
-            skip_first[s][w][r] <= segment_start[r][0];
-            skip_last[s][w][r] <= range_end[r][0];
-            nonempty[s][w][r] <= segment_count[r] != '0;
-            single[s][w][r] <= segment_count[r] == SEGMENT_COUNT_BITS'(1)
-                             || (segment_count[r] == SEGMENT_COUNT_BITS'(2) && !segment_start[r][0]);
+        for (int r = 0; r < FAN_IN; r++) begin
+          if (slot_write[s][w] && segment_run == RUN_BITS'(r)) begin
+            first_beat[s][w][r] <= segment_start[BEAT_BITS:1];
+            last_beat[s][w][r] <= range_last_beat;
+            skip_first[s][w][r] <= segment_start[0];
+            skip_last[s][w][r] <= range_end[0];
+            nonempty[s][w][r] <= segment_count != '0;
+            single[s][w][r] <= segment_count == SEGMENT_COUNT_BITS'(1)
+                             || (segment_count == SEGMENT_COUNT_BITS'(2) && !segment_start[0]);
           end
         end
       end
@@ -339,7 +358,7 @@ module mrg_fetch_scheduler
             slot_valid[s][w] <= 1'b0;
           end
         end
-        if (segment_valid && segment_side == 1'(s)) begin
+        if (segment_valid && segment_last && segment_side == 1'(s)) begin
           write_slot[s] <= !write_slot[s];
         end
       end

@@ -6,8 +6,10 @@ module mrg_job_control
   input  logic                                           reset_n,
 
   // JOB
-  input  logic                                           job_load,
-  input  logic [FAN_IN-1:0][LENGTH_BITS-1:0]             job_length_in,     // held while a start is copied
+  input  logic                                           length_write,      // a length entry of the job copy
+  input  logic [RUN_BITS-1:0]                            length_run,
+  input  logic [LENGTH_BITS-1:0]                         length_value,
+  input  logic                                           job_load,          // after the copy's last entry
   output logic                                           job_end,
   output logic                                           read_error,
   output logic                                           search_error,
@@ -31,11 +33,13 @@ module mrg_job_control
   output logic [1:0]                                     bracket_run,
   output logic [7:0]                                     bracket_block,
 
-  // SEGMENTS, FOR ONE CYCLE EACH
+  // SEGMENTS, ONE ENTRY PER RUN, RUN 0 FIRST
   output logic                                           segment_valid,
   output logic [1:0]                                     segment_lane,
-  output logic [FAN_IN-1:0][LENGTH_BITS-1:0]             segment_start,
-  output logic [FAN_IN-1:0][SEGMENT_COUNT_BITS-1:0]      segment_count,
+  output logic [RUN_BITS-1:0]                            segment_run,
+  output logic [LENGTH_BITS-1:0]                         segment_start,
+  output logic [SEGMENT_COUNT_BITS-1:0]                  segment_count,
+  output logic                                           segment_last,      // run FAN_IN-1, closes the segment
   output logic                                           segment_straddle,
 
   // PROGRESS
@@ -56,39 +60,32 @@ module mrg_job_control
 
   // JOB START
   logic running;
+  logic [FAN_IN-1:0][LENGTH_BITS-1:0] length;
 
-  always_ff @(posedge clk) begin
-    if (job_load) begin
-      job_length <= job_length_in;
-    end
-  end
+  assign job_length = length;
 
   // ROUND COUNT
-  // The job has max(1, ceil(N / 16,384)) rounds. N is summed one run per cycle.
-  logic [RUN_BITS:0]      sum_index;
-  logic                   summing;
+  // The job has max(1, ceil(N / 16,384)) rounds. N is summed as the lengths
+  // arrive on the job copy, one run per entry.
   logic [TOTAL_BITS-1:0]  total;
   logic [3:0]             rounds;
   logic                   rounds_known;
 
   always_ff @(posedge clk) begin
+    if (length_write) begin
+      length[length_run] <= length_value;
+      total <= (length_run == '0 ? '0 : total) + TOTAL_BITS'(length_value);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       job_start <= 1'b0;
-      summing <= 1'b0;
       rounds_known <= 1'b0;
     end else begin
       job_start <= job_load;
       if (job_load) begin
-        summing <= 1'b1;
         rounds_known <= 1'b0;
-        sum_index <= '0;
-        total <= '0;
-      end else if (summing) begin
-        total <= total + TOTAL_BITS'(job_length[sum_index[RUN_BITS-1:0]*LENGTH_BITS +: LENGTH_BITS]);
-        sum_index <= sum_index + 1'b1;
-        if (sum_index == (RUN_BITS+1)'(FAN_IN - 1)) begin
-          summing <= 1'b0;
-        end
       end else if (!rounds_known) begin
         rounds_known <= 1'b1;
         rounds <= total == '0 ? 4'd1 : 4'((total + TOTAL_BITS'(ROUND_RECORDS - 1)) >> ROUND_SHIFT);
@@ -97,21 +94,15 @@ module mrg_job_control
   end
 
   // BOUNDARIES
-  // The split partition holds a boundary on its pins until it is taken, so
-  // the segment is formed from the pins in the cycle bound_ready is high.
-  // bound_ready rises for one cycle once the boundary's segment can be sent.
-  logic bound_take;
-  logic bound_allowed;
+  // The split partition holds a boundary on its pins until it is taken. The
+  // segment is sent from the pins one run per cycle, and bound_ready rises
+  // for one cycle after the last run.
+  logic                 bound_take;
+  logic                 bound_allowed;
+  logic                 walking;
+  logic [RUN_BITS-1:0]  walk_run;
 
   assign bound_take = bound_ready;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      bound_ready <= 1'b0;
-    end else begin
-      bound_ready <= !bound_ready && bound_valid && bound_allowed;
-    end
-  end
 
   // FETCH REQUESTS
   // Every request is passed on to its read port in the cycle after it is taken.
@@ -142,16 +133,45 @@ module mrg_job_control
   logic [1:0]                           descriptor_busy;
   logic [LANES-1:0][1:0]                ahead;
   logic [LANES-1:0][3:0]                emitted;
+  logic [LENGTH_BITS-1:0]               walk_corank;
+  logic [LENGTH_BITS-1:0]               walk_previous;
 
   assign bound_allowed = running && !descriptor_busy[lane[1]] && ahead[lane] != 2'(SEGMENTS_AHEAD);
+  assign walk_corank = bound_corank[16*walk_run +: LENGTH_BITS];
+  assign walk_previous = previous[walk_run];
 
-  assign segment_valid = bound_take;
-  assign segment_lane = lane;
-  assign segment_start = previous;
-  assign segment_straddle = previous_straddle;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      walking <= 1'b0;
+      bound_ready <= 1'b0;
+      segment_valid <= 1'b0;
+    end else begin
+      bound_ready <= walking && walk_run == RUN_BITS'(FAN_IN - 1);
+      segment_valid <= walking;
+      if (walking) begin
+        if (walk_run == RUN_BITS'(FAN_IN - 1)) begin
+          walking <= 1'b0;
+        end
+      end else if (!bound_ready && bound_valid && bound_allowed) begin
+        walking <= 1'b1;
+      end
+    end
+  end
 
-  for (genvar r = 0; r < FAN_IN; r++) begin : g_count
-    assign segment_count[r] = SEGMENT_COUNT_BITS'(bound_corank[16*r +: LENGTH_BITS] - previous[r]);
+  always_ff @(posedge clk) begin
+    if (!walking) begin
+      walk_run <= '0;
+    end else begin
+      walk_run <= walk_run + 1'b1;
+    end
+    if (walking) begin
+      segment_lane <= lane;
+      segment_run <= walk_run;
+      segment_start <= walk_previous;
+      segment_count <= SEGMENT_COUNT_BITS'(walk_corank - walk_previous);
+      segment_last <= walk_run == RUN_BITS'(FAN_IN - 1);
+      segment_straddle <= previous_straddle;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -161,14 +181,14 @@ module mrg_job_control
       emitted <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        if (bound_take && lane[1] == 1'(p)) begin
+        if (bound_take && segment_lane[1] == 1'(p)) begin
           descriptor_busy[p] <= 1'b1;
         end else if (descriptor_taken[p]) begin
           descriptor_busy[p] <= 1'b0;
         end
       end
       for (int k = 0; k < LANES; k++) begin
-        ahead[k] <= ahead[k] + 2'(bound_take && lane == 2'(k)) - 2'(segment_done[k]);
+        ahead[k] <= ahead[k] + 2'(bound_take && segment_lane == 2'(k)) - 2'(segment_done[k]);
         if (job_load) begin
           emitted[k] <= '0;
         end else if (segment_done[k]) begin
@@ -183,12 +203,14 @@ module mrg_job_control
       previous <= '0;
       previous_straddle <= 1'b0;
       lane <= '0;
-    end else if (bound_take) begin
-      for (int r = 0; r < FAN_IN; r++) begin
-        previous[r] <= bound_corank[16*r +: LENGTH_BITS];
+    end else begin
+      if (walking) begin
+        previous[walk_run] <= walk_corank;
       end
-      previous_straddle <= bound_straddle;
-      lane <= lane + 1'b1;
+      if (bound_take) begin
+        previous_straddle <= bound_straddle;
+        lane <= lane + 1'b1;
+      end
     end
   end
 

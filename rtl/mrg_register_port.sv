@@ -16,10 +16,10 @@ module mrg_register_port
   input  logic [31:0]                           csr_wdata,
   output logic [31:0]                           csr_rdata,
 
-  // JOB REGISTERS, HELD WHILE A START IS COPIED
-  output logic [FAN_IN-1:0][33:0]               job_base,
-  output logic [FAN_IN-1:0][33:0]               job_fence,
-  output logic [FAN_IN-1:0][LENGTH_BITS-1:0]    job_length,       // clamped, zero for unused runs
+  // JOB COPY, ONE ENTRY A CYCLE, THEN job_load
+  output logic                                  job_write,
+  output logic [4:0]                            job_entry,        // 0-7 bases, 8-15 fences, 16-23 lengths
+  output logic [33:0]                           job_value,        // lengths clamped, zero for unused runs
 
   // CORE SIDE
   output logic                                  job_load,
@@ -30,11 +30,11 @@ module mrg_register_port
 );
 
   // Hold-off between the core's job-active flag and its start or done toggle,
-  // and between leaving reset and core_ready. It must exceed two reg_clk
-  // periods (20 ns) so that the register side never sees the toggle before
-  // the flag, nor a stale core_ready after a short core reset; 32 cycles of
-  // clk give 35 ns.
-  localparam int HOLD_CYCLES = 32;
+  // and between leaving reset and core_ready. It must exceed three reg_clk
+  // periods (30 ns), in which the end of a core reset reaches the register
+  // side, and the job copy; 40 cycles of clk give 44 ns.
+  localparam int HOLD_CYCLES = 40;
+  localparam int ENTRIES = 3 * FAN_IN;
 
   localparam logic [7:0] CONTROL = 8'h00;
   localparam logic [7:0] STATUS = 8'h01;
@@ -55,7 +55,8 @@ module mrg_register_port
   logic [FAN_IN-1:0][7:0]                fence_high;
   logic                                  start_request;     // toggles once per START taken
   logic                                  done_seen;
-  logic                                  register_ready;
+  logic                                  core_settled;      // the core reset was seen released a cycle ago
+  logic                                  clear_due;         // job registers to clear once the copy has ended
   logic                                  done;
   logic                                  read_error;
   logic                                  search_error;
@@ -69,6 +70,8 @@ module mrg_register_port
   logic [5:0]                            ack_wait;
   logic [5:0]                            end_wait;
   logic [5:0]                            ready_wait;
+  logic                                  copying;
+  logic [4:0]                            copy_entry;
 
   // SYNCHRONISED COPIES
   logic                                  job_active_sync;
@@ -76,7 +79,6 @@ module mrg_register_port
   logic                                  done_toggle_sync;
   logic                                  core_ready_sync;
   logic                                  start_request_sync;
-  logic                                  register_ready_sync;
 
   mrg_sync #(.WIDTH(4)) u_to_register (
     .clk     (reg_clk),
@@ -84,10 +86,10 @@ module mrg_register_port
     .sync_out({job_active_sync, start_ack, done_toggle_sync, core_ready_sync})
   );
 
-  mrg_sync #(.WIDTH(2)) u_to_core (
+  mrg_sync #(.WIDTH(1)) u_to_core (
     .clk     (clk),
-    .async_in({start_request, register_ready}),
-    .sync_out({start_request_sync, register_ready_sync})
+    .async_in(start_request),
+    .sync_out(start_request_sync)
   );
 
   // ACCESS DECODE
@@ -113,7 +115,9 @@ module mrg_register_port
 
   always_comb begin
     read_data = '0;
-    if (run_access) begin
+    if (job_access && clear_due) begin
+      read_data = '0;
+    end else if (run_access) begin
       case (run_field)
         3'd0: read_data = {base_low[run_index], 6'b0};
         3'd1: read_data = {24'b0, base_high[run_index]};
@@ -141,29 +145,43 @@ module mrg_register_port
   end
 
   // REGISTER SIDE
-  // In reset the start toggle is cleared only from the second cycle on, once
-  // register_ready has been low for a reg_clk period, because the core
-  // follows the toggle only while it sees register_ready low. The first
-  // cycle out of reset takes no START for the same reason.
+  // The start toggle is cleared in reset only while the core is in reset as
+  // well, because the core follows it then and through its hold-off. The job
+  // registers are held while a START is being copied, so a register reset
+  // then clears them once the copy has ended, and until then they read zero.
+  logic hold_job;
+
+  assign hold_job = core_reset_seen_n && start_pending;
+
   always_ff @(posedge reg_clk) begin
     if (!reg_reset_n) begin
       csr_ack <= 1'b0;
       csr_rdata <= '0;
-      run_count <= '0;
-      base_low <= '0;
-      base_high <= '0;
-      run_length <= '0;
-      fence_low <= '0;
-      fence_high <= '0;
+      if (!hold_job) begin
+        run_count <= '0;
+        base_low <= '0;
+        base_high <= '0;
+        run_length <= '0;
+        fence_low <= '0;
+        fence_high <= '0;
+      end
+      clear_due <= hold_job;
       done <= 1'b0;
       read_error <= 1'b0;
       search_error <= 1'b0;
       error_address <= '0;
-      register_ready <= 1'b0;
-      start_request <= register_ready ? start_request : 1'b0;
+      start_request <= core_reset_seen_n ? start_request : 1'b0;
       done_seen <= done_toggle_sync;
     end else begin
-      register_ready <= 1'b1;
+      if (clear_due && !start_pending) begin
+        clear_due <= 1'b0;
+        run_count <= '0;
+        base_low <= '0;
+        base_high <= '0;
+        run_length <= '0;
+        fence_low <= '0;
+        fence_high <= '0;
+      end
 
       // job end
       // The core clears its done toggle in reset, so the toggle is followed
@@ -191,7 +209,9 @@ module mrg_register_port
         end else if (start_write) begin
           // A START waits while the core is in reset or not yet ready, so
           // that BUSY is judged on the core's state after the reset.
-          if (register_ready && core_reset_seen_n && core_ready_sync) begin
+          // core_ready_sync is trusted only a cycle after the end of the
+          // core reset is seen, since both can change at one edge.
+          if (core_settled && core_reset_seen_n && core_ready_sync) begin
             if (!busy) begin
               start_request <= !start_request;
               done <= 1'b0;
@@ -202,7 +222,7 @@ module mrg_register_port
             csr_ack <= 1'b1;
           end
         end else if (job_access) begin
-          if (!start_pending) begin
+          if (!start_pending && !clear_due) begin
             if (address == RUN_COUNT) begin
               run_count <= write_data[3:0];
             end else begin
@@ -223,34 +243,48 @@ module mrg_register_port
     end
   end
 
+  always_ff @(posedge reg_clk) begin
+    core_settled <= core_reset_seen_n;
+  end
+
   // JOB VALUES FOR THE CORE
-  logic [4:0] runs_used;
+  // The register side holds them until the copy has ended, so each entry is
+  // taken straight across.
+  logic [4:0]             runs_used;
+  logic [RUN_BITS-1:0]    copy_run;
+  logic [LENGTH_BITS-1:0] copy_length;
+  logic [33:0]            copy_value;
 
   assign runs_used = run_count > 4'(FAN_IN) ? 5'(FAN_IN) : 5'(run_count);
+  assign copy_run = copy_entry[RUN_BITS-1:0];
+  assign copy_length = 5'(copy_run) >= runs_used ? '0
+                     : run_length[copy_run] > LENGTH_BITS'(MAX_RUN_RECORDS) ? LENGTH_BITS'(MAX_RUN_RECORDS)
+                     : run_length[copy_run];
 
-  for (genvar r = 0; r < FAN_IN; r++) begin : g_run
-    assign job_base[r] = {base_high[r], base_low[r]};
-    assign job_fence[r] = {fence_high[r], fence_low[r]};
-    assign job_length[r] = 5'(r) >= runs_used ? '0
-                         : run_length[r] > LENGTH_BITS'(MAX_RUN_RECORDS) ? LENGTH_BITS'(MAX_RUN_RECORDS)
-                         : run_length[r];
+  always_comb begin
+    case (copy_entry[4:3])
+      2'd0: copy_value = {base_high[copy_run], base_low[copy_run]};
+      2'd1: copy_value = {fence_high[copy_run], fence_low[copy_run]};
+      default: copy_value = 34'(copy_length);
+    endcase
   end
 
   // CORE SIDE
-  // The last-seen start follows the request in reset and while the register
-  // side is in reset, so that neither reset makes a start.
+  // The last-seen start follows the request in reset and through the
+  // hold-off after it, so that a reset never makes a start.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       start_seen <= start_request_sync;
       done_toggle <= 1'b0;
       job_active <= 1'b0;
       core_ready <= 1'b0;
+      copying <= 1'b0;
+      job_write <= 1'b0;
       job_load <= 1'b0;
       ack_wait <= '0;
       end_wait <= '0;
       ready_wait <= 6'(HOLD_CYCLES);
     end else begin
-      job_load <= 1'b0;
       if (ready_wait != '0) begin
         ready_wait <= ready_wait - 1'b1;
       end else begin
@@ -264,13 +298,20 @@ module mrg_register_port
           start_seen <= start_request_sync;
         end
       end else if (start_request_sync != start_seen) begin
-        if (job_active || !register_ready_sync) begin
+        if (job_active || !core_ready) begin
           start_seen <= start_request_sync;
         end else begin
           job_active <= 1'b1;
-          job_load <= 1'b1;
+          copying <= 1'b1;
           ack_wait <= 6'(HOLD_CYCLES);
         end
+      end
+
+      // copy
+      job_write <= copying;
+      job_load <= job_write && job_entry == 5'(ENTRIES - 1);
+      if (copying && copy_entry == 5'(ENTRIES - 1)) begin
+        copying <= 1'b0;
       end
 
       // end
@@ -283,6 +324,14 @@ module mrg_register_port
           job_active <= 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    copy_entry <= copying ? copy_entry + 1'b1 : '0;
+    if (copying) begin
+      job_entry <= copy_entry;
+      job_value <= copy_value;
     end
   end
 

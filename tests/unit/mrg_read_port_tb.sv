@@ -8,14 +8,19 @@ module mrg_read_port_tb;
   // DEVICE UNDER TEST
   logic                                      clk = 1'b0;
   logic                                      reset_n = 1'b0;
+  logic                                      job_write = 1'b0;
+  logic [4:0]                                job_entry = '0;
+  logic [33:0]                               job_value = '0;
   logic                                      job_load = 1'b0;
   logic [FAN_IN-1:0][33:0]                   job_base;
   logic [HALF-1:0][33:0]                     job_fence;
   logic [HALF-1:0][LENGTH_BITS-1:0]          job_length;
   logic                                      segment_valid = 1'b0;
   logic                                      segment_side = 1'b0;
-  logic [FAN_IN-1:0][LENGTH_BITS-1:0]        segment_start = '0;
-  logic [FAN_IN-1:0][SEGMENT_COUNT_BITS-1:0] segment_count = '0;
+  logic [RUN_BITS-1:0]                       segment_run = '0;
+  logic [LENGTH_BITS-1:0]                    segment_start = '0;
+  logic [SEGMENT_COUNT_BITS-1:0]             segment_count = '0;
+  logic                                      segment_last = 1'b0;
   logic                                      bracket_valid = 1'b0;
   logic [1:0]                                bracket_run = '0;
   logic [7:0]                                bracket_block = '0;
@@ -52,14 +57,16 @@ module mrg_read_port_tb;
   mrg_fetch_scheduler #(.PORT(0)) u_scheduler (
     .clk          (clk),
     .reset_n      (reset_n),
+    .job_write    (job_write),
+    .job_entry    (job_entry),
+    .job_value    (job_value),
     .job_load     (job_load),
-    .job_base     (job_base),
-    .job_fence    (job_fence),
-    .job_length   (job_length),
     .segment_valid(segment_valid),
     .segment_side (segment_side),
+    .segment_run  (segment_run),
     .segment_start(segment_start),
     .segment_count(segment_count),
+    .segment_last (segment_last),
     .bracket_valid(bracket_valid),
     .bracket_run  (bracket_run),
     .bracket_block(bracket_block),
@@ -380,7 +387,23 @@ module mrg_read_port_tb;
         job_assigned[s][r] = 0;
       end
     end
+    // the job copy: bases, fences and lengths, one entry a cycle; port 0 takes runs 0-3
+    for (int entry = 0; entry < 24; entry++) begin
+      int run;
+      run = entry % 8;
+      @(posedge clk);
+      job_write <= 1'b1;
+      job_entry <= 5'(entry);
+      if (entry < 8) begin
+        job_value <= job_base[run];
+      end else if (entry < 16) begin
+        job_value <= run < HALF ? job_fence[run] : 34'h3_dead_beef;
+      end else begin
+        job_value <= run < HALF ? 34'(job_length[run]) : 34'd77;
+      end
+    end
     @(posedge clk);
+    job_write <= 1'b0;
     job_load <= 1'b1;
     @(posedge clk);
     job_load <= 1'b0;
@@ -388,10 +411,10 @@ module mrg_read_port_tb;
 
   // A segment's counts sum to at most 4,096, with some runs empty and odd edges.
   task automatic send_segment(input int side, input int limit);
-    @(posedge clk);
     for (int r = 0; r < FAN_IN; r++) begin
       int count;
       int skip;
+      @(posedge clk);
       skip = $urandom_range(3) == 0 ? $urandom_range(5) : 0;
       if (position[side][r] + skip > length[r]) begin
         skip = 0;
@@ -401,8 +424,12 @@ module mrg_read_port_tb;
       if (position[side][r] + count > length[r]) begin
         count = length[r] - position[side][r];
       end
-      segment_start[r] <= LENGTH_BITS'(position[side][r]);
-      segment_count[r] <= SEGMENT_COUNT_BITS'(count);
+      segment_valid <= 1'b1;
+      segment_side <= 1'(side);
+      segment_run <= RUN_BITS'(r);
+      segment_last <= r == FAN_IN - 1;
+      segment_start <= LENGTH_BITS'(position[side][r]);
+      segment_count <= SEGMENT_COUNT_BITS'(count);
       for (int i = 0; i < count; i++) begin
         expected[side][r].push_back(position[side][r] + i);
       end
@@ -410,10 +437,9 @@ module mrg_read_port_tb;
       job_assigned[side][r] += count;
     end
     segment_end[side].push_back(job_assigned[side]);
-    segment_valid <= 1'b1;
-    segment_side <= 1'(side);
     @(posedge clk);
     segment_valid <= 1'b0;
+    segment_last <= 1'b0;
     segments_sent[side]++;
   endtask
 
@@ -503,10 +529,14 @@ module mrg_read_port_tb;
     for (int n = 0; n < 6; n++) begin
       for (int s = 0; s < 2; s++) begin
         while (unfinished(s) >= 2) @(posedge clk);
-        @(posedge clk);
         for (int r = 0; r < FAN_IN; r++) begin
-          segment_start[r] <= LENGTH_BITS'(position[s][r]);
-          segment_count[r] <= SEGMENT_COUNT_BITS'(512);
+          @(posedge clk);
+          segment_valid <= 1'b1;
+          segment_side <= 1'(s);
+          segment_run <= RUN_BITS'(r);
+          segment_last <= r == FAN_IN - 1;
+          segment_start <= LENGTH_BITS'(position[s][r]);
+          segment_count <= SEGMENT_COUNT_BITS'(512);
           for (int i = 0; i < 512; i++) begin
             expected[s][r].push_back(position[s][r] + i);
           end
@@ -514,10 +544,9 @@ module mrg_read_port_tb;
           job_assigned[s][r] += 512;
         end
         segment_end[s].push_back(job_assigned[s]);
-        segment_valid <= 1'b1;
-        segment_side <= 1'(s);
         @(posedge clk);
         segment_valid <= 1'b0;
+        segment_last <= 1'b0;
         segments_sent[s]++;
         if (n == 1 && s == 1) begin
           start_cycle = cycle;

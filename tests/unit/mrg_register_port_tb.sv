@@ -16,6 +16,9 @@ module mrg_register_port_tb;
   logic [7:0]                         csr_addr = '0;
   logic [31:0]                        csr_wdata = '0;
   logic [31:0]                        csr_rdata;
+  logic                               job_write;
+  logic [4:0]                         job_entry;
+  logic [33:0]                        job_value;
   logic [FAN_IN-1:0][33:0]            job_base;
   logic [FAN_IN-1:0][33:0]            job_fence;
   logic [FAN_IN-1:0][LENGTH_BITS-1:0] job_length;
@@ -65,9 +68,9 @@ module mrg_register_port_tb;
     .csr_addr          (csr_addr),
     .csr_wdata         (csr_wdata),
     .csr_rdata         (csr_rdata),
-    .job_base          (job_base),
-    .job_fence         (job_fence),
-    .job_length        (job_length),
+    .job_write         (job_write),
+    .job_entry         (job_entry),
+    .job_value         (job_value),
     .job_load          (job_load),
     .job_end           (job_end),
     .core_read_error   (core_read_error),
@@ -132,6 +135,17 @@ module mrg_register_port_tb;
   endtask
 
   // CORE SIDE
+  // The job copy's entries are gathered as the core's units take them.
+  always @(posedge clk) begin
+    if (job_write) begin
+      case (job_entry[4:3])
+        2'd0: job_base[job_entry[2:0]] = job_value;
+        2'd1: job_fence[job_entry[2:0]] = job_value;
+        default: job_length[job_entry[2:0]] = job_value[LENGTH_BITS-1:0];
+      endcase
+    end
+  end
+
   // Each job_load is counted and its values kept. A job ends after a set
   // number of cycles with the given error outcome.
   int                                 loads = 0;
@@ -300,6 +314,8 @@ module mrg_register_port_tb;
       end
     join
     if (wait_cycles < 10) fail($sformatf("START acknowledged after %0d cycles, before the core left reset", wait_cycles));
+    // the job registers are copied over some tens of core cycles before the job loads
+    repeat (4) @(posedge reg_clk);
     if (loads != loads_before + 1) fail("START in core reset did not run a job");
     wait_status(32'h2, 100, "DONE after a START held in core reset");
 
@@ -343,6 +359,28 @@ module mrg_register_port_tb;
       expect_register(STATUS, 32'h0, "idle after a register port reset");
       if (loads != loads_before + 1) fail("a register port reset while idle started a job");
     end
+
+    // register port reset while a START is being copied: the job takes the values of its START, and the job
+    // registers read zero from the first access after the reset
+    loads_before = loads;
+    write_job(3);
+    job_cycles = 400;
+    fork
+      start_job();
+      begin
+        @(posedge csr_ack);
+        reg_rst_n <= 1'b0;
+      end
+    join
+    repeat (3) @(posedge reg_clk);
+    reg_rst_n <= 1'b1;
+    expect_register(run_address(2, 2), 32'h0, "job registers after a register port reset during the copy");
+    wait_status(32'h2, 100, "DONE after a register port reset during the copy");
+    if (loads != loads_before + 1) fail("a register port reset during the copy lost the job");
+    if (loaded_length[2] != LENGTH_BITS'(2003) || loaded_base[6] != {8'(3 + 6), 26'((32'hA000_0040 + 32'(3 * 256 + 6) * 32'h40) >> 6)})
+      fail("a register port reset during the copy changed the job's values");
+    write_register(run_address(2, 2), 32'd55);
+    expect_register(run_address(2, 2), 32'd55, "job register written after the copy");
 
     if (errors == 0) begin
       $display("BENCH PASS");
