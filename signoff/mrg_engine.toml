@@ -45,6 +45,13 @@ stage = "layout"
 reason = "the scan flip-flops are swapped in after the floorplan and the chains stitched after placement"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_lane0.rst_n", "u_lane1.rst_n", "u_lane2.rst_n", "u_lane3.rst_n", "u_split.rst_n"]
+modes = ["func"]
+reason = "each partition takes the raw core reset at its own pin and synchronises it inside, and the partition's own sign-off holds that pin to its synchroniser"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
@@ -63,8 +70,8 @@ reason = "single-bit levels and toggles of the START and DONE handshake between 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_register_port.core_ready", "u_register_port.register_ready"]
-reason = "each side tells the other that it has left reset, so that no access is taken while the other is in reset"
+from = ["u_register_port.core_ready"]
+reason = "the core tells the register side that it has left reset, so that no START is taken while the core is in reset"
 
 [[crossing]]
 scheme = "qualified"
