@@ -29,4 +29,18 @@ engine-07  mrg_engine  9_repair       -137.3      -683.0           -3.7       13
 engine-08  mrg_engine  9_repair       +40.6       0                -3.7       none                  n/a    202,863 (79%)     engine-08.rst
 engine-09  mrg_engine  9_repair       -410.7      -15,669.8        -3.7       16% of the die,       n/a    203,877 (85%)     engine-07.rst
                                                                               up to 860%
+engine-10  mrg_engine  9_repair       -461.5      -1,575.0         -6.8       12% of the die,       n/a    200,655 (83%)     engine-10.rst
+                                                                              up to 621%
+engine-11  mrg_engine  9_repair       +83.0       0                -7.4       3% of the die,        n/a    200,124 (83%)     engine-10.rst
+                                                                              up to 264%
+engine-12  mrg_engine  9_repair       -129.6      -221.5           -5.9       10% of the die,       n/a    201,377 (84%)     engine-10.rst
+                                                                              up to 639%
+engine-13  mrg_engine  9_repair       +70.7       0                -6.1       4% of the die,        n/a    200,279 (83%)     engine-10.rst
+                                                                              up to 298%
+engine-14  mrg_engine  9_repair       +85.6       0                -7.3       congested, not        n/a    200,025 (82%)     engine-10.rst
+                                                                              summed
+engine-15  mrg_engine  9_repair       +83.8       0                -6.3       1 gcell edge          n/a    199,972 (81%)     engine-10.rst
+engine-16  mrg_engine  9_repair       +106.4      0                -6.6       none                  n/a    200,190 (81%)     engine-10.rst
+engine-17  mrg_engine  9_repair       +78.9       0                -5.0       none                  n/a    199,933 (80%)     engine-10.rst
+engine-18  mrg_engine  9_repair       +95.6       0                -5.6       none                  n/a    200,107 (79%)     engine-10.rst
 =========  ==========  =============  ==========  ===============  =========  ====================  =====  ================  =======================
