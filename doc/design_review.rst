@@ -82,7 +82,7 @@ Testbench runs are named by their plusarg. Rows whose check comes from a later s
    * - DR-14
      - The fence beat for blocks 8 to 11 of run 0 returns an error with zero data, and the true position is 512. The zero fences put the lower bound at 705, while loading block 11 shows an upper bound of 704. The bounds cross, the search repeats for ever and the job hangs.
      - high
-     - The search ends when the bounds cross or the pass limit is reached. It then forces positions that sum to the rank and never precede the previous boundary, and SEARCH_ERROR is set.
+     - The search ends when the bounds cross, the pass limit is reached or the final check of the cut fails. It then forces positions that sum to the rank and never precede the previous boundary, and SEARCH_ERROR is set. On this case the cut check is what ends it: the sum constraint keeps the bounds from crossing.
      - `+test=errors`: SEARCH_ERROR and READ_ERROR set, exactly R segments on every stream. The same case in the split partition's search model and unit testbench.
    * - DR-15
      - A0 closed with no provision for B0, whose ECO may change only 4% of instances. At the top that is 588 changes (4% of 14,700 cells) against 1,044 read-port inputs with zero minimum input delay. In a lane it is 864 changes against about 8,190 data flops with short scan paths.

@@ -323,7 +323,9 @@ port 1 channel       24          995 to 1,019     as port 0 channel, for read po
 lane 3, MY           203         1,019 to 1,222
 ===================  ==========  ===============  ===============================================
 
-The partitions are 172 um tall. A north band of 14 um above them carries the clock trunk, the job controller, the descriptor buses and the split partition's write paths from each port channel across the neighbouring lane. A south band of 12 um below them holds the four output stages directly under their lanes, so that the record streams run straight south. The outline is therefore 1,222 x (14 + 172 + 12) = 1,222 x 198 um, a ratio of 6.2. The two plain channels stay within the 12 um limit. The port channels and the west region hold top logic and are not plain channels.
+The partitions are 172 um tall. A north band of 20.25 um above them carries the clock trunk, the job controller, the descriptor buses and the split partition's write paths from each port channel across the neighbouring lane. A south band of 12 um below them holds the four output stages directly under their lanes, so that the record streams run straight south. The outline is therefore 1,224.1 x (20.25 + 172 + 12) = 1,224.1 x 205.5 um in the flow's grid, a ratio of 6.0.
+
+The plan first gave the north band 14 um. With the top's buses narrowed as far as they go (job parameters sent one entry a cycle, segments one run a cycle, only key and sequence to the split partition), a 14 um band still left 3% of the top's routing cells over capacity, in the fetch schedulers, which fit neither their 24 um channel nor the band. Trial placements with bands of 16.2, 18.9 and 20.25 um showed 20.25 um as the smallest that routes (run record engine-10), and we took it. The strip stays at about 6:1, as the neighbours require. The two plain channels stay within the 12 um limit. The port channels and the west region hold top logic and are not plain channels.
 
 Port 0 serves lanes 0 and 1, and port 1 lanes 2 and 3, so each port's 512-bit data spans only its own pair of lanes. Lanes 1 and 3 are mirrored, so that every lane's write pins, on its east edge before mirroring, face its port channel.
 

@@ -35,7 +35,7 @@ set strip {
   lane3         mrg_lane  MY
 }
 set top_south_band 12.0             ;# output stages
-set top_north_band 14.04            ;# clock trunk, job controller, band registers
+set top_north_band 20.25            ;# clock trunk, job controller, band registers; 14.04 overflowed (run engine-10)
 
 # Hold buffers for the far lanes' ports go in these strips, inside every lane and in the top's bands
 # beside lanes 0 and 3.
@@ -91,6 +91,7 @@ set memory_clock_levels 0           ;# tree levels above the registers' leaf buf
 set hold_margin 10                  ;# ps, for the raised hold uncertainty of B0 and flat timing
 
 # ROUTING
+set routed_slew_margin 30           ;# percent, at global route; long nets past the split's memories came out 28% over
 set detail_routing_layers {M2 M6}
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
