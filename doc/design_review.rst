@@ -1,7 +1,7 @@
 Devizes-MRG design review
 =========================
 
-Before design work the plan was reviewed against the statement of work by working concrete cases through it: area and pin counts against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Every finding below was shown with a failing case, and the plan was fixed. DR-14 and DR-15 come from a second review of the plan after those fixes.
+Before design work the plan was reviewed against the statement of work by working concrete cases through it: area and pin counts against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Every finding below was shown with a failing case, and the plan was fixed. DR-14 and DR-15 come from a second review of the plan after those fixes, and DR-16 to DR-19 from a review of the changes made after the first synthesis and placement.
 
 Testbench runs are named by their plusarg. Rows whose check comes from a later stage name the run that will cover them.
 
@@ -89,3 +89,23 @@ Testbench runs are named by their plusarg. Rows whose check comes from a later s
      - high
      - Before A0 is frozen, every level is timed at B0's limits, and hold slack, stronger drivers and free sites are added in A0 until the predicted changes fit within 4%. A0's own limits stay unchanged.
      - Each level's routed A0 timed at 10 ps hold uncertainty and 120 ps data transition before freeze, with the predicted change count in its run record. The B0 ECO run's count of changed instances per level.
+   * - DR-16
+     - With the plan's 14 um north band the top's trial global route left 3% of its routing cells over capacity (worst 264%), even after the job parameters, segments and split writes were narrowed. The two fetch schedulers, about 9,900 cells each, fit neither their 24 um channel nor the band.
+     - medium
+     - North band widened to 20.25 um, the smallest of the trial heights (16.2, 18.9, 20.25 um) that routed. The die becomes 1,224.1 x 205.5 um, still about 6:1.
+     - Run engine-10 and the first routed top
+   * - DR-17
+     - The first reasons for keeping FAN_IN = 8 did not hold: the macro count follows FAN_IN, FAN_IN = 7 meets the throughput target (0.121 records per cycle needed per run against 0.135 measured) and would remove about 19,600 of the 52,000 cells over plan. FAN_IN = 6 fails it (4 x 6 x 0.135 = 3.24).
+     - medium
+     - Open. FAN_IN = 7 is the value the sizing rule gives; the port split of runs by index bit 2 must first serve an odd FAN_IN. To be done before RTL freeze.
+     - Trial synthesis at FAN_IN = 7 and the workload on seven runs (not run yet)
+   * - DR-18
+     - The plan's outline sum 20.25 + 172 + 12 gives 204.25 um, not the 205.5 um that the flow builds.
+     - low
+     - The plan gives the flow's derivation (row pitch, core margin) and the 19.35 um of the north band that lies inside the core.
+     - Floorplan check in CI
+   * - DR-19
+     - STATUS can read BUSY and DONE both 1 for a few `reg_clk` cycles after a job ends (26 of 40 clock phases in a register port bench), against the interface note, which makes them exclusive. No START was lost.
+     - low
+     - Open. The register side is to set DONE and the error bits only once its copy of the core's job-active flag has fallen.
+     - A STATUS check after every job end in the testbench (not written yet)

@@ -130,4 +130,4 @@ A job always ends. The lane boundary search is bounded, and when it cannot place
 Throughput
 ----------
 
-On eight runs of 16,384 records in which record i of run r has key 8i + r, with 400 cycles of read latency and in-order responses, the block takes in 3.4 input records per cycle or more over rounds 1 to 6. A lane emits one record per cycle while its run buffers hold data. A single run can be fetched at no more than 64 records per read round trip, so a job whose records lie in disjoint key ranges runs at about 0.157 records per cycle per lane at 400 cycles of latency.
+On eight runs of 16,384 records in which record i of run r has key 8i + r, with 400 cycles of read latency and in-order responses, the block takes in 3.4 input records per cycle or more over rounds 1 to 6. A lane emits one record per cycle while its run buffers hold data. A single run can be fetched at no more than 64 records per read round trip, so a job whose records lie in disjoint key ranges runs at about 0.14 records per cycle per lane at 400 cycles of latency, where the round trip is the read latency plus about 50 cycles inside the block.

@@ -1,7 +1,7 @@
 Devizes-MRG plan
 ================
 
-Devizes-MRG merges up to eight sorted runs of 32-byte records into one sorted run, newest version first. It runs at 900 MHz in ASAP7 at the slow corner (SS, 0.63 V, 100 C) and holds about 119,000 cells and 48 SRAM macros. The runs are read through two 512-bit AXI4 read ports, and the merged run leaves on four 256-bit record streams, one segment per stream and round. Software sets up and starts a job through a request/acknowledge register port. Everything seen at the ports and registers is specified in the interface note, which this plan does not repeat.
+Devizes-MRG merges up to eight sorted runs of 32-byte records into one sorted run, newest version first. It runs at 900 MHz in ASAP7 at the slow corner (SS, 0.63 V, 100 C) and was planned at about 119,000 cells and 48 SRAM macros, which the size section compares with the measured counts. The runs are read through two 512-bit AXI4 read ports, and the merged run leaves on four 256-bit record streams, one segment per stream and round. Software sets up and starts a job through a request/acknowledge register port. Everything seen at the ports and registers is specified in the interface note, which this plan does not repeat.
 
 We build the engine in three levels:
 
@@ -154,11 +154,9 @@ engine     4 lanes, split and top                            170,639
 
 The engine comes to 170,639 cells against the plan's 118,600, 44% over. Registers dominate: a lane holds 9,309 flip-flops, mostly 256-bit record registers (a head and a next per run, two entries per node), and the only scan flip-flop of the library has an inverted output alone, so most registers carry an inverter as well. The top's fetch schedulers keep per-run range state for sixteen run buffers, which the plan's estimate of 1,500 cells each did not allow for.
 
-We scaled the units that grow with the run count to estimate the other fan-ins: a lane comes to about 24,300 cells at FAN_IN = 7 and 20,900 at FAN_IN = 6, the split partition to about 18,700 and 16,000, and the engine to about 151,000 and 133,000. FAN_IN = 6 would come nearest the planned size. We keep FAN_IN = 8 all the same, for three reasons:
+We scaled the units that grow with the run count to estimate the other fan-ins: a lane comes to about 24,300 cells at FAN_IN = 7 and 20,900 at FAN_IN = 6, the split partition to about 18,700 and 16,000, and the engine to about 151,000 and 133,000.
 
-- The statement of work fixes 48 SRAM macros, which only FAN_IN = 8 gives (36 at FAN_IN = 6).
-- At FAN_IN = 6 a run's share of a lane is 1/6 of a record per cycle, above the 0.157 records per cycle that one 64-record buffer can fetch per read round trip, so a lane could no longer emit one record per cycle and the throughput target of 3.4 would rest on a thin margin (see Throughput and buffer depths).
-- The lower fan-in would not remove the main excess, which lies in the record registers and the top's range state rather than in the run count.
+FAN_IN = 6 comes nearest the planned size but cannot hold the throughput target. The disjoint-run testbench run measures 0.135 to 0.142 records per cycle from a single run buffer at 400 cycles of latency, since the round trip includes the block's own landing and credit return, and six runs per lane then give at most 4 x 6 x 0.135 = 3.24 records per cycle, below 3.4. At FAN_IN = 7 each run must supply 3.4 / 28 = 0.121 records per cycle, 10% under what a buffer delivers, so FAN_IN = 7 is the value that the sizing rule gives once the throughput target is held. The RTL, the testbench and the floorplans are still at FAN_IN = 8: the fetch schedulers and the split partition divide the runs between the two read ports by run index bit 2, which only an even FAN_IN serves. Moving to FAN_IN = 7 (42 macros, a seven-run workload) is open, and must be done before RTL freeze (design review, DR-17).
 
 The size limits of the sign-off configuration (1.5 times the locked planned size of each level) are met at FAN_IN = 8: lane 27,828 against 66,000, split 21,341 against 54,000 and top 37,986 against 39,000.
 
@@ -323,7 +321,7 @@ port 1 channel       24          995 to 1,019     as port 0 channel, for read po
 lane 3, MY           203         1,019 to 1,222
 ===================  ==========  ===============  ===============================================
 
-The partitions are 172 um tall. A north band of 20.25 um above them carries the clock trunk, the job controller, the descriptor buses and the split partition's write paths from each port channel across the neighbouring lane. A south band of 12 um below them holds the four output stages directly under their lanes, so that the record streams run straight south. The outline is therefore 1,224.1 x (20.25 + 172 + 12) = 1,224.1 x 205.5 um in the flow's grid, a ratio of 6.0.
+The partitions are 172 um tall. A north band of 20.25 um above them carries the clock trunk, the job controller, the descriptor buses and the split partition's write paths from each port channel across the neighbouring lane. A south band of 12 um below them holds the four output stages directly under their lanes, so that the record streams run straight south. The flow snaps the bands and the partitions to the 0.27 um row pitch (south band 12.96 um, partitions 172.08 um) and adds a core margin of 1.08 um, which gives a die of 1,224.1 x 205.5 um, a ratio of 6.0. Of the 20.25 um north band, 19.35 um lies inside the core and takes cells.
 
 The plan first gave the north band 14 um. With the top's buses narrowed as far as they go (job parameters sent one entry a cycle, segments one run a cycle, only key and sequence to the split partition), a 14 um band still left 3% of the top's routing cells over capacity, in the fetch schedulers, which fit neither their 24 um channel nor the band. Trial placements with bands of 16.2, 18.9 and 20.25 um showed 20.25 um as the smallest that routes (run record engine-10), and we took it. The strip stays at about 6:1, as the neighbours require. The two plain channels stay within the 12 um limit. The port channels and the west region hold top logic and are not plain channels.
 
@@ -460,7 +458,7 @@ A returned beat reaches a lane's buffer a few cycles after it lands, and the cre
 
 At 3.4 records per cycle each of the 32 run buffers drains 3.4 / 32 = 0.106 records per cycle. Over 408 cycles that puts 0.106 x 408 = 43 records in flight per buffer and leaves 64 - 43 = 21 resident.
 
-A lane emits one record per cycle only while its runs' buffers hold data. A single run cannot feed a lane faster than one buffer's 64 records per round trip, 64 / 408 = 0.157 records per cycle. Runs of disjoint key ranges put each lane's segment in one run, and the block then merges at about 4 x 0.157 = 0.63 records per cycle. This bound is part of the specification, and a testbench run shows it (design review, DR-8).
+A lane emits one record per cycle only while its runs' buffers hold data. A single run cannot feed a lane faster than one buffer's 64 records per round trip, 64 / 408 = 0.157 records per cycle. Runs of disjoint key ranges put each lane's segment in one run, and the block then merges at about 4 x 0.157 = 0.63 records per cycle. This bound is part of the specification, and a testbench run shows it (design review, DR-8). That run measures 0.142 records per cycle per lane at 400 cycles of latency, and 0.135 over the middle of its segments, which puts the effective round trip at about 450 to 475 cycles: the block's own landing, steering and credit return add to the read latency.
 
 FAN_IN below 8 puts the target at risk. At FAN_IN = 6 each run buffer drains 3.4 / 24 = 0.142 records per cycle, so 0.142 x 408 = 58 records are in flight and only about 6 stay resident.
 
