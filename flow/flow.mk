@@ -59,8 +59,7 @@ build/%/7_gpl.def: build/%/7_gpl.odb ;
 build/%/9_repair.def: build/%/9_repair.odb ;
 
 # ROUTING STAGES
-# The partitions go on from placement to a routed database. The top's chains join the partitions'
-# segments, so these stages are not built for it.
+# The partitions go on from placement to a routed database.
 ROUTE_STAGES := 10_stitch 11_cts 12_grt 13_drt 14_final
 partition_stage = $(PARTITIONS:%=build/%/$(1).odb)
 .NOTINTERMEDIATE: $(foreach stage,$(ROUTE_STAGES),$(call partition_stage,$(stage)))
@@ -80,7 +79,7 @@ $(call partition_stage,13_drt): build/%/13_drt.odb: build/%/12_grt.odb flow/deta
 $(call partition_stage,14_final): build/%/14_final.odb: build/%/13_drt.odb flow/final.tcl $(FLOW_SETUP)
 	$(call run_stage,$*,final,14_final)
 
-# The level's DEF is its last stage: the routed database for a partition, the placement for the top.
+# The level's DEF is its last stage, the routed database.
 define partition_layout
 build/$(1)/$(1).def: build/$(1)/14_final.odb
 	cp build/$(1)/14_final.def $$@
@@ -98,8 +97,41 @@ build/$(1)/reports/ir.rpt: build/$(1)/14_final.odb flow/power.tcl $(FLOW_SETUP)
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_layout,$(partition))))
 
-build/mrg_engine/mrg_engine.def: build/mrg_engine/9_repair.odb
-	cp build/mrg_engine/9_repair.def $@
+# TOP ROUTING STAGES
+# The top's chains run through the partitions' segments, and its clock tree feeds their clock pins.
+TOP := mrg_engine
+.NOTINTERMEDIATE: $(foreach stage,$(ROUTE_STAGES),build/$(TOP)/$(stage).odb)
+
+build/$(TOP)/10_stitch.odb: build/$(TOP)/9_repair.odb flow/top_stitch.tcl $(FLOW_SETUP)
+	$(call run_stage,$(TOP),top_stitch,10_stitch)
+
+build/$(TOP)/11_cts.odb: build/$(TOP)/10_stitch.odb flow/top_cts.tcl $(FLOW_SETUP) $(call flow_sdc,$(TOP))
+	$(call run_stage,$(TOP),top_cts,11_cts)
+
+build/$(TOP)/12_grt.odb: build/$(TOP)/11_cts.odb flow/global_route.tcl $(FLOW_SETUP)
+	$(call run_stage,$(TOP),global_route,12_grt)
+
+build/$(TOP)/13_drt.odb: build/$(TOP)/12_grt.odb flow/detail_route.tcl $(FLOW_SETUP)
+	$(call run_stage,$(TOP),detail_route,13_drt)
+
+build/$(TOP)/14_final.odb: build/$(TOP)/13_drt.odb flow/final.tcl $(FLOW_SETUP)
+	$(call run_stage,$(TOP),final,14_final)
+
+build/$(TOP)/$(TOP).def: build/$(TOP)/14_final.odb
+	cp build/$(TOP)/14_final.def $@
+
+build/$(TOP)/14_final.def build/$(TOP)/$(TOP).v build/$(TOP)/$(TOP).spef: build/$(TOP)/14_final.odb ;
+build/$(TOP)/scan_chains.txt: build/$(TOP)/10_stitch.odb ;
+
+# The partitions' own GDS are merged in.
+build/$(TOP)/$(TOP).gds: build/$(TOP)/14_final.odb flow/stream_out.py $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).gds)
+	$(KLAYOUT) -zz -r flow/stream_out.py -rd def_file=build/$(TOP)/14_final.def -rd gds_file=$@ -rd top=$(TOP) \
+	  -rd platform=$(PLATFORM_DIR) -rd blocks="$(PARTITIONS)" > build/$(TOP)/logs/gds.log 2>&1 \
+	  || (tail -5 build/$(TOP)/logs/gds.log; exit 1)
+
+build/$(TOP)/reports/ir.rpt: build/$(TOP)/14_final.odb flow/top_power.tcl $(FLOW_SETUP)
+	$(call run_stage,$(TOP),top_power,ir)
+	@grep -E "^(PASS|FAIL) ir_drop" $@
 
 # PICTURES
 build/%/reports/placed.png: build/%/9_repair.def flow/image.tcl
@@ -153,5 +185,9 @@ route-%: $$(addprefix build/$$*/$$*,.def .gds .v .spef) build/$$*/scan_chains.tx
 place: place-mrg_lane place-mrg_split place-mrg_engine
 
 route: route-mrg_lane route-mrg_split
+
+# The top, on the partitions' views as they stand.
+route-mrg_engine: $(addprefix build/mrg_engine/mrg_engine,.def .gds .v .spef) build/mrg_engine/scan_chains.txt \
+  build/mrg_engine/reports/ir.rpt build/mrg_engine/reports/routed.png ;
 
 .DEFAULT_GOAL := $(flow_default_goal)

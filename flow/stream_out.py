@@ -1,12 +1,16 @@
+import os
 import re
 import sys
 
 import pya
 
-# Given on the command line with -rd: def_file, gds_file, top, platform.
+# Given on the command line with -rd: def_file, gds_file, top, platform, and at the top the
+# partitions as blocks, whose LEF and GDS lie in build/NAME/.
 lef_dir = f"{platform}/lef"
 gds_dir = f"{platform}/gds"
+block_names = globals().get("blocks", "").split()
 cell_libraries = [f"{gds_dir}/asap7sc7p5t_28_{vt}_220121a.gds" for vt in ("R", "L", "SL")]
+block_layouts = [f"build/{name}/{name}.gds" for name in block_names]
 empty_allowed = re.compile(r"fakeram.*")
 
 # LAYER MAP
@@ -18,7 +22,8 @@ options = technology.load_layout_options
 config = options.lefdef_config
 config.lef_files = [f"{lef_dir}/asap7_tech_1x_201209.lef"] + \
     [f"{lef_dir}/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")] + \
-    [f"{lef_dir}/fakeram7_64x256.lef", f"{lef_dir}/fakeram_256x128.lef"]
+    [f"{lef_dir}/fakeram7_64x256.lef", f"{lef_dir}/fakeram_256x128.lef"] + \
+    [os.path.abspath(f"build/{name}/{name}.lef") for name in block_names]
 config.read_lef_with_def = False
 config.produce_placement_blockages = False
 config.produce_regions = False
@@ -33,7 +38,7 @@ if top_cell is None:
 # Each placed cell keeps its instance. Cells that the kit draws take their drawing from its GDS, and
 # the memories, which the kit does not draw, stay empty.
 drawn = set()
-for path in cell_libraries:
+for path in cell_libraries + block_layouts:
     library = pya.Layout()
     library.read(path)
     drawn.update(cell.name for cell in library.each_cell())
@@ -42,6 +47,13 @@ for cell in layout.each_cell():
         cell.clear()
 for path in cell_libraries:
     layout.read(path)
+
+# A partition's GDS holds the kit's cells again. Its copies replace the ones already read, so that no
+# shape is drawn twice.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in block_layouts:
+    layout.read(path, block_options)
 
 # TOP CELL ALONE
 result = pya.Layout()
