@@ -51,18 +51,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 set_propagated_clock [all_clocks]
 
 # MEMORY CLOCKS ON THE TREE
-# Each memory gets a buffer of its own, fed from the tree a level or more above its nearest leaf
-# buffer. The memory is then clocked a little ahead of the registers around it, which pays its
-# input hold and leaves its read data more time.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
+# Each memory gets a buffer of its own, fed by the net that feeds its nearest leaf buffer, so that it is
+# clocked with the registers around it. A memory farther from that leaf than the reach gets a second
+# buffer beside the leaf, which drives the long wire in place of the tree.
 proc is_tree_cell {inst} {
   return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
 }
@@ -110,6 +101,18 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc add_clock_buffer {master name input x y} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $::block "${name}_clock"]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+set dbu [$block getDbUnitsPerMicron]
 foreach memory $memories {
   lassign $memory inst clock_net
   set clock_pin [$inst findITerm clk]
@@ -125,24 +128,14 @@ foreach memory $memories {
     }
   }
   set tap [[$nearest findITerm A] getNet]
-  for {set level 0} {$level < $memory_clock_levels} {incr level} {
-    set driver [driver_of $tap]
-    if {$driver eq "NULL" || ![is_tree_cell $driver]} {
-      break
-    }
-    set tap [[$driver findITerm A] getNet]
-  }
   set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] "clock_buffer_$name"]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $tap
-  set memory_net [odb::dbNet_create $block "clock_$name"]
-  $memory_net setSigType CLOCK
-  [$buffer findITerm Y] connect $memory_net
-  $clock_pin connect $memory_net
-  puts [format "%s clocked beside %s, %.1f um away" [$inst getName] [$nearest getName] \
-    [expr {double($best) / [$block getDbUnitsPerMicron]}]]
+  if {$best > $sram_clock_reach * $dbu} {
+    lassign [pin_centre [$nearest findITerm A]] leaf_x leaf_y
+    set tap [add_clock_buffer $sram_clock_driver "clock_driver_$name" $tap $leaf_x $leaf_y]
+  }
+  $clock_pin connect [add_clock_buffer $sram_clock_buffer "clock_buffer_$name" $tap $x $y]
+  puts [format "%s clocked from beside %s, %.1f um away" [$inst getName] [$nearest getName] \
+    [expr {double($best) / $dbu}]]
 }
 detailed_placement
 

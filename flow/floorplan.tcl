@@ -132,7 +132,7 @@ switch $level {
     set channel [channel_width $south [expr {$cx1 - $cx0}] 3]
     set south_items [list [lindex $south 0] $channel [lindex $south 1] [lindex $south 2] $channel \
                           [lindex $south 3] [lindex $south 4] $channel [lindex $south 5]]
-    place_row $south_items $cx0 $cy0 $cy1 bottom
+    place_row $south_items $cx0 [expr {$cy0 + $split_south_band}] $cy1 bottom
 
     # KEEP-OUTS
     hold_strip $cx0 [expr {$cy1 - $hold_strip_width(partition)}] $cx1 $cy1

@@ -19,7 +19,7 @@ check_antennas -report_file $report_dir/12_grt_antennas.rpt
 # Repairs on the global routes' wires, then the routes of the changed nets again.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $routed_slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

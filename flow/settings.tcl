@@ -21,6 +21,10 @@ set die_size(mrg_split) {302.4 172.08}
 set lane_south_band 20.0            ;# drop stage and output registers
 set lane_north_band 20.0            ;# descriptors, write pins and credit return
 
+# Split partition: a channel under the south row carries the nets between its pin channels, with rows
+# for their repeaters. Without it they crossed the memories and missed the slew limit.
+set split_south_band 5.4
+
 # Strip of the top, west to east: region, width or partition, orientation.
 set strip {
   west_region   40.0      -
@@ -86,8 +90,10 @@ set clock_wire_layer M5             ;# the platform's clock estimate is 51 ohm/u
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_skew_limit 50             ;# ps, of the 80 allowed, to leave room for routing
-set memory_clock_buffer BUFx12f_ASAP7_75t_L
-set memory_clock_levels 0           ;# tree levels above the registers' leaf buffers
+set memory_clock_buffer BUFx12f_ASAP7_75t_L    ;# a partition clock pin at the top
+set sram_clock_buffer BUFx8_ASAP7_75t_L        ;# drives the SRAM's 25 fF clock pin
+set sram_clock_driver BUFx4_ASAP7_75t_L        ;# beside the leaf, light on the tree's net
+set sram_clock_reach 15.0           ;# um from the nearest leaf buffer, beyond which an SRAM's clock is repeated
 set hold_margin 10                  ;# ps, for the raised hold uncertainty of B0 and flat timing
 
 # ROUTING
