@@ -111,8 +111,8 @@ build/$(TOP)/11_cts.odb: build/$(TOP)/10_stitch.odb flow/top_cts.tcl $(FLOW_SETU
 build/$(TOP)/12_grt.odb: build/$(TOP)/11_cts.odb flow/global_route.tcl $(FLOW_SETUP)
 	$(call run_stage,$(TOP),global_route,12_grt)
 
-build/$(TOP)/13_drt.odb: build/$(TOP)/12_grt.odb flow/detail_route.tcl $(FLOW_SETUP)
-	$(call run_stage,$(TOP),detail_route,13_drt)
+build/$(TOP)/13_drt.odb: build/$(TOP)/12_grt.odb flow/top_detail_route.tcl $(FLOW_SETUP)
+	$(call run_stage,$(TOP),top_detail_route,13_drt)
 
 build/$(TOP)/14_final.odb: build/$(TOP)/13_drt.odb flow/final.tcl $(FLOW_SETUP)
 	$(call run_stage,$(TOP),final,14_final)

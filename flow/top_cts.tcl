@@ -126,12 +126,16 @@ foreach pin [all_registers -clock clk -clock_pins] {
 }
 
 # PARTITION CLOCKS ON THE TREE
-# Each partition's clock pin gets a buffer of its own, fed from the tree buffer nearest the pin whose
-# arrival leaves room for it. Delay buffers are then added ahead of the pin until the partition's
-# registers, at the pin's arrival plus the insertion delay, meet the mean of the registers facing it.
+# Each partition's clock pin gets a buffer of its own, fed from the tree buffer near the pin whose
+# arrival comes closest below the partition's need. The search widens until one comes within 60 ps
+# of it. Delay
+# buffers are then added ahead of the pin until the partition's registers, at the pin's arrival plus
+# the insertion delay, meet the mean of the registers facing it. They are of the tree's own kind, so
+# that the branch keeps in step with the tree from corner to corner.
 set tree [clock_tree_buffers [[$block findBTerm clk] getNet]]
 set memory_master [[ord::get_db] findMaster $memory_clock_buffer]
-set delay_cell BUFx4_ASAP7_75t_R
+set delay_cell [lindex $clock_buffers 0]
+set tap_slack 60.0
 set balance_report {}
 foreach item $partition_insts {
   lassign $item partition inst
@@ -145,18 +149,22 @@ foreach item $partition_insts {
 
   set allowance 40.0
   for {set attempt 0} {$attempt < 4} {incr attempt} {
-    set tap ""
-    set best 0
-    foreach buffer $tree {
-      set output "[$buffer getName]/Y"
-      if {[arrival $output] > $target - $allowance} {
-        continue
+    foreach radius {40 80 160 1e9} {
+      set tap ""
+      set best 0
+      foreach buffer $tree {
+        set early [expr {$target - $allowance - [arrival "[$buffer getName]/Y"]}]
+        lassign [box_centre [$buffer getBBox]] x y
+        if {$early < 0 || abs($x - $pin_x) + abs($y - $pin_y) > $radius} {
+          continue
+        }
+        if {$tap eq "" || $early < $best} {
+          set tap $buffer
+          set best $early
+        }
       }
-      lassign [box_centre [$buffer getBBox]] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$tap eq "" || $distance < $best} {
-        set tap $buffer
-        set best $distance
+      if {$tap ne "" && $best <= $tap_slack} {
+        break
       }
     }
     if {$tap eq ""} {
@@ -172,18 +180,18 @@ foreach item $partition_insts {
     $clock_pin connect $pin_net
     estimate_parasitics -placement
     set late [expr {[arrival $name/clk] - $target}]
-    if {$late <= 10.0} {
+    if {$late <= 10.0 || $attempt == 3} {
       break
     }
     # Too late: try again from an earlier point of the tree.
     $clock_pin disconnect
     odb::dbInst_destroy $feed
     odb::dbNet_destroy $pin_net
-    set allowance [expr {$allowance + $late}]
+    set allowance [expr {$allowance + min($late, 40.0)}]
   }
 
   set added 0
-  while {[arrival $name/clk] < $target - 10.0 && $added < 12} {
+  while {[arrival $name/clk] < $target - 10.0 && $added < 24} {
     set net_name [[$clock_pin getNet] getName]
     insert_buffer -net [get_nets $net_name] -buffer_cell $delay_cell \
       -buffer_name clock_delay_${name}_$added -net_name clock_delay_${name}_$added
