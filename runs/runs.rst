@@ -43,4 +43,24 @@ engine-15  mrg_engine  9_repair       +83.8       0                -6.3       1 
 engine-16  mrg_engine  9_repair       +106.4      0                -6.6       none                  n/a    200,190 (81%)     engine-10.rst
 engine-17  mrg_engine  9_repair       +78.9       0                -5.0       none                  n/a    199,933 (80%)     engine-10.rst
 engine-18  mrg_engine  9_repair       +95.6       0                -5.6       none                  n/a    200,107 (79%)     engine-10.rst
+engine-19  mrg_engine  9_repair       +69.9       0                -5.9       not recorded          n/a    199,956 (80%)     engine-20.rst
 =========  ==========  =============  ==========  ===============  =========  ====================  =====  ================  =======================
+
+Top routing runs
+================
+
+From the clock tree on, timing is with propagated clocks and both corners, setup at the slow corner
+and hold the worst of either, after the stage's own repairs. Global routing figures are on global-route
+parasitics, detailed routing figures on extracted wires. Cells are the top's own, taps, fill and the
+partitions aside.
+
+=========  =============  ============  ============  ===========  ============  ================  ===============
+Run        Stage reached  CTS setup/    Global route  Cells        Hold buffers  Global router     Record
+                          hold (ps)     setup/hold
+                                        (ps)
+=========  =============  ============  ============  ===========  ============  ================  ===============
+engine-20  12_grt         +11.9/-91.4   -81.5/-29.4   71,354       21,402        1 gcell edge      engine-20.rst
+engine-21  12_grt         +2.3/-7.1     -14.2/-25.2   64,232       14,653        2 gcell edges     engine-20.rst
+engine-22  12_grt         +9.2/-7.9     -51.7/+6.9    72,692       22,742        4 gcell edges     engine-20.rst
+engine-23  12_grt         +2.3/-9.9     -56.4/+10.3   69,390       19,388        4 gcell edges     engine-20.rst
+=========  =============  ============  ============  ===========  ============  ================  ===============
