@@ -336,6 +336,37 @@ def shifted_interleave(tag):
     return job
 
 
+def short_run_fences(tag, layout):
+    """Runs of a few spans each, with lengths a few records past a block edge, so that a fence count's lower
+    end falls within a few records of a run's upper bound while the probe precedes the boundary."""
+    builder = Builder(tag)
+    for run, spans in enumerate(layout):
+        for count, key, key_step in spans:
+            builder.span(run, count, key, key_step, sequence=1000 + run, sequence_step=0)
+    return builder.job()
+
+
+def fence_count_ends(tag):
+    return short_run_fences(tag, [[(196, 471, 13)],
+                                  [(343, 361, 1), (201, 902, 13), (214, 3802, 13), (6, 6610, 8), (263, 6773, 3)],
+                                  [(3, 1276, 13)], [(196, 1540, 5)]])
+
+
+def fence_count_ends_wide(tag):
+    return short_run_fences(tag, [[(80, 1497, 1), (179, 1858, 2)], [(77, 1984, 13), (101, 3004, 2), (81, 3486, 8)],
+                                  [(114, 368, 3), (31, 1011, 13)], [(74, 1358, 5)], [(5, 1631, 3)]])
+
+
+def empty_low_runs(tag):
+    """Runs 0 and 1 empty and run 2 wholly below run 3, so that the first fence probe precedes the boundary."""
+    builder = Builder(tag)
+    builder.span(2, 2000, 0, 1)
+    builder.span(3, 2000, 1 << 20, 1)
+    job = builder.job()
+    assert model.coranks(job, 1000) == [0, 0, 1000, 0, 0, 0, 0, 0]
+    return job
+
+
 def disjoint(tag):
     builder = Builder(tag)
     for run in range(4):
@@ -493,7 +524,8 @@ def main():
                      (21, random_merge(random.Random(21), 21, 3, 1500, 1500, 1 << 64 | 5))],
         "directed": [(30, hidden_blocks(30, "A")), (31, hidden_blocks(31, "B")), (32, hidden_blocks(32, "C")),
                      (33, many_versions(33)), (34, equal_versions(34)), (35, block_edges(35)),
-                     (36, wide_windows(36)), (37, shifted_interleave(37))],
+                     (36, wide_windows(36)), (37, shifted_interleave(37)), (38, empty_low_runs(38)),
+                     (39, fence_count_ends(39)), (100, fence_count_ends_wide(100))],
         "reorder": [(40, random_merge(random.Random(3), 40, 8, 12000, 1200, 0x0000_0001_0000_0000_0000_0000_0000_0007)),
                     (41, interleaved(41, 8, 1024).job()), (42, interleaved(42, 8, 240, scale=3).job()),
                     (43, chunked(43, 6, 320, chunk=40).job())],

@@ -41,6 +41,7 @@ module mrg_engine_tb;
 
   localparam int CSR_TIMEOUT = 5000;           // reg_clk cycles for one handshake phase
   localparam real DISJOINT_BOUND = 0.157;
+  localparam real WORKLOAD_BOUND = 3.4;        // input records per cycle over rounds 1 to 6
 
   typedef struct packed {
     logic [255:0] data;
@@ -1086,6 +1087,10 @@ module mrg_engine_tb;
     end
     $display("FIGURE input_records_per_cycle %0.3f", rate);
     $display("FIGURE cycles %0d", job_end_cycle - job_start_cycle);
+    if (rate < WORKLOAD_BOUND) begin
+      report_error($sformatf("workload: %0.3f input records per cycle over rounds 1 to 6, below the stated %0.1f", rate,
+                             WORKLOAD_BOUND));
+    end
   endtask
 
   task automatic test_random();
@@ -1100,10 +1105,12 @@ module mrg_engine_tb;
   endtask
 
   task automatic test_directed();
-    string names [8];
+    string names [11];
     names = '{"hidden blocks, set A", "hidden blocks, set B", "hidden blocks, mixed",
               "many versions over blocks and lane boundaries", "equal key and sequence on boundaries",
-              "boundaries on block edges", "windows of one key's versions", "runs interleaved from staggered starts"};
+              "boundaries on block edges", "windows of one key's versions", "runs interleaved from staggered starts",
+              "runs 0 and 1 empty after a job on every run", "fence counts at the end of short runs",
+              "fence counts at the end of short runs, second layout"};
     configure(64, 0, 1'b0, 90, 0, 90, 1'b0);
     for (int job = 0; job < 7; job++) begin
       run_job(job, names[job]);
@@ -1120,6 +1127,13 @@ module mrg_engine_tb;
     wait_job_end(names[7]);
     check_errors(names[7], 1, 0);
     check_quiet(names[7], 100);
+
+    // The job with runs 0 and 1 empty must directly follow one that used every run, so that state left by that job
+    // is exercised.
+    configure(64, 0, 1'b0, 90, 0, 90, 1'b0);
+    for (int job = 8; job < 11; job++) begin
+      run_job(job, names[job]);
+    end
   endtask
 
   task automatic test_reorder();
