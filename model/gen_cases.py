@@ -6,6 +6,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import mrg_model as model
+import split_search
 from mrg_model import Record
 
 CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -475,6 +476,16 @@ def shadowed_segment(tag):
     return job
 
 
+def many_passes(tag):
+    """Eight full runs in chunks of 50 keys. Each boundary needs a few record passes, and the job's 31 searches
+    take more than the 90 passes that one boundary is allowed."""
+    job = chunked(tag, 8, 16384, chunk=50).job()
+    runs = [[(record.key, record.sequence) for record in job.records(run)] for run in range(model.RUNS)]
+    results = split_search.run_job(runs)
+    assert sum(stats.passes for _, _, _, stats in results) > split_search.PASS_LIMIT
+    return job
+
+
 def clamped_length(tag):
     builder = Builder(tag)
     builder.span(0, 16450, 0, 2)
@@ -536,7 +547,7 @@ def main():
         "disjoint": [(60, disjoint(60))],
         "limits": [(70, one_run(70)), (71, uneven(71)), (72, few_records(72, [2, 0, 1])), (73, few_records(73, [0, 1])),
                    (74, few_records(74, [0, 0, 0, 0])), (75, no_runs(75)), (76, partial_round(76)),
-                   (77, shadowed_segment(77)), (78, block_edge_run(78))],
+                   (77, shadowed_segment(77)), (78, block_edge_run(78)), (79, many_passes(79))],
         "resets": [(80, chunked(80, 8, 1000, chunk=50).job()), (81, interleaved(81, 6, 1500, scale=3).job()),
                    (82, interleaved(82, 8, 1000).job()), (83, interleaved(83, 3, 300).job())],
         "reset_sequence": [(84, interleaved(84, 4, 200).job()), (85, interleaved(85, 3, 300, scale=7).job())],

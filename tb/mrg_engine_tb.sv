@@ -1258,11 +1258,12 @@ module mrg_engine_tb;
   endtask
 
   task automatic test_limits();
-    string names [9];
+    string names [10];
     names = '{"one run", "an empty run and unequal lengths", "three records", "one record", "runs of length zero",
-              "run count zero", "partial last round", "a whole segment shadowed", "one run cut on block edges"};
+              "run count zero", "partial last round", "a whole segment shadowed", "one run cut on block edges",
+              "more record passes in a job than one boundary may take"};
     configure(24, 0, 1'b0, 80, 0, 80, 1'b0);
-    for (int job = 0; job < 9; job++) begin
+    for (int job = 0; job < 10; job++) begin
       run_job(job, names[job]);
     end
   endtask
