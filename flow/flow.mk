@@ -133,6 +133,10 @@ build/$(TOP)/reports/ir.rpt: build/$(TOP)/14_final.odb flow/top_power.tcl $(FLOW
 	$(call run_stage,$(TOP),top_power,ir)
 	@grep -E "^(PASS|FAIL) ir_drop" $@
 
+# Sign-off feeds the grid at the same points.
+signoff/$(TOP)_feed.toml: build/$(TOP)/reports/ir.rpt
+	cp build/$(TOP)/feed.toml $@
+
 # PICTURES
 build/%/reports/placed.png: build/%/9_repair.def flow/image.tcl
 	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$(CURDIR)/$@ IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
@@ -149,7 +153,7 @@ doc/images/%_placed.png: build/%/reports/placed.png
 
 doc/images/%_routed.png: build/%/reports/routed.png
 	@mkdir -p doc/images
-	convert $< -resize 600x -colors 64 $@
+	convert $< -resize $(if $(filter mrg_engine,$*),1200,600)x -colors 64 $@
 
 # PARTITION VIEWS
 # A LEF abstract, and a timing view per corner, each corner in a session of its own so that the
@@ -188,6 +192,6 @@ route: route-mrg_lane route-mrg_split
 
 # The top, on the partitions' views as they stand.
 route-mrg_engine: $(addprefix build/mrg_engine/mrg_engine,.def .gds .v .spef) build/mrg_engine/scan_chains.txt \
-  build/mrg_engine/reports/ir.rpt build/mrg_engine/reports/routed.png ;
+  build/mrg_engine/reports/ir.rpt signoff/mrg_engine_feed.toml build/mrg_engine/reports/routed.png ;
 
 .DEFAULT_GOAL := $(flow_default_goal)
