@@ -338,8 +338,8 @@ def shifted_interleave(tag):
 
 
 def short_run_fences(tag, layout):
-    """Runs of a few spans each, with lengths a few records past a block edge, so that a fence count's lower
-    end falls within a few records of a run's upper bound while the probe precedes the boundary."""
+    """Runs of a few spans each, most of them ending a few records past a block edge, so that a fence count's
+    lower end falls a few records below a run's upper bound while the probe precedes the boundary."""
     builder = Builder(tag)
     for run, spans in enumerate(layout):
         for count, key, key_step in spans:
