@@ -62,7 +62,8 @@
       "+test=disjoint",
       "+test=limits",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_sequence"
     ]
   },
   "spec": "doc/plan.rst",

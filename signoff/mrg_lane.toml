@@ -10,6 +10,11 @@ gds = "build/mrg_lane/mrg_lane.gds"
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
+# The testbench builds the whole engine, so the split partition's fence memories need their model here too.
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
 # The partition budget: the outside takes 70% of the core period on each side.
 [[timing.port]]
 name = "*"
