@@ -1,4 +1,4 @@
-include = ["signoff/mrg_engine.limits.toml", "signoff/mrg_engine_partitions_$partitions.toml"]
+include = ["signoff/mrg_engine.limits.toml", "signoff/mrg_engine_partitions_$partitions.toml", "signoff/mrg_engine_feed.toml"]
 design = "designs/mrg_engine.json"
 
 # The partitions' views exist once their layouts are built; until then (-D partitions=unbuilt) they are black boxes.
