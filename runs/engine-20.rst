@@ -1,5 +1,5 @@
 engine-20: the top's clock tree, and the hold cost of the boundaries and read ports
-====================================================================================
+===================================================================================
 
 engine-19 placed the top again with the 20.25 um north band, on the partitions' routed views of the
 time. It came out at +69.9 ps of setup slack and -5.9 ps of hold. engine-20 to engine-23 then took that

@@ -63,4 +63,8 @@ engine-20  12_grt         +11.9/-91.4   -81.5/-29.4   71,354       21,402       
 engine-21  12_grt         +2.3/-7.1     -14.2/-25.2   64,232       14,653        2 gcell edges     engine-20.rst
 engine-22  12_grt         +9.2/-7.9     -51.7/+6.9    72,692       22,742        4 gcell edges     engine-20.rst
 engine-23  12_grt         +2.3/-9.9     -56.4/+10.3   69,390       19,388        4 gcell edges     engine-20.rst
+engine-24  14_final       as engine-23  as engine-23  69,390       19,388        35 router         engine-24.rst
+                                                                                 violations,
+                                                                                 -0.6/+7.5 ps
+                                                                                 extracted
 =========  =============  ============  ============  ===========  ============  ================  ===============
