@@ -56,7 +56,33 @@ The same points are the sign-off configuration's power sources.
 Sign-off
 --------
 
-The results are in the excerpt beside this record, and each failing item is listed as pending.
+The run was started at 20:43 in full and was still going (DRC, routing, macros, mutants, levels and the
+record check) when this record was written. Its results so far are in engine-24_signoff.txt, and each
+failing item is listed as pending.
+
+=======================================  ==========================================================
+Check                                    Result
+=======================================  ==========================================================
+lock, design, size, bench, coverage,     pass
+placement, gatesim, grid
+structure                                38 constant read-port outputs and the two rlast inputs not
+                                         listed as allowed
+equiv, rtl                               the 20 partition scan inputs, tied low by synthesis, are now
+                                         driven by the chains
+crossings                                the raw core reset seen reaching band registers
+lvs                                      642 shorts and 650 opens, mostly at the split partition's
+                                         north-edge pins
+power, ir, parasitics, slack, clocks,    not run: sign-off's extraction left net _04191_ (a split
+electrical, sdc, constrained,            pin) without connections, and its timer refuses the file
+exceptions, corners
+=======================================  ==========================================================
+
+The LVS figures have one main cause. The top was placed and routed on the split partition's views of
+19:38, and its GDS merges the split's layout of 19:54, written after the split's own floorplan changed
+and its pins moved. The top's wires then stop short of the split's north-edge pins (for example
+`u_split/job_length[4]` on M5 at 620.2, 185.0 um), and the net that the timing checks stop on ends at
+such a pin. The top must be taken again from the floorplan on frozen partition views before any of
+these figures mean more.
 
 Not checked
 -----------
