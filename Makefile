@@ -85,7 +85,7 @@ check-bad-input:
 # SIGN-OFF
 # Every level is built, then checked: the partitions first, since the top reads their runs.
 signoff:
-	$(MAKE) synth-mrg_lane synth-mrg_split synth-mrg_engine place
+	$(MAKE) synth-mrg_lane synth-mrg_split synth-mrg_engine route route-mrg_engine
 	status=0; \
 	for level in $(LEVELS); do \
 	  $(MAKE) check LEVEL=$$level || status=1; \
