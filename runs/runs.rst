@@ -1,13 +1,18 @@
-Placement runs
-==============
+Placement and partition routing runs
+====================================
 
 Every placed run of the physical flow has a row here. Timing is at the slow corner with 5% OCV derates,
 33 ps setup uncertainty and ideal clocks, on wires estimated from the placement. Hold is the worst hold
 slack over both corners before any hold repair, which waits for the clock tree. Overflow comes from a
 trial global route after repair: "none" means that no gcell edge needs more than its full capacity.
 Area is that of cells, taps and macros (at the top, the partitions too), with the utilisation of the
-core. Nothing is routed yet, so there is no DRC count. The top's figures rest on the partitions'
-placed views and the memories' typical-only views, and are estimates.
+core. The top's figures rest on the partitions' placed views and the memories' typical-only views, and
+are estimates.
+
+A routed partition's timing is sign-off's instead, on extracted wires with propagated clocks, and its
+hold is the worst after repair over both corners. Its DRC count is the router's markers, and the
+deck's own where sign-off ran (markers in rules that stock blocks break too are not counted). A run
+that stopped before sign-off gives the flow's figures at its last stage, as its record says.
 
 =========  ==========  =============  ==========  ===============  =========  ====================  =====  ================  =======================
 Run        Level       Stage reached  WNS (ps)    TNS (ps)         Hold (ps)  Overflow              DRC    Area (um2)        Record
@@ -44,6 +49,11 @@ engine-16  mrg_engine  9_repair       +106.4      0                -6.6       no
 engine-17  mrg_engine  9_repair       +78.9       0                -5.0       none                  n/a    199,933 (80%)     engine-10.rst
 engine-18  mrg_engine  9_repair       +95.6       0                -5.6       none                  n/a    200,107 (79%)     engine-10.rst
 engine-19  mrg_engine  9_repair       +69.9       0                -5.9       not recorded          n/a    199,956 (80%)     engine-20.rst
+lane-03    mrg_lane    13_drt         +64.9       0                +10.8      none                  8      18,381 (54%)      lane-03.rst
+lane-04    mrg_lane    14_final       +53.4       0                +10.7      none                  0      18,409 (54%)      lane-03.rst
+lane-05    mrg_lane    14_final       +50.2       0                +9.9       none                  0      18,425 (54%)      lane-03.rst
+split-03   mrg_split   14_final       +23.1       0                +8.4       none                  0      28,205 (55%)      split-03.rst
+split-04   mrg_split   14_final       +43.8       0                +11.6      none                  0      28,147 (55%)      split-03.rst
 =========  ==========  =============  ==========  ===============  =========  ====================  =====  ================  =======================
 
 Top routing runs
