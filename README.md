@@ -28,11 +28,11 @@ The design is **not signed off**. The specification, RTL, testbench, constraints
 | Clock skew across the hierarchy, boundary skew | 100 ps, 20 ps | not measured on a routed hierarchy | open |
 | Max transition | 160 ps data, 80 ps clock | partitions pass sign-off's electrical check; top not judged | lane-05, split-04 |
 | Hold buffers | < 10% of cell area | partitions within; top about 19,400 buffers, over half its own cells | engine-24 |
-| Static IR drop | 1% per partition, 2% top, SRAM at 2 mW | split 0.53% (sign-off); lane not judged yet; top 0.81% (flow's own check, feed at the M8 crossings) | split-04, engine-24 |
+| Static IR drop | 1% per partition, 2% top, SRAM at 2 mW | split 0.46% (sign-off); lane not judged yet; top 0.81% (flow's own check, feed at the M8 crossings) | split-04, engine-24 |
 | DRC, LVS | clean | lane and split clean; top 35 router markers, LVS 642 shorts and 650 opens at the split's moved pins | lane-05, split-04, engine-24 |
 | Mutants | 26 of 30, 14 of 20 | top 27/30 and 18/20, split 27/30 and 17/20, lane 29/30 and 19/20 | sign-off `--only mutants` |
 | Coverage | 90% lines and branches | 98.1% lines, 98.5% branches | sign-off `--only coverage` |
-| Sign-off verdict | SIGNOFF PASS at every level | lane FAIL (its bench did not build until commit 7188611), split FAIL (structure: 144 write data bits the top no longer drives), top FAIL | runs/lane-05-signoff.txt, runs/split-04-signoff.txt, runs/engine-24_signoff.txt |
+| Sign-off verdict | SIGNOFF PASS at every level | lane FAIL (its bench did not build until commit 7188611), split FAIL in split-04 on structure alone (144 write data bits that nothing reads; with their [[allow]] entry a later `--only structure` run passes, and the whole run has not been repeated), top FAIL | runs/lane-05-signoff.txt, runs/split-04-signoff.txt, runs/engine-24_signoff.txt |
 
 Closed: the specification and interface note, the review table, the reference models, the RTL at FAN_IN = 8, the testbench and its runs, mutants in CI, constraints by mode, the flow through placement at every level with timing met, and routed partitions. Open, each listed in signoff/pending or the review table: FAN_IN = 7, which the plan's sizing rule gives (design review DR-17); the size over plan; the partitions' outlines, to be recomputed at RTL freeze; the top's clock trunk, hold buffers and its re-run on frozen partition views; a reset crossing at the top, whose synchroniser bypass synthesis builds with a redundant term; STATUS showing BUSY and DONE together for a few cycles (DR-19); RTL freeze and coverage in CI; B0.
 
