@@ -47,8 +47,8 @@ Decision
 The top places without fences. The schedulers alone take 1,868 um2 each, against about 300 um2 for the
 1,500 cells of the plan, so a port channel with its share of the band holds them only at a density that
 the placer cannot reach after it buffers for timing. Fencing the other units took room from the schedulers and made their
-paths longer. The cause is the size of the fetch scheduler, reported to the lead with its paths, and
-fences are to be tried again once it fits its channel.
+paths longer. The cause is the size of the fetch scheduler, and fences are to be tried again once it
+fits its channel.
 
 Not checked
 -----------

@@ -53,8 +53,8 @@ The register port's 408-bit copy of the job registers runs to both schedulers, s
 almost the whole strip, and the schedulers' 11,000 cells each spread along the band over up to 500 um
 (port 1 from x = 500 to 1,000 um in engine-07). The band cannot carry this at any placement. It needs a
 narrower job interface (for example the job registers kept beside the job controller, with the
-schedulers given one range at a time), schedulers that fit their channels, or a taller band. All three
-are for the lead and the RTL owners, and the band's width is the plan's.
+schedulers given one range at a time), schedulers that fit their channels, or a taller band. Each of
+the three changes the RTL or the plan.
 
 Timing
 ------

@@ -86,8 +86,8 @@ engine-18  24.3          1,224.1 x 209.5    5.8    +95.6     524 edges over the 
 =========  ============  =================  =====  ========  ===========================================
 
 The smallest band that routes is 20.25 um (75 rows), which makes the outline 1,224.1 x 205.5 um, a ratio
-of 6.0. Its partitions, channels and south band are unchanged. The choice is the lead's: either that band,
-or a fetch scheduler small enough for its channel.
+of 6.0. Its partitions, channels and south band are unchanged. The other way out is a fetch scheduler
+small enough for its channel; the band was taken (design review, DR-16).
 
 Crossings
 ---------

@@ -19,7 +19,7 @@ Problems and fixes
 - Synthesis tied the test enable of all 1,129 clock gates to a tie cell, so the gated flops would get no
   clock in shift. The scan stage now traces each gate's test enable back through buffers and, where a tie
   cell drives it, moves it to `scan_en`. The cause is in synthesis, which takes the functional mode's
-  `set_case_analysis 0` on `scan_en` as a constant, and it is reported to the synthesis owner.
+  `set_case_analysis 0` on `scan_en` as a constant.
 
 Results
 -------
