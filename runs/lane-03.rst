@@ -4,7 +4,7 @@ lane-03 to lane-05: first routing of the lane
 We took the placed lane of lane-02 on through the new stages: scan stitching, clock tree with timing
 and hold repair, global route, detailed route with a repair on the routed wires, fill, GDS, views and
 the drop check. The whole flow from the netlist to the GDS takes about 1.5 minutes on 4 threads, so
-every idea was tried on the full run. Sign-off then took about 30 minutes.
+every idea was tried on the full run. Sign-off then took 30 to 50 minutes.
 
 Choices
 -------
@@ -18,7 +18,8 @@ Choices
   buffers for 9,309 sinks behind 1,129 clock gates, with 241 to 257 ps of latency at the slow corner.
 - SRAM clocks: the eight buffers come off the clock while the tree is built. Each then gets a BUFx8 of
   its own, fed by the net that feeds its nearest leaf buffer (3 to 16 um away), so that it is clocked
-  with the registers around it.
+  with the registers around it. The one 16 um away also gets a BUFx4 beside the leaf, as every SRAM
+  beyond 15 um does (split-03.rst).
 - Hold margin: 10 ps over the 5 ps uncertainty. It covers the 5 ps that B0 adds and the 4 to 6 ps that
   flat timing found worse than block timing elsewhere.
 
@@ -78,9 +79,11 @@ port register skew (ps)               11.7        11.8
 clock slew at TT (ps)                 41.6        41.0
 cell area (um2)                       5,861       5,876
 utilisation                           54.0%       54.0%
-hold buffers                                      1,681, 148 um2 (2.5%)
+hold buffers (um2)                                157 (2.7%)
 drop, flow's check                    0.44%       0.39%
-sign-off failures                     electrical  bench only
+drop, sign-off                                    0.30%
+power (mW)                                        45.0
+sign-off failures                     electrical  record
 ========================  ==========  ==========  ==========
 
 lane-03's figures are the flow's at global route. The worst setup path of lane-05 is the descriptor
@@ -94,16 +97,18 @@ input into ``desc_ready``, and the worst hold path a scan shift path at the fast
           to u_tree/g_node[3].u_node/spare_data[187]$_DFFE_PP_/SI
     port_skew/func/SS/clk 0.011785 ns (at most 0.05555); 0 of 743 port registers over
 
-Placement, routing, DRC (33,729 markers only in rules that stock blocks break), LVS, equivalence with
-synthesis and with the RTL, crossings, grid, clocks and every constraint check pass. The excerpt of
-the report is in ``lane-05-signoff.txt``.
+lane-05 was signed off twice on the same layout. The first run stopped at the bench, whose engine
+testbench needs the split partition's fence memory, which the lane's configuration did not name yet.
+Once it did, every check passed: bench, coverage, mutants, gate simulation, power and drop on the
+bench's workload, equivalence with synthesis and with the RTL, placement, routing, DRC (33,729 markers
+only in rules that stock blocks break), LVS, grid, crossings, clocks and every constraint check. Only
+``record`` failed, because the figures recorded on the first run lacked the bench's and power's four.
+We added them to ``signoff.csv`` from the second run's report, and a run of ``record`` alone passes on
+them. The excerpt of the second report is in ``lane-05-signoff.txt``.
 
 Not checked
 -----------
 
-- The bench does not build under the lane's sign-off configuration, which lacks the fakeram_256x128
-  macro that the engine bench instantiates, so bench, coverage, mutants, gate simulation, power and
-  sign-off's IR drop did not run for the lane. They are listed in the pending file. The flow's own drop
-  check, at a flat activity of 0.2 and 2 mW per SRAM, reads 0.39% against the budget of 1%.
+- A whole sign-off run with the completed record, which would be the lane's first pass.
 - The scan chains are stitched but no shift simulation has run through them.
 - Hold at B0's 10 ps uncertainty, and flat timing with the top.

@@ -1,4 +1,7 @@
 name,figure,value
+mrg_lane,bench_cycles,42664
+mrg_lane,bench_disjoint_records_per_cycle_per_lane,0.1426
+mrg_lane,bench_input_records_per_cycle,3.572
 mrg_lane,cell_area_um2,5876.12
 mrg_lane,core_area_um2,34115.5
 mrg_lane,die_area_um2,34939.1
@@ -7,6 +10,7 @@ mrg_lane,exceptions,7
 mrg_lane,hold_slack_ns,0.009894
 mrg_lane,max_delays_ns,11.111
 mrg_lane,period_ns,1.111
+mrg_lane,power_mw,45.0041
 mrg_lane,setup_slack_ns,0.050168
 mrg_lane,synth_cells,27828
 mrg_lane,timed_endpoints,66391
