@@ -20,8 +20,8 @@ Choices
   its own, fed by the net that feeds its nearest leaf buffer (3 to 16 um away), so that it is clocked
   with the registers around it. The one 16 um away also gets a BUFx4 beside the leaf, as every SRAM
   beyond 15 um does (split-03.rst).
-- Hold margin: 10 ps over the 5 ps uncertainty. It covers the 5 ps that B0 adds and the 4 to 6 ps that
-  flat timing found worse than block timing elsewhere.
+- Hold margin: 10 ps over the 5 ps uncertainty. It covers the 5 ps that B0 adds, or the 4 to 6 ps by
+  which hold inside a block can read worse in flat timing than alone.
 
 Problems and fixes
 ------------------

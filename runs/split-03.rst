@@ -34,12 +34,13 @@ We tried three fixes, each on the full run:
   took the count from 22 to 4. The four left cross a memory where no repeater fits.
 - A channel of 5.4 um under the south row, with rows for repeaters, left no data net over the limit.
 
-All three stay in the flow. The channel moved the split's SRAM clock problem into view. The outer
-memories stand up to 95 um from the nearest leaf buffer, and their clock buffers, hung on the leaf's
-input net, loaded that net to 94 ps against the clock limit of 80 ps. A BUFx12f at each SRAM was too
-heavy a load for the tree, and a BUFx4 too weak for the SRAM's 25 fF pin (85 ps). Each SRAM now gets a
-BUFx8, and one farther than 15 um from its leaf also a BUFx4 beside the leaf that drives the long
-wire. split-04 has no slew or capacitance miss in the flow's report.
+All three stay in the flow. The flow's report also had the SRAM clocks over the clock limit of 80 ps.
+The outer memories stand up to 95 um from the nearest leaf buffer, and the buffer at each SRAM's clock
+pin, fed from the leaf's input net, hung that long wire on the tree (110 ps at its input). A second
+buffer beside the leaf to drive the wire helped, but BUFx12f inputs on the tree's nets still gave them
+94 ps, and a BUFx4 at the SRAM was too weak for its 25 fF pin (85 ps). Each SRAM now gets a BUFx8, and
+one farther than 15 um from its leaf also a BUFx4 beside the leaf that drives the long wire. split-04
+has no slew or capacitance miss in the flow's report.
 
 The flow's own drop check first read 3.07% (21.5 mV) against the budget of 1%, with single gates of the
 record search at 90 uW. Activity propagated from the inputs grows without bound through the
@@ -79,13 +80,13 @@ Its worst paths:
     slack output_setup/func/SS 0.10457 ns, u_bracket_store/written[12]$_SDFFE_PP0P_/QN to scan_out[3]
     slack hold/func/FF 0.01161 ns, job_length[94] to length_q[94]$_DFF_P_/D
 
-Everything but ``structure`` passes in split-04: bench, coverage, mutants, gate simulation, equivalence,
-placement, routing, DRC (50,566 markers only in rules that stock blocks break), LVS, grid, drop,
-crossings, clocks and the constraint checks. ``structure`` finds 144 inputs that the RTL never reads: bits
-184 to 255 of ``wr0_data`` and ``wr1_data``, the type and value handle, which the search does not
-compare. They need an entry under ``[[allow]]`` with that reason, or narrower ports. split-03's mutant score of 70% rose to the bar on the
-bench of split-04, with no change to the layout's part in it. The excerpt of split-04's report is in
-``split-04-signoff.txt``.
+Everything but ``structure`` passes in split-04: bench, coverage, mutants, gate simulation,
+equivalence, placement, routing, DRC (50,566 markers only in rules that stock blocks break), LVS, grid,
+drop, crossings, clocks and the constraint checks. ``structure`` finds 144 inputs that the RTL never
+reads: bits 184 to 255 of ``wr0_data`` and ``wr1_data``, the type and value handle, which the search
+does not compare. They need an entry under ``[[allow]]`` with that reason, or narrower ports. The
+mutant score of split-03 (70% against 85%) passed in split-04, once the partitions' sign-off took the
+reset sequence run into the bench. The excerpt of split-04's report is in ``split-04-signoff.txt``.
 
 Not checked
 -----------
