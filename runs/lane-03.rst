@@ -83,7 +83,7 @@ hold buffers (um2)                                157 (2.7%)
 drop, flow's check                    0.44%       0.39%
 drop, sign-off                                    0.30%
 power (mW)                                        45.0
-sign-off failures                     electrical  record
+sign-off failures                     electrical  none
 ========================  ==========  ==========  ==========
 
 lane-03's figures are the flow's at global route. The worst setup path of lane-05 is the descriptor
@@ -97,18 +97,20 @@ input into ``desc_ready``, and the worst hold path a scan shift path at the fast
           to u_tree/g_node[3].u_node/spare_data[187]$_DFFE_PP_/SI
     port_skew/func/SS/clk 0.011785 ns (at most 0.05555); 0 of 743 port registers over
 
-lane-05 was signed off twice on the same layout. The first run stopped at the bench, whose engine
-testbench needs the split partition's fence memory, which the lane's configuration did not name yet.
-Once it did, every check passed: bench, coverage, mutants, gate simulation, power and drop on the
-bench's workload, equivalence with synthesis and with the RTL, placement, routing, DRC (33,729 markers
-only in rules that stock blocks break), LVS, grid, crossings, clocks and every constraint check. Only
-``record`` failed, because the figures recorded on the first run lacked the bench's and power's four.
-We added them to ``signoff.csv`` from the second run's report, and a run of ``record`` alone passes on
-them. The excerpt of the second report is in ``lane-05-signoff.txt``.
+lane-05 was signed off three times on the same layout. The first run stopped at the bench, whose
+engine testbench needs the split partition's fence memory, which the lane's configuration did not name
+yet. Once it did, every check passed but ``record``, because the figures recorded on the first run
+lacked the bench's and power's four. We added them to ``signoff.csv`` from that report, and the third
+run gives SIGNOFF PASS: bench, coverage, mutants, gate simulation, power and drop on the bench's
+workload, equivalence with synthesis and with the RTL, placement, routing, DRC (33,729 markers only in
+rules that stock blocks break), LVS, grid, crossings, clocks, every constraint check and the record.
+The excerpt of that report is in ``lane-05-signoff.txt``.
 
 Not checked
 -----------
 
-- A whole sign-off run with the completed record, which would be the lane's first pass.
-- The scan chains are stitched but no shift simulation has run through them.
+- No shift simulation has run through the chains. The floorplan check finds no chain on the routed
+  layout, since it follows the chains only from one SI pin to the next, while the repairs put buffers
+  and inverter pairs on them. A trace of our own through those cells found all four chains from
+  scan_in to scan_out, with 2,326 or 2,327 flops each, in the order of ``scan_chains.txt``.
 - Hold at B0's 10 ps uncertainty, and flat timing with the top.

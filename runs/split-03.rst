@@ -91,5 +91,8 @@ reset sequence run into the bench. The excerpt of split-04's report is in ``spli
 Not checked
 -----------
 
-- The scan chains are stitched but no shift simulation has run through them.
+- No shift simulation has run through the chains. The floorplan check finds no chain on the routed
+  layout, since it follows the chains only from one SI pin to the next, while the repairs put buffers
+  and inverter pairs on them. A trace of our own through those cells found all four chains from
+  scan_in to scan_out, with 900 or 901 flops each, in the order of ``scan_chains.txt``.
 - Hold at B0's 10 ps uncertainty, and flat timing with the top.
