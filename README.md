@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. The specification, RTL, testbench, constraints and the flow through placement at every level are in place; both partitions are routed and nearly pass sign-off; the top has a first routed database that does not yet pass. Figures below come from the RTL of commit 89502dd (the last RTL change) and the testbench of commit 4db014b; each names the run it comes from, and runs/ holds the records.
+The design is **not signed off**. The specification, RTL, testbench, constraints and the flow through placement at every level are in place; the lane passes sign-off and the split partition's last whole run failed only its structure check, since fixed; the top has a first routed database that does not yet pass. Figures below come from the RTL of commit 89502dd (the last RTL change) and the testbench of commit 4db014b; each names the run it comes from, and runs/ holds the records.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -32,7 +32,7 @@ The design is **not signed off**. The specification, RTL, testbench, constraints
 | DRC, LVS | clean | lane and split clean; top 35 router markers, LVS 642 shorts and 650 opens at the split's moved pins | lane-05, split-04, engine-24 |
 | Mutants | 26 of 30, 14 of 20 | top 27/30 and 18/20, split 27/30 and 17/20, lane 29/30 and 19/20 | sign-off `--only mutants` |
 | Coverage | 90% lines and branches | 98.1% lines, 98.5% branches | sign-off `--only coverage` |
-| Sign-off verdict | SIGNOFF PASS at every level | lane FAIL (its bench did not build until commit 7188611), split FAIL in split-04 on structure alone (144 write data bits that nothing reads; with their [[allow]] entry a later `--only structure` run passes, and the whole run has not been repeated), top FAIL | runs/lane-05-signoff.txt, runs/split-04-signoff.txt, runs/engine-24_signoff.txt |
+| Sign-off verdict | SIGNOFF PASS at every level | lane SIGNOFF PASS (28 checks, run lane-05 signed off again after commit 7188611), split FAIL in split-04 on structure alone (144 write data bits that nothing reads; with their [[allow]] entry a later `--only structure` run passes, and the whole run has not been repeated), top FAIL | runs/lane-05-signoff.txt, runs/split-04-signoff.txt, runs/engine-24_signoff.txt |
 
 Closed: the specification and interface note, the review table, the reference models, the RTL at FAN_IN = 8, the testbench and its runs, mutants in CI, constraints by mode, the flow through placement at every level with timing met, and routed partitions. Open, each listed in signoff/pending or the review table: FAN_IN = 7, which the plan's sizing rule gives (design review DR-17); the size over plan; the partitions' outlines, to be recomputed at RTL freeze; the top's clock trunk, hold buffers and its re-run on frozen partition views; a reset crossing at the top, whose synchroniser bypass synthesis builds with a redundant term; STATUS showing BUSY and DONE together for a few cycles (DR-19); RTL freeze and coverage in CI; B0.
 
