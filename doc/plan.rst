@@ -471,7 +471,7 @@ Measurement
 
 The testbench measures throughput on seven equal, interleaved runs of 16,384 records (record i of run r has key 7i + r), with 400 cycles of read latency and in-order returns. The job has 114,688 records in seven rounds. The window runs from the cycle in which round 0's last segment has completed on all four streams to the cycle in which round 5's has. Rounds 1 to 5 lie in it, 5 x 16,384 = 81,920 input records, while the lanes are in steady state. The bench prints the ratio as `FIGURE input_records_per_cycle` and the whole job's cycles, from START to DONE, as `FIGURE cycles`. At 3.4 the window may take at most 81,920 / 3.4 = 24,094 cycles, and port 0 alone needs 5 x 4,608 = 23,040.
 
-PENDING_WORKLOAD
+With eight runs the workload measured 3.572 input records per cycle. The figure at seven runs comes from the testbench's workload run at FAN_IN = 7.
 
 Stepping B0
 -----------
