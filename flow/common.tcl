@@ -119,6 +119,88 @@ proc snap_up {value step} {
   return [expr {round(ceil($value / $step - 1e-6) * $step * 1000) / 1000.0}]
 }
 
+# SHARED STAGE STEPS
+# An input that switches may meet buffers and flip-flops, never logic. Placement repair takes some of
+# the buffers that synthesis put in, so an input that meets logic gets a buffer that the repairs leave
+# in place.
+proc buffer_input_ports {} {
+  set block [ord::get_db_block]
+  set buffered 0
+  foreach port [get_ports -quiet * -filter "direction == input"] {
+    set name [get_full_name $port]
+    set net [[$block findBTerm $name] getNet]
+    if {$name in {clk reg_clk scan_en test_mode} || $net eq "NULL"} {
+      continue
+    }
+    set bare 0
+    foreach load [$net getITerms] {
+      if {![regexp {^(BUF|SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set buffer [insert_buffer -net [get_nets $name] -buffer_cell $::port_buffer \
+      -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    incr buffered
+  }
+  puts "Input ports given a buffer: $buffered"
+}
+
+# Scan serpentine: members {item x y} in bands of a few rows, each band walked the other way from the
+# one before, from the south band up or from the north band down.
+proc band_order {members direction} {
+  set height $::scan_band_height
+  set bands [dict create]
+  foreach member $members {
+    set band [expr {int(floor([lindex $member 2] / $height))}]
+    dict lappend bands $band $member
+  }
+  set keys [lsort -integer [dict keys $bands]]
+  if {$direction eq "down"} {
+    set keys [lreverse $keys]
+  }
+  set ordered {}
+  set eastward 1
+  foreach key $keys {
+    set band [lsort -real -index 1 [dict get $bands $key]]
+    if {!$eastward} {
+      set band [lreverse $band]
+    }
+    lappend ordered {*}$band
+    set eastward [expr {!$eastward}]
+  }
+  return $ordered
+}
+
+# Static drop on VDD from the feed points in the sources file, judged against the budget in percent.
+proc check_drop {sources supply_voltage budget} {
+  global report_dir
+  file mkdir $report_dir
+  set_pdnsim_net_voltage -net VDD -voltage $supply_voltage
+  tee -file $report_dir/ir.rpt {report_power -scene typical}
+  tee -file $report_dir/ir.rpt -append [list analyze_power_grid -net VDD -corner typical -vsrc $sources \
+    -voltage_file $report_dir/ir_VDD.csv -error_file $report_dir/ir_VDD_errors.rpt]
+
+  set worst $supply_voltage
+  set reader [open $report_dir/ir_VDD.csv]
+  gets $reader
+  while {[gets $reader line] >= 0} {
+    set fields [split $line ,]
+    set worst [expr {min($worst, [lindex $fields end])}]
+  }
+  close $reader
+  set drop_percent [expr {100.0 * ($supply_voltage - $worst) / $supply_voltage}]
+  set verdict [expr {$drop_percent <= $budget ? "PASS" : "FAIL"}]
+  tee -file $report_dir/ir.rpt -append [list puts [format "%s ir_drop: %.2f%% (%.2f mV) against %.1f%%" $verdict \
+    $drop_percent [expr {1000.0 * ($supply_voltage - $worst)}] $budget]]
+  if {$verdict eq "FAIL"} {
+    exit 1
+  }
+}
+
 # REPORTS
 # Parasitics: 0 for none, 1 or placement, global_routing, or extracted when they are already read.
 proc report_stage {stage {parasitics placement}} {

@@ -47,25 +47,4 @@ close $file
 puts "Feed points on M6: $count"
 
 # STATIC DROP
-file mkdir $report_dir
-set_pdnsim_net_voltage -net VDD -voltage $supply_voltage
-tee -file $report_dir/ir.rpt {report_power -scene typical}
-tee -file $report_dir/ir.rpt -append [list analyze_power_grid -net VDD -corner typical -vsrc $sources \
-  -voltage_file $report_dir/ir_VDD.csv -error_file $report_dir/ir_VDD_errors.rpt]
-
-# BUDGET
-set worst $supply_voltage
-set reader [open $report_dir/ir_VDD.csv]
-gets $reader
-while {[gets $reader line] >= 0} {
-  set fields [split $line ,]
-  set worst [expr {min($worst, [lindex $fields end])}]
-}
-close $reader
-set drop_percent [expr {100.0 * ($supply_voltage - $worst) / $supply_voltage}]
-set verdict [expr {$drop_percent <= $ir_drop_budget ? "PASS" : "FAIL"}]
-tee -file $report_dir/ir.rpt -append [list puts [format "%s ir_drop: %.2f%% (%.2f mV) against %.1f%%" $verdict \
-  $drop_percent [expr {1000.0 * ($supply_voltage - $worst)}] $ir_drop_budget]]
-if {$verdict eq "FAIL"} {
-  exit 1
-}
+check_drop $sources $supply_voltage $ir_drop_budget

@@ -46,33 +46,6 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 set chain_ports [lsort -real -index 1 $chain_ports]
 
-# SERPENTINE
-# Each strip is walked down its west half and up its east half in bands of a few rows, so that a chain
-# starts and ends near the north edge where its ports are.
-proc band_order {members direction} {
-  set height $::scan_band_height
-  set bands [dict create]
-  foreach member $members {
-    set band [expr {int(floor([lindex $member 2] / $height))}]
-    dict lappend bands $band $member
-  }
-  set keys [lsort -integer [dict keys $bands]]
-  if {$direction eq "down"} {
-    set keys [lreverse $keys]
-  }
-  set ordered {}
-  set eastward 1
-  foreach key $keys {
-    set band [lsort -real -index 1 [dict get $bands $key]]
-    if {!$eastward} {
-      set band [lreverse $band]
-    }
-    lappend ordered {*}$band
-    set eastward [expr {!$eastward}]
-  }
-  return $ordered
-}
-
 proc is_first_stage {inst} {
   foreach pattern $::synchroniser_first_stages {
     if {[string match $pattern [$inst getName]]} {
@@ -91,6 +64,8 @@ foreach item $chain_ports {
   incr index
   set members [lsort -real -index 1 [lrange $flops $first [expr {$end - 1}]]]
   set half [expr {[llength $members] / 2}]
+  # Each strip is walked down its west half and up its east half, so that a chain starts and ends
+  # near the north edge where its ports are.
   set order [concat [band_order [lrange $members 0 [expr {$half - 1}]] down] \
                     [band_order [lrange $members $half end] up]]
 

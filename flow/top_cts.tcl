@@ -7,29 +7,7 @@ set_routing_layers -signal $routing_layers(top) -clock $clock_routing_layers
 set_global_routing_layer_adjustment $routing_layers(top) $routing_adjustment
 
 # PORT BUFFERS
-# As in the partitions, an input that meets logic gets a buffer that the repairs leave in place.
-set buffered 0
-foreach port [get_ports -quiet * -filter "direction == input"] {
-  set name [get_full_name $port]
-  set net [[$block findBTerm $name] getNet]
-  if {$name in {clk reg_clk scan_en test_mode} || $net eq "NULL"} {
-    continue
-  }
-  set bare 0
-  foreach load [$net getITerms] {
-    if {![regexp {^(BUF|SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
-      set bare 1
-    }
-  }
-  if {!$bare} {
-    continue
-  }
-  set buffer [insert_buffer -net [get_nets $name] -buffer_cell $port_buffer \
-    -buffer_name port_buffer -net_name port_net]
-  set_dont_touch $buffer
-  incr buffered
-}
-puts "Input ports given a buffer: $buffered"
+buffer_input_ports
 
 # PARTITION CLOCK PINS
 # The partitions come off the clock while the tree is built, and are hung on it afterwards at the

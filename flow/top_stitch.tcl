@@ -152,24 +152,6 @@ for {set k $clk_chains} {$k >= 1} {incr k -1} {
 
 # CHAIN CONTENTS
 # A chain is a list of stages: a top flop, or a partition segment.
-proc serpentine {flops} {
-  set height $::scan_band_height
-  set bands [dict create]
-  foreach flop $flops {
-    dict lappend bands [expr {int(floor([lindex $flop 2] / $height))}] $flop
-  }
-  set ordered {}
-  set eastward 1
-  foreach key [lsort -integer [dict keys $bands]] {
-    set band [lsort -real -index 1 [dict get $bands $key]]
-    if {!$eastward} {
-      set band [lreverse $band]
-    }
-    lappend ordered {*}$band
-    set eastward [expr {!$eastward}]
-  }
-  return $ordered
-}
 
 # A chain must not end on a synchroniser's first stage, whose output would then reach a port.
 proc end_clear {stages} {
@@ -195,7 +177,7 @@ foreach bound $bounds {
     if {$kind eq "segment"} {
       lappend segment_stages [list segment {*}$content]
     } else {
-      foreach flop [serpentine $content] {
+      foreach flop [band_order $content up] {
         lappend flop_stages [list flop [lindex $flop 0]]
       }
     }
@@ -208,7 +190,7 @@ foreach bound $bounds {
   incr chain
 }
 set reg_stages {}
-foreach flop [serpentine $reg_flops] {
+foreach flop [band_order $reg_flops up] {
   lappend reg_stages [list flop [lindex $flop 0]]
 }
 dict set chains $reg_clk_chain [end_clear $reg_stages]
