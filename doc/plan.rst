@@ -321,7 +321,7 @@ port 1 channel       24          995 to 1,019     as port 0 channel, for read po
 lane 3, MY           203         1,019 to 1,222
 ===================  ==========  ===============  ===============================================
 
-The partitions are 172 um tall. A north band of 20.25 um above them carries the clock trunk, the job controller, the descriptor buses and the split partition's write paths from each port channel across the neighbouring lane. A south band of 12 um below them holds the four output stages directly under their lanes, so that the record streams run straight south. The flow snaps the bands and the partitions to the 0.27 um row pitch (south band 12.96 um, partitions 172.08 um) and adds a core margin of 1.08 um, which gives a die of 1,224.1 x 205.5 um, a ratio of 6.0. Of the 20.25 um north band, 19.35 um lies inside the core and takes cells.
+All partitions have one height, which follows from their area at RTL freeze (section Partition sizes). A north band of 20.25 um above them carries the clock trunk, the job controller, the descriptor buses and the split partition's write paths from each port channel across the neighbouring lane. A south band of 12 um below them holds the four output stages directly under their lanes, so that the record streams run straight south. The flow rounds the south band up to eight rows (12.96 um), adds the partitions, the north band and one row, and rounds the sum to the 0.27 um row pitch. The core lies 1.08 um inside the die on every side. At FAN_IN = 8, with partitions of 172.08 um, this gave a die of 1,224.1 x 205.5 um, a ratio of 6.0. Of the 20.25 um north band, 19.35 um lies inside the core and takes cells.
 
 The plan first gave the north band 14 um. With the top's buses narrowed as far as they go (job parameters sent one entry a cycle, segments one run a cycle, only key and sequence to the split partition), a 14 um band still left 3% of the top's routing cells over capacity, in the fetch schedulers, which fit neither their 24 um channel nor the band. Trial placements with bands of 16.2, 18.9 and 20.25 um showed 20.25 um as the smallest that routes (run record engine-10), and we took it. The strip stays at about 6:1, as the neighbours require. The two plain channels stay within the 12 um limit. The port channels and the west region hold top logic and are not plain channels.
 
@@ -330,16 +330,25 @@ Port 0 serves lanes 0 and 1, and port 1 lanes 2 and 3, so each port's 512-bit da
 Partition sizes
 ~~~~~~~~~~~~~~~
 
-Utilisation is the area of standard cells, taps and macros over the partition's core, as OpenROAD reports it. The targets are 50% in the lanes and 52% in the split partition.
+Utilisation is the area of standard cells, taps and macros over the partition's core, as OpenROAD reports it. The targets are 50% in the lanes and 52% in the split partition. The core lies 1.08 um inside the outline on every side. The widths of the outlines (203.04 um for a lane, 302.4 um for the split partition) fix the strip and the pins, so at RTL freeze we keep them and recompute the height:
 
-===============  ============  ============  ===========  ==============  ===============
-Partition        Macros (um2)  Cells (um2)   Utilisation  Core (um2)      Outline (um)
-===============  ============  ============  ===========  ==============  ===============
-lane             12,449        about 5,000   50%          34,898          203 x 172
-split            23,685        about 3,300   52%          51,894          302 x 172
-===============  ============  ============  ===========  ==============  ===============
+- core height = (macros + cells and taps) / utilisation / (width - 2 x 1.08 um)
+- outline height = core height + 2 x 1.08 um, on the flow's grid.
 
-The core follows as (macros + cells) / utilisation, for example (12,449 + 5,000) / 0.50 = 34,898 um2 for a lane, and the outlines give 34,916 um2 and 51,944 um2. The cell areas are estimates. The outline is recomputed from the measured cell area at RTL freeze.
+Every partition stands in the one row of the strip, so all take the taller of the two heights, and the other partition comes out a little below its target.
+
+The first outlines (203 x 172 and 302 x 172 um) rested on 5,000 um2 of cells in a lane and 3,300 um2 in the split partition. The routed partitions at FAN_IN = 8 hold more (run table): lane-05 has 18,425 um2 at 54%, and split-04 has 28,147 um2 at 55%. Their cells and taps take 18,425 - 12,449 = 5,976 um2 and 28,147 - 23,685 = 4,462 um2.
+
+Until the partitions are placed at FAN_IN = 7, we estimate their cells and taps by scaling those areas with the ratio of cell counts at 7 and 8 runs (section Measured sizes):
+
+=========  ============  =======================  ==========  ===========  ==========  ===============
+Partition  Macros (um2)  Cells and taps (um2)     Area (um2)  Utilisation  Core (um2)  Outline (um)
+=========  ============  =======================  ==========  ===========  ==========  ===============
+lane       10,893        5,976 x 0.873 = 5,219    16,111      50%          32,222      203.04 x 162.6
+split      20,724        4,462 x 0.876 = 3,910    24,634      52%          47,373      302.4 x 160.0
+=========  ============  =======================  ==========  ===========  ==========  ===============
+
+For a lane the core height is 32,222 / (203.04 - 2.16) = 160.4 um, and the outline 162.6 um. The lane sets the height, and the split partition at 162.6 um comes to 24,634 / (300.24 x 160.4) = 51%. The top's die then follows as in section Floorplan: 12.96 + 162.6 + 20.25 + 0.27 = 196.0 um on the row grid, a die of 1,224.1 x 196.0 um and a ratio of 6.2. These figures are estimates. The outlines of record come from the measured area of the placed partitions at FAN_IN = 7.
 
 Macro placement
 ~~~~~~~~~~~~~~~
