@@ -2,14 +2,14 @@
 module mrg_fetch_scheduler
   import mrg_pkg::*;
 #(
-  parameter int PORT = 0                   // 0: lanes 0-1 and split runs 0-3, 1: lanes 2-3 and runs 4-7
+  parameter int PORT = 0                   // 0: lanes 0-1 and split runs 0-3, 1: lanes 2-3 and runs 4 and up
 ) (
   input  logic                                           clk,
   input  logic                                           reset_n,
 
   // JOB COPY, ONE ENTRY A CYCLE, THEN job_load
   input  logic                                           job_write,
-  input  logic [4:0]                                     job_entry,         // 0-7 bases, 8-15 fences, 16-23 lengths
+  input  logic [4:0]                                     job_entry,         // 8 x field + run; fields: base, fence, length
   input  logic [33:0]                                    job_value,
   input  logic                                           job_load,
 
@@ -47,8 +47,7 @@ module mrg_fetch_scheduler
   output logic                                           idle
 );
 
-  localparam int HALF = FAN_IN / 2;
-  localparam int HALF_BITS = $clog2(HALF);
+  localparam int RUNS = port_runs(PORT);           // split runs of this port
   localparam int BEAT_BITS = LENGTH_BITS - 2;      // 64-byte beats of a run: 0 to 8,191
   localparam int TABLE_BITS = RUN_BITS + 1;        // record bases, then fence tables
   localparam int CREDIT_BITS = $clog2(BUFFER_RECORDS) + 1;
@@ -56,37 +55,37 @@ module mrg_fetch_scheduler
   // Read IDs. Each names one destination, and a destination's beats must
   // come back in order.
   //   00 s rrr : run buffer of run r in lane 2*PORT+s
-  //   01 00 qq : bracketing block of split run HALF*PORT+q
-  //   01 01 qq : fence table of split run HALF*PORT+q
+  //   01 00 qq : bracketing block of split run 4*PORT+q
+  //   01 01 qq : fence table of split run 4*PORT+q
   localparam logic [1:0] ID_LANE = 2'b00;
   localparam logic [3:0] ID_BRACKET = 4'b0100;
   localparam logic [3:0] ID_FENCE = 4'b0101;
 
   // JOB COPY
   logic [FAN_IN-1:0][33:0]               base;
-  logic [HALF-1:0][33:0]                 fence;
-  logic [HALF-1:0][LENGTH_BITS-1:0]      length;
+  logic [RUNS-1:0][33:0]                 fence;
+  logic [RUNS-1:0][LENGTH_BITS-1:0]      length;
 
   // Every port keeps all record bases, and the fences and lengths of its own
-  // half of the runs.
-  logic                 own_half;
-  logic [HALF_BITS-1:0] half_run;
+  // split runs.
+  logic       own_run;
+  logic [1:0] port_run;
 
-  assign own_half = job_entry[RUN_BITS-1] == 1'(PORT);
-  assign half_run = job_entry[HALF_BITS-1:0];
+  assign own_run = job_entry[2] == 1'(PORT);
+  assign port_run = job_entry[1:0];
 
   always_ff @(posedge clk) begin
     if (job_write) begin
       case (job_entry[4:3])
         2'd0: base[job_entry[RUN_BITS-1:0]] <= job_value;
         2'd1: begin
-          if (own_half) begin
-            fence[half_run] <= job_value;
+          if (own_run) begin
+            fence[port_run] <= job_value;
           end
         end
         default: begin
-          if (own_half) begin
-            length[half_run] <= job_value[LENGTH_BITS-1:0];
+          if (own_run) begin
+            length[port_run] <= job_value[LENGTH_BITS-1:0];
           end
         end
       endcase
@@ -95,9 +94,9 @@ module mrg_fetch_scheduler
 
   function automatic logic [33:0] table_base(input logic [TABLE_BITS-1:0] index,
                                              input logic [FAN_IN-1:0][33:0] bases,
-                                             input logic [HALF-1:0][33:0] fences);
+                                             input logic [RUNS-1:0][33:0] fences);
     if (index[TABLE_BITS-1]) begin
-      return fences[index[HALF_BITS-1:0]];
+      return fences[index[1:0]];
     end
     return bases[index[RUN_BITS-1:0]];
   endfunction
@@ -182,14 +181,14 @@ module mrg_fetch_scheduler
   logic                   land_fence;
   logic                   land_side;
   logic [RUN_BITS-1:0]    land_run;
-  logic [1:0]             land_half_run;
+  logic [1:0]             land_port_run;
 
   assign land_lane = land_id[5:4] == ID_LANE;
   assign land_bracket = land_id[5:2] == ID_BRACKET;
   assign land_fence = land_id[5:2] == ID_FENCE;
   assign land_side = land_id[3];
   assign land_run = land_id[RUN_BITS-1:0];
-  assign land_half_run = land_id[1:0];
+  assign land_port_run = land_id[1:0];
 
   // Only one run of a port is picked, and only one lands, in a cycle, so each
   // walk has one incrementer. The picked run's cursor moves on a cycle late,
@@ -372,18 +371,18 @@ module mrg_fetch_scheduler
   end
 
   // BRACKETING BLOCKS
-  logic [HALF-1:0]                  bracket_busy;        // beats left to issue
-  logic [HALF-1:0]                  bracket_landing;     // beats left to land
-  logic [HALF-1:0][7:0]             block;
-  logic [HALF-1:0][4:0]             bracket_cursor;
-  logic [HALF-1:0][4:0]             bracket_land_cursor;
-  logic [HALF-1:0][4:0]             bracket_last;
-  logic [HALF-1:0]                  bracket_land_last;   // the next beat to land is the block's last
-  logic [HALF-1:0]                  bracket_odd;         // the block ends on an even record
-  logic [HALF-1:0]                  bracket_pick;
-  logic [HALF-1:0]                  bracket_land;
+  logic [RUNS-1:0]                  bracket_busy;        // beats left to issue
+  logic [RUNS-1:0]                  bracket_landing;     // beats left to land
+  logic [RUNS-1:0][7:0]             block;
+  logic [RUNS-1:0][4:0]             bracket_cursor;
+  logic [RUNS-1:0][4:0]             bracket_land_cursor;
+  logic [RUNS-1:0][4:0]             bracket_last;
+  logic [RUNS-1:0]                  bracket_land_last;   // the next beat to land is the block's last
+  logic [RUNS-1:0]                  bracket_odd;         // the block ends on an even record
+  logic [RUNS-1:0]                  bracket_pick;
+  logic [RUNS-1:0]                  bracket_land;
 
-  for (genvar q = 0; q < HALF; q++) begin : g_bracket
+  for (genvar q = 0; q < RUNS; q++) begin : g_bracket
     logic [LENGTH_BITS:0] beyond;
     logic [6:0]           records;
     logic                 request;
@@ -394,7 +393,7 @@ module mrg_fetch_scheduler
                    : beyond[LENGTH_BITS-1:6] != '0 ? 7'd64
                    : 7'(beyond[5:0]);
     assign request = bracket_valid && bracket_run == 2'(q) && records != '0;
-    assign bracket_land[q] = land_valid && land_bracket && land_half_run == 2'(q) && bracket_landing[q];
+    assign bracket_land[q] = land_valid && land_bracket && land_port_run == 2'(q) && bracket_landing[q];
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -440,23 +439,23 @@ module mrg_fetch_scheduler
   logic                              fence_active;
   logic [1:0]                        fence_run;
   logic [6:0]                        fence_cursor;
-  logic [HALF-1:0][6:0]              fence_beats;
-  logic [HALF-1:0][8:0]              fence_count;
-  logic [HALF-1:0][6:0]              fence_land_cursor;
-  logic [HALF-1:0]                   fence_land_last;     // the next beat to land is the table's last
-  logic [HALF-1:0][3:0]              fence_tail;          // fences held by the last beat
+  logic [RUNS-1:0][6:0]              fence_beats;
+  logic [RUNS-1:0][8:0]              fence_count;
+  logic [RUNS-1:0][6:0]              fence_land_cursor;
+  logic [RUNS-1:0]                   fence_land_last;     // the next beat to land is the table's last
+  logic [RUNS-1:0][3:0]              fence_tail;          // fences held by the last beat
   logic                              fence_available;
   logic                              fence_pick;
-  logic [HALF-1:0]                   fence_land;
+  logic [RUNS-1:0]                   fence_land;
 
-  for (genvar q = 0; q < HALF; q++) begin : g_fence
+  for (genvar q = 0; q < RUNS; q++) begin : g_fence
     assign fence_beats[q] = 7'((length[q] + 15'd255) >> 8);
     assign fence_count[q] = 9'((length[q] + 15'd63) >> 6);
     assign fence_tail[q] = {fence_count[q][1:0] == 2'd0,
                             fence_count[q][1:0] == 2'd0 || fence_count[q][1:0] == 2'd3,
                             fence_count[q][1:0] != 2'd1,
                             1'b1};
-    assign fence_land[q] = land_valid && land_fence && land_half_run == 2'(q);
+    assign fence_land[q] = land_valid && land_fence && land_port_run == 2'(q);
   end
 
   assign fence_available = fence_active && fence_cursor != fence_beats[fence_run];
@@ -472,20 +471,20 @@ module mrg_fetch_scheduler
         fence_run <= '0;
         fence_cursor <= '0;
         fence_land_cursor <= '0;
-        for (int q = 0; q < HALF; q++) begin
+        for (int q = 0; q < RUNS; q++) begin
           fence_land_last[q] <= fence_beats[q] == 7'd1;
         end
       end else begin
         if (fence_pick) begin
           fence_cursor <= fence_cursor + 1'b1;
         end else if (fence_active && !fence_available) begin
-          if (fence_run == 2'(HALF - 1)) begin
+          if (fence_run == 2'(RUNS - 1)) begin
             fence_active <= 1'b0;
           end
           fence_run <= fence_run + 1'b1;
           fence_cursor <= '0;
         end
-        for (int q = 0; q < HALF; q++) begin
+        for (int q = 0; q < RUNS; q++) begin
           if (fence_land[q]) begin
             fence_land_cursor[q] <= fence_land_cursor[q] + 1'b1;
             fence_land_last[q] <= fence_land_cursor[q] + 7'd2 == fence_beats[q];
@@ -510,8 +509,9 @@ module mrg_fetch_scheduler
   logic [1:0]                        side_ready;
   logic [1:0]                        side_pick;
   logic [1:0][RUN_BITS-1:0]          side_run;
-  logic [HALF_BITS-1:0]              bracket_pointer;
-  logic [HALF_BITS-1:0]              bracket_choice;
+  logic [RUNS-1:0]                   bracket_pointer;  // runs above the last bracket grant
+  logic [RUNS-1:0]                   bracket_grant;
+  logic [1:0]                        bracket_choice;
   logic                              split_ready;
   logic                              pick_allowed;
   logic                              pick;
@@ -539,11 +539,14 @@ module mrg_fetch_scheduler
   endfunction
 
   always_comb begin
-    bracket_choice = bracket_pointer;
-    for (int i = HALF - 1; i >= 0; i--) begin
-      if (bracket_busy[HALF_BITS'(bracket_pointer + HALF_BITS'(i))]) begin
-        bracket_choice = HALF_BITS'(bracket_pointer + HALF_BITS'(i));
-      end
+    logic [RUNS-1:0] upper;
+    logic [RUNS-1:0] choice;
+    upper = bracket_busy & bracket_pointer;
+    choice = upper != '0 ? upper : bracket_busy;
+    bracket_grant = choice & (~choice + 1'b1);
+    bracket_choice = '0;
+    for (int q = 0; q < RUNS; q++) begin
+      bracket_choice |= bracket_grant[q] ? 2'(q) : 2'd0;
     end
   end
 
@@ -568,7 +571,7 @@ module mrg_fetch_scheduler
   end
 
   assign fence_pick = pick_allowed && split_ready && fence_available;
-  assign bracket_pick = (pick_allowed && split_ready && !fence_available) ? HALF'(1) << bracket_choice : '0;
+  assign bracket_pick = (pick_allowed && split_ready && !fence_available) ? bracket_grant : '0;
 
   for (genvar s = 0; s < 2; s++) begin : g_lane_pick
     for (genvar r = 0; r < FAN_IN; r++) begin : g_run
@@ -584,8 +587,8 @@ module mrg_fetch_scheduler
       pick_table = {1'b1, RUN_BITS'(fence_run)};
       pick_beat = BEAT_BITS'(fence_cursor);
     end else if (|bracket_pick) begin
-      pick_id = {ID_BRACKET, 2'(bracket_choice)};
-      pick_table = {1'b0, RUN_BITS'(HALF * PORT) + RUN_BITS'(bracket_choice)};
+      pick_id = {ID_BRACKET, bracket_choice};
+      pick_table = {1'b0, RUN_BITS'(4 * PORT) + RUN_BITS'(bracket_choice)};
       pick_beat = {block[bracket_choice], bracket_cursor[bracket_choice]};
     end else begin
       pick_id = {ID_LANE, side_pick[1], 3'(side_run[side_pick[1]])};
@@ -612,7 +615,7 @@ module mrg_fetch_scheduler
         end
       end
       if (|bracket_pick) begin
-        bracket_pointer <= bracket_choice + 1'b1;
+        bracket_pointer <= ~((bracket_grant << 1) - 1'b1);
       end
     end
   end
@@ -721,15 +724,15 @@ module mrg_fetch_scheduler
       land_table = {1'b0, land_run};
       land_beat = land_cursor[land_side][land_run];
     end else if (land_bracket) begin
-      land_mask = {2'b00, !(bracket_land_last[land_half_run] && bracket_odd[land_half_run]), 1'b1};
-      land_address = {2'b0, bracket_land_cursor[land_half_run], 1'b0};
-      land_table = {1'b0, RUN_BITS'(HALF * PORT) + RUN_BITS'(land_half_run)};
-      land_beat = {block[land_half_run], bracket_land_cursor[land_half_run]};
+      land_mask = {2'b00, !(bracket_land_last[land_port_run] && bracket_odd[land_port_run]), 1'b1};
+      land_address = {2'b0, bracket_land_cursor[land_port_run], 1'b0};
+      land_table = {1'b0, RUN_BITS'(4 * PORT) + RUN_BITS'(land_port_run)};
+      land_beat = {block[land_port_run], bracket_land_cursor[land_port_run]};
     end else if (land_fence) begin
-      land_mask = fence_land_last[land_half_run] ? fence_tail[land_half_run] : 4'b1111;
-      land_address = {fence_land_cursor[land_half_run][5:0], 2'b0};
-      land_table = {1'b1, RUN_BITS'(land_half_run)};
-      land_beat = BEAT_BITS'(fence_land_cursor[land_half_run]);
+      land_mask = fence_land_last[land_port_run] ? fence_tail[land_port_run] : 4'b1111;
+      land_address = {fence_land_cursor[land_port_run][5:0], 2'b0};
+      land_table = {1'b1, RUN_BITS'(land_port_run)};
+      land_beat = BEAT_BITS'(fence_land_cursor[land_port_run]);
     end
   end
 

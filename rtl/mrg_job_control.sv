@@ -50,7 +50,6 @@ module mrg_job_control
   input  logic [1:0][39:0]                               port_error_address
 );
 
-  localparam int HALF = FAN_IN / 2;
   localparam int TOTAL_BITS = $clog2(FAN_IN * MAX_RUN_RECORDS + 1);
   localparam int ROUND_SHIFT = $clog2(ROUND_RECORDS);
 
@@ -105,7 +104,8 @@ module mrg_job_control
   assign bound_take = bound_ready;
 
   // FETCH REQUESTS
-  // Every request is passed on to its read port in the cycle after it is taken.
+  // Every request is passed on to its read port, named by bit 2 of its run,
+  // in the cycle after it is taken.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fetch_ready <= 1'b0;
@@ -114,7 +114,7 @@ module mrg_job_control
       fetch_ready <= !fetch_ready;
       bracket_valid <= '0;
       if (fetch_valid && fetch_ready) begin
-        bracket_valid[fetch_run >= RUN_BITS'(HALF)] <= 1'b1;
+        bracket_valid[fetch_run[2]] <= 1'b1;
       end
     end
     if (fetch_valid && fetch_ready) begin

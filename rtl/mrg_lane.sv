@@ -1,4 +1,4 @@
-// Lane partition: merges its eight run ranges into one segment per round.
+// Lane partition: merges its run ranges into one segment per round.
 module mrg_lane
   import mrg_pkg::*;
 (

@@ -28,6 +28,18 @@ module mrg_merge_tree
   record_t [2*SLOTS-1:1] data;
   logic [2*SLOTS-1:1]    pop;
 
+  // First run under a heap position
+  function automatic int first_run(input int position);
+    int slot;
+    slot = position;
+    for (int level = 0; level < LEVELS; level++) begin
+      if (slot < SLOTS) begin
+        slot = 2 * slot;
+      end
+    end
+    return slot - SLOTS;
+  endfunction
+
   // LEAF SLOTS
   for (genvar r = 0; r < SLOTS; r++) begin : g_slot
     if (r < FAN_IN) begin : g_leaf
@@ -44,23 +56,44 @@ module mrg_merge_tree
   end
 
   // NODES
+  // A node with runs on its lower input alone is a wire, so those runs reach
+  // the root a level sooner, and a node with no run below it shows a
+  // permanent end marker. Neither builds a compare or a buffer.
   for (genvar n = 1; n < SLOTS; n++) begin : g_node
-    mrg_merge_node u_node (
-      .clk        (clk),
-      .reset_n    (reset_n),
-      .lower_valid(valid[2*n]),
-      .lower_end  (end_marker[2*n]),
-      .lower_data (data[2*n]),
-      .lower_pop  (pop[2*n]),
-      .upper_valid(valid[2*n+1]),
-      .upper_end  (end_marker[2*n+1]),
-      .upper_data (data[2*n+1]),
-      .upper_pop  (pop[2*n+1]),
-      .head_valid (valid[n]),
-      .head_end   (end_marker[n]),
-      .head_data  (data[n]),
-      .pop        (pop[n])
-    );
+    if (first_run(2 * n + 1) < FAN_IN) begin : g_merge
+      mrg_merge_node u_node (
+        .clk        (clk),
+        .reset_n    (reset_n),
+        .lower_valid(valid[2*n]),
+        .lower_end  (end_marker[2*n]),
+        .lower_data (data[2*n]),
+        .lower_pop  (pop[2*n]),
+        .upper_valid(valid[2*n+1]),
+        .upper_end  (end_marker[2*n+1]),
+        .upper_data (data[2*n+1]),
+        .upper_pop  (pop[2*n+1]),
+        .head_valid (valid[n]),
+        .head_end   (end_marker[n]),
+        .head_data  (data[n]),
+        .pop        (pop[n])
+      );
+    end else if (first_run(2 * n) < FAN_IN) begin : g_wire
+      logic unused_upper;
+      assign valid[n] = valid[2*n];
+      assign end_marker[n] = end_marker[2*n];
+      assign data[n] = data[2*n];
+      assign pop[2*n] = pop[n];
+      assign pop[2*n+1] = 1'b0;
+      assign unused_upper = ^{valid[2*n+1], end_marker[2*n+1], data[2*n+1]};
+    end else begin : g_empty
+      logic unused_inputs;
+      assign valid[n] = 1'b1;
+      assign end_marker[n] = 1'b1;
+      assign data[n] = '0;
+      assign pop[2*n] = 1'b0;
+      assign pop[2*n+1] = 1'b0;
+      assign unused_inputs = ^{pop[n], valid[2*n+1:2*n], end_marker[2*n+1:2*n], data[2*n], data[2*n+1]};
+    end
   end
 
   // ROOT

@@ -2,7 +2,7 @@
 package mrg_pkg;
 
   // SIZES
-  localparam int FAN_IN = 8;                    // runs, run buffers and fence and bracket memories
+  localparam int FAN_IN = 7;                    // runs, run buffers and fence and bracket memories
   localparam int RUN_BITS = $clog2(FAN_IN);
   localparam int RECORD_BITS = 256;
   localparam int KEY_BITS = 128;
@@ -15,6 +15,13 @@ package mrg_pkg;
   localparam int ROUND_RECORDS = 16384;
   localparam int LANES = 4;
   localparam int SEGMENT_COUNT_BITS = 13;       // 0 to 4,096 records of one run in one segment
+
+  // RUNS PER READ PORT
+  // Run index bit 2 names the read port and the split partition's half: runs 0-3 on port 0, the rest on
+  // port 1. A run within its port is numbered in two bits.
+  function automatic int port_runs(input int port);
+    return port == 0 ? 4 : FAN_IN - 4;
+  endfunction
 
   typedef logic [RECORD_BITS-1:0] record_t;
   typedef logic [ORDER_BITS-1:0] order_t;
@@ -29,9 +36,11 @@ package mrg_pkg;
     return key;
   endfunction
 
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [SEQ_BITS-1:0] record_sequence(input record_t record);
     return record[KEY_BITS +: SEQ_BITS];
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Ascending order value: key, then sequence descending.
   function automatic order_t record_order(input record_t record);

@@ -18,7 +18,7 @@ module mrg_register_port
 
   // JOB COPY, ONE ENTRY A CYCLE, THEN job_load
   output logic                                  job_write,
-  output logic [4:0]                            job_entry,        // 0-7 bases, 8-15 fences, 16-23 lengths
+  output logic [4:0]                            job_entry,        // 8 x field + run; fields: base, fence, length
   output logic [33:0]                           job_value,        // lengths clamped, zero for unused runs
 
   // CORE SIDE
@@ -34,7 +34,7 @@ module mrg_register_port
   // periods (30 ns), in which the end of a core reset reaches the register
   // side, and the job copy; 40 cycles of clk give 44 ns.
   localparam int HOLD_CYCLES = 40;
-  localparam int ENTRIES = 3 * FAN_IN;
+  localparam logic [4:0] LAST_ENTRY = 5'(16 + FAN_IN - 1);  // length of the last run
 
   localparam logic [7:0] CONTROL = 8'h00;
   localparam logic [7:0] STATUS = 8'h01;
@@ -309,8 +309,8 @@ module mrg_register_port
 
       // copy
       job_write <= copying;
-      job_load <= job_write && job_entry == 5'(ENTRIES - 1);
-      if (copying && copy_entry == 5'(ENTRIES - 1)) begin
+      job_load <= job_write && job_entry == LAST_ENTRY;
+      if (copying && copy_entry == LAST_ENTRY) begin
         copying <= 1'b0;
       end
 
@@ -327,8 +327,13 @@ module mrg_register_port
     end
   end
 
+  // The copy steps over the entries of runs that are not built.
+  logic [4:0] next_entry;
+
+  assign next_entry = copy_entry[2:0] == 3'(FAN_IN - 1) ? {copy_entry[4:3] + 2'd1, 3'd0} : copy_entry + 5'd1;
+
   always_ff @(posedge clk) begin
-    copy_entry <= copying ? copy_entry + 1'b1 : '0;
+    copy_entry <= copying ? next_entry : '0;
     if (copying) begin
       job_entry <= copy_entry;
       job_value <= copy_value;

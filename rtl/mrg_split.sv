@@ -20,7 +20,7 @@ module mrg_split
   input  logic [7:0]                    wr0_address,
   input  logic [RECORD_BITS-1:0]        wr0_data,
 
-  // WRITES FROM READ PORT 1 (RUNS 4-7)
+  // WRITES FROM READ PORT 1 (RUNS 4 AND UP)
   input  logic                          wr1_valid,
   input  logic                          wr1_fence,
   input  logic [1:0]                    wr1_run,

@@ -90,6 +90,7 @@ module mrg_split_bounds
   end
 
   // START VALUES, SUM CONSTRAINT AND FORCED POSITIONS, ONE RUN OF EACH HALF PER CYCLE
+  // The index walks four runs in each half, passing the runs that are not built.
   logic [1:0]                    index;
   logic [1:0]                    write_index;
   logic [1:0]                    half_write;
@@ -110,7 +111,8 @@ module mrg_split_bounds
       raised = lift + (RANK_BITS + 1)'(hi_q[t]);
       lowered = drop + (RANK_BITS + 1)'(lo_q[t]);
       reach = RANK_BITS'(prev_q[t]) + step;
-      half_write[h] = state == START_APPLY || state == BOUND_APPLY || (forcing && int'(force_run[2]) == h);
+      half_write[h] = int'(write_index) < port_runs(h)
+                      && (state == START_APPLY || state == BOUND_APPLY || (forcing && int'(force_run[2]) == h));
       lo_next[h] = lo_q[t];
       hi_next[h] = hi_q[t];
       if (forcing) begin

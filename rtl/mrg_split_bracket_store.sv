@@ -14,7 +14,7 @@ module mrg_split_bracket_store
   output logic [FAN_IN*8-1:0]           block,
   output logic [FAN_IN-1:0]             valid,
 
-  // WRITES, PORT 0 FOR RUNS 0-3 AND PORT 1 FOR RUNS 4-7
+  // WRITES, PORT 0 FOR RUNS 0-3 AND PORT 1 FOR THE REST
   input  logic [1:0]                    write_valid,
   input  logic [1:0][1:0]               write_run,
   input  logic [1:0][5:0]               write_address,
@@ -91,7 +91,12 @@ module mrg_split_bracket_store
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
       read_run_q[h] <= read_run[h];
-      read_order[h] <= memory_data[4 * h + int'(read_run_q[h])][ORDER_BITS-1:0];
+      read_order[h] <= memory_data[4 * h][ORDER_BITS-1:0];
+      for (int q = 1; q < port_runs(h); q++) begin
+        if (read_run_q[h] == 2'(q)) begin
+          read_order[h] <= memory_data[4 * h + q][ORDER_BITS-1:0];
+        end
+      end
     end
   end
 

@@ -124,6 +124,9 @@ module mrg_split_fence_search
   end
 
   // COUNTING, ONE RUN OF EACH HALF PER CYCLE
+  // The slot walks four runs in each half, and in the upper half it passes
+  // the places of runs that are not built.
+  logic [1:0]                         slot_run;
   logic [1:0]                         turn_read;
   logic [1:0][6:0]                    turn_middle;
 
@@ -134,14 +137,15 @@ module mrg_split_fence_search
       logic [LENGTH_BITS-1:0] count_high;
       logic [8:0]             below;
       t = 4 * h + int'(slot);
+      slot_run[h] = int'(slot) < port_runs(h);
       below = base[t];
       turn_middle[h] = 7'((8'(low_step[t]) + 8'(high_step[t])) >> 1);
-      turn_read[h] = state == COUNT && run_state[t] == RUN_SEARCH && low_step[t] != high_step[t];
+      turn_read[h] = state == COUNT && slot_run[h] && run_state[t] == RUN_SEARCH && low_step[t] != high_step[t];
 
       // Fences below the probe key give between 64(f-1)+1 and 64f records below it.
       count_low = (below == 9'd0) ? '0 : {below - 9'd1, 6'd1};
       count_high = ({below, 6'd0} < length_run[t]) ? {below, 6'd0} : length_run[t];
-      result_valid[h] = state == COUNT && (run_state[t] == RUN_RESULT
+      result_valid[h] = state == COUNT && slot_run[h] && (run_state[t] == RUN_RESULT
                                            || (run_state[t] == RUN_START && lo_run[t] == hi_run[t]));
       result_run[h] = slot;
       result_low[h] = lo_run[t];
@@ -175,7 +179,7 @@ module mrg_split_fence_search
         t = 4 * h + int'(slot);
         last = 9'((hi_run[t] - 15'd1) >> 6);
         final_fence = 9'((length_run[t] - 15'd1) >> 6);
-        case (run_state[t])
+        case (slot_run[h] ? run_state[t] : RUN_DONE)
           RUN_START: begin
             base[t] <= 9'(lo_run[t] >> 6);
             top[t] <= (last < final_fence) ? last + 9'd1 : final_fence;

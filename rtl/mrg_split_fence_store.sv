@@ -9,7 +9,7 @@ module mrg_split_fence_store
   input  logic [FAN_IN*LENGTH_BITS-1:0] length,
   output logic                          loaded,
 
-  // WRITES, PORT 0 FOR RUNS 0-3 AND PORT 1 FOR RUNS 4-7
+  // WRITES, PORT 0 FOR RUNS 0-3 AND PORT 1 FOR THE REST
   input  logic [1:0]                    write_valid,
   input  logic [1:0][1:0]               write_run,
   input  logic [1:0][7:0]               write_address,
@@ -56,7 +56,12 @@ module mrg_split_fence_store
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
       read_run_q[h] <= read_run[h];
-      read_key[h] <= memory_data[4 * h + int'(read_run_q[h])];
+      read_key[h] <= memory_data[4 * h];
+      for (int q = 1; q < port_runs(h); q++) begin
+        if (read_run_q[h] == 2'(q)) begin
+          read_key[h] <= memory_data[4 * h + q];
+        end
+      end
     end
   end
 

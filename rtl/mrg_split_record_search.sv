@@ -70,7 +70,7 @@ module mrg_split_record_search
   output logic                          boundary_error
 );
 
-  localparam int PASS_LIMIT = 90;       // 8 runs x 11 range cuts, the exact pass and one for key blocks
+  localparam int PASS_LIMIT = 90;       // 8 runs x 11 range cuts, the exact pass and one for key blocks, kept at 7 runs
   localparam int FRACTION_BITS = 6;
 
   typedef enum logic [4:0] {
@@ -312,7 +312,9 @@ module mrg_split_record_search
       found = first + LENGTH_BITS'(low_step[t]);
 
       // Counting turn
-      count_turn[h] = state == COUNT;
+      // The slot walks four runs in each half, and in the upper half it passes the places of runs that are
+      // not built.
+      count_turn[h] = state == COUNT && int'(part_select[h]) < port_runs(h);
       count_read[h] = count_turn[h] && ((run_state[t] == RUN_SEARCH && low_step[t] != high_step[t])
                                         || run_state[t] == RUN_EDGE_READ);
       read_issue[h] = count_read[h];
@@ -379,7 +381,7 @@ module mrg_split_record_search
 
       // Scans read one candidate record of one run per cycle
       if (state == SCAN) begin
-        read_issue[h] = scan_index < 5'd16 && !scan_index[0] && int'(scan_index[3]) == h && scan_candidate[t];
+        read_issue[h] = scan_index < 5'(2 * FAN_IN) && !scan_index[0] && int'(scan_index[3]) == h && scan_candidate[t];
         read_fence[h] = 1'b0;
         case (search_step)
           STEP_FIRST_HIGH: read_position[h] = part_first[h];
@@ -424,7 +426,7 @@ module mrg_split_record_search
         logic [6:0] size;
         t = 4 * h + int'(slot);
         size = last_offset[t] - 7'(first_offset[t]);
-        case (run_state[t])
+        case (int'(slot) < port_runs(h) ? run_state[t] : RUN_DONE)
           RUN_START: begin
             first_offset[t] <= part_first[h][5:0];
             last_offset[t] <= 7'(part_last[h] - part_start[h]);
@@ -538,7 +540,7 @@ module mrg_split_record_search
     product_lo <= choose_lo;
     product_hi <= choose_hi;
     product_run <= choose_index[2:0];
-    product_valid <= state == CHOOSE && choose_index < 4'd8;
+    product_valid <= state == CHOOSE && choose_index < 4'(FAN_IN);
     estimate <= product_lo + 15'(product >> FRACTION_BITS);
     estimate_lo <= product_lo;
     estimate_hi <= product_hi;
@@ -719,7 +721,7 @@ module mrg_split_record_search
         end
         CHOOSE: begin
           choose_index <= choose_index + 4'd1;
-          if (choose_index == 4'd10) begin
+          if (choose_index == 4'(FAN_IN + 2)) begin
             state <= LOAD;
           end
         end
@@ -762,7 +764,7 @@ module mrg_split_record_search
         end
         SCAN: begin
           scan_index <= scan_index + 5'd1;
-          if (scan_index == 5'd18) begin
+          if (scan_index == 5'(2 * FAN_IN + 2)) begin
             slot <= '0;
             if (search_step == STEP_BELOW) begin
               if (scan_found) begin
@@ -918,7 +920,7 @@ module mrg_split_record_search
             cut_missing <= 1'b0;
           end
         end
-        if (search_step == STEP_BELOW && scan_index < 5'd16 && !scan_index[0]) begin
+        if (search_step == STEP_BELOW && scan_index < 5'(2 * FAN_IN) && !scan_index[0]) begin
           if (part_lo[scan_index[3]] > part_prev[scan_index[3]] && below_missing[scan_index[3:1]]) begin
             cut_missing <= 1'b1;
           end

@@ -1,8 +1,12 @@
 // Read port testbench: one fetch scheduler and its read steering against a reordering slave and checking sinks.
-module mrg_read_port_tb;
+module mrg_read_port_tb
   import mrg_pkg::*;
+#(
+  parameter int PORT = 0
+);
 
-  localparam int HALF = FAN_IN / 2;
+  localparam int RUNS = port_runs(PORT);         // split runs of the port
+  localparam int FIRST = 4 * PORT;               // its first split run
   localparam int TIMEOUT = 400000;
 
   // DEVICE UNDER TEST
@@ -13,8 +17,8 @@ module mrg_read_port_tb;
   logic [33:0]                               job_value = '0;
   logic                                      job_load = 1'b0;
   logic [FAN_IN-1:0][33:0]                   job_base;
-  logic [HALF-1:0][33:0]                     job_fence;
-  logic [HALF-1:0][LENGTH_BITS-1:0]          job_length;
+  logic [RUNS-1:0][33:0]                     job_fence;
+  logic [RUNS-1:0][LENGTH_BITS-1:0]          job_length;
   logic                                      segment_valid = 1'b0;
   logic                                      segment_side = 1'b0;
   logic [RUN_BITS-1:0]                       segment_run = '0;
@@ -54,7 +58,7 @@ module mrg_read_port_tb;
 
   always #1 clk = ~clk;
 
-  mrg_fetch_scheduler #(.PORT(0)) u_scheduler (
+  mrg_fetch_scheduler #(.PORT(PORT)) u_scheduler (
     .clk          (clk),
     .reset_n      (reset_n),
     .job_write    (job_write),
@@ -182,6 +186,10 @@ module mrg_read_port_tb;
     end else begin
       if (arvalid && arready) begin
         request_t request;
+        if (arid[5:4] == 2'b00 ? int'(arid[2:0]) >= FAN_IN : int'(arid[1:0]) >= RUNS) begin
+          $display("ERROR: read %h for a run that is not built", arid);
+          errors++;
+        end
         request.address = araddr;
         request.id = arid;
         request.due = cycle + latency;
@@ -295,16 +303,20 @@ module mrg_read_port_tb;
   end
 
   // SPLIT SINK
-  int  fence_seen[HALF];
-  int  fence_total[HALF];
-  bit  fence_written[HALF][256];
-  int  bracket_block_of[HALF];
-  int  bracket_expect[HALF];
-  int  bracket_got[HALF];
-  bit  bracket_open[HALF];
+  // Fences are kept per split run of the port, and bracketing blocks hold the records of run FIRST + q.
+  int  fence_seen[RUNS];
+  int  fence_total[RUNS];
+  bit  fence_written[RUNS][256];
+  int  bracket_block_of[RUNS];
+  int  bracket_expect[RUNS];
+  int  bracket_got[RUNS];
+  bit  bracket_open[RUNS];
 
   always @(posedge clk) begin
-    if (reset_n && split_wr_valid) begin
+    if (reset_n && split_wr_valid && int'(split_wr_run) >= RUNS) begin
+      $display("ERROR: split write to run %0d of the port, which is not built", split_wr_run);
+      errors++;
+    end else if (reset_n && split_wr_valid) begin
       int run;
       run = int'(split_wr_run);
       if (split_wr_fence) begin
@@ -323,7 +335,7 @@ module mrg_read_port_tb;
         if (!bracket_open[run] || int'(split_wr_address) != bracket_got[run]) begin
           $display("ERROR: bracket record %0d of run %0d not expected", split_wr_address, run);
           errors++;
-        end else if (split_wr_data != record_data(run, 64 * bracket_block_of[run] + bracket_got[run])) begin
+        end else if (split_wr_data != record_data(FIRST + run, 64 * bracket_block_of[run] + bracket_got[run])) begin
           $display("ERROR: bracket record %0d of run %0d has the wrong data", split_wr_address, run);
           errors++;
         end
@@ -366,10 +378,12 @@ module mrg_read_port_tb;
     end
     length[1] = 0;
     length[2] = MAX_RUN_RECORDS;
-    for (int q = 0; q < HALF; q++) begin
+    length[FIRST + 1] = 0;
+    length[FIRST + 2] = MAX_RUN_RECORDS;
+    for (int q = 0; q < RUNS; q++) begin
       job_fence[q] = 34'((40'h20_0000_0000 + 40'(q) * 40'h10_0000) >> 6);
-      job_length[q] = LENGTH_BITS'(length[q]);
-      fence_total[q] = (length[q] + 63) / 64;
+      job_length[q] = LENGTH_BITS'(length[FIRST + q]);
+      fence_total[q] = (length[FIRST + q] + 63) / 64;
       fence_seen[q] = 0;
       for (int b = 0; b < 256; b++) begin
         fence_written[q][b] = 1'b0;
@@ -387,19 +401,20 @@ module mrg_read_port_tb;
         job_assigned[s][r] = 0;
       end
     end
-    // the job copy: bases, fences and lengths, one entry a cycle; port 0 takes runs 0-3
-    for (int entry = 0; entry < 24; entry++) begin
-      int run;
-      run = entry % 8;
-      @(posedge clk);
-      job_write <= 1'b1;
-      job_entry <= 5'(entry);
-      if (entry < 8) begin
-        job_value <= job_base[run];
-      end else if (entry < 16) begin
-        job_value <= run < HALF ? job_fence[run] : 34'h3_dead_beef;
-      end else begin
-        job_value <= run < HALF ? 34'(job_length[run]) : 34'd77;
+    // the job copy: bases, fences and lengths of the built runs, one entry a cycle at 8 x field + run; the
+    // port takes the fences and lengths of its own runs
+    for (int field = 0; field < 3; field++) begin
+      for (int run = 0; run < FAN_IN; run++) begin
+        @(posedge clk);
+        job_write <= 1'b1;
+        job_entry <= 5'(8 * field + run);
+        if (field == 0) begin
+          job_value <= job_base[run];
+        end else if (field == 1) begin
+          job_value <= run / 4 == PORT ? job_fence[run % 4] : 34'h3_dead_beef;
+        end else begin
+          job_value <= run / 4 == PORT ? 34'(job_length[run % 4]) : 34'd77;
+        end
       end
     end
     @(posedge clk);
@@ -452,11 +467,20 @@ module mrg_read_port_tb;
     return total;
   endfunction
 
+  function automatic bit brackets_open();
+    bit open;
+    open = 1'b0;
+    for (int q = 0; q < RUNS; q++) begin
+      open |= bracket_open[q];
+    end
+    return open;
+  endfunction
+
   task automatic wait_idle();
     int waited;
     waited = 0;
     while (waited < TIMEOUT && !(pending(0) == 0 && pending(1) == 0 && scheduler_idle && steering_idle
-           && !bracket_open[0] && !bracket_open[1] && !bracket_open[2] && !bracket_open[3])) begin
+           && !brackets_open())) begin
       @(posedge clk);
       waited++;
     end
@@ -482,14 +506,14 @@ module mrg_read_port_tb;
       end
       if (brackets && $urandom_range(7) == 0) begin
         int q;
-        q = $urandom_range(HALF - 1);
-        if (!bracket_open[q] && length[q] > 0) begin
+        q = $urandom_range(RUNS - 1);
+        if (!bracket_open[q] && length[FIRST + q] > 0) begin
           int block;
-          block = $urandom_range((length[q] - 1) / 64);
+          block = $urandom_range((length[FIRST + q] - 1) / 64);
           bracket_open[q] = 1'b1;
           bracket_block_of[q] = block;
           bracket_got[q] = 0;
-          bracket_expect[q] = length[q] - 64 * block > 64 ? 64 : length[q] - 64 * block;
+          bracket_expect[q] = length[FIRST + q] - 64 * block > 64 ? 64 : length[FIRST + q] - 64 * block;
           @(posedge clk);
           bracket_valid <= 1'b1;
           bracket_run <= 2'(q);
@@ -501,7 +525,7 @@ module mrg_read_port_tb;
       repeat ($urandom_range(40)) @(posedge clk);
     end
     wait_idle();
-    for (int q = 0; q < HALF; q++) begin
+    for (int q = 0; q < RUNS; q++) begin
       if (fence_seen[q] != fence_total[q]) begin
         $display("ERROR: run %0d got %0d of %0d fences", q, fence_seen[q], fence_total[q]);
         errors++;
@@ -517,7 +541,7 @@ module mrg_read_port_tb;
   endtask
 
   // THROUGHPUT
-  // Two lanes each take eight runs of 512 records per segment; the slave
+  // Two lanes each take every run's 512 records per segment; the slave
   // answers in order after 400 cycles.
   task automatic run_throughput(output real beats_per_cycle);
     int start_cycle;

@@ -135,8 +135,26 @@ module mrg_register_port_tb;
   endtask
 
   // CORE SIDE
-  // The job copy's entries are gathered as the core's units take them.
+  // The job copy's entries are gathered as the core's units take them. Each
+  // names a built run and a field, and a copy holds every entry once.
+  int copy_entries = 0;
+
   always @(posedge clk) begin
+    if (job_write && (job_entry[4:3] == 2'd3 || int'(job_entry[2:0]) >= FAN_IN)) begin
+      fail($sformatf("job copy entry %0d names no built run", job_entry));
+    end
+    if (job_write) begin
+      copy_entries++;
+    end
+    if (job_load) begin
+      if (copy_entries != 3 * FAN_IN) begin
+        fail($sformatf("job copy of %0d entries", copy_entries));
+      end
+      copy_entries = 0;
+    end
+    if (!core_reset_n) begin
+      copy_entries = 0;
+    end
     if (job_write) begin
       case (job_entry[4:3])
         2'd0: job_base[job_entry[2:0]] = job_value;
@@ -241,10 +259,14 @@ module mrg_register_port_tb;
     expect_register(run_address(3, 0), 32'hFFFF_FFC0, "base low bits [5:0] read 0");
     write_register(run_address(3, 2), 32'hFFFF_FFFF);
     expect_register(run_address(3, 2), 32'h7FFF, "length keeps 16 bits less one");
-    write_register(run_address(7, 4), 32'h1234_5678);
-    expect_register(run_address(7, 4), 32'h78, "fence high");
-    write_register(run_address(7, 5), 32'h1234_5678);
-    expect_register(run_address(7, 5), 32'h0, "unlisted run field");
+    write_register(run_address(FAN_IN - 1, 4), 32'h1234_5678);
+    expect_register(run_address(FAN_IN - 1, 4), 32'h78, "fence high of the last run");
+    write_register(run_address(FAN_IN - 1, 5), 32'h1234_5678);
+    expect_register(run_address(FAN_IN - 1, 5), 32'h0, "unlisted run field");
+    for (int field = 0; field < 5; field++) begin
+      write_register(run_address(FAN_IN, field), 32'hFFFF_FFFF);
+      expect_register(run_address(FAN_IN, field), 32'h0, "a run that is not built");
+    end
     write_register(8'h05, 32'h1234_5678);
     expect_register(8'h05, 32'h0, "unlisted address");
     expect_register(CONTROL, 32'h0, "CONTROL reads 0");
@@ -260,7 +282,7 @@ module mrg_register_port_tb;
     expect_register(STATUS, 32'h1, "BUSY after START");
     if (loads != 1) fail("no job_load after START");
     if (loaded_length[5] != LENGTH_BITS'(MAX_RUN_RECORDS)) fail("length above 16,384 not clamped");
-    if (loaded_length[7] != LENGTH_BITS'(7001)) fail("run count above 8 not taken as 8");
+    if (loaded_length[FAN_IN-1] != LENGTH_BITS'(1000 * (FAN_IN - 1) + 1)) fail("run count above FAN_IN not taken as FAN_IN");
     if (loaded_base[2] != {8'(1 + 2), 26'((32'hA000_0040 + 32'(256 + 2) * 32'h40) >> 6)}) fail("base not copied");
     wait_status(32'h2 | 32'h4, 100, "DONE with READ_ERROR");
     expect_register(ERROR_LOW, 32'h3456_7840, "error address low");

@@ -101,12 +101,17 @@ module mrg_split_tb;
     end
   endtask
 
+  // A case file may be written for up to eight runs. Its runs from FAN_IN up must be empty, or the case
+  // cannot run on this build and fails.
+  localparam int FILE_RUNS = 8;
+
   task automatic read_case(string path);
     int    fd;
     int    code;
+    int    case_runs;
     string word;
     string line;
-    int    lengths [FAN_IN];
+    int    values [FILE_RUNS + 2];
     int    filled [FAN_IN];
 
     fd = $fopen(path, "r");
@@ -126,12 +131,19 @@ module mrg_split_tb;
         break;
       end
       if (word == "job") begin
-        code = $fscanf(fd, " %d %d %d %d %d %d %d %d", lengths[0], lengths[1], lengths[2], lengths[3],
-                       lengths[4], lengths[5], lengths[6], lengths[7]);
+        code = $fgets(line, fd);
+        case_runs = $sscanf(line, " %d %d %d %d %d %d %d %d", values[0], values[1], values[2], values[3],
+                            values[4], values[5], values[6], values[7]);
+        for (int r = FAN_IN; r < case_runs; r++) begin
+          if (values[r] != 0) begin
+            $display("ERROR: %s: run %0d holds %0d records, and only %0d runs are built", path, r, values[r], FAN_IN);
+            errors++;
+          end
+        end
         for (int r = 0; r < FAN_IN; r++) begin
-          run_length[r] = lengths[r];
-          run_key[r] = new[lengths[r]];
-          run_sequence[r] = new[lengths[r]];
+          run_length[r] = (r < case_runs) ? values[r] : 0;
+          run_key[r] = new[run_length[r]];
+          run_sequence[r] = new[run_length[r]];
           filled[r] = 0;
         end
       end else if (word == "seg") begin
@@ -142,7 +154,7 @@ module mrg_split_tb;
         logic [KEY_BITS-1:0] key_step;
         logic [SEQ_BITS-1:0] sequence_number;
         code = $fscanf(fd, " %d %d %h %h %h %d", run, count, key, key_step, sequence_number, sequence_step);
-        for (int i = 0; i < count; i++) begin
+        for (int i = 0; i < count && run < FAN_IN; i++) begin
           run_key[run][filled[run]] = key + KEY_BITS'(i) * key_step;
           run_sequence[run][filled[run]] = sequence_number + SEQ_BITS'(i * sequence_step);
           filled[run]++;
@@ -153,14 +165,26 @@ module mrg_split_tb;
         logic [KEY_BITS-1:0] key;
         fill_fences(filled);
         code = $fscanf(fd, " %d %d %h", run, index, key);
-        fence_key[run][index] = key;
+        if (run < FAN_IN) begin
+          fence_key[run][index] = key;
+        end
       end else if (word == "bound") begin
         int corank [FAN_IN];
         int straddle;
         int error;
         fill_fences(filled);
-        code = $fscanf(fd, " %d %d %d %d %d %d %d %d %d %d", corank[0], corank[1], corank[2], corank[3],
-                       corank[4], corank[5], corank[6], corank[7], straddle, error);
+        code = $fgets(line, fd);
+        code = $sscanf(line, " %d %d %d %d %d %d %d %d %d %d", values[0], values[1], values[2], values[3],
+                       values[4], values[5], values[6], values[7], values[8], values[9]);
+        if (code != case_runs + 2) begin
+          $display("ERROR: %s: a boundary of %0d values in a case of %0d runs", path, code, case_runs);
+          errors++;
+        end
+        for (int r = 0; r < FAN_IN; r++) begin
+          corank[r] = (r < case_runs) ? values[r] : 0;
+        end
+        straddle = values[case_runs];
+        error = values[case_runs + 1];
         expected_corank.push_back(corank);
         expected_straddle.push_back(straddle != 0);
         expected_error.push_back(error != 0);
