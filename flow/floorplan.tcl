@@ -62,6 +62,42 @@ proc channel_width {items core_width channels} {
   return [expr {($core_width - $used - [llength $items] * ($::site_width + $::macro_gap)) / $channels}]
 }
 
+# Row items for memories that pair up west to east, each pair facing one channel (MY, channel, R0).
+# A memory left over at the east end faces a channel of its own to its west, so the row stays flush
+# with the core at both ends.
+proc facing_pairs {memories core_width} {
+  set items [lmap inst $memories {list $inst R0}]
+  set channel [channel_width $items $core_width [expr {([llength $memories] + 1) / 2}]]
+  set row {}
+  foreach {first second} $memories {
+    if {$second eq ""} {
+      lappend row $channel [list $first R0]
+    } else {
+      lappend row [list $first MY] $channel [list $second R0]
+    }
+  }
+  return $row
+}
+
+# Memories of one master by run index, taken from the generate block in the instance name, whose
+# brackets the netlist escapes.
+proc memories_by_run {master_name} {
+  set by_run [dict create]
+  foreach inst [macros_of $master_name] {
+    if {![regexp {g_run\\?\[(\d+)\\?\]} [$inst getName] -> run]} {
+      error "no run index in [$inst getName]"
+    }
+    if {[dict exists $by_run $run]} {
+      error "two $master_name memories for run $run"
+    }
+    dict set by_run $run $inst
+  }
+  if {![dict size $by_run]} {
+    error "no $master_name memories"
+  }
+  return [lsort -integer -stride 2 -index 0 $by_run]
+}
+
 # Global placement leaves these strips empty, and later buffers may still be legalised into them.
 proc hold_strip {x0 y0 x1 y1} {
   create_blockage -region [list $x0 $y0 $x1 $y1] -soft
@@ -75,11 +111,13 @@ switch $level {
     source $platform_dir/openRoad/make_tracks.tcl
 
     # RUN BUFFERS
-    # Runs 0-3 share the west channel and runs 4-7 the east one. Within a channel, the runs of one
-    # first-level node sit in one row, so the node lands between its two buffers.
-    set buffers [macros_of fakeram7_64x256]
-    if {[llength $buffers] != 8} {
-      error "expected eight run buffers, found [llength $buffers]"
+    # Runs 0-3 share the west channel and runs 4 and up the east one (run index bit 2). The runs of one
+    # first-level node sit in one row (bit 1), one on each side of the channel (bit 0), so the node
+    # lands between its two buffers. A run whose node has no second run takes the outer column, which
+    # leaves the middle open for the root's path to the output stage.
+    set buffers [memories_by_run fakeram7_64x256]
+    if {[dict size $buffers] > 8} {
+      error "the lane floorplan holds at most eight run buffers, found [dict size $buffers]"
     }
     lassign [macro_size fakeram7_64x256] buffer_width buffer_height
     set middle [snap [expr {($cx0 + $cx1) / 2.0}] $site_width]
@@ -87,10 +125,14 @@ switch $level {
     set column_orientation {MY R0 MY R0}
     set top_y [expr {$height - $lane_north_band - $buffer_height}]
     set bottom_y [snap_up $lane_south_band $macro_y_step]
-    foreach run {0 1 4 5 2 3 6 7} slot {0 1 2 3 4 5 6 7} {
-      set column [expr {$slot % 4}]
-      set y [expr {$slot < 4 ? $top_y : $bottom_y}]
-      place_memory [lindex $buffers $run] [lindex $column_x $column] $y [lindex $column_orientation $column]
+    dict for {run inst} $buffers {
+      set channel [expr {($run >> 2) & 1}]
+      set column [expr {2 * $channel + ($run & 1)}]
+      if {![dict exists $buffers [expr {$run ^ 1}]]} {
+        set column [expr {$channel ? 3 : 0}]
+      }
+      set y [expr {($run >> 1) & 1 ? $bottom_y : $top_y}]
+      place_memory $inst [lindex $column_x $column] $y [lindex $column_orientation $column]
     }
 
     # KEEP-OUTS
@@ -107,32 +149,49 @@ switch $level {
     initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list $cx0 $cy0 $cx1 $cy1] -site $site
     source $platform_dir/openRoad/make_tracks.tcl
 
-    set fences [macros_of fakeram_256x128]
-    set brackets [macros_of fakeram7_64x256]
-    if {[llength $fences] != 8 || [llength $brackets] != 8} {
-      error "expected eight fence and eight bracket memories"
+    set fences [memories_by_run fakeram_256x128]
+    set brackets [memories_by_run fakeram7_64x256]
+    set runs [lsort -integer [dict keys $fences]]
+    if {$runs ne [lsort -integer [dict keys $brackets]]} {
+      error "fence runs {$runs} and bracket runs {[dict keys $brackets]} differ"
     }
-    lassign $fences f0 f1 f2 f3 f4 f5 f6 f7
-    lassign $brackets b0 b1 b2 b3 b4 b5 b6 b7
+    set west_runs {}
+    set east_runs {}
+    foreach run $runs {
+      if {$run & 4} {
+        lappend east_runs $run
+      } else {
+        lappend west_runs $run
+      }
+    }
+    if {![llength $west_runs] || ![llength $east_runs]} {
+      error "the split floorplan needs runs in both halves, found {$runs}"
+    }
+    set centre_runs [list [lindex $west_runs end] [lindex $east_runs 0]]
 
     # NORTH ROW
-    # Fences of runs 0-3 and the bracket of run 3 in the west half, mirrored in the east half.
-    # Fence pairs stand back to back, and the two brackets face the centre channel.
-    set north [list [list $f0 MY] [list $f1 R0] [list $f2 MY] [list $f3 R0] [list $b3 MY] \
-                    [list $b4 R0] [list $f4 MY] [list $f5 R0] [list $f6 MY] [list $f7 R0]]
-    set channel [channel_width $north [expr {$cx1 - $cx0}] 5]
-    set north_items [list [lindex $north 0] $channel [lindex $north 1] [lindex $north 2] $channel \
-                          [lindex $north 3] [lindex $north 4] $channel [lindex $north 5] \
-                          [lindex $north 6] $channel [lindex $north 7] [lindex $north 8] $channel \
-                          [lindex $north 9]]
-    place_row $north_items $cx0 $cy0 $cy1 top
+    # The west runs' fences, the brackets of the two runs next to the centre, then the east runs'
+    # fences. Memories pair up west to east and each pair faces one channel.
+    set north {}
+    foreach run $west_runs {
+      lappend north [dict get $fences $run]
+    }
+    foreach run $centre_runs {
+      lappend north [dict get $brackets $run]
+    }
+    foreach run $east_runs {
+      lappend north [dict get $fences $run]
+    }
+    place_row [facing_pairs $north [expr {$cx1 - $cx0}]] $cx0 $cy0 $cy1 top
 
     # SOUTH ROW
-    set south [list [list $b0 MY] [list $b1 R0] [list $b2 MY] [list $b5 R0] [list $b6 MY] [list $b7 R0]]
-    set channel [channel_width $south [expr {$cx1 - $cx0}] 3]
-    set south_items [list [lindex $south 0] $channel [lindex $south 1] [lindex $south 2] $channel \
-                          [lindex $south 3] [lindex $south 4] $channel [lindex $south 5]]
-    place_row $south_items $cx0 [expr {$cy0 + $split_south_band}] $cy1 bottom
+    set south {}
+    foreach run $runs {
+      if {$run ni $centre_runs} {
+        lappend south [dict get $brackets $run]
+      }
+    }
+    place_row [facing_pairs $south [expr {$cx1 - $cx0}]] $cx0 [expr {$cy0 + $split_south_band}] $cy1 bottom
 
     # KEEP-OUTS
     hold_strip $cx0 [expr {$cy1 - $hold_strip_width(partition)}] $cx1 $cy1

@@ -66,9 +66,18 @@ switch $level {
     set vertical $pin_layers_vertical(partition)
     set half [expr {$die_width / 2.0}]
 
-    # Runs 0-3 come and go over the west half of the north edge, runs 4-7 over the east half.
-    set west [concat [ports wr0_*] [bus_bits job_length 0 59] [bus_bits bound_corank 0 63]]
-    set east [concat [ports wr1_*] [bus_bits job_length 60 119] [bus_bits bound_corank 64 127]]
+    # Runs 0-3 come and go over the west half of the north edge, runs 4 and up over the east half.
+    # The per-run buses hold one field a run, run 0 lowest.
+    set runs [llength [macros_of fakeram_256x128]]
+    set west {}
+    set east {}
+    foreach bus {job_length bound_corank} {
+      set width [expr {[llength [ports $bus*]] / $runs}]
+      lappend west {*}[bus_bits $bus 0 [expr {4 * $width - 1}]]
+      lappend east {*}[bus_bits $bus [expr {4 * $width}] [expr {$runs * $width - 1}]]
+    }
+    lappend west {*}[ports wr0_*]
+    lappend east {*}[ports wr1_*]
     set_io_pin_constraint -pin_names $west -region top:[edge_range 0 $half]
     set_io_pin_constraint -pin_names $east -region top:[edge_range $half $die_width]
     set_io_pin_constraint -pin_names [ports job_start fetch_* bound_valid bound_ready bound_straddle \
