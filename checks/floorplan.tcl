@@ -15,6 +15,16 @@ set top_layer(mrg_split) M6
 set top_layer(mrg_engine) M7
 set slvt_share_limit 28.0
 set channel_depth 5.0                ;# clear space in front of a memory's pin edge
+set row_channels 90.0                ;# free width along each row of the split partition's memories
+
+# Memories per run, and the number of runs from the package.
+set memories_per_run(mrg_lane) {fakeram7_64x256}
+set memories_per_run(mrg_split) {fakeram_256x128 fakeram7_64x256}
+set package [open rtl/mrg_pkg.sv]
+if {![regexp {localparam\s+int\s+FAN_IN\s*=\s*(\d+)} [read $package] -> fan_in]} {
+  error "no FAN_IN in rtl/mrg_pkg.sv"
+}
+close $package
 
 # Pin sides: the first pattern that matches a port gives its edge.
 set pin_sides(mrg_lane) {wr_* E credit* E out_* S * N}
@@ -187,6 +197,93 @@ foreach inst $memories {
   }
 }
 result macro_pin_edges "[llength $memories] memories, each with [format %.0f $channel_depth] um free in front of its pins" $bad
+
+# RUNS
+# Each memory carries its run index in its instance name. Runs 0-3 stand in the west half of the
+# core and the others in the east half, as the read ports divide them.
+if {[info exists memories_per_run($level)]} {
+  set bad {}
+  set by_run [dict create]
+  foreach inst $memories {
+    set master [[$inst getMaster] getName]
+    if {![regexp {g_run\\?\[(\d+)\\?\]} [$inst getName] -> run]} {
+      lappend bad "[$inst getName] has no run index"
+    } elseif {[dict exists $by_run "$master $run"]} {
+      lappend bad "two $master for run $run"
+    } else {
+      dict set by_run "$master $run" $inst
+    }
+  }
+  foreach master $memories_per_run($level) {
+    for {set run 0} {$run < $fan_in} {incr run} {
+      if {![dict exists $by_run "$master $run"]} {
+        lappend bad "no $master for run $run"
+      }
+    }
+  }
+  set expected [expr {$fan_in * [llength $memories_per_run($level)]}]
+  result memory_runs "[llength $memories] memories, $expected planned, one of each kind a run" $bad \
+    [expr {![llength $bad] && [llength $memories] == $expected}]
+
+  lassign $core cx0 cy0 cx1 cy1
+  set middle [expr {($cx0 + $cx1) / 2}]
+  set bad {}
+  dict for {key inst} $by_run {
+    lassign $key master run
+    lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+    if {$run & 4 ? $x0 < $middle : $x1 > $middle} {
+      lappend bad "run $run [$inst getName]"
+    }
+  }
+  result memory_halves "runs 0-3 west of the core's middle, the others east of it" $bad
+}
+
+# The two run buffers of a first-level node stand in one row, on either side of one channel.
+if {$level eq "mrg_lane"} {
+  set bad {}
+  set master [lindex $memories_per_run($level) 0]
+  for {set run 0} {$run < $fan_in} {incr run 2} {
+    if {![dict exists $by_run "$master $run"] || ![dict exists $by_run "$master [expr {$run + 1}]"]} {
+      continue
+    }
+    set pair {}
+    foreach member [list $run [expr {$run + 1}]] {
+      set inst [dict get $by_run "$master $member"]
+      lappend pair [list {*}[box_of [$inst getBBox]] [$inst getOrient]]
+    }
+    lassign [lsort -integer -index 0 $pair] west east
+    set facing [expr {[lindex $west 4] in {MY R180} && [lindex $east 4] in {R0 MX}}]
+    if {[lindex $west 1] != [lindex $east 1] || !$facing} {
+      lappend bad "runs $run and [expr {$run + 1}]"
+    }
+  }
+  result node_rows "the runs of each first-level node in one row, facing one channel" $bad
+}
+
+# The split partition's rows of memories each leave room for their pin channels.
+if {$level eq "mrg_split"} {
+  set rows {}
+  foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $memories] {
+    lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+    set last [lindex $rows end]
+    if {[llength $last] && $y0 < [lindex $last 1]} {
+      lset rows end [list [lindex $last 0] [expr {max([lindex $last 1], $y1)}] [expr {[lindex $last 2] + $x1 - $x0}]]
+    } else {
+      lappend rows [list $y0 $y1 [expr {$x1 - $x0}]]
+    }
+  }
+  set bad {}
+  set widths {}
+  foreach row $rows {
+    set free [um [expr {[lindex $core 2] - [lindex $core 0] - [lindex $row 2]}]]
+    lappend widths [format %.0f $free]
+    if {$free < $row_channels} {
+      lappend bad "row at [format %.1f [um [lindex $row 0]]] um: [format %.1f $free] um"
+    }
+  }
+  result row_channels "[llength $rows] rows of memories with [join $widths { and }] um free, at least [format %.0f $row_channels] each" $bad \
+    [expr {![llength $bad] && [llength $rows] == 2}]
+}
 
 # KEEP-OUTS
 # Rows are cut around every macro, so no cell can be legalised into its keep-out.

@@ -11,14 +11,14 @@ ROW ROW_2 asap7sc7p5t 1080 20250 N DO 3740 BY 1 STEP 54 0 ;
 ROW ROW_3 asap7sc7p5t 1080 170730 N DO 3740 BY 1 STEP 54 0 ;
 
 COMPONENTS 12 ;
-- u_buffer0 fakeram7_64x256 + PLACED ( 0 10000 ) N ;
-- u_buffer1 fakeram7_64x256 + PLACED ( 40000 10000 ) FN ;
-- u_buffer2 fakeram7_64x256 + PLACED ( 100000 10000 ) N ;
-- u_buffer3 fakeram7_64x256 + PLACED ( 133250 10000 ) N ;
-- u_buffer4 fakeram7_64x256 + PLACED ( 5000 100000 ) W ;
-- u_buffer5 fakeram7_64x256 + PLACED ( 60000 100000 ) FN ;
-- u_buffer6 fakeram7_64x256 + PLACED ( 110000 100000 ) N ;
-- u_buffer7 fakeram7_64x256 + PLACED ( 160000 100000 ) FN ;
+- u_buffers/g_run\[2\].u_sram/u_macro fakeram7_64x256 + PLACED ( 0 10000 ) N ;
+- u_buffers/g_run\[3\].u_sram/u_macro fakeram7_64x256 + PLACED ( 40000 10000 ) FN ;
+- u_buffers/g_run\[4\].u_sram/u_macro fakeram7_64x256 + PLACED ( 100000 10000 ) N ;
+- u_buffers/g_run\[0\].u_sram/u_macro fakeram7_64x256 + PLACED ( 133250 10000 ) N ;
+- u_buffers/g_run\[5\].u_sram/u_macro fakeram7_64x256 + PLACED ( 5000 100000 ) W ;
+- u_buffers/g_run\[1\].u_sram/u_macro fakeram7_64x256 + PLACED ( 60000 100000 ) FN ;
+- u_buffers/g_run\[6\].u_sram/u_macro fakeram7_64x256 + PLACED ( 110000 100000 ) N ;
+- u_buffers/g_run\[6\].u_sram_spare/u_macro fakeram7_64x256 + PLACED ( 160000 100000 ) FN ;
 - head_reg0 DFFHQNx1_ASAP7_75t_R + PLACED ( 80000 1080 ) N ;
 - head_reg1 DFFHQNx1_ASAP7_75t_R + PLACED ( 90000 1080 ) N ;
 - tail_reg0 SDFHx1_ASAP7_75t_SL + PLACED ( 120000 1080 ) N ;
