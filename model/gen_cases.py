@@ -25,6 +25,7 @@ OP_END = 0xF
 
 KEY_MASK = (1 << 128) - 1
 SEQUENCE_MASK = (1 << 56) - 1
+ROUND_SHARE = model.ROUND_RECORDS // model.LANES
 
 
 def word(op, a=0, b=0, rest=0):
@@ -228,14 +229,15 @@ def chunked(tag, run_count, length, chunk=64, scale=1):
 
 
 def workload(tag):
-    return interleaved(tag, 8, 16384).job()
+    return interleaved(tag, model.RUNS, 16384).job()
 
 
 def hidden_blocks(tag, variant):
-    """Fences of runs 1 to 7 are equal in every variant; their hidden block 0 contents move run 0's co-rank."""
+    """Fences of runs 1 and up are equal in every variant; their hidden block 0 contents move run 0's co-rank.
+    Run 0 fills the job to one round."""
     builder = Builder(tag)
-    builder.span(0, 4484, 1000, sequence=9_000_000)
-    for run in range(1, 8):
+    builder.span(0, model.ROUND_RECORDS - 1700 * (model.RUNS - 1), 1000, sequence=9_000_000)
+    for run in range(1, model.RUNS):
         low_records = {"A": 63, "B": 0, "C": 9 * run}[variant]
         builder.record(run, 100 * run, 5_000_000)
         for index in range(1, 64):
@@ -267,14 +269,13 @@ def many_versions(tag):
 
 def equal_versions(tag):
     """Equal key and sequence in two or three runs on lane and round boundaries."""
-    builder = interleaved(tag, 8, 2100, scale=16)
-    for boundary in (4096, 8192, 16384, 16488):
+    runs = model.RUNS
+    builder = interleaved(tag, runs, 16800 // runs, scale=16)
+    for boundary, group in ((4096, 2), (8192, 2), (12288, 3), (16384, 2), (16488, 2)):
         key = 16 * boundary - 8
-        builder.replace(7, boundary // 8 - 1, key=key, sequence=0x55_5555, type_=0x01)
-        builder.replace(0, boundary // 8, key=key, sequence=0x55_5555, type_=0x00)
-    key = 16 * 12288 - 8
-    for run, position in ((6, 1535), (7, 1535), (0, 1536)):
-        builder.replace(run, position, key=key, sequence=0x77_7777, type_=run)
+        sequence = 0x55_5555 if group == 2 else 0x77_7777
+        for rank in range(boundary - group + 1, boundary + 1):
+            builder.replace(rank % runs, rank // runs, key=key, sequence=sequence, type_=rank % runs)
     job = builder.job()
     for rank, counts, straddle in model.boundaries(job):
         assert straddle == (rank in (4096, 8192, 12288, 16384, 16488)), rank
@@ -284,13 +285,17 @@ def equal_versions(tag):
 def block_edges(tag):
     """Every boundary on a block edge of every run, with the key below a boundary repeated above it."""
     scale = 1 << 96 | 1 << 40 | 1
-    builder = chunked(tag, 8, 2560, scale=scale)
+    builder = chunked(tag, model.RUNS, -(-20480 // model.RUNS), scale=scale)
     for boundary in (4096, 8192, 12288, 16384, 17408, 18432, 19456):
-        below = builder.runs[7][boundary // 8 - 1]
-        builder.replace(0, boundary // 8, key=below.key, sequence=below.sequence - 1)
+        chunk = boundary // 64
+        below = builder.runs[(chunk - 1) % model.RUNS][64 * ((chunk - 1) // model.RUNS) + 63]
+        above_run = chunk % model.RUNS
+        above = 64 * (chunk // model.RUNS)
+        builder.replace(above_run, above, key=below.key, sequence=below.sequence - 1)
         if boundary in (8192, 16384):
-            builder.replace(0, boundary // 8 + 1, key=below.key, sequence=below.sequence - 2)
+            builder.replace(above_run, above + 1, key=below.key, sequence=below.sequence - 2)
     job = builder.job()
+    assert job.total == 20480
     for rank, counts, straddle in model.boundaries(job):
         assert all(count % 64 == 0 for count in counts), rank
         assert straddle == (rank != job.total), rank
@@ -324,16 +329,14 @@ def block_edge_run(tag):
 
 
 def shifted_interleave(tag):
-    """The throughput workload's interleave with runs 3 to 7 starting 512 or 1,024 records late. Every boundary
-    after the first stays on a block edge of every run, and the runs' co-ranks at the lane boundaries differ in
-    bits 9 and 10 of their beat numbers."""
+    """The throughput workload's interleave with runs 3 to 6 starting 512 or 1,024 records late. Round 2 opens on
+    a block edge of every run, with the runs' co-ranks there differing in bits 8 and 9 of their beat numbers."""
+    runs = model.RUNS
     builder = Builder(tag)
-    for run, delay in enumerate([0, 0, 0, 512, 512, 512, 1024, 1024]):
-        builder.span(run, 8192, 8 * delay + run, 8, sequence=0x30_0000 + run)
+    for run, delay in enumerate([0, 0, 0, 512, 512, 1024, 1024][:runs]):
+        builder.span(run, 8192, runs * delay + run, runs, sequence=0x30_0000 + run)
     job = builder.job()
-    for rank, counts, straddle in model.boundaries(job)[1:]:
-        assert all(count % 64 == 0 for count in counts), rank
-    assert model.coranks(job, 32768)[6] == 3520
+    assert model.coranks(job, 32768) == [5120, 5120, 5120, 4608, 4608, 4096, 4096][:runs]
     return job
 
 
@@ -364,7 +367,7 @@ def empty_low_runs(tag):
     builder.span(2, 2000, 0, 1)
     builder.span(3, 2000, 1 << 20, 1)
     job = builder.job()
-    assert model.coranks(job, 1000) == [0, 0, 1000, 0, 0, 0, 0, 0]
+    assert model.coranks(job, 1000) == [0, 0, 1000] + [0] * (model.RUNS - 3)
     return job
 
 
@@ -421,7 +424,7 @@ def one_run(tag):
         builder.span(0, 20, key, 1)
         builder.span(0, 5, key + 20, 0, sequence=1 << 30, type_=0x00)
         key += 40
-    return builder.job(1, [3000] + [0] * 7)
+    return builder.job(1, [3000] + [0] * (model.RUNS - 1))
 
 
 def uneven(tag):
@@ -431,7 +434,7 @@ def uneven(tag):
     builder.span(2, 1300, 1, 2, sequence=400_000)
     builder.span(3, 37, 0, 50, sequence=400_000)
     builder.span(4, 511, 5, 7, sequence=300_000)
-    return builder.job(5, [700, 0, 1300, 37, 511, 0, 0, 0])
+    return builder.job(5, [700, 0, 1300, 37, 511] + [0] * (model.RUNS - 5))
 
 
 def few_records(tag, lengths):
@@ -445,7 +448,7 @@ def no_runs(tag):
     builder = Builder(tag)
     builder.span(0, 100, 0, 1)
     builder.span(1, 50, 0, 2)
-    return builder.job(0, [100, 50, 0, 0, 0, 0, 0, 0])
+    return builder.job(0, [100, 50] + [0] * (model.RUNS - 2))
 
 
 def partial_round(tag):
@@ -477,12 +480,40 @@ def shadowed_segment(tag):
 
 
 def many_passes(tag):
-    """Eight full runs in chunks of 50 keys. Each boundary needs a few record passes, and the job's 31 searches
+    """Runs of 12,288 interleaved keys with 200 versions of one key in every run around each boundary, each run's
+    versions newer than the next run's. Every boundary needs several record passes, and the job's searches together
     take more than the 90 passes that one boundary is allowed."""
-    job = chunked(tag, 8, 16384, chunk=50).job()
-    runs = [[(record.key, record.sequence) for record in job.records(run)] for run in range(model.RUNS)]
-    results = split_search.run_job(runs)
+    runs = model.RUNS
+    versions = 200
+    length = 12288
+    builder = Builder(tag)
+    key = 1
+    count = (ROUND_SHARE - runs * versions // 2) // runs
+    while len(builder.runs[0]) < length:
+        count = min(count, length - len(builder.runs[0]))
+        for run in range(runs):
+            builder.span(run, count, key + run, runs, sequence=0x100)
+        key += runs * count
+        count = min(versions, length - len(builder.runs[0]))
+        for run in range(runs):
+            builder.span(run, count, key, 0, sequence=(1 << 30) - versions * run, type_=0x01 + run % 2)
+        key += 1
+        count = ROUND_SHARE // runs - versions
+    job = builder.job()
+    records = [[(record.key, record.sequence) for record in job.records(run)] for run in range(model.RUNS)]
+    results = split_search.run_job(records)
     assert sum(stats.passes for _, _, _, stats in results) > split_search.PASS_LIMIT
+    return job
+
+
+def zero_fences(tag):
+    """Run 0's fences 8 to 11 are to be read as zeros, where its true co-rank at the second boundary is 512 and the
+    search of the split model cannot place that boundary."""
+    job = interleaved(tag, model.RUNS, 1024, scale=1 << 64 | 1).job()
+    runs = [[(record.key, record.sequence) for record in job.records(run)] for run in range(model.RUNS)]
+    results = split_search.run_job(runs, {(0, index): 0 for index in range(8, 12)})
+    rank, counts, _ = model.boundaries(job)[1]
+    assert counts[0] == 512 and results[1][2] == 1, (rank, counts, results[1])
     return job
 
 
@@ -490,12 +521,12 @@ def clamped_length(tag):
     builder = Builder(tag)
     builder.span(0, 16450, 0, 2)
     builder.span(1, 100, 1, 1000)
-    return builder.job(2, [0x6000, 100, 0, 0, 0, 0, 0, 0])
+    return builder.job(2, [0x6000, 100] + [0] * (model.RUNS - 2))
 
 
 def large_run_count(tag):
-    builder = interleaved(tag, 8, 100)
-    return builder.job(13, [100] * 8)
+    builder = interleaved(tag, model.RUNS, 100)
+    return builder.job(13, [100] * model.RUNS)
 
 
 # CASE FILES
@@ -516,10 +547,10 @@ def random_sweep(first_seed, count, directory):
     os.makedirs(directory, exist_ok=True)
     for seed in range(first_seed, first_seed + count):
         rng = random.Random(seed * 7919)
-        run_count = rng.randrange(1, 9)
+        run_count = rng.randrange(1, model.RUNS + 1)
         scale = rng.getrandbits(rng.choice([1, 40, 100, 110])) | 1
         large = random_merge(rng, seed % 200, run_count, rng.randrange(4000, 34000), 1500, scale)
-        small = random_merge(rng, (seed + 100) % 200, rng.randrange(1, 9), 1500, 1500, scale)
+        small = random_merge(rng, (seed + 100) % 200, rng.randrange(1, model.RUNS + 1), 1500, 1500, scale)
         write_case("random_%d" % seed, [(seed % 200, large), ((seed + 100) % 200, small)])
 
 
@@ -529,27 +560,27 @@ def main():
         return
     cases = {
         "workload": [(1, workload(1))],
-        "random_1": [(10, random_merge(random.Random(1), 10, 8, 20000, 1500, 0x0001_0000_0000_0000_0000_0001_0000_0003)),
+        "random_1": [(10, random_merge(random.Random(1), 10, model.RUNS, 20000, 1500, 0x0001_0000_0000_0000_0000_0001_0000_0003)),
                      (11, random_merge(random.Random(11), 11, 5, 1500, 1500, 0x0100_0000_0000_0000_0000_0000_0000_0001))],
-        "random_2": [(20, random_merge(random.Random(2), 20, 7, 18000, 1500, 0x0000_0000_0001_0000_0000_0000_0100_0001)),
+        "random_2": [(20, random_merge(random.Random(2), 20, model.RUNS - 1, 18000, 1500, 0x0000_0000_0001_0000_0000_0000_0100_0001)),
                      (21, random_merge(random.Random(21), 21, 3, 1500, 1500, 1 << 64 | 5))],
         "directed": [(30, hidden_blocks(30, "A")), (31, hidden_blocks(31, "B")), (32, hidden_blocks(32, "C")),
                      (33, many_versions(33)), (34, equal_versions(34)), (35, block_edges(35)),
                      (36, wide_windows(36)), (37, shifted_interleave(37)), (38, empty_low_runs(38)),
                      (39, fence_count_ends(39)), (100, fence_count_ends_wide(100))],
-        "reorder": [(40, random_merge(random.Random(3), 40, 8, 12000, 1200, 0x0000_0001_0000_0000_0000_0000_0000_0007)),
-                    (41, interleaved(41, 8, 1024).job()), (42, interleaved(42, 8, 240, scale=3).job()),
+        "reorder": [(40, random_merge(random.Random(3), 40, model.RUNS, 12000, 1200, 0x0000_0001_0000_0000_0000_0000_0000_0007)),
+                    (41, interleaved(41, model.RUNS, 1024).job()), (42, interleaved(42, model.RUNS, 240, scale=3).job()),
                     (43, chunked(43, 6, 320, chunk=40).job())],
-        "errors": [(50, interleaved(50, 8, 1024, scale=1 << 64 | 1).job()),
-                   (51, interleaved(51, 8, 1024, scale=1 << 64 | 1).job()),
-                   (52, interleaved(52, 8, 1024, scale=1 << 64 | 1).job()),
-                   (53, interleaved(53, 8, 512).job())],
+        "errors": [(50, interleaved(50, model.RUNS, 1024, scale=1 << 64 | 1).job()),
+                   (51, interleaved(51, model.RUNS, 1024, scale=1 << 64 | 1).job()),
+                   (52, zero_fences(52)),
+                   (53, interleaved(53, model.RUNS, 512).job())],
         "disjoint": [(60, disjoint(60))],
         "limits": [(70, one_run(70)), (71, uneven(71)), (72, few_records(72, [2, 0, 1])), (73, few_records(73, [0, 1])),
                    (74, few_records(74, [0, 0, 0, 0])), (75, no_runs(75)), (76, partial_round(76)),
                    (77, shadowed_segment(77)), (78, block_edge_run(78)), (79, many_passes(79))],
-        "resets": [(80, chunked(80, 8, 1000, chunk=50).job()), (81, interleaved(81, 6, 1500, scale=3).job()),
-                   (82, interleaved(82, 8, 1000).job()), (83, interleaved(83, 3, 300).job())],
+        "resets": [(80, chunked(80, model.RUNS, 1000, chunk=50).job()), (81, interleaved(81, 6, 1500, scale=3).job()),
+                   (82, interleaved(82, model.RUNS, 1000).job()), (83, interleaved(83, 3, 300).job())],
         "reset_sequence": [(84, interleaved(84, 4, 200).job()), (85, interleaved(85, 3, 300, scale=7).job())],
         "registers": [(90, chunked(90, 4, 1536, chunk=32).job()), (91, interleaved(91, 6, 200, scale=5).job()),
                       (92, clamped_length(92)), (93, large_run_count(93))],

@@ -1,7 +1,7 @@
 import heapq
 from dataclasses import dataclass, field
 
-RUNS = 8
+RUNS = 7
 LANES = 4
 ROUND_RECORDS = 16384
 MAX_RUN_RECORDS = 16384

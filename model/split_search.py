@@ -6,7 +6,7 @@ import os
 import random
 import sys
 
-FAN_IN = 8
+FAN_IN = 7
 BLOCK = 64
 ROUND = 16384
 LANES = 4
@@ -14,7 +14,7 @@ MAX_RUN = 16384
 SEQ_MASK = (1 << 56) - 1
 KEY_MASK = (1 << 128) - 1
 
-PASS_LIMIT = 90          # 8 runs x 11 range cuts, the pass that makes all exact, one for key blocks
+PASS_LIMIT = 90          # 8 runs x 11 range cuts, the pass that makes all exact, one for key blocks; kept at 7 runs
 EXTREME_LIMIT = 1        # rounds of extreme probes in one pass
 ESTIMATE_BITS = 6        # fraction bits of the slack estimate that picks blocks
 READ_LATENCY = 400
@@ -519,15 +519,19 @@ def throughput_job():
 
 
 def straddle_edge_job():
-    # Record i of run r has key (8i + r + 1) / 2, and run 0 is older, so run 7's record i and run 0's
-    # record i + 1 share a key and every boundary lies on a block edge with that key on both sides.
-    return Job('straddle_edges', [[(4096, (r + 1) >> 1, 4, 4 if r == 0 else 5, 0)] for r in range(FAN_IN)])
+    # Chunks of 64 records go to the runs in turn. Each chunk opens with the key that closed the chunk before,
+    # in an older version, so every boundary lies on a block edge of every run with that key on both sides.
+    runs = [[] for _ in range(FAN_IN)]
+    for chunk in range(2 * ROUND // BLOCK):
+        runs[chunk % FAN_IN].append((BLOCK, (BLOCK - 1) * chunk, 1, 1000 - chunk, 0))
+    return Job('straddle_edges', runs)
 
 
 def hidden_set_job(variant):
-    # Runs 1-7 share fences in both variants; records 513-575 are low in set A and high in set B.
+    # Runs 1 and up share fences in both variants; records 513-575 are low in set A and high in set B. Run 0
+    # fills the job to one round, so that the first boundary is at rank 4,096.
     hidden = 9100 if variant == 'a' else 20000
-    runs = [[(2048, 9700, 1, 50, 0)]]
+    runs = [[(ROUND - 2048 * (FAN_IN - 1), 9700, 1, 50, 0)]]
     for r in range(1, FAN_IN):
         runs.append([(512, 10 + r, 16, 40, 0),
                      (1, 9000, 0, 40, 0),
@@ -537,7 +541,7 @@ def hidden_set_job(variant):
 
 
 def hidden_block0_job(first_hidden, high):
-    # Runs first_hidden..7 hide 63 records between fence 0 and fence 1; run 0 is dense in between.
+    # Runs first_hidden and up hide 63 records between fence 0 and fence 1; run 0 is dense in between.
     runs = [[(3000, 1000, 1, 9, 0)], [(200, 900000, 3, 9, 0)]]
     for r in range(2, FAN_IN):
         if r >= first_hidden:
@@ -557,11 +561,10 @@ def versions_job():
     runs = [[(1800, 10, 2, 1, 0), (300, 5000, 0, 100000, -3), (1000, 6000, 1, 1, 0)],
             [(1000, 11, 4, 1, 0), (180, 5000, 0, 99999, -5), (900, 6001, 1, 1, 0)],
             [(2000, 12, 2, 1, 0)],
-            [(1500, 7000, 1, 1, 0)],
+            [(1210, 4000, 1, 1, 0), (1500, 7000, 1, 1, 0)],
             [],
             [(700, 13, 6, 1, 0), (90, 5000, 0, 99998, -11), (400, 8000, 1, 1, 0)],
-            [(2100, 5001, 3, 1, 0)],
-            [(1210, 4000, 1, 1, 0)]]
+            [(2100, 5001, 3, 1, 0)]]
     return Job('many_versions', runs)
 
 
@@ -584,7 +587,7 @@ def short_job(count):
 def several_rounds_job():
     # Runs of arithmetic segments with different strides, some key versions, and a short last round.
     rng = random.Random(11)
-    lengths = [5000, 6100, 0, 4093, 7000, 3, 6000, 7210]
+    lengths = [5000, 6100, 0, 4093, 7000, 3, 13210]
     runs = []
     for r in range(FAN_IN):
         segments = []
@@ -645,8 +648,9 @@ def corrupt_fence_job():
     # The fence beat for blocks 8 to 11 of run 0 lands as zeros. Run 0's records 0-511 lie below the other
     # runs and 512 upwards above them, so its true position at rank 4,096 is 512.
     runs = [[(512, 1000, 1, 3, 0), (512, 100512, 1, 3, 0)]]
+    share, rest = divmod(ROUND - 1024, FAN_IN - 1)
     for r in range(1, FAN_IN):
-        runs.append([(2194 + (2 if r == FAN_IN - 1 else 0), 2000 + r, 8, 3, 0)])
+        runs.append([(share + (rest if r == FAN_IN - 1 else 0), 2000 + r, 8, 3, 0)])
     return Job('zero_fences', runs, {(0, index): 0 for index in range(8, 12)})
 
 
@@ -656,7 +660,7 @@ def one_run_job():
 
 def unequal_job():
     return Job('unequal_lengths', [[(16384, 1, 3, 1, 0)], [(100, 5, 400, 1, 0)], [], [(1, 70000, 0, 1, 0)],
-                                   [(5000, 2, 9, 1, 0)], [], [(16384, 0, 4, 2, 0)], [(64, 99, 0, 500, -1)]])
+                                   [(5000, 2, 9, 1, 0)], [(16384, 0, 4, 2, 0)], [(64, 99, 0, 500, -1)]])
 
 
 def directed_jobs():

@@ -83,18 +83,20 @@ class ModelTest(unittest.TestCase):
         self.assertEqual(word >> 184 & 0xFF, 0x22)
 
     def test_registers(self):
-        job = model.Job([[]] * model.RUNS, 13, [0x7FFF, 16385, 16384, 5, 0, 0, 0, 0])
-        self.assertEqual(job.run_count, 8)
+        lengths = [0x7FFF, 16385, 16384, 5] + [0] * (model.RUNS - 4)
+        job = model.Job([[]] * model.RUNS, 13, lengths)
+        self.assertEqual(job.run_count, model.RUNS)
+        self.assertEqual(model.Job([[]] * model.RUNS, model.RUNS + 1, lengths).run_count, model.RUNS)
         self.assertEqual([job.length(run) for run in range(4)], [16384, 16384, 16384, 5])
-        self.assertEqual(model.Job([[]] * model.RUNS, 3, [9] * 8).total, 27)
-        self.assertEqual(model.Job([[]] * model.RUNS, 0, [9] * 8).total, 0)
+        self.assertEqual(model.Job([[]] * model.RUNS, 3, [9] * model.RUNS).total, 27)
+        self.assertEqual(model.Job([[]] * model.RUNS, 0, [9] * model.RUNS).total, 0)
 
     def test_round_sizes(self):
         self.assertEqual(model.round_sizes(0), [0])
         self.assertEqual(model.round_sizes(3), [3])
         self.assertEqual(model.round_sizes(16384), [16384])
         self.assertEqual(model.round_sizes(16385), [16384, 1])
-        self.assertEqual(model.round_sizes(131072), [16384] * 8)
+        self.assertEqual(model.round_sizes(114688), [16384] * 7)
         self.assertEqual([end - first for _, _, first, end in model.shares(3)], [0, 1, 1, 1])
         self.assertEqual([end - first for _, _, first, end in model.shares(17387)][4:], [250, 251, 251, 251])
 
@@ -108,7 +110,7 @@ class ModelTest(unittest.TestCase):
                 self.assertEqual(model.coranks(job, rank), brute_coranks(job, rank))
 
     def test_transfers(self):
-        job = model.Job([[model.Record(5, 0, 0, 0)] * 3, [model.Record(7, 0, 0, 0)]] + [[]] * 6, 2, [3, 1])
+        job = model.Job([[model.Record(5, 0, 0, 0)] * 3, [model.Record(7, 0, 0, 0)]] + [[]] * (model.RUNS - 2), 2, [3, 1])
         transfers = model.stream_transfers(job)
         self.assertEqual(transfers[0], [(0, 0, True, False)])
         self.assertEqual(transfers[1], [(None, None, True, True)])
@@ -129,7 +131,7 @@ class ModelTest(unittest.TestCase):
             for _ in range(model.RUNS):
                 keys = sorted(rng.randrange(3000) for _ in range(rng.randrange(2500, 5000)))
                 runs.append([model.Record(key, 0, 0, rng.getrandbits(64)) for key in keys])
-            job = model.Job(runs, 8, [len(records) for records in runs])
+            job = model.Job(runs, model.RUNS, [len(records) for records in runs])
             self.assertGreater(job.total, model.ROUND_RECORDS)
             self.assertEqual(model.segments(job), brute_segments(job))
             for rank, counts, straddle in model.boundaries(job):

@@ -37,7 +37,7 @@ def test_throughput_one_pass():
     job = model.throughput_job()
     results = run_and_compare(job)
     passes = [stats.passes for coranks, straddle, error, stats in results]
-    assert passes[:-1] == [1] * (len(passes) - 1)
+    assert passes[:-1] == [1] * (len(passes) - 1), 'passes per boundary %s' % passes
     assert passes[-1] == 0          # the last boundary is at rank N
     assert max(stats.block_loads for coranks, straddle, error, stats in results) == model.FAN_IN
 
@@ -48,8 +48,9 @@ def test_hidden_sets_share_fences():
     set_a = model.hidden_set_job('a')
     set_b = model.hidden_set_job('b')
     assert model.SplitSearch(set_a.runs).fence == model.SplitSearch(set_b.runs).fence
-    assert run_and_compare(set_a)[0][0][0] == 64
-    assert run_and_compare(set_b)[0][0][0] == 505
+    others = model.FAN_IN - 1
+    assert run_and_compare(set_a)[0][0][0] == 4096 - 576 * others
+    assert run_and_compare(set_b)[0][0][0] == 4096 - 513 * others
 
 
 def test_hidden_block0_moves_run0():
@@ -146,9 +147,15 @@ def test_unsorted_run_never_hangs():
 
 
 if __name__ == '__main__':
+    failed = []
     for name, function in sorted(globals().items()):
         if name.startswith('test_'):
-            function()
+            try:
+                function()
+            except AssertionError as error:
+                failed.append(name)
+                print('FAIL', name, error)
+                continue
             print('pass', name)
     print('passes per boundary:')
     random_passes = []
@@ -161,3 +168,5 @@ if __name__ == '__main__':
     print('  %-26s max %2d mean %.2f  over %d boundaries' % ('random jobs', max(random_passes),
                                                              sum(random_passes) / len(random_passes),
                                                              len(random_passes)))
+    if failed:
+        sys.exit('%d failed: %s' % (len(failed), ' '.join(failed)))
