@@ -15,7 +15,7 @@ module mrg_engine_tb;
   localparam logic [7:0] OP_END = 8'h0F;
 
   // SIZES
-  localparam int RUNS = 8;
+  localparam int RUNS = 7;
   localparam int LANES = 4;
   localparam int PORTS = 2;
   localparam int ROUND_RECORDS = 16384;
@@ -41,7 +41,8 @@ module mrg_engine_tb;
 
   localparam int CSR_TIMEOUT = 5000;           // reg_clk cycles for one handshake phase
   localparam real DISJOINT_BOUND = 0.157;
-  localparam real WORKLOAD_BOUND = 3.4;        // input records per cycle over rounds 1 to 6
+  localparam real WORKLOAD_BOUND = 3.4;        // input records per cycle over the middle rounds
+  localparam int WORKLOAD_ROUNDS = 7;
 
   typedef struct packed {
     logic [255:0] data;
@@ -527,7 +528,7 @@ module mrg_engine_tb;
         segment_end_cycle[lane][slot] = '0;
       end
     end
-    run_count = staged_run_count > 8 ? 8 : int'(staged_run_count);
+    run_count = staged_run_count > RUNS ? RUNS : int'(staged_run_count);
     for (int run = 0; run < RUNS; run++) begin
       job_base[run] = staged_base[run];
       job_fence[run] = staged_fence[run];
@@ -893,6 +894,9 @@ module mrg_engine_tb;
     host_request = 1'b1;
     wait (!host_request);
     value = host_value;
+    if (!write && address == STATUS && value[BUSY] === 1'b1 && value[DONE] === 1'b1) begin
+      report_error($sformatf("STATUS reads %08h, with BUSY and DONE both set", value));
+    end
   endtask
 
   task automatic csr_write_word(input logic [7:0] address, input logic [31:0] data, input bit immediate = 1'b0);
@@ -1066,30 +1070,41 @@ module mrg_engine_tb;
   // TESTS
   task automatic test_workload();
     real rate;
+    logic [63:0] round_end [2];
     configure(400, 0, 1'b0, 100, 0, 100, 1'b0);
     run_job(0, "workload");
     for (int lane = 0; lane < LANES; lane++) begin
-      if (segments_seen[lane] < 7) begin
+      if (segments_seen[lane] != WORKLOAD_ROUNDS) begin
         return;
       end
     end
-    begin
-      logic [63:0] round_end [2];
-      for (int side = 0; side < 2; side++) begin
-        round_end[side] = '0;
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (segment_end_cycle[lane][6 * side] > round_end[side]) begin
-            round_end[side] = segment_end_cycle[lane][6 * side];
-          end
+
+    // The window opens when round 0 has ended on every stream and closes when the last round but one has, so the
+    // lanes are in steady state throughout it.
+    for (int side = 0; side < 2; side++) begin
+      round_end[side] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (segment_end_cycle[lane][side * (WORKLOAD_ROUNDS - 2)] > round_end[side]) begin
+          round_end[side] = segment_end_cycle[lane][side * (WORKLOAD_ROUNDS - 2)];
         end
       end
-      rate = 6.0 * ROUND_RECORDS / real'(round_end[1] - round_end[0]);
     end
+    for (int round_index = 0; round_index < WORKLOAD_ROUNDS; round_index++) begin
+      logic [63:0] latest;
+      latest = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (segment_end_cycle[lane][round_index] > latest) begin
+          latest = segment_end_cycle[lane][round_index];
+        end
+      end
+      $display("workload: round %0d ended on every stream %0d cycles after START", round_index, latest - job_start_cycle);
+    end
+    rate = real'((WORKLOAD_ROUNDS - 2) * ROUND_RECORDS) / real'(round_end[1] - round_end[0]);
     $display("FIGURE input_records_per_cycle %0.3f", rate);
     $display("FIGURE cycles %0d", job_end_cycle - job_start_cycle);
     if (rate < WORKLOAD_BOUND) begin
-      report_error($sformatf("workload: %0.3f input records per cycle over rounds 1 to 6, below the stated %0.1f", rate,
-                             WORKLOAD_BOUND));
+      report_error($sformatf("workload: %0.3f input records per cycle over rounds 1 to %0d, below the stated %0.1f", rate,
+                             WORKLOAD_ROUNDS - 2, WORKLOAD_BOUND));
     end
   endtask
 
@@ -1118,10 +1133,10 @@ module mrg_engine_tb;
 
     // At the workload's latency the lanes trail the search, so each lane enters its next range of a run straight
     // after the last beat of the range before. The only failing beat opens lane 0's range of run 6 in round 2
-    // (record 3,520), and its address must be reported.
+    // (record 4,096), and its address must be reported.
     configure(400, 0, 1'b0, 100, 0, 100, 1'b0);
     stage_job(7);
-    mark_error(6, 40'(64 * 1760), 1'b0, 2'd1);
+    mark_error(6, 40'(64 * 2048), 1'b0, 2'd1);
     write_job_registers();
     start_job();
     wait_job_end(names[7]);
@@ -1215,7 +1230,7 @@ module mrg_engine_tb;
     check_errors("record beat with zero data", 1, -1);
     check_quiet("record beat with zero data", 100);
 
-    // Fences 8 to 11 of run 0 read as zero while run 0's true co-rank at rank 4,096 is 512.
+    // Fences 8 to 11 of run 0 read as zero while run 0's true co-rank at rank 3,584 is 512.
     stage_job(2);
     mark_error(0, 40'(64 * 2), 1'b1, 2'd2);
     write_job_registers();
@@ -1301,7 +1316,7 @@ module mrg_engine_tb;
       report_error($sformatf("STATUS %08h six reg_clk cycles into a core reset, expected BUSY and DONE low", status));
     end
     expect_register(RUN_COUNT, 32'(staged_run_count), "job registers after a core reset");
-    expect_register(RUN_LENGTH + 8'd56, 32'(staged_length[7]), "job registers after a core reset");
+    expect_register(RUN_LENGTH + 8'(8 * (RUNS - 1)), 32'(staged_length[RUNS - 1]), "job registers after a core reset");
     expect_register(FENCE_LOW + 8'd24, staged_fence[3][31:0], "job registers after a core reset");
     stage_job(1);
     write_job_registers();
@@ -1458,7 +1473,7 @@ module mrg_engine_tb;
     if (address == RUN_COUNT) begin
       return 32'h0000_000F;
     end
-    if (address >= 8'h10 && address < 8'h50) begin
+    if (address >= RUN_BASE_LOW && address < RUN_BASE_LOW + 8'(8 * RUNS)) begin
       case (address[2:0])
         3'd0: return 32'hFFFF_FFC0;
         3'd1: return 32'h0000_00FF;
@@ -1500,7 +1515,7 @@ module mrg_engine_tb;
     end
     check_register_file(shadow, "read-back");
     expect_register(STATUS, '0, "STATUS after writes to every address");
-    for (int address = 8'h10; address < 8'h50; address++) begin
+    for (int address = RUN_BASE_LOW; address < 8'h50; address++) begin
       if (register_mask(8'(address)) != '0) begin
         csr_write_word(8'(address), 32'hFFFF_FFFF);
         shadow[address] = register_mask(8'(address));
@@ -1551,9 +1566,23 @@ module mrg_engine_tb;
     // Values beyond the limits
     configure(24, 0, 1'b0, 100, 0, 100, 1'b0);
     for (int job = 2; job < 4; job++) begin
-      run_job(job, job == 2 ? "RUN_LENGTH above 16,384" : "RUN_COUNT above 8");
+      run_job(job, job == 2 ? "RUN_LENGTH above 16,384" : "RUN_COUNT above 7");
     end
-    expect_register(RUN_COUNT, 32'd13, "RUN_COUNT above 8");
+    expect_register(RUN_COUNT, 32'd13, "RUN_COUNT above 7");
+
+    // BUSY and DONE exclusive
+    // STATUS is read back to back over the end of short jobs. From one job to the next the first read is shifted by
+    // a reg_clk cycle and the job's end by a few clk cycles, so the reads meet the end at every phase.
+    for (int phase = 0; phase < 6; phase++) begin
+      configure(24 + 3 * phase, 0, 1'b0, 100, 0, 100, 1'b0);
+      stage_job(1);
+      write_job_registers();
+      start_job();
+      repeat (phase) @(posedge reg_clk);
+      wait_job_end($sformatf("STATUS read over the job end, phase %0d", phase));
+      check_errors($sformatf("STATUS read over the job end, phase %0d", phase), 0, 0);
+      check_quiet($sformatf("STATUS read over the job end, phase %0d", phase), 100);
+    end
   endtask
 
   // MAIN
@@ -1569,7 +1598,7 @@ module mrg_engine_tb;
     csr_wdata = '0;
     error_count = 0;
     failure_countdown = 200;
-    watchdog_cycles = 64'd300000;
+    watchdog_cycles = 64'd500000;
     requests_taken = 0;
     transfers_total = 0;
     stray_reads = 0;
