@@ -238,3 +238,35 @@ four-state-bad-input:
 	! $(SIMULATE) build/four_state/bad/check.log mrg_engine_four_state_tb "FOUR-STATE PASS" \
 	  sim/*.sv $(addprefix build/four_state/bad/,$(call design_files,mrg_engine)) $(FOUR_STATE_BENCH)
 	grep -q "unknown after reset: csr_ack" build/four_state/bad/check.log
+
+# Every scan chain of each level's final netlist is shifted through in shift mode, the top with its partitions'
+# netlists, and each chain's output must match its input after exactly the length in its chains file. The kept
+# generator exchanges the scan inputs of two flops of the lane's chain 1, and the check must refuse that netlist.
+SCAN_LEVELS ?= $(LEVELS)
+SCAN_WORK ?= build/scansim/run
+SCAN_BAD := tests/cases/scan_shift_swap.py
+scan_netlist = $(or $(SCAN_NETLIST_$(1)),build/$(1)/$(1).v)
+scan_chains = $(or $(SCAN_CHAINS_$(1)),build/$(1)/scan_chains.txt)
+scan_netlists_mrg_engine = $(call scan_netlist,mrg_lane) $(call scan_netlist,mrg_split)
+scan_reg_clk_chain_mrg_engine := 7
+SCAN_TIME_LIMIT ?= 1800
+scan_inputs = PLATFORM_DIR=$(PLATFORM_DIR) SIMULATE="$(SIMULATE)" MACRO_MODELS="$(wildcard sim/*.sv)" TIME_LIMIT=$(SCAN_TIME_LIMIT)
+
+.PHONY: scan-shift scan-shift-bad-input
+
+scan-shift:
+	@status=0; \
+	$(foreach level,$(SCAN_LEVELS),$(scan_inputs) REG_CLK_CHAIN=$(or $(scan_reg_clk_chain_$(level)),-1) \
+	  bash checks/scan_shift.sh $(level) $(SCAN_WORK)/$(level) $(call scan_chains,$(level)) \
+	  $(call scan_netlist,$(level)) $(scan_netlists_$(level)) || status=1;) \
+	exit $$status
+
+scan-shift-bad-input:
+	rm -rf $(SCAN_WORK)/bad
+	mkdir -p $(SCAN_WORK)/bad
+	python3 $(SCAN_BAD) $(call scan_netlist,mrg_lane) $(call scan_chains,mrg_lane) $(SCAN_WORK)/bad/mrg_lane.v
+	! $(scan_inputs) bash checks/scan_shift.sh mrg_lane $(SCAN_WORK)/bad/run $(call scan_chains,mrg_lane) \
+	  $(SCAN_WORK)/bad/mrg_lane.v > $(SCAN_WORK)/bad.log 2>&1
+	grep -E "^(PASS|FAIL)|^scan-shift" $(SCAN_WORK)/bad.log
+	grep -q "^FAIL chain 1 " $(SCAN_WORK)/bad.log
+	test $$(grep -c "^PASS chain" $(SCAN_WORK)/bad.log) -eq $$(($$(grep -c "^chain " $(call scan_chains,mrg_lane)) - 1))
