@@ -18,7 +18,6 @@ def open_text(path):
 # NETLIST
 # Fillers, taps and decaps hold no logic and are most of a routed netlist's instances.
 def strip_netlist(source, target):
-    kept = 0
     dropped = 0
     with open(source) as lines, open(target, "w") as out:
         for line in lines:
@@ -26,7 +25,6 @@ def strip_netlist(source, target):
                 dropped += 1
                 continue
             out.write(line)
-            kept += 1
     print(f"{source}: {dropped} physical-only cells dropped")
 
 
