@@ -96,9 +96,9 @@ module mrg_fetch_scheduler
                                              input logic [FAN_IN-1:0][33:0] bases,
                                              input logic [RUNS-1:0][33:0] fences);
     if (index[TABLE_BITS-1]) begin
-      return fences[index[1:0]];
+      return fences[built_port_run(PORT, index[1:0])];
     end
-    return bases[index[RUN_BITS-1:0]];
+    return bases[built_run(index[RUN_BITS-1:0])];
   endfunction
 
   // SEGMENT TABLES
@@ -182,6 +182,8 @@ module mrg_fetch_scheduler
   logic                   land_side;
   logic [RUN_BITS-1:0]    land_run;
   logic [1:0]             land_port_run;
+  logic [RUN_BITS-1:0]    land_run_index;     // for lookups
+  logic [1:0]             land_port_index;
 
   assign land_lane = land_id[5:4] == ID_LANE;
   assign land_bracket = land_id[5:2] == ID_BRACKET;
@@ -189,12 +191,14 @@ module mrg_fetch_scheduler
   assign land_side = land_id[3];
   assign land_run = land_id[RUN_BITS-1:0];
   assign land_port_run = land_id[1:0];
+  assign land_run_index = built_run(land_run);
+  assign land_port_index = built_port_run(PORT, land_port_run);
 
   // Only one run of a port is picked, and only one lands, in a cycle, so each
   // walk has one incrementer. The picked run's cursor moves on a cycle late,
   // because the run is not picked again in that cycle.
   assign issue_next = pick_beat_q + 1'b1;
-  assign land_next_beat = land_cursor[land_side][land_run] + 1'b1;
+  assign land_next_beat = land_cursor[land_side][land_run_index] + 1'b1;
 
   for (genvar s = 0; s < 2; s++) begin : g_side
     for (genvar r = 0; r < FAN_IN; r++) begin : g_run
@@ -458,7 +462,7 @@ module mrg_fetch_scheduler
     assign fence_land[q] = land_valid && land_fence && land_port_run == 2'(q);
   end
 
-  assign fence_available = fence_active && fence_cursor != fence_beats[fence_run];
+  assign fence_available = fence_active && fence_cursor != fence_beats[built_port_run(PORT, fence_run)];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -548,6 +552,7 @@ module mrg_fetch_scheduler
     for (int q = 0; q < RUNS; q++) begin
       bracket_choice |= bracket_grant[q] ? 2'(q) : 2'd0;
     end
+    bracket_choice = built_port_run(PORT, bracket_choice);
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_side_pick
@@ -593,7 +598,7 @@ module mrg_fetch_scheduler
     end else begin
       pick_id = {ID_LANE, side_pick[1], 3'(side_run[side_pick[1]])};
       pick_table = {1'b0, side_run[side_pick[1]]};
-      pick_beat = issue_cursor[side_pick[1]][side_run[side_pick[1]]];
+      pick_beat = issue_cursor[side_pick[1]][built_run(side_run[side_pick[1]])];
     end
   end
 
@@ -720,19 +725,19 @@ module mrg_fetch_scheduler
     land_table = '0;
     land_beat = '0;
     if (land_lane) begin
-      land_mask = {2'b00, lane_mask[land_side][land_run]};
+      land_mask = {2'b00, lane_mask[land_side][land_run_index]};
       land_table = {1'b0, land_run};
-      land_beat = land_cursor[land_side][land_run];
+      land_beat = land_cursor[land_side][land_run_index];
     end else if (land_bracket) begin
-      land_mask = {2'b00, !(bracket_land_last[land_port_run] && bracket_odd[land_port_run]), 1'b1};
-      land_address = {2'b0, bracket_land_cursor[land_port_run], 1'b0};
+      land_mask = {2'b00, !(bracket_land_last[land_port_index] && bracket_odd[land_port_index]), 1'b1};
+      land_address = {2'b0, bracket_land_cursor[land_port_index], 1'b0};
       land_table = {1'b0, RUN_BITS'(4 * PORT) + RUN_BITS'(land_port_run)};
-      land_beat = {block[land_port_run], bracket_land_cursor[land_port_run]};
+      land_beat = {block[land_port_index], bracket_land_cursor[land_port_index]};
     end else if (land_fence) begin
-      land_mask = fence_land_last[land_port_run] ? fence_tail[land_port_run] : 4'b1111;
-      land_address = {fence_land_cursor[land_port_run][5:0], 2'b0};
+      land_mask = fence_land_last[land_port_index] ? fence_tail[land_port_index] : 4'b1111;
+      land_address = {fence_land_cursor[land_port_index][5:0], 2'b0};
       land_table = {1'b1, RUN_BITS'(land_port_run)};
-      land_beat = BEAT_BITS'(fence_land_cursor[land_port_run]);
+      land_beat = BEAT_BITS'(fence_land_cursor[land_port_index]);
     end
   end
 

@@ -137,8 +137,8 @@ module mrg_job_control
   logic [LENGTH_BITS-1:0]               walk_previous;
 
   assign bound_allowed = running && !descriptor_busy[lane[1]] && ahead[lane] != 2'(SEGMENTS_AHEAD);
-  assign walk_corank = bound_corank[16*walk_run +: LENGTH_BITS];
-  assign walk_previous = previous[walk_run];
+  assign walk_corank = bound_corank[16*built_run(walk_run) +: LENGTH_BITS];
+  assign walk_previous = previous[built_run(walk_run)];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

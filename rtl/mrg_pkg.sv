@@ -23,6 +23,17 @@ package mrg_pkg;
     return port == 0 ? 4 : FAN_IN - 4;
   endfunction
 
+  // SELECTIONS OVER RUNS
+  // An index past the last built run reads as the last run, so that a
+  // selection builds no input for a run that does not exist.
+  function automatic logic [RUN_BITS-1:0] built_run(input logic [RUN_BITS-1:0] run);
+    return run < RUN_BITS'(FAN_IN - 1) ? run : RUN_BITS'(FAN_IN - 1);
+  endfunction
+
+  function automatic logic [1:0] built_port_run(input int port, input logic [1:0] run);
+    return int'(run) < port_runs(port) - 1 ? run : 2'(port_runs(port) - 1);
+  endfunction
+
   typedef logic [RECORD_BITS-1:0] record_t;
   typedef logic [ORDER_BITS-1:0] order_t;
 

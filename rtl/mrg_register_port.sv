@@ -107,7 +107,7 @@ module mrg_register_port
   assign busy = start_pending || job_active_sync;
 
   assign run_slot = address[7:3] - 5'd2;
-  assign run_index = run_slot[RUN_BITS-1:0];
+  assign run_index = built_run(run_slot[RUN_BITS-1:0]);
   assign run_field = address[2:0];
   assign run_access = address[7:3] >= 5'd2 && run_slot < 5'(FAN_IN) && run_field <= 3'd4;
   assign job_access = run_access || address == RUN_COUNT;
@@ -256,7 +256,7 @@ module mrg_register_port
   logic [33:0]            copy_value;
 
   assign runs_used = run_count > 4'(FAN_IN) ? 5'(FAN_IN) : 5'(run_count);
-  assign copy_run = copy_entry[RUN_BITS-1:0];
+  assign copy_run = built_run(copy_entry[RUN_BITS-1:0]);
   assign copy_length = 5'(copy_run) >= runs_used ? '0
                      : run_length[copy_run] > LENGTH_BITS'(MAX_RUN_RECORDS) ? LENGTH_BITS'(MAX_RUN_RECORDS)
                      : run_length[copy_run];

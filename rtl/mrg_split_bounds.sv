@@ -107,7 +107,7 @@ module mrg_split_bounds
       logic [RANK_BITS:0]   raised;
       logic [RANK_BITS:0]   lowered;
       logic [RANK_BITS-1:0] reach;
-      t = 4 * h + int'(write_index);
+      t = 4 * h + int'(built_port_run(h, write_index));
       raised = lift + (RANK_BITS + 1)'(hi_q[t]);
       lowered = drop + (RANK_BITS + 1)'(lo_q[t]);
       reach = RANK_BITS'(prev_q[t]) + step;

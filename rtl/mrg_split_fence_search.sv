@@ -77,7 +77,7 @@ module mrg_split_fence_search
   logic [8:0]                         span_last;       // block of the last unknown record
   logic [8:0]                         span_blocks;
 
-  assign span_run = (state == SELECT) ? select_run : probe_run;
+  assign span_run = built_run((state == SELECT) ? select_run : probe_run);
   assign span_open = lo_run[span_run] < hi_run[span_run];
   assign span_first = 9'(lo_run[span_run] >> 6);
   assign span_last = 9'((hi_run[span_run] - 15'd1) >> 6);
@@ -91,7 +91,7 @@ module mrg_split_fence_search
       select_run <= '0;
     end else begin
       select_run <= select_run + RUN_BITS'(1);
-      if (span_open && !settled[select_run] && span_blocks >= 9'd3 && (!best_valid || span_blocks > best_blocks)) begin
+      if (span_open && !settled[built_run(select_run)] && span_blocks >= 9'd3 && (!best_valid || span_blocks > best_blocks)) begin
         best_valid <= 1'b1;
         best_blocks <= span_blocks;
         probe_run <= select_run;
@@ -136,7 +136,7 @@ module mrg_split_fence_search
       logic [LENGTH_BITS-1:0] count_low;
       logic [LENGTH_BITS-1:0] count_high;
       logic [8:0]             below;
-      t = 4 * h + int'(slot);
+      t = 4 * h + int'(built_port_run(h, slot));
       slot_run[h] = int'(slot) < port_runs(h);
       below = base[t];
       turn_middle[h] = 7'((8'(low_step[t]) + 8'(high_step[t])) >> 1);
@@ -176,7 +176,7 @@ module mrg_split_fence_search
         int         t;
         logic [8:0] last;
         logic [8:0] final_fence;
-        t = 4 * h + int'(slot);
+        t = 4 * h + int'(built_port_run(h, slot));
         last = 9'((hi_run[t] - 15'd1) >> 6);
         final_fence = 9'((length_run[t] - 15'd1) >> 6);
         case (slot_run[h] ? run_state[t] : RUN_DONE)
@@ -206,7 +206,7 @@ module mrg_split_fence_search
     end
     for (int h = 0; h < 2; h++) begin
       int t;
-      t = 4 * h + int'(pipe_run[h][1]);
+      t = 4 * h + int'(built_port_run(h, pipe_run[h][1]));
       if (pipe_valid[h][1]) begin
         if (key_below[h]) begin
           low_step[t] <= pipe_middle[h][1] + 7'd1;
@@ -249,7 +249,7 @@ module mrg_split_fence_search
         end
         SELECT: begin
           if (select_run == RUN_BITS'(FAN_IN - 1)) begin
-            if (best_valid || (span_open && !settled[select_run] && span_blocks >= 9'd3)) begin
+            if (best_valid || (span_open && !settled[built_run(select_run)] && span_blocks >= 9'd3)) begin
               state <= PROBE_READ;
             end else begin
               done <= 1'b1;

@@ -185,7 +185,7 @@ module mrg_split_output
   always_ff @(posedge clk) begin
     if (fetch_free && next_valid) begin
       fetch_run <= next_run;
-      fetch_block <= block_run[next_run];
+      fetch_block <= block_run[built_run(next_run)];
     end
   end
 

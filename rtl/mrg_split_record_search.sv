@@ -179,7 +179,7 @@ module mrg_split_record_search
     for (int h = 0; h < 2; h++) begin
       int                     t;
       logic [LENGTH_BITS-1:0] reach;
-      t = 4 * h + int'(part_select[h]);
+      t = 4 * h + int'(built_port_run(h, part_select[h]));
       part_lo[h] = lo_run[t];
       part_hi[h] = hi_run[t];
       part_length[h] = length_run[t];
@@ -303,7 +303,7 @@ module mrg_split_record_search
       logic [LENGTH_BITS-1:0] found;
       logic [LENGTH_BITS-1:0] c;
 
-      t = 4 * h + int'(part_select[h]);
+      t = 4 * h + int'(built_port_run(h, part_select[h]));
       c = lo_run[t];
       middle = 7'((8'(low_step[t]) + 8'(high_step[t])) >> 1);
       size = last_offset[t] - 7'(first_offset[t]);
@@ -424,7 +424,7 @@ module mrg_split_record_search
       for (int h = 0; h < 2; h++) begin
         int         t;
         logic [6:0] size;
-        t = 4 * h + int'(slot);
+        t = 4 * h + int'(built_port_run(h, slot));
         size = last_offset[t] - 7'(first_offset[t]);
         case (int'(slot) < port_runs(h) ? run_state[t] : RUN_DONE)
           RUN_START: begin
@@ -470,7 +470,7 @@ module mrg_split_record_search
     if (state == COUNT) begin
       for (int h = 0; h < 2; h++) begin
         int t;
-        t = 4 * h + int'(pipe_run[h][1]);
+        t = 4 * h + int'(built_port_run(h, pipe_run[h][1]));
         if (compare_valid[h]) begin
           if (run_state[t] == RUN_SEARCH) begin
             if (order_less[h]) begin
@@ -564,7 +564,7 @@ module mrg_split_record_search
       logic [7:0] pick;
       logic       need;
       logic       go;
-      t = int'(estimate_run);
+      t = int'(built_run(estimate_run));
       first_block = 9'(estimate_lo >> 6);
       last_block = 9'((estimate_hi - 15'd1) >> 6);
       blocks = last_block - first_block + 9'd1;
@@ -921,7 +921,7 @@ module mrg_split_record_search
           end
         end
         if (search_step == STEP_BELOW && scan_index < 5'(2 * FAN_IN) && !scan_index[0]) begin
-          if (part_lo[scan_index[3]] > part_prev[scan_index[3]] && below_missing[scan_index[3:1]]) begin
+          if (part_lo[scan_index[3]] > part_prev[scan_index[3]] && below_missing[built_run(scan_index[3:1])]) begin
             cut_missing <= 1'b1;
           end
         end
