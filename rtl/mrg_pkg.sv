@@ -2,7 +2,7 @@
 package mrg_pkg;
 
   // SIZES
-  localparam int FAN_IN = 7;                    // runs, run buffers and fence and bracket memories
+  localparam int FAN_IN = 8;                    // runs, run buffers and fence and bracket memories
   localparam int RUN_BITS = $clog2(FAN_IN);
   localparam int RECORD_BITS = 256;
   localparam int KEY_BITS = 128;
