@@ -1,7 +1,7 @@
 Devizes-MRG integration notes
 =============================
 
-Devizes-MRG is a hard block of about 1,224 x 196 um in ASAP7, placed as a strip between the NoC bridge to the north and the block builder to the south. It takes two AXI4 read ports from the bridge, gives four record streams to the block builder and has a register port on the west edge. The ports and registers are specified in the interface note, and the floorplan, clocking and budgets in the plan. The height is recomputed from the measured area of the partitions at RTL freeze, so it is an estimate until then. The width and the pin positions below do not change with it.
+Devizes-MRG is a hard block of about 1,222 x 198 um in ASAP7, placed as a strip between the NoC bridge to the north and the block builder to the south. It takes two AXI4 read ports from the bridge, gives four record streams to the block builder and has a register port on the west edge. The ports and registers are specified in the interface note, and the floorplan, clocking and budgets in the plan. The outline is recomputed from the measured cell area at RTL freeze, so the figures below are estimates until then.
 
 Pins
 ----
@@ -51,7 +51,7 @@ A minimum delay of 0 means that each side meets its own hold with the other's da
 Power
 -----
 
-The block's power pins are VDD and VSS straps on M7, running north-south over the whole strip. The chip's M8 straps must cross them with a via at every crossing, no more than 30 um apart along each M7 strap, which is how the block's IR drop was modelled. Within the block static IR drop is held to 3% of 0.63 V (18.9 mV) from those crossings to every cell, 2% at the top and 1% inside each partition. The chip's own drop above M8 comes on top of this. Each of the 42 SRAM macros is taken at 2 mW.
+The block's power pins are VDD and VSS straps on M7, running north-south over the whole strip. The chip's M8 straps must cross them with a via at every crossing, no more than 30 um apart along each M7 strap, which is how the block's IR drop was modelled. Within the block static IR drop is held to 3% of 0.63 V (18.9 mV) from those crossings to every cell, 2% at the top and 1% inside each partition. The chip's own drop above M8 comes on top of this. Each of the 48 SRAM macros is taken at 2 mW.
 
 What the chip must provide
 --------------------------

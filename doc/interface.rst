@@ -1,7 +1,7 @@
 Devizes-MRG interface
 =====================
 
-Devizes-MRG merges up to seven sorted runs of 32-byte records, read from memory through two AXI4 read ports, into one sorted run that leaves on four record streams. Software sets up a job through the register port and starts it. This note gives everything that is seen at the ports and registers. Sizes, budgets and the inner structure are in the plan.
+Devizes-MRG merges up to eight sorted runs of 32-byte records, read from memory through two AXI4 read ports, into one sorted run that leaves on four record streams. Software sets up a job through the register port and starts it. This note gives everything that is seen at the ports and registers. Sizes, budgets and the inner structure are in the plan.
 
 Records and order
 -----------------
@@ -26,7 +26,7 @@ Each run must be sorted by key ascending and then sequence number descending, an
 Jobs and rounds
 ---------------
 
-A job has a run count C from 1 to 7 and, for each run r below C, a record base address, a length L(r) from 0 to 16,384 records and a fence table address. Runs at and above C are treated as empty. The job has N = L(0) + ... + L(C-1) records.
+A job has a run count C from 1 to 8 and, for each run r below C, a record base address, a length L(r) from 0 to 16,384 records and a fence table address. Runs at and above C are treated as empty. The job has N = L(0) + ... + L(C-1) records.
 
 The job is processed in R = max(1, ceil(N / 16,384)) rounds. Round n covers the input ranks from 16,384n up to M(n) records later, where M(n) is 16,384 for every round but the last, and the remainder (0 to 16,384) for the last. Within round n, stream k (0 to 3) carries the records of input ranks
 
@@ -130,4 +130,4 @@ A job always ends. The lane boundary search is bounded, and when it cannot place
 Throughput
 ----------
 
-On seven runs of 16,384 records in which record i of run r has key 7i + r, with 400 cycles of read latency and in-order responses, the block takes in 3.4 input records per cycle or more over rounds 1 to 5 of the job's seven. A lane emits one record per cycle while its run buffers hold data. A single run can be fetched at no more than 64 records per read round trip, so a job whose records lie in disjoint key ranges runs at about 0.14 records per cycle per lane at 400 cycles of latency, where the round trip is the read latency plus about 50 cycles inside the block.
+On eight runs of 16,384 records in which record i of run r has key 8i + r, with 400 cycles of read latency and in-order responses, the block takes in 3.4 input records per cycle or more over rounds 1 to 6. A lane emits one record per cycle while its run buffers hold data. A single run can be fetched at no more than 64 records per read round trip, so a job whose records lie in disjoint key ranges runs at about 0.14 records per cycle per lane at 400 cycles of latency, where the round trip is the read latency plus about 50 cycles inside the block.

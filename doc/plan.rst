@@ -1,7 +1,7 @@
 Devizes-MRG plan
 ================
 
-Devizes-MRG merges up to seven sorted runs of 32-byte records into one sorted run, newest version first. It runs at 900 MHz in ASAP7 at the slow corner (SS, 0.63 V, 100 C). It was planned at about 119,000 cells and 48 SRAM macros with eight runs, and the first synthesis set the run count to seven and the macros to 42 (section Sizes). The runs are read through two 512-bit AXI4 read ports, and the merged run leaves on four 256-bit record streams, one segment per stream and round. Software sets up and starts a job through a request/acknowledge register port. Everything seen at the ports and registers is specified in the interface note, which this plan does not repeat.
+Devizes-MRG merges up to eight sorted runs of 32-byte records into one sorted run, newest version first. It runs at 900 MHz in ASAP7 at the slow corner (SS, 0.63 V, 100 C) and was planned at about 119,000 cells and 48 SRAM macros, which the size section compares with the measured counts. The runs are read through two 512-bit AXI4 read ports, and the merged run leaves on four 256-bit record streams, one segment per stream and round. Software sets up and starts a job through a request/acknowledge register port. Everything seen at the ports and registers is specified in the interface note, which this plan does not repeat.
 
 We build the engine in three levels:
 
@@ -14,8 +14,8 @@ A job flows through them as follows.
 1. The top reads every run's fence table (the key of each 64-record block) into the split partition's fence memories.
 2. Output is produced in rounds of 16,384 input records. While round n merges, the split partition finds the four boundaries of round n+1, first over the fences and then over the records of the blocks that bracket each run's position.
 3. Two consecutive boundaries give one lane its segment as a start index and a record count for every run. The top turns these into fetch ranges, sends the lane its counts as a descriptor, and keeps the boundary's straddle flag.
-4. The two fetch schedulers stream the ranges into the lanes' run buffers. Port 0 serves lanes 0 and 1 and runs 0 to 3 of the split partition, and port 1 serves lanes 2 and 3 and runs 4 to 6.
-5. Each lane merges its seven ranges into one segment. The top's output stage removes a shadowed first record and passes the segment to its record stream.
+4. The two fetch schedulers stream the ranges into the lanes' run buffers. Port 0 serves lanes 0 and 1 and runs 0 to 3 of the split partition, and port 1 serves lanes 2 and 3 and runs 4 to 7.
+5. Each lane merges its eight ranges into one segment. The top's output stage removes a shadowed first record and passes the segment to its record stream.
 
 A lane starts its next segment as soon as it has the counts, so the lanes need not finish a round together. Segments are ordered lane 0 to lane 3 within a round, and round by round.
 
@@ -33,12 +33,12 @@ Of the records that share a key only the first in input order is emitted. The ot
 Jobs and rounds
 ---------------
 
-A job has up to seven runs of at most 16,384 records each, so N is at most 114,688 records and R at most 7 rounds. Rounds, the last round's size M(n) and the four shares of each round are defined in the interface note (section Jobs and rounds). Every round but the last has M = 16,384 and gives each lane 4,096 input records. The last round takes the remainder, and its shares differ by at most one record.
+A job has up to eight runs of at most 16,384 records each, so N is at most 131,072 records and R at most 8 rounds. Rounds, the last round's size M(n) and the four shares of each round are defined in the interface note (section Jobs and rounds). Every round but the last has M = 16,384 and gives each lane 4,096 input records. The last round takes the remainder, and its shares differ by at most one record.
 
 =======  ==  ======  ============================  ====================================
 N        R   Last M  Last round's shares           Note
 =======  ==  ======  ============================  ====================================
-114,688  7   16,384  4,096 each                    throughput workload
+131,072  8   16,384  4,096 each                    throughput workload
 39,999   3   7,231   1,807, 1,808, 1,808, 1,808    39,999 - 2 x 16,384 = 7,231
 32,768   2   16,384  4,096 each                    an exact multiple gives a full round
 3        1   3       0, 1, 1, 1                    stream 0 carries an empty segment
@@ -66,7 +66,7 @@ Units
 
 Lane:
 
-- Run buffer control. Seven circular 64-record buffers, one single-port SRAM each. Writes from the top have priority over reads, reads refill the leaves, and every freed slot returns a credit to the top.
+- Run buffer control. Eight circular 64-record buffers, one single-port SRAM each. Writes from the top have priority over reads, reads refill the leaves, and every freed slot returns a credit to the top.
 - Leaves. A head and a next register for each run, so that one run can win on consecutive cycles. An exhausted run presents an end marker.
 - Merge tree. FAN_IN - 1 two-input nodes in log2(FAN_IN) levels (7 nodes in 3 levels at FAN_IN = 8). Each node compares 184 bits and selects in one cycle, and a two-entry buffer on each node output keeps `ready` registered.
 - Drop and output. Drops shadowed versions within the segment, marks the segment end and registers the output.
@@ -74,9 +74,9 @@ Lane:
 
 Split partition:
 
-- Fence store. Seven 256x128 SRAMs, one per run, written at job start.
+- Fence store. Eight 256x128 SRAMs, one per run, written at job start.
 - Fence search. The co-rank search over the fences for each boundary.
-- Bracket store and record search. Seven 64x256 SRAMs, each holding one bracketing block of its run, and the exact search on key, inverted sequence and run index, repeated until every position is exact. It also finds the straddling key.
+- Bracket store and record search. Eight 64x256 SRAMs, each holding one bracketing block of its run, and the exact search on key, inverted sequence and run index, repeated until every position is exact. It also finds the straddling key.
 - Boundary output. Boundaries to the top over a narrow bus, and the bracketing block fetch requests.
 
 Top:
@@ -119,7 +119,7 @@ engine     4 lanes, split and top                   118,600
 
 The engine total is 4 x 21,600 + 17,500 + 14,700 = 118,600 cells, against 4 x 22,000 + 18,000 + 13,000 = 119,000 in the statement of work. The top is 1,700 cells above its share, which the landing FIFOs and the band registers account for. The lane and the split partition stay below theirs.
 
-FAN_IN (default 8, accepted 6 to 8) moves size most. It sets the number of runs, run buffers, fence and bracket memories and merge nodes.
+FAN_IN (accepted 6 to 8) moves size most. It sets the number of runs, run buffers, fence and bracket memories and merge nodes. The sizing rule sets it after the first synthesis to the value that comes nearest the planned size while the block still takes in 3.4 records per cycle on the throughput workload. That value is 8 (section Choice of FAN_IN).
 
 Measured sizes
 ~~~~~~~~~~~~~~
@@ -154,11 +154,48 @@ engine     4 lanes, split and top                            170,639
 
 The engine comes to 170,639 cells against the plan's 118,600, 44% over. Registers dominate: a lane holds 9,309 flip-flops, mostly 256-bit record registers (a head and a next per run, two entries per node), and the only scan flip-flop of the library has an inverted output alone, so most registers carry an inverter as well. The top's fetch schedulers keep per-run range state for sixteen run buffers, which the plan's estimate of 1,500 cells each did not allow for.
 
-We scaled the units that grow with the run count to estimate the other fan-ins: a lane comes to about 24,300 cells at FAN_IN = 7 and 20,900 at FAN_IN = 6, the split partition to about 18,700 and 16,000, and the engine to about 151,000 and 133,000.
+Choice of FAN_IN
+~~~~~~~~~~~~~~~~
 
-FAN_IN = 6 comes nearest the planned size but cannot hold the throughput target. The disjoint-run testbench run measures 0.135 to 0.142 records per cycle from a single run buffer at 400 cycles of latency, since the round trip includes the block's own landing and credit return, and six runs per lane then give at most 4 x 6 x 0.135 = 3.24 records per cycle, below 3.4. At FAN_IN = 7 each run must supply 3.4 / 28 = 0.121 records per cycle, 10% under what a buffer delivers, so FAN_IN = 7 is the value that the sizing rule gives once the throughput target is held. The RTL, the testbench and the floorplans are still at FAN_IN = 8: the fetch schedulers and the split partition divide the runs between the two read ports by run index bit 2, which only an even FAN_IN serves. Moving to FAN_IN = 7 (42 macros, a seven-run workload) is open, and must be done before RTL freeze (design review, DR-17).
+At 170,639 cells the engine stood 44% over plan, and FAN_IN was the one parameter left that moves size. Scaling the units that grow with the run count gave about 151,000 cells at FAN_IN = 7 and 133,000 at FAN_IN = 6.
 
-The size limits of the sign-off configuration (1.5 times the locked planned size of each level) are met at FAN_IN = 8: lane 27,828 against 66,000, split 21,341 against 54,000 and top 37,986 against 39,000.
+FAN_IN = 6 comes nearest the planned size but cannot hold the throughput target, because six runs per lane ask more of each run buffer than it delivers (section Throughput and buffer depths). We therefore built the RTL for any FAN_IN from 6 to 8 and tried FAN_IN = 7. The run count splits between the read ports by run index bit 2, so port 0 keeps runs 0 to 3 and port 1 takes runs 4 to 6. The merge tree keeps its eight leaf slots and builds no node over the empty one, so leaf 6 meets the second level directly.
+
+The trial synthesis at FAN_IN = 7 (run record synth-02) gave the counts below, beside the same RTL at FAN_IN = 8:
+
+=========  ===========================  ==============  ==============
+Level      Unit                         FAN_IN = 8      FAN_IN = 7
+=========  ===========================  ==============  ==============
+lane       run buffer control           1,401           1,312
+lane       leaves                       8 x 1,186       7 x 1,186
+lane       merge tree                   12,095          10,182
+lane       drop and output              1,804           1,797
+lane       descriptor                   324             291
+lane       total                        27,828          24,534
+split      fence store                  1,276           1,077
+split      fence search                 1,765           1,566
+split      bracket store                2,156           1,802
+split      record search                5,817           5,695
+split      bounds                       4,801           4,277
+split      boundary output              778             711
+split      total                        21,776          19,843
+top        register port                3,560           3,162
+top        job controller               1,023           931
+top        fetch scheduler              2 x 8,972       2 x 7,856
+top        read steering                2 x 1,532       2 x 1,521
+top        output stage                 4 x 1,162       4 x 1,162
+top        band and descriptor stages   2,246           2,207
+top        total                        37,102          34,270
+engine     4 lanes, split and top       170,190         152,249
+=========  ===========================  ==============  ==============
+
+Seven runs save 17,941 cells, 11% of the engine, and leave it 28% over the planned 118,600 against 44% at eight. The lane and the split partition come within 1% and 6% of the scaled estimates. A trial floorplan at seven runs placed both partitions 164.16 um tall at 49% and 51% before the clock tree, about 22 um lower than eight runs need (section Partition sizes).
+
+The throughput target does not hold at FAN_IN = 7. On the seven-run workload (record i of run r has key 7i + r) the testbench measures 2.30 input records per cycle over rounds 1 to 5, against 3.4. The run buffers are not the cause, since each run needs only 3.4 / 28 = 0.121 records per cycle. The boundary search is. With eight runs every lane boundary of the workload falls on a block edge of every run, and one record pass places it (section Boundary search). With seven runs a boundary at rank 4,096k falls inside a block for most runs, the fences leave two candidate blocks for those runs, and most boundaries take a second pass with its own block fetch. The four boundaries of a round then take about 7,000 cycles in the engine testbench and 7,500 in the search model, against the 4,608 cycles in which a round merges, so the lanes wait for boundaries.
+
+FAN_IN = 8 is therefore the only accepted value that holds the target, and the design keeps eight runs and 48 macros (design review, DR-17 and DR-20). The units keep their support for an odd FAN_IN. At FAN_IN = 8 that support costs 435 cells in the split partition and 157 at the top, against the same levels before it was added. The lane is unchanged.
+
+The size limits of the sign-off configuration (1.5 times the locked planned size of each level) are met at FAN_IN = 8: lane 27,828 against 66,000, split 21,776 against 54,000 and top 37,102 against 39,000.
 
 Memories
 --------
@@ -166,12 +203,12 @@ Memories
 =====================  ===============  ==================  =====  ==============  ===============
 Use                    Macro            Wrapper             Count  Size (um)       Area each (um2)
 =====================  ===============  ==================  =====  ==============  ===============
-run buffer             fakeram7_64x256  `mrg_sram_64x256`   28     33.25 x 46.8    1,556.1
-bracketing block       fakeram7_64x256  `mrg_sram_64x256`   7      33.25 x 46.8    1,556.1
-fence keys             fakeram_256x128  `mrg_sram_256x128`  7      16.72 x 84.0    1,404.5
+run buffer             fakeram7_64x256  `mrg_sram_64x256`   32     33.25 x 46.8    1,556.1
+bracketing block       fakeram7_64x256  `mrg_sram_64x256`   8      33.25 x 46.8    1,556.1
+fence keys             fakeram_256x128  `mrg_sram_256x128`  8      16.72 x 84.0    1,404.5
 =====================  ===============  ==================  =====  ==============  ===============
 
-Each lane holds one run buffer per run (7 x 1,556.1 = 10,893 um2). The split partition holds one bracket memory and one fence memory per run (10,893 + 7 x 1,404.5 = 20,724 um2). At FAN_IN = 7 that makes 4 x 7 + 7 + 7 = 42 macros, six fewer than the 48 that the statement of work counts for eight runs.
+Each lane holds one run buffer per run (8 x 1,556.1 = 12,449 um2). The split partition holds one bracket memory and one fence memory per run (12,449 + 8 x 1,404.5 = 23,685 um2). At FAN_IN = 8 that makes 4 x 8 + 8 + 8 = 48 macros.
 
 Every SRAM is reached only through its wrapper. Read data is valid in the cycle after the read and is captured into a register at once. The PDK ships only a black box for fakeram7_64x256, so we keep our own simulation models of both macros in `sim/`. In those models a write also returns the old word, which the design never uses.
 
@@ -180,7 +217,7 @@ The macros' Liberty views are characterised at the typical corner only (0.7 V, 2
 Partition interfaces
 --------------------
 
-Every partition port is driven by a register or feeds a register, through at most a buffer, except that a ready input may also drive the load enable of its own interface's output register. Each partition takes `clk` and the raw `rst_n`, synchronises the reset itself, and may leave reset one cycle before or after the top. The widths below are at FAN_IN = 7, and r runs from 0 to 6.
+Every partition port is driven by a register or feeds a register, through at most a buffer, except that a ready input may also drive the load enable of its own interface's output register. Each partition takes `clk` and the raw `rst_n`, synchronises the reset itself, and may leave reset one cycle before or after the top. FAN_IN is 8 in the widths below.
 
 Lane
 ~~~~
@@ -191,10 +228,10 @@ Port               Width  Dir  Use
 `wr_valid`         1      in   a record for a run buffer
 `wr_run`           3      in   its run
 `wr_data`          256    in   the record
-`credit`           7      out  bit r: one record slot of run r's buffer freed in this cycle
+`credit`           8      out  bit r: one record slot of run r's buffer freed in this cycle
 `desc_valid`       1      in   a segment descriptor
 `desc_ready`       1      out  the lane can take a descriptor
-`desc_count`       91     in   bits [13r+12:13r]: records of run r in the segment, 0 to 4,096
+`desc_count`       104    in   bits [13r+12:13r]: records of run r in the segment, 0 to 4,096
 `out_valid`        1      out  a record stream transfer
 `out_ready`        1      in
 `out_data`         256    out
@@ -204,7 +241,7 @@ Port               Width  Dir  Use
 
 Each run buffer holds 64 records. The top holds 64 credits for each run buffer after reset, spends one for each record that it writes and gets one back for each `credit` bit. It writes a run's records in run order, and a segment's records of a run directly after those of the run's previous segment. A write takes at most one record per cycle and is never refused.
 
-A descriptor is taken when `desc_valid` and `desc_ready` are both high. The lane holds the descriptors of the current and the next segment, so the top can send a segment's descriptor before or after its records. The lane merges the segment's records of all seven runs in input order, drops every record whose key equals the key of the record before it in the same segment, and emits the rest on the output with `out_last` on the final one. A segment whose counts are all zero gives one transfer with `out_last` and `out_empty`. The output follows the record stream rules of the interface note.
+A descriptor is taken when `desc_valid` and `desc_ready` are both high. The lane holds the descriptors of the current and the next segment, so the top can send a segment's descriptor before or after its records. The lane merges the segment's records of all eight runs in input order, drops every record whose key equals the key of the record before it in the same segment, and emits the rest on the output with `out_last` on the final one. A segment whose counts are all zero gives one transfer with `out_last` and `out_empty`. The output follows the record stream rules of the interface note.
 
 Split partition
 ~~~~~~~~~~~~~~~
@@ -213,21 +250,21 @@ Split partition
 Port                   Width  Dir  Use
 =====================  =====  ===  ================================================================
 `job_start`            1      in   one-cycle pulse at the start of a job
-`job_length`           105    in   bits [15r+14:15r]: L(r), 0 to 16,384, zero for unused runs,
+`job_length`           120    in   bits [15r+14:15r]: L(r), 0 to 16,384, zero for unused runs,
                                    stable from `job_start` to the next `job_start`
 `wr0_valid`            1      in   a write from read port 0, for runs 0 to 3
 `wr0_fence`            1      in   1: a fence, 0: a record of a bracketing block
 `wr0_run`              2      in   run within the half (run = `wr0_run` for port 0)
 `wr0_address`          8      in   fence index 0 to 255, or record index 0 to 63 in the block
 `wr0_data`             256    in   the record, or the fence key in bits [127:0]
-`wr1_*`                       in   the same from read port 1, for runs 4 to 6 (run = 4 + `wr1_run`)
+`wr1_*`                       in   the same from read port 1, for runs 4 to 7 (run = 4 + `wr1_run`)
 `fetch_valid`          1      out  a request to load a bracketing block
 `fetch_ready`          1      in
 `fetch_run`            3      out
 `fetch_block`          8      out  block b: records 64b to 64b+63 of the run, or to its end
 `bound_valid`          1      out  a boundary
 `bound_ready`          1      in
-`bound_corank`         112    out  bits [16r+14:16r]: records of run r below the boundary, with bit 16r+15 at 0
+`bound_corank`         128    out  bits [16r+14:16r]: records of run r below the boundary, with bit 16r+15 at 0
 `bound_straddle`       1      out  the records on either side of the boundary share a key
 `bound_error`          1      out  the search ended without exact positions, which were forced
 =====================  =====  ===  ================================================================
@@ -321,7 +358,7 @@ port 1 channel       24          995 to 1,019     as port 0 channel, for read po
 lane 3, MY           203         1,019 to 1,222
 ===================  ==========  ===============  ===============================================
 
-All partitions have one height, which follows from their area at RTL freeze (section Partition sizes). A north band of 20.25 um above them carries the clock trunk, the job controller, the descriptor buses and the split partition's write paths from each port channel across the neighbouring lane. A south band of 12 um below them holds the four output stages directly under their lanes, so that the record streams run straight south. The flow rounds the south band up to eight rows (12.96 um), adds the partitions, the north band and one row, and rounds the sum to the 0.27 um row pitch. The core lies 1.08 um inside the die on every side. At FAN_IN = 8, with partitions of 172.08 um, this gave a die of 1,224.1 x 205.5 um, a ratio of 6.0. Of the 20.25 um north band, 19.35 um lies inside the core and takes cells.
+All partitions have one height, which follows from their area (section Partition sizes). A north band of 20.25 um above them carries the clock trunk, the job controller, the descriptor buses and the split partition's write paths from each port channel across the neighbouring lane. A south band of 12 um below them holds the four output stages directly under their lanes, so that the record streams run straight south. The flow rounds the south band up to eight rows (12.96 um), adds the partitions, the north band and one row, and rounds the sum to the 0.27 um row pitch. The core lies 1.08 um inside the die on every side. With the first partitions, 172.08 um tall, this gave a die of 1,224.1 x 205.5 um, a ratio of 6.0. Of the 20.25 um north band, 19.35 um lies inside the core and takes cells.
 
 The plan first gave the north band 14 um. With the top's buses narrowed as far as they go (job parameters sent one entry a cycle, segments one run a cycle, only key and sequence to the split partition), a 14 um band still left 3% of the top's routing cells over capacity, in the fetch schedulers, which fit neither their 24 um channel nor the band. Trial placements with bands of 16.2, 18.9 and 20.25 um showed 20.25 um as the smallest that routes (run record engine-10), and we took it. The strip stays at about 6:1, as the neighbours require. The two plain channels stay within the 12 um limit. The port channels and the west region hold top logic and are not plain channels.
 
@@ -330,25 +367,26 @@ Port 0 serves lanes 0 and 1, and port 1 lanes 2 and 3, so each port's 512-bit da
 Partition sizes
 ~~~~~~~~~~~~~~~
 
-Utilisation is the area of standard cells, taps and macros over the partition's core, as OpenROAD reports it. The targets are 50% in the lanes and 52% in the split partition. The core lies 1.08 um inside the outline on every side. The widths of the outlines (203.04 um for a lane, 302.4 um for the split partition) fix the strip and the pins, so at RTL freeze we keep them and recompute the height:
+Utilisation is the area of standard cells, taps and macros over the partition's core, as OpenROAD reports it. The targets are 50% in the lanes and 52% in the split partition. The core lies 1.08 um inside the outline on every side. The widths of the outlines (203.04 um for a lane, 302.4 um for the split partition) fix the strip and the pins, so we keep them and derive the height from the area:
 
 - core height = (macros + cells and taps) / utilisation / (width - 2 x 1.08 um)
-- outline height = core height + 2 x 1.08 um, on the flow's grid.
+- outline height = core height + 2 x 1.08 um, rounded up to the 2.16 um grid of the macro origins.
 
-Every partition stands in the one row of the strip, so all take the taller of the two heights, and the other partition comes out a little below its target.
+The partitions stand in one row of the strip and share the taller of the two heights, so one of them comes out a little below its target.
 
-The first outlines (203 x 172 and 302 x 172 um) rested on 5,000 um2 of cells in a lane and 3,300 um2 in the split partition. The routed partitions at FAN_IN = 8 hold more (run table): lane-05 has 18,425 um2 at 54%, and split-04 has 28,147 um2 at 55%. Their cells and taps take 18,425 - 12,449 = 5,976 um2 and 28,147 - 23,685 = 4,462 um2.
+The first outlines (203 x 172 and 302 x 172 um) rested on 5,000 um2 of cells in a lane and 3,300 um2 in the split partition. The routed partitions hold more (run table): lane-05 has 18,425 um2 at 54%, of which 5,976 um2 are cells and taps, and split-04 has 28,147 um2 at 55%, of which 4,462 um2 are cells and taps. At RTL freeze the outline is derived again from these areas:
 
-Until the partitions are placed at FAN_IN = 7, we estimate their cells and taps by scaling those areas with the ratio of cell counts at 7 and 8 runs (section Measured sizes):
+=========  ============  ====================  ==========  ===========  ==========  ===========  ===========
+Partition  Macros (um2)  Cells and taps (um2)  Area (um2)  Utilisation  Core (um2)  Core height  Outline
+                                                                                    (um)         height (um)
+=========  ============  ====================  ==========  ===========  ==========  ===========  ===========
+lane       12,449        5,976                 18,425      50%          36,850      183.4        185.76
+split      23,685        4,462                 28,147      52%          54,129      180.3        183.60
+=========  ============  ====================  ==========  ===========  ==========  ===========  ===========
 
-=========  ============  =======================  ==========  ===========  ==========  ===============
-Partition  Macros (um2)  Cells and taps (um2)     Area (um2)  Utilisation  Core (um2)  Outline (um)
-=========  ============  =======================  ==========  ===========  ==========  ===============
-lane       10,893        5,976 x 0.873 = 5,219    16,111      50%          32,222      203.04 x 162.6
-split      20,724        4,462 x 0.876 = 3,910    24,634      52%          47,373      302.4 x 160.0
-=========  ============  =======================  ==========  ===========  ==========  ===============
+For a lane the core height is 36,850 / (203.04 - 2.16) = 183.4 um, and the outline 185.6 um, or 185.76 um on the grid. The lane sets the height, and at 185.76 um the lane comes to 50.0% and the split partition to 28,147 / (300.24 x 183.6) = 51.1%. The die then follows as in section Floorplan: 12.96 + 185.76 + 20.25 + 0.27 = 219.24 um, a die of 1,224.1 x 219.24 um and a ratio of 5.6.
 
-For a lane the core height is 32,222 / (203.04 - 2.16) = 160.4 um, and the outline 162.6 um. The lane sets the height, and the split partition at 162.6 um comes to 24,634 / (300.24 x 160.4) = 51%. The top's die then follows as in section Floorplan: 12.96 + 162.6 + 20.25 + 0.27 = 196.0 um on the row grid, a die of 1,224.1 x 196.0 um and a ratio of 6.2. These figures are estimates. The outlines of record come from the measured area of the placed partitions at FAN_IN = 7.
+These figures are estimates. The routed areas come from the RTL before the odd-FAN_IN support, which added 435 cells to the split partition, and they include the flow's own repair and hold buffers. The outlines of record come from the partitions placed again at the new height.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -384,7 +422,7 @@ The partitions route on M1 to M6 and the top on M1 to M7. The top can cross a pa
 
 The partitions carry M1 and M2 rails and M5 and M6 straps, with macro grids over the SRAMs and their power pins on M6. The top adds M7 straps over the whole strip, joined to the partitions' M6 pins. The chip's M8 straps cross ours, and we model the feed at those crossings, every 30 um along each M7 strap.
 
-Static IR drop is limited to 3% of 0.63 V, 18.9 mV per rail. Drops at the two levels add, so we share the limit as 1% (6.3 mV) inside each partition, from its M6 pins to its cells, and 2% (12.6 mV) at the top, from the M8 crossings to the partition pins. Each SRAM is taken at 2 mW, so the 42 macros draw 84 mW, about 133 mA at 0.63 V.
+Static IR drop is limited to 3% of 0.63 V, 18.9 mV per rail. Drops at the two levels add, so we share the limit as 1% (6.3 mV) inside each partition, from its M6 pins to its cells, and 2% (12.6 mV) at the top, from the M8 crossings to the partition pins. Each SRAM is taken at 2 mW, so the 48 macros draw 96 mW, about 152 mA at 0.63 V.
 
 Timing
 ------
@@ -451,36 +489,34 @@ Throughput and buffer depths
 
 Each read port returns one 64-byte beat, two records, per cycle, so two ports peak at four records per cycle. Every read is a single beat, because a beat's two records go to one single-port run buffer that takes one record per cycle. The scheduler alternates its two lanes, so that each receives at most one beat every two cycles. Each read's ID names its destination buffer, and data is steered by `rid`.
 
-Port 0 carries the records of lanes 0 and 1 and the bracketing blocks and fences of runs 0 to 3. Port 1 carries those of lanes 2 and 3 and of runs 4 to 6. A round reads:
+Port 0 carries the records of lanes 0 and 1 and the bracketing blocks and fences of runs 0 to 3, and port 1 those of lanes 2 and 3 and runs 4 to 7. A round reads:
 
 ===============================================  ======  ======  ======
 Reads                                            Port 0  Port 1  Both
 ===============================================  ======  ======  ======
 records, 2 lanes x 4,096 / 2                     4,096   4,096   8,192
-bracketing blocks, 4 boundaries x runs x 32      512     384     896
-total                                            4,608   4,480   9,088
+bracketing blocks, 4 boundaries x 4 runs x 32    512     512     1,024
+total                                            4,608   4,608   9,216
 ===============================================  ======  ======  ======
 
-The bracketing reads assume one search pass per boundary, which is what the throughput workload needs. Each lane's records come through its own port, so the ports cannot share their load, and the busier port sets the pace. Port 0 still serves four runs, so a round takes 4,608 cycles as it did with eight runs, and steady state can reach 16,384 / 4,608 = 3.56 records per cycle. The target of 3.4 leaves 1 - 3.4 / 3.56 = 4.4% for bubbles. Port 1 has 128 spare cycles per round. The fence tables (256 fences x 16 bytes per run, 64 beats) are read once at job start, before round 0, 256 beats on port 0 and 192 on port 1.
+The bracketing reads assume one search pass per boundary, which is what the throughput workload needs. A lane's records come only through its own port, so the ports cannot share their load and the busier one sets the pace. Steady state can therefore reach 16,384 / 4,608 = 3.56 records per cycle. The target of 3.4 leaves 1 - 3.4 / 3.56 = 4.4% for bubbles. The fence tables (8 runs x 256 fences x 16 bytes = 512 beats, 256 on each port) are read once at job start, before round 0.
 
 A returned beat reaches a lane's buffer a few cycles after it lands, and the credit comes back a few cycles after the record leaves. We take the round trip as 408 cycles at 400 cycles of read latency. Each port must keep about 400 reads in flight, one issued per cycle over the latency.
 
-At 3.4 records per cycle each of the 28 run buffers drains 3.4 / 28 = 0.121 records per cycle. Over 408 cycles that puts 0.121 x 408 = 50 records in flight per buffer and leaves 64 - 50 = 14 resident.
+At 3.4 records per cycle each of the 32 run buffers drains 3.4 / 32 = 0.106 records per cycle. Over 408 cycles that puts 0.106 x 408 = 43 records in flight per buffer and leaves 64 - 43 = 21 resident.
 
-A lane emits one record per cycle only while its runs' buffers hold data. A single run cannot feed a lane faster than one buffer's 64 records per round trip, 64 / 408 = 0.157 records per cycle. Runs of disjoint key ranges put each lane's segment in one run, and the block then merges at about 4 x 0.157 = 0.63 records per cycle. This bound is part of the specification, and a testbench run shows it (design review, DR-8). That run measures 0.142 records per cycle per lane at 400 cycles of latency, and 0.135 over the middle of its segments, which puts the effective round trip at about 450 to 475 cycles, because the block's own landing, steering and credit return add to the read latency.
+A lane emits one record per cycle only while its runs' buffers hold data. A single run cannot feed a lane faster than one buffer's 64 records per round trip, 64 / 408 = 0.157 records per cycle. Runs of disjoint key ranges put each lane's segment in one run, and the block then merges at about 4 x 0.157 = 0.63 records per cycle. This bound is part of the specification, and a testbench run shows it (design review, DR-8). That run measures 0.142 records per cycle per lane at 400 cycles of latency, and 0.135 over the middle of its segments, which puts the effective round trip at about 450 to 475 cycles: the block's own landing, steering and credit return add to the read latency.
 
-The rate that one buffer delivers bounds the fan-in from below. At FAN_IN = 7 each run must supply 0.121 records per cycle, 10% under the 0.135 measured, and at the effective round trip of 475 cycles 0.121 x 475 = 58 records are in flight, which leaves 6 resident. At FAN_IN = 6 each run would have to supply 3.4 / 24 = 0.142 records per cycle, more than a buffer delivers, and four lanes of six runs give at most 4 x 6 x 0.135 = 3.24 records per cycle.
+The rate that one buffer delivers bounds the fan-in from below. At FAN_IN = 7 each run would have to supply 3.4 / 28 = 0.121 records per cycle, 10% under the 0.135 measured, which the buffers can do. At FAN_IN = 6 it would be 3.4 / 24 = 0.142, more than a buffer delivers, and four lanes of six runs give at most 4 x 6 x 0.135 = 3.24 records per cycle. The boundary search bounds it as well, and at FAN_IN = 7 that is the tighter bound (section Choice of FAN_IN).
 
 Returns in issue order run at one beat per cycle, and the throughput target assumes them. A return out of issue order can bring two beats for one lane in consecutive cycles, so each port lands beats in a FIFO of at least two beats and lowers `rready` from a register when it fills.
 
-Lane latency from a leaf head to the lane output is one cycle per tree level, one for the drop stage and one for the output register, 3 + 1 + 1 = 5 cycles at FAN_IN = 7, as at 8, against a limit of 7. A run buffer read adds one cycle before the head.
+Lane latency from a leaf head to the lane output is one cycle per tree level, one for the drop stage and one for the output register, 3 + 1 + 1 = 5 cycles at FAN_IN = 8 against a limit of 7. A run buffer read adds one cycle before the head.
 
 Measurement
 ~~~~~~~~~~~
 
-The testbench measures throughput on seven equal, interleaved runs of 16,384 records (record i of run r has key 7i + r), with 400 cycles of read latency and in-order returns. The job has 114,688 records in seven rounds. The window runs from the cycle in which round 0's last segment has completed on all four streams to the cycle in which round 5's has. Rounds 1 to 5 lie in it, 5 x 16,384 = 81,920 input records, while the lanes are in steady state. The bench prints the ratio as `FIGURE input_records_per_cycle` and the whole job's cycles, from START to DONE, as `FIGURE cycles`. At 3.4 the window may take at most 81,920 / 3.4 = 24,094 cycles, and port 0 alone needs 5 x 4,608 = 23,040.
-
-With eight runs the workload measured 3.572 input records per cycle. The figure at seven runs comes from the testbench's workload run at FAN_IN = 7.
+The testbench measures throughput on eight equal, interleaved runs of 16,384 records (record i of run r has key 8i + r), with 400 cycles of read latency and in-order returns. The window runs from the cycle in which round 0's last segment has completed on all four streams to the cycle in which round 6's has. Rounds 1 to 6 lie in it, 6 x 16,384 = 98,304 input records, while the lanes are in steady state. The bench prints the ratio as `FIGURE input_records_per_cycle` and the whole job's cycles, from START to DONE, as `FIGURE cycles`. At 3.4 the window may take at most 98,304 / 3.4 = 28,913 cycles, and the read ports alone need 6 x 4,608 = 27,648.
 
 Stepping B0
 -----------

@@ -82,18 +82,18 @@ Every pass that does not make all runs exact leaves at least one run's window en
 
 Step 3 makes exactly these probes once all middle probes are spent. A run whose window leaves its block keeps at most n - floor(n/4) - 1 of its n blocks, because of the middle-half clamp. A window of at most 4,096 records spans at most 65 blocks, and 11 such cuts take 65 to 1. The bound on a boundary is:
 
-- 7 runs x 11 cuts = 77 passes that end with a cut;
+- 8 runs x 11 cuts = 88 passes that end with a cut;
 - 1 pass that makes all runs exact;
 - 1 pass that loads blocks for keys next to the boundary.
 
-That makes 79 passes at seven runs. The pass limit stays at 90, the bound for eight runs, which covers seven with room to spare and leaves the limit independent of FAN_IN within its accepted range.
+The pass limit is therefore 90.
 
-Within a pass there are at most 66 probes: 1 of the largest last record, 49 decided middle probes (each halves a part of at most 64 records, 7 per run), 14 undecided ones (7 before and 7 after the extreme round) and 2 extreme probes. There are also 3 scans, and the cut check adds 2 scans per boundary. The fence search makes at most about 56 probes, since each decided probe cuts the probed run's span about in half and each run settles once.
+Within a pass there are at most 75 probes: 1 of the largest last record, 56 decided middle probes (each halves a part of at most 64 records), 16 undecided ones (8 before and 8 after the extreme round) and 2 extreme probes. There are also 3 scans, and the cut check adds 2 scans per boundary. The fence search makes at most about 64 probes, since each decided probe cuts the probed run's span about in half and each run settles once.
 
 Cycle budget
 ~~~~~~~~~~~~
 
-The two searches share one comparator per half of the partition (runs 0-3 and 4-6) and one probe register. The runs of a half take turns, one per cycle, so a binary search step of a run takes one turn of four cycles. The upper half keeps the fourth cycle of its turn unused, so both halves stay in step. This covers the memory read, the capture register and the compare.
+The two searches share one comparator per half of the partition (runs 0-3 and 4-7) and one probe register. The four runs of a half take turns, one per cycle, so a binary search step of a run takes one turn of four cycles. This covers the memory read, the capture register and the compare.
 
 ============================  =======================================================================
 Step                          Cycles
@@ -110,7 +110,7 @@ Cut check                     39
 Boundary set-up and result    19
 ============================  =======================================================================
 
-On the throughput workload each boundary takes one pass with seven blocks, four on port 0 and three on port 1, so the busier port fetches as many blocks as with eight runs. The split testbench measured it at eight runs, with a fixed fetch delay of 400 cycles and the top's write rate of one record per cycle per port, in steady state:
+On the throughput workload each boundary takes one pass with eight blocks, four on each port. The split testbench measured it with a fixed fetch delay of 400 cycles and the top's write rate of one record per cycle per port, in steady state:
 
 ============================  ======
 Step                          Cycles
