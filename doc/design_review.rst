@@ -1,7 +1,7 @@
 Devizes-MRG design review
 =========================
 
-Before design work the plan was reviewed against the statement of work by working concrete cases through it: area and pin counts against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Every finding below was shown with a failing case, and the plan was fixed. DR-14 and DR-15 come from a second review of the plan after those fixes, and DR-16 to DR-19 from a review of the changes made after the first synthesis and placement.
+Before design work the plan was reviewed against the statement of work by working concrete cases through it: area and pin counts against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Every finding below was shown with a failing case, and the plan was fixed. DR-14 and DR-15 come from a second review of the plan after those fixes, DR-16 to DR-19 from a review of the changes made after the first synthesis and placement, and DR-20 and DR-21 from the trial at FAN_IN = 7 and the outline at RTL freeze.
 
 Testbench runs are named by their plusarg. Rows whose check comes from a later stage name the run that will cover them.
 
@@ -97,8 +97,8 @@ Testbench runs are named by their plusarg. Rows whose check comes from a later s
    * - DR-17
      - The first reasons for keeping FAN_IN = 8 did not hold: the macro count follows FAN_IN, FAN_IN = 7 meets the throughput target (0.121 records per cycle needed per run against 0.135 measured) and would remove about 19,600 of the 52,000 cells over plan. FAN_IN = 6 fails it (4 x 6 x 0.135 = 3.24).
      - medium
-     - Open. FAN_IN = 7 is the value the sizing rule gives; the port split of runs by index bit 2 must first serve an odd FAN_IN. To be done before RTL freeze.
-     - Trial synthesis at FAN_IN = 7 and the workload on seven runs (not run yet)
+     - Closed, FAN_IN stays at 8. The units were made to build for an odd FAN_IN (run index bit 2 still names the port, port 1 takes runs 4 to 6) and the design was tried at FAN_IN = 7. It synthesizes to 152,249 cells against 170,190 at 8, but the run buffers' supply was not the only bound, and the seven-run workload misses the target (DR-20). FAN_IN = 8 is the only accepted value that holds 3.4 records per cycle, so the sizing rule gives 8.
+     - Run synth-02 (the three levels at FAN_IN = 7 and 8). `+test=workload` at seven runs on the FAN_IN = 7 package (2.298 records per cycle) and at eight runs on the same RTL at FAN_IN = 8 (3.572).
    * - DR-18
      - The plan's outline sum 20.25 + 172 + 12 gives 204.25 um, not the 205.5 um that the flow builds.
      - low
@@ -109,3 +109,13 @@ Testbench runs are named by their plusarg. Rows whose check comes from a later s
      - low
      - Open. The register side is to set DONE and the error bits only once its copy of the core's job-active flag has fallen.
      - A STATUS check after every job end in the testbench (not written yet)
+   * - DR-20
+     - Seven runs of the workload (key 7i + r). The co-ranks at rank 4,096k are about 4,096k / 7, not multiples of 64, so the lane boundaries fall inside blocks and most boundary searches need a second record pass with its own fetch. Four boundaries take about 7,000 cycles a round against the 4,608 in which a round merges, and the block takes in 2.30 records per cycle against 3.4. The plan's one pass per boundary held only because eight runs put every boundary on a block edge.
+     - high
+     - FAN_IN stays at 8 (DR-17). The plan and the search notes state that the single pass rests on boundaries at block edges.
+     - `+test=workload` at seven runs on the FAN_IN = 7 package, and the search model's throughput test at seven runs (about 7,500 cycles a round), both in run synth-02
+   * - DR-21
+     - The outlines of 203 x 172 and 302 x 172 um rest on 5,000 and 3,300 um2 of cells. The routed partitions hold 5,976 and 4,462 um2 of cells and taps, so lane-05 sits at 54% and split-04 at 55% against the targets of 50% and 52%.
+     - medium
+     - Open. At RTL freeze the height is derived from the measured area at the targets with the widths kept: 185.76 um for both partitions (lane 50.0%, split 51.1%), which makes the die 1,224.1 x 219.24 um, a ratio of 5.6. The plan gives the derivation and marks the figures as estimates until the partitions are placed again at that height.
+     - Floorplan check in CI, and the partitions placed and routed at the new height (not run yet)
