@@ -91,7 +91,19 @@ Read ports
 
 Each read port is an AXI4 read-only manager with 512-bit data, on `clk`, reset by `rst_n`. Every request is a single beat: `arlen` = 0, `arsize` = 6 (64 bytes) and `arburst` = 1 (INCR), at a 64-byte aligned address. Record beats carry records 2j and 2j+1 of a run, at the run's base address plus 64j. Fence beats carry fences 4j to 4j+3, at the fence table address plus 64j, fence 4j+i in bytes 16i to 16i+15 with its key byte 0 first, as the table holds them in memory. A beat may hold records or fences that the job does not use, which are ignored.
 
-The slave must return `rid` equal to the request's `arid` and keep the order of responses that share an ID. Responses with different IDs may return in any order and with any gaps. Which port fetches a given address, the order of requests and the ID values are not specified. At most one request is issued per port per cycle. `rlast` is ignored (every response is one beat).
+The slave must return `rid` equal to the request's `arid` and keep the order of responses that share an ID. Responses with different IDs may return in any order and with any gaps. The order of requests is not specified. At most one request is issued per port per cycle.
+
+Port p (0 or 1) fetches the records of lanes 2p and 2p + 1, and the fence tables and bracketing blocks of runs 4p to 4p + 3. A beat can be read more than once, on one port or on both, when two lanes or a lane and the search need its records. Each ID names one destination, whose responses must stay in order:
+
+==============  ===========================================================
+`arid[5:0]`     Destination
+==============  ===========================================================
+`00 s rrr`      run buffer of run r (0 to 7) in lane 2p + s
+`01 00 qq`      bracketing block of run 4p + q, for the boundary search
+`01 01 qq`      fence table of run 4p + q
+==============  ===========================================================
+
+The other ID values are not used. `rlast` is ignored (every response is one beat).
 
 `axi*_rready` may fall at any time, including for several cycles when responses return out of issue order. `axi*_arvalid` stays high until `axi*_arready` is seen, with its request unchanged.
 
