@@ -25,13 +25,19 @@ package mrg_pkg;
 
   // SELECTIONS OVER RUNS
   // An index past the last built run reads as the last run, so that a
-  // selection builds no input for a run that does not exist.
+  // selection builds no input for a run that does not exist. A full set of
+  // runs takes the index as it is, because synthesis keeps the clamp's logic
+  // even where it changes nothing.
   function automatic logic [RUN_BITS-1:0] built_run(input logic [RUN_BITS-1:0] run);
-    return run < RUN_BITS'(FAN_IN - 1) ? run : RUN_BITS'(FAN_IN - 1);
+    return FAN_IN == 2 ** RUN_BITS ? run
+         : run < RUN_BITS'(FAN_IN - 1) ? run
+         : RUN_BITS'(FAN_IN - 1);
   endfunction
 
   function automatic logic [1:0] built_port_run(input int port, input logic [1:0] run);
-    return int'(run) < port_runs(port) - 1 ? run : 2'(port_runs(port) - 1);
+    return port_runs(port) == 4 ? run
+         : int'(run) < port_runs(port) - 1 ? run
+         : 2'(port_runs(port) - 1);
   endfunction
 
   typedef logic [RECORD_BITS-1:0] record_t;

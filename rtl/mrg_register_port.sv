@@ -330,7 +330,9 @@ module mrg_register_port
   // The copy steps over the entries of runs that are not built.
   logic [4:0] next_entry;
 
-  assign next_entry = copy_entry[2:0] == 3'(FAN_IN - 1) ? {copy_entry[4:3] + 2'd1, 3'd0} : copy_entry + 5'd1;
+  assign next_entry = FAN_IN == 8 ? copy_entry + 5'd1
+                    : copy_entry[2:0] == 3'(FAN_IN - 1) ? {copy_entry[4:3] + 2'd1, 3'd0}
+                    : copy_entry + 5'd1;
 
   always_ff @(posedge clk) begin
     copy_entry <= copying ? next_entry : '0;
