@@ -20,6 +20,9 @@ module mrg_reset_sync (
   end
 
   // In test mode the raw reset drives the logic directly, so that capture controls it.
-  assign sync_reset_n = test_mode ? reset_n : stage2;
+  // This equals test_mode ? reset_n : stage2, since reset_n low clears stage2 at once.
+  // Written as a mux, it was built with a redundant reset_n & stage2 term, which left
+  // the raw reset on the logic with test_mode low.
+  assign sync_reset_n = stage2 | (test_mode & reset_n);
 
 endmodule
