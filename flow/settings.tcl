@@ -14,9 +14,9 @@ set macro_halo 1.08                 ;# rows cut around every macro
 set macro_gap 0.216                 ;# between memories that stand back to back, for the spacing of their blockages
 
 # The widths are the plan's, on the site and track grid. The partitions share one height, on the
-# 2.16 um grid of the macro origins, chosen so that both come within a point of their utilisation.
-set die_size(mrg_lane)  {203.04 164.16}
-set die_size(mrg_split) {302.4 164.16}
+# 2.16 um grid of the macro origins, chosen so that both come within a point of their utilisation target.
+set die_size(mrg_lane)  {203.04 183.6}
+set die_size(mrg_split) {302.4 183.6}
 
 # Lane: two rows of run buffers, at most four a row. Each pair of columns faces one logic channel.
 set lane_south_band 20.0            ;# drop stage and output registers
