@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import os
 import random
 import sys
@@ -21,6 +22,7 @@ OP_RECORD = 0x4
 OP_SEGMENT = 0x5
 OP_PIECE = 0x6
 OP_WEAVE = 0x7
+OP_ERROR = 0x8
 OP_END = 0xF
 
 KEY_MASK = (1 << 128) - 1
@@ -129,13 +131,16 @@ def encode_job(tag, job):
     valid = job.is_valid()
     rounds = model.round_sizes(job.total)
     words = [word(OP_JOB, tag, len(rounds),
-                  field(job.total, 32, 32) | field(job.run_count_register & 0xF, 64, 4) | field(int(valid), 68, 1))]
+                  field(job.total, 32, 32) | field(job.run_count_register & 0xF, 64, 4) | field(int(valid), 68, 1)
+                  | field(model.RUNS, 72, 4))]
     for run in range(model.RUNS):
         if job.runs[run] or job.length_registers[run]:
             words.append(word(OP_RUN, run, 0,
                               field(run_base(tag, run), 32, 40) | field(fence_base(tag, run), 72, 40)
                               | field(job.length_registers[run] & 0xFFFF, 112, 16)))
             words += encode_run(tag, run, job.runs[run])
+    for run, beat, kind in getattr(job, "failing_beats", []):
+        words.append(word(OP_ERROR, run, kind, field(beat, 32, 16)))
     expected = model.segments(job)
     for round_index in range(len(rounds)):
         for stream in range(model.LANES):
@@ -329,14 +334,19 @@ def block_edge_run(tag):
 
 
 def shifted_interleave(tag):
-    """The throughput workload's interleave with runs 3 to 6 starting 512 or 1,024 records late. Round 2 opens on
-    a block edge of every run, with the runs' co-ranks there differing in bits 8 and 9 of their beat numbers."""
+    """The throughput workload's interleave with runs 3 and up starting 512 or 1,024 records late. Round 2 opens on a
+    block edge of every run, with the runs' co-ranks there differing in bits 8 to 10 of their beat numbers. The
+    record beat that opens lane 0's range of run 6 in round 2 is the job's only failing one (SLVERR with data)."""
     runs = model.RUNS
+    later = runs - 3
+    delays = [0] * 3 + [512] * (later - later // 2) + [1024] * (later // 2)
     builder = Builder(tag)
-    for run, delay in enumerate([0, 0, 0, 512, 512, 1024, 1024][:runs]):
+    for run, delay in enumerate(delays):
         builder.span(run, 8192, runs * delay + run, runs, sequence=0x30_0000 + run)
     job = builder.job()
-    assert model.coranks(job, 32768) == [5120, 5120, 5120, 4608, 4608, 4096, 4096][:runs]
+    counts = model.coranks(job, 32768)
+    assert all(count % 64 == 0 for count in counts), counts
+    job.failing_beats = [(6, counts[6] // 2, 1)]
     return job
 
 
@@ -480,12 +490,12 @@ def shadowed_segment(tag):
 
 
 def many_passes(tag):
-    """Runs of 12,288 interleaved keys with 200 versions of one key in every run around each boundary, each run's
-    versions newer than the next run's. Every boundary needs several record passes, and the job's searches together
-    take more than the 90 passes that one boundary is allowed."""
+    """Runs of interleaved keys, 86,016 records in all, with 200 versions of one key in every run around each
+    boundary, each run's versions newer than the next run's. Every boundary needs several record passes, and the
+    job's searches together take more than the 90 passes that one boundary is allowed."""
     runs = model.RUNS
     versions = 200
-    length = 12288
+    length = 86016 // runs
     builder = Builder(tag)
     key = 1
     count = (ROUND_SHARE - runs * versions // 2) // runs
@@ -555,9 +565,18 @@ def random_sweep(first_seed, count, directory):
 
 
 def main():
-    if len(sys.argv) == 4 and sys.argv[1] == "--sweep":
-        random_sweep(int(sys.argv[2]), int(sys.argv[3]), os.path.join(os.getcwd(), "build", "bench", "sweep"))
+    global CASE_DIRECTORY
+    parser = argparse.ArgumentParser(description="Write the engine testbench's case files from the reference model.")
+    parser.add_argument("--sweep", nargs=2, type=int, metavar=("FIRST", "COUNT"),
+                        help="extra random cases, written to build/bench/sweep")
+    parser.add_argument("--fan-in", type=int, default=model.RUNS, help="runs, for a trial at another FAN_IN")
+    parser.add_argument("--cases", default=CASE_DIRECTORY, help="output folder")
+    args = parser.parse_args()
+    model.RUNS = split_search.FAN_IN = args.fan_in
+    if args.sweep:
+        random_sweep(args.sweep[0], args.sweep[1], os.path.join(os.getcwd(), "build", "bench", "sweep"))
         return
+    CASE_DIRECTORY = args.cases
     cases = {
         "workload": [(1, workload(1))],
         "random_1": [(10, random_merge(random.Random(1), 10, model.RUNS, 20000, 1500, 0x0001_0000_0000_0000_0000_0001_0000_0003)),

@@ -1,7 +1,17 @@
 import heapq
+import os
+import re
 from dataclasses import dataclass, field
 
-RUNS = 7
+
+# The run count is the package's FAN_IN, so that the cases always match the design that is built.
+def package_fan_in():
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "mrg_pkg.sv")
+    with open(path) as handle:
+        return int(re.search(r"localparam\s+int\s+FAN_IN\s*=\s*(\d+)\s*;", handle.read()).group(1))
+
+
+RUNS = package_fan_in()
 LANES = 4
 ROUND_RECORDS = 16384
 MAX_RUN_RECORDS = 16384

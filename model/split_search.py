@@ -6,7 +6,10 @@ import os
 import random
 import sys
 
-FAN_IN = 7
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from mrg_model import RUNS as FAN_IN  # noqa: E402
+
 BLOCK = 64
 ROUND = 16384
 LANES = 4
@@ -14,7 +17,7 @@ MAX_RUN = 16384
 SEQ_MASK = (1 << 56) - 1
 KEY_MASK = (1 << 128) - 1
 
-PASS_LIMIT = 90          # 8 runs x 11 range cuts, the pass that makes all exact, one for key blocks; kept at 7 runs
+PASS_LIMIT = 90          # 8 runs x 11 range cuts, the pass that makes all exact, one for key blocks; kept below 8 runs
 EXTREME_LIMIT = 1        # rounds of extreme probes in one pass
 ESTIMATE_BITS = 6        # fraction bits of the slack estimate that picks blocks
 READ_LATENCY = 400
@@ -587,7 +590,8 @@ def short_job(count):
 def several_rounds_job():
     # Runs of arithmetic segments with different strides, some key versions, and a short last round.
     rng = random.Random(11)
-    lengths = [5000, 6100, 0, 4093, 7000, 3, 13210]
+    lengths = [5000, 6100, 0, 4093, 7000, 3, 6000][:FAN_IN - 1]
+    lengths.append(35406 - sum(lengths))
     runs = []
     for r in range(FAN_IN):
         segments = []
@@ -677,7 +681,9 @@ def main():
     parser.add_argument('--cases', default='tests/cases/split', help='output folder')
     parser.add_argument('--random', type=int, default=6, help='random jobs to add')
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--fan-in', type=int, default=FAN_IN, help='runs, for a trial at another FAN_IN')
     args = parser.parse_args()
+    globals()['FAN_IN'] = args.fan_in
     os.makedirs(args.cases, exist_ok=True)
     rng = random.Random(args.seed)
     jobs = directed_jobs() + [random_job(rng, 'random_%d' % i, 1000) for i in range(args.random)]

@@ -12,10 +12,11 @@ module mrg_engine_tb;
   localparam logic [7:0] OP_SEGMENT = 8'h05;
   localparam logic [7:0] OP_PIECE = 8'h06;
   localparam logic [7:0] OP_WEAVE = 8'h07;
+  localparam logic [7:0] OP_ERROR = 8'h08;
   localparam logic [7:0] OP_END = 8'h0F;
 
   // SIZES
-  localparam int RUNS = 7;
+  localparam int RUNS = 8;                     // runs in the register map, of which fan_in are built
   localparam int LANES = 4;
   localparam int PORTS = 2;
   localparam int ROUND_RECORDS = 16384;
@@ -42,7 +43,6 @@ module mrg_engine_tb;
   localparam int CSR_TIMEOUT = 5000;           // reg_clk cycles for one handshake phase
   localparam real DISJOINT_BOUND = 0.157;
   localparam real WORKLOAD_BOUND = 3.4;        // input records per cycle over the middle rounds
-  localparam int WORKLOAD_ROUNDS = 7;
 
   typedef struct packed {
     logic [255:0] data;
@@ -185,6 +185,9 @@ module mrg_engine_tb;
     .rec3_last      (rec_last[3]),
     .rec3_empty     (rec_empty[3])
   );
+
+  // The case files carry the model's run count, which must be the package's FAN_IN.
+  int fan_in;
 
   // ERRORS AND VERDICT
   string test_name;
@@ -389,6 +392,7 @@ module mrg_engine_tb;
     staged_total = int'(word[63:32]);
     staged_run_count = word[67:64];
     staged_checkable = word[68];
+    fan_in = int'(word[75:72]);
     for (int run = 0; run < RUNS; run++) begin
       staged_base[run] = '0;
       staged_fence[run] = '0;
@@ -438,6 +442,9 @@ module mrg_engine_tb;
           run = field_a % RUNS;
           store_record(staged_base[run] + 40'(32 * staged_stored[run]), word[287:32]);
           staged_stored[run]++;
+        end
+        OP_ERROR: begin
+          error_kind[longint'((staged_base[field_a % RUNS] >> 6) + 40'(word[47:32]))] = 2'(field_b);
         end
         OP_SEGMENT: begin
           close_segment(stream, count, pushed, round_index);
@@ -528,7 +535,7 @@ module mrg_engine_tb;
         segment_end_cycle[lane][slot] = '0;
       end
     end
-    run_count = staged_run_count > RUNS ? RUNS : int'(staged_run_count);
+    run_count = int'(staged_run_count) > fan_in ? fan_in : int'(staged_run_count);
     for (int run = 0; run < RUNS; run++) begin
       job_base[run] = staged_base[run];
       job_fence[run] = staged_fence[run];
@@ -1074,7 +1081,7 @@ module mrg_engine_tb;
     configure(400, 0, 1'b0, 100, 0, 100, 1'b0);
     run_job(0, "workload");
     for (int lane = 0; lane < LANES; lane++) begin
-      if (segments_seen[lane] != WORKLOAD_ROUNDS) begin
+      if (segments_seen[lane] != fan_in) begin
         return;
       end
     end
@@ -1084,12 +1091,12 @@ module mrg_engine_tb;
     for (int side = 0; side < 2; side++) begin
       round_end[side] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (segment_end_cycle[lane][side * (WORKLOAD_ROUNDS - 2)] > round_end[side]) begin
-          round_end[side] = segment_end_cycle[lane][side * (WORKLOAD_ROUNDS - 2)];
+        if (segment_end_cycle[lane][side * (fan_in - 2)] > round_end[side]) begin
+          round_end[side] = segment_end_cycle[lane][side * (fan_in - 2)];
         end
       end
     end
-    for (int round_index = 0; round_index < WORKLOAD_ROUNDS; round_index++) begin
+    for (int round_index = 0; round_index < fan_in; round_index++) begin
       logic [63:0] latest;
       latest = '0;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -1099,12 +1106,12 @@ module mrg_engine_tb;
       end
       $display("workload: round %0d ended on every stream %0d cycles after START", round_index, latest - job_start_cycle);
     end
-    rate = real'((WORKLOAD_ROUNDS - 2) * ROUND_RECORDS) / real'(round_end[1] - round_end[0]);
+    rate = real'((fan_in - 2) * ROUND_RECORDS) / real'(round_end[1] - round_end[0]);
     $display("FIGURE input_records_per_cycle %0.3f", rate);
     $display("FIGURE cycles %0d", job_end_cycle - job_start_cycle);
     if (rate < WORKLOAD_BOUND) begin
       report_error($sformatf("workload: %0.3f input records per cycle over rounds 1 to %0d, below the stated %0.1f", rate,
-                             WORKLOAD_ROUNDS - 2, WORKLOAD_BOUND));
+                             fan_in - 2, WORKLOAD_BOUND));
     end
   endtask
 
@@ -1132,11 +1139,10 @@ module mrg_engine_tb;
     end
 
     // At the workload's latency the lanes trail the search, so each lane enters its next range of a run straight
-    // after the last beat of the range before. The only failing beat opens lane 0's range of run 6 in round 2
-    // (record 4,096), and its address must be reported.
+    // after the last beat of the range before. The case file marks the only failing beat, which opens lane 0's
+    // range of run 6 in round 2, and its address must be reported.
     configure(400, 0, 1'b0, 100, 0, 100, 1'b0);
     stage_job(7);
-    mark_error(6, 40'(64 * 2048), 1'b0, 2'd1);
     write_job_registers();
     start_job();
     wait_job_end(names[7]);
@@ -1230,7 +1236,7 @@ module mrg_engine_tb;
     check_errors("record beat with zero data", 1, -1);
     check_quiet("record beat with zero data", 100);
 
-    // Fences 8 to 11 of run 0 read as zero while run 0's true co-rank at rank 3,584 is 512.
+    // Fences 8 to 11 of run 0 read as zero while run 0's true co-rank at the second boundary is 512.
     stage_job(2);
     mark_error(0, 40'(64 * 2), 1'b1, 2'd2);
     write_job_registers();
@@ -1316,7 +1322,7 @@ module mrg_engine_tb;
       report_error($sformatf("STATUS %08h six reg_clk cycles into a core reset, expected BUSY and DONE low", status));
     end
     expect_register(RUN_COUNT, 32'(staged_run_count), "job registers after a core reset");
-    expect_register(RUN_LENGTH + 8'(8 * (RUNS - 1)), 32'(staged_length[RUNS - 1]), "job registers after a core reset");
+    expect_register(RUN_LENGTH + 8'(8 * (fan_in - 1)), 32'(staged_length[fan_in - 1]), "job registers after a core reset");
     expect_register(FENCE_LOW + 8'd24, staged_fence[3][31:0], "job registers after a core reset");
     stage_job(1);
     write_job_registers();
@@ -1473,7 +1479,7 @@ module mrg_engine_tb;
     if (address == RUN_COUNT) begin
       return 32'h0000_000F;
     end
-    if (address >= RUN_BASE_LOW && address < RUN_BASE_LOW + 8'(8 * RUNS)) begin
+    if (address >= RUN_BASE_LOW && address < RUN_BASE_LOW + 8'(8 * fan_in)) begin
       case (address[2:0])
         3'd0: return 32'hFFFF_FFC0;
         3'd1: return 32'h0000_00FF;
@@ -1566,9 +1572,9 @@ module mrg_engine_tb;
     // Values beyond the limits
     configure(24, 0, 1'b0, 100, 0, 100, 1'b0);
     for (int job = 2; job < 4; job++) begin
-      run_job(job, job == 2 ? "RUN_LENGTH above 16,384" : "RUN_COUNT above 7");
+      run_job(job, job == 2 ? "RUN_LENGTH above 16,384" : "RUN_COUNT above FAN_IN");
     end
-    expect_register(RUN_COUNT, 32'd13, "RUN_COUNT above 7");
+    expect_register(RUN_COUNT, 32'd13, "RUN_COUNT above FAN_IN");
 
     // BUSY and DONE exclusive
     // STATUS is read back to back over the end of short jobs. From one job to the next the first read is shifted by
@@ -1660,8 +1666,11 @@ module mrg_engine_tb;
     case_file = test_name == "random" ? $sformatf("%s/random_%0d.hex", case_directory, seed)
                                       : $sformatf("%s/%s.hex", case_directory, test_name);
     $readmemh(case_file, case_words);
+    fan_in = int'(case_words[0][75:72]);
     if (case_words[0][7:0] != OP_JOB) begin
       report_error($sformatf("no case in %s", case_file));
+    end else if (fan_in != mrg_pkg::FAN_IN) begin
+      report_error($sformatf("%s is written for %0d runs, the design has FAN_IN = %0d", case_file, fan_in, mrg_pkg::FAN_IN));
     end
 
     apply_resets();
