@@ -53,11 +53,18 @@ chain_count=$(grep -c '^chain ' "$chains")
   [ "$reg_clk_chain" -ge 0 ] && echo "\`define SCAN_REG_CLK_CHAIN $reg_clk_chain"
 } > "$work/level.sv"
 cycles=$(python3 "$here/scan_shift.py" cycles "$chains" --reg-clk-chain "$reg_clk_chain") || fail "could not read $chains"
+partitions=()
+for partition in ${PARTITION_CHAINS:-}; do
+  partitions+=(--partition "$partition")
+done
+python3 "$here/scan_shift.py" probes "$chains" "$work/probes.sv" "${sources[@]}" "${partitions[@]}" \
+  --reg-clk-chain "$reg_clk_chain" || fail "the chains file does not match the netlist"
 
 # SHIFT
 simulated=$SECONDS
 timeout "${TIME_LIMIT:-1800}" $SIMULATE "$work/simulation.log" scan_shift_tb "SCAN-SHIFT TRACED" \
-  "$work/level.sv" "$work/cells.v" "$work/clock_gates.v" ${MACRO_MODELS:-} "${sources[@]}" tests/unit/scan_shift_tb.sv \
+  "$work/level.sv" "$work/cells.v" "$work/clock_gates.v" ${MACRO_MODELS:-} "${sources[@]}" "$work/probes.sv" \
+  tests/unit/scan_shift_tb.sv \
   $cycles "+trace=$work/trace.txt"
 status=$?
 [ $status -eq 124 ] && fail "simulation stopped after ${TIME_LIMIT:-1800} s"

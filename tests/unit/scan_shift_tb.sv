@@ -49,13 +49,16 @@ module scan_shift_tb;
 
   // PATTERN
   // One 32-bit xorshift generator per chain. At each falling edge of its clock a chain's output is sampled, then its
-  // next input bit is set, so output n equals input n - LENGTH, inverted when LENGTH is odd.
+  // next input bit is set, so output n equals input n - LENGTH, inverted when LENGTH is odd. Every flop's QN is also
+  // sampled over its last edges and written in the order of the chains file.
   int unsigned clk_cycles = 0;
   int unsigned reg_clk_cycles = 0;
   int unsigned clk_count = 0;
   int unsigned reg_clk_count = 0;
   int unsigned state [CHAINS];
   integer      trace;
+
+  scan_shift_probes u_probes ();
 
   function automatic int unsigned next_state(int unsigned value);
     value ^= value << 13;
@@ -87,6 +90,8 @@ module scan_shift_tb;
           $fwrite(trace, "clk %0d %0d %b %b\n", clk_count, chain, state[chain][0], scan_out[chain]);
         end
       end
+      if (clk_count + u_probes.EDGES >= clk_cycles) u_probes.sample_clk();
+      if (clk_count + 1 == clk_cycles) u_probes.write_clk(trace);
       clk_count <= clk_count + 1;
     end
   end
@@ -100,6 +105,8 @@ module scan_shift_tb;
           $fwrite(trace, "reg_clk %0d %0d %b %b\n", reg_clk_count, chain, state[chain][0], scan_out[chain]);
         end
       end
+      if (reg_clk_count + u_probes.EDGES >= reg_clk_cycles) u_probes.sample_reg_clk();
+      if (reg_clk_count + 1 == reg_clk_cycles) u_probes.write_reg_clk(trace);
       reg_clk_count <= reg_clk_count + 1;
     end
   end
