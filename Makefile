@@ -240,33 +240,42 @@ four-state-bad-input:
 	grep -q "unknown after reset: csr_ack" build/four_state/bad/check.log
 
 # Every scan chain of each level's final netlist is shifted through in shift mode, the top with its partitions'
-# netlists, and each chain's output must match its input after exactly the length in its chains file. The kept
-# generator exchanges the scan inputs of two flops of the lane's chain 1, and the check must refuse that netlist.
+# netlists. Each chain's output must match its input after the length in its chains file, and each flop must hold
+# its bit in the file's order. The kept generator exchanges the scan inputs of two flops of the lane's chain 1 in
+# the netlist, and two neighbours of chain 2 in the chains file, and the check must refuse each copy for its fault.
 SCAN_LEVELS ?= $(LEVELS)
 SCAN_WORK ?= build/scansim/run
+SCAN_TIME_LIMIT ?= 1800
 SCAN_BAD := tests/cases/scan_shift_swap.py
 scan_netlist = $(or $(SCAN_NETLIST_$(1)),build/$(1)/$(1).v)
 scan_chains = $(or $(SCAN_CHAINS_$(1)),build/$(1)/scan_chains.txt)
-scan_netlists_mrg_engine = $(call scan_netlist,mrg_lane) $(call scan_netlist,mrg_split)
+scan_partitions_mrg_engine = $(call scan_netlist,mrg_lane) $(call scan_netlist,mrg_split)
+scan_partition_chains_mrg_engine = mrg_lane=$(call scan_chains,mrg_lane) mrg_split=$(call scan_chains,mrg_split)
 scan_reg_clk_chain_mrg_engine := 7
-SCAN_TIME_LIMIT ?= 1800
-scan_inputs = PLATFORM_DIR=$(PLATFORM_DIR) SIMULATE="$(SIMULATE)" MACRO_MODELS="$(wildcard sim/*.sv)" TIME_LIMIT=$(SCAN_TIME_LIMIT)
+scan_inputs = PLATFORM_DIR=$(PLATFORM_DIR) SIMULATE="$(SIMULATE)" MACRO_MODELS="$(wildcard sim/*.sv)" \
+  TIME_LIMIT=$(SCAN_TIME_LIMIT) REG_CLK_CHAIN=$(or $(scan_reg_clk_chain_$(1)),-1) \
+  PARTITION_CHAINS="$(scan_partition_chains_$(1))"
+scan_lane_passes = test $$(grep -c "^PASS chain" $(1)) -eq $$(($$(grep -c "^chain " $(call scan_chains,mrg_lane)) - 1))
 
 .PHONY: scan-shift scan-shift-bad-input
 
 scan-shift:
 	@status=0; \
-	$(foreach level,$(SCAN_LEVELS),$(scan_inputs) REG_CLK_CHAIN=$(or $(scan_reg_clk_chain_$(level)),-1) \
+	$(foreach level,$(SCAN_LEVELS),$(call scan_inputs,$(level)) \
 	  bash checks/scan_shift.sh $(level) $(SCAN_WORK)/$(level) $(call scan_chains,$(level)) \
-	  $(call scan_netlist,$(level)) $(scan_netlists_$(level)) || status=1;) \
+	  $(call scan_netlist,$(level)) $(scan_partitions_$(level)) || status=1;) \
 	exit $$status
 
 scan-shift-bad-input:
 	rm -rf $(SCAN_WORK)/bad
-	mkdir -p $(SCAN_WORK)/bad
-	python3 $(SCAN_BAD) $(call scan_netlist,mrg_lane) $(call scan_chains,mrg_lane) $(SCAN_WORK)/bad/mrg_lane.v
-	! $(scan_inputs) bash checks/scan_shift.sh mrg_lane $(SCAN_WORK)/bad/run $(call scan_chains,mrg_lane) \
-	  $(SCAN_WORK)/bad/mrg_lane.v > $(SCAN_WORK)/bad.log 2>&1
-	grep -E "^(PASS|FAIL)|^scan-shift" $(SCAN_WORK)/bad.log
-	grep -q "^FAIL chain 1 " $(SCAN_WORK)/bad.log
-	test $$(grep -c "^PASS chain" $(SCAN_WORK)/bad.log) -eq $$(($$(grep -c "^chain " $(call scan_chains,mrg_lane)) - 1))
+	python3 $(SCAN_BAD) $(call scan_netlist,mrg_lane) $(call scan_chains,mrg_lane) $(SCAN_WORK)/bad
+	! $(call scan_inputs,mrg_lane) bash checks/scan_shift.sh mrg_lane $(SCAN_WORK)/bad/netlist_run \
+	  $(call scan_chains,mrg_lane) $(SCAN_WORK)/bad/netlist.v > $(SCAN_WORK)/bad/netlist.log 2>&1
+	grep -E "^(FAIL|scan-shift)" $(SCAN_WORK)/bad/netlist.log
+	grep -q "^FAIL chain 1 .*measured length" $(SCAN_WORK)/bad/netlist.log
+	$(call scan_lane_passes,$(SCAN_WORK)/bad/netlist.log)
+	! $(call scan_inputs,mrg_lane) bash checks/scan_shift.sh mrg_lane $(SCAN_WORK)/bad/chains_run \
+	  $(SCAN_WORK)/bad/chains.txt $(call scan_netlist,mrg_lane) > $(SCAN_WORK)/bad/chains.log 2>&1
+	grep -E "^(FAIL|scan-shift)" $(SCAN_WORK)/bad/chains.log
+	grep -q "^FAIL chain 2 .*out of the file's order, the first at 10 " $(SCAN_WORK)/bad/chains.log
+	$(call scan_lane_passes,$(SCAN_WORK)/bad/chains.log)
