@@ -22,6 +22,11 @@ proc cell_libraries {process} {
   return [lsearch -all -inline -not $files *250407*]
 }
 
+# The top reads only the frozen copies of the partitions' views that flow.mk takes before its floorplan.
+proc partition_view {partition name} {
+  return build/mrg_engine/views/$partition/$name
+}
+
 proc read_lefs {} {
   global lef_dir
   read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -32,7 +37,7 @@ proc read_lefs {} {
   read_lef $lef_dir/fakeram_256x128.lef
   if {$::level eq "mrg_engine"} {
     foreach partition $::partitions {
-      read_lef build/$partition/$partition.lef
+      read_lef [partition_view $partition $partition.lef]
     }
   }
 }
@@ -51,7 +56,7 @@ proc read_libraries {{corners {slow fast}}} {
     read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
     if {$::level eq "mrg_engine"} {
       foreach partition $::partitions {
-        read_liberty -corner $corner build/$partition/${partition}_$corner.lib
+        read_liberty -corner $corner [partition_view $partition ${partition}_$corner.lib]
       }
     }
   }

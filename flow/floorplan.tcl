@@ -199,7 +199,8 @@ switch $level {
 
   mrg_engine {
     # STRIP
-    # Slots are cut on a pitch of whole sites and M3 and M5 tracks.
+    # Slots are cut on a pitch of whole sites and M3 and M5 tracks. A partition's slot is the outline of
+    # the view that the top is built on, whatever the settings say.
     set pitch 0.432
     set width 0.0
     set slots {}
@@ -207,14 +208,14 @@ switch $level {
       if {[string is double $kind]} {
         set slot_width [expr {round($kind / $pitch) * $pitch}]
       } else {
-        lassign $die_size($kind) slot_width
+        lassign [macro_size $kind] slot_width
       }
       lappend slots [list $name $kind $orientation $width $slot_width]
       set width [expr {$width + $slot_width}]
     }
     # The east lane sits inside the core, with room for its mirror shift.
     set width [snap_up [expr {$width + $core_margin + 0.024}] $site_width]
-    set partition_height [lindex $die_size(mrg_lane) 1]
+    set partition_height [tcl::mathfunc::max {*}[lmap partition $partitions {lindex [macro_size $partition] 1}]]
     set partition_y [snap_up $top_south_band 2.16]
     set height [snap [expr {$partition_y + $partition_height + $top_north_band + $row_height}] $row_height]
     lassign [core_box $width $height] cx0 cy0 cx1 cy1

@@ -125,6 +125,7 @@ build/$(TOP)/scan_chains.txt: build/$(TOP)/10_stitch.odb ;
 
 # The partitions' own GDS are merged in.
 build/$(TOP)/$(TOP).gds: build/$(TOP)/14_final.odb flow/stream_out.py $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).gds)
+	$(views_current)
 	$(KLAYOUT) -zz -r flow/stream_out.py -rd def_file=build/$(TOP)/14_final.def -rd gds_file=$@ -rd top=$(TOP) \
 	  -rd platform=$(PLATFORM_DIR) -rd blocks="$(PARTITIONS)" > build/$(TOP)/logs/gds.log 2>&1 \
 	  || (tail -5 build/$(TOP)/logs/gds.log; exit 1)
@@ -157,24 +158,41 @@ doc/images/%_routed.png: build/%/reports/routed.png
 
 # PARTITION VIEWS
 # A LEF abstract, and a timing view per corner, each corner in a session of its own so that the
-# fast view keeps its own clock-to-output delays. They come from the routed database, or from an
-# earlier stage given as PARTITION_VIEW_STAGE when the top must start before the partitions are routed.
-PARTITION_VIEW_STAGE ?= 14_final
-export PARTITION_VIEW_STAGE
-
+# fast view keeps its own clock-to-output delays. They come from the routed database alone.
 define partition_views
-build/$(1)/$(1).lef: build/$(1)/$(PARTITION_VIEW_STAGE).odb flow/abstract.tcl $(FLOW_SETUP)
+build/$(1)/$(1).lef: build/$(1)/14_final.odb flow/abstract.tcl $(FLOW_SETUP)
 	$$(call run_stage,$(1),abstract,abstract_lef)
 
-build/$(1)/$(1)_%.lib: build/$(1)/$(PARTITION_VIEW_STAGE).odb flow/abstract.tcl $(FLOW_SETUP) $$$$(call flow_sdc,$(1))
+build/$(1)/$(1)_%.lib: build/$(1)/14_final.odb flow/abstract.tcl $(FLOW_SETUP) $$$$(call flow_sdc,$(1))
 	@mkdir -p build/$(1)/logs
 	CORNER=$$* LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/$(1)_func.sdc \
 	  $$(PNR_RUN) -log build/$(1)/logs/abstract_$$*.log flow/abstract.tcl > /dev/null 2>&1 \
 	  || (grep -E "ERROR|Error" build/$(1)/logs/abstract_$$*.log | tail -5; exit 1)
-
-build/mrg_engine/2_floorplan.odb: build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_fast.lib
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
+
+# FROZEN VIEWS OF THE TOP
+# The top is built on copies of the partitions' final views and layouts, taken in one step once all
+# exist. A partition rebuilt later changes its own files and not these: make then takes the top again
+# from its floorplan, and until it has, the top's GDS merge refuses the newer partition layout.
+TOP_VIEWS := build/$(TOP)/views
+view_files = $(addprefix build/$(1)/,$(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1).gds \
+  scan_chains.txt reports/ir.rpt)
+
+$(TOP_VIEWS)/views.sha256: $(foreach partition,$(PARTITIONS),$(call view_files,$(partition)))
+	rm -rf $(TOP_VIEWS)
+	$(foreach partition,$(PARTITIONS),mkdir -p $(TOP_VIEWS)/$(partition) && \
+	  cp $(call view_files,$(partition)) $(TOP_VIEWS)/$(partition)/ &&) true
+	cd $(TOP_VIEWS) && sha256sum */* > views.sha256.new && mv views.sha256.new views.sha256
+
+build/$(TOP)/2_floorplan.odb: $(TOP_VIEWS)/views.sha256
+
+# Fails where a partition's files are no longer the ones that the top was built on.
+define views_current
+	@$(foreach partition,$(PARTITIONS),$(foreach file,$(call view_files,$(partition)), \
+	  cmp -s $(file) $(TOP_VIEWS)/$(partition)/$(notdir $(file)) || \
+	  { echo "$(file) changed after the top was built on it: make route-$(TOP) takes the top again"; exit 1; };))
+endef
 
 # TARGETS
 .PHONY: place place-% views-% route route-%
@@ -190,7 +208,11 @@ place: place-mrg_lane place-mrg_split place-mrg_engine
 
 route: route-mrg_lane route-mrg_split
 
-# The top, on the partitions' views as they stand.
+# The top, on the frozen copies of the partitions' final views.
+.PHONY: views-current
+views-current: $(TOP_VIEWS)/views.sha256
+	$(views_current)
+
 route-mrg_engine: $(addprefix build/mrg_engine/mrg_engine,.def .gds .v .spef) build/mrg_engine/scan_chains.txt \
   build/mrg_engine/reports/ir.rpt signoff/mrg_engine_feed.toml build/mrg_engine/reports/routed.png ;
 

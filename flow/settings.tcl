@@ -97,6 +97,14 @@ set sram_clock_driver BUFx4_ASAP7_75t_L        ;# beside the leaf, light on the 
 set sram_clock_reach 15.0           ;# um from the nearest leaf buffer, beyond which an SRAM's clock is repeated
 set hold_margin 10                  ;# ps, for the raised hold uncertainty of B0 and flat timing
 
+# Top clock: a trunk along the north band with a branch to each partition
+set trunk_step 120.0                ;# um between trunk buffers
+set top_clock_skew_limit 20         ;# ps, among the registers that face one partition
+set gate_patch 25.0                 ;# um, registers of one clock gate beyond this get a copy of it
+set balance_tolerance 6.0           ;# ps, half a delay cell
+set landing_clock_lead 0.04         ;# of the latency, read-data registers ahead of the rest
+set hold_cells {HB*xp67_ASAP7_75t_R}
+
 # ROUTING
 set routed_slew_margin 30           ;# percent, at global route; long nets past the split's memories came out 28% over
 set detail_routing_layers {M2 M6}

@@ -9,31 +9,29 @@ set_global_routing_layer_adjustment $routing_layers(top) $routing_adjustment
 # PORT BUFFERS
 buffer_input_ports
 
-# PARTITION CLOCK PINS
-# The partitions come off the clock while the tree is built, and are hung on it afterwards at the
-# point that matches their own insertion delay.
-set partition_insts {}
-foreach partition $partitions {
-  foreach inst [macros_of $partition] {
-    set clock_pin [$inst findITerm clk]
-    lappend partition_insts [list $partition $inst]
-    $clock_pin disconnect
-  }
+# QUERIES
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
-# CLOCK TREES
-# clk and reg_clk each get a tree over the top's own registers and clock gates. The skew bound is the
-# one that boundary paths to the partitions must keep.
-set top_clock_skew_limit 20
-estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $top_clock_skew_limit
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+proc arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
 
-# INSERTION DELAYS
-# Taken from each partition's slow view, midway between its earliest and latest register.
+proc mean_arrival {pins} {
+  if {![llength $pins]} {
+    return 0.0
+  }
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Taken from the partition's slow view, midway between its earliest and latest register.
 proc insertion_delay {partition} {
-  set reader [open build/$partition/${partition}_slow.lib]
+  set reader [open [partition_view $partition ${partition}_slow.lib]]
   set text [read $reader]
   close $reader
   set values {}
@@ -47,146 +45,363 @@ proc insertion_delay {partition} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
-proc arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
 }
 
-proc clock_tree_buffers {net} {
+proc clock_cell {master name input x y} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# PARTITION CLOCK PINS
+# The partitions come off the clock until their branches are built.
+set partition_insts {}
+foreach partition $partitions {
+  foreach inst [macros_of $partition] {
+    [$inst findITerm clk] disconnect
+    lappend partition_insts [list $partition $inst]
+  }
+}
+
+# FACING GROUPS
+# A top register faces the partition whose span, widened to the middle of the channels beside it,
+# holds its x position, and is clocked from that partition's branch. The west region goes with lane 0.
+set spans {}
+foreach item $partition_insts {
+  set box [[lindex $item 1] getBBox]
+  lappend spans [list [[lindex $item 1] getName] [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+}
+set spans [lsort -real -index 1 $spans]
+set bounds {}
+for {set i 0} {$i < [llength $spans]} {incr i} {
+  set west [expr {$i == 0 ? -1e9 : ([lindex $spans [expr {$i - 1}] 2] + [lindex $spans $i 1]) / 2.0}]
+  set east [expr {$i == [llength $spans] - 1 ? 1e9 : ([lindex $spans $i 2] + [lindex $spans [expr {$i + 1}] 1]) / 2.0}]
+  lappend bounds [list [lindex $spans $i 0] $west $east]
+}
+
+proc facing {x} {
+  foreach bound $::bounds {
+    lassign $bound name west east
+    if {$x >= $west && $x < $east} {
+      return $name
+    }
+  }
+}
+
+# LANDING REGISTERS
+# The registers that take the read data straight from the ports are clocked ahead of the rest. The
+# ports' minimum delay of 0 counts from a register at the mean arrival, whose clock path shares nothing
+# with theirs, so the derates alone put 10% of the insertion delay between the two at the fast corner.
+set landing [dict create]
+set pending {}
+foreach port [get_ports {axi*_rvalid axi*_rdata* axi*_rid* axi*_rresp*}] {
+  lappend pending [[$block findBTerm [get_full_name $port]] getNet]
+}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] && [$iterm isInputSignal]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    } elseif {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "D"} {
+      # A register behind a clock gate takes its clock from the gate, which then moves with it.
+      set driver [driver_of [[$inst findITerm CLK] getNet]]
+      if {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]} {
+        set inst $driver
+      }
+      dict set landing [$inst getName] 1
+    }
+  }
+}
+puts "Landing registers and gates: [dict size $landing]"
+
+# SINKS
+# The registers above the middle of the partitions take their clock from a root in the north band, those
+# below it from one in the south band, so that neither waits for the other's wire around the partition.
+set clock_net [[$block findBTerm clk] getNet]
+set partition_box [[lindex $partition_insts 0 1] getBBox]
+set partition_middle [expr {([$partition_box yMin] + [$partition_box yMax]) / 2.0 / $dbu}]
+set south_y [expr {([[$block getCoreArea] yMin] / double($dbu) + [$partition_box yMin] / double($dbu)) / 2.0}]
+set groups [dict create]
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  lassign [box_centre [$inst getBBox]] x y
+  if {[dict exists $landing [$inst getName]]} {
+    set kind landing
+  } else {
+    set kind [expr {$y < $partition_middle ? "south" : "north"}]
+  }
+  dict lappend groups "[facing $x] $kind" $iterm
+}
+
+# TRUNK
+# From the clock port to the north band, east along it to the split partition's clock pin, and from
+# there in two arms to the lanes, so that each lane sits as far down its arm as its mirror image.
+set band_y [expr {([lindex [box_centre [[[lindex $partition_insts 0 1] findITerm clk] getBBox]] 1] + \
+  [[$block getCoreArea] yMax] / double($dbu)) / 2.0}]
+set pins [dict create]
+foreach item $partition_insts {
+  set inst [lindex $item 1]
+  dict set pins [$inst getName] [box_centre [[$inst findITerm clk] getBBox]]
+}
+set centre_x [lindex [dict get $pins u_split] 0]
+lassign [box_centre [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] port_x port_y
+
+set trunk [clock_cell $clock_root_buffer clock_root $clock_net [expr {$port_x + 2.0}] $port_y]
+set trunk [clock_cell $clock_root_buffer clock_trunk_0 $trunk $trunk_step $band_y]
+set stages [expr {int(ceil(($centre_x - $trunk_step) / $trunk_step))}]
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set x [expr {$trunk_step + ($centre_x - $trunk_step) * $stage / $stages}]
+  set trunk [clock_cell $clock_root_buffer clock_trunk_$stage $trunk $x $band_y]
+}
+set taps [dict create u_split $trunk]
+
+foreach arm {west east} {
+  set arm_pins {}
+  dict for {name pin} $pins {
+    set distance [expr {abs([lindex $pin 0] - $centre_x)}]
+    if {$name ne "u_split" && ($arm eq "west") == ([lindex $pin 0] < $centre_x)} {
+      lappend arm_pins [list $name $distance]
+    }
+  }
+  set net [dict get $taps u_split]
+  set from 0.0
+  set count 0
+  foreach item [lsort -real -index 1 $arm_pins] {
+    lassign $item name distance
+    set stages [expr {int(ceil(($distance - $from) / $trunk_step))}]
+    set sign [expr {$arm eq "west" ? -1 : 1}]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set x [expr {$centre_x + $sign * ($from + ($distance - $from) * $stage / $stages)}]
+      set net [clock_cell $clock_root_buffer clock_${arm}_$count $net $x $band_y]
+      incr count
+    }
+    dict set taps $name $net
+    set from $distance
+  }
+}
+
+# BRANCHES
+# Each partition's tap feeds a branch buffer, and that feeds the partition's clock pin and the roots
+# of its facing registers: north, south and landing.
+set roots {}
+set root_of [dict create]
+foreach item $partition_insts {
+  lassign $item partition inst
+  set name [$inst getName]
+  lassign [dict get $pins $name] pin_x pin_y
+  set branch [clock_cell $memory_clock_buffer clock_branch_$name [dict get $taps $name] $pin_x $band_y]
+  [$inst findITerm clk] connect [clock_cell $memory_clock_buffer clock_buffer_$name $branch $pin_x [expr {$pin_y + 1.0}]]
+  foreach kind {north south landing} {
+    if {![dict exists $groups "$name $kind"]} {
+      continue
+    }
+    set root_y [expr {$kind eq "south" ? $south_y : $band_y + 2.0}]
+    set root [clock_cell $memory_clock_buffer clock_${kind}_$name $branch $pin_x $root_y]
+    dict set root_of $name $kind $root
+    foreach iterm [dict get $groups "$name $kind"] {
+      $iterm disconnect
+      $iterm connect $root
+    }
+    lappend roots [$root getName]
+  }
+}
+
+# SPREAD CLOCK GATES
+# A gate whose registers lie far apart gets a copy for each patch of them, so that every gate drives a
+# short net. The tree builder balances the time behind a gate only where it builds no tree below it, and
+# a gate left to drive registers 300 um apart gave them 350 ps of slew.
+set copies 0
+foreach root $roots {
+  foreach iterm [[$block findNet $root] getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set patches [dict create]
+    foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$sink isInputSignal]} {
+        lassign [box_centre [[$sink getInst] getBBox]] x y
+        dict lappend patches "[expr {int($x / $gate_patch)}] [expr {int($y / $gate_patch)}]" [list $sink $x $y]
+      }
+    }
+    set patches [lsort -index 1 -integer -decreasing [lmap {key members} $patches {list $members [llength $members]}]]
+    foreach patch $patches {
+      set members [lindex $patch 0]
+      set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+      # The gate itself moves to its largest patch.
+      if {$patch eq [lindex $patches 0]} {
+        $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        continue
+      }
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copies"]
+      $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $copy setPlacementStatus PLACED
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set gated [odb::dbNet_create $block "[$gate getName]_copy${copies}_clock"]
+      $gated setSigType CLOCK
+      [$copy findITerm GCLK] connect $gated
+      foreach member $members {
+        set sink [lindex $member 0]
+        $sink disconnect
+        $sink connect $gated
+      }
+      incr copies
+    }
+  }
+}
+puts "Clock gate copies: $copies"
+
+# CLOCK TREES
+# The trunk stands as placed. Trees are built below the roots of the facing registers and over the
+# register port's own clock.
+set tree_nets [concat $roots [list [[[$block findBTerm reg_clk] getNet] getName]]]
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $top_clock_skew_limit \
+  -clk_nets $tree_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# BALANCE
+# Within each branch the partition's registers (pin arrival plus insertion delay), the facing registers
+# north and south, and the landing registers plus their lead are brought to the latest of them, with
+# delay cells of the tree's own kind ahead of each root that is early. The branches are then brought
+# to the latest branch ahead of their branch buffers, where the delay is common to the partition and
+# the registers facing it.
+proc sinks_below {net} {
   set found {}
   set pending [list $net]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      if {![$iterm isInputSignal]} {
         continue
       }
-      lappend found $inst
-      lappend pending [[$inst findITerm Y] getNet]
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found [$iterm getName]
+      }
     }
   }
   return $found
 }
 
-proc box_centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
-
-# FACING REGISTERS
-# A top register faces the partition whose span, widened to the middle of the channels beside it,
-# holds its x position. The west region goes with lane 0.
-set spans {}
-foreach item $partition_insts {
-  set box [[lindex $item 1] getBBox]
-  lappend spans [list [lindex $item 1] [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
-}
-set spans [lsort -real -index 1 $spans]
-set bounds [dict create]
-for {set i 0} {$i < [llength $spans]} {incr i} {
-  set west [expr {$i == 0 ? -1e9 : ([lindex $spans [expr {$i - 1}] 2] + [lindex $spans $i 1]) / 2.0}]
-  set east [expr {$i == [llength $spans] - 1 ? 1e9 : ([lindex $spans $i 2] + [lindex $spans [expr {$i + 1}] 1]) / 2.0}]
-  dict set bounds [[lindex $spans $i 0] getName] [list $west $east]
-}
-set facing [dict create]
-foreach pin [all_registers -clock clk -clock_pins] {
-  set name [get_full_name $pin]
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL"} {
-    continue
-  }
-  lassign [box_centre [$iterm getBBox]] x y
-  dict for {partition span} $bounds {
-    if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
-      dict lappend facing $partition $name
-    }
+set group_pins [dict create]
+dict for {name kinds} $root_of {
+  dict for {kind root} $kinds {
+    dict set group_pins $name $kind [sinks_below $root]
   }
 }
 
-# PARTITION CLOCKS ON THE TREE
-# Each partition's clock pin gets a buffer of its own, fed from the tree buffer near the pin whose
-# arrival comes closest below the partition's need. The search widens until one comes within 60 ps
-# of it. Delay
-# buffers are then added ahead of the pin until the partition's registers, at the pin's arrival plus
-# the insertion delay, meet the mean of the registers facing it. They are of the tree's own kind, so
-# that the branch keeps in step with the tree from corner to corner.
-set tree [clock_tree_buffers [[$block findBTerm clk] getNet]]
-set memory_master [[ord::get_db] findMaster $memory_clock_buffer]
-set delay_cell [lindex $clock_buffers 0]
-set tap_slack 60.0
-set balance_report {}
+proc branch_times {name} {
+  set times [dict create partition [expr {[arrival $name/clk] + $::insertion($name)}]]
+  dict for {kind pins} [dict get $::group_pins $name] {
+    set lead [expr {$kind eq "landing" ? $::landing_lead : 0.0}]
+    dict set times $kind [expr {[mean_arrival $pins] + $lead}]
+  }
+  return $times
+}
+
+proc delay_ahead {load_pin} {
+  global delay_count
+  insert_buffer -load_pins [get_pins $load_pin] -buffer_cell $::delay_cell \
+    -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count
+  incr delay_count
+  estimate_parasitics -placement
+}
+
+# The landing registers wait for the rest, never the rest for them.
+proc branch_latest {name} {
+  set times [branch_times $name]
+  dict unset times landing
+  return [tcl::mathfunc::max {*}[dict values $times]]
+}
+
 foreach item $partition_insts {
   lassign $item partition inst
-  set name [$inst getName]
-  set clock_pin [$inst findITerm clk]
-  lassign [box_centre [$clock_pin getBBox]] pin_x pin_y
-  set insertion [insertion_delay $partition]
-  set arrivals [lmap pin [dict get $facing $name] {arrival $pin}]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-  set target [expr {$mean - $insertion}]
-
-  set allowance 40.0
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    foreach radius {40 80 160 1e9} {
-      set tap ""
-      set best 0
-      foreach buffer $tree {
-        set early [expr {$target - $allowance - [arrival "[$buffer getName]/Y"]}]
-        lassign [box_centre [$buffer getBBox]] x y
-        if {$early < 0 || abs($x - $pin_x) + abs($y - $pin_y) > $radius} {
-          continue
-        }
-        if {$tap eq "" || $early < $best} {
-          set tap $buffer
-          set best $early
-        }
-      }
-      if {$tap ne "" && $best <= $tap_slack} {
-        break
-      }
-    }
-    if {$tap eq ""} {
-      error "no tree buffer early enough for $name"
-    }
-    set feed [odb::dbInst_create $block $memory_master "clock_buffer_$name"]
-    $feed setLocation [expr {round($pin_x * $dbu)}] [expr {round(($pin_y - 3.0) * $dbu)}]
-    $feed setPlacementStatus PLACED
-    [$feed findITerm A] connect [[$tap findITerm Y] getNet]
-    set pin_net [odb::dbNet_create $block "clock_$name"]
-    $pin_net setSigType CLOCK
-    [$feed findITerm Y] connect $pin_net
-    $clock_pin connect $pin_net
-    estimate_parasitics -placement
-    set late [expr {[arrival $name/clk] - $target}]
-    if {$late <= 10.0 || $attempt == 3} {
-      break
-    }
-    # Too late: try again from an earlier point of the tree.
-    $clock_pin disconnect
-    odb::dbInst_destroy $feed
-    odb::dbNet_destroy $pin_net
-    set allowance [expr {$allowance + min($late, 40.0)}]
-  }
-
-  set added 0
-  while {[arrival $name/clk] < $target - 10.0 && $added < 24} {
-    set net_name [[$clock_pin getNet] getName]
-    insert_buffer -net [get_nets $net_name] -buffer_cell $delay_cell \
-      -buffer_name clock_delay_${name}_$added -net_name clock_delay_${name}_$added
-    incr added
-    estimate_parasitics -placement
-  }
-  set pin_arrival [arrival $name/clk]
-  set registers [expr {$pin_arrival + $insertion}]
-  set earliest [tcl::mathfunc::min {*}$arrivals]
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  lappend balance_report [format "%-8s tap %-24s pin %6.1f ps + insertion %5.1f = %6.1f, facing %d registers %6.1f to %6.1f (mean %6.1f), %d delay buffers" \
-    $name [$tap getName] $pin_arrival $insertion $registers [llength $arrivals] $earliest $latest $mean $added]
+  set insertion([$inst getName]) [insertion_delay $partition]
 }
-puts [join $balance_report \n]
+
+# The lead is a share of the latency that the branches come to, found before any landing root waits.
+set landing_lead 0.0
+set latest [tcl::mathfunc::max {*}[lmap item $partition_insts {branch_latest [[lindex $item 1] getName]}]]
+set landing_lead [expr {$landing_clock_lead * $latest}]
+
+set delay_cell [lindex $clock_buffers 0]
+set delay_count 0
+set added [dict create]
+foreach item $partition_insts {
+  set name [[lindex $item 1] getName]
+  set times [branch_times $name]
+  set target [branch_latest $name]
+  dict for {knob value} $times {
+    set load_pin [expr {$knob eq "partition" ? "clock_buffer_$name/A" : "clock_${knob}_$name/A"}]
+    set count 0
+    while {$value < $target - $balance_tolerance && $count < 40} {
+      delay_ahead $load_pin
+      incr count
+      set value [dict get [branch_times $name] $knob]
+    }
+    dict set added $name $knob $count
+  }
+}
+
+set latest [tcl::mathfunc::max {*}[lmap item $partition_insts {branch_latest [[lindex $item 1] getName]}]]
+foreach item $partition_insts {
+  set name [[lindex $item 1] getName]
+  set count 0
+  while {[branch_latest $name] < $latest - $balance_tolerance && $count < 40} {
+    delay_ahead clock_branch_$name/A
+    incr count
+  }
+  dict set added $name branch $count
+}
 
 repair_clock_nets
 detailed_placement
+estimate_parasitics -placement
+
+set balance_report [list [format "Landing lead %.1f ps, %.0f%% of the latest branch at %.1f ps (slow corner)" \
+  $landing_lead [expr {100.0 * $landing_clock_lead}] $latest]]
+foreach item $partition_insts {
+  set name [[lindex $item 1] getName]
+  set line [format "%-8s pin %6.1f + insertion %5.1f = %6.1f ps" $name [arrival $name/clk] $insertion($name) \
+    [expr {[arrival $name/clk] + $insertion($name)}]]
+  dict for {kind pins} [dict get $group_pins $name] {
+    set times [lmap pin $pins {arrival $pin}]
+    append line [format ", %s %d at %6.1f (%6.1f to %6.1f)" $kind [llength $times] [mean_arrival $pins] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+  append line ", delay cells [dict get $added $name]"
+  lappend balance_report $line
+}
+puts [join $balance_report \n]
 
 # CONSTRAINTS AFTER THE TREE
 # Sourced again so that the port budgets count from the mean clock arrival at the registers.
@@ -199,7 +414,11 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+# The weak delay cells that every stage bars give the most hold per area, and the port channels,
+# where the read ports' landing registers sit, have little room.
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
 
 detailed_placement
 check_placement -verbose

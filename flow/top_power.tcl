@@ -19,7 +19,7 @@ set_power_activity -global -activity $net_activity
 # BLOCK POWER
 # The partitions' timing views carry no power, so each takes the total of its own drop run.
 foreach partition $partitions {
-  set reader [open build/$partition/reports/ir.rpt]
+  set reader [open [partition_view $partition ir.rpt]]
   set total ""
   while {[gets $reader line] >= 0} {
     if {[regexp {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> total]} {

@@ -66,7 +66,7 @@ puts "Top scan flops: [llength $clk_flops] on clk, [llength $reg_flops] on reg_c
 set segments {}
 foreach partition $partitions {
   set lengths [dict create]
-  set reader [open build/$partition/scan_chains.txt]
+  set reader [open [partition_view $partition scan_chains.txt]]
   while {[gets $reader line] >= 0} {
     if {[regexp {^chain (\d+) \S+ \S+ (\d+)$} $line -> chain count]} {
       dict set lengths $chain $count
