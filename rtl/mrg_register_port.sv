@@ -55,6 +55,7 @@ module mrg_register_port
   logic [FAN_IN-1:0][7:0]                fence_high;
   logic                                  start_request;     // toggles once per START taken
   logic                                  done_seen;
+  logic                                  end_due;           // the job ended and the core still shows it active
   logic                                  core_settled;      // the core reset was seen released a cycle ago
   logic                                  clear_due;         // job registers to clear once the copy has ended
   logic                                  done;
@@ -103,8 +104,11 @@ module mrg_register_port
   logic                          start_write;
   logic [31:0]                   read_data;
 
+  // BUSY holds until the core's job-active flag has fallen, which is after
+  // its done toggle arrives, and DONE is set in the same cycle that BUSY
+  // falls, so that STATUS never shows both or, after a START, neither.
   assign start_pending = start_request != start_ack;
-  assign busy = start_pending || job_active_sync;
+  assign busy = start_pending || job_active_sync || end_due;
 
   assign run_slot = address[7:3] - 5'd2;
   assign run_index = built_run(run_slot[RUN_BITS-1:0]);
@@ -167,6 +171,7 @@ module mrg_register_port
       end
       clear_due <= hold_job;
       done <= 1'b0;
+      end_due <= 1'b0;
       read_error <= 1'b0;
       search_error <= 1'b0;
       error_address <= '0;
@@ -185,11 +190,17 @@ module mrg_register_port
 
       // job end
       // The core clears its done toggle in reset, so the toggle is followed
-      // from the raw core reset until the core is ready again.
+      // from the raw core reset until the core is ready again. A core reset
+      // before BUSY has fallen abandons the job. The core holds the error
+      // outcome until the next job, which cannot start while BUSY is high.
       if (!core_reset_seen_n || !core_ready_sync) begin
         done_seen <= done_toggle_sync;
+        end_due <= 1'b0;
       end else if (done_toggle_sync != done_seen) begin
         done_seen <= done_toggle_sync;
+        end_due <= 1'b1;
+      end else if (end_due && !job_active_sync) begin
+        end_due <= 1'b0;
         done <= 1'b1;
         read_error <= core_read_error;
         search_error <= core_search_error;

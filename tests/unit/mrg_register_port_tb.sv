@@ -111,6 +111,9 @@ module mrg_register_port_tb;
       wait_cycles++;
     end
     read_data = csr_rdata;
+    if (!write && address == 8'h01 && read_data[1:0] == 2'b11) begin
+      fail("STATUS reads BUSY and DONE together");
+    end
     csr_req <= 1'b0;
     while (csr_ack) @(posedge reg_clk);
   endtask
@@ -297,6 +300,26 @@ module mrg_register_port_tb;
     expect_register(ERROR_LOW, 32'h0, "START clears the error address");
     if (loaded_length[2] != '0 || loaded_length[1] != LENGTH_BITS'(1001)) fail("unused runs not zero");
     wait_status(32'h2 | 32'h8, 100, "DONE with SEARCH_ERROR");
+
+    // STATUS read back to back across the end of a job, at every phase of the reads against the end: BUSY
+    // until DONE, never both and never neither
+    for (int phase = 0; phase < 12; phase++) begin
+      bit ended;
+      job_cycles = 300 + 4 * phase;
+      start_job();
+      ended = 1'b0;
+      for (int tries = 0; tries < 200 && !ended; tries++) begin
+        read_register(STATUS, value);
+        if (value[1:0] == 2'b00) begin
+          fail($sformatf("STATUS reads neither BUSY nor DONE after a START (phase %0d)", phase));
+          ended = 1'b1;
+        end
+        ended |= value[1];
+      end
+      if (!ended) begin
+        fail($sformatf("no DONE at phase %0d", phase));
+      end
+    end
 
     // START while BUSY is acknowledged and ignored
     core_search_error = 1'b0;
