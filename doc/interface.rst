@@ -77,7 +77,7 @@ Bit       Name          Meaning
 3         SEARCH_ERROR  The last job that ended could not place a lane boundary exactly
 ========  ============  =========================================================================
 
-READ_ERROR, SEARCH_ERROR and the error address are updated when the job ends, together with DONE, and hold until the next START is taken or `reg_rst_n` is asserted. The error address is that of the first read, in order of arrival, whose response was not OKAY, and is zero when there was none.
+BUSY and DONE are never read as 1 together. When a job ends, BUSY falls and DONE is set at the same `reg_clk` edge, so from a START on one of the two reads 1 until a reset. READ_ERROR, SEARCH_ERROR and the error address are updated at that edge too, and hold until the next START is taken or `reg_rst_n` is asserted. The error address is that of the first read, in order of arrival, whose response was not OKAY, and is zero when there was none.
 
 Starting a job
 ~~~~~~~~~~~~~~

@@ -189,7 +189,7 @@ top        total                        37,102          34,270
 engine     4 lanes, split and top       170,190         152,249
 =========  ===========================  ==============  ==============
 
-Seven runs save 17,941 cells, 11% of the engine, and leave it 28% over the planned 118,600 against 44% at eight. The lane and the split partition come within 1% and 6% of the scaled estimates. A trial floorplan at seven runs placed both partitions 164.16 um tall at 49% and 51% before the clock tree, about 22 um lower than eight runs need (section Partition sizes).
+Seven runs save 17,941 cells, 11% of the engine, and leave it 28% over the planned 118,600 against 44% at eight. The lane and the split partition come within 1% and 6% of the scaled estimates. A trial floorplan at seven runs placed both partitions 164.16 um tall at 49% and 51% before the clock tree, 19.4 um lower than eight runs need (section Partition sizes).
 
 The throughput target does not hold at FAN_IN = 7. On the seven-run workload (record i of run r has key 7i + r) the testbench measures 2.30 input records per cycle over rounds 1 to 5, against 3.4. The run buffers are not the cause, since each run needs only 3.4 / 28 = 0.121 records per cycle. The boundary search is. With eight runs every lane boundary of the workload falls on a block edge of every run, and one record pass places it (section Boundary search). With seven runs the co-ranks at rank 4,096k are no longer multiples of 64 (about 4,096k / 7), so the boundaries fall inside blocks, and most of them take a second record pass with its own block fetch. The four boundaries of a round then take about 7,000 cycles in the engine testbench and 7,500 in the search model, against the 4,608 cycles in which a round merges, so the lanes wait for boundaries.
 
@@ -370,9 +370,9 @@ Partition sizes
 Utilisation is the area of standard cells, taps and macros over the partition's core, as OpenROAD reports it. The targets are 50% in the lanes and 52% in the split partition. The core lies 1.08 um inside the outline on every side. The widths of the outlines (203.04 um for a lane, 302.4 um for the split partition) fix the strip and the pins, so we keep them and derive the height from the area:
 
 - core height = (macros + cells and taps) / utilisation / (width - 2 x 1.08 um)
-- outline height = core height + 2 x 1.08 um, rounded up to the 2.16 um grid of the macro origins.
+- outline height = core height + 2 x 1.08 um.
 
-The partitions stand in one row of the strip and share the taller of the two heights, so one of them comes out a little below its target.
+The partitions stand in one row of the strip and share one height. It lies on the 2.16 um grid of the macro origins, and we take the lowest grid height at which both partitions come within a point of their targets.
 
 The first outlines (203 x 172 and 302 x 172 um) rested on 5,000 um2 of cells in a lane and 3,300 um2 in the split partition. The routed partitions hold more (run table): lane-05 has 18,425 um2 at 54%, of which 5,976 um2 are cells and taps, and split-04 has 28,147 um2 at 55%, of which 4,462 um2 are cells and taps. At RTL freeze the outline is derived again from these areas:
 
@@ -380,13 +380,15 @@ The first outlines (203 x 172 and 302 x 172 um) rested on 5,000 um2 of cells in 
 Partition  Macros (um2)  Cells and taps (um2)  Area (um2)  Utilisation  Core (um2)  Core height  Outline
                                                                                     (um)         height (um)
 =========  ============  ====================  ==========  ===========  ==========  ===========  ===========
-lane       12,449        5,976                 18,425      50%          36,850      183.4        185.76
-split      23,685        4,462                 28,147      52%          54,129      180.3        183.60
+lane       12,449        5,976                 18,425      50%          36,850      183.4        185.6
+split      23,685        4,462                 28,147      52%          54,129      180.3        182.4
 =========  ============  ====================  ==========  ===========  ==========  ===========  ===========
 
-For a lane the core height is 36,850 / (203.04 - 2.16) = 183.4 um, and the outline 185.6 um, or 185.76 um on the grid. The lane sets the height, and at 185.76 um the lane comes to 50.0% and the split partition to 28,147 / (300.24 x 183.6) = 51.1%. The die then follows as in section Floorplan: 12.96 + 185.76 + 20.25 + 0.27 = 219.24 um, a die of 1,224.1 x 219.24 um and a ratio of 5.6.
+For a lane the core height is 36,850 / (203.04 - 2.16) = 183.4 um, and the outline 185.6 um. On the 2.16 um grid, 183.6 um puts the lane at 18,425 / (200.88 x 181.44) = 50.6% and the split partition at 51.7%, both within a point of their targets, while 181.44 um would put the lane at 51.2%. The partitions are therefore 183.6 um tall. Trial routes at that height measure 50.7% in the lane and 52.0% in the split partition.
 
-These figures are estimates. The routed areas come from the RTL before the odd-FAN_IN support, which added 435 cells to the split partition, and they include the flow's own repair and hold buffers. The outlines of record come from the partitions placed again at the new height.
+The die then follows as in section Floorplan: 12.96 + 183.6 + 20.25 + 0.27 = 217.08 um, a die of 1,224.1 x 217.08 um. That is a ratio of 5.6, against the 6:1 that the neighbours set (design review, DR-21).
+
+The routed areas include the flow's own repair and hold buffers, and the outline of record holds once the partitions are signed off at 183.6 um.
 
 Macro placement
 ~~~~~~~~~~~~~~~
