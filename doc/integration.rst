@@ -1,7 +1,7 @@
 Devizes-MRG integration notes
 =============================
 
-Devizes-MRG is a hard block of 1,224.1 x 217.08 um in ASAP7, placed as a strip between the NoC bridge to the north and the block builder to the south. It takes two AXI4 read ports from the bridge, gives four record streams to the block builder and has a register port on the west edge. The ports and registers are specified in the interface note, and the floorplan, clocking and budgets in the plan. The height follows from the measured area of the partitions at their utilisation targets (plan, section Partition sizes), and the block grew from 205.5 um when the partitions were set to that area at RTL freeze. The width and the pin positions below did not change with it.
+Devizes-MRG is a hard block of 1,224.1 x 217.08 um in ASAP7, placed as a strip between the NoC bridge to the north and the block builder to the south. It takes two AXI4 read ports from the bridge, gives four record streams to the block builder and has a register port on the west edge. The ports and registers are specified in the interface note, and the floorplan, clocking and budgets in the plan. The height follows from the measured area of the partitions at their utilisation targets (plan, section Partition sizes), and the block grew from 205.5 um when the partitions were sized to their routed area. The width and the pin positions below did not change with it.
 
 Pins
 ----
