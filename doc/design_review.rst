@@ -107,8 +107,8 @@ Testbench runs are named by their plusarg. Rows whose check comes from a later s
    * - DR-19
      - STATUS can read BUSY and DONE both 1 for a few `reg_clk` cycles after a job ends (26 of 40 clock phases in a register port bench), against the interface note, which makes them exclusive. No START was lost.
      - low
-     - Open. The register side is to set DONE and the error bits only once its copy of the core's job-active flag has fallen.
-     - A STATUS check after every job end in the testbench (not written yet)
+     - Fixed. BUSY now holds until the register side's copy of the core's job-active flag has fallen, and DONE and the error outcome are set in the cycle in which BUSY falls. A core reset before that abandons the job.
+     - Register port unit bench: every STATUS read checked for both bits, and STATUS read back to back across twelve job ends at different phases (the old RTL failed ten). Top testbench: every STATUS read of every run checked, and six jobs in `+test=registers` read back to back over the job end
    * - DR-20
      - Seven runs of the workload (key 7i + r). The co-ranks at rank 4,096k are about 4,096k / 7, not multiples of 64, so the lane boundaries fall inside blocks and most boundary searches need a second record pass with its own fetch. Four boundaries take about 7,000 cycles a round against the 4,608 in which a round merges, and the block takes in 2.30 records per cycle against 3.4. The plan's one pass per boundary held only because eight runs put every boundary on a block edge.
      - high
@@ -117,5 +117,15 @@ Testbench runs are named by their plusarg. Rows whose check comes from a later s
    * - DR-21
      - The outlines of 203 x 172 and 302 x 172 um rest on 5,000 and 3,300 um2 of cells. The routed partitions hold 5,976 and 4,462 um2 of cells and taps, so lane-05 sits at 54% and split-04 at 55% against the targets of 50% and 52%.
      - medium
-     - Open. At RTL freeze the height is derived from the measured area at the targets with the widths kept: 185.76 um for both partitions (lane 50.0%, split 51.1%), which makes the die 1,224.1 x 219.24 um, a ratio of 5.6. The plan gives the derivation and marks the figures as estimates until the partitions are placed again at that height.
-     - Floorplan check in CI, and the partitions placed and routed at the new height (not run yet)
+     - The partitions are 183.6 um tall, the lowest height on the macro grid at which both come within a point of their targets (50.6% and 51.7% on the routed areas). The die grows from 205.5 to 217.08 um, and its ratio falls from 6.0 to 5.6, which must be held against the statement of work's "about 6:1" before the outline joins the sign-off limits.
+     - Trial routes at 183.6 um (lane 50.7%, split 52.0%), the floorplan check in CI, and the partitions' sign-off at that height (not run yet)
+   * - DR-22
+     - With `test_mode` at 0, the reset synchroniser's bypass mux was built with a redundant term through which the raw `rst_n` reached the D pins of about 50 top registers, and sign-off's reset crossing check failed on the top.
+     - medium
+     - The bypass is written as `stage2 | (test_mode & reset_n)`, which equals the mux because a low reset leaves `stage2` low at once. A scratch synthesis with `test_mode` tied to 0 shows `rst_n` reaching only the synchronisers' asynchronous resets and the partitions' `rst_n` pins.
+     - Reset crossing check of the top's sign-off (not run yet on the fixed RTL)
+   * - DR-23
+     - The top's first clock tree (engine-24) was one tree of 20 to 23 levels, 913 to 929 ps deep at the slow corner. Port paths share no clock path with their reference, and inter-partition paths shared only its first levels, so the 5% derates opened hold on most of them and repair added about 19,400 hold buffers.
+     - high
+     - The tree is built as planned for DR-9: a trunk along the north band and a branch per partition, which also clocks the top registers facing that partition from its own roots, balanced to the partition's insertion delay. On the eight-run views, hold repair at the tree adds 5,050 cells (4.5% of the top's cell area) against 8,281 (7.5%) for engine-23's tree.
+     - The next routed top: hold-buffer area per level against 10%, and the flat timing run of DR-9 (not run yet)
