@@ -125,7 +125,7 @@ Testbench runs are named by their plusarg. Rows whose check comes from a later s
      - The bypass is written as `stage2 | (test_mode & reset_n)`, which equals the mux because a low reset leaves `stage2` low at once. A scratch synthesis with `test_mode` tied to 0 shows `rst_n` reaching only the synchronisers' asynchronous resets and the partitions' `rst_n` pins.
      - Reset crossing check of the top's sign-off (not run yet on the fixed RTL)
    * - DR-23
-     - The top's first clock tree (engine-24) was one tree of 20 to 23 levels, 913 to 929 ps deep at the slow corner. Port paths share no clock path with their reference, and inter-partition paths shared only its first levels, so the 5% derates opened hold on most of them and repair added about 19,400 hold buffers.
+     - The top's first clock tree (engine-24) was one tree of 20 to 23 levels, 913 to 929 ps deep at the slow corner. Port paths share no clock path with their reference, and inter-partition paths shared only its first levels, so the 5% derates opened hold on them, and this gave most of the 19,400 hold buffers.
      - high
      - The tree is built as planned for DR-9: a trunk along the north band and a branch per partition, which also clocks the top registers facing that partition from its own roots, balanced to the partition's insertion delay. On the eight-run views, hold repair at the tree adds 5,050 cells (4.5% of the top's cell area) against 8,281 (7.5%) for engine-23's tree.
      - The next routed top: hold-buffer area per level against 10%, and the flat timing run of DR-9 (not run yet)
