@@ -395,9 +395,9 @@ Macro placement
 
 Macros are placed only in R0, MY, MX or R180, with their pin edge facing a logic channel.
 
-In a lane the eight run buffers stand in two rows of four. Their width is 4 x 33.25 = 133 um, which leaves 70 um of the 203 um for two vertical logic channels. Each channel has a column of MY macros on its west side and a column of R0 macros on its east side, so that four run buffers face it. The channel holds those four runs' leaves and first-level nodes. The rows take 2 x 46.8 = 93.6 um of the 172 um height, and the remaining 78.4 um holds the middle band between the rows and the output area at the south edge. The second level and the root sit in the middle band, and the drop stage and the output registers at the south edge above the output pins.
+In a lane the eight run buffers stand in two rows of four. Their width is 4 x 33.25 = 133 um, which leaves 70 um of the 203 um for two vertical logic channels. Each channel has a column of MY macros on its west side and a column of R0 macros on its east side, so that four run buffers face it. The channel holds those four runs' leaves and first-level nodes. The rows take 2 x 46.8 = 93.6 um of the 183.6 um height, and the remaining 90 um holds the middle band between the rows, the output area at the south edge and the descriptor and credit area at the north edge. The second level and the root sit in the middle band, and the drop stage and the output registers at the south edge above the output pins.
 
-In the split partition the north row holds the eight fence memories and two bracket memories (8 x 16.72 + 2 x 33.25 = 200.3 um), and the south row the other six bracket memories (6 x 33.25 = 199.5 um). Each row keeps about 100 um for pin channels. The fence memories are 84 um tall and the bracket memories 46.8 um, which leaves a middle band of 172 - 84 - 46.8 = 41.2 um. Runs 0 to 3 stay in the west half and runs 4 to 7 in the east half, with the search logic in the channels and the middle band. Putting all eight bracket memories in one row would leave 302 - 8 x 33.25 = 36 um, four channels of 9 um, each facing the 2 x 521 = 1,042 pins of two macros. On M3 (36 nm pitch) and M5 (48 nm) a 9 um channel holds 250 + 187 = 437 vertical tracks against about 790 nets, which is why the fence memories share the north row (design review, DR-10).
+In the split partition the north row holds the eight fence memories and two bracket memories (8 x 16.72 + 2 x 33.25 = 200.3 um), and the south row the other six bracket memories (6 x 33.25 = 199.5 um). Each row keeps about 100 um for pin channels. The fence memories are 84 um tall and the bracket memories 46.8 um, which leaves a middle band of 183.6 - 84 - 46.8 = 52.8 um. Runs 0 to 3 stay in the west half and runs 4 to 7 in the east half, with the search logic in the channels and the middle band. Putting all eight bracket memories in one row would leave 302 - 8 x 33.25 = 36 um, four channels of 9 um, each facing the 2 x 521 = 1,042 pins of two macros. On M3 (36 nm pitch) and M5 (48 nm) a 9 um channel holds 250 + 187 = 437 vertical tracks against about 790 nets, which is why the fence memories share the north row (design review, DR-10).
 
 Pins
 ~~~~
