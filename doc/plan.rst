@@ -360,7 +360,7 @@ lane 3, MY           203         1,019 to 1,222
 
 All partitions have one height, which follows from their area (section Partition sizes). A north band of 20.25 um above them carries the clock trunk, the job controller, the descriptor buses and the split partition's write paths from each port channel across the neighbouring lane. A south band of 12 um below them holds the four output stages directly under their lanes, so that the record streams run straight south. The flow rounds the south band up to eight rows (12.96 um), adds the partitions, the north band and one row, and rounds the sum to the 0.27 um row pitch. The core lies 1.08 um inside the die on every side. With the first partitions, 172.08 um tall, this gave a die of 1,224.1 x 205.5 um, a ratio of 6.0. Of the 20.25 um north band, 19.35 um lies inside the core and takes cells.
 
-The plan first gave the north band 14 um. With the top's buses narrowed as far as they go (job parameters sent one entry a cycle, segments one run a cycle, only key and sequence to the split partition), a 14 um band still left 3% of the top's routing cells over capacity, in the fetch schedulers, which fit neither their 24 um channel nor the band. Trial placements with bands of 16.2, 18.9 and 20.25 um showed 20.25 um as the smallest that routes (run record engine-10), and we took it. The strip stays at about 6:1, as the neighbours require. The two plain channels stay within the 12 um limit. The port channels and the west region hold top logic and are not plain channels.
+The plan first gave the north band 14 um. With the top's buses narrowed as far as they go (job parameters sent one entry a cycle, segments one run a cycle, only key and sequence to the split partition), a 14 um band still left 3% of the top's routing cells over capacity, in the fetch schedulers, which fit neither their 24 um channel nor the band. Trial placements with bands of 16.2, 18.9 and 20.25 um showed 20.25 um as the smallest that routes (run record engine-10), and we took it. The strip stayed at 6:1, as the neighbours require. The two plain channels stay within the 12 um limit. The port channels and the west region hold top logic and are not plain channels.
 
 Port 0 serves lanes 0 and 1, and port 1 lanes 2 and 3, so each port's 512-bit data spans only its own pair of lanes. Lanes 1 and 3 are mirrored, so that every lane's write pins, on its east edge before mirroring, face its port channel.
 
@@ -374,7 +374,7 @@ Utilisation is the area of standard cells, taps and macros over the partition's 
 
 The partitions stand in one row of the strip and share one height. It lies on the 2.16 um grid of the macro origins, and we take the lowest grid height at which both partitions come within a point of their targets.
 
-The first outlines (203 x 172 and 302 x 172 um) rested on 5,000 um2 of cells in a lane and 3,300 um2 in the split partition. The routed partitions hold more (run table): lane-05 has 18,425 um2 at 54%, of which 5,976 um2 are cells and taps, and split-04 has 28,147 um2 at 55%, of which 4,462 um2 are cells and taps. At RTL freeze the outline is derived again from these areas:
+The first outlines (203 x 172 and 302 x 172 um) rested on 5,000 um2 of cells in a lane and 3,300 um2 in the split partition. The routed partitions hold more (run table): lane-05 has 18,425 um2 at 54%, of which 5,976 um2 are cells and taps, and split-04 has 28,147 um2 at 55%, of which 4,462 um2 are cells and taps. For RTL freeze the outline is derived again from these areas:
 
 =========  ============  ====================  ==========  ===========  ==========  ===========  ===========
 Partition  Macros (um2)  Cells and taps (um2)  Area (um2)  Utilisation  Core (um2)  Core height  Outline
