@@ -44,6 +44,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flip-flops are swapped in after the floorplan and the chains stitched after placement"
 
+[[inserted]]
+ports = ["u_lane0/scan_in*", "u_lane1/scan_in*", "u_lane2/scan_in*", "u_lane3/scan_in*", "u_split/scan_in*"]
+stage = "layout"
+reason = "the RTL ties the partitions' scan inputs low, and the stitched chains drive them, each through its partition's segment"
+
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
@@ -82,3 +87,13 @@ reason = "the job's error status is held from the end of the job and taken when 
 scheme = "qualified"
 from = ["u_register_port.run_count", "u_register_port.run_length", "u_register_port.base_low", "u_register_port.base_high", "u_register_port.fence_low", "u_register_port.fence_high"]
 reason = "the job registers are copied into the core at START while the register port holds them, on the synchronised start request"
+
+[[allow]]
+what = "constant_output"
+names = ["axi0_araddr[0]", "axi0_araddr[1]", "axi0_araddr[2]", "axi0_araddr[3]", "axi0_araddr[4]", "axi0_araddr[5]", "axi0_arlen", "axi0_arsize", "axi0_arburst", "axi1_araddr[0]", "axi1_araddr[1]", "axi1_araddr[2]", "axi1_araddr[3]", "axi1_araddr[4]", "axi1_araddr[5]", "axi1_arlen", "axi1_arsize", "axi1_arburst"]
+reason = "every read is one aligned 64-byte beat (the plan, section Throughput and buffer depths), so the address bits below the beat, the burst length, size and type are constants"
+
+[[allow]]
+what = "unread_input"
+names = ["axi0_rlast", "axi1_rlast"]
+reason = "every read is a single beat, so rlast carries nothing that rvalid does not, and the plan ignores it"
