@@ -333,7 +333,7 @@ top, `reg_clk`  1       `scan_in[7]`,              the `reg_clk` flops alone
                         `scan_out[7]`
 ==============  ======  =========================  =============================================
 
-The lanes hold about 30,000 `clk` flops against fewer than 1,500 `reg_clk` flops, so eight equal chains with the `reg_clk` flops on chains of their own cannot be built. We balance the seven `clk` chains and accept a short chain 7. No chain ends on the first stage of a synchroniser.
+The lanes alone hold about 37,000 `clk` flops (4 x 9,309) against fewer than 1,500 `reg_clk` flops, so eight equal chains with the `reg_clk` flops on chains of their own cannot be built. We balance the seven `clk` chains and accept a short chain 7. No chain ends on the first stage of a synchroniser.
 
 The RTL holds no clock gate. Registers are written with plain load enables, and synthesis turns an enable shared by eight bits or more into an ICGx1_ASAP7_75t_R gate where that pays. The scan stage of the flow ties every gate's test enable to `scan_en`, so every gate is open during shift. We dropped the planned `mrg_clock_gate` wrapper for this reason: a gate instantiated in the RTL races its own registers in the cycle-based simulator, and the inferred gates carry the same cell.
 
