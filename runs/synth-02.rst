@@ -38,7 +38,7 @@ cycles for the whole job               42,664      57,965
 records in the job                     131,072     114,688
 =====================================  ==========  ==========
 
-The figure at FAN_IN = 8 is the eight-run workload of the testbench before this change, run on the RTL of commit b434b57.
+The figure at FAN_IN = 8 is the eight-run workload on the RTL of commit b434b57, and the same at the fix of DR-19, where all eleven testbench runs pass.
 
 Decision
 --------
