@@ -58,7 +58,7 @@ Testbench runs are named by their plusarg. Rows whose check comes from a later s
      - At the fast corner a port channel flop and a lane flop 5 um apart share no clock below the strip's centre. 100 ps of skew needs about 85 ps of hold padding on each of about 1,250 boundary bits, 365 um2 of hold buffers against about 295 um2 allowed at the top.
      - high
      - Top registers facing a partition are clocked from that partition's branch and balanced to its insertion delay, with a boundary skew budget of 20 ps. Repairing A0 hold to B0's 10 ps was not adopted, because A0's hold margin is a flow setting that the designers choose and record.
-     - First routed top: flat timing across the hierarchy at FF, with boundary skew and hold, and hold-buffer area per level
+     - Flat timing across the hierarchy at FF, with boundary skew and hold, and hold-buffer area per level, on the first top routed on frozen partition views (not run yet: engine-24 stopped short of flat timing)
    * - DR-10
      - Eight 33.25 um bracket macros in one 302 um row leave four 9 um channels, each facing 1,042 pins, with about 790 nets on 437 tracks.
      - medium
@@ -88,7 +88,7 @@ Testbench runs are named by their plusarg. Rows whose check comes from a later s
      - A0 closed with no provision for B0, whose ECO may change only 4% of instances. At the top that is 588 changes (4% of 14,700 cells) against 1,044 read-port inputs with zero minimum input delay. In a lane it is 864 changes against about 8,190 data flops with short scan paths.
      - high
      - Before A0 is frozen, every level is timed at B0's limits, and hold slack, stronger drivers and free sites are added in A0 until the predicted changes fit within 4%. A0's own limits stay unchanged.
-     - Each level's routed A0 timed at 10 ps hold uncertainty and 120 ps data transition before freeze, with the predicted change count in its run record. The B0 ECO run's count of changed instances per level.
+     - Each level's routed A0 timed at 10 ps hold uncertainty and 120 ps data transition before freeze, with the predicted change count in its run record. The B0 ECO run's count of changed instances per level. Neither has run yet.
    * - DR-16
      - With the plan's 14 um north band the top's trial global route left 3% of its routing cells over capacity (worst 264%), even after the job parameters, segments and split writes were narrowed. The two fetch schedulers, about 9,900 cells each, fit neither their 24 um channel nor the band.
      - medium
