@@ -58,7 +58,7 @@ Testbench runs are named by their plusarg. Rows whose check comes from a later s
      - At the fast corner a port channel flop and a lane flop 5 um apart share no clock below the strip's centre. 100 ps of skew needs about 85 ps of hold padding on each of about 1,250 boundary bits, 365 um2 of hold buffers against about 295 um2 allowed at the top.
      - high
      - Top registers facing a partition are clocked from that partition's branch and balanced to its insertion delay, with a boundary skew budget of 20 ps. Repairing A0 hold to B0's 10 ps was not adopted, because A0's hold margin is a flow setting that the designers choose and record.
-     - Flat timing across the hierarchy at FF, with boundary skew and hold, and hold-buffer area per level, on the first top routed on frozen partition views (not run yet: engine-24 stopped short of flat timing)
+     - Flat timing across the hierarchy at FF, with boundary skew and hold, and hold-buffer area per level, on the first top routed on frozen partition views (not run yet, since engine-24 stopped short of it)
    * - DR-10
      - Eight 33.25 um bracket macros in one 302 um row leave four 9 um channels, each facing 1,042 pins, with about 790 nets on 437 tracks.
      - medium
