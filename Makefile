@@ -92,6 +92,8 @@ signoff:
 	  signoff run signoff/$$level.toml || status=1; \
 	done; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) four-state || status=1; \
 	exit $$status
 
 ci:
