@@ -381,6 +381,28 @@ def empty_low_runs(tag):
     return job
 
 
+def sequence_bits(tag):
+    """Two versions of one key in neighbouring runs whose sequence numbers differ in a single bit, for every bit,
+    both ways round and every pair of neighbouring runs, once in every lane's share. Every merge node then decides
+    between its two inputs on each bit of the inverted sequence number."""
+    runs = model.RUNS
+    rng = random.Random(tag)
+    builder = Builder(tag)
+    key = 1 << 20
+    for lane in range(model.LANES):
+        for run in range(runs - 1):
+            for bit in range(56):
+                for lower_newer in (True, False):
+                    older = rng.getrandbits(56) & ~(1 << bit)
+                    newer = older | 1 << bit
+                    builder.record(run, key, newer if lower_newer else older, 0x01)
+                    builder.record(run + 1, key, older if lower_newer else newer, 0x00)
+                    key += 1
+    job = builder.job()
+    assert job.total == model.LANES * (runs - 1) * 56 * 4 <= model.ROUND_RECORDS
+    return job
+
+
 def disjoint(tag):
     builder = Builder(tag)
     for run in range(4):
@@ -586,7 +608,7 @@ def main():
         "directed": [(30, hidden_blocks(30, "A")), (31, hidden_blocks(31, "B")), (32, hidden_blocks(32, "C")),
                      (33, many_versions(33)), (34, equal_versions(34)), (35, block_edges(35)),
                      (36, wide_windows(36)), (37, shifted_interleave(37)), (38, empty_low_runs(38)),
-                     (39, fence_count_ends(39)), (100, fence_count_ends_wide(100))],
+                     (39, fence_count_ends(39)), (100, fence_count_ends_wide(100)), (101, sequence_bits(101))],
         "reorder": [(40, random_merge(random.Random(3), 40, model.RUNS, 12000, 1200, 0x0000_0001_0000_0000_0000_0000_0000_0007)),
                     (41, interleaved(41, model.RUNS, 1024).job()), (42, interleaved(42, model.RUNS, 240, scale=3).job()),
                     (43, chunked(43, 6, 320, chunk=40).job())],

@@ -4,7 +4,7 @@
 module mrg_engine_tb;
 
   // CASE WORDS
-  localparam int CASE_WORDS = 8192;
+  localparam int CASE_WORDS = 16384;
   localparam logic [7:0] OP_JOB = 8'h01;
   localparam logic [7:0] OP_RUN = 8'h02;
   localparam logic [7:0] OP_SPAN = 8'h03;
@@ -1127,12 +1127,12 @@ module mrg_engine_tb;
   endtask
 
   task automatic test_directed();
-    string names [11];
+    string names [12];
     names = '{"hidden blocks, set A", "hidden blocks, set B", "hidden blocks, mixed",
               "many versions over blocks and lane boundaries", "equal key and sequence on boundaries",
               "boundaries on block edges", "windows of one key's versions", "runs interleaved from staggered starts",
               "runs 0 and 1 empty after a job on every run", "fence counts at the end of short runs",
-              "fence counts at the end of short runs, second layout"};
+              "fence counts at the end of short runs, second layout", "versions one sequence bit apart"};
     configure(64, 0, 1'b0, 90, 0, 90, 1'b0);
     for (int job = 0; job < 7; job++) begin
       run_job(job, names[job]);
@@ -1152,7 +1152,7 @@ module mrg_engine_tb;
     // The job with runs 0 and 1 empty must directly follow one that used every run, so that state left by that job
     // is exercised.
     configure(64, 0, 1'b0, 90, 0, 90, 1'b0);
-    for (int job = 8; job < 11; job++) begin
+    for (int job = 8; job < 12; job++) begin
       run_job(job, names[job]);
     end
   endtask
