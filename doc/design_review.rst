@@ -129,3 +129,8 @@ Testbench runs are named by their plusarg. Rows whose check comes from a later s
      - high
      - The tree is built as planned for DR-9: a trunk along the north band and a branch per partition, which also clocks the top registers facing that partition from its own roots, balanced to the partition's insertion delay. On the eight-run views, hold repair at the tree adds 5,050 cells (4.5% of the top's cell area) against 8,281 (7.5%) for engine-23's tree.
      - The next routed top: hold-buffer area per level against 10%, and the flat timing run of DR-9 (not run yet)
+   * - DR-24
+     - A mutant of lane 0 with bit 1 of one node's inverted sequence number stuck at 0 survived every testbench run, because no job made two versions of one key meet in a node with sequence numbers that differ in that bit alone.
+     - low
+     - A directed job puts two versions of one key in neighbouring runs, with sequence numbers that differ in one bit, for every bit, both ways round and in every lane's share, so that every merge node decides on each bit of the inverted sequence number.
+     - `+test=directed`, and the mutant run of sign-off
