@@ -189,7 +189,7 @@ top        total                        37,102          34,270
 engine     4 lanes, split and top       170,190         152,249
 =========  ===========================  ==============  ==============
 
-Seven runs save 17,941 cells, 11% of the engine, and leave it 28% over the planned 118,600 against 44% at eight. The lane and the split partition come within 1% and 6% of the scaled estimates. A trial floorplan at seven runs placed both partitions 164.16 um tall at 49% and 51% before the clock tree, 19.4 um lower than eight runs need (section Partition sizes).
+Seven runs save 17,941 cells, 10.5% of the engine, and leave it 28% over the planned 118,600 against 44% at eight. The lane and the split partition come within 1% and 6% of the scaled estimates. A trial floorplan at seven runs placed both partitions 164.16 um tall at 49% and 51% before the clock tree, 19.4 um lower than eight runs need (section Partition sizes).
 
 The throughput target does not hold at FAN_IN = 7. On the seven-run workload (record i of run r has key 7i + r) the testbench measures 2.30 input records per cycle over rounds 1 to 5, against 3.4. The run buffers are not the cause, since each run needs only 3.4 / 28 = 0.121 records per cycle. The boundary search is. With eight runs every lane boundary of the workload falls on a block edge of every run, and one record pass places it (section Boundary search). With seven runs the co-ranks at rank 4,096k are no longer multiples of 64 (about 4,096k / 7), so the boundaries fall inside blocks, and most of them take a second record pass with its own block fetch. The four boundaries of a round then take about 7,000 cycles in the engine testbench and 7,500 in the search model, against the 4,608 cycles in which a round merges, so the lanes wait for boundaries.
 
