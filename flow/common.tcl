@@ -80,6 +80,11 @@ proc read_constraints {} {
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
+  # The top's scan inputs shift only at the test clocks' 10 ns. At the core period their 778 ps budget
+  # and the hold padding that the 1 ns clock tree needs for them cannot both be met.
+  if {$::level eq "mrg_engine"} {
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+  }
 }
 
 # CHECKPOINTS

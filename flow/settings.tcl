@@ -104,6 +104,7 @@ set gate_patch 25.0                 ;# um, registers of one clock gate beyond th
 set balance_tolerance 6.0           ;# ps, half a delay cell
 set landing_clock_lead 0.04         ;# of the latency, read-data registers ahead of the rest
 set hold_cells {HB*xp67_ASAP7_75t_R}
+set scan_delay_cell HB4xp67_ASAP7_75t_R
 
 # ROUTING
 set routed_slew_margin 30           ;# percent, at global route; long nets past the split's memories came out 28% over

@@ -280,6 +280,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $top_clock_skew_limit \
   -clk_nets $tree_nets
 set_propagated_clock [all_clocks]
+repair_clock_nets
 estimate_parasitics -placement
 
 # BALANCE
@@ -383,7 +384,6 @@ foreach item $partition_insts {
   dict set added $name branch $count
 }
 
-repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
@@ -419,6 +419,22 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_cells]
+
+# SCAN INPUTS
+# Each chain's first flop stands in the crowded west region, where hold repair finds no room beside
+# it. Delay cells go ahead of its scan input until the path from the port meets the hold margin at
+# the fast corner, and placement finds them room.
+foreach port [get_ports {scan_in[*]}] {
+  for {set count 0} {$count < 8} {incr count} {
+    set path [lindex [find_timing_paths -from $port -path_delay min -scenes fast] 0]
+    if {$path eq "" || [$path slack] * 1e12 >= $hold_margin} {
+      break
+    }
+    insert_buffer -load_pins [list [$path endpoint]] -buffer_cell $scan_delay_cell \
+      -buffer_name scan_delay -net_name scan_delay
+    estimate_parasitics -placement
+  }
+}
 
 detailed_placement
 check_placement -verbose
