@@ -1569,6 +1569,16 @@ module mrg_engine_tb;
     check_errors("job set up while BUSY", 0, 0);
     check_quiet("job set up while BUSY", 100);
 
+    // Job register written during the START copy
+    // The write is raised as soon as START is acknowledged, so it meets the copy of the job registers. The running
+    // job must keep the length copied at START, and the register must read back the new value.
+    start_job();
+    csr_write_word(RUN_LENGTH + 8'd8, 32'd3, 1'b1);
+    expect_register(RUN_LENGTH + 8'd8, 32'd3, "job register written during the START copy");
+    wait_job_end("job register written during the START copy");
+    check_errors("job register written during the START copy", 0, 0);
+    check_quiet("job register written during the START copy", 100);
+
     // Values beyond the limits
     configure(24, 0, 1'b0, 100, 0, 100, 1'b0);
     for (int job = 2; job < 4; job++) begin
