@@ -127,7 +127,7 @@ Round of four boundaries      4,404
 
 A round merges in about 4,608 cycles (16,384 records at 3.56 records per cycle), so the four boundaries of round n+1 are ready with 204 cycles, or 4.4%, to spare. The engine testbench's workload run, with the top's own fetch scheduling, takes in 3.572 input records per cycle, so the split keeps pace there. The margin is thin all the same. Running the fence search of the next boundary during the current boundary's fetch would save its 290 cycles, but that needs a second set of bounds and is not built.
 
-The single pass rests on the workload's boundaries falling on block edges, which holds with eight runs only. On a seven-run workload (key 7i + r) the co-ranks are not multiples of 64, most boundaries take a second pass, and the search model puts the four boundaries of a round at about 7,500 cycles. That is why FAN_IN stays at 8 (plan, section Choice of FAN_IN).
+The single pass and its single probe rest on the workload's boundaries falling on block edges, which holds with eight runs only. On a seven-run workload (key 7i + r) the co-ranks are not multiples of 64. The model then takes 6 to 12 fence probes and up to 12 record probes per boundary, about one boundary per round needs a second pass, and a round's four boundaries take 6,500 to 8,400 cycles. That is why FAN_IN stays at 8 (plan, section Choice of FAN_IN).
 
 The model estimates other workloads with the same costs:
 

@@ -28,7 +28,21 @@ The testbench at seven runs (commit b8a8900) ran on the package at FAN_IN = 7. E
     FIGURE input_records_per_cycle 2.298
     BENCH FAIL workload: workload: 2.298 input records per cycle over rounds 1 to 5, below the stated 3.4 (1 errors)
 
-With seven runs the co-ranks of the workload's boundaries are not multiples of 64, so the boundaries fall inside blocks, and most boundary searches take a second record pass with its own block fetch. Four boundaries then take about 7,000 cycles a round, against the 4,608 in which a round merges. The search model's throughput test fails in the same way at seven runs, at about 7,500 cycles a round.
+With seven runs the co-ranks of the workload's boundaries are not multiples of 64, so the boundaries fall inside blocks. The testbench measures 6,450 to 8,670 cycles a round against the 4,820 that 3.4 records per cycle allow. The search model's throughput test fails in the same way at seven runs, and its counts show the cause:
+
+=====================================  ==========  ===============
+Search model, rounds 0 to 5            FAN_IN = 8  FAN_IN = 7
+=====================================  ==========  ===============
+record passes per boundary             1           1, or 2 at about
+                                                   one boundary a
+                                                   round
+fence probes per boundary              5           6 to 12
+record probes per boundary             1           1 to 12, or 21
+                                                   to 23 with a
+                                                   second pass
+cycles per boundary                    1,098       1,146 to 2,968
+four boundaries, rounds 1 to 5         4,392       6,487 to 8,427
+=====================================  ==========  ===============
 
 =====================================  ==========  ==========
 Workload                               FAN_IN = 8  FAN_IN = 7
