@@ -83,17 +83,30 @@ check-bad-input:
 	grep -E "^(FAIL|floorplan)" build/checks/bad_lane_floorplan.txt
 
 # SIGN-OFF
-# Every level is built, then checked: the partitions first, since the top reads their runs.
-signoff:
-	$(MAKE) synth-mrg_lane synth-mrg_split synth-mrg_engine route route-mrg_engine
-	status=0; \
+# Every level is built, then checked. Under make -j the partitions route side by side and each is signed off
+# once it is routed, while the top, which reads their sign-off runs, routes on their views and follows them.
+SIGNOFF_LOGS := build/signoff/logs
+signoff_verdict = mkdir -p $(SIGNOFF_LOGS); \
+  signoff run signoff/$(1).toml > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).status; \
+  grep -E "^SIGNOFF" $(SIGNOFF_LOGS)/$(1).log || tail -3 $(SIGNOFF_LOGS)/$(1).log
+
+.PHONY: $(addprefix signoff-,$(LEVELS))
+
+signoff-mrg_lane signoff-mrg_split: signoff-%: synth-% route-%
+	@$(call signoff_verdict,$*)
+
+signoff-mrg_engine: synth-mrg_engine route-mrg_engine signoff-mrg_lane signoff-mrg_split
+	@$(call signoff_verdict,mrg_engine)
+
+signoff: $(addprefix signoff-,$(LEVELS))
+	@status=0; \
 	for level in $(LEVELS); do \
-	  $(MAKE) check LEVEL=$$level || status=1; \
-	  signoff run signoff/$$level.toml || status=1; \
+	  [ "$$(cat $(SIGNOFF_LOGS)/$$level.status)" = 0 ] || status=1; \
+	  $(MAKE) --no-print-directory check LEVEL=$$level || status=1; \
 	done; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) scan-shift || status=1; \
-	$(MAKE) four-state || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
 	exit $$status
 
 ci:
