@@ -111,8 +111,10 @@ build/$(TOP)/11_cts.odb: build/$(TOP)/10_stitch.odb flow/top_cts.tcl $(FLOW_SETU
 build/$(TOP)/12_grt.odb: build/$(TOP)/11_cts.odb flow/global_route.tcl $(FLOW_SETUP)
 	$(call run_stage,$(TOP),global_route,12_grt)
 
-build/$(TOP)/13_drt.odb: build/$(TOP)/12_grt.odb flow/top_detail_route.tcl $(FLOW_SETUP)
+# An ECO round on the extracted wires follows the detailed route and saves the same checkpoint.
+build/$(TOP)/13_drt.odb: build/$(TOP)/12_grt.odb flow/top_detail_route.tcl flow/top_eco.tcl $(FLOW_SETUP)
 	$(call run_stage,$(TOP),top_detail_route,13_drt)
+	$(call run_stage,$(TOP),top_eco,13_eco)
 
 build/$(TOP)/14_final.odb: build/$(TOP)/13_drt.odb flow/final.tcl $(FLOW_SETUP)
 	$(call run_stage,$(TOP),final,14_final)
@@ -179,7 +181,9 @@ TOP_VIEWS := build/$(TOP)/views
 view_files = $(addprefix build/$(1)/,$(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1).gds \
   scan_chains.txt reports/ir.rpt)
 
-$(TOP_VIEWS)/views.sha256: $(foreach partition,$(PARTITIONS),$(call view_files,$(partition)))
+# The chains file is written by the stitch stage, a moment before its checkpoint.
+$(TOP_VIEWS)/views.sha256: $(foreach partition,$(PARTITIONS),$(filter-out %/scan_chains.txt,$(call view_files,$(partition))) \
+  build/$(partition)/10_stitch.odb)
 	rm -rf $(TOP_VIEWS)
 	$(foreach partition,$(PARTITIONS),mkdir -p $(TOP_VIEWS)/$(partition) && \
 	  cp $(call view_files,$(partition)) $(TOP_VIEWS)/$(partition)/ &&) true

@@ -77,4 +77,5 @@ engine-24  14_final       as engine-23  as engine-23  69,390       19,388       
                                                                                  violations,
                                                                                  -0.6/+7.5 ps
                                                                                  extracted
+engine-25  12_grt         -0.1/-48.0    -85.5/-62.8   57,925       7,075         2 gcell edges     engine-25.rst
 =========  =============  ============  ============  ===========  ============  ================  ===============
