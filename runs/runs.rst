@@ -12,7 +12,8 @@ are estimates.
 A routed partition's timing is sign-off's instead, on extracted wires with propagated clocks, and its
 hold is the worst after repair over both corners. Its DRC count is the router's markers, and the
 deck's own where sign-off ran (markers in rules that stock blocks break too are not counted). A run
-that stopped before sign-off gives the flow's figures at its last stage, as its record says.
+that stopped before sign-off gives the flow's figures at its last stage, as its record says. lane-06,
+lane-07, split-05 and split-06 were built at FAN_IN = 7 and not signed off.
 
 =========  ==========  =============  ==========  ===============  =========  ====================  =====  ================  =======================
 Run        Level       Stage reached  WNS (ps)    TNS (ps)         Hold (ps)  Overflow              DRC    Area (um2)        Record
@@ -54,6 +55,12 @@ lane-04    mrg_lane    14_final       +53.4       0                +10.7      no
 lane-05    mrg_lane    14_final       +50.2       0                +9.9       none                  0      18,425 (54%)      lane-03.rst
 split-03   mrg_split   14_final       +23.1       0                +8.4       none                  0      28,205 (55%)      split-03.rst
 split-04   mrg_split   14_final       +43.8       0                +11.6      none                  0      28,147 (55%)      split-03.rst
+lane-06    mrg_lane    14_final       +57.9       0                +11.3      none                  0      16,181 (50%)      lane-06.rst
+split-05   mrg_split   14_final       +20.5       0                +2.4       none                  0      24,876 (51%)      split-05.rst
+lane-07    mrg_lane    14_final       +58.5       0                +11.4      none                  0      16,176 (50%)      lane-06.rst
+split-06   mrg_split   14_final       +40.4       0                +2.8       none                  0      24,806 (52%)      split-05.rst
+lane-08    mrg_lane    14_final       +50.3       0                +14.8      none                  0      18,485 (51%)      lane-06.rst
+split-07   mrg_split   14_final       +51.5       0                +12.1      none                  0      28,323 (52%)      split-05.rst
 =========  ==========  =============  ==========  ===============  =========  ====================  =====  ================  =======================
 
 Top routing runs

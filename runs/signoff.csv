@@ -2,32 +2,32 @@ name,figure,value
 mrg_lane,bench_cycles,42664
 mrg_lane,bench_disjoint_records_per_cycle_per_lane,0.1426
 mrg_lane,bench_input_records_per_cycle,3.572
-mrg_lane,cell_area_um2,5876.12
-mrg_lane,core_area_um2,34115.5
-mrg_lane,die_area_um2,34939.1
+mrg_lane,cell_area_um2,5928.37
+mrg_lane,core_area_um2,36447.7
+mrg_lane,die_area_um2,37278.1
 mrg_lane,excepted_endpoints,503
 mrg_lane,exceptions,7
-mrg_lane,hold_slack_ns,0.009894
+mrg_lane,hold_slack_ns,0.014798
 mrg_lane,max_delays_ns,11.111
 mrg_lane,period_ns,1.111
-mrg_lane,power_mw,45.0041
-mrg_lane,setup_slack_ns,0.050168
-mrg_lane,synth_cells,27828
+mrg_lane,power_mw,44.8566
+mrg_lane,setup_slack_ns,0.050275
+mrg_lane,synth_cells,27906
 mrg_lane,timed_endpoints,66391
-mrg_lane,wire_length_um,341886
+mrg_lane,wire_length_um,344574
 mrg_split,bench_cycles,42664
 mrg_split,bench_disjoint_records_per_cycle_per_lane,0.1426
 mrg_split,bench_input_records_per_cycle,3.572
-mrg_split,cell_area_um2,4292.8
-mrg_split,core_area_um2,50989.8
-mrg_split,die_area_um2,52037
+mrg_split,cell_area_um2,4458.78
+mrg_split,core_area_um2,54475.5
+mrg_split,die_area_um2,55520.6
 mrg_split,excepted_endpoints,3195
 mrg_split,exceptions,7
-mrg_split,hold_slack_ns,0.01161
+mrg_split,hold_slack_ns,0.012136
 mrg_split,max_delays_ns,11.111
 mrg_split,period_ns,1.111
-mrg_split,power_mw,79.3606
-mrg_split,setup_slack_ns,0.043759
-mrg_split,synth_cells,21341
+mrg_split,power_mw,79.684
+mrg_split,setup_slack_ns,0.051501
+mrg_split,synth_cells,21768
 mrg_split,timed_endpoints,29989
-mrg_split,wire_length_um,530314
+mrg_split,wire_length_um,548255
