@@ -105,14 +105,14 @@ TOP := mrg_engine
 build/$(TOP)/10_stitch.odb: build/$(TOP)/9_repair.odb flow/top_stitch.tcl $(FLOW_SETUP)
 	$(call run_stage,$(TOP),top_stitch,10_stitch)
 
-build/$(TOP)/11_cts.odb: build/$(TOP)/10_stitch.odb flow/top_cts.tcl $(FLOW_SETUP) $(call flow_sdc,$(TOP))
+build/$(TOP)/11_cts.odb: build/$(TOP)/10_stitch.odb flow/top_cts.tcl flow/top_clock.tcl $(FLOW_SETUP) $(call flow_sdc,$(TOP))
 	$(call run_stage,$(TOP),top_cts,11_cts)
 
 build/$(TOP)/12_grt.odb: build/$(TOP)/11_cts.odb flow/global_route.tcl $(FLOW_SETUP)
 	$(call run_stage,$(TOP),global_route,12_grt)
 
 # An ECO round on the extracted wires follows the detailed route and saves the same checkpoint.
-build/$(TOP)/13_drt.odb: build/$(TOP)/12_grt.odb flow/top_detail_route.tcl flow/top_eco.tcl $(FLOW_SETUP)
+build/$(TOP)/13_drt.odb: build/$(TOP)/12_grt.odb flow/top_detail_route.tcl flow/top_eco.tcl flow/top_clock.tcl $(FLOW_SETUP)
 	$(call run_stage,$(TOP),top_detail_route,13_drt)
 	$(call run_stage,$(TOP),top_eco,13_eco)
 

@@ -9,50 +9,7 @@ set_global_routing_layer_adjustment $routing_layers(top) $routing_adjustment
 # PORT BUFFERS
 buffer_input_ports
 
-# QUERIES
-proc box_centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
-
-proc arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
-}
-
-proc mean_arrival {pins} {
-  if {![llength $pins]} {
-    return 0.0
-  }
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [arrival $pin]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-# Taken from the partition's slow view, midway between its earliest and latest register.
-proc insertion_delay {partition} {
-  set reader [open [partition_view $partition ${partition}_slow.lib]]
-  set text [read $reader]
-  close $reader
-  set values {}
-  foreach kind {min max} {
-    if {![regexp "timing_type : ${kind}_clock_tree_path;\[^\}\]*values\\(\"(\[^\"\]*)\"" $text -> row]} {
-      error "no ${kind}_clock_tree_path in the $partition view"
-    }
-    set row [split $row ,]
-    lappend values [lindex $row [expr {[llength $row] / 2}]]
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
+source flow/top_clock.tcl
 
 proc clock_cell {master name input x y} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
@@ -202,7 +159,6 @@ foreach arm {west east} {
 # Each partition's tap feeds a branch buffer, and that feeds the partition's clock pin and the roots
 # of its facing registers: north, south and landing.
 set roots {}
-set root_of [dict create]
 foreach item $partition_insts {
   lassign $item partition inst
   set name [$inst getName]
@@ -215,7 +171,6 @@ foreach item $partition_insts {
     }
     set root_y [expr {$kind eq "south" ? $south_y : $band_y + 2.0}]
     set root [clock_cell $memory_clock_buffer clock_${kind}_$name $branch $pin_x $root_y]
-    dict set root_of $name $kind $root
     foreach iterm [dict get $groups "$name $kind"] {
       $iterm disconnect
       $iterm connect $root
@@ -284,123 +239,10 @@ repair_clock_nets
 estimate_parasitics -placement
 
 # BALANCE
-# Within each branch the partition's registers (pin arrival plus insertion delay), the facing registers
-# north and south, and the landing registers plus their lead are brought to the latest of them, with
-# delay cells of the tree's own kind ahead of each root that is early. The branches are then brought
-# to the latest branch ahead of their branch buffers, where the delay is common to the partition and
-# the registers facing it.
-proc sinks_below {net} {
-  set found {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match ICG* $master]} {
-        lappend pending [[$inst findITerm GCLK] getNet]
-      } elseif {[regexp {^(BUF|INV)} $master]} {
-        lappend pending [[$inst findITerm Y] getNet]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend found [$iterm getName]
-      }
-    }
-  }
-  return $found
-}
-
-set group_pins [dict create]
-dict for {name kinds} $root_of {
-  dict for {kind root} $kinds {
-    dict set group_pins $name $kind [sinks_below $root]
-  }
-}
-
-proc branch_times {name} {
-  set times [dict create partition [expr {[arrival $name/clk] + $::insertion($name)}]]
-  dict for {kind pins} [dict get $::group_pins $name] {
-    set lead [expr {$kind eq "landing" ? $::landing_lead : 0.0}]
-    dict set times $kind [expr {[mean_arrival $pins] + $lead}]
-  }
-  return $times
-}
-
-proc delay_ahead {load_pin} {
-  global delay_count
-  insert_buffer -load_pins [get_pins $load_pin] -buffer_cell $::delay_cell \
-    -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count
-  incr delay_count
-  estimate_parasitics -placement
-}
-
-# The landing registers wait for the rest, never the rest for them.
-proc branch_latest {name} {
-  set times [branch_times $name]
-  dict unset times landing
-  return [tcl::mathfunc::max {*}[dict values $times]]
-}
-
-foreach item $partition_insts {
-  lassign $item partition inst
-  set insertion([$inst getName]) [insertion_delay $partition]
-}
-
-# The lead is a share of the latency that the branches come to, found before any landing root waits.
-set landing_lead 0.0
-set latest [tcl::mathfunc::max {*}[lmap item $partition_insts {branch_latest [[lindex $item 1] getName]}]]
-set landing_lead [expr {$landing_clock_lead * $latest}]
-
-set delay_cell [lindex $clock_buffers 0]
-set delay_count 0
-set added [dict create]
-foreach item $partition_insts {
-  set name [[lindex $item 1] getName]
-  set times [branch_times $name]
-  set target [branch_latest $name]
-  dict for {knob value} $times {
-    set load_pin [expr {$knob eq "partition" ? "clock_buffer_$name/A" : "clock_${knob}_$name/A"}]
-    set count 0
-    while {$value < $target - $balance_tolerance && $count < 40} {
-      delay_ahead $load_pin
-      incr count
-      set value [dict get [branch_times $name] $knob]
-    }
-    dict set added $name $knob $count
-  }
-}
-
-set latest [tcl::mathfunc::max {*}[lmap item $partition_insts {branch_latest [[lindex $item 1] getName]}]]
-foreach item $partition_insts {
-  set name [[lindex $item 1] getName]
-  set count 0
-  while {[branch_latest $name] < $latest - $balance_tolerance && $count < 40} {
-    delay_ahead clock_branch_$name/A
-    incr count
-  }
-  dict set added $name branch $count
-}
-
+set added [balance_branches $partition_insts 1]
 detailed_placement
 estimate_parasitics -placement
-
-set balance_report [list [format "Landing lead %.1f ps, %.0f%% of the latest branch at %.1f ps (slow corner)" \
-  $landing_lead [expr {100.0 * $landing_clock_lead}] $latest]]
-foreach item $partition_insts {
-  set name [[lindex $item 1] getName]
-  set line [format "%-8s pin %6.1f + insertion %5.1f = %6.1f ps" $name [arrival $name/clk] $insertion($name) \
-    [expr {[arrival $name/clk] + $insertion($name)}]]
-  dict for {kind pins} [dict get $group_pins $name] {
-    set times [lmap pin $pins {arrival $pin}]
-    append line [format ", %s %d at %6.1f (%6.1f to %6.1f)" $kind [llength $times] [mean_arrival $pins] \
-      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-  }
-  append line ", delay cells [dict get $added $name]"
-  lappend balance_report $line
-}
+set balance_report [balance_report $partition_insts $added]
 puts [join $balance_report \n]
 
 # CONSTRAINTS AFTER THE TREE
@@ -431,7 +273,7 @@ foreach port [get_ports {scan_in[*]}] {
       break
     }
     insert_buffer -load_pins [list [$path endpoint]] -buffer_cell $scan_delay_cell \
-      -buffer_name scan_delay -net_name scan_delay
+      -buffer_name hold -net_name hold_net
     estimate_parasitics -placement
   }
 }

@@ -23,12 +23,31 @@ extracted_timing
 report_stage 13_eco_before extracted
 
 # STANDING CELLS
-# Every cell keeps its place unless the repair changes it, so that only the nets of new, resized and
+# Every cell keeps its place unless the round changes it, so that only the nets of new, resized and
 # moved cells are routed again.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+# CLOCK BALANCE
+# The routed wires to the south roots, around the partitions, came out about 70 ps faster than their
+# estimate, so the branches are balanced again on the extracted wires.
+source flow/top_clock.tcl
+set partition_insts {}
+foreach partition $partitions {
+  foreach inst [macros_of $partition] {
+    lappend partition_insts [list $partition $inst]
+  }
+}
+set delay_count [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clock_delay_*]]
+set added [balance_branches $partition_insts 0]
+set balance [balance_report $partition_insts $added]
+puts [join $balance \n]
+file mkdir $report_dir
+set report [open $report_dir/13_eco_balance.rpt w]
+puts $report [join $balance \n]
+close $report
 
 # REPAIR
 remove_fillers
@@ -37,7 +56,27 @@ repair_design -slew_margin $routed_slew_margin -cap_margin $cap_margin
 # The sign-off extraction has read a few picoseconds below the flow's, so setup is repaired with room.
 set eco_setup_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+
+# Hold was padded to the flow's margin at the tree and at global route. Here only the ends that miss a
+# few picoseconds get delay cells, one at a time ahead of the end: hold repair, asked for three such
+# ends, added 3,271 cells.
+set eco_hold_margin 3
+unset_dont_use [get_lib_cells $hold_cells]
+set hold_count 0
+for {set round 0} {$round < 6} {incr round} {
+  set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $eco_hold_margin]
+  if {![llength $paths]} {
+    break
+  }
+  foreach path $paths {
+    insert_buffer -load_pins [list [$path endpoint]] -buffer_cell $scan_delay_cell \
+      -buffer_name hold -net_name hold_net
+    incr hold_count
+  }
+}
+set_dont_use [get_lib_cells $hold_cells]
+puts "Hold delay cells: $hold_count"
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus LOCKED
