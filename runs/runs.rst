@@ -85,4 +85,8 @@ engine-24  14_final       as engine-23  as engine-23  69,390       19,388       
                                                                                  -0.6/+7.5 ps
                                                                                  extracted
 engine-25  12_grt         -0.1/-48.0    -85.5/-62.8   57,925       7,075         2 gcell edges     engine-25.rst
+engine-26  14_final       +20.1/+10.0   -13.6/+6.0    59,449       9,091         none; no router   engine-26.rst
+                                                                                 violation,
+                                                                                 -3.6/+3.9 ps
+                                                                                 extracted
 =========  =============  ============  ============  ===========  ============  ================  ===============
