@@ -1,7 +1,4 @@
-# The top's clock branches, shared by the clock tree stage and the ECO round. Each partition's branch
-# buffer feeds its clock pin (through clock_buffer_NAME) and the roots clock_north_NAME,
-# clock_south_NAME and clock_landing_NAME of the top registers that face it.
-
+# QUERIES
 proc box_centre {box} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
@@ -73,6 +70,8 @@ proc sinks_below {net} {
 }
 
 # BALANCE
+# Each partition's branch buffer clock_branch_NAME feeds its clock pin through clock_buffer_NAME and the
+# roots clock_north_NAME, clock_south_NAME and clock_landing_NAME of the top registers facing it.
 # Within each branch the partition's registers (pin arrival plus insertion delay), the facing registers
 # north and south, and the landing registers plus their lead are brought to the latest of them, with
 # delay cells of the tree's own kind ahead of each root that is early. The branches are then brought

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/top_clock.tcl
 open_checkpoint 10_stitch
 
 set block [ord::get_db_block]
@@ -8,8 +9,6 @@ set_global_routing_layer_adjustment $routing_layers(top) $routing_adjustment
 
 # PORT BUFFERS
 buffer_input_ports
-
-source flow/top_clock.tcl
 
 proc clock_cell {master name input x y} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]

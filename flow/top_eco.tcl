@@ -1,5 +1,6 @@
 set clock_tree_built 1
 source flow/common.tcl
+source flow/top_clock.tcl
 open_checkpoint 13_drt
 free_scan_enable
 
@@ -33,7 +34,6 @@ foreach inst [$block getInsts] {
 # CLOCK BALANCE
 # The routed wires to the south roots, around the partitions, came out about 70 ps faster than their
 # estimate, so the branches are balanced again on the extracted wires.
-source flow/top_clock.tcl
 set partition_insts {}
 foreach partition $partitions {
   foreach inst [macros_of $partition] {
