@@ -150,7 +150,7 @@ proc branch_latest {name} {
 proc delay_ahead {load_pin estimate} {
   global delay_count
   insert_buffer -load_pins [get_pins $load_pin] -buffer_cell [lindex $::clock_buffers 0] \
-    -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count
+    -buffer_name clock_delay_$delay_count -net_name clock_delay_net_$delay_count
   incr delay_count
   if {$estimate} {
     estimate_parasitics -placement
