@@ -17,7 +17,7 @@ mrg_lane    FAIL, 26 checks passed, record failed            the recorded figure
                                                              the measured 36,448)
 mrg_split   FAIL, 26 checks passed, record failed            the same, and synthesis cells 21,768 against the
                                                              recorded 21,341 after the reset synchroniser change
-mrg_engine  killed after 3 minutes (out of memory, 13 GB)    rtl, structure, crossings and equiv had already
+mrg_engine  killed after 3 minutes (out of memory, 13 GB)       rtl, structure, crossings and equiv had already
                                                              stopped: the netlist reader refused a clock cell
                                                              named like a wire (clock_branch_u_lane0)
 ==========  ==============================================  ==================================================
@@ -25,7 +25,9 @@ mrg_engine  killed after 3 minutes (out of memory, 13 GB)    rtl, structure, cro
 Every other check of both partitions passed, among them slack (63 items), lvs, drc, ir, gatesim and
 mutants. The record figures were brought up to date in the commits that recorded lane-08 and split-07,
 after this checkout was taken, and the clock cells were renamed in commit 3039e67. The top's sign-off
-ran at the same time as both partitions' and ran out of memory. A top's sign-off has to run alone.
+started once both partitions' runs had ended, as the make rules order them, but two other sign-off runs
+from outside this checkout shared the machine then, and it ran out of memory. A top's sign-off needs
+the machine to itself.
 
 Own checks
 ----------
