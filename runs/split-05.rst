@@ -85,12 +85,12 @@ drop, sign-off            0.46%                               0.57%
 power (mW)                79.4                                79.7
 ========================  ==========  ==========  ==========  ==========
 
-split-07 passes sign-off in full (SIGNOFF PASS, 27 checks): bench, coverage, mutants, gate simulation,
+split-07 passes sign-off in full (SIGNOFF PASS, 28 checks): bench, coverage, mutants, gate simulation,
 equivalence with synthesis and with the RTL, structure (the 144 unread write data bits are listed),
 placement, routing, DRC (53,052 markers only in 11 rules that stock blocks break too), LVS, grid, drop,
-power, crossings, clocks and every constraint check. Since the outline and the cell count moved the
-recorded figures, the run was made with ``--record`` and wrote them to ``signoff.csv`` instead of
-comparing them. The tree has 88 buffers, 18.8 ps of skew and 175 ps of mean latency at the slow
+power, crossings, clocks, every constraint check and the record. Since the outline and the cell count
+moved the recorded figures, the first run was made with ``--record`` and wrote them to ``signoff.csv``,
+and a second whole run on the same layout compares its 18 figures with them. The tree has 88 buffers, 18.8 ps of skew and 175 ps of mean latency at the slow
 corner. Its worst paths:
 
 ::
