@@ -19,7 +19,7 @@ if {[llength $bare]} {
 set clock_tree_built 1
 read_sdc [input_file SDC_func]
 set_propagated_clock [all_clocks]
-result parasitics "every net with a load annotated" [unannotated_loads]
+check_parasitics
 
 # ARRIVALS
 # Each flip-flop's arrival is taken midway between early and late. Memories and clock gates are not sinks of the tree.

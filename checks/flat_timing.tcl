@@ -23,7 +23,7 @@ if {[llength $memories]} {
   set_timing_derate -late 1.10 -cell_delay $memories
 }
 
-result parasitics "every net with a load annotated" [unannotated_loads]
+check_parasitics
 
 # SETUP AND HOLD
 foreach {item min_max} {setup max hold min} {

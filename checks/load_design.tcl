@@ -93,10 +93,13 @@ if {[llength $estimated]} {
   puts "NOTE parasitics of [join $estimated {, }] are estimated from the placement, not extracted from routed wires"
 }
 
-# Tie cells and nets that only reach output ports carry no estimated wire, and need none.
-proc unannotated_loads {} {
+# Tie cells and nets that only reach output ports carry no estimated wire, and need none. Every driver that the
+# report names must be found again in the netlist, or the check fails for it rather than passing it by.
+proc check_parasitics {} {
   with_output_to_variable text {report_parasitic_annotation -report_unannotated}
   set missing {}
+  set unresolved {}
+  set open_outputs 0
   foreach line [lrange [split [string trim $text] "\n"] 1 end] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} {
@@ -107,11 +110,18 @@ proc unannotated_loads {} {
       if {[string match TIE* [get_property [get_property $pin instance] ref_name]]} {
         continue
       }
+      # An output left open in the netlist (a full adder's unused carry) has no net, and the lookup returns a null
+      # handle for it in a partition and an empty list under the top. It drives nothing, so has nothing to annotate.
       set net [get_nets -quiet -of_objects $pin]
+      if {$net in {"" NULL} && [get_property $pin direction] eq "output"} {
+        incr open_outputs
+        continue
+      }
     } else {
       set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
     }
-    if {$net eq ""} {
+    if {$net in {"" NULL}} {
+      lappend unresolved $name
       continue
     }
     foreach load [sta::net_load_pins $net] {
@@ -121,7 +131,12 @@ proc unannotated_loads {} {
       }
     }
   }
-  return $missing
+  set detail "every net with a load annotated"
+  if {$open_outputs} {
+    append detail ", $open_outputs unconnected outputs"
+  }
+  result parasitics $detail $missing
+  result parasitic_nets "every unannotated driver found with its net in the netlist" $unresolved
 }
 
 # CLOCK TREE
