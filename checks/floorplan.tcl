@@ -10,6 +10,8 @@ set utilisation_tolerance 1.0
 set chain_count(mrg_lane) 4
 set chain_count(mrg_split) 4
 set chain_count(mrg_engine) 8
+set clk_chains 7                     ;# the top's chain 7 holds the reg_clk flops alone
+set chain_balance_limit 10.0         ;# longest clk chain over the shortest, in percent
 set top_layer(mrg_lane) M6
 set top_layer(mrg_split) M6
 set top_layer(mrg_engine) M7
@@ -451,58 +453,199 @@ foreach inst $cells {
 }
 result scan_flops "[llength $scan_flops] scan flip-flops, [llength $plain] plain ones left" $plain [expr {![llength $plain] && [llength $scan_flops]}]
 
-# A chain runs from a scan_in port through SI and QN of each flop, and through the matching scan pins of a partition.
+# A chain runs from a scan_in port through SI and QN of each flop to a scan_out port. On a routed layout it also
+# passes the hold buffers, inverters and port buffers that the flow adds, and at the top each partition's
+# segment, entered at scan_in[i] and left at scan_out[i]. The partition's own chains are checked at its level.
+proc passes_through {master} {
+  global pass_through
+  set name [$master getName]
+  if {![info exists pass_through($name)]} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      switch [$mterm getIoType] {
+        INPUT {incr inputs}
+        OUTPUT {incr outputs}
+        default {incr inputs 2}
+      }
+    }
+    set pass_through($name) [expr {$inputs == 1 && $outputs == 1 && ![$master isBlock] && [$master getType] eq "CORE"}]
+  }
+  return $pass_through($name)
+}
+
+# The stages that a net reaches through pass-through cells: a flop's SI, a partition's scan_in or a scan_out port.
 proc next_stages {net} {
   set found {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SI"} {
-      lappend found [list flop $inst [[$inst findITerm QN] getNet]]
-    } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
-      lappend found [list partition $inst [[$inst findITerm "scan_out\[$bit\]"] getNet]]
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [regexp {^scan_out\[\d+\]$} [$bterm getName]]} {
+        lappend found [list port [$bterm getName] ""]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" && [regexp {^SDF[HL]x} [$master getName]]} {
+        lappend found [list flop $inst [[$inst findITerm QN] getNet]]
+      } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+        lappend found [list partition [list $inst $bit] [[$inst findITerm "scan_out\[$bit\]"] getNet]]
+      } elseif {[passes_through $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
     }
   }
   return $found
 }
 
-set lengths {}
-set on_chain {}
-foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]]} {
-    continue
+proc is_first_stage {name} {
+  foreach pattern $::synchroniser_first_stages {
+    if {[string match $pattern $name]} {
+      return 1
+    }
   }
-  set net [$bterm getNet]
-  set flops {}
-  set ends ""
-  set visited {}
-  while {$net ne "NULL" && ![dict exists $visited [$net getName]]} {
-    dict set visited [$net getName] 1
-    foreach out [$net getBTerms] {
-      if {[string match scan_out* [$out getName]]} {
-        set ends [$out getName]
+  return 0
+}
+
+# Each partition segment counts with its chain's length from the partition's chains file.
+set segment_length {}
+if {$level eq "mrg_engine"} {
+  foreach partition $partitions {
+    set chains_file build/$partition/scan_chains.txt
+    if {[file readable $chains_file]} {
+      set reader [open $chains_file]
+      foreach line [split [read $reader] "\n"] {
+        if {[regexp {^chain (\d+) \S+ \S+ (\d+)$} $line -> chain count]} {
+          dict set segment_length $partition $chain $count
+        }
       }
-    }
-    set stages [next_stages $net]
-    if {$ends ne "" || [llength $stages] != 1} {
-      break
-    }
-    lassign [lindex $stages 0] kind inst net
-    if {$kind eq "flop"} {
-      lappend flops [$inst getName]
-    }
-  }
-  if {$ends ne "" && [llength $flops]} {
-    lappend lengths "[$bterm getName] to $ends: [llength $flops]"
-    foreach flop $flops {
-      dict set on_chain $flop 1
+      close $reader
     }
   }
 }
+
+set stitched {}
+set broken {}
+set late_ends {}
+set clk_lengths {}
+set on_chain {}
+set scan_ins {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+    lappend scan_ins [list $index $bterm]
+  }
+}
+foreach item [lsort -integer -index 0 $scan_ins] {
+  lassign $item index bterm
+  set start [$bterm getName]
+  set net [$bterm getNet]
+  set flops {}
+  set segments {}
+  set length 0
+  set last ""
+  set ends ""
+  set fault ""
+  set visited {}
+  while {$fault eq "" && $ends eq ""} {
+    set stages [expr {$net eq "NULL" ? {} : [next_stages $net]}]
+    set after [expr {$last eq "" ? $start : $last}]
+    if {[llength $stages] != 1} {
+      set fault [expr {[llength $stages] ? "[llength $stages] next stages after $after" : "nothing reached after $after"}]
+      break
+    }
+    lassign [lindex $stages 0] kind stage net
+    switch $kind {
+      port {
+        set ends $stage
+      }
+      flop {
+        set last [$stage getName]
+        if {[dict exists $visited $last]} {
+          set fault "a loop at $last"
+        }
+        dict set visited $last 1
+        lappend flops $last
+        incr length
+      }
+      partition {
+        lassign $stage stage bit
+        set partition [[$stage getMaster] getName]
+        set last "[$stage getName]/scan_out\[$bit\]"
+        if {[dict exists $visited $last]} {
+          set fault "a loop at $last"
+        }
+        dict set visited $last 1
+        lappend segments $last
+        if {[dict exists $segment_length $partition $bit]} {
+          incr length [dict get $segment_length $partition $bit]
+        } else {
+          set fault "no length for $partition chain $bit"
+        }
+      }
+    }
+  }
+  if {$fault ne "" || !$length} {
+    lappend broken "$start: [expr {$fault ne "" ? $fault : "no stage"}]"
+    continue
+  }
+  if {$ends ne "scan_out\[$index\]"} {
+    lappend broken "$start ends at $ends"
+    continue
+  }
+  set detail "$start to $ends: [llength $flops] flops"
+  if {[llength $segments]} {
+    append detail " and [llength $segments] segments, $length in all"
+  }
+  lappend stitched $detail
+  foreach flop $flops {
+    dict set on_chain $flop 1
+  }
+  if {![string match */scan_out* $last] && [is_first_stage $last]} {
+    lappend late_ends "$start ends on $last"
+  }
+  if {$level eq "mrg_engine" && $index < $clk_chains} {
+    lappend clk_lengths $length
+  }
+}
 set expected $chain_count($level)
-result scan_chains "[llength $lengths] stitched chains, $expected planned" $lengths [expr {[llength $lengths] == $expected}]
+result scan_chains "[llength $stitched] stitched chains, $expected planned" [concat $broken $stitched] \
+  [expr {[llength $stitched] == $expected && ![llength $broken]}]
 result scan_coverage "[dict size $on_chain] of [llength $scan_flops] scan flip-flops on a chain" {} \
   [expr {[llength $scan_flops] && [dict size $on_chain] == [llength $scan_flops]}]
+if {[llength $stitched]} {
+  result scan_chain_ends "no chain ends on a synchroniser's first stage" $late_ends
+}
+
+# The top's clk chains must be of near-equal length, counting the partitions' segments.
+if {$level eq "mrg_engine" && [llength $stitched]} {
+  if {[llength $clk_lengths] != $clk_chains} {
+    result scan_balance "[llength $clk_lengths] clk chains measured, $clk_chains planned" {} 0
+  } else {
+    set shortest [tcl::mathfunc::min {*}$clk_lengths]
+    set longest [tcl::mathfunc::max {*}$clk_lengths]
+    set spread [expr {100.0 * ($longest - $shortest) / $shortest}]
+    result scan_balance [format "clk chains of %s flops, longest %.1f%% over the shortest, limit %.0f%%" \
+      [join $clk_lengths ", "] $spread $chain_balance_limit] {} [expr {$spread <= $chain_balance_limit}]
+  }
+}
 
 puts "floorplan check of $level: $failures failed"
 exit [expr {$failures ? 1 : 0}]
