@@ -39,15 +39,10 @@ name = "capture"
 sdc = ["constraints/mrg_engine_capture.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane*/scan_in*" = 0, "u_split/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flip-flops are swapped in after the floorplan and the chains stitched after placement"
-
-[[inserted]]
-ports = ["u_lane0/scan_in*", "u_lane1/scan_in*", "u_lane2/scan_in*", "u_lane3/scan_in*", "u_split/scan_in*"]
-stage = "layout"
-reason = "the RTL ties the partitions' scan inputs low, and the stitched chains drive them, each through its partition's segment"
+reason = "the scan flip-flops are swapped in after the floorplan and the chains stitched after placement; the RTL ties the partitions' scan inputs low, and the stitched chains drive them, each through its partition's segment"
 
 [[crossing]]
 scheme = "other"
