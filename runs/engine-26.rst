@@ -71,10 +71,48 @@ The hold and skew figures are those of make checks-areas and make checks-skew on
 and parasitics of all three levels. The drop rose with the taller die, whose M7 straps are longer
 between the 30 um feed points.
 
+Sign-off
+--------
+
+The full run (engine-26_signoff.txt) was ended by the machine's memory limit during DRC, with other
+sign-off runs beside it. What it had printed:
+
+=======================================  ==========================================================
+Check                                    Result
+=======================================  ==========================================================
+lock, design, size, structure, bench,    pass; structure with the 38 constant outputs and the two
+coverage, placement, gatesim, grid,      rlast inputs allowed
+mutants
+crossings                                pass but for the pending row, which is gone: the reset
+                                         crossing passes with the synchronisers' new bypass
+lvs                                      pass but for the pending rows, which are gone: no short
+                                         and no open, now that the top's GDS merges the layouts
+                                         it was built on
+equiv, rtl                               stopped: [[inserted]] ports name top ports only
+=======================================  ==========================================================
+
+Its slow-corner timing showed the seven scan inputs 207 to 315 ps short of setup in the functional
+mode, where no flop takes its scan input. The functional constraints now leave that setup to the
+shift mode (10 ns) and keep the hold check, as the flow already did. A second run on the same layout,
+with the partitions' scan inputs held low for the equivalence checks, gave:
+
+- equiv and rtl pass, so their pending rows are gone.
+- power passes: sign-off's extraction and timer now read the layout on every corner, so the empty
+  parasitic section of engine-24 (STA-1670) came from its split pins that had moved, not from the
+  router.
+- Worst slack in the functional mode: +3.5 ps of setup and +19.1 ps of hold at the slow corner,
+  +161.5 ps and +0.07 ps at the fast corner. Shift and capture pass with at least +2.5 ns of setup,
+  and their hold is that of the functional mode.
+- The verdicts of parasitics, slack, clocks, electrical, sdc, constrained, exceptions, corners, ir,
+  routing, macros and levels were not yet printed when this was written, and DRC did not run.
+
 Open
 ----
 
-- Setup misses by 3.6 ps on the flow's extraction. Sign-off's extraction decides.
+- Setup misses by 3.6 ps on the flow's extraction, and meets by 3.5 ps on sign-off's.
+- Hold at the fast corner has 0.07 ps in hand at sign-off, against the flow's +3.9 ps.
+- The layout was built before the functional constraints changed, so make takes the top again from its
+  floorplan; the flow itself already left the scan inputs' setup out.
 - Within each branch the facing registers' means lie within 19 ps of the partition's registers, but
   single registers reach 28 ps (lane 1's north root spans 1,015 to 1,045 ps).
 - The clock is about 1,000 ps deep at the slow corner, so the ports' 10% derate gap is still padded.
