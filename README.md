@@ -1,6 +1,6 @@
 # Devizes-MRG
 
-Devizes-MRG is the compaction merge engine of a key-value storage offload processor. It merges up to eight sorted runs of 32-byte records (16-byte key, 56-bit sequence number, type, value handle), read through two 512-bit AXI4 read ports, into one sorted run with only the newest version of each key, and emits it on four 256-bit record streams. It is built in ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C) as four hardened lane partitions (`mrg_lane`), a split partition (`mrg_split`) that finds the exact lane boundaries of every round, and the top (`mrg_engine`), with 48 SRAM macros.
+Devizes-MRG is the compaction merge engine of a key-value storage offload processor. It merges up to eight sorted runs of 32-byte records (16-byte key, 56-bit sequence number, type, value handle), read through two 512-bit AXI4 read ports, into one sorted run with only the newest version of each key, and emits it on four 256-bit record streams. It is built in ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C) as four hardened lane partitions (`mrg_lane`), a split partition (`mrg_split`) that finds the exact lane boundaries of every round, and the top (`mrg_engine`), with 48 SRAM macros (FAN_IN = 8).
 
 ![Routed top level, cell density](doc/images/mrg_engine_routed.png)
 
@@ -10,37 +10,52 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. The specification, RTL, testbench, constraints and the flow through placement at every level are in place; the lane passes sign-off and the split partition's last whole run failed only its structure check, since fixed; the top has a first routed database that does not yet pass. Figures below come from the RTL of commit 89502dd (the last RTL change) and the testbench of commit 4db014b; each names the run it comes from, and runs/ holds the records.
+The design is **not signed off**. Both partitions give SIGNOFF PASS (lane-08 and split-07, every check), and again from a clean checkout (runs/signoff-02.rst). The top is routed on their frozen views (engine-26, rebuilt as engine-27 after its constraints changed) and is not signed off: flat timing misses setup by 8.2 ps and the far lanes' boundary skew is over its limit. The RTL is frozen at commit f0b7255: later RTL changes need a reason from a report, a review or a failing test. Testbench figures come from commit a0c57a5 on that RTL. Each figure below names the run that made it, and runs/ holds the records.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 33 ps uncertainty | slack >= 0 | lane +50.2 ps, split +43.8 ps (sign-off on routed layouts); top -0.6 ps on the router's extracted wires, not timed by sign-off | runs lane-05, split-04, engine-24 |
-| Hold at FF, 5 ps uncertainty (A0) | slack >= 0 | lane +9.9 ps, split +11.6 ps; top +7.5 ps (router's wires) | lane-05, split-04, engine-24 |
+| Core clock, setup at SS with 5% OCV and 33 ps uncertainty | slack >= 0 | lane +50.3 ps, split +51.5 ps (sign-off); top +3.5 ps in sign-off's timing on the partitions' views (engine-26), -8.2 ps flat across the hierarchy (engine-27) | lane-08, split-07, engine-26, `make checks` on engine-27 |
+| Hold at FF, 5 ps uncertainty (A0) | slack >= 0 | lane +14.8 ps, split +12.1 ps (sign-off); top +0.07 ps in sign-off's timing (engine-26), +3.2 ps flat (engine-27) | lane-08, split-07, engine-26, engine-27 |
 | Throughput on the workload | >= 3.4 input records per cycle | 3.572 (42,664 cycles for the job) | testbench `+test=workload` |
 | Lane latency, run head to output | <= 7 cycles | 5 cycles | lane unit bench |
-| Cells (statement of work) | lane 22,000, split 18,000, top 13,000 | 27,828, 21,341, 36,945 (engine about 169,600) | synthesis, runs/synth-01.rst |
-| SRAM macros | 48 | 48 | RTL |
-| Utilisation | lane 50%, split 52% | lane 54.0%, split 55% | lane-05, split-04 |
-| Plain channels | <= 12 um | 9.91 and 9.94 um | `make checks`, placed top |
-| Outline | about 6:1 | 1,224.1 x 205.5 um, 6.0:1 (north band 20.25 um instead of 14 um) | engine-19 |
-| SLVT share | <= 28% of cells | 5.8% of all cells | `make checks`, placed databases |
-| Clock skew in a partition | <= 80 ps | lane 19.4 ps, split 23.9 ps | lane-05, split-04 |
-| Clock skew across the hierarchy, boundary skew | 100 ps, 20 ps | not measured on a routed hierarchy | open |
-| Max transition | 160 ps data, 80 ps clock | partitions pass sign-off's electrical check; top not judged | lane-05, split-04 |
-| Hold buffers | < 10% of cell area | partitions within; top about 19,400 buffers, over half its own cells | engine-24 |
-| Static IR drop | 1% per partition, 2% top, SRAM at 2 mW | split 0.46% (sign-off); lane not judged yet; top 0.81% (flow's own check, feed at the M8 crossings) | split-04, engine-24 |
-| DRC, LVS | clean | lane and split clean; top 35 router markers, LVS 642 shorts and 650 opens at the split's moved pins | lane-05, split-04, engine-24 |
-| Mutants | 26 of 30, 14 of 20 | top 27/30 and 18/20, split 27/30 and 17/20, lane 29/30 and 19/20 | sign-off `--only mutants` |
-| Coverage | 90% lines and branches | 98.1% lines, 98.5% branches | sign-off `--only coverage` |
-| Sign-off verdict | SIGNOFF PASS at every level | lane SIGNOFF PASS (28 checks, run lane-05 signed off again after commit 7188611), split FAIL in split-04 on structure alone (144 write data bits that nothing reads; with their [[allow]] entry a later `--only structure` run passes, and the whole run has not been repeated), top FAIL | runs/lane-05-signoff.txt, runs/split-04-signoff.txt, runs/engine-24_signoff.txt |
+| Cells (statement of work) | lane 22,000, split 18,000, top 13,000 | 27,906, 21,768, 37,002 (engine about 170,400) | synthesis at f0b7255, runs/synth-02.rst |
+| Merge fan-in and SRAM macros | FAN_IN 6 to 8, 48 macros at 8 | FAN_IN = 8, 48 macros; at 7 the workload reaches only 2.30 records per cycle | runs/synth-02.rst, review row DR-17 |
+| Utilisation | lane 50%, split 52% | lane 50.7%, split 52.0% | lane-08, split-07 |
+| Plain channels | <= 12 um | 9.91 and 9.94 um | `make checks`, engine-26 |
+| Outline | about 6:1 | 1,224.1 x 217.08 um, 5.6:1 (partitions 183.6 um tall from the measured area; north band 20.25 um) | engine-26, review row DR-21 |
+| SLVT share | <= 28% of cells | 3.3% of the engine's cells | `make checks`, engine-27 |
+| Clock skew in a partition | <= 80 ps | lane 21.3 ps, split 17.7 ps (slow corner) | `make checks`, signoff-01 |
+| Clock skew across the hierarchy | <= 100 ps | 79.7 ps slow, 76.6 ps fast | `make checks`, engine-27 |
+| Boundary skew at the far lanes | <= 20 ps | 52.1 ps (lane 0) and 41.3 ps (lane 3), from the landing registers, which the top's clock runs about 40 ps early for read-port hold, to the run buffers' write registers; boundary hold passes (21.6 and 18.3 ps) | `make checks`, engine-27 |
+| Max transition | 160 ps data, 80 ps clock | partitions pass sign-off's electrical check; top not judged | lane-08, split-07 |
+| Hold buffers | < 10% of cell area | lane 3.4%, split 6.1%, top 8.3% | `make checks`, lane-08, split-07, engine-27 |
+| Static IR drop | 1% per partition, 2% top, SRAM at 2 mW | lane 0.29%, split 0.57% (sign-off); top 1.69% (flow's own check, feed at the M8 crossings) | lane-08, split-07, engine-26 |
+| DRC, LVS | clean | partitions clean; top DRC and LVS clean in sign-off (no short or open on frozen views) | lane-08, split-07, signoff-02 |
+| Mutants | 26 of 30, 14 of 20 | top 26/30 and 18/20; each partition passes in its own run | sign-off `--only mutants`, lane-08, split-07 |
+| Coverage | 90% lines and branches | 97.6% lines, 98.3% branches | sign-off `--only coverage` |
+| Scan shift through every chain | every chain | lane 4, split 4, top 8 chains pass | `make scan-shift`, signoff-01 |
+| Scan chains in the layout | 4 per partition, 7 balanced `clk` chains and one `reg_clk` chain at the top | traced on every routed level; the top's `clk` chains within 7.5% of each other | `make check`, signoff-01's layouts |
+| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, split PASS (also from a clean checkout); top not a pass | runs/lane-08-signoff.txt, runs/split-07-signoff.txt, runs/signoff-02.rst, runs/engine-26_signoff.txt |
 
-Closed: the specification and interface note, the review table, the reference models, the RTL at FAN_IN = 8, the testbench and its runs, mutants in CI, constraints by mode, the flow through placement at every level with timing met, and routed partitions. Open, each listed in signoff/pending or the review table: FAN_IN = 7, which the plan's sizing rule gives (design review DR-17); the size over plan; the partitions' outlines, to be recomputed at RTL freeze; the top's clock trunk, hold buffers and its re-run on frozen partition views; a reset crossing at the top, whose synchroniser bypass synthesis builds with a redundant term; STATUS showing BUSY and DONE together for a few cycles (DR-19); RTL freeze and coverage in CI; B0.
+Closed: the specification, interface note and review table; the reference models; the RTL at FAN_IN = 8 and its freeze; the testbench with mutants and coverage in CI; constraints by mode; the flow to GDS at every level with scan stitching, clock trees, power grid and partition views; both partitions signed off at the outline derived from their measured area; the scan shift, four-state, floorplan, flat timing, skew and area checks; `make signoff` from a clean checkout (runs/signoff-01.rst). Open, each listed in signoff/pending or the review table: the top's sign-off verdict (its last whole run is on engine-27, see signoff/pending); flat setup across the hierarchy (-8.2 ps at the slow corner); boundary skew at the far lanes; fast-corner hold margin at the top (+0.07 ps in sign-off); the size over the statement of work; the outline at 5.6:1; B0.
+
+## RTL freeze and outline
+
+The RTL was frozen at commit f0b7255, after the last changes that the runs called for: the reset synchroniser's test-mode bypass written as an OR (the sign-off crossing check had found the raw reset at top registers), STATUS BUSY and DONE made exclusive (review row DR-19), and support for an odd FAN_IN from the trial at seven runs. The outline follows from the measured areas at the utilisation targets:
+
+| Level | Standard cells (sign-off) | Macros | Cells, taps and macros | Core | Die | Utilisation |
+|---|---|---|---|---|---|---|
+| `mrg_lane` | 5,928 um2 | 12,449 um2 (8 x fakeram7_64x256) | 18,485 um2 | 200.88 x 181.44 um | 203.04 x 183.6 um | 50.7% (target 50%) |
+| `mrg_split` | 4,459 um2 | 23,685 um2 (8 x fakeram7_64x256, 8 x fakeram_256x128) | 28,323 um2 | 300.24 x 181.44 um | 302.4 x 183.6 um | 52.0% (target 52%) |
+| `mrg_engine` | 9,806 um2 of its own cells | five partitions | | | 1,224.1 x 217.08 um | |
+
+The partitions keep the plan's widths, so the strip's channels and pin regions stay, and take one height on the 2.16 um grid of the macro origins (the derivation is in runs/lane-06.rst). The lane and split figures come from lane-08 and split-07, the top's from engine-26.
 
 ## Building and testing
 
 The test command, which CI runs, is
 
-    signoff run signoff/mrg_engine.toml --only lock,design,bench,mutants -D partitions=unbuilt
+    signoff run signoff/mrg_engine.toml --only lock,design,bench,mutants,coverage -D partitions=unbuilt
 
 and `bash .ci/run` runs it together with synthesis of every level, the lane's flow through global placement and its equivalence proof, the early sign-off of every level, the floorplan check and the project's own checks on their bad inputs. It ends with a line `N passed, N failed`.
 
@@ -53,7 +68,8 @@ and `bash .ci/run` runs it together with synthesis of every level, the lane's fl
 | `make check LEVEL=...` | the floorplan and scan check on a placed DEF |
 | `make checks` | flat timing across the hierarchy, clock skew, channel width, SLVT share and hold buffer area |
 | `make four-state` | a four-state simulation from power-up in which no control output may be unknown after reset |
-| `make signoff` | every level from a clean checkout, then the sign-off command and the project's own checks |
+| `make scan-shift` | a shift simulation of every scan chain on each level's routed netlist |
+| `make -j3 signoff` | every level from a clean checkout, then the sign-off command and the project's own checks (about 80 minutes on 4 threads a run) |
 
 Every result is rebuilt under `build/`, which is not committed.
 
