@@ -116,3 +116,14 @@ Open
 - Within each branch the facing registers' means lie within 19 ps of the partition's registers, but
   single registers reach 28 ps (lane 1's north root spans 1,015 to 1,045 ps).
 - The clock is about 1,000 ps deep at the slow corner, so the ports' 10% derate gap is still padded.
+
+engine-27
+---------
+
+The functional constraints then left the scan inputs' setup to the shift mode (commit 5c93271), and
+the top was built again from its floorplan with the same scripts as engine-27. Its detailed route and
+ECO ended with no violation at +4.6/+1.5 ps on the flow's extraction, with 9,847 hold cells (8.33% of
+the top's cell area). ``make checks`` on its final netlists and parasitics, with the partitions',
+read -8.2 ps of setup at the slow corner flat across the hierarchy, +3.2 ps of hold, 79.7 ps of skew
+across the hierarchy at the slow corner, and 52.1 and 41.3 ps of boundary skew at lanes 0 and 3
+against 20 ps. Its sign-off run was still going when this was written.

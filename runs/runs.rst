@@ -89,4 +89,8 @@ engine-26  14_final       +20.1/+10.0   -13.6/+6.0    59,449       9,091        
                                                                                  violation,
                                                                                  -3.6/+3.9 ps
                                                                                  extracted
+engine-27  14_final       +13.8/+10.0   -16.1/+9.0    not counted  9,847         none; no router   engine-26.rst
+                                                                                 violation,
+                                                                                 +4.6/+1.5 ps
+                                                                                 after its ECO
 =========  =============  ============  ============  ===========  ============  ================  ===============
