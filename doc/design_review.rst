@@ -58,7 +58,7 @@ Testbench runs are named by their plusarg. Rows whose check comes from a later s
      - At the fast corner a port channel flop and a lane flop 5 um apart share no clock below the strip's centre. 100 ps of skew needs about 85 ps of hold padding on each of about 1,250 boundary bits, 365 um2 of hold buffers against about 295 um2 allowed at the top.
      - high
      - Top registers facing a partition are clocked from that partition's branch and balanced to its insertion delay, with a boundary skew budget of 20 ps. Repairing A0 hold to B0's 10 ps was not adopted, because A0's hold margin is a flow setting that the designers choose and record.
-     - Flat timing across the hierarchy at FF, with boundary skew and hold, and hold-buffer area per level, on the first top routed on frozen partition views (not run yet, since engine-24 stopped short of it)
+     - Flat timing across the hierarchy at FF on engine-27, the top routed on frozen partition views (`make checks`): boundary hold passes (21.6 and 18.3 ps), but boundary skew is 52.1 ps at lane 0 and 41.3 ps at lane 3 against 20 ps, from the landing registers that run early for the read ports' hold. Open, listed in pending. Hold buffers 3.4%, 6.1% and 8.3% of cell area per level
    * - DR-10
      - Eight 33.25 um bracket macros in one 302 um row leave four 9 um channels, each facing 1,042 pins, with about 790 nets on 437 tracks.
      - medium
@@ -118,17 +118,17 @@ Testbench runs are named by their plusarg. Rows whose check comes from a later s
      - The outlines of 203 x 172 and 302 x 172 um rest on 5,000 and 3,300 um2 of cells. The routed partitions hold 5,976 and 4,462 um2 of cells and taps, so lane-05 sits at 54% and split-04 at 55% against the targets of 50% and 52%.
      - medium
      - The partitions are 183.6 um tall, the lowest height on the macro grid at which both come within a point of their targets (50.6% and 51.7% on the routed areas). The die grows from 205.5 to 217.08 um, and its ratio falls from 6.0 to 5.6, which must be held against the statement of work's "about 6:1" before the outline joins the sign-off limits.
-     - Trial routes at 183.6 um (lane 50.7%, split 52.0%), the floorplan check in CI, and the partitions' sign-off at that height (not run yet)
+     - Trial routes at 183.6 um (lane 50.7%, split 52.0%), the floorplan check in CI, and the partitions' sign-off at that height (lane-08 and split-07 pass, also from a clean checkout in signoff-02). The ratio of 5.6 stays open
    * - DR-22
      - With `test_mode` at 0, the reset synchroniser's bypass mux was built with a redundant term through which the raw `rst_n` reached the D pins of about 50 top registers, and sign-off's reset crossing check failed on the top.
      - medium
      - The bypass is written as `stage2 | (test_mode & reset_n)`, which equals the mux because a low reset leaves `stage2` low at once. A scratch synthesis with `test_mode` tied to 0 shows `rst_n` reaching only the synchronisers' asynchronous resets and the partitions' `rst_n` pins.
-     - Reset crossing check of the top's sign-off (not run yet on the fixed RTL)
+     - Reset crossing check of the top's sign-off on engine-26 and engine-27: passes
    * - DR-23
      - The top's first clock tree (engine-24) was one tree of 20 to 23 levels, 913 to 929 ps deep at the slow corner. Port paths share no clock path with their reference, and inter-partition paths shared only its first levels, so the 5% derates opened hold on them, and this gave most of the 19,400 hold buffers.
      - high
      - The tree is built as planned for DR-9: a trunk along the north band and a branch per partition, which also clocks the top registers facing that partition from its own roots, balanced to the partition's insertion delay. On the eight-run views, hold repair at the tree adds 5,050 cells (4.5% of the top's cell area) against 8,281 (7.5%) for engine-23's tree.
-     - The next routed top: hold-buffer area per level against 10%, and the flat timing run of DR-9 (not run yet)
+     - engine-26 and engine-27: top hold buffers 7.5% and 8.3% of cell area, skew across the hierarchy 79.7 ps at the slow corner on engine-27; the flat timing of DR-9 leaves boundary skew open
    * - DR-24
      - A mutant of lane 0 with bit 1 of one node's inverted sequence number stuck at 0 survived every testbench run, because no job made two versions of one key meet in a node with sequence numbers that differ in that bit alone.
      - low
