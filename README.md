@@ -2,7 +2,7 @@
 
 Devizes-MRG is the compaction merge engine of a key-value storage offload processor. It merges up to eight sorted runs of 32-byte records (16-byte key, 56-bit sequence number, type, value handle), read through two 512-bit AXI4 read ports, into one sorted run with only the newest version of each key, and emits it on four 256-bit record streams. It is built in ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C) as four hardened lane partitions (`mrg_lane`), a split partition (`mrg_split`) that finds the exact lane boundaries of every round, and the top (`mrg_engine`), with 48 SRAM macros (FAN_IN = 8).
 
-![Routed top level, cell density](doc/images/mrg_engine_routed.png)
+![Routed top level (engine-27), cell density](doc/images/mrg_engine_routed.png)
 
 The routed lane and split partition are in doc/images/mrg_lane_routed.png and doc/images/mrg_split_routed.png.
 
