@@ -10,12 +10,12 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. Both partitions give SIGNOFF PASS (lane-08 and split-07, every check), and again from a clean checkout (runs/signoff-02.rst). The top is routed on their frozen views (engine-26, rebuilt as engine-27 after its constraints changed) and is not signed off: flat timing misses setup by 8.2 ps and the far lanes' boundary skew is over its limit. The RTL is frozen at commit f0b7255: later RTL changes need a reason from a report, a review or a failing test. Testbench figures come from commit a0c57a5 on that RTL. Each figure below names the run that made it, and runs/ holds the records.
+The design is **not signed off**. Both partitions give SIGNOFF PASS (lane-08 and split-07, every check), and again from a clean checkout (runs/signoff-02.rst). The top is routed on their frozen views (engine-26, rebuilt as engine-27 after its constraints changed) and is not signed off: sign-off's timing misses by 3.9 ps of setup and 1.4 ps of hold on one path each, three pins exceed the slew limit by up to 9.3 ps, flat timing misses setup by 8.2 ps, and the far lanes' boundary skew is over its limit. The RTL is frozen at commit f0b7255: later RTL changes need a reason from a report, a review or a failing test. Testbench figures come from commit a0c57a5 on that RTL. Each figure below names the run that made it, and runs/ holds the records.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 33 ps uncertainty | slack >= 0 | lane +50.3 ps, split +51.5 ps (sign-off); top +3.5 ps in sign-off's timing on the partitions' views (engine-26), -8.2 ps flat across the hierarchy (engine-27) | lane-08, split-07, engine-26, `make checks` on engine-27 |
-| Hold at FF, 5 ps uncertainty (A0) | slack >= 0 | lane +14.8 ps, split +12.1 ps (sign-off); top +0.07 ps in sign-off's timing (engine-26), +3.2 ps flat (engine-27) | lane-08, split-07, engine-26, engine-27 |
+| Core clock, setup at SS with 5% OCV and 33 ps uncertainty | slack >= 0 | lane +50.3 ps, split +51.5 ps (sign-off); top -3.9 ps in sign-off's timing on the partitions' views (engine-27, one path from axi1_arready), -8.2 ps flat across the hierarchy | lane-08, split-07, engine-27 (sign-off and `make checks`) |
+| Hold at FF, 5 ps uncertainty (A0) | slack >= 0 | lane +14.8 ps, split +12.1 ps (sign-off); top -1.4 ps in sign-off's timing (engine-27, one scan path in a read steering unit), +3.2 ps flat | lane-08, split-07, engine-27 |
 | Throughput on the workload | >= 3.4 input records per cycle | 3.572 (42,664 cycles for the job) | testbench `+test=workload` |
 | Lane latency, run head to output | <= 7 cycles | 5 cycles | lane unit bench |
 | Cells (statement of work) | lane 22,000, split 18,000, top 13,000 | 27,906, 21,768, 37,002 (engine about 170,400) | synthesis at f0b7255, runs/synth-02.rst |
@@ -27,7 +27,7 @@ The design is **not signed off**. Both partitions give SIGNOFF PASS (lane-08 and
 | Clock skew in a partition | <= 80 ps | lane 21.3 ps, split 17.7 ps (slow corner) | `make checks`, signoff-01 |
 | Clock skew across the hierarchy | <= 100 ps | 79.7 ps slow, 76.6 ps fast | `make checks`, engine-27 |
 | Boundary skew at the far lanes | <= 20 ps | 52.1 ps (lane 0) and 41.3 ps (lane 3), from the landing registers, which the top's clock runs about 40 ps early for read-port hold, to the run buffers' write registers; boundary hold passes (21.6 and 18.3 ps) | `make checks`, engine-27 |
-| Max transition | 160 ps data, 80 ps clock | partitions pass sign-off's electrical check; top not judged | lane-08, split-07 |
+| Max transition | 160 ps data, 80 ps clock | partitions pass sign-off's electrical check; top 3 pins over, worst 169.3 ps | lane-08, split-07, engine-27 |
 | Hold buffers | < 10% of cell area | lane 3.4%, split 6.1%, top 8.3% | `make checks`, lane-08, split-07, engine-27 |
 | Static IR drop | 1% per partition, 2% top, SRAM at 2 mW | lane 0.29%, split 0.57% (sign-off); top 1.69% (flow's own check, feed at the M8 crossings) | lane-08, split-07, engine-26 |
 | DRC, LVS | clean | partitions clean; top DRC and LVS clean in sign-off (no short or open on frozen views) | lane-08, split-07, signoff-02 |
@@ -37,7 +37,7 @@ The design is **not signed off**. Both partitions give SIGNOFF PASS (lane-08 and
 | Scan chains in the layout | 4 per partition, 7 balanced `clk` chains and one `reg_clk` chain at the top | traced on every routed level; the top's `clk` chains within 7.5% of each other | `make check`, signoff-01's layouts |
 | Sign-off verdict | SIGNOFF PASS at every level | lane PASS, split PASS (also from a clean checkout); top not a pass | runs/lane-08-signoff.txt, runs/split-07-signoff.txt, runs/signoff-02.rst, runs/engine-26_signoff.txt |
 
-Closed: the specification, interface note and review table; the reference models; the RTL at FAN_IN = 8 and its freeze; the testbench with mutants and coverage in CI; constraints by mode; the flow to GDS at every level with scan stitching, clock trees, power grid and partition views; both partitions signed off at the outline derived from their measured area; the scan shift, four-state, floorplan, flat timing, skew and area checks; `make signoff` from a clean checkout (runs/signoff-01.rst). Open, each listed in signoff/pending or the review table: the top's sign-off verdict (its last whole run is on engine-27, see signoff/pending); flat setup across the hierarchy (-8.2 ps at the slow corner); boundary skew at the far lanes; fast-corner hold margin at the top (+0.07 ps in sign-off); the size over the statement of work; the outline at 5.6:1; B0.
+Closed: the specification, interface note and review table; the reference models; the RTL at FAN_IN = 8 and its freeze; the testbench with mutants and coverage in CI; constraints by mode; the flow to GDS at every level with scan stitching, clock trees, power grid and partition views; both partitions signed off at the outline derived from their measured area; the scan shift, four-state, floorplan, flat timing, skew and area checks; `make signoff` from a clean checkout (runs/signoff-01.rst). Open, each listed in signoff/pending or the review table: the top's sign-off verdict (its last whole run is on engine-27, see signoff/pending); flat setup across the hierarchy (-8.2 ps at the slow corner); boundary skew at the far lanes; the top's last setup, hold and slew misses in sign-off (engine-27); the size over the statement of work; the outline at 5.6:1; B0.
 
 ## RTL freeze and outline
 
