@@ -37,7 +37,7 @@ The design is **not signed off**. Both partitions give SIGNOFF PASS (lane-08 and
 | Scan chains in the layout | 4 per partition, 7 balanced `clk` chains and one `reg_clk` chain at the top | traced on every routed level; the top's `clk` chains within 7.5% of each other | `make check`, signoff-01's layouts |
 | Sign-off verdict | SIGNOFF PASS at every level | lane PASS, split PASS (also from a clean checkout); top not a pass | runs/lane-08-signoff.txt, runs/split-07-signoff.txt, runs/signoff-02.rst, runs/engine-26_signoff.txt |
 
-Closed: the specification, interface note and review table; the reference models; the RTL at FAN_IN = 8 and its freeze; the testbench with mutants and coverage in CI; constraints by mode; the flow to GDS at every level with scan stitching, clock trees, power grid and partition views; both partitions signed off at the outline derived from their measured area; the scan shift, four-state, floorplan, flat timing, skew and area checks; `make signoff` from a clean checkout (runs/signoff-01.rst). Open, each listed in signoff/pending or the review table: the top's sign-off verdict (its last whole run is on engine-27, see signoff/pending); flat setup across the hierarchy (-8.2 ps at the slow corner); boundary skew at the far lanes; the top's last setup, hold and slew misses in sign-off (engine-27); the size over the statement of work; the outline at 5.6:1; B0.
+Closed: the specification, interface note and review table; the reference models; the RTL at FAN_IN = 8 and its freeze; the testbench with mutants and coverage in CI; constraints by mode; the flow to GDS at every level with scan stitching, clock trees, power grid and partition views; both partitions signed off at the outline derived from their measured area; the scan shift, four-state, floorplan, flat timing, skew and area checks; `make signoff` from a clean checkout (runs/signoff-01.rst and runs/signoff-02.rst). Open, each listed in signoff/pending or the review table: the top's sign-off verdict (its last whole run is on engine-27, see signoff/pending); flat setup across the hierarchy (-8.2 ps at the slow corner); boundary skew at the far lanes; the top's last setup, hold and slew misses in sign-off (engine-27); the size over the statement of work; the outline at 5.6:1; B0.
 
 ## RTL freeze and outline
 
