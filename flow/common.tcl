@@ -113,6 +113,16 @@ proc macros_of {master_name} {
   return [lmap item [lsort -dictionary -index 0 $found] {lindex $item 1}]
 }
 
+# The instance that drives a net, or NULL.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 proc bus_bits {port first last} {
   set bits {}
   for {set i $first} {$i <= $last} {incr i} {

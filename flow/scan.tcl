@@ -56,15 +56,6 @@ puts "Plain flops left: $plain_left"
 # CLOCK GATES
 # Synthesis ties the test enable of the clock gates it infers low. Every gate must open in shift,
 # so each test enable that a tie cell drives, directly or through buffers, joins scan_en.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 proc tied_off {net} {
   while {[set driver [driver_of $net]] ne "NULL"} {
     set master_name [[$driver getMaster] getName]

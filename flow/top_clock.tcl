@@ -19,15 +19,6 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 # Taken from the partition's slow view, midway between its earliest and latest register.
 proc insertion_delay {partition} {
   set reader [open [partition_view $partition ${partition}_slow.lib]]
