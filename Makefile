@@ -76,11 +76,56 @@ check: $(CHECK_DEF)
 	LEVEL=$(LEVEL) DEF=$< $(PNR_RUN) checks/floorplan.tcl > $(BUILD)/reports/floorplan_check.txt 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|floorplan)|Error" $(BUILD)/reports/floorplan_check.txt; exit $$status
 
-# The kept bad floorplan must be refused, or the check has stopped looking.
+# The kept bad floorplan must be refused, or the check has stopped looking. The scan items are held on a small top
+# that the kept generator writes from one plan, with two partitions and a build folder of its own. Its good copy must
+# pass every item, and each bad copy must be refused for the item of its fault, with the fault named. A broken chain
+# also leaves its flops off every chain, and a broken clk chain leaves scan_balance short of seven chains.
+check-bad-input: SCAN_TOP := build/checks/scan_top
+check-bad-input: floorplan_top = env -C $(SCAN_TOP)/$(1) LEVEL=mrg_engine DEF=mrg_engine.def \
+  $(PNR_RUN) $(CURDIR)/checks/floorplan.tcl > $(SCAN_TOP)/$(1).txt 2>&1
 check-bad-input:
 	mkdir -p build/checks
 	! LEVEL=mrg_lane DEF=tests/cases/bad_lane_floorplan.def $(PNR_RUN) checks/floorplan.tcl > build/checks/bad_lane_floorplan.txt 2>&1
 	grep -E "^(FAIL|floorplan)" build/checks/bad_lane_floorplan.txt
+	python3 tests/cases/bad_scan_top.py $(SCAN_TOP)
+	$(call floorplan_top,good)
+	grep -E "^floorplan" $(SCAN_TOP)/good.txt
+	! $(call floorplan_top,wrong_net)
+	grep -E "^(FAIL|floorplan)" $(SCAN_TOP)/wrong_net.txt
+	grep -q "^FAIL scan_chains: .*scan_in\[7\]: nothing reached after u_register_port/u_to_core/stage1_reg," $(SCAN_TOP)/wrong_net.txt
+	! $(call floorplan_top,exchanged_outputs)
+	grep -E "^(FAIL|floorplan)" $(SCAN_TOP)/exchanged_outputs.txt
+	grep -q "^FAIL scan_chains: .*scan_in\[4\] ends at scan_out\[5\]," $(SCAN_TOP)/exchanged_outputs.txt
+	! $(call floorplan_top,off_chain)
+	grep -E "^(FAIL|floorplan)" $(SCAN_TOP)/off_chain.txt
+	grep -q "^FAIL scan_coverage: 21 of 22 " $(SCAN_TOP)/off_chain.txt
+	grep -q "^floorplan check of mrg_engine: 1 failed" $(SCAN_TOP)/off_chain.txt
+	! $(call floorplan_top,sync_end)
+	grep -E "^(FAIL|floorplan)" $(SCAN_TOP)/sync_end.txt
+	grep -q "^FAIL scan_chain_ends: .*scan_in\[7\] ends on u_register_port/u_to_core/stage1_reg" $(SCAN_TOP)/sync_end.txt
+	grep -q "^floorplan check of mrg_engine: 1 failed" $(SCAN_TOP)/sync_end.txt
+	! $(call floorplan_top,unbalanced)
+	grep -E "^(FAIL|floorplan)" $(SCAN_TOP)/unbalanced.txt
+	grep -q "^FAIL scan_balance: clk chains of 11, 11, 11, 11, 11, 11, 13 flops, longest 18.2% " $(SCAN_TOP)/unbalanced.txt
+	grep -q "^floorplan check of mrg_engine: 1 failed" $(SCAN_TOP)/unbalanced.txt
+	! $(call floorplan_top,fan_out)
+	grep -E "^(FAIL|floorplan)" $(SCAN_TOP)/fan_out.txt
+	grep -q "^FAIL scan_chains: .*scan_in\[6\]: 2 next stages after u_job/count_reg_3," $(SCAN_TOP)/fan_out.txt
+	! $(call floorplan_top,short_loop)
+	grep -E "^(FAIL|floorplan)" $(SCAN_TOP)/short_loop.txt
+	grep -q "^FAIL scan_chains: .*scan_in\[6\]: a loop at u_job/count_reg_4," $(SCAN_TOP)/short_loop.txt
+	! $(call floorplan_top,missing_length)
+	grep -E "^(FAIL|floorplan)" $(SCAN_TOP)/missing_length.txt
+	grep -q "^FAIL scan_chains: .*scan_in\[5\]: no length for mrg_split chain 3," $(SCAN_TOP)/missing_length.txt
+	! $(call floorplan_top,bypass)
+	grep -E "^(FAIL|floorplan)" $(SCAN_TOP)/bypass.txt
+	grep -q "^FAIL scan_chains: .*scan_in\[7\]: no stage," $(SCAN_TOP)/bypass.txt
+	! $(call floorplan_top,open_output)
+	grep -E "^(FAIL|floorplan)" $(SCAN_TOP)/open_output.txt
+	grep -q "^FAIL scan_chains: .*scan_in\[7\]: nothing reached after u_register_port/ready_reg," $(SCAN_TOP)/open_output.txt
+	! $(call floorplan_top,open_port)
+	grep -E "^(FAIL|floorplan)" $(SCAN_TOP)/open_port.txt
+	grep -q "^FAIL scan_chains: .*scan_in\[3\]: nothing reached after scan_in\[3\]," $(SCAN_TOP)/open_port.txt
 
 # SIGN-OFF
 # Every level is built, then checked. Under make -j the partitions route side by side and each is signed off
