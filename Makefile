@@ -117,6 +117,9 @@ check-bad-input:
 	! $(call floorplan_top,missing_length)
 	grep -E "^(FAIL|floorplan)" $(SCAN_TOP)/missing_length.txt
 	grep -q "^FAIL scan_chains: .*scan_in\[5\]: no length for mrg_split chain 3," $(SCAN_TOP)/missing_length.txt
+	! $(call floorplan_top,missing_pin)
+	grep -E "^(FAIL|floorplan)" $(SCAN_TOP)/missing_pin.txt
+	grep -q "^FAIL scan_chains: .*scan_in\[5\]: nothing reached after u_split/scan_out\[3\]," $(SCAN_TOP)/missing_pin.txt
 	! $(call floorplan_top,bypass)
 	grep -E "^(FAIL|floorplan)" $(SCAN_TOP)/bypass.txt
 	grep -q "^FAIL scan_chains: .*scan_in\[7\]: no stage," $(SCAN_TOP)/bypass.txt

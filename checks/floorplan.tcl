@@ -503,7 +503,8 @@ proc next_stages {net} {
       if {$pin eq "SI" && [regexp {^SDF[HL]x} [$master getName]]} {
         lappend found [list flop $inst [[$inst findITerm QN] getNet]]
       } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
-        lappend found [list partition [list $inst $bit] [[$inst findITerm "scan_out\[$bit\]"] getNet]]
+        set output [$inst findITerm "scan_out\[$bit\]"]
+        lappend found [list partition [list $inst $bit] [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]]
       } elseif {[passes_through $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

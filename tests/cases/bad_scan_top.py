@@ -46,7 +46,8 @@ def good_plan():
     chains[6].insert(8, ("hold", "scan_hold_6"))
     chains[7] = [("flop", "u_register_port/u_to_core/stage1_reg"), ("flop", "u_register_port/u_to_core/stage2_reg"),
                  ("flop", "u_register_port/ready_reg")]
-    return {"chains": chains, "unstitched": [], "lengths": {name: list(lengths) for name, lengths in segment_lengths.items()}}
+    return {"chains": chains, "unstitched": [], "lengths": {name: list(lengths) for name, lengths in segment_lengths.items()},
+            "missing_pins": {name: [] for name in segment_lengths}}
 
 
 class Layout:
@@ -182,6 +183,13 @@ def drop_length(partition, bit):
     return edit
 
 
+# The partition's view lacks a scan output, so the top has nothing to connect to it.
+def drop_pin(partition, pin):
+    def edit(plan):
+        plan["missing_pins"][partition].append(pin)
+    return edit
+
+
 faults = {
     "wrong_net": ([], [lambda layout: layout.move("u_register_port/u_to_core/stage2_reg", "SI", "scan_en")]),
     "exchanged_outputs": ([], [exchange_ports("scan_out[4]", "scan_out[5]")]),
@@ -191,6 +199,7 @@ faults = {
     "fan_out": ([spare_flop], [spare_on("u_job/count_reg_3", "QN")]),
     "short_loop": ([], [lambda layout: layout.move("u_job/count_reg_5", "QN", layout.net_of("u_job/count_reg_3", "QN"))]),
     "missing_length": ([drop_length("mrg_split", 3)], []),
+    "missing_pin": ([drop_pin("mrg_split", "scan_out[3]")], [lambda layout: layout.move("u_split", "scan_out[3]", None)]),
     "bypass": ([drop_chain(7)], []),
     "open_output": ([], [lambda layout: layout.move("u_register_port/ready_reg", "QN", None)]),
     "open_port": ([], [lambda layout: layout.move("scan_in_buffer_3", "A", None)]),
@@ -258,7 +267,7 @@ def write_def(path, case, layout):
     path.write_text("\n".join(lines))
 
 
-def write_lef(path, partition):
+def write_lef(path, partition, missing_pins):
     lines = [
         "VERSION 5.8 ;",
         'BUSBITCHARS "[]" ;',
@@ -273,6 +282,8 @@ def write_lef(path, partition):
         f"  SIZE {block_size / 1000} BY {block_size / 1000} ;",
     ]
     for number, pin in enumerate(partition_pins):
+        if pin in missing_pins:
+            continue
         x = 1.08 + 0.432 * number
         direction = "OUTPUT" if pin.startswith("scan_out") else "INPUT"
         lines += [
@@ -308,7 +319,7 @@ for case in ["good"] + list(faults):
     for partition, lengths in plan["lengths"].items():
         views = folder / "build" / partition
         views.mkdir(parents=True)
-        write_lef(views / f"{partition}.lef", partition)
+        write_lef(views / f"{partition}.lef", partition, plan["missing_pins"][partition])
         chains = [f"chain {bit} scan_in[{bit}] scan_out[{bit}] {length}"
                   for bit, length in enumerate(lengths) if length is not None]
         (views / "scan_chains.txt").write_text("\n".join(chains) + "\n")
