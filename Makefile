@@ -87,6 +87,7 @@ check-bad-input:
 	mkdir -p build/checks
 	! LEVEL=mrg_lane DEF=tests/cases/bad_lane_floorplan.def $(PNR_RUN) checks/floorplan.tcl > build/checks/bad_lane_floorplan.txt 2>&1
 	grep -E "^(FAIL|floorplan)" build/checks/bad_lane_floorplan.txt
+	grep -q "^FAIL scan_chains: .*scan_in\[0\]: nothing reached after tail_reg0" build/checks/bad_lane_floorplan.txt
 	python3 tests/cases/bad_scan_top.py $(SCAN_TOP)
 	$(call floorplan_top,good)
 	grep -E "^floorplan" $(SCAN_TOP)/good.txt

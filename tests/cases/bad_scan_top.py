@@ -15,7 +15,6 @@ PORT_BUFFER = "BUFx2_ASAP7_75t_R"
 HOLD_BUFFER = "HB1xp67_ASAP7_75t_R"
 INVERTER = "INVx1_ASAP7_75t_R"
 widths = {FLOP: 1350, PORT_BUFFER: 270, HOLD_BUFFER: 216, INVERTER: 162}
-pins = {FLOP: ("CLK", "D", "SE", "SI", "QN"), PORT_BUFFER: ("A", "Y"), HOLD_BUFFER: ("A", "Y"), INVERTER: ("A", "Y")}
 
 # PARTITIONS
 # Four chains each, with their lengths as the partitions' chains files give them.
@@ -46,8 +45,12 @@ def good_plan():
     chains[6].insert(8, ("hold", "scan_hold_6"))
     chains[7] = [("flop", "u_register_port/u_to_core/stage1_reg"), ("flop", "u_register_port/u_to_core/stage2_reg"),
                  ("flop", "u_register_port/ready_reg")]
-    return {"chains": chains, "unstitched": [], "lengths": {name: list(lengths) for name, lengths in segment_lengths.items()},
-            "missing_pins": {name: [] for name in segment_lengths}}
+    return {
+        "chains": chains,
+        "unstitched": [],
+        "lengths": {name: list(lengths) for name, lengths in segment_lengths.items()},
+        "missing_pins": {name: [] for name in segment_lengths},
+    }
 
 
 class Layout:
@@ -135,7 +138,7 @@ def build(plan):
 
 
 # FAULTS
-# Each fault edits the plan or the layout built from it, and names the item that must fail and the words of its finding.
+# Each fault edits the plan, or the layout built from it. make check-bad-input names the finding that each must raise.
 def move_flop_to_end(chain, name):
     def edit(plan):
         stages = plan["chains"][chain]
@@ -161,9 +164,20 @@ def exchange_ports(first, second):
     return edit
 
 
-def spare_on(instance, pin):
+def reconnect(instance, pin, net):
     def edit(layout):
-        layout.move("u_job/spare_reg", "SI", layout.net_of(instance, pin))
+        layout.move(instance, pin, net)
+    return edit
+
+
+def open_pin(instance, pin):
+    return reconnect(instance, pin, None)
+
+
+# The pin moves onto the net of another pin, as a short or a second load would put it.
+def join(instance, pin, other_instance, other_pin):
+    def edit(layout):
+        layout.move(instance, pin, layout.net_of(other_instance, other_pin))
     return edit
 
 
@@ -191,18 +205,18 @@ def drop_pin(partition, pin):
 
 
 faults = {
-    "wrong_net": ([], [lambda layout: layout.move("u_register_port/u_to_core/stage2_reg", "SI", "scan_en")]),
+    "wrong_net": ([], [reconnect("u_register_port/u_to_core/stage2_reg", "SI", "scan_en")]),
     "exchanged_outputs": ([], [exchange_ports("scan_out[4]", "scan_out[5]")]),
     "off_chain": ([spare_flop], []),
     "sync_end": ([move_flop_to_end(7, "u_register_port/u_to_core/stage1_reg")], []),
     "unbalanced": ([add_flop(6, "u_job/count_reg_12")], []),
-    "fan_out": ([spare_flop], [spare_on("u_job/count_reg_3", "QN")]),
-    "short_loop": ([], [lambda layout: layout.move("u_job/count_reg_5", "QN", layout.net_of("u_job/count_reg_3", "QN"))]),
+    "fan_out": ([spare_flop], [join("u_job/spare_reg", "SI", "u_job/count_reg_3", "QN")]),
+    "short_loop": ([], [join("u_job/count_reg_5", "QN", "u_job/count_reg_3", "QN")]),
     "missing_length": ([drop_length("mrg_split", 3)], []),
-    "missing_pin": ([drop_pin("mrg_split", "scan_out[3]")], [lambda layout: layout.move("u_split", "scan_out[3]", None)]),
+    "missing_pin": ([drop_pin("mrg_split", "scan_out[3]")], [open_pin("u_split", "scan_out[3]")]),
     "bypass": ([drop_chain(7)], []),
-    "open_output": ([], [lambda layout: layout.move("u_register_port/ready_reg", "QN", None)]),
-    "open_port": ([], [lambda layout: layout.move("scan_in_buffer_3", "A", None)]),
+    "open_output": ([], [open_pin("u_register_port/ready_reg", "QN")]),
+    "open_port": ([], [open_pin("scan_in_buffer_3", "A")]),
 }
 
 
@@ -227,8 +241,8 @@ def write_def(path, case, layout):
     row = 0
     for name, master in layout.cells.items():
         if name in partition_places:
-            _, px, py = partition_places[name]
-            components.append(f"- {name} {master} + FIXED ( {px} {py} ) N ;")
+            _, left, bottom = partition_places[name]
+            components.append(f"- {name} {master} + FIXED ( {left} {bottom} ) N ;")
             continue
         if x + widths[master] > row_origin + row_sites * 54:
             row += 1
