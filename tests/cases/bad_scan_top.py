@@ -128,12 +128,15 @@ def build(plan):
         layout.add_flop(name, "clk")
 
     # Functional path of the synchroniser, through an inverter that the tracing must not follow as scan
-    if "u_register_port/u_to_core/stage2_reg" in layout.cells:
-        layout.add("u_register_port/u_to_core/stage1_inverter", INVERTER)
-        layout.connect(layout.net_of("u_register_port/u_to_core/stage1_reg", "QN"),
-                       "u_register_port/u_to_core/stage1_inverter", "A")
-        layout.connect("u_register_port/u_to_core/stage1_d", "u_register_port/u_to_core/stage1_inverter", "Y")
-        layout.connect("u_register_port/u_to_core/stage1_d", "u_register_port/u_to_core/stage2_reg", "D")
+    synchroniser = "u_register_port/u_to_core"
+    first_output = layout.net_of(f"{synchroniser}/stage1_reg", "QN")
+    if first_output is None:
+        first_output = f"{synchroniser}/stage1_qn"
+        layout.connect(first_output, f"{synchroniser}/stage1_reg", "QN")
+    layout.add(f"{synchroniser}/stage1_inverter", INVERTER)
+    layout.connect(first_output, f"{synchroniser}/stage1_inverter", "A")
+    layout.connect(f"{synchroniser}/stage1_d", f"{synchroniser}/stage1_inverter", "Y")
+    layout.connect(f"{synchroniser}/stage1_d", f"{synchroniser}/stage2_reg", "D")
     return layout
 
 
