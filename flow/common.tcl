@@ -27,24 +27,31 @@ proc partition_view {partition name} {
   return build/mrg_engine/views/$partition/$name
 }
 
-proc read_lefs {} {
+proc lef_files {} {
   global lef_dir
-  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  set files [list $lef_dir/asap7_tech_1x_201209.lef]
   foreach vt {R L SL} {
-    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    lappend files $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
-  read_lef $lef_dir/fakeram7_64x256.lef
-  read_lef $lef_dir/fakeram_256x128.lef
+  lappend files $lef_dir/fakeram7_64x256.lef $lef_dir/fakeram_256x128.lef
   if {$::level eq "mrg_engine"} {
     foreach partition $::partitions {
-      read_lef [partition_view $partition $partition.lef]
+      lappend files [partition_view $partition $partition.lef]
     }
+  }
+  return $files
+}
+
+proc read_lefs {} {
+  foreach file [lef_files] {
+    read_lef $file
   }
 }
 
 # Cell libraries first, so that their picosecond unit holds for the session.
 proc read_libraries {{corners {slow fast}}} {
   global lib_dir
+  set ::loaded_corners $corners
   define_corners {*}$corners
   foreach corner $corners {
     set process [dict get {slow SS typical TT fast FF} $corner]
@@ -85,6 +92,45 @@ proc free_scan_enable {} {
   if {$::level eq "mrg_engine"} {
     set_false_path -setup -from [get_ports {scan_in[*]}]
   }
+}
+
+# EXTRACTION
+# Routed wires are extracted by OpenROAD from the checkpoint's DEF, with the platform's via resistances
+# (its setRC script, in kilohms), which the kit's technology LEF leaves out. That is how sign-off extracts
+# them. The router's own extraction read 6 to 15% less capacitance on the top's clock nets, which put its
+# clock arrivals up to 50 ps ahead of sign-off's.
+proc extract_wires {def spef} {
+  global platform_dir build_dir
+  set reader [open $platform_dir/setRC.tcl]
+  set via_resistance [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $reader]]
+  close $reader
+
+  set script [file rootname $spef].tcl
+  set writer [open $script w]
+  foreach file [lef_files] {
+    puts $writer "read_lef $file"
+  }
+  puts $writer "read_def $def"
+  foreach {match via kilohms} $via_resistance {
+    puts $writer "\[\[ord::get_db_tech\] findLayer $via\] setResistance [expr {$kilohms * 1000.0}]"
+  }
+  puts $writer "define_process_corner -ext_model_index 0 X"
+  puts $writer "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
+  puts $writer "write_spef $spef"
+  close $writer
+  set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+  exec $openroad -no_init -no_splash -exit -threads $threads $script > [file rootname $spef].log 2>@1
+}
+
+# The constraints are read again once the extracted wires are in, so that the port budgets count from
+# the routed clock arrival.
+proc read_extracted {stage spef} {
+  global build_dir
+  extract_wires $build_dir/$stage.def $spef
+  read_spef $spef
+  read_constraints
+  free_scan_enable
 }
 
 # CHECKPOINTS
@@ -137,6 +183,69 @@ proc snap {value step} {
 
 proc snap_up {value step} {
   return [expr {round(ceil($value / $step - 1e-6) * $step * 1000) / 1000.0}]
+}
+
+# ECO ROUNDS
+# Every cell keeps its place unless the round changes it, so that only the nets of new, resized and
+# moved cells are routed again.
+proc standing_cells {} {
+  set standing [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set standing [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $standing
+}
+
+proc place_changed {standing} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[dict exists $standing [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+}
+
+# Called between global_route -start_incremental and -end_incremental.
+proc unroute_changed {standing} {
+  set changed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $standing $name] && [dict get $standing $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "Nets routed again: [dict size $changed]"
+}
+
+# A round that stops converging can be ended cleanly by creating the stop file, and the violations left
+# are then saved with the database.
+proc route_eco {round} {
+  global build_dir report_dir detail_routing_layers routing_layers
+  set bottom [lindex $detail_routing_layers 0]
+  set top [lindex [split $routing_layers(top) -] end]
+  set stop_file $build_dir/$round.stop
+  file delete $stop_file
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+    -output_drc $report_dir/${round}_drc.rpt -droute_stop_file $stop_file -verbose 1
 }
 
 # SHARED STAGE STEPS
@@ -247,15 +356,18 @@ proc report_stage {stage {parasitics placement}} {
     tee -variable value -quiet $command
     tee -file $report -append [list puts "$label: [string trim $value] ps"]
   }
-  tee -file $report -append -quiet {report_checks -path_delay max -scenes slow -group_path_count 20 -format end}
+  # A session of one corner reports both kinds of check at that corner.
+  set late [expr {"slow" in $::loaded_corners ? "slow" : [lindex $::loaded_corners 0]}]
+  set early [expr {"fast" in $::loaded_corners ? "fast" : [lindex $::loaded_corners 0]}]
+  tee -file $report -append -quiet [list report_checks -path_delay max -scenes $late -group_path_count 20 -format end]
   foreach clock [all_clocks] {
-    tee -file $report -append -quiet [list report_checks -path_delay max -scenes slow -path_group [get_name $clock] \
+    tee -file $report -append -quiet [list report_checks -path_delay max -scenes $late -path_group [get_name $clock] \
       -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1]
   }
-  tee -file $report -append -quiet {report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1}
+  tee -file $report -append -quiet [list report_checks -path_delay min -scenes $early -group_path_count 3 -digits 1]
   tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    foreach scene {slow fast} {
+    foreach scene $::loaded_corners {
       tee -file $report -append -quiet [list report_clock_skew -scenes $scene -digits 1]
     }
   }

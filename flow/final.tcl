@@ -14,12 +14,6 @@ save_checkpoint 14_final
 write_verilog $build_dir/$level.v
 
 # PARASITICS
-# The constraints are read again once the extracted wires are in, so that the port budgets count
-# from the routed clock arrival.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$level.spef
-read_spef $build_dir/$level.spef
-read_constraints
-free_scan_enable
+read_extracted 14_final $build_dir/$level.spef
 
 report_stage 14_final extracted

@@ -18,10 +18,11 @@ FLOW_SETUP := flow/common.tcl flow/settings.tcl
 flow_sdc = constraints/$(1)_func.sdc $(wildcard constraints/$(1)_ports.sdc)
 flow_netlist = $(or $(NETLIST_$(1)),build/$(1)/1_synth.v)
 
-# Stage script, then log name.
+# Stage script, then log name, then any further settings of the stage.
 define run_stage
 	@mkdir -p build/$(1)/logs build/$(1)/reports
-	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/$(1)_func.sdc NETLIST=$(call flow_netlist,$(1)) \
+	$(4) LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/$(1)_func.sdc NETLIST=$(call flow_netlist,$(1)) \
+	  OPENROAD=$(OPENROAD) THREADS=$(THREADS) \
 	  $(PNR_RUN) -log build/$(1)/logs/$(3).log flow/$(2).tcl > /dev/null 2>&1 \
 	  || (grep -E "ERROR|Error" build/$(1)/logs/$(3).log | tail -5; exit 1)
 	@grep -E "^(setup|hold) |^Design area" build/$(1)/logs/$(3).log || true
@@ -111,10 +112,14 @@ build/$(TOP)/11_cts.odb: build/$(TOP)/10_stitch.odb flow/top_cts.tcl flow/top_cl
 build/$(TOP)/12_grt.odb: build/$(TOP)/11_cts.odb flow/global_route.tcl $(FLOW_SETUP)
 	$(call run_stage,$(TOP),global_route,12_grt)
 
-# An ECO round on the extracted wires follows the detailed route and saves the same checkpoint.
-build/$(TOP)/13_drt.odb: build/$(TOP)/12_grt.odb flow/top_detail_route.tcl flow/top_eco.tcl flow/top_clock.tcl $(FLOW_SETUP)
+# ECO rounds on the extracted wires follow the detailed route and save the same checkpoint: the clock
+# balance and slew, then setup at the slow corner and hold at the fast one, each in a session of its own.
+build/$(TOP)/13_drt.odb: build/$(TOP)/12_grt.odb flow/top_detail_route.tcl flow/top_eco.tcl flow/top_close.tcl \
+  flow/top_clock.tcl $(FLOW_SETUP)
 	$(call run_stage,$(TOP),top_detail_route,13_drt)
 	$(call run_stage,$(TOP),top_eco,13_eco)
+	$(call run_stage,$(TOP),top_close,13_close_slow,CORNER=slow)
+	$(call run_stage,$(TOP),top_close,13_close_fast,CORNER=fast)
 
 build/$(TOP)/14_final.odb: build/$(TOP)/13_drt.odb flow/final.tcl $(FLOW_SETUP)
 	$(call run_stage,$(TOP),final,14_final)

@@ -22,5 +22,5 @@ check_antennas -report_file $report_dir/13_drt_antennas.rpt
 # The routed database is saved ahead of extraction, which drops the router's patches.
 save_checkpoint 13_drt
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+read_extracted 13_drt $build_dir/13_drt.spef
 report_stage 13_drt extracted
