@@ -113,13 +113,15 @@ build/$(TOP)/12_grt.odb: build/$(TOP)/11_cts.odb flow/global_route.tcl $(FLOW_SE
 	$(call run_stage,$(TOP),global_route,12_grt)
 
 # ECO rounds on the extracted wires follow the detailed route and save the same checkpoint: the clock
-# balance and slew, then setup at the slow corner and hold at the fast one, each in a session of its own.
+# balance and slew, then hold at the fast corner, setup at the slow one and hold again, each corner in
+# a session of its own.
 build/$(TOP)/13_drt.odb: build/$(TOP)/12_grt.odb flow/top_detail_route.tcl flow/top_eco.tcl flow/top_close.tcl \
   flow/top_clock.tcl $(FLOW_SETUP)
 	$(call run_stage,$(TOP),top_detail_route,13_drt)
 	$(call run_stage,$(TOP),top_eco,13_eco)
-	$(call run_stage,$(TOP),top_close,13_close_slow,CORNER=slow)
-	$(call run_stage,$(TOP),top_close,13_close_fast,CORNER=fast)
+	$(call run_stage,$(TOP),top_close,13_close_hold,CORNER=fast ROUND=13_close_hold)
+	$(call run_stage,$(TOP),top_close,13_close_setup,CORNER=slow ROUND=13_close_setup)
+	$(call run_stage,$(TOP),top_close,13_close_last,CORNER=fast ROUND=13_close_last)
 
 build/$(TOP)/14_final.odb: build/$(TOP)/13_drt.odb flow/final.tcl $(FLOW_SETUP)
 	$(call run_stage,$(TOP),final,14_final)

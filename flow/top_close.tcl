@@ -3,12 +3,11 @@ source flow/common.tcl
 
 # One corner is loaded, as in sign-off. With both loaded, the port budgets' reference register is the
 # one nearest the mean arrival at both corners at once, which stood 48 ps early at the slow corner
-# and 82 ps early at the fast one on engine-27.
+# on engine-27.
 set corner $::env(CORNER)
+set round $::env(ROUND)
 read_libraries [list $corner]
 read_db $build_dir/13_drt.odb
-set round 13_close_$corner
-
 set_routing_layers -signal $routing_layers(top) -clock $clock_routing_layers
 set_global_routing_layer_adjustment $routing_layers(top) $routing_adjustment
 
@@ -17,35 +16,98 @@ report_stage ${round}_before extracted
 set before [standing_cells]
 global_route -start_incremental
 
+set close_setup_margin 10
+set close_hold_margin 3
+set hold_record $build_dir/13_close_hold.txt
+
+proc ps {seconds} {
+  return [sta::time_sta_ui $seconds]
+}
+
+proc is_hold_cell {name} {
+  return [string match hold* $name]
+}
+
 # SETUP
+# A read-data input reaches its landing register through hold cells that the fast corner needs and the
+# slow corner pays for at about twice their fast delay. On each end that misses the setup margin, hold
+# cells are taken out, largest first, while the hold slack that the last fast round read through them,
+# less their fast delay (taken as 0.6 of the slow one), stays above the hold margin. The rest of the
+# miss is left to setup repair, which removes no buffer, so that it undoes no hold padding.
 if {$corner eq "slow"} {
+  set hold_slack [dict create]
+  set reader [open $hold_record]
+  foreach line [split [read $reader] \n] {
+    if {[llength $line] == 2} {
+      dict set hold_slack {*}$line
+    }
+  }
+  close $reader
+
+  set removed {}
+  set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $close_setup_margin]
+  foreach end $ends {
+    set need [expr {$close_setup_margin - [ps [$end slack]]}]
+    set cells {}
+    set output_arrival ""
+    foreach pin [[$end path] pins] {
+      set name [get_full_name $pin]
+      if {[regexp {^(.*)/(Y|A)$} $name -> inst pin_name] && [is_hold_cell $inst] && [dict exists $hold_slack $inst]} {
+        set arrival [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
+        if {$pin_name eq "Y"} {
+          set output_arrival $arrival
+        } elseif {$output_arrival ne "" && $inst ni $removed} {
+          lappend cells [list $inst [expr {$output_arrival - $arrival}]]
+        }
+      }
+    }
+    foreach cell [lsort -real -decreasing -index 1 $cells] {
+      if {$need <= 0} {
+        break
+      }
+      lassign $cell inst slow_delay
+      set fast_delay [expr {0.6 * $slow_delay}]
+      if {[dict get $hold_slack $inst] - $fast_delay < $close_hold_margin} {
+        continue
+      }
+      lappend removed $inst
+      set need [expr {$need - $slow_delay}]
+      foreach other $cells {
+        set other_inst [lindex $other 0]
+        dict set hold_slack $other_inst [expr {[dict get $hold_slack $other_inst] - $fast_delay}]
+      }
+    }
+  }
+  puts "Hold cells taken out for setup: [llength $removed]"
+  # remove_buffers with no argument would strip every buffer, the clock tree's too.
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  set close_setup_margin 10
-  repair_timing -setup -setup_margin $close_setup_margin -skip_cell_moves
+  repair_timing -setup -setup_margin $close_setup_margin -skip_cell_moves -skip_buffer_removal
 }
 
 # HOLD
-# Hold was padded to the flow's margin at the tree and at global route. Here only the ends that miss a
-# few picoseconds get delay cells, one at a time ahead of the end: hold repair, asked for three such
-# ends, added 3,271 cells.
+# Only the ends that miss the margin get delay, one small buffer a pass ahead of the end, so that an end
+# that misses by a few picoseconds does not take a delay cell's 190 ps at the slow corner.
 if {$corner eq "fast"} {
-  set close_hold_margin 3
-  unset_dont_use [get_lib_cells $hold_cells]
+  set hold_pad_cell BUFx2_ASAP7_75t_R      ;# about 10 ps at the fast corner, 25 at the slow one
   set hold_count 0
-  for {set pass 0} {$pass < 6} {incr pass} {
-    set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
       -slack_max $close_hold_margin]
-    if {![llength $paths]} {
+    if {![llength $ends]} {
       break
     }
-    foreach path $paths {
-      insert_buffer -load_pins [list [$path endpoint]] -buffer_cell $scan_delay_cell \
+    foreach end $ends {
+      insert_buffer -load_pins [list [$end endpoint]] -buffer_cell $hold_pad_cell \
         -buffer_name hold -net_name hold_net
       incr hold_count
     }
   }
-  set_dont_use [get_lib_cells $hold_cells]
-  puts "Hold delay cells: $hold_count"
+  puts "Hold cells added: $hold_count"
 }
 
 place_changed $before
@@ -56,3 +118,12 @@ route_eco $round
 save_checkpoint 13_drt
 read_extracted 13_drt $build_dir/$round.spef
 report_stage $round extracted
+
+# The hold slack through each hold cell, for the next slow round.
+if {$corner eq "fast"} {
+  set writer [open $hold_record w]
+  foreach inst [get_cells hold*] {
+    puts $writer "[get_full_name $inst] [format %.2f [get_property [get_pins [get_full_name $inst]/Y] slack_min]]"
+  }
+  close $writer
+}
