@@ -269,9 +269,16 @@ checks-bad-input:
 	! TOP=mrg_lane $(bad_hierarchy_inputs) $(PNR_RUN) checks/clock_skew.tcl > build/checks/bad_hierarchy_lane_skew.txt 2>&1
 	grep -E "^FAIL" build/checks/bad_hierarchy_lane_skew.txt
 	grep -q "^FAIL partition_skew: mrg_lane" build/checks/bad_hierarchy_lane_skew.txt
+	grep -q "^PASS clock_slew: mrg_lane" build/checks/bad_hierarchy_lane_skew.txt
 	! TOP=mrg_engine $(bad_hierarchy_inputs) $(PNR_RUN) checks/clock_skew.tcl > build/checks/bad_hierarchy_skew.txt 2>&1
 	grep -E "^FAIL" build/checks/bad_hierarchy_skew.txt
 	grep -q "^FAIL hierarchy_skew: mrg_engine" build/checks/bad_hierarchy_skew.txt
+	grep -q "^PASS clock_slew: mrg_engine" build/checks/bad_hierarchy_skew.txt
+	python3 tests/cases/bad_clock_slew.py $(BAD_HIERARCHY)/mrg_lane.spef build/checks/bad_clock_slew_lane.spef
+	! TOP=mrg_engine $(bad_hierarchy_inputs) SPEF_mrg_lane_fast=build/checks/bad_clock_slew_lane.spef \
+	  $(PNR_RUN) checks/clock_skew.tcl > build/checks/bad_clock_slew.txt 2>&1
+	grep -E "^FAIL" build/checks/bad_clock_slew.txt
+	grep -q "^FAIL clock_slew: mrg_engine at fast, .*u_lane0/clock_delay_second/A" build/checks/bad_clock_slew.txt
 	! python3 checks/areas.py $(foreach level,$(LEVELS),--def $(level)=$(BAD_AREAS)/$(level).def) \
 	  $(foreach flavour,R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	  --lef $(BAD_AREAS)/partitions.lef > build/checks/bad_areas.txt 2>&1
