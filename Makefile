@@ -167,8 +167,8 @@ clean:
 # OWN SIGN-OFF CHECKS
 # What the sign-off command does not measure: timing flat across the levels, clock skew, the plain channels,
 # the SLVT share of the whole engine and the hold buffer area. Utilisation and each level's SLVT share are held
-# by the floorplan check. Clock nets are held to 80 ps by the sign-off command, which reads the constraints'
-# clock path transition limit.
+# by the floorplan check. Transition on clock nets is held to 80 ps by the skew check's clock_slew item,
+# since the sign-off command's timer leaves the clock path's limit off the pins inside the tree.
 CHECK_MODES ?= func shift capture
 CHECK_CORNERS ?= slow fast
 FAR_LANES ?= u_lane0 u_lane3
