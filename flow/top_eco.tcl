@@ -13,6 +13,56 @@ report_stage 13_eco_before extracted
 
 set before [standing_cells]
 
+# CLOCK TRANSITION
+# On the extracted wires a few long clock nets (the trunk's last leg to lane 0, the feeds from the north
+# band to the south roots and a landing root's wire to its tree) reached 86 to 107 ps at the slow corner
+# against 80. Their drivers take the trunk's buffer, and a net that reaches further than a buffer drives
+# within the limit gets a second one midway to its farthest load. The balance below then counts the
+# changed delays.
+set clock_slew_target 72            ;# ps, 10% inside the 80 ps limit
+set clock_repeater_reach 70.0       ;# um; a resized driver alone still gave 83 to 85 ps over 85 um (engine-32)
+set clock_repeaters 0
+set clock_resized 0
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set worst 0.0
+  set farthest ""
+  set reach -1
+  set driver_x [[$driver getBBox] xMin]
+  set driver_y [[$driver getBBox] yMin]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    set distance [expr {abs([[$inst getBBox] xMin] - $driver_x) + abs([[$inst getBBox] yMin] - $driver_y)}]
+    if {$distance > $reach} {
+      set reach $distance
+      set farthest $inst
+    }
+  }
+  if {$worst <= $clock_slew_target} {
+    continue
+  }
+  if {[[$driver getMaster] getName] ne $clock_root_buffer} {
+    replace_cell [get_cells [$driver getName]] [get_lib_cells */$clock_root_buffer]
+    incr clock_resized
+  }
+  if {$reach > $clock_repeater_reach * [$block getDbUnitsPerMicron]} {
+    set x [expr {($driver_x + [[$farthest getBBox] xMin]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {($driver_y + [[$farthest getBBox] yMin]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $clock_root_buffer -location [list $x $y] \
+      -buffer_name clock_repeater -net_name clock_repeater_net
+    incr clock_repeaters
+  }
+}
+puts "Clock drivers resized: $clock_resized, repeaters added: $clock_repeaters"
+
 # CLOCK BALANCE
 # The routed wires to the south roots, around the partitions, came out about 70 ps faster than their
 # estimate, so the branches are balanced again on the extracted wires.
