@@ -58,7 +58,7 @@ Testbench runs are named by their plusarg. Rows whose check comes from a later s
      - At the fast corner a port channel flop and a lane flop 5 um apart share no clock below the strip's centre. 100 ps of skew needs about 85 ps of hold padding on each of about 1,250 boundary bits, 365 um2 of hold buffers against about 295 um2 allowed at the top.
      - high
      - Top registers facing a partition are clocked from that partition's branch and balanced to its insertion delay, with a boundary skew budget of 20 ps. Repairing A0 hold to B0's 10 ps was not adopted, because A0's hold margin is a flow setting that the designers choose and record.
-     - Flat timing across the hierarchy at FF on engine-27, the top routed on frozen partition views (`make checks`): boundary hold passes (21.6 and 18.3 ps), but boundary skew is 52.1 ps at lane 0 and 41.3 ps at lane 3 against 20 ps, from the landing registers that run early for the read ports' hold. Open, listed in pending. Hold buffers 3.4%, 6.1% and 8.3% of cell area per level
+     - Flat timing across the hierarchy at FF on engine-33, the top routed on frozen partition views (`make checks`): boundary hold passes (2.9 and 3.2 ps), but boundary skew is 33.6 ps at lane 0 and 42.8 ps at lane 3 against 20 ps, from the landing registers that run 4% of the latency early for the read-data inputs' hold. Open, listed in pending. Hold buffers 3.4%, 6.1% and 7.6% of cell area per level
    * - DR-10
      - Eight 33.25 um bracket macros in one 302 um row leave four 9 um channels, each facing 1,042 pins, with about 790 nets on 437 tracks.
      - medium
@@ -128,7 +128,7 @@ Testbench runs are named by their plusarg. Rows whose check comes from a later s
      - The top's first clock tree (engine-24) was one tree of 20 to 23 levels, 913 to 929 ps deep at the slow corner. Port paths share no clock path with their reference, and inter-partition paths shared only its first levels, so the 5% derates opened hold on them, and this gave most of the 19,400 hold buffers.
      - high
      - The tree is built as planned for DR-9: a trunk along the north band and a branch per partition, which also clocks the top registers facing that partition from its own roots, balanced to the partition's insertion delay. On the eight-run views, hold repair at the tree adds 5,050 cells (4.5% of the top's cell area) against 8,281 (7.5%) for engine-23's tree.
-     - engine-26 and engine-27: top hold buffers 7.5% and 8.3% of cell area, skew across the hierarchy 79.7 ps at the slow corner on engine-27; the flat timing of DR-9 leaves boundary skew open
+     - engine-26 to engine-33: top hold buffers 7.5% to 8.3% of cell area (7.6% on engine-33), skew across the hierarchy 90.4 ps at the slow corner and 87.6 ps at the fast one on engine-33; the flat timing of DR-9 leaves boundary skew open
    * - DR-24
      - A mutant of lane 0 with bit 1 of one node's inverted sequence number stuck at 0 survived every testbench run, because no job made two versions of one key meet in a node with sequence numbers that differ in that bit alone.
      - low

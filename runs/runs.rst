@@ -67,7 +67,9 @@ Top routing runs
 ================
 
 From the clock tree on, timing is with propagated clocks and both corners, setup at the slow corner
-and hold the worst of either, after the stage's own repairs. Global routing figures are on global-route
+and hold the worst of either, after the stage's own repairs. From engine-28 on, the last column's
+timing is setup at the slow corner and hold at the fast one, each corner timed alone as sign-off
+times it, on OpenROAD's extraction. Global routing figures are on global-route
 parasitics, detailed routing figures on extracted wires. Cells are the top's own, taps, fill and the
 partitions aside.
 
@@ -93,4 +95,21 @@ engine-27  14_final       +13.8/+10.0   -16.1/+9.0    not counted  9,847        
                                                                                  violation,
                                                                                  +4.6/+1.5 ps
                                                                                  after its ECO
+engine-28  14_final       +11.7/+10.2   +4.6/+9.1     not counted  not counted   none; no router   engine-28.rst
+                                                                                 violation;
+                                                                                 -52.8/+3.0 ps
+                                                                                 one corner a
+                                                                                 session
+engine-29  14_final       as engine-28  as engine-28  not counted  not counted   closing rounds    engine-28.rst
+                                                                                 idle (units)
+engine-30  14_final       as engine-28  as engine-28  not counted  not counted   +10.3/+3.0 ps,    engine-28.rst
+                                                                                 4 clock pins
+                                                                                 over 80 ps
+engine-31  14_final       not recorded  not recorded  not counted  not counted   -23.1/+3.0 ps     engine-28.rst
+engine-32  14_final       +11.7/+10.2   +4.6/+9.1     not counted  not counted   +10.1/+3.0 ps,    engine-28.rst
+                                                                                 4 clock pins
+                                                                                 at 82-85 ps
+engine-33  14_final       +11.7/+10.2   +4.6/+9.1     not counted  8,733         +10.6/+3.0 ps,    engine-28.rst
+                                                                                 no clock pin
+                                                                                 over 80 ps
 =========  =============  ============  ============  ===========  ============  ================  ===============
