@@ -2,7 +2,7 @@
 
 Devizes-MRG is the compaction merge engine of a key-value storage offload processor. It merges up to eight sorted runs of 32-byte records (16-byte key, 56-bit sequence number, type, value handle), read through two 512-bit AXI4 read ports, into one sorted run with only the newest version of each key, and emits it on four 256-bit record streams. It is built in ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C) as four hardened lane partitions (`mrg_lane`), a split partition (`mrg_split`) that finds the exact lane boundaries of every round, and the top (`mrg_engine`), with 48 SRAM macros (FAN_IN = 8).
 
-![Routed top level (engine-27), cell density](doc/images/mrg_engine_routed.png)
+![Routed top level (engine-33), cell density](doc/images/mrg_engine_routed.png)
 
 The routed lane and split partition are in doc/images/mrg_lane_routed.png and doc/images/mrg_split_routed.png.
 
@@ -10,34 +10,34 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. Both partitions give SIGNOFF PASS (lane-08 and split-07, every check), and again from a clean checkout (runs/signoff-02.rst). The top is routed on their frozen views (engine-26, rebuilt as engine-27 after its constraints changed) and is not signed off: sign-off's timing misses by 3.9 ps of setup and 1.4 ps of hold on one path each, three pins exceed the slew limit by up to 9.3 ps, flat timing misses setup by 8.2 ps, and the far lanes' boundary skew is over its limit. The RTL is frozen at commit f0b7255: later RTL changes need a reason from a report, a review or a failing test. Testbench figures come from commit a0c57a5 on that RTL. Each figure below names the run that made it, and runs/ holds the records.
+The design is **not signed off yet**. Both partitions give SIGNOFF PASS from a clean checkout (runs/signoff-03.rst, 28 checks each, with the locked limits compared). The top (engine-33, flow at commit ed3b225) was built in the same checkout on their frozen views, and its sign-off run was still going when this was written: every check that it had printed passes (lock, design, size, structure, bench, equiv, coverage, rtl, gatesim, placement, crossings, mutants, grid, lvs, macros, drc, parasitics, electrical, slack and power, with +9.1 ps of setup at SS and +3.0 ps of hold at FF), and ir, clocks, sdc, constrained, exceptions, routing and levels had not printed yet. The project's own checks pass except flat timing across the hierarchy, which misses on port paths only, and the plan's boundary skew budget (signoff/pending). The RTL is frozen at commit f0b7255: later RTL changes need a reason from a report, a review or a failing test. Testbench figures come from commit a0c57a5 on that RTL. Each figure below names the run that made it, and runs/ holds the records.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 33 ps uncertainty | slack >= 0 | lane +50.3 ps, split +51.5 ps (sign-off); top -3.9 ps in sign-off's timing on the partitions' views (engine-27, one path from axi1_arready), -8.2 ps flat across the hierarchy | lane-08, split-07, engine-27 (sign-off and `make checks`) |
-| Hold at FF, 5 ps uncertainty (A0) | slack >= 0 | lane +14.8 ps, split +12.1 ps (sign-off); top -1.4 ps in sign-off's timing (engine-27, one scan path in a read steering unit), +3.2 ps flat | lane-08, split-07, engine-27 |
+| Core clock, setup at SS with 5% OCV and 33 ps uncertainty | slack >= 0 | lane +50.3 ps, split +51.5 ps (sign-off); top +9.1 ps in sign-off on the partitions' views; flat across the hierarchy -0.2 ps on two port paths, whose flat reference counts the partitions' registers | signoff-03 (sign-off and `make checks`) |
+| Hold at FF, 5 ps uncertainty (A0) | slack >= 0 | lane +14.8 ps, split +12.1 ps (sign-off); top +3.0 ps in sign-off; flat -5.4 ps on `axi0_araddr` outputs, for the same reason | signoff-03 |
 | Throughput on the workload | >= 3.4 input records per cycle | 3.572 (42,664 cycles for the job) | testbench `+test=workload` |
 | Lane latency, run head to output | <= 7 cycles | 5 cycles | lane unit bench |
 | Cells (statement of work) | lane 22,000, split 18,000, top 13,000 | 27,906, 21,768, 37,002 (engine about 170,400) | synthesis at f0b7255, runs/synth-02.rst |
 | Merge fan-in and SRAM macros | FAN_IN 6 to 8, 48 macros at 8 | FAN_IN = 8, 48 macros; at 7 the workload reaches only 2.30 records per cycle | runs/synth-02.rst, review row DR-17 |
-| Utilisation | lane 50%, split 52% | lane 50.7%, split 52.0% | lane-08, split-07 |
-| Plain channels | <= 12 um | 9.91 and 9.94 um | `make checks`, engine-26 |
+| Utilisation | lane 50%, split 52% | lane 50.7%, split 52.0% | signoff-03 |
+| Plain channels | <= 12 um | 9.91 and 9.94 um | `make checks`, signoff-03 |
 | Outline | about 6:1 | 1,224.1 x 217.08 um, 5.6:1 (partitions 183.6 um tall from the measured area; north band 20.25 um) | engine-26, review row DR-21 |
-| SLVT share | <= 28% of cells | 3.3% of the engine's cells | `make checks`, engine-27 |
-| Clock skew in a partition | <= 80 ps | lane 21.3 ps, split 17.7 ps (slow corner) | `make checks`, signoff-01 |
-| Clock skew across the hierarchy | <= 100 ps | 79.7 ps slow, 76.6 ps fast | `make checks`, engine-27 |
-| Boundary skew at the far lanes | <= 20 ps | 52.1 ps (lane 0) and 41.3 ps (lane 3), from the landing registers, which the top's clock runs about 40 ps early for read-port hold, to the run buffers' write registers; boundary hold passes (21.6 and 18.3 ps) | `make checks`, engine-27 |
-| Max transition | 160 ps data, 80 ps clock | partitions pass sign-off's electrical check; top 3 pins over, worst 169.3 ps | lane-08, split-07, engine-27 |
-| Hold buffers | < 10% of cell area | lane 3.4%, split 6.1%, top 8.3% | `make checks`, lane-08, split-07, engine-27 |
-| Static IR drop | 1% per partition, 2% top, SRAM at 2 mW | lane 0.29%, split 0.57% (sign-off); top 1.69% (flow's own check, feed at the M8 crossings) | lane-08, split-07, engine-26 |
-| DRC, LVS | clean | partitions clean; top DRC and LVS clean in sign-off (no short or open on frozen views) | lane-08, split-07, signoff-02 |
-| Mutants | 26 of 30, 14 of 20 | top 26/30 and 18/20; each partition passes in its own run | sign-off `--only mutants`, lane-08, split-07 |
+| SLVT share | <= 28% of cells | 3.4% of the engine's cells | `make checks`, signoff-03 |
+| Clock skew in a partition | <= 80 ps | lane 20.7 ps, split 18.9 ps (slow corner) | `make checks`, signoff-03 |
+| Clock skew across the hierarchy | <= 100 ps | 90.4 ps slow, 87.6 ps fast | `make checks`, signoff-03 |
+| Boundary skew at the far lanes | <= 20 ps (the plan's budget) | 33.6 ps (lane 0) and 42.8 ps (lane 3), from the landing registers, which the top's clock runs 4% of its latency early for the read-data inputs' hold, to the run buffers' write registers; boundary hold passes (2.9 and 3.2 ps) | `make checks`, signoff-03 |
+| Max transition | 160 ps data, 80 ps clock | partitions pass sign-off's electrical check; top passes sign-off's electrical check (data nets); clock nets at most 62.2 ps (lane), 72.4 ps (split), 76.2 ps (top) at the slow corner | signoff-03, `make checks` (clock_slew) |
+| Hold buffers | < 10% of cell area | lane 3.4%, split 6.1%, top 7.6% | `make checks`, signoff-03 |
+| Static IR drop | 1% per partition, 2% top, SRAM at 2 mW | lane 0.29%, split 0.57% (sign-off); top 1.63% (flow's own check, feed at the M8 crossings); sign-off's ir had not printed | signoff-03 |
+| DRC, LVS | clean | every level clean in sign-off (the top with no short or open on the frozen views) | signoff-03 |
+| Mutants | 26 of 30, 14 of 20 | top 26/30 and 18/20; each partition passes in its own run | signoff-03 |
 | Coverage | 90% lines and branches | 97.6% lines, 98.3% branches | sign-off `--only coverage` |
-| Scan shift through every chain | every chain | lane 4, split 4, top 8 chains pass | `make scan-shift`, signoff-01 |
-| Scan chains in the layout | 4 per partition, 7 balanced `clk` chains and one `reg_clk` chain at the top | traced on every routed level; the top's `clk` chains within 7.5% of each other | `make check`, signoff-01's layouts |
-| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, split PASS (also from a clean checkout); top not a pass | runs/lane-08-signoff.txt, runs/split-07-signoff.txt, runs/signoff-02.rst, runs/engine-26_signoff.txt |
+| Scan shift through every chain | every chain | lane 4, split 4, top 8 chains pass | `make scan-shift`, signoff-03 |
+| Scan chains in the layout | 4 per partition, 7 balanced `clk` chains and one `reg_clk` chain at the top | traced on every routed level; the top's `clk` chains within 7.5% of each other | `make check`, signoff-03 |
+| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, split PASS, top not yet known (every check printed so far passes) | runs/signoff-03.rst, runs/engine-33_signoff.txt |
 
-Closed: the specification, interface note and review table; the reference models; the RTL at FAN_IN = 8 and its freeze; the testbench with mutants and coverage in CI; constraints by mode; the flow to GDS at every level with scan stitching, clock trees, power grid and partition views; both partitions signed off at the outline derived from their measured area; the scan shift, four-state, floorplan, flat timing, skew and area checks; `make signoff` from a clean checkout (runs/signoff-01.rst and runs/signoff-02.rst). Open, each listed in signoff/pending or the review table: the top's sign-off verdict (its last whole run is on engine-27, see signoff/pending); flat setup across the hierarchy (-8.2 ps at the slow corner); boundary skew at the far lanes; the top's last setup, hold and slew misses in sign-off (engine-27); the size over the statement of work; the outline at 5.6:1; B0.
+Closed: the specification, interface note and review table; the reference models; the RTL at FAN_IN = 8 and its freeze; the testbench with mutants and coverage in CI; constraints by mode; the flow to GDS at every level with scan stitching, clock trees, power grid and partition views, with the top's wires extracted and its timing closed as sign-off reads them (runs/engine-28.rst); both partitions signed off at the outline derived from their measured area; the scan shift, four-state, floorplan, flat timing, skew, clock transition and area checks, each with kept bad inputs; `make signoff` from a clean checkout (runs/signoff-01.rst to signoff-03.rst). Open, each listed in signoff/pending or the review table: the top's sign-off verdict (run still going); flat timing across the hierarchy on port paths (setup -0.2 ps, hold -5.4 ps), whose flat reference counts the partitions' registers; boundary skew at the far lanes; the size over the statement of work; the outline at 5.6:1; B0.
 
 ## RTL freeze and outline
 
@@ -69,7 +69,7 @@ and `bash .ci/run` runs it together with synthesis of every level, the lane's fl
 | `make checks` | flat timing across the hierarchy, clock skew, channel width, SLVT share and hold buffer area |
 | `make four-state` | a four-state simulation from power-up in which no control output may be unknown after reset |
 | `make scan-shift` | a shift simulation of every scan chain on each level's routed netlist |
-| `make -j3 signoff` | every level from a clean checkout, then the sign-off command and the project's own checks (about 80 minutes on 4 threads a run) |
+| `make -j3 signoff` | every level from a clean checkout, then the sign-off command and the project's own checks (about three hours on 4 threads a run: the top's sign-off alone took over two hours in signoff-03) |
 
 Every result is rebuilt under `build/`, which is not committed.
 
