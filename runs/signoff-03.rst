@@ -23,13 +23,31 @@ mrg_lane    SIGNOFF PASS, 28 checks                          setup +50.3 ps, hol
                                                              drop 0.29%, lock compared
 mrg_split   SIGNOFF PASS, 28 checks                          setup +51.5 ps, hold +12.1 ps (fast corner),
                                                              drop 0.57%, lock compared
-mrg_engine  still running when this was written; every check  setup +9.1 ps (SS), hold +3.0 ps (FF), +8.6 ps
-            printed so far passes (runs/engine-33_signoff.txt)  hold at SS; shift and capture +2.55 ns setup
+mrg_engine  SIGNOFF FAIL: 28 checks pass, ir and record fail  setup +9.1 ps (SS), hold +3.0 ps (FF), +8.6 ps
+                                                             hold at SS; shift and capture +2.55 ns setup;
+                                                             DRC, LVS, electrical, clocks, sdc, constrained,
+                                                             exceptions, routing pass
 ==========  ==============================================  ==================================================
 
-The top's run prints its checks one at a time, and its clock audits (clocks, sdc, constrained,
-exceptions) took about 33 minutes each at the slow corner. ir, clocks, sdc, constrained, exceptions,
-routing and levels had not printed when this was written.
+The top's run took 2 hours 51 minutes, most of it in its clock audits (about 30 minutes each for the
+three modes at the slow corner, one at a time). Its two misses (runs/engine-33_signoff.txt):
+
+::
+
+    FAIL  ir           0 of 2 items passed, 10272 s
+            fail drop/VDD: 2.6631 % (at most 2), 18.6 mV at u_split (631.584, 104.037)
+            fail drop/VSS: 2.8507 % (at most 2), 20 mV at u_split (631.584, 103.653)
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for mrg_engine: run once with --record, and commit it
+
+- ir: the worst drop lies over the split partition, in the middle of the strip, with the partitions
+  counted at their own runs' power (79.68 mW for the split, 44.86 mW a lane) and 286.5 mW in all. The
+  flow's own drop check read 1.63% on the same layout. It gives the cuts no resistance, as the kit's
+  LEF has none, where sign-off gives each cut the platform's via resistance, so the flow's check did
+  not show the miss. Both are in signoff/pending.
+- record: the sign-off command compares a run's main figures with runs/signoff.csv, which has rows
+  for the partitions only. The top's rows come from a whole run with ``--record``; this run was
+  started without it, and the next whole run of the top takes it.
 
 Own checks
 ----------

@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off yet**. Both partitions give SIGNOFF PASS from a clean checkout (runs/signoff-03.rst, 28 checks each, with the locked limits compared). The top (engine-33, flow at commit ed3b225) was built in the same checkout on their frozen views, and its sign-off run was still going when this was written: every check that it had printed passes (lock, design, size, structure, bench, equiv, coverage, rtl, gatesim, placement, crossings, mutants, grid, lvs, macros, drc, parasitics, electrical, slack and power, with +9.1 ps of setup at SS and +3.0 ps of hold at FF), and ir, clocks, sdc, constrained, exceptions, routing and levels had not printed yet. The project's own checks pass except flat timing across the hierarchy, which misses on port paths only, and the plan's boundary skew budget (signoff/pending). The RTL is frozen at commit f0b7255: later RTL changes need a reason from a report, a review or a failing test. Testbench figures come from commit a0c57a5 on that RTL. Each figure below names the run that made it, and runs/ holds the records.
+The design is **not signed off**. Both partitions give SIGNOFF PASS from a clean checkout (runs/signoff-03.rst, 28 checks each, with the locked limits compared). The top (engine-33, flow at commit ed3b225), built in the same checkout on their frozen views, gives SIGNOFF FAIL on two checks of 30: its static IR drop is 2.66% on VDD and 2.85% on VSS over the split partition against 2%, and runs/signoff.csv has no row of its figures yet (a whole run with `--record` writes it). Every other check of the top passes, among them DRC, LVS, electrical, clocks and slack (+9.1 ps of setup at SS, +3.0 ps of hold at FF). The project's own checks pass except flat timing across the hierarchy, which misses on port paths only, and the plan's boundary skew budget (signoff/pending). The RTL is frozen at commit f0b7255: later RTL changes need a reason from a report, a review or a failing test. Testbench figures come from commit a0c57a5 on that RTL. Each figure below names the run that made it, and runs/ holds the records.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -29,15 +29,15 @@ The design is **not signed off yet**. Both partitions give SIGNOFF PASS from a c
 | Boundary skew at the far lanes | <= 20 ps (the plan's budget) | 33.6 ps (lane 0) and 42.8 ps (lane 3), from the landing registers, which the top's clock runs 4% of its latency early for the read-data inputs' hold, to the run buffers' write registers; boundary hold passes (2.9 and 3.2 ps) | `make checks`, signoff-03 |
 | Max transition | 160 ps data, 80 ps clock | partitions pass sign-off's electrical check; top passes sign-off's electrical check (data nets); clock nets at most 62.2 ps (lane), 72.4 ps (split), 76.2 ps (top) at the slow corner | signoff-03, `make checks` (clock_slew) |
 | Hold buffers | < 10% of cell area | lane 3.4%, split 6.1%, top 7.6% | `make checks`, signoff-03 |
-| Static IR drop | 1% per partition, 2% top, SRAM at 2 mW | lane 0.29%, split 0.57% (sign-off); top 1.63% (flow's own check, feed at the M8 crossings); sign-off's ir had not printed | signoff-03 |
+| Static IR drop | 1% per partition, 2% top, SRAM at 2 mW | lane 0.29%, split 0.57% (sign-off); top 2.66% (VDD) and 2.85% (VSS) in sign-off, over the limit; the flow's own check, which gives the cuts no resistance, read 1.63% | signoff-03 |
 | DRC, LVS | clean | every level clean in sign-off (the top with no short or open on the frozen views) | signoff-03 |
 | Mutants | 26 of 30, 14 of 20 | top 26/30 and 18/20; each partition passes in its own run | signoff-03 |
 | Coverage | 90% lines and branches | 97.6% lines, 98.3% branches | sign-off `--only coverage` |
 | Scan shift through every chain | every chain | lane 4, split 4, top 8 chains pass | `make scan-shift`, signoff-03 |
 | Scan chains in the layout | 4 per partition, 7 balanced `clk` chains and one `reg_clk` chain at the top | traced on every routed level; the top's `clk` chains within 7.5% of each other | `make check`, signoff-03 |
-| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, split PASS, top not yet known (every check printed so far passes) | runs/signoff-03.rst, runs/engine-33_signoff.txt |
+| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, split PASS, top FAIL on ir and record, 28 other checks pass | runs/signoff-03.rst, runs/engine-33_signoff.txt |
 
-Closed: the specification, interface note and review table; the reference models; the RTL at FAN_IN = 8 and its freeze; the testbench with mutants and coverage in CI; constraints by mode; the flow to GDS at every level with scan stitching, clock trees, power grid and partition views, with the top's wires extracted and its timing closed as sign-off reads them (runs/engine-28.rst); both partitions signed off at the outline derived from their measured area; the scan shift, four-state, floorplan, flat timing, skew, clock transition and area checks, each with kept bad inputs; `make signoff` from a clean checkout (runs/signoff-01.rst to signoff-03.rst). Open, each listed in signoff/pending or the review table: the top's sign-off verdict (run still going); flat timing across the hierarchy on port paths (setup -0.2 ps, hold -5.4 ps), whose flat reference counts the partitions' registers; boundary skew at the far lanes; the size over the statement of work; the outline at 5.6:1; B0.
+Closed: the specification, interface note and review table; the reference models; the RTL at FAN_IN = 8 and its freeze; the testbench with mutants and coverage in CI; constraints by mode; the flow to GDS at every level with scan stitching, clock trees, power grid and partition views, with the top's wires extracted and its timing closed as sign-off reads them (runs/engine-28.rst); both partitions signed off at the outline derived from their measured area; the scan shift, four-state, floorplan, flat timing, skew, clock transition and area checks, each with kept bad inputs; `make signoff` from a clean checkout (runs/signoff-01.rst to signoff-03.rst). Open, each listed in signoff/pending or the review table: the top's static IR drop (2.66% and 2.85% against 2%) and its first `--record` run; flat timing across the hierarchy on port paths (setup -0.2 ps, hold -5.4 ps), whose flat reference counts the partitions' registers; boundary skew at the far lanes; the size over the statement of work; the outline at 5.6:1; B0.
 
 ## RTL freeze and outline
 
