@@ -42,9 +42,9 @@ three modes at the slow corner, one at a time). Its two misses (runs/engine-33_s
 
 - ir: the worst drop lies over the split partition, in the middle of the strip, with the partitions
   counted at their own runs' power (79.68 mW for the split, 44.86 mW a lane) and 286.5 mW in all. The
-  flow's own drop check read 1.63% on the same layout. It gives the cuts no resistance, as the kit's
-  LEF has none, where sign-off gives each cut the platform's via resistance, so the flow's check did
-  not show the miss. Both are in signoff/pending.
+  flow's own drop check read 1.63% (11.4 mV) on the same layout, with 289 mW in all, and read 1.63%
+  again with the platform's via resistances given to the cuts, which the kit's LEF leaves out. What
+  sign-off counts that the flow's check does not is not found yet. Both misses are in signoff/pending.
 - record: the sign-off command compares a run's main figures with runs/signoff.csv, which has rows
   for the partitions only. The top's rows come from a whole run with ``--record``; this run was
   started without it, and the next whole run of the top takes it.
