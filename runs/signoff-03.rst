@@ -42,9 +42,12 @@ three modes at the slow corner, one at a time). Its two misses (runs/engine-33_s
 
 - ir: the worst drop lies over the split partition, in the middle of the strip, with the partitions
   counted at their own runs' power (79.68 mW for the split, 44.86 mW a lane) and 286.5 mW in all. The
-  flow's own drop check read 1.63% (11.4 mV) on the same layout, with 289 mW in all, and read 1.63%
-  again with the platform's via resistances given to the cuts, which the kit's LEF leaves out. What
-  sign-off counts that the flow's check does not is not found yet. Both misses are in signoff/pending.
+  flow's own drop check read 1.63% (11.4 mV) on the same layout, with 289 mW in all. Run again with
+  the metal and via resistances that sign-off gives the layers (the platform's setRC values times
+  each layer's width, which equal sign-off's sheet resistances to three digits, and its via
+  resistances), the router's grid analysis still read 1.63%, so its analysis itself reads lower than
+  OpenROAD's, which sign-off runs. The flow's drop check is to move to OpenROAD as the extraction did.
+  Both misses are in signoff/pending.
 - record: the sign-off command compares a run's main figures with runs/signoff.csv, which has rows
   for the partitions only. The top's rows come from a whole run with ``--record``; this run was
   started without it, and the next whole run of the top takes it.

@@ -29,7 +29,7 @@ The design is **not signed off**. Both partitions give SIGNOFF PASS from a clean
 | Boundary skew at the far lanes | <= 20 ps (the plan's budget) | 33.6 ps (lane 0) and 42.8 ps (lane 3), from the landing registers, which the top's clock runs 4% of its latency early for the read-data inputs' hold, to the run buffers' write registers; boundary hold passes (2.9 and 3.2 ps) | `make checks`, signoff-03 |
 | Max transition | 160 ps data, 80 ps clock | partitions pass sign-off's electrical check; top passes sign-off's electrical check (data nets); clock nets at most 62.2 ps (lane), 72.4 ps (split), 76.2 ps (top) at the slow corner | signoff-03, `make checks` (clock_slew) |
 | Hold buffers | < 10% of cell area | lane 3.4%, split 6.1%, top 7.6% | `make checks`, signoff-03 |
-| Static IR drop | 1% per partition, 2% top, SRAM at 2 mW | lane 0.29%, split 0.57% (sign-off); top 2.66% (VDD) and 2.85% (VSS) in sign-off, over the limit; the flow's own check read 1.63%, also with via resistances, and the cause of the difference is not found yet | signoff-03 |
+| Static IR drop | 1% per partition, 2% top, SRAM at 2 mW | lane 0.29%, split 0.57% (sign-off); top 2.66% (VDD) and 2.85% (VSS) in sign-off, over the limit; the flow's own check, run in the router, read 1.63% even with sign-off's metal and via resistances (runs/signoff-03.rst) | signoff-03 |
 | DRC, LVS | clean | every level clean in sign-off (the top with no short or open on the frozen views) | signoff-03 |
 | Mutants | 26 of 30, 14 of 20 | top 26/30 and 18/20; each partition passes in its own run | signoff-03 |
 | Coverage | 90% lines and branches | 97.6% lines, 98.3% branches | sign-off `--only coverage` |
