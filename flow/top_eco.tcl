@@ -23,9 +23,13 @@ set clock_slew_target 72            ;# ps, 10% inside the 80 ps limit
 set clock_repeater_reach 70.0       ;# um; a resized driver alone still gave 83 to 85 ps over 85 um (engine-32)
 set clock_repeaters 0
 set clock_resized 0
+set dbu [$block getDbUnitsPerMicron]
 foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
   set driver [driver_of $net]
-  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
     continue
   }
   set worst 0.0
@@ -53,9 +57,9 @@ foreach net [$block getNets] {
     replace_cell [get_cells [$driver getName]] [get_lib_cells */$clock_root_buffer]
     incr clock_resized
   }
-  if {$reach > $clock_repeater_reach * [$block getDbUnitsPerMicron]} {
-    set x [expr {($driver_x + [[$farthest getBBox] xMin]) / 2.0 / [$block getDbUnitsPerMicron]}]
-    set y [expr {($driver_y + [[$farthest getBBox] yMin]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  if {$reach > $clock_repeater_reach * $dbu} {
+    set x [expr {($driver_x + [[$farthest getBBox] xMin]) / 2.0 / $dbu}]
+    set y [expr {($driver_y + [[$farthest getBBox] yMin]) / 2.0 / $dbu}]
     insert_buffer -net [get_nets [$net getName]] -buffer_cell $clock_root_buffer -location [list $x $y] \
       -buffer_name clock_repeater -net_name clock_repeater_net
     incr clock_repeaters
