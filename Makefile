@@ -350,3 +350,29 @@ scan-shift-bad-input:
 	grep -E "^(FAIL|scan-shift)" $(SCAN_WORK)/bad/chains.log
 	grep -q "^FAIL chain 2 .*out of the file's order, the first at 10 " $(SCAN_WORK)/bad/chains.log
 	$(call scan_lane_passes,$(SCAN_WORK)/bad/chains.log)
+
+# CLOCK LATENCY
+# The top's clock paths stage by stage at each corner, on the routed top and its partitions' views, and the far
+# lanes' boundary flat at the fast corner, whose landing shift the top's fast session reads. The reports hold the
+# tables of the clock latency record and no limit. A session fails only when its inputs or the tree are missing.
+LATENCY_REPORTS ?= $(CHECK_REPORTS)
+LATENCY_ODB ?= build/mrg_engine/14_final.odb
+LATENCY_SPEF ?= build/mrg_engine/mrg_engine.spef
+latency_inputs = PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(LATENCY_ODB) SPEF=$(LATENCY_SPEF) VIEWS=build/mrg_engine/views \
+  SDC_func=constraints/mrg_engine_func.sdc BOUNDARY_REPORT=$(LATENCY_REPORTS)/clock_latency_flat_fast.txt
+
+.PHONY: clock-latency
+
+clock-latency:
+	@mkdir -p $(LATENCY_REPORTS)
+	@status=0; \
+	SCOPE=flat CORNER=fast SDC_func=constraints/mrg_engine_func.sdc $(timing_inputs) \
+	  $(PNR_RUN) checks/clock_latency.tcl > $(LATENCY_REPORTS)/clock_latency_flat_fast.txt 2>&1 || status=1; \
+	for corner in slow fast; do \
+	  SCOPE=top CORNER=$$corner $(latency_inputs) \
+	    $(PNR_RUN) checks/clock_latency.tcl > $(LATENCY_REPORTS)/clock_latency_top_$$corner.txt 2>&1 || status=1; \
+	done; \
+	for report in $(LATENCY_REPORTS)/clock_latency_*.txt; do \
+	  grep -E "^(FAIL|clock latency of .*: done)" $$report || tail -3 $$report; \
+	done; \
+	exit $$status

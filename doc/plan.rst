@@ -486,6 +486,36 @@ top register to partition register         20 ps
 
 With 100 ps of skew at a boundary, hold at 5 ps uncertainty would need about 85 ps of padding on each of about 1,250 boundary bits. That is about 365 um2 of hold buffers against about 295 um2 allowed at the top, so boundary paths are held to 20 ps (design review, DR-9).
 
+Latency budget
+^^^^^^^^^^^^^^
+
+The budget rests on the trunk's measured stage delay. On engine-33 a full trunk stage, a BUFx16f and 87 to 130 um of wire, takes 53.8 ps per 120 um at the slow corner and 38.1 ps at the fast one, 0.448 and 0.318 ps/um (run record engine-clock-01). Delays here are nominal, without the derates.
+
+The clock port is on the west edge, and the clock pins of lanes 0 and 3 lie 1,129 um from it along the tree. Lane 3 is that far in the floorplan itself, and the west arm brings lane 0 as far, which balances the two by wire. The far lanes' registers therefore come no earlier than the root, 1,129 um of trunk, the branch buffer, the lane's clock buffer and its insertion delay, about 800 ps at the slow corner. That is the least latency that the floorplan permits.
+
+The top registers facing a partition take their clock from its branch, as planned above. Those in the south band are fed around the partition, about 420 um from the branch buffer, and then pass their root and a tree of three levels and a clock gate. At the trunk's rate that is 188 + 18 + 108 = 314 ps after the branch buffer, against 19 + 222 = 241 ps for the lane's own registers. The south registers of the far lanes therefore set the latency, and the lanes' pins wait 73 ps for them.
+
+=========================================  =========  =========  ======================================
+Part                                       Slow (ps)  Fast (ps)  Derivation
+=========================================  =========  =========  ======================================
+clock input and root buffer                31         17         measured
+trunk to the far lanes' taps               506        358        1,129 um at the trunk's rate
+branch buffer                              21         11         one BUFx12f
+lane clock buffer                          19         12         one BUFx12f
+lane insertion delay                       222        139        the lane's view, midway between its
+                                                                 earliest and latest register
+far lanes' registers                       799        537        the floorplan's minimum
+balancing ahead of the far lanes' pins     73         60         south feed, root and tree, less the
+                                                                 lane's clock buffer and insertion
+latest register                            872        597        the far lanes' south registers
+=========================================  =========  =========  ======================================
+
+Delay cells balance only the branches and groups that come early, so none stands on the latest path. The far lanes' branch buffers and south roots take none. The other branches wait at their branch buffer for the part of the arm that they do not travel, 102 ps for lanes 1 and 2, whose taps lie 227 um nearer, and 236 ps for the split partition, whose tap is 489.5 um nearer and whose insertion delay is 17 ps shorter. A far branch's north roots wait about 190 ps, and its landing roots as long less the landing lead, 4% of the latency or 35 ps. The balance starts from no delay cells each time the wires are extracted again, because a balance that only adds keeps the cells placed on estimated wires.
+
+A delay cell takes 0.58 of its slow delay at the fast corner and a trunk stage 0.71, so a branch balanced by cells at the slow corner arrives early at the fast one by about 0.13 of their delay, 31 ps for the split partition. The skew across the hierarchy must hold at both corners with that drift.
+
+Early and late arrival at the registers differ by about 12.5% of the latency, since the early arrival also takes the faster transitions. Each picosecond of latency therefore costs about 0.125 ps on every port path. engine-33's latest register is at 1,139 ps at the slow corner and 748 ps at the fast one, 267 and 151 ps over the budget, which is about 33 ps of setup and 19 ps of hold on each port path.
+
 Throughput and buffer depths
 ----------------------------
 
