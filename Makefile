@@ -260,12 +260,28 @@ bad_hierarchy_inputs = PLATFORM_DIR=$(PLATFORM_DIR) FAR_LANES="u_lane0 u_lane3" 
   $(foreach level,$(LEVELS),NETLIST_$(level)=$(BAD_HIERARCHY)/$(level).v CLOCK_PORTS_$(level)=clk \
     SPEF_$(level)_fast=$(BAD_HIERARCHY)/$(level).spef)
 
+# The port reference case has a lane and a split partition clocked later than the top's two port registers. With
+# the top's own reference it passes, and with the ports counted from a split register it must be refused.
+PORT_REFERENCE := tests/cases/port_reference
+port_reference_inputs = PLATFORM_DIR=$(PLATFORM_DIR) FAR_LANES= CORNER=fast TOP=mrg_engine MODE=func \
+  $(foreach level,$(LEVELS),NETLIST_$(level)=$(PORT_REFERENCE)/$(level).v CLOCK_PORTS_$(level)=clk \
+    SPEF_$(level)_fast=$(PORT_REFERENCE)/$(level).spef)
+
 checks-bad-input:
 	mkdir -p build/checks
 	! TOP=mrg_engine MODE=func $(bad_hierarchy_inputs) $(PNR_RUN) checks/flat_timing.tcl > build/checks/bad_hierarchy_flat.txt 2>&1
 	grep -E "^FAIL" build/checks/bad_hierarchy_flat.txt
 	grep -q "^FAIL boundary_hold: u_lane0" build/checks/bad_hierarchy_flat.txt
 	grep -q "^FAIL boundary_skew: u_lane0" build/checks/bad_hierarchy_flat.txt
+	$(port_reference_inputs) SDC_func=$(PORT_REFERENCE)/mrg_engine_func.sdc \
+	  $(PNR_RUN) checks/flat_timing.tcl > build/checks/port_reference.txt 2>&1
+	grep "^PASS port_reference: clk in func at fast from port_in/CLK," build/checks/port_reference.txt
+	! $(port_reference_inputs) SDC_func=$(PORT_REFERENCE)/late_reference.sdc \
+	  $(PNR_RUN) checks/flat_timing.tcl > build/checks/late_port_reference.txt 2>&1
+	grep -E "^FAIL" build/checks/late_port_reference.txt
+	grep -q "^FAIL port_reference: clk in func at fast from port_in/CLK, .*; in_data from u_split/bound/CLK, out_data from u_split/bound/CLK" \
+	  build/checks/late_port_reference.txt
+	grep -q "^FAIL hold: func at fast" build/checks/late_port_reference.txt
 	! TOP=mrg_lane $(bad_hierarchy_inputs) $(PNR_RUN) checks/clock_skew.tcl > build/checks/bad_hierarchy_lane_skew.txt 2>&1
 	grep -E "^FAIL" build/checks/bad_hierarchy_lane_skew.txt
 	grep -q "^FAIL partition_skew: mrg_lane" build/checks/bad_hierarchy_lane_skew.txt

@@ -3,6 +3,80 @@ set mode $::env(MODE)
 set far_lanes $::env(FAR_LANES)
 set boundary_skew_limit 20.0        ;# top registers facing a partition share its clock branch
 
+# Clock arrival at a register's clock pin, midway between early and late; empty where the clock does not reach it.
+proc rise_arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# PORT REFERENCE
+# Port budgets count from the top register nearest the mean clock arrival over the top's own registers, as in the
+# top's sign-off session, where the partitions are timing views. Flat, the SDC helper's at_mean_arrival would count
+# the partitions' registers too, so it is redefined after every source command while the SDC is read.
+proc port_reference {clock} {
+  global port_references
+  if {[info exists port_references($clock)]} {
+    return $port_references($clock)
+  }
+  set_propagated_clock [get_clocks $clock]
+  set top_cells {}
+  foreach cell [get_cells *] {
+    dict set top_cells [get_full_name $cell] 1
+  }
+
+  set own {}
+  set every {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} {
+      continue
+    }
+    set arrival [rise_arrival $pin $clock]
+    if {$arrival eq ""} {
+      continue
+    }
+    lappend every $arrival
+    if {[dict exists $top_cells [get_full_name $cell]]} {
+      lappend own [list [get_full_name $pin] $arrival $pin]
+    }
+  }
+  if {![llength $own]} {
+    set port_references($clock) {}
+    return {}
+  }
+
+  set mean [expr {[tcl::mathop::+ {*}[lmap register $own {lindex $register 1}]] / [llength $own]}]
+  set nearest ""
+  foreach register $own {
+    lassign $register name arrival pin
+    set gap [expr {abs($arrival - $mean)}]
+    if {$nearest eq "" || $gap < $nearest_gap || ($gap == $nearest_gap && [string compare $name $nearest_name] < 0)} {
+      lassign [list $pin $name $gap] nearest nearest_name nearest_gap
+    }
+  }
+  set every_mean [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]
+  set port_references($clock) [list $nearest $mean [llength $own] $every_mean [llength $every]]
+  return $port_references($clock)
+}
+
+proc top_at_mean_arrival {clock} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  set reference [lindex [port_reference $clock] 0]
+  if {$reference eq ""} {
+    return [list -clock $clock]
+  }
+  return [list -clock $clock -reference_pin $reference]
+}
+
+proc take_top_reference {args} {
+  proc ::at_mean_arrival {clock} {top_at_mean_arrival $clock}
+}
+
 # CLOCKS
 # The SDC places port budgets by the tree's mean arrival once the tree is there, so that is settled first.
 set bare [bare_clock_roots]
@@ -11,7 +85,9 @@ if {![llength $bare]} {
 } else {
   puts "NOTE ideal clocks, no clock tree yet: [join [lrange $bare 0 2] {, }]"
 }
+trace add execution source leave take_top_reference
 read_sdc [input_file SDC_$mode]
+trace remove execution source leave take_top_reference
 if {![llength $bare]} {
   set_propagated_clock [all_clocks]
 }
@@ -24,6 +100,51 @@ if {[llength $memories]} {
 }
 
 check_parasitics
+
+# PORT DELAYS
+# The timer's own copy of the constraints is read back, so a port delay set any other way is found too.
+if {[llength $bare]} {
+  result port_reference "$mode at $corner, no clock tree" {} 0
+} else {
+  set written [file tempfile written_sdc .sdc]
+  close $written
+  write_sdc $written_sdc
+  set port_delays {}
+  set channel [open $written_sdc]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\](.*)\[get_ports \{([^\}]+)\}\]} $line -> clock rest ports]} {
+      set from ""
+      regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $rest -> from
+      foreach port $ports {
+        dict lappend port_delays $clock $port [string map {\\ {}} $from]
+      }
+    }
+  }
+  close $channel
+  file delete $written_sdc
+
+  if {![dict size $port_delays]} {
+    result port_reference "$mode at $corner, no port delay in the constraints" {} 0
+  }
+  dict for {clock delays} $port_delays {
+    lassign [port_reference $clock] pin mean count every_mean every_count
+    if {$pin eq ""} {
+      result port_reference "$clock in $mode at $corner, no register of the top on $clock" {} 0
+      continue
+    }
+    set reference [get_full_name $pin]
+    set offenders {}
+    dict for {port froms} $delays {
+      foreach from [lsort -unique $froms] {
+        if {$from ne $reference} {
+          lappend offenders "$port from [expr {$from eq "" ? "the ideal edge" : $from}]"
+        }
+      }
+    }
+    result port_reference "$clock in $mode at $corner from $reference, mean [ps $mean] ps over $count top registers\
+      (over every register [ps $every_mean] ps, $every_count registers), [dict size $delays] ports" $offenders
+  }
+}
 
 # SETUP AND HOLD
 foreach {item min_max} {setup max hold min} {
@@ -39,11 +160,7 @@ proc clock_arrival {pin} {
   global arrivals
   set name [get_full_name $pin]
   if {![info exists arrivals($name)]} {
-    with_output_to_variable text [list report_arrival -digits 3 $pin]
-    set arrivals($name) ""
-    if {[regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-      set arrivals($name) [expr {($early + $late) / 2}]
-    }
+    set arrivals($name) [rise_arrival $pin {\S+}]
   }
   return $arrivals($name)
 }

@@ -35,7 +35,7 @@ Clocks and resets
 Port budgets
 ------------
 
-The budgets below are external delays in `func`, counted from the mean clock arrival at the block's port registers. The chip's clock tree must balance the neighbours' port registers to that arrival, which the block's Liberty views give as its clock insertion delay.
+The budgets below are external delays in `func`, counted from the clock arrival at the register nearest the mean arrival over the block's top-level registers, those outside its partitions. The chip's clock tree must balance the neighbours' port registers to that arrival, which the block's Liberty views give as its clock insertion delay.
 
 ================  =============  =============  ==============================================
 Interface         Max delay      Min delay      Meaning for the neighbour

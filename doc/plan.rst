@@ -452,7 +452,7 @@ It fits the 1,020 ps with room for placement beside the wide macros. SRAM clock-
 Port budgets
 ~~~~~~~~~~~~
 
-Every top port is driven by a register, or feeds a register, through at most a buffer. The budgets are external delays in `func`, counted from the mean clock arrival at the port registers. Ports are driven by BUFx4_ASAP7_75t_R and loaded with 5 fF.
+Every top port is driven by a register, or feeds a register, through at most a buffer. The budgets are external delays in `func`, counted from the clock arrival at the top register nearest the mean arrival over the top's own registers, with the partitions' registers and clock gates left out. The top's sign-off session, where the partitions are timing views, and the flat timing check take their reference by this same definition at each corner. Ports are driven by BUFx4_ASAP7_75t_R and loaded with 5 fF.
 
 ================  ==============  ==============================
 Interface         External delay  Left inside (max)
