@@ -7,6 +7,7 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 PNR := laypnr
 PNR_FLAGS := -no_init -no_splash -exit -threads $(THREADS)
 PNR_RUN = $(PNR) $(PNR_FLAGS)
+PNR_HOLD_REPAIR := tools/hold_repair.tcl
 
 # SIMULATION
 SIM := poppy
