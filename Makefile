@@ -303,6 +303,17 @@ checks-bad-input:
 	grep -q "^FAIL slvt_share" build/checks/bad_areas.txt
 	grep -q "^FAIL hold_buffers: mrg_engine" build/checks/bad_areas.txt
 
+# B0 FORECAST
+# Each routed level and the flat hierarchy are timed at B0's hold uncertainty and transition limits, and a trial
+# ECO on a scratch copy of each level's database counts the instances that B0 would change (run record b0-forecast-01).
+B0_DIR ?= build/b0_forecast
+B0_LEVELS ?= $(LEVELS) flat
+
+.PHONY: b0-forecast
+
+b0-forecast:
+	env PNR_RUN="$(PNR_RUN)" HOLD_REPAIR=$(PNR_HOLD_REPAIR) $(timing_inputs) bash checks/b0_forecast.sh $(B0_DIR) $(B0_LEVELS)
+
 # SIMULATION CHECKS
 # The engine from power-up in the four-state simulator: once both resets are released, no control output may be
 # unknown, through a small job and some hundreds of cycles. The kept patch takes the reset off csr_ack, and the
