@@ -69,6 +69,7 @@
       "+test=errors",
       "+test=disjoint",
       "+test=limits",
+      "+test=ranges",
       "+test=resets",
       "+test=registers",
       "+test=reset_sequence"

@@ -1289,6 +1289,41 @@ module mrg_engine_tb;
     end
   endtask
 
+  // Every run's share of each segment of job 0 ends on an odd record in round 0 and on an even one in round 1, and
+  // the last run has a range of one beat in every segment. The run starts from reset, so these are the first two
+  // segments of every lane. Job 1 then starts with every stream held until the port has filled every run buffer to
+  // its credits, so a credit miscounted in job 0 overwrites a record.
+  task automatic test_ranges();
+    configure(40, 0, 1'b0, 100, 0, 100, 1'b0);
+    run_job(0, "range ends and one-beat ranges");
+
+    stage_job(1);
+    write_job_registers();
+    for (int lane = 0; lane < LANES; lane++) begin
+      held[lane] = 1'b1;
+    end
+    start_job();
+
+    // held until every stream waits with a record, then while the ports fill the buffers
+    begin
+      logic [63:0] limit;
+      limit = cycle + 64'd30000;
+      while (!(rec_valid[0] && rec_valid[1] && rec_valid[2] && rec_valid[3]) && cycle < limit) begin
+        @(posedge clk);
+      end
+    end
+    repeat (1000) @(posedge clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!rec_valid[lane]) begin
+        report_error($sformatf("stream %0d has no record waiting while held", lane));
+      end
+      held[lane] = 1'b0;
+    end
+    wait_job_end("every run buffer filled");
+    check_errors("every run buffer filled", 0, 0);
+    check_quiet("every run buffer filled", 100);
+  endtask
+
   task automatic test_resets();
     logic [31:0] status;
     logic [31:0] value;
@@ -1692,6 +1727,7 @@ module mrg_engine_tb;
       "errors": test_errors();
       "disjoint": test_disjoint();
       "limits": test_limits();
+      "ranges": test_ranges();
       "resets": test_resets();
       "registers": test_registers();
       "reset_sequence": test_reset_sequence();
