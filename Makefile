@@ -282,6 +282,10 @@ checks-bad-input:
 	grep -q "^FAIL port_reference: clk in func at fast from port_in/CLK, .*; in_data from u_split/bound/CLK, out_data from u_split/bound/CLK" \
 	  build/checks/late_port_reference.txt
 	grep -q "^FAIL hold: func at fast" build/checks/late_port_reference.txt
+	! TOP=mrg_engine MODE=func $(bad_hierarchy_inputs) NETLIST_mrg_engine=$(BAD_HIERARCHY)/mrg_engine_landing.v \
+	  $(PNR_RUN) checks/flat_timing.tcl > build/checks/bad_hierarchy_landing.txt 2>&1
+	grep -q "^FAIL boundary_skew: u_lane0 .*; landing registers 116.5 ps from source0/CLK to u_lane0/capture/CLK, limit 50.0 ps" \
+	  build/checks/bad_hierarchy_landing.txt
 	! TOP=mrg_lane $(bad_hierarchy_inputs) $(PNR_RUN) checks/clock_skew.tcl > build/checks/bad_hierarchy_lane_skew.txt 2>&1
 	grep -E "^FAIL" build/checks/bad_hierarchy_lane_skew.txt
 	grep -q "^FAIL partition_skew: mrg_lane" build/checks/bad_hierarchy_lane_skew.txt

@@ -2,6 +2,7 @@ source checks/load_design.tcl
 set mode $::env(MODE)
 set far_lanes $::env(FAR_LANES)
 set boundary_skew_limit 20.0        ;# top registers facing a partition share its clock branch
+set landing_skew_limit 50.0         ;# landing registers run early by the landing lead
 
 # Clock arrival at a register's clock pin, midway between early and late; empty where the clock does not reach it.
 proc rise_arrival {pin clock} {
@@ -196,8 +197,12 @@ if {$corner eq "fast"} {
       result boundary_skew "$lane in $mode at $corner, no clock tree" {} 0
       continue
     }
+    # The read ports' landing registers are clocked from their own roots, clock_landing_NAME, ahead
+    # of the rest by the landing lead, so the pairs they launch have a budget of their own.
     set largest ""
     set largest_pair ""
+    set landing ""
+    set landing_pair ""
     foreach end $ends {
       set start [get_property $end startpoint]
       set capture [get_property $end endpoint_clock_pin]
@@ -209,16 +214,31 @@ if {$corner eq "fast"} {
         continue
       }
       set skew [expr {[clock_arrival $capture] - [clock_arrival $launch]}]
-      if {$largest eq "" || abs($skew) > abs($largest)} {
+      set pair "[get_full_name $launch] to [get_full_name $capture]"
+      if {[string match *clock_landing_* [get_full_name [get_nets -of_objects $launch]]]} {
+        if {$landing eq "" || abs($skew) > abs($landing)} {
+          set landing $skew
+          set landing_pair $pair
+        }
+      } elseif {$largest eq "" || abs($skew) > abs($largest)} {
         set largest $skew
-        set largest_pair "[get_full_name $launch] to [get_full_name $capture]"
+        set largest_pair $pair
       }
     }
-    if {$largest eq ""} {
+    if {$largest eq "" && $landing eq ""} {
       result boundary_skew "$lane in $mode at $corner, no register pair crosses its ports" {} 0
     } else {
-      result boundary_skew "$lane in $mode at $corner, largest [ps $largest] ps from $largest_pair, limit [ps $boundary_skew_limit] ps" \
-        {} [expr {abs($largest) <= $boundary_skew_limit}]
+      set text "$lane in $mode at $corner"
+      set passed 1
+      if {$largest ne ""} {
+        append text ", largest [ps $largest] ps from $largest_pair, limit [ps $boundary_skew_limit] ps"
+        set passed [expr {abs($largest) <= $boundary_skew_limit}]
+      }
+      if {$landing ne ""} {
+        append text "; landing registers [ps $landing] ps from $landing_pair, limit [ps $landing_skew_limit] ps"
+        set passed [expr {$passed && abs($landing) <= $landing_skew_limit}]
+      }
+      result boundary_skew $text {} $passed
     }
   }
 }
