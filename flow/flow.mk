@@ -18,12 +18,12 @@ FLOW_SETUP := flow/common.tcl flow/settings.tcl
 flow_sdc = constraints/$(1)_func.sdc $(wildcard constraints/$(1)_ports.sdc)
 flow_netlist = $(or $(NETLIST_$(1)),build/$(1)/1_synth.v)
 
-# Stage script, then log name, then any further settings of the stage.
+# Stage script, then log name, then any further settings of the stage, then another runner.
 define run_stage
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	$(4) LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/$(1)_func.sdc NETLIST=$(call flow_netlist,$(1)) \
 	  OPENROAD=$(OPENROAD) THREADS=$(THREADS) \
-	  $(PNR_RUN) -log build/$(1)/logs/$(3).log flow/$(2).tcl > /dev/null 2>&1 \
+	  $(or $(5),$(PNR_RUN)) -log build/$(1)/logs/$(3).log flow/$(2).tcl > /dev/null 2>&1 \
 	  || (grep -E "ERROR|Error" build/$(1)/logs/$(3).log | tail -5; exit 1)
 	@grep -E "^(setup|hold) |^Design area" build/$(1)/logs/$(3).log || true
 endef
@@ -114,14 +114,15 @@ build/$(TOP)/12_grt.odb: build/$(TOP)/11_cts.odb flow/global_route.tcl $(FLOW_SE
 
 # ECO rounds on the extracted wires follow the detailed route and save the same checkpoint: the clock
 # balance and slew, then hold at the fast corner, setup at the slow one and hold again, each corner in
-# a session of its own.
+# a session of its own, and last the router's violations that those rounds left.
 build/$(TOP)/13_drt.odb: build/$(TOP)/12_grt.odb flow/top_detail_route.tcl flow/top_eco.tcl flow/top_close.tcl \
-  flow/top_clock.tcl $(FLOW_SETUP)
+  flow/top_clean.tcl flow/top_clock.tcl $(FLOW_SETUP)
 	$(call run_stage,$(TOP),top_detail_route,13_drt)
 	$(call run_stage,$(TOP),top_eco,13_eco)
 	$(call run_stage,$(TOP),top_close,13_close_hold,CORNER=fast ROUND=13_close_hold)
 	$(call run_stage,$(TOP),top_close,13_close_setup,CORNER=slow ROUND=13_close_setup)
 	$(call run_stage,$(TOP),top_close,13_close_last,CORNER=fast ROUND=13_close_last)
+	$(call run_stage,$(TOP),top_clean,13_clean)
 
 build/$(TOP)/14_final.odb: build/$(TOP)/13_drt.odb flow/final.tcl $(FLOW_SETUP)
 	$(call run_stage,$(TOP),final,14_final)
@@ -139,8 +140,11 @@ build/$(TOP)/$(TOP).gds: build/$(TOP)/14_final.odb flow/stream_out.py $(foreach 
 	  -rd platform=$(PLATFORM_DIR) -rd blocks="$(PARTITIONS)" > build/$(TOP)/logs/gds.log 2>&1 \
 	  || (tail -5 build/$(TOP)/logs/gds.log; exit 1)
 
+# The top's drop check runs in OpenROAD, whose grid analysis sign-off uses.
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+
 build/$(TOP)/reports/ir.rpt: build/$(TOP)/14_final.odb flow/top_power.tcl $(FLOW_SETUP)
-	$(call run_stage,$(TOP),top_power,ir)
+	$(call run_stage,$(TOP),top_power,ir,,$(OPENROAD_RUN))
 	@grep -E "^(PASS|FAIL) ir_drop" $@
 
 # Sign-off feeds the grid at the same points.

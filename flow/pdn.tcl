@@ -53,5 +53,63 @@ if {$level in $partitions} {
 
 pdngen
 
+if {$level ni $partitions} {
+  # MIDDLE STRAPS
+  # The drop analysis draws a partition's whole current at the middle of each of its M6 pins, 1.4 um or
+  # more from the nearest strap of the grid above. So a pair of M7 straps also runs over the middle of
+  # each partition, with vias to every M6 pin of its net, and is made a pin like the other M7 straps.
+  set block [ord::get_db_block]
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set dbu [$block getDbUnitsPerMicron]
+  set width [expr {round([dict get $strap_m7 width] * $dbu)}]
+  set spacing [expr {round([dict get $strap_m7 spacing] * $dbu)}]
+  set via [lsearch -inline -glob [lmap item [$block getVias] {$item getName}] via6_7_*]
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach pin [[$block findBTerm $net_name] getBPins] {
+      foreach shape [$pin getBoxes] {
+        if {[$shape getTechLayer] ne $m7} {
+          continue
+        }
+        lappend straps [list [$shape xMin] [$shape xMax]]
+        set bottom [$shape yMin]
+        set top [$shape yMax]
+      }
+    }
+  }
+  foreach inst [concat {*}[lmap partition $partitions {macros_of $partition}]] {
+    if {[$inst getOrient] ni {R0 MY}} {
+      error "[$inst getName] is placed [$inst getOrient]; its M6 pins are read for R0 or MY only"
+    }
+    set box [$inst getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach net_name {VDD VSS} side {-1 1} {
+      set x [expr {$middle + $side * ($width + $spacing) / 2}]
+      foreach strap $straps {
+        if {$x + $width / 2 + $spacing > [lindex $strap 0] && $x - $width / 2 - $spacing < [lindex $strap 1]} {
+          error "the $net_name strap over [$inst getName] at x = [expr {double($x) / $dbu}] um is too close to another"
+        }
+      }
+      set net [$block findNet $net_name]
+      set wire [lindex [$net getSWires] 0]
+      odb::dbSBox_create $wire $m7 [expr {$x - $width / 2}] $bottom [expr {$x + $width / 2}] $top STRIPE
+      foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getName] ne $net_name} {
+          continue
+        }
+        foreach mpin [$mterm getMPins] {
+          foreach shape [$mpin getGeometry] {
+            set y [expr {[$box yMin] + ([$shape yMin] + [$shape yMax]) / 2}]
+            odb::dbSBox_create $wire [$block findVia $via] $x $y STRIPE
+          }
+        }
+      }
+      set pin [odb::dbBPin_create [$block findBTerm $net_name]]
+      odb::dbBox_create $pin $m7 [expr {$x - $width / 2}] $bottom [expr {$x + $width / 2}] $top
+      $pin setPlacementStatus FIRM
+    }
+  }
+}
+
 report_stage 6_pdn 0
 save_checkpoint 6_pdn

@@ -791,6 +791,41 @@ sources.VDD = [
   ["M7", 3.752, 136.071],
   ["M7", 3.752, 166.071],
   ["M7", 3.752, 196.071],
+  ["M7", 141.360, 16.071],
+  ["M7", 141.360, 46.071],
+  ["M7", 141.360, 76.071],
+  ["M7", 141.360, 106.071],
+  ["M7", 141.360, 136.071],
+  ["M7", 141.360, 166.071],
+  ["M7", 141.360, 196.071],
+  ["M7", 368.616, 16.071],
+  ["M7", 368.616, 46.071],
+  ["M7", 368.616, 76.071],
+  ["M7", 368.616, 106.071],
+  ["M7", 368.616, 136.071],
+  ["M7", 368.616, 166.071],
+  ["M7", 368.616, 196.071],
+  ["M7", 893.904, 16.071],
+  ["M7", 893.904, 46.071],
+  ["M7", 893.904, 76.071],
+  ["M7", 893.904, 106.071],
+  ["M7", 893.904, 136.071],
+  ["M7", 893.904, 166.071],
+  ["M7", 893.904, 196.071],
+  ["M7", 1121.160, 16.071],
+  ["M7", 1121.160, 46.071],
+  ["M7", 1121.160, 76.071],
+  ["M7", 1121.160, 106.071],
+  ["M7", 1121.160, 136.071],
+  ["M7", 1121.160, 166.071],
+  ["M7", 1121.160, 196.071],
+  ["M7", 631.248, 16.071],
+  ["M7", 631.248, 46.071],
+  ["M7", 631.248, 76.071],
+  ["M7", 631.248, 106.071],
+  ["M7", 631.248, 136.071],
+  ["M7", 631.248, 166.071],
+  ["M7", 631.248, 196.071],
 ]
 sources.VSS = [
   ["M7", 1212.680, 16.071],
@@ -1584,4 +1619,39 @@ sources.VSS = [
   ["M7", 3.080, 136.071],
   ["M7", 3.080, 166.071],
   ["M7", 3.080, 196.071],
+  ["M7", 142.032, 16.071],
+  ["M7", 142.032, 46.071],
+  ["M7", 142.032, 76.071],
+  ["M7", 142.032, 106.071],
+  ["M7", 142.032, 136.071],
+  ["M7", 142.032, 166.071],
+  ["M7", 142.032, 196.071],
+  ["M7", 369.288, 16.071],
+  ["M7", 369.288, 46.071],
+  ["M7", 369.288, 76.071],
+  ["M7", 369.288, 106.071],
+  ["M7", 369.288, 136.071],
+  ["M7", 369.288, 166.071],
+  ["M7", 369.288, 196.071],
+  ["M7", 894.576, 16.071],
+  ["M7", 894.576, 46.071],
+  ["M7", 894.576, 76.071],
+  ["M7", 894.576, 106.071],
+  ["M7", 894.576, 136.071],
+  ["M7", 894.576, 166.071],
+  ["M7", 894.576, 196.071],
+  ["M7", 1121.832, 16.071],
+  ["M7", 1121.832, 46.071],
+  ["M7", 1121.832, 76.071],
+  ["M7", 1121.832, 106.071],
+  ["M7", 1121.832, 136.071],
+  ["M7", 1121.832, 166.071],
+  ["M7", 1121.832, 196.071],
+  ["M7", 631.920, 16.071],
+  ["M7", 631.920, 46.071],
+  ["M7", 631.920, 76.071],
+  ["M7", 631.920, 106.071],
+  ["M7", 631.920, 136.071],
+  ["M7", 631.920, 166.071],
+  ["M7", 631.920, 196.071],
 ]
