@@ -134,3 +134,9 @@ Testbench runs are named by their plusarg. Rows whose check comes from a later s
      - low
      - A directed job puts two versions of one key in neighbouring runs, with sequence numbers that differ in one bit, for every bit, both ways round and in every lane's share, so that every merge node decides on each bit of the inverted sequence number.
      - `+test=directed`, and the mutant run of sign-off
+   * - DR-25
+     - The plan's 20 ps between a top register and the partition register it faces is missed at the far lanes (engine-33, fast corner: 33.6 ps at lane 0 and 44.3 ps at lane 3), by pairs that the read ports' landing registers launch. Those registers run early by the landing lead so that read data meets hold. Meeting 20 ps would need 319, 269 and 134 hold buffers at 5 ps of uncertainty and 415, 360 and 226 at B0's 10 ps on the landing groups. A review of the first version of the fix found its lead figure and hold margin unstated at the budget's edge, the B0 allowance without a basis, and the drop limit's supply and the SRAMs' power against the statement's wording.
+     - medium
+     - Pairs launched by a landing register have a budget of the slow corner's lead plus the 6 ps balance tolerance, 50 ps, at both corners, with the hold slack at that budget worked out (43.6 ps at A0 and 38.6 ps at B0). The allowance is stated as 4% of engine-33's placed standard cells. The drop limits are taken of sign-off's 0.7 V, and the sum of the levels' drops is also held below 3% of 0.63 V. The SRAMs count at their views' power plus 2 mW, as sign-off counts them.
+     - Flat timing check, item boundary_skew, with a kept case whose landing pair is refused at 116.5 ps (make checks-bad-input); run records engine-clock-01 and flat-01
+

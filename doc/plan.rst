@@ -422,9 +422,9 @@ Routing layers and power
 
 The partitions route on M1 to M6 and the top on M1 to M7. The top can cross a partition only on M7, which runs north-south, so every east-west top path runs in the north or south band.
 
-The partitions carry M1 and M2 rails and M5 and M6 straps, with macro grids over the SRAMs and their power pins on M6. The top adds M7 straps over the whole strip, joined to the partitions' M6 pins. The chip's M8 straps cross ours, and we model the feed at those crossings, every 30 um along each M7 strap.
+The partitions carry M1 and M2 rails and M5 and M6 straps, with macro grids over the SRAMs and their power pins on M6. The top adds M7 straps over the whole strip, a VDD and VSS pair every 10.8 um, joined to the partitions' M6 pins. A further pair runs over the middle of each partition, because the drop analysis draws a hardened partition's whole current at the middle of each of its M6 pins. The chip's M8 straps cross ours, and we model the feed at those crossings, every 30 um along each M7 strap.
 
-Static IR drop is limited to 3% of 0.63 V, 18.9 mV per rail. Drops at the two levels add, so we share the limit as 1% (6.3 mV) inside each partition, from its M6 pins to its cells, and 2% (12.6 mV) at the top, from the M8 crossings to the partition pins. Each SRAM is taken at 2 mW, so the 48 macros draw 96 mW, about 152 mA at 0.63 V.
+Static IR drop is limited to under 3% per rail. Drops at the two levels add, so the sign-off limits share it as 1% inside each partition, from its M6 pins to its cells, and 2% at the top, from the M8 crossings to the partition pins. Sign-off analyses power and drop at the typical corner and takes these percentages of its supply, 0.7 V, so the shares are 7 mV and 14 mV. The statement of work names only the timing corner's 0.63 V, and 3% of that, 18.9 mV, is the stricter reading, so we also hold the sum of the measured drops of a partition and of the top below 18.9 mV. The sign-off command adds each SRAM's 2 mW to the power that the SRAM's view gives, about 2.5 mW, so a macro counts at about 4.5 mW and the 48 macros at about 220 mW, 2.25 times the statement's 96 mW. The grid is sized to that larger load.
 
 Timing
 ------
@@ -482,9 +482,12 @@ Scope                                      Skew
 within a partition                         80 ps
 across the hierarchy                       100 ps
 top register to partition register         20 ps
+landing register to partition register     50 ps
 =========================================  ======
 
 With 100 ps of skew at a boundary, hold at 5 ps uncertainty would need about 85 ps of padding on each of about 1,250 boundary bits. That is about 365 um2 of hold buffers against about 295 um2 allowed at the top, so boundary paths are held to 20 ps (design review, DR-9).
+
+The read ports' landing registers are the one exception. They take their clock from the branch of the partition that they feed, but early by the landing lead, 4% of the latency to the latest branch when the tree is balanced at the slow corner (35 ps on the budget's 872 ps, 44 ps on engine-33's 1,100 ps), so that read data arriving from the ports meets hold without padding. Taking the lead away on engine-33 would need 319, 269 and 134 hold buffers on the landing groups beside lanes 0, 2 and 3 at 5 ps of hold uncertainty, and 415, 360 and 226 at B0's 10 ps, where the top's B0 allowance is 2,360 changed cells, 4% of engine-33's 59,020 placed standard cells without fill, decap and taps (run records engine-clock-01 and b0-forecast-01). The pairs that a landing register launches into a partition are budgeted at the slow corner's lead plus the branch balance tolerance of 6 ps, 50 ps, at both corners, since the lead shrinks at the fast one. On engine-33, with the lead in place, those pairs measured 33.6 and 44.3 ps of skew at the fast corner and kept at least 49.3 ps of hold slack at 5 ps of uncertainty and 44.3 ps at 10 ps. A tree at the full 50 ps would leave them at least 49.3 - (50 - 44.3) = 43.6 ps and 38.6 ps, so the lead costs them no padding in A0 or in B0 (design review, DR-25).
 
 Latency budget
 ^^^^^^^^^^^^^^
