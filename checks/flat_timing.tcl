@@ -166,6 +166,46 @@ proc clock_arrival {pin} {
   return $arrivals($name)
 }
 
+# A register is a landing register when its clock, followed back through buffers, inverters and
+# clock gates, comes from a clock_landing_NAME root.
+proc landing_clocked {pin} {
+  global landing_net
+  set net [get_nets -of_objects $pin]
+  set path {}
+  set found 0
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set name [get_full_name $net]
+    if {[info exists landing_net($name)]} {
+      set found $landing_net($name)
+      break
+    }
+    lappend path $name
+    if {[string match *clock_landing_* $name]} {
+      set found 1
+      break
+    }
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      break
+    }
+    set input ""
+    foreach candidate [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+      if {[get_property $candidate name] in {A CLK}} {
+        set input $candidate
+        break
+      }
+    }
+    if {$input eq ""} {
+      break
+    }
+    set net [get_nets -of_objects $input]
+  }
+  foreach name $path {
+    set landing_net($name) $found
+  }
+  return $found
+}
+
 if {$corner eq "fast"} {
   foreach lane $far_lanes {
     set level [get_property [get_cells $lane] ref_name]
@@ -197,8 +237,8 @@ if {$corner eq "fast"} {
       result boundary_skew "$lane in $mode at $corner, no clock tree" {} 0
       continue
     }
-    # The read ports' landing registers are clocked from their own roots, clock_landing_NAME, ahead
-    # of the rest by the landing lead, so the pairs they launch have a budget of their own.
+    # The read ports' landing registers run ahead of the rest by the landing lead, so the pairs that
+    # they launch have a budget of their own.
     set largest ""
     set largest_pair ""
     set landing ""
@@ -215,7 +255,7 @@ if {$corner eq "fast"} {
       }
       set skew [expr {[clock_arrival $capture] - [clock_arrival $launch]}]
       set pair "[get_full_name $launch] to [get_full_name $capture]"
-      if {[string match *clock_landing_* [get_full_name [get_nets -of_objects $launch]]]} {
+      if {[landing_clocked $launch]} {
         if {$landing eq "" || abs($skew) > abs($landing)} {
           set landing $skew
           set landing_pair $pair
