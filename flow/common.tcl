@@ -169,6 +169,20 @@ proc driver_of {net} {
   return NULL
 }
 
+# Centres in microns
+proc instance_centre {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc port_centre {name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
 proc bus_bits {port first last} {
   set bits {}
   for {set i $first} {$i <= $last} {incr i} {
@@ -248,7 +262,110 @@ proc route_eco {round} {
     -output_drc $report_dir/${round}_drc.rpt -droute_stop_file $stop_file -verbose 1
 }
 
+# SCAN STITCHING
+proc is_first_stage {name} {
+  foreach pattern $::synchroniser_first_stages {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A chain must not end on a synchroniser's first stage, whose output would then reach a port. Its
+# stages are {flop inst} or {segment inst chain}.
+proc clear_chain_end {stages} {
+  set last [expr {[llength $stages] - 1}]
+  while {$last > 0 && [lindex $stages $last 0] eq "flop" && [is_first_stage [[lindex $stages $last 1] getName]]} {
+    incr last -1
+  }
+  if {$last < [llength $stages] - 1} {
+    set stages [concat [lreplace $stages $last $last] [list [lindex $stages $last]]]
+  }
+  return $stages
+}
+
+# The offset {x y} is in microns from the port's centre.
+proc place_scan_buffer {name port offset} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer] $name]
+  lassign [port_centre $port] x y
+  lassign $offset offset_x offset_y
+  $buffer setLocation [expr {round(($x + $offset_x) * $dbu)}] [expr {round(($y + $offset_y) * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Returns the net that the chain's first stage takes.
+proc scan_chain_input {chain offset} {
+  set block [ord::get_db_block]
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set in_net [$in_port getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $in_port connect $in_net
+  }
+  set buffer [place_scan_buffer "scan_in_buffer_$chain" "scan_in\[$chain\]" $offset]
+  [$buffer findITerm A] connect $in_net
+  set first_net [odb::dbNet_create $block "scan_chain_${chain}_in"]
+  [$buffer findITerm Y] connect $first_net
+  return $first_net
+}
+
+# The scan_out port keeps the buffer that held it low, now fed by the last stage.
+proc scan_chain_output {chain last_net offset} {
+  set out_net [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
+  set driver [driver_of $out_net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver ne "NULL"} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm disconnect
+        }
+      }
+    }
+    set driver [place_scan_buffer "scan_out_buffer_$chain" "scan_out\[$chain\]" $offset]
+    [$driver findITerm Y] connect $out_net
+  }
+  [$driver findITerm A] disconnect
+  [$driver findITerm A] connect $last_net
+}
+
+# Tie cells that held scan outputs or inputs low now drive nothing.
+proc remove_unloaded_ties {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  return $removed
+}
+
+proc write_chain_report {lines removed} {
+  global report_dir
+  file mkdir $report_dir
+  set report [open $report_dir/10_stitch_chains.rpt w]
+  puts $report [join $lines \n]
+  puts $report "Unloaded tie cells removed: $removed"
+  close $report
+  puts [join $lines \n]
+}
+
 # SHARED STAGE STEPS
+proc set_level_routing_layers {} {
+  global level partitions routing_layers clock_routing_layers routing_adjustment
+  set kind [expr {$level in $partitions ? "partition" : "top"}]
+  set_routing_layers -signal $routing_layers($kind) -clock $clock_routing_layers
+  set_global_routing_layer_adjustment $routing_layers($kind) $routing_adjustment
+}
+
 # An input that switches may meet buffers and flip-flops, never logic. Placement repair takes some of
 # the buffers that synthesis put in, so an input that meets logic gets a buffer that the repairs leave
 # in place.
@@ -276,6 +393,21 @@ proc buffer_input_ports {} {
     incr buffered
   }
   puts "Input ports given a buffer: $buffered"
+}
+
+# Once the tree stands, the constraints are read again so that the port budgets count from the mean
+# clock arrival at the registers. Hold repair is left to the stage, because the top opens its delay
+# cells for it.
+proc repair_after_tree {} {
+  global slew_margin cap_margin setup_margin
+  set ::clock_tree_built 1
+  read_constraints
+  free_scan_enable
+
+  estimate_parasitics -placement
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin
 }
 
 # Scan serpentine: members {item x y} in bands of a few rows, each band walked the other way from the

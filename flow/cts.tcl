@@ -2,9 +2,7 @@ source flow/common.tcl
 open_checkpoint 10_stitch
 
 set block [ord::get_db_block]
-set kind [expr {$level in $partitions ? "partition" : "top"}]
-set_routing_layers -signal $routing_layers($kind) -clock $clock_routing_layers
-set_global_routing_layer_adjustment $routing_layers($kind) $routing_adjustment
+set_level_routing_layers
 
 # PORT BUFFERS
 buffer_input_ports
@@ -115,18 +113,9 @@ foreach memory $memories {
 }
 detailed_placement
 
-# CONSTRAINTS AFTER THE TREE
-# Sourced again so that the port budgets count from the mean clock arrival at the registers.
-set clock_tree_built 1
-read_constraints
-free_scan_enable
-
 # TIMING REPAIR
 # Both corners are loaded, so hold is repaired where the fast corner needs it, with setup kept at the slow one.
-estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_after_tree
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

@@ -8,8 +8,7 @@ set corner $::env(CORNER)
 set round $::env(ROUND)
 read_libraries [list $corner]
 read_db $build_dir/13_drt.odb
-set_routing_layers -signal $routing_layers(top) -clock $clock_routing_layers
-set_global_routing_layer_adjustment $routing_layers(top) $routing_adjustment
+set_level_routing_layers
 
 read_extracted 13_drt $build_dir/$round.spef
 report_stage ${round}_before extracted

@@ -4,8 +4,7 @@ open_checkpoint 10_stitch
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set_routing_layers -signal $routing_layers(top) -clock $clock_routing_layers
-set_global_routing_layer_adjustment $routing_layers(top) $routing_adjustment
+set_level_routing_layers
 
 # PORT BUFFERS
 buffer_input_ports
@@ -244,17 +243,8 @@ estimate_parasitics -placement
 set balance_report [balance_report $partition_insts $added]
 puts [join $balance_report \n]
 
-# CONSTRAINTS AFTER THE TREE
-# Sourced again so that the port budgets count from the mean clock arrival at the registers.
-set clock_tree_built 1
-read_constraints
-free_scan_enable
-
 # TIMING REPAIR
-estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_after_tree
 # The weak delay cells that every stage bars give the most hold per area, and the port channels,
 # where the read ports' landing registers sit, have little room.
 unset_dont_use [get_lib_cells $hold_cells]

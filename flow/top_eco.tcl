@@ -5,8 +5,7 @@ open_checkpoint 13_drt
 free_scan_enable
 
 set block [ord::get_db_block]
-set_routing_layers -signal $routing_layers(top) -clock $clock_routing_layers
-set_global_routing_layer_adjustment $routing_layers(top) $routing_adjustment
+set_level_routing_layers
 
 read_extracted 13_drt $build_dir/13_eco.spef
 report_stage 13_eco_before extracted

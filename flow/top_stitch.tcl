@@ -6,28 +6,9 @@ set dbu [$block getDbUnitsPerMicron]
 set clk_chains 7
 set reg_clk_chain 7
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
-
-proc port_centre {name} {
-  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
-
 proc iterm_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
-
-proc is_first_stage {name} {
-  foreach pattern $::synchroniser_first_stages {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
 }
 
 # TOP SCAN FLOPS BY CLOCK
@@ -41,7 +22,7 @@ foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL"} {
     continue
   }
-  lassign [centre $inst] x y
+  lassign [instance_centre $inst] x y
   # The timer's names carry no escapes.
   if {[dict exists $reg_clk_flops [string map {\\ {}} [$inst getName]]]} {
     lappend reg_flops [list $inst $x $y]
@@ -143,19 +124,6 @@ for {set k $clk_chains} {$k >= 1} {incr k -1} {
 
 # CHAIN CONTENTS
 # A chain is a list of stages: a top flop, or a partition segment.
-
-# A chain must not end on a synchroniser's first stage, whose output would then reach a port.
-proc end_clear {stages} {
-  set last [expr {[llength $stages] - 1}]
-  while {$last > 0 && [lindex $stages $last 0] eq "flop" && [is_first_stage [[lindex $stages $last 1] getName]]} {
-    incr last -1
-  }
-  if {$last < [llength $stages] - 1} {
-    set stages [concat [lreplace $stages $last $last] [list [lindex $stages $last]]]
-  }
-  return $stages
-}
-
 set chains [dict create]
 set chain 0
 foreach bound $bounds {
@@ -184,28 +152,15 @@ set reg_stages {}
 foreach flop [band_order $reg_flops up] {
   lappend reg_stages [list flop [lindex $flop 0]]
 }
-dict set chains $reg_clk_chain [end_clear $reg_stages]
+dict set chains $reg_clk_chain [clear_chain_end $reg_stages]
 
 # STITCHING
 # SDFH has QN only, so every top stage inverts. The partitions' segments are entered at their
-# scan_in pins and left at their scan_out pins.
-set port_buffer [[ord::get_db] findMaster $scan_port_buffer]
+# scan_in pins and left at their scan_out pins. The port buffers stand 2 um east of the west edge ports.
 set length_report {}
 set chain_file [open $build_dir/scan_chains.txt w]
 dict for {chain stages} $chains {
-  set in_port [$block findBTerm "scan_in\[$chain\]"]
-  set in_net [$in_port getNet]
-  if {$in_net eq "NULL"} {
-    set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $in_port connect $in_net
-  }
-  set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
-  lassign [port_centre "scan_in\[$chain\]"] x y
-  $buffer setLocation [expr {round(($x + 2.0) * $dbu)}] [expr {round($y * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $in_net
-  set previous [odb::dbNet_create $block "scan_chain_${chain}_in"]
-  [$buffer findITerm Y] connect $previous
+  set previous [scan_chain_input $chain {2.0 0.0}]
 
   set length 0
   set lines {}
@@ -235,26 +190,7 @@ dict for {chain stages} $chains {
     }
   }
 
-  # The scan_out port keeps the buffer that held it low, now fed by the last stage.
-  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set driver [driver_of $out_net]
-  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-    if {$driver ne "NULL"} {
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isOutputSignal]} {
-          $iterm disconnect
-        }
-      }
-    }
-    set driver [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
-    lassign [port_centre "scan_out\[$chain\]"] x y
-    $driver setLocation [expr {round(($x + 2.0) * $dbu)}] [expr {round($y * $dbu)}]
-    $driver setPlacementStatus PLACED
-    [$driver findITerm Y] connect $out_net
-  }
-  [$driver findITerm A] disconnect
-  [$driver findITerm A] connect $previous
-
+  scan_chain_output $chain $previous {2.0 0.0}
   puts $chain_file "chain $chain scan_in\[$chain\] scan_out\[$chain\] $length"
   puts $chain_file [join $lines \n]
   set top_stages [llength [lsearch -all -index 0 $stages flop]]
@@ -263,28 +199,11 @@ dict for {chain stages} $chains {
 }
 close $chain_file
 
-# Tie cells that held the scan outputs and the partitions' scan inputs low now drive nothing.
-set removed 0
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
-  if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
-    odb::dbInst_destroy $inst
-    incr removed
-  }
-}
+set removed [remove_unloaded_ties]
 
 detailed_placement
 check_placement -verbose
-
-file mkdir $report_dir
-set report [open $report_dir/10_stitch_chains.rpt w]
-puts $report [join $length_report \n]
-puts $report "Unloaded tie cells removed: $removed"
-close $report
-puts [join $length_report \n]
+write_chain_report $length_report $removed
 
 report_stage 10_stitch
 save_checkpoint 10_stitch
