@@ -51,7 +51,7 @@ A minimum delay of 0 means that each side meets its own hold with the other's da
 Power
 -----
 
-The block's power pins are VDD and VSS straps on M7, running north-south over the whole strip. The chip's M8 straps must cross them with a via at every crossing, no more than 30 um apart along each M7 strap, which is how the block's IR drop was modelled. Within the block static IR drop is held to 3% of 0.63 V (18.9 mV) from those crossings to every cell, 2% at the top and 1% inside each partition. The chip's own drop above M8 comes on top of this. Each of the 48 SRAM macros is taken at 2 mW.
+The block's power pins are VDD and VSS straps on M7, running north-south over the whole strip: a pair every 10.8 um and one more pair over the middle of each partition, 118 straps a rail. The chip's M8 straps must cross them with a via at every crossing, no more than 30 um apart along each M7 strap, which is how the block's IR drop was modelled (826 feed points a rail, listed in the top's sign-off configuration). Sign-off holds static drop to 2% at the top, from those crossings to the partitions' pins, and 1% inside each partition, both of the typical corner's 0.7 V at which it analyses power, and we also hold the sum below 3% of 0.63 V (18.9 mV). The chip's own drop above M8 comes on top of this. Each of the 48 SRAM macros is counted at the power its view gives plus 2 mW, about 4.5 mW, as sign-off counts it.
 
 What the chip must provide
 --------------------------
