@@ -108,5 +108,11 @@ Open
 - Setup margin at slow is thin (+2.5 ps in the flow), and the clean stage took 5.5 ps of it. A
   further setup round after the clean stage, or a clean stage that routes with the setup round's
   timing in view, is the next step.
-- Boundary skew at the far lanes (above).
+- Boundary skew at the far lanes (above). Tracing the clock of the worst pairs' top registers back
+  through the netlist shows the cause: ``g_port[0].u_scheduler/credits[36]`` is clocked from
+  ``clock_north_u_lane1`` and ``g_port[0].u_steering/in_data[77]`` from ``clock_landing_u_lane1``,
+  both on lane 1's branch, while they face lane 0. Port 0's channel lies between lanes 0 and 1, and
+  its registers are given to lane 1's branch as a group, so the ones that exchange data with lane 0
+  are balanced to lane 1's insertion. The same holds for port 1, lane 2's branch and lane 3. The fix
+  is to give each facing register the branch of the partition whose pins it meets.
 - The flow's drop check counts partitions at a uniform activity of 0.2, not the workload's.
