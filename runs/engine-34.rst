@@ -112,7 +112,8 @@ Open
   through the netlist shows the cause: ``g_port[0].u_scheduler/credits[36]`` is clocked from
   ``clock_north_u_lane1`` and ``g_port[0].u_steering/in_data[77]`` from ``clock_landing_u_lane1``,
   both on lane 1's branch, while they face lane 0. Port 0's channel lies between lanes 0 and 1, and
-  its registers are given to lane 1's branch as a group, so the ones that exchange data with lane 0
-  are balanced to lane 1's insertion. The same holds for port 1, lane 2's branch and lane 3. The fix
-  is to give each facing register the branch of the partition whose pins it meets.
+  the clock stage gives a register the branch of the partition nearest to it in x, with the boundary
+  in the middle of the channel (``facing`` in flow/top_cts.tcl), so the channel's registers east of
+  that middle that exchange data with lane 0 are balanced to lane 1's insertion. The same holds for port 1, lane 2's branch and lane 3. The fix
+  is to give each facing register the branch of the partition whose pins its data meets.
 - The flow's drop check counts partitions at a uniform activity of 0.2, not the workload's.
