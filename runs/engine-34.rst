@@ -102,6 +102,20 @@ all at commit 939c01c):
 - The floorplan and scan check passes on the routed top; scan shift passes on all 16 chains; the
   four-state check passes.
 
+The flow's repeated blocks
+--------------------------
+
+Commit 7851a06 puts the blocks that stitch.tcl and top_stitch.tcl, cts.tcl and top_cts.tcl, and
+top_eco.tcl and top_close.tcl each wrote out into procs of flow/common.tcl. Every level was rebuilt
+from its floorplan with that commit, in a separate checkout on copies of engine-34's synthesis
+netlists, and the final DEFs, routed netlists, the partitions' LEF and Liberty views all came out
+byte-identical to engine-34's (sha256 of the final DEFs: lane 3f9e9f8ee718..., split
+bb683709cc49..., top 64458c023ec8...). The same refactor had given byte-identical DEFs on engine-33's
+flow before. ``duplicates --repo flow`` now lists two pairs: a same-shape pair inside floorplan.tcl and
+the opening lines of power.tcl and top_power.tcl (marked boilerplate). The two drop checks no longer
+share their verdict: the partitions' check still runs ``check_drop`` in the router on VDD, and the
+top's judges both rails in OpenROAD.
+
 Open
 ----
 

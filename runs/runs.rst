@@ -112,4 +112,8 @@ engine-32  14_final       +11.7/+10.2   +4.6/+9.1     not counted  not counted  
 engine-33  14_final       +11.7/+10.2   +4.6/+9.1     not counted  8,733         +10.6/+3.0 ps,    engine-28.rst
                                                                                  no clock pin
                                                                                  over 80 ps
+engine-34  14_final       +9.1/+10.0    -79.4/-1.0    not counted  8,290         +2.5/+1.6 ps      engine-34.rst
+                                                                                 after the clean
+                                                                                 stage; middle
+                                                                                 M7 pairs
 =========  =============  ============  ============  ===========  ============  ================  ===============
