@@ -407,3 +407,69 @@ clock-latency:
 	  grep -E "^(FAIL|clock latency of .*: done)" $$report || tail -3 $$report; \
 	done; \
 	exit $$status
+
+# STEPPING B0
+# B0 is an ECO on a level's routed A0 database, built in build/LEVEL/b0/ from A0's checkpoint, which make
+# rebuilds from A0's own scripts and constraints. Its rounds repair max transition at the slow corner, hold
+# at the fast corner, setup at the slow corner and hold again, each corner in a session of its own. The
+# final stage fails where more than B0_CHANGE_LIMIT percent of A0's placed cells changed.
+B0_CHANGE_LIMIT ?= 4
+b0_dir = build/$(1)/b0
+
+# Level, then script, then log name, then any further settings of the stage.
+define run_b0
+	@mkdir -p $(call b0_dir,$(1))/logs
+	$(4) LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=eco/constraints/$(1)_b0_func.sdc ECO_DIR=$(call b0_dir,$(1)) \
+	  OPENROAD=$(OPENROAD) THREADS=$(THREADS) \
+	  $(PNR_RUN) -log $(call b0_dir,$(1))/logs/$(3).log eco/$(2).tcl > /dev/null 2>&1 \
+	  || (grep -E "ERROR|Error|^FAIL" $(call b0_dir,$(1))/logs/$(3).log | tail -5; exit 1)
+	@grep -E "^(setup|hold) |^(PASS|FAIL) changed" $(call b0_dir,$(1))/logs/$(3).log || true
+endef
+
+build/%/b0/14_final.odb: build/%/14_final.odb eco/b0.tcl eco/b0_final.tcl eco/constraints/%_b0_func.sdc \
+  $$(call flow_sdc,$$*) $(FLOW_SETUP)
+	$(call run_b0,$*,b0,slew,CORNER=slow ROUND=slew START=build/$*/14_final)
+	$(call run_b0,$*,b0,hold,CORNER=fast ROUND=hold START=$(call b0_dir,$*)/eco)
+	$(call run_b0,$*,b0,setup,CORNER=slow ROUND=setup START=$(call b0_dir,$*)/eco)
+	$(call run_b0,$*,b0,hold_again,CORNER=fast ROUND=hold_again START=$(call b0_dir,$*)/eco)
+	$(call run_b0,$*,b0_final,14_final,CHANGE_LIMIT=$(B0_CHANGE_LIMIT))
+
+define b0_layout
+$(call b0_dir,$(1))/$(1).def: $(call b0_dir,$(1))/14_final.odb
+	cp $(call b0_dir,$(1))/14_final.def $$@
+
+$(call b0_dir,$(1))/14_final.def $(call b0_dir,$(1))/$(1).v $(call b0_dir,$(1))/$(1).spef: $(call b0_dir,$(1))/14_final.odb ;
+
+$(call b0_dir,$(1))/$(1).gds: $(call b0_dir,$(1))/14_final.odb flow/stream_out.py
+	$(KLAYOUT) -zz -r flow/stream_out.py -rd def_file=$(call b0_dir,$(1))/14_final.def -rd gds_file=$$@ -rd top=$(1) \
+	  -rd platform=$(PLATFORM_DIR) > $(call b0_dir,$(1))/logs/gds.log 2>&1 || (tail -5 $(call b0_dir,$(1))/logs/gds.log; exit 1)
+
+# Macros, taps, pins, the outline and the supply wires, which the sign-off's frozen check does not name.
+$(call b0_dir,$(1))/reports/frozen.txt: build/$(1)/14_final.def $(call b0_dir,$(1))/$(1).def eco/check_frozen.py
+	python3 eco/check_frozen.py --level $(1) build/$(1)/14_final.def $(call b0_dir,$(1))/$(1).def > $$@.new 2>&1; \
+	  status=$$$$?; cat $$@.new; [ $$$$status = 0 ] && mv $$@.new $$@
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call b0_layout,$(partition))))
+
+.PHONY: $(addprefix eco-,$(PARTITIONS)) $(addprefix signoff-b0-,$(PARTITIONS)) eco-check-bad-input
+
+$(addprefix eco-,$(PARTITIONS)): eco-%: $$(addprefix build/$$*/b0/$$*,.def .gds .v .spef) build/$$*/b0/reports/frozen.txt ;
+
+# B0 is proved equal to A0's routed netlist.
+$(addprefix signoff-b0-,$(PARTITIONS)): signoff-b0-%: eco-% build/%/$$*.v
+	@$(call signoff_verdict,$*_b0)
+
+# The kept bad B0 layouts must each be refused for the fault that they hold.
+ECO_BAD := tests/cases/b0_frozen
+eco-check-bad-input:
+	mkdir -p build/checks
+	python3 eco/check_frozen.py --level small $(ECO_BAD)/a0.def $(ECO_BAD)/b0_good.def > build/checks/b0_good.txt 2>&1
+	grep -E "^frozen" build/checks/b0_good.txt
+	! python3 eco/check_frozen.py --level small $(ECO_BAD)/a0.def $(ECO_BAD)/b0_faults.def > build/checks/b0_faults.txt 2>&1
+	grep -E "^(FAIL|frozen)" build/checks/b0_faults.txt
+	grep -q "^FAIL outline: " build/checks/b0_faults.txt
+	grep -q "^FAIL fixed_instances: moved or changed u_sram; in place but no longer fixed TAP_TAPCELL_ROW_0_1$$" \
+	  build/checks/b0_faults.txt
+	grep -q "^FAIL pins: changed data_in\[0\]" build/checks/b0_faults.txt
+	grep -q "^FAIL supply_wires: VDD lost 1 and gained 1 pieces of wiring" build/checks/b0_faults.txt
+	grep -q "^frozen check of small: 4 failed" build/checks/b0_faults.txt

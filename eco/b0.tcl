@@ -1,0 +1,86 @@
+set clock_tree_built 1
+source flow/common.tcl
+
+# One corner is loaded, as in sign-off, so that the delays of the two corners do not mix.
+set corner $::env(CORNER)
+set round $::env(ROUND)
+set start $::env(START)
+set eco_dir $::env(ECO_DIR)
+read_libraries [list $corner]
+read_db $start.odb
+
+set kind [expr {$level in $partitions ? "partition" : "top"}]
+set_routing_layers -signal $routing_layers($kind) -clock $clock_routing_layers
+set_global_routing_layer_adjustment $routing_layers($kind) $routing_adjustment
+
+# A0 INSTANCES
+# The round that starts from A0's routed database keeps its instance list, fill aside, so that the
+# final stage can count the changes against it.
+file mkdir $eco_dir/reports
+if {[file normalize $start] eq [file normalize $build_dir/14_final]} {
+  set writer [open $eco_dir/a0_instances.txt w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    puts $writer [list [$inst getName] [$master getName] [$master getType] $x $y [$inst getOrient]]
+  }
+  close $writer
+}
+
+# EXTRACTED WIRES
+set build_dir [file dirname $start]
+read_extracted [file tail $start] $eco_dir/$round.spef
+set build_dir $eco_dir
+set report_dir $eco_dir/reports
+report_stage ${round}_before extracted
+
+set before [standing_cells]
+remove_fillers
+global_route -start_incremental
+
+# REPAIR
+# Only limits that B0 changed are repaired: max transition on data nets at the slow corner, then hold
+# at the fast corner, and setup at the slow corner where the new cells cost it. Setup repair moves no
+# cell, copies no gate and leaves the clock tree alone, so that the logic and the tree stay A0's.
+switch -glob $round {
+  slew {
+    set b0_slew_margin 5            ;# percent, for the wires that the router lays again
+    repair_design -slew_margin $b0_slew_margin -cap_margin 0
+  }
+  hold* {
+    set b0_hold_margin 2            ;# ps
+    repair_timing -hold -hold_margin $b0_hold_margin
+  }
+  setup {
+    set b0_setup_margin 5           ;# ps
+    repair_timing -setup -setup_margin $b0_setup_margin -skip_cell_moves -skip_pin_swap -skip_gate_cloning \
+      -skip_last_gasp -skip_buffer_removal
+  }
+  default {
+    error "no ECO round named $round"
+  }
+}
+
+# ROUTES OF CHANGED CELLS
+# place_changed leaves every cell that it locked as placed, so the taps, which A0 holds locked, get
+# their own status back.
+set fixed_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] ne "PLACED"} {
+    lappend fixed_cells $inst [$inst getPlacementStatus]
+  }
+}
+place_changed $before
+foreach {inst status} $fixed_cells {
+  $inst setPlacementStatus $status
+}
+unroute_changed $before
+global_route -end_incremental
+route_eco $round
+
+save_checkpoint eco
+read_extracted eco $eco_dir/$round.spef
+report_stage $round extracted
