@@ -79,6 +79,9 @@ foreach {inst status} $fixed_cells {
 }
 unroute_changed $before
 global_route -end_incremental
+# route_eco takes its top layer from the top's layers, and M7 lies above a partition's own top layer,
+# so the level's layers are put in their place.
+set routing_layers(top) $routing_layers($kind)
 route_eco $round
 
 save_checkpoint eco
