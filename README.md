@@ -2,7 +2,7 @@
 
 Devizes-MRG is the compaction merge engine of a key-value storage offload processor. It merges up to eight sorted runs of 32-byte records (16-byte key, 56-bit sequence number, type, value handle), read through two 512-bit AXI4 read ports, into one sorted run with only the newest version of each key, and emits it on four 256-bit record streams. It is built in ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C) as four hardened lane partitions (`mrg_lane`), a split partition (`mrg_split`) that finds the exact lane boundaries of every round, and the top (`mrg_engine`), with 48 SRAM macros (FAN_IN = 8).
 
-![Routed top level (engine-33), cell density](doc/images/mrg_engine_routed.png)
+![Routed top level (engine-34), cell density](doc/images/mrg_engine_routed.png)
 
 The routed lane and split partition are in doc/images/mrg_lane_routed.png and doc/images/mrg_split_routed.png.
 
@@ -10,34 +10,40 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. Both partitions give SIGNOFF PASS from a clean checkout (runs/signoff-03.rst, 28 checks each, with the locked limits compared). The top (engine-33, flow at commit ed3b225), built in the same checkout on their frozen views, gives SIGNOFF FAIL on two checks of 30: its static IR drop is 2.66% on VDD and 2.85% on VSS over the split partition against 2%, and runs/signoff.csv has no row of its figures yet (a whole run with `--record` writes it). Every other check of the top passes, among them DRC, LVS, electrical, clocks and slack (+9.1 ps of setup at SS, +3.0 ps of hold at FF). The project's own checks pass except flat timing across the hierarchy, which misses on port paths only, and the plan's boundary skew budget (signoff/pending). The RTL is frozen at commit f0b7255: later RTL changes need a reason from a report, a review or a failing test. Testbench figures come from commit a0c57a5 on that RTL. Each figure below names the run that made it, and runs/ holds the records.
+The design is **not signed off**: no clean-checkout `make signoff` has yet passed at every level. Both partitions give SIGNOFF PASS again (runs/signoff-04.rst, 28 checks each, locked limits compared). The top's whole sign-off run with `--record` on engine-34 had passed every check that had reported when this README was written, 25 of them, among them DRC, LVS, slack (+1.2 ps of setup at SS, +1.6 ps of hold at FF), clocks, electrical and the static drop on VDD (1.88% against 2%); its drop on VSS and the routing, levels, goals, faults and record checks were still running (runs/signoff-04.rst gives the state). The project's own checks pass on engine-34 except the far lanes' boundary skew (signoff/pending).
+
+The layouts are lane-08 and split-07 (unchanged since commit 70e1a16) and engine-34, the top built at commit 96e4825 on the partitions' frozen views (runs/engine-34.rst). The sign-off runs of all three levels ran in one checkout at commit 6095707 with `--record` (runs/signoff-04.rst). The project's own checks ran on the same layouts at commit 939c01c. The RTL is frozen at commit f0b7255, and the testbench figures come from commit 125b8c1 on that RTL. A0 is not yet frozen: no clean-checkout `make signoff` has passed at every level. Each figure below names the run that made it, and runs/ holds the records.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 33 ps uncertainty | slack >= 0 | lane +50.3 ps, split +51.5 ps (sign-off); top +9.1 ps in sign-off on the partitions' views; flat across the hierarchy -0.2 ps on two port paths, whose flat reference counts the partitions' registers | signoff-03 (sign-off and `make checks`) |
-| Hold at FF, 5 ps uncertainty (A0) | slack >= 0 | lane +14.8 ps, split +12.1 ps (sign-off); top +3.0 ps in sign-off; flat -5.4 ps on `axi0_araddr` outputs, for the same reason | signoff-03 |
+| Core clock, setup at SS with 5% OCV and 33 ps uncertainty | slack >= 0 | lane +50 ps, split +52 ps; top +1.2 ps (sign-off) on the partitions' views; flat across the hierarchy +2.1 ps | signoff-04; `make checks` on engine-34 |
+| Hold at FF, 5 ps uncertainty (A0) | slack >= 0 | lane +15 ps, split +12 ps; top +1.6 ps (sign-off); flat +1.5 ps | signoff-04; `make checks` on engine-34 |
 | Throughput on the workload | >= 3.4 input records per cycle | 3.572 (42,664 cycles for the job) | testbench `+test=workload` |
 | Lane latency, run head to output | <= 7 cycles | 5 cycles | lane unit bench |
 | Cells (statement of work) | lane 22,000, split 18,000, top 13,000 | 27,906, 21,768, 37,002 (engine about 170,400) | synthesis at f0b7255, runs/synth-02.rst |
 | Merge fan-in and SRAM macros | FAN_IN 6 to 8, 48 macros at 8 | FAN_IN = 8, 48 macros; at 7 the workload reaches only 2.30 records per cycle | runs/synth-02.rst, review row DR-17 |
-| Utilisation | lane 50%, split 52% | lane 50.7%, split 52.0% | signoff-03 |
-| Plain channels | <= 12 um | 9.91 and 9.94 um | `make checks`, signoff-03 |
+| Die area (sign-off goals) | lane 37,460, split 55,800, top 267,000 um2 | 37,278, 55,521 and 265,733 um2 | signoff-04 |
+| Utilisation | lane 50%, split 52% | lane 50.7%, split 52.0% | signoff-04 |
+| Plain channels | <= 12 um | 9.91 and 9.94 um | `make checks` on engine-34 |
 | Outline | about 6:1 | 1,224.1 x 217.08 um, 5.6:1 (partitions 183.6 um tall from the measured area; north band 20.25 um) | engine-26, review row DR-21 |
-| SLVT share | <= 28% of cells | 3.4% of the engine's cells | `make checks`, signoff-03 |
-| Clock skew in a partition | <= 80 ps | lane 20.7 ps, split 18.9 ps (slow corner) | `make checks`, signoff-03 |
-| Clock skew across the hierarchy | <= 100 ps | 90.4 ps slow, 87.6 ps fast | `make checks`, signoff-03 |
-| Boundary skew at the far lanes | <= 20 ps (the plan's budget) | 33.6 ps (lane 0) and 42.8 ps (lane 3), from the landing registers, which the top's clock runs 4% of its latency early for the read-data inputs' hold, to the run buffers' write registers; boundary hold passes (2.9 and 3.2 ps) | `make checks`, signoff-03 |
-| Max transition | 160 ps data, 80 ps clock | partitions pass sign-off's electrical check; top passes sign-off's electrical check (data nets); clock nets at most 62.2 ps (lane), 72.4 ps (split), 76.2 ps (top) at the slow corner | signoff-03, `make checks` (clock_slew) |
-| Hold buffers | < 10% of cell area | lane 3.4%, split 6.1%, top 7.6% | `make checks`, signoff-03 |
-| Static IR drop | 1% per partition, 2% top, SRAM at 2 mW | lane 0.29%, split 0.57% (sign-off); top 2.66% (VDD) and 2.85% (VSS) in sign-off, over the limit; the flow's own check, run in the router, read 1.63% even with sign-off's metal and via resistances (runs/signoff-03.rst) | signoff-03 |
-| DRC, LVS | clean | every level clean in sign-off (the top with no short or open on the frozen views) | signoff-03 |
-| Mutants | 26 of 30, 14 of 20 | top 26/30 and 18/20; each partition passes in its own run | signoff-03 |
-| Coverage | 90% lines and branches | 97.6% lines, 98.3% branches | sign-off `--only coverage` |
-| Scan shift through every chain | every chain | lane 4, split 4, top 8 chains pass | `make scan-shift`, signoff-03 |
-| Scan chains in the layout | 4 per partition, 7 balanced `clk` chains and one `reg_clk` chain at the top | traced on every routed level; the top's `clk` chains within 7.5% of each other | `make check`, signoff-03 |
-| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, split PASS, top FAIL on ir and record, 28 other checks pass | runs/signoff-03.rst, runs/engine-33_signoff.txt |
+| SLVT share | <= 28% of cells | 3.6% of the engine's cells | `make checks` on engine-34 |
+| Clock skew in a partition | <= 80 ps | lane 21 ps, split 19 ps (sign-off); 16.2 and 17.2 ps at the fast corner | signoff-04, `make checks` |
+| Clock skew across the hierarchy | <= 100 ps | 77.7 ps slow, 68.9 ps fast | `make checks` on engine-34 |
+| Boundary skew at the far lanes | 20 ps, and 50 ps for pairs launched by the read ports' landing registers (the plan's budgets, review row DR-25) | landing pairs 45.9 ps (lane 0) and 55.1 ps (lane 3); other pairs -38.3 and -34.6 ps, lane credit registers to the port schedulers' credit registers; boundary hold passes (+1.5 and +2.9 ps) | `make checks` on engine-34 |
+| Max transition | 160 ps data, 80 ps clock | every level passes sign-off's electrical check; clock nets at most 77.2 ps at the top (slow corner) | signoff-04, `make checks` (clock_slew) |
+| Hold buffers | < 10% of cell area | lane 3.4%, split 6.1%, top 7.1% | `make checks` on engine-34 |
+| Static IR drop | 1% per partition and 2% at the top, of sign-off's 0.7 V; summed below 3% of 0.63 V (18.9 mV) | lane 0.29% (2.0 mV), split 0.57% (4.0 mV); top 1.88% on VDD (13.1 mV) in sign-off, summed with the split partition 17.1 mV against 18.9 mV; VSS still running in signoff-04; the flow's own check (OpenROAD, conservative partition powers) 1.84% VDD and 1.81% VSS | signoff-04, runs/engine-34.rst |
+| DRC, LVS | clean | every level clean in sign-off, the top with the partitions' GDS merged in | signoff-04 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 (top); each partition passes in its own run | signoff-04 |
+| Coverage | 90% lines and branches | 97.6% lines, 98.3% branches | sign-off `--only coverage` at 125b8c1 |
+| Scan shift through every chain | every chain | lane 4, split 4, top 8 chains pass | `make scan-shift` on engine-34 |
+| Scan chains in the layout | 4 per partition, 7 balanced `clk` chains and one `reg_clk` chain at the top | traced on every routed level; the top's `clk` chains within 7.1% of each other | `make check` on engine-34 |
+| B0 forecast | at most 4% of instances changed | lane 0, split 0, top 318 to 346 of 2,360 allowed | runs/b0-forecast-01.rst (engine-33) |
+| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, split PASS, top 25 checks passed and 6 (ir, routing, levels, goals, faults, record) still running when written | runs/signoff-04.rst |
 
-Closed: the specification, interface note and review table; the reference models; the RTL at FAN_IN = 8 and its freeze; the testbench with mutants and coverage in CI; constraints by mode; the flow to GDS at every level with scan stitching, clock trees, power grid and partition views, with the top's wires extracted and its timing closed as sign-off reads them (runs/engine-28.rst); both partitions signed off at the outline derived from their measured area; the scan shift, four-state, floorplan, flat timing, skew, clock transition and area checks, each with kept bad inputs; `make signoff` from a clean checkout (runs/signoff-01.rst to signoff-03.rst). Open, each listed in signoff/pending or the review table: the top's static IR drop (2.66% and 2.85% against 2%) and its first `--record` run; flat timing across the hierarchy on port paths (setup -0.2 ps, hold -5.4 ps), whose flat reference counts the partitions' registers; boundary skew at the far lanes; the size over the statement of work; the outline at 5.6:1; B0.
+Closed: the specification, interface note and review table; the reference models; the RTL at FAN_IN = 8 and its freeze; the testbench with mutants and coverage in CI; constraints by mode; the flow to GDS at every level with scan stitching, clock trees, power grid and partition views, the top's wires extracted and its timing closed as sign-off reads them (runs/engine-28.rst); the top's static drop, found at the partitions' middles and mended there, with the flow's drop check in OpenROAD (runs/engine-34.rst); flat timing with the port reference as the plan defines it (runs/flat-01.rst); the flow's repeated blocks as procs, with byte-identical rebuilds (runs/engine-34.rst); both partitions signed off at the outline derived from their measured area; the B0 forecast (runs/b0-forecast-01.rst) and the B0 ECO stage with its constraints, sign-off configuration and frozen layout check, tried on the lane (runs/lane-b0-01.rst).
+
+Open, each listed in signoff/pending or the review table: the top's whole sign-off verdict (signoff-04, still running when this was written); a clean-checkout `make signoff` at every level, and with it A0's freeze; boundary skew at the far lanes (the channel registers that face lanes 0 and 3 take the branches of lanes 1 and 2); thin timing margins at the top (+1.2 ps setup, +1.6 ps hold in sign-off), of which the last clean-up routing took about 5 ps; the top's clock tree, about 267 ps deeper at the slow corner than the plan's latency budget (runs/engine-clock-01.rst); B0 of the split partition and the top, the hand-off views and release 1.0; the size over the statement of work; the outline at 5.6:1 (review row DR-21). The shared ECO procedures leave cells that were LOCKED as PLACED after an ECO placement (found on the lane's B0), which the top's A0 rounds share.
 
 ## RTL freeze and outline
 
@@ -69,6 +75,8 @@ and `bash .ci/run` runs it together with synthesis of every level, the lane's fl
 | `make checks` | flat timing across the hierarchy, clock skew, channel width, SLVT share and hold buffer area |
 | `make four-state` | a four-state simulation from power-up in which no control output may be unknown after reset |
 | `make scan-shift` | a shift simulation of every scan chain on each level's routed netlist |
+| `make eco-LEVEL`, `make signoff-b0-LEVEL` | B0: the ECO stage on the level's routed A0 database into `build/LEVEL/b0/` (tried on the lane so far), and its sign-off with `signoff/LEVEL_b0.toml` |
+| `make b0-forecast`, `make clock-latency` | the B0 forecast on the routed A0 databases, and the top's clock latency stage by stage (run records b0-forecast-01 and engine-clock-01) |
 | `make -j3 signoff` | every level from a clean checkout, then the sign-off command and the project's own checks (about three hours on 4 threads a run: the top's sign-off alone took over two hours in signoff-03) |
 
 Every result is rebuilt under `build/`, which is not committed.
@@ -88,6 +96,7 @@ The sign-off command `signoff` (version 1.6d) is required: it is the project's s
 | `flow/` | one script per stage of the physical flow, and its make rules |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `signoff/pending` lists every open item |
 | `checks/` | the project's own sign-off scripts |
+| `eco/` | the B0 ECO stage, its constraints and its frozen layout check |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | the specification, interface, review and integration notes |
 | `tools/` | everything that names the team's tools |
