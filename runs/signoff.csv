@@ -1,4 +1,20 @@
 name,figure,value
+mrg_engine,bench_cycles,42664
+mrg_engine,bench_disjoint_records_per_cycle_per_lane,0.1426
+mrg_engine,bench_input_records_per_cycle,3.572
+mrg_engine,cell_area_um2,9685.19
+mrg_engine,core_area_um2,262625
+mrg_engine,die_area_um2,265733
+mrg_engine,excepted_endpoints,7440
+mrg_engine,exceptions,14
+mrg_engine,hold_slack_ns,0.001603
+mrg_engine,max_delays_ns,11.111
+mrg_engine,period_ns,1.111
+mrg_engine,power_mw,286.766
+mrg_engine,setup_slack_ns,0.001155
+mrg_engine,synth_cells,37002
+mrg_engine,timed_endpoints,82887
+mrg_engine,wire_length_um,708409
 mrg_lane,bench_cycles,42664
 mrg_lane,bench_disjoint_records_per_cycle_per_lane,0.1426
 mrg_lane,bench_input_records_per_cycle,3.572

@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**: no clean-checkout `make signoff` has yet passed at every level. Both partitions give SIGNOFF PASS again (runs/signoff-04.rst, 28 checks each, locked limits compared). The top's whole sign-off run with `--record` on engine-34 had passed every check that had reported when this README was written, 25 of them, among them DRC, LVS, slack (+1.2 ps of setup at SS, +1.6 ps of hold at FF), clocks, electrical and the static drop on VDD (1.88% against 2%); its drop on VSS and the routing, levels, goals, faults and record checks were still running (runs/signoff-04.rst gives the state). The project's own checks pass on engine-34 except the far lanes' boundary skew (signoff/pending).
+Every level gives SIGNOFF PASS: `mrg_lane` and `mrg_split` (28 checks each) and `mrg_engine` (29 checks, on the partitions' frozen views), all with `--record` and the locked limits compared, in one checkout at commit 6095707 (runs/signoff-04.rst). The design is still **not signed off** as the statement of work defines it: that takes one clean-checkout `make signoff` with the project's own checks passing, which has not run on these layouts, and the own flat timing check fails on the far lanes' boundary skew (signoff/pending). The top's timing margins are thin (+1.2 ps of setup at SS, +1.6 ps of hold at FF).
 
 The layouts are lane-08 and split-07 (unchanged since commit 70e1a16) and engine-34, the top built at commit 96e4825 on the partitions' frozen views (runs/engine-34.rst). The sign-off runs of all three levels ran in one checkout at commit 6095707 with `--record` (runs/signoff-04.rst). The project's own checks ran on the same layouts at commit 939c01c. The RTL is frozen at commit f0b7255, and the testbench figures come from commit 125b8c1 on that RTL. A0 is not yet frozen: no clean-checkout `make signoff` has passed at every level. Each figure below names the run that made it, and runs/ holds the records.
 
@@ -32,18 +32,18 @@ The layouts are lane-08 and split-07 (unchanged since commit 70e1a16) and engine
 | Boundary skew at the far lanes | 20 ps, and 50 ps for pairs launched by the read ports' landing registers (the plan's budgets, review row DR-25) | landing pairs 45.9 ps (lane 0) and 55.1 ps (lane 3); other pairs -38.3 and -34.6 ps, lane credit registers to the port schedulers' credit registers; boundary hold passes (+1.5 and +2.9 ps) | `make checks` on engine-34 |
 | Max transition | 160 ps data, 80 ps clock | every level passes sign-off's electrical check; clock nets at most 77.2 ps at the top (slow corner) | signoff-04, `make checks` (clock_slew) |
 | Hold buffers | < 10% of cell area | lane 3.4%, split 6.1%, top 7.1% | `make checks` on engine-34 |
-| Static IR drop | 1% per partition and 2% at the top, of sign-off's 0.7 V; summed below 3% of 0.63 V (18.9 mV) | lane 0.29% (2.0 mV), split 0.57% (4.0 mV); top 1.88% on VDD (13.1 mV) in sign-off, summed with the split partition 17.1 mV against 18.9 mV; VSS still running in signoff-04; the flow's own check (OpenROAD, conservative partition powers) 1.84% VDD and 1.81% VSS | signoff-04, runs/engine-34.rst |
+| Static IR drop | 1% per partition and 2% at the top, of sign-off's 0.7 V; summed below 3% of 0.63 V (18.9 mV) | lane 0.29% (2.0 mV), split 0.57% (4.0 mV); top 1.64% on VDD (11.5 mV) and 1.61% on VSS (11.3 mV) in sign-off, 15.5 mV summed with the split partition's 4.0 mV against 18.9 mV; the flow's own check (OpenROAD, conservative partition powers) 1.84% VDD and 1.81% VSS | signoff-04, runs/engine-34.rst |
 | DRC, LVS | clean | every level clean in sign-off, the top with the partitions' GDS merged in | signoff-04 |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 (top); each partition passes in its own run | signoff-04 |
 | Coverage | 90% lines and branches | 97.6% lines, 98.3% branches | sign-off `--only coverage` at 125b8c1 |
 | Scan shift through every chain | every chain | lane 4, split 4, top 8 chains pass | `make scan-shift` on engine-34 |
 | Scan chains in the layout | 4 per partition, 7 balanced `clk` chains and one `reg_clk` chain at the top | traced on every routed level; the top's `clk` chains within 7.1% of each other | `make check` on engine-34 |
 | B0 forecast | at most 4% of instances changed | lane 0, split 0, top 318 to 346 of 2,360 allowed | runs/b0-forecast-01.rst (engine-33) |
-| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, split PASS, top 25 checks passed and 6 (ir, routing, levels, goals, faults, record) still running when written | runs/signoff-04.rst |
+| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, split PASS, top PASS (29 checks) | runs/signoff-04.rst |
 
 Closed: the specification, interface note and review table; the reference models; the RTL at FAN_IN = 8 and its freeze; the testbench with mutants and coverage in CI; constraints by mode; the flow to GDS at every level with scan stitching, clock trees, power grid and partition views, the top's wires extracted and its timing closed as sign-off reads them (runs/engine-28.rst); the top's static drop, found at the partitions' middles and mended there, with the flow's drop check in OpenROAD (runs/engine-34.rst); flat timing with the port reference as the plan defines it (runs/flat-01.rst); the flow's repeated blocks as procs, with byte-identical rebuilds (runs/engine-34.rst); both partitions signed off at the outline derived from their measured area; the B0 forecast (runs/b0-forecast-01.rst) and the B0 ECO stage with its constraints, sign-off configuration and frozen layout check, tried on the lane (runs/lane-b0-01.rst).
 
-Open, each listed in signoff/pending or the review table: the top's whole sign-off verdict (signoff-04, still running when this was written); a clean-checkout `make signoff` at every level, and with it A0's freeze; boundary skew at the far lanes (the channel registers that face lanes 0 and 3 take the branches of lanes 1 and 2); thin timing margins at the top (+1.2 ps setup, +1.6 ps hold in sign-off), of which the last clean-up routing took about 5 ps; the top's clock tree, about 267 ps deeper at the slow corner than the plan's latency budget (runs/engine-clock-01.rst); B0 of the split partition and the top, the hand-off views and release 1.0; the size over the statement of work; the outline at 5.6:1 (review row DR-21). The shared ECO procedures leave cells that were LOCKED as PLACED after an ECO placement (found on the lane's B0), which the top's A0 rounds share.
+Open, each listed in signoff/pending or the review table: a clean-checkout `make signoff` at every level, and with it A0's freeze; boundary skew at the far lanes (the channel registers that face lanes 0 and 3 take the branches of lanes 1 and 2); thin timing margins at the top (+1.2 ps setup, +1.6 ps hold in sign-off), of which the last clean-up routing took about 5 ps; the top's clock tree, about 267 ps deeper at the slow corner than the plan's latency budget (runs/engine-clock-01.rst); B0 of the split partition and the top, the hand-off views and release 1.0; the size over the statement of work; the outline at 5.6:1 (review row DR-21). The shared ECO procedures leave cells that were LOCKED as PLACED after an ECO placement (found on the lane's B0), which the top's A0 rounds share.
 
 ## RTL freeze and outline
 
