@@ -473,3 +473,96 @@ eco-check-bad-input:
 	grep -q "^FAIL pins: changed data_in\[0\]" build/checks/b0_faults.txt
 	grep -q "^FAIL supply_wires: VDD lost 1 and gained 1 pieces of wiring" build/checks/b0_faults.txt
 	grep -q "^frozen check of small: 4 failed" build/checks/b0_faults.txt
+
+# HAND-OFF
+# Every view of every level and revision is copied into build/handoff/REVISION/LEVEL/, A0's from build/LEVEL/
+# and B0's from build/LEVEL/b0/, through the same rules. The views that the flow does not write, the top's LEF
+# and Liberty and every B0 LEF and Liberty, are written from the level's routed database beside it.
+HANDOFF := build/handoff
+HANDOFF_LEVELS ?= $(LEVELS)
+HANDOFF_REVISIONS ?= a0 b0
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift capture
+
+# The memories have a typical view only, which the flow reads at every corner.
+HANDOFF_ESTIMATES := slow fast
+
+handoff_source = build/$(1)$(if $(filter b0,$(2)),/b0)
+handoff_sdc = $(if $(filter b0,$(2)),eco/constraints/$(1)_b0_$(3).sdc,constraints/$(1)_$(3).sdc)
+handoff_files = $(addprefix $(HANDOFF)/$(2)/$(1)/$(1),.gds .lef .v .spef $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc))
+
+# A0's top is timed on the frozen partition views that it was built on, B0's on the partitions' B0 views.
+handoff_partitions = $(if $(filter $(TOP),$(1)),$(PARTITIONS))
+handoff_partition_dir = $(if $(filter b0,$(2)),build/$(1)/b0,$(TOP_VIEWS)/$(1))
+
+# Level, then its folder, then the log name, then any further settings.
+define handoff_abstract
+	@mkdir -p $(2)/logs
+	$(4) LEVEL=$(1) VIEW_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) -log $(2)/logs/$(3).log flow/handoff_abstract.tcl > /dev/null 2>&1 \
+	  || (grep -E "ERROR|Error" $(2)/logs/$(3).log | tail -5; exit 1)
+endef
+
+# Level, then revision.
+define handoff_views
+$(call handoff_source,$(1),$(2))/$(1).lef: $(call handoff_source,$(1),$(2))/14_final.odb flow/handoff_abstract.tcl $(FLOW_SETUP)
+	$$(call handoff_abstract,$(1),$(call handoff_source,$(1),$(2)),abstract_lef)
+
+$(call handoff_source,$(1),$(2))/$(1)_%.lib: $(call handoff_source,$(1),$(2))/14_final.odb \
+  $(call handoff_source,$(1),$(2))/$(1).spef flow/handoff_abstract.tcl $(FLOW_SETUP) \
+  $(call handoff_sdc,$(1),$(2),func) $(wildcard constraints/$(1)_*.sdc) \
+  $(foreach partition,$(call handoff_partitions,$(1)),$(call handoff_partition_dir,$(partition),$(2))/$(partition)_%.lib)
+	$$(call handoff_abstract,$(1),$(call handoff_source,$(1),$(2)),abstract_$$*,CORNER=$$* \
+	  SDC=$(call handoff_sdc,$(1),$(2),func) \
+	  PARTITION_VIEW_DIRS="$(foreach partition,$(call handoff_partitions,$(1)),$(partition) $(call handoff_partition_dir,$(partition),$(2)))")
+endef
+$(eval $(call handoff_views,$(TOP),a0))
+$(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level),b0)))
+.NOTINTERMEDIATE: $(foreach revision,a0 b0,$(foreach level,$(LEVELS), \
+  $(addprefix $(call handoff_source,$(level),$(revision))/$(level),.lef $(HANDOFF_CORNERS:%=_%.lib)) \
+  $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(level),$(revision),$(mode)))))
+
+# The SDC files are copied with the files that they source written in, so that each reads on its own.
+define handoff_copies
+$(filter-out %.sdc,$(call handoff_files,$(1),$(2))): $(HANDOFF)/$(2)/$(1)/%: $(call handoff_source,$(1),$(2))/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(filter %.sdc,$(call handoff_files,$(1),$(2))): $(HANDOFF)/$(2)/$(1)/$(1)_%.sdc: $(call handoff_sdc,$(1),$(2),%) \
+  $(wildcard constraints/$(1)_*.sdc) flow/handoff_sdc.py
+	@mkdir -p $$(@D)
+	python3 flow/handoff_sdc.py $$< $$@
+endef
+$(foreach revision,a0 b0,$(foreach level,$(LEVELS),$(eval $(call handoff_copies,$(level),$(revision)))))
+
+.PHONY: handoff handoff-views handoff-bad-input
+
+handoff-views: $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level),$(revision))))
+
+# Every view that can be built is, and the manifest then fails on any that is missing.
+handoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -k handoff-views || status=1; \
+	python3 flow/handoff_manifest.py --handoff $(HANDOFF) --levels $(HANDOFF_LEVELS) --revisions $(HANDOFF_REVISIONS) \
+	  --estimate-corners $(HANDOFF_ESTIMATES) || status=1; \
+	exit $$status
+
+# The kept generator writes a small hand-off in two copies. The good copy must pass, with the top's slow Liberty
+# marked as an estimate, and the faulty copy, with one view left out and one left empty, must be refused for both.
+HANDOFF_BAD := build/checks/handoff
+handoff_bad_manifest = python3 flow/handoff_manifest.py --handoff $(HANDOFF_BAD)/$(1)/handoff --build $(HANDOFF_BAD)/$(1)/build \
+  --levels mrg_lane mrg_engine --revisions a0 b0 --estimate-corners $(HANDOFF_ESTIMATES) > $(HANDOFF_BAD)/$(1).txt 2>&1
+handoff-bad-input:
+	rm -rf $(HANDOFF_BAD)
+	python3 tests/cases/handoff_missing.py $(HANDOFF_BAD)
+	$(call handoff_bad_manifest,good)
+	grep -E "^hand-off" $(HANDOFF_BAD)/good.txt
+	grep -q "^b0/mrg_engine/mrg_engine_slow.lib .* estimate" $(HANDOFF_BAD)/good/handoff/MANIFEST.rst
+	! $(call handoff_bad_manifest,faulty)
+	grep -E "^(FAIL|hand-off)" $(HANDOFF_BAD)/faulty.txt
+	grep -q "^FAIL missing: b0/mrg_engine/mrg_engine_fast.lib$$" $(HANDOFF_BAD)/faulty.txt
+	grep -q "^FAIL missing: a0/mrg_lane/mrg_lane_shift.sdc$$" $(HANDOFF_BAD)/faulty.txt
+	grep -q "^hand-off of mrg_lane mrg_engine (a0 b0): 38 views, 2 missing" $(HANDOFF_BAD)/faulty.txt
+
+checks-bad-input: handoff-bad-input
+
