@@ -535,7 +535,7 @@ $(filter %.sdc,$(call handoff_files,$(1),$(2))): $(HANDOFF)/$(2)/$(1)/$(1)_%.sdc
 endef
 $(foreach revision,a0 b0,$(foreach level,$(LEVELS),$(eval $(call handoff_copies,$(level),$(revision)))))
 
-.PHONY: handoff handoff-views handoff-bad-input
+.PHONY: handoff handoff-views handoff-bad-input picture
 
 handoff-views: $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level),$(revision))))
 
@@ -566,3 +566,11 @@ handoff-bad-input:
 
 checks-bad-input: handoff-bad-input
 
+# PICTURE
+# The top with its partitions' layouts merged in, for the README.
+doc/images/$(TOP)_layout.png: build/$(TOP)/$(TOP).gds flow/layout_picture.py
+	$(KLAYOUT) -zz -r flow/layout_picture.py -rd gds_file=$< -rd image=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd partitions="$(PARTITIONS)" > build/$(TOP)/logs/layout_picture.log 2>&1 \
+	  || (tail -5 build/$(TOP)/logs/layout_picture.log; exit 1)
+
+picture: doc/images/$(TOP)_layout.png
