@@ -53,6 +53,42 @@ Power
 
 The block's power pins are VDD and VSS straps on M7, running north-south over the whole strip: a pair every 10.8 um and one more pair over the middle of each partition, 118 straps a rail. The chip's M8 straps must cross them with a via at every crossing, no more than 30 um apart along each M7 strap, which is how the block's IR drop was modelled (826 feed points a rail, listed in the top's sign-off configuration). Sign-off holds static drop to 2% at the top, from those crossings to the partitions' pins, and 1% inside each partition, both of the typical corner's 0.7 V at which it analyses power, and we also hold the sum below 3% of 0.63 V (18.9 mV). The chip's own drop above M8 comes on top of this. Each of the 48 SRAM macros is counted at the power its view gives plus 2 mW, about 4.5 mW, as sign-off counts it.
 
+Stepping B0
+-----------
+
+B0 is an ECO on each level's routed A0 database (plan, section Stepping B0). It tightens two limits and keeps every other constraint of A0, the setup uncertainty, derates and port budgets included:
+
+=================================  =======  =======
+Limit                              A0       B0
+=================================  =======  =======
+hold uncertainty, every clock      5 ps     10 ps
+max transition, data nets          160 ps   120 ps
+max transition, clock paths        80 ps    80 ps
+=================================  =======  =======
+
+The ECO adds, resizes and moves standard cells and routes only their nets, at most 4% of a level's placed cells. The pins, the outline, the clock tree, the power grid, the macros and the taps stay as A0 routed them, so a chip floorplan, pin assignment and M8 grid made for A0 need no change for B0. On the lane, B0 changed 7 of 36,235 placed cells and passed the frozen layout check of outline, fixed instances, pins and supply wiring (run record lane-b0-01). Its LEF abstract is byte-identical to A0's (``make handoff`` at commit 7d6e970). The number of changed cells at the split partition and the top is given in the README once their B0 is built.
+
+Each revision has its own views, and the top of each revision is timed on the partition views of the same revision:
+
+=========  ======================================  ==============================================
+View       A0                                      B0
+=========  ======================================  ==============================================
+LEF        abstract of the routed A0 layout        the same abstract, since pins and outline stay
+Liberty    timed with A0's constraints             timed with B0's constraints on the ECO's layout
+netlist    routed A0 netlist                       A0's netlist with the ECO's cells, proved
+                                                   equal to A0's by sign-off
+SPEF       extracted from A0's layout              extracted again after the ECO
+GDS        A0's layout                             the ECO's layout
+SDC        A0's constraints                        A0's constraints with B0's two limits
+=========  ======================================  ==============================================
+
+For B0 the chip must:
+
+- change the Liberty, netlists, SPEF, GDS and SDC of all three levels together, and keep the LEF
+- time the block's interfaces with 10 ps of hold uncertainty on `clk` and `reg_clk`. The minimum budgets stay at 0, and the block meets its own side in its B0 views, so the neighbours' registers that face the block must meet hold at 10 ps on theirs
+- hold the transition at every data input of the block to 120 ps at the slow corner, and keep each output's load within the B0 view's limits
+- hold the block's clock pins to 80 ps itself. The Liberty views give a clock pin about the data limit (117 ps in B0), not the clock path's 80 ps
+
 What the chip must provide
 --------------------------
 
@@ -63,24 +99,63 @@ What the chip must provide
 - Runs sorted by key ascending and sequence number descending. A job with unsorted runs or wrong fences still ends, but its output is not specified.
 - `rst_n` shared with the bridge's read port logic and the block builder's stream inputs.
 - The M8 straps and vias described under Power.
+- For B0, hold met at 10 ps of uncertainty on the neighbours' side of every interface, and 120 ps of transition at the block's data inputs (see `Stepping B0`_).
 
 Deliverables
 ------------
 
-Each level (`mrg_lane`, `mrg_split` and `mrg_engine`) is delivered for stepping A0 and for stepping B0. B0 is an ECO on the routed A0 database, and its hand-off gives the number of instances changed at each level.
+Each level (`mrg_lane`, `mrg_split` and `mrg_engine`) is delivered for stepping A0 and for stepping B0.
 
 =========================  ==============================================================
 View                       Contents
 =========================  ==============================================================
 RTL                        SystemVerilog of every level, the SRAM and clock gate
                            simulation models, and the top-level testbench
-SDC                        per level, for `func`, `shift` and `capture`
-netlists                   synthesized and routed, per level
+SDC                        per level and revision, for `func`, `shift` and `capture`
+netlists                   synthesized per level, and routed per level and revision
 LEF                        abstract of each partition and of the top
-Liberty                    timing view of each partition and of the top, per corner
-                           (SS 0.63 V 100 C, and the fast corner)
-SPEF                       extracted parasitics per level and corner
-GDS                        per level, and the top merged with its partitions
+Liberty                    timing view of each level and revision at the slow (SS 0.63 V
+                           100 C), typical (TT 0.7 V 25 C) and fast (FF 0.77 V 0 C)
+                           corners
+SPEF                       extracted parasitics per level and revision
+GDS                        per level and revision, the top merged with its partitions
 =========================  ==============================================================
 
 The Makefile builds every view from a clean checkout. Netlists, SPEF and GDS are built, not committed.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the routed views of every level and revision into ``build/handoff/``, one folder a revision and level (``a0/mrg_lane/`` to ``b0/mrg_engine/``). A0's views come from the level's build folder and B0's from its ``b0/`` folder, through the same rules.
+
+=========  ===========================  ===================================================
+Kind       File                         Source
+=========  ===========================  ===================================================
+GDS        ``LEVEL.gds``                the routed layout, the top's with its partitions'
+                                        layouts merged in
+LEF        ``LEVEL.lef``                the routed database
+Liberty    ``LEVEL_CORNER.lib``         the routed database and its SPEF, one corner a
+                                        session
+netlist    ``LEVEL.v``                  the routed database
+SPEF       ``LEVEL.spef``               OpenROAD's extraction of the routed DEF
+SDC        ``LEVEL_MODE.sdc``           the level's constraints of that revision
+=========  ===========================  ===================================================
+
+The manifest, ``build/handoff/MANIFEST.rst``, lists every file with its level, revision, kind, corner or mode and SHA-256, and the run that built it as the commit of the checkout and the SHA-256 of the routed database that the file comes from. The target fails, and names each gap, when any view of any level and revision is missing or empty, so a hand-off is complete only when ``make handoff`` passes. Note the following about the views:
+
+- The top's LEF abstract has one obstruction a layer over the whole outline on M1 to M7, with the pins inside it, so the chip routes over the block on M8 and above and reaches the M7 supply pins from M8. The partitions' abstracts close M1 to M6 in the same way.
+- Each Liberty view is timed with the level's functional constraints without their driving cell, because the chip's own cells drive the ports. The A0 top is timed on the partition views that it was built on.
+- The memories are characterised at the typical corner only, and the flow reads that model at every corner with the partitions' 10% derate, so the slow and fast Liberty of every level are estimates. The manifest marks them.
+- The top's Liberty is written without the exceptions that its constraints give with ``-to`` or ``-through``, so its arcs may be tighter than the constraints there.
+- The platform's extraction rules have one corner, so one SPEF per level and revision serves every corner.
+- Each SDC is the level's own with the files that it sources written in. The port budgets still read the sign-off command's SDC helper, which finds the reference register of `Port budgets`_.
+- The kit draws no memory, so every memory in the GDS is an empty cell under the memory's name.
+
+What was not checked
+--------------------
+
+- B0 of the split partition and of the top is not yet built, so their views are missing and ``make handoff`` fails on them.
+- The lane's B0 has no whole sign-off run, and its gate simulation, mutants and DRC had not reported (run record lane-b0-01).
+- The top's LEF and Liberty and the lane's B0 LEF and Liberty were read back into OpenROAD without error at commit 7d6e970, and were not compared with the timing of the routed netlists behind them.
+- No memory's own layout, and no timing model of a memory at the slow or fast corner, was available.
+- No chip has read the views: the LEF abstract in a floorplan, the GDS merged with the memories' layouts, or the SDC in the chip's timing.
