@@ -119,8 +119,9 @@ def table_line(cells):
 title = "Devizes-MRG hand-off views"
 text = [title, "=" * len(title), ""]
 text.append(f"Written by flow/handoff_manifest.py on {datetime.date.today().isoformat()} in a checkout at commit "
-            f"{commit}. Each view was copied from its level's build folder for A0 and from its b0/ folder for B0. "
-            "The database column gives the SHA-256 of the routed database that the views of a level and revision "
+            f"{commit}. Each view comes from its level's build folder for A0 and from its b0/ folder for B0, and each "
+            "SDC from the level's constraints of that revision with the files that they source written in. The "
+            "database column gives the SHA-256 of the routed database that the views of a level and revision "
             "come from.")
 text.append("")
 text.append("One extraction serves every corner, because the platform gives one set of extraction rules. "
