@@ -537,7 +537,9 @@ $(foreach revision,a0 b0,$(foreach level,$(LEVELS),$(eval $(call handoff_copies,
 
 .PHONY: handoff handoff-views handoff-bad-input picture
 
-handoff-views: $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level),$(revision))))
+# A0's top must still stand on the partitions' current views, or its views and theirs would not match.
+handoff-views: $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level),$(revision)))) \
+  $(if $(filter a0,$(HANDOFF_REVISIONS)),views-current)
 
 # Every view that can be built is, and the manifest then fails on any that is missing.
 handoff:
