@@ -148,7 +148,7 @@ The manifest, ``build/handoff/MANIFEST.rst``, lists every file with its level, r
 - The memories are characterised at the typical corner only, and the flow reads that model at every corner with the partitions' 10% derate, so the slow and fast Liberty of every level are estimates. The manifest marks them.
 - The top's Liberty is written without the exceptions that its constraints give with ``-to`` or ``-through``, so its arcs may be tighter than the constraints there.
 - The platform's extraction rules have one corner, so one SPEF per level and revision serves every corner.
-- Each SDC is the level's own with the files that it sources written in. The port budgets still read the sign-off command's SDC helper, which finds the reference register of `Port budgets`_.
+- Each SDC is the level's own with the files that it sources written in. The port budgets still source the sign-off command's SDC procedures, which find the reference register of `Port budgets`_, so a timer that reads them needs that file too.
 - The kit draws no memory, so every memory in the GDS is an empty cell under the memory's name.
 
 What was not checked
