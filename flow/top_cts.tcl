@@ -55,113 +55,6 @@ proc facing {x} {
   }
 }
 
-# CONNECTED GROUPS
-# A register whose data meets a partition's pins, through at most a few levels of top logic, faces that
-# partition wherever it stands. A channel between two lanes holds registers of both, and placing them by
-# x alone had put registers that trade data with lane 0 on lane 1's branch. Scan and test pins are left
-# out, since every chain passes through them.
-proc is_register {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* $master]}]
-}
-
-proc is_partition {inst} {
-  return [expr {[lsearch -exact $::partition_names [$inst getName]] >= 0}]
-}
-
-proc cone_registers {net direction depth} {
-  set found {}
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-    return $found
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[is_partition $inst] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    if {$direction eq "forward" && [$iterm isInputSignal]} {
-      if {[is_register $inst]} {
-        if {[[$iterm getMTerm] getName] ne "SI"} {
-          lappend found $inst
-        }
-      } elseif {$depth > 0 && ![string match ICG* [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            lappend found {*}[cone_registers [$output getNet] forward [expr {$depth - 1}]]
-          }
-        }
-      }
-    } elseif {$direction eq "backward" && [$iterm isOutputSignal]} {
-      if {[is_register $inst]} {
-        lappend found $inst
-      } elseif {$depth > 0} {
-        foreach input [$inst getITerms] {
-          if {[$input isInputSignal]} {
-            lappend found {*}[cone_registers [$input getNet] backward [expr {$depth - 1}]]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-
-set facing_depth 3
-set partition_names [lmap item $partition_insts {[lindex $item 1] getName}]
-set connected [dict create]
-foreach item $partition_insts {
-  set inst [lindex $item 1]
-  set name [$inst getName]
-  foreach iterm [$inst getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {[string match clk* $pin] || [string match scan* $pin] || [string match test* $pin]} {
-      continue
-    }
-    set direction [expr {[$iterm isOutputSignal] ? "forward" : "backward"}]
-    foreach register [cone_registers [$iterm getNet] $direction $facing_depth] {
-      dict set connected [$register getName] $name 1
-    }
-  }
-}
-
-# A clock gate faces the partition that most of its registers face.
-set gate_votes [dict create]
-dict for {register partitions} $connected {
-  set driver [driver_of [[[$block findInst $register] findITerm CLK] getNet]]
-  if {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]} {
-    foreach partition [dict keys $partitions] {
-      dict update gate_votes [$driver getName] votes {
-        dict incr votes $partition
-      }
-    }
-  }
-}
-dict for {gate votes} $gate_votes {
-  set ranked [lsort -integer -decreasing -stride 2 -index 1 $votes]
-  dict set connected $gate [lindex $ranked 0] 1
-}
-puts "Registers and gates facing a partition by their data: [dict size $connected]"
-
-# Of several partitions, the nearest in x.
-proc facing_inst {inst x} {
-  if {![dict exists $::connected [$inst getName]]} {
-    return [facing $x]
-  }
-  set best ""
-  foreach name [dict keys [dict get $::connected [$inst getName]]] {
-    foreach bound $::bounds {
-      lassign $bound bound_name west east
-      if {$bound_name eq $name} {
-        set distance [expr {$x < $west ? $west - $x : ($x > $east ? $x - $east : 0.0)}]
-        if {$best eq "" || $distance < [lindex $best 1]} {
-          set best [list $name $distance]
-        }
-      }
-    }
-  }
-  return [lindex $best 0]
-}
-
 # LANDING REGISTERS
 # The registers that take the read data straight from the ports are clocked ahead of the rest. The
 # ports' minimum delay of 0 counts from a register at the mean arrival, whose clock path shares nothing
@@ -210,7 +103,7 @@ foreach iterm [$clock_net getITerms] {
   } else {
     set kind [expr {$y < $partition_middle ? "south" : "north"}]
   }
-  dict lappend groups "[facing_inst $inst $x] $kind" $iterm
+  dict lappend groups "[facing $x] $kind" $iterm
 }
 
 # TRUNK
