@@ -116,4 +116,7 @@ engine-34  14_final       +9.1/+10.0    -79.4/-1.0    not counted  8,290        
                                                                                  after the clean
                                                                                  stage; middle
                                                                                  M7 pairs
+engine-35  14_final       -0.1/+10.0    -76.7/+1.0    not counted  9,159         +1.5/+0.8 ps;     engine-35.rst
+                                                                                 facing by data,
+                                                                                 not adopted
 =========  =============  ============  ============  ===========  ============  ================  ===============
