@@ -1296,15 +1296,18 @@ module mrg_engine_tb;
   task automatic test_ranges();
     configure(40, 0, 1'b0, 100, 0, 100, 1'b0);
     run_job(0, "range ends and one-beat ranges");
+    run_filled_job(1, "every run buffer filled");
+  endtask
 
-    stage_job(1);
+  // Every stream is held until it waits with a record, and for 1,000 cycles more while the ports fill every run
+  // buffer to its credits.
+  task automatic run_filled_job(input int job_index, input string name);
+    stage_job(job_index);
     write_job_registers();
     for (int lane = 0; lane < LANES; lane++) begin
       held[lane] = 1'b1;
     end
     start_job();
-
-    // held until every stream waits with a record, then while the ports fill the buffers
     begin
       logic [63:0] limit;
       limit = cycle + 64'd30000;
@@ -1315,13 +1318,13 @@ module mrg_engine_tb;
     repeat (1000) @(posedge clk);
     for (int lane = 0; lane < LANES; lane++) begin
       if (!rec_valid[lane]) begin
-        report_error($sformatf("stream %0d has no record waiting while held", lane));
+        report_error($sformatf("%s: stream %0d has no record waiting while held", name, lane));
       end
       held[lane] = 1'b0;
     end
-    wait_job_end("every run buffer filled");
-    check_errors("every run buffer filled", 0, 0);
-    check_quiet("every run buffer filled", 100);
+    wait_job_end(name);
+    check_errors(name, 0, 0);
+    check_quiet(name, 100);
   endtask
 
   task automatic test_resets();
@@ -1419,6 +1422,32 @@ module mrg_engine_tb;
     check_errors("job started during a core reset", 0, 0);
     check_quiet("job started during a core reset", 100);
 
+    // START raised just before rst_n falls
+    // The register port sees the request in the reg_clk cycle in which the core reset is asserted. Its acknowledge
+    // must wait until the core has left reset, and the job must then run.
+    stage_job(3);
+    write_job_registers();
+    fork
+      start_job();
+      begin
+        wait (csr_req);
+        @(posedge reg_clk);
+        #1.9;
+        rst_n = 1'b0;
+        repeat (12) begin
+          @(posedge reg_clk);
+          if (csr_ack) begin
+            report_error("START acknowledged while rst_n is low");
+          end
+        end
+        #0.2;
+        rst_n = 1'b1;
+      end
+    join
+    wait_job_end("job started as the core reset begins");
+    check_errors("job started as the core reset begins", 0, 0);
+    check_quiet("job started as the core reset begins", 100);
+
     // In test mode the raw resets reach the logic without the synchronisers, so both are changed between edges.
     test_mode = 1'b1;
     @(negedge clk);
@@ -1476,6 +1505,37 @@ module mrg_engine_tb;
       report_error($sformatf("STATUS %08h after a one-edge core reset in test mode, expected BUSY and DONE low", status));
     end
     run_job(3, "job after a one-edge core reset in test mode");
+
+    // One-edge core reset in test mode while each stream in turn carries records
+    // Every partition must take the reset at that edge. A lane that missed it would return a credit of the abandoned
+    // job to the top, so the job after each reset fills every run buffer to its credits.
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [63:0] limit;
+      stage_job(2);
+      write_job_registers();
+      start_job();
+      limit = cycle + 64'd20000;
+      while (records_seen[lane] < 300 && cycle < limit) begin
+        @(posedge clk);
+      end
+      if (records_seen[lane] < 300) begin
+        report_error($sformatf("stream %0d carried only %0d records before the one-edge core reset", lane,
+                               records_seen[lane]));
+      end
+      @(negedge clk);
+      rst_n = 1'b0;
+      abandon_job();
+      @(negedge clk);
+      rst_n = 1'b1;
+      requests_at_end = requests_taken;
+      transfers_at_end = transfers_total;
+      repeat (300) @(posedge clk);
+      if (requests_taken != requests_at_end || transfers_total != transfers_at_end) begin
+        report_error($sformatf("stream %0d flowing at a one-edge core reset: %0d reads and %0d transfers of the abandoned job",
+                               lane, requests_taken - requests_at_end, transfers_total - transfers_at_end));
+      end
+      run_filled_job(2, $sformatf("every run buffer filled after a one-edge core reset with stream %0d flowing", lane));
+    end
     test_mode = 1'b0;
   endtask
 
