@@ -33,7 +33,7 @@ Testbench runs are named by their plusarg. Rows whose check comes from a later s
      - About 400 reads are in flight per port when `rst_n` pulses alone. A job started in the first cycle after release reuses the buffer IDs, and beats of the old job land as its records.
      - high
      - `rst_n` is also the interface reset of both read ports and the record streams, and the NoC bridge and block builder are reset with it. Each region has its own synchroniser, so assertion is simultaneous.
-     - `+test=resets`: core reset alone in mid-traffic with slave and sink reset with it and a START in the first cycle after release, register port reset alone in mid-job, an access in the first cycle after each reset
+     - `+test=resets`: core reset alone in mid-traffic with slave and sink reset with it and a START in the first cycle after release, a START raised as `rst_n` falls, one-edge core resets in test mode with each stream carrying records, register port reset alone in mid-job, an access in the first cycle after each reset
    * - DR-5
      - `rresp` = SLVERR on one beat had no defined outcome, so the credits or the job could hang.
      - medium
