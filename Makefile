@@ -499,17 +499,17 @@ handoff_partition_dir = $(if $(filter b0,$(2)),build/$(1)/b0,$(TOP_VIEWS)/$(1))
 define handoff_abstract
 	@mkdir -p $(2)/logs
 	$(4) LEVEL=$(1) VIEW_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PNR_RUN) -log $(2)/logs/$(3).log flow/handoff_abstract.tcl > /dev/null 2>&1 \
+	  $(PNR_RUN) -log $(2)/logs/$(3).log flow/abstract.tcl > /dev/null 2>&1 \
 	  || (grep -E "ERROR|Error" $(2)/logs/$(3).log | tail -5; exit 1)
 endef
 
 # Level, then revision.
 define handoff_views
-$(call handoff_source,$(1),$(2))/$(1).lef: $(call handoff_source,$(1),$(2))/14_final.odb flow/handoff_abstract.tcl $(FLOW_SETUP)
+$(call handoff_source,$(1),$(2))/$(1).lef: $(call handoff_source,$(1),$(2))/14_final.odb flow/abstract.tcl $(FLOW_SETUP)
 	$$(call handoff_abstract,$(1),$(call handoff_source,$(1),$(2)),abstract_lef)
 
 $(call handoff_source,$(1),$(2))/$(1)_%.lib: $(call handoff_source,$(1),$(2))/14_final.odb \
-  $(call handoff_source,$(1),$(2))/$(1).spef flow/handoff_abstract.tcl $(FLOW_SETUP) \
+  $(call handoff_source,$(1),$(2))/$(1).spef flow/abstract.tcl $(FLOW_SETUP) \
   $(call handoff_sdc,$(1),$(2),func) $(wildcard constraints/$(1)_*.sdc) \
   $(foreach partition,$(call handoff_partitions,$(1)),$(call handoff_partition_dir,$(partition),$(2))/$(partition)_%.lib)
 	$$(call handoff_abstract,$(1),$(call handoff_source,$(1),$(2)),abstract_$$*,CORNER=$$* \

@@ -437,27 +437,78 @@ proc band_order {members direction} {
 }
 
 # Static drop on VDD from the feed points in the sources file, judged against the budget in percent.
-proc check_drop {sources supply_voltage budget} {
-  global report_dir
-  file mkdir $report_dir
-  set_pdnsim_net_voltage -net VDD -voltage $supply_voltage
-  tee -file $report_dir/ir.rpt {report_power -scene typical}
-  tee -file $report_dir/ir.rpt -append [list analyze_power_grid -net VDD -corner typical -vsrc $sources \
-    -voltage_file $report_dir/ir_VDD.csv -error_file $report_dir/ir_VDD_errors.rpt]
-
-  set worst $supply_voltage
-  set reader [open $report_dir/ir_VDD.csv]
-  gets $reader
-  while {[gets $reader line] >= 0} {
-    set fields [split $line ,]
-    set worst [expr {min($worst, [lindex $fields end])}]
+# FEED AND DROP
+# A source every pitch along each of a supply's pin stripes on the layer, at the stripe's middle.
+proc write_feed_points {net_name layer pitch width voltage file_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set points {}
+  set file [open $file_name w]
+  foreach bpin [[$block findBTerm $net_name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne $layer} {
+        continue
+      }
+      set x0 [expr {double([$box xMin]) / $dbu}]
+      set x1 [expr {double([$box xMax]) / $dbu}]
+      set y0 [expr {double([$box yMin]) / $dbu}]
+      set y1 [expr {double([$box yMax]) / $dbu}]
+      if {$x1 - $x0 > $y1 - $y0} {
+        set y [expr {($y0 + $y1) / 2.0}]
+        for {set x [expr {$x0 + $pitch / 2.0}]} {$x < $x1} {set x [expr {$x + $pitch}]} {
+          lappend points [list $x $y]
+        }
+      } else {
+        set x [expr {($x0 + $x1) / 2.0}]
+        for {set y [expr {$y0 + $pitch / 2.0}]} {$y < $y1} {set y [expr {$y + $pitch}]} {
+          lappend points [list $x $y]
+        }
+      }
+    }
   }
-  close $reader
-  set drop_percent [expr {100.0 * ($supply_voltage - $worst) / $supply_voltage}]
-  set verdict [expr {$drop_percent <= $budget ? "PASS" : "FAIL"}]
-  tee -file $report_dir/ir.rpt -append [list puts [format "%s ir_drop: %.2f%% (%.2f mV) against %.1f%%" $verdict \
-    $drop_percent [expr {1000.0 * ($supply_voltage - $worst)}] $budget]]
-  if {$verdict eq "FAIL"} {
+  foreach point $points {
+    puts $file [format "%.3f, %.3f, %s, %.3f" {*}$point $width $voltage]
+  }
+  close $file
+  puts "Feed points on $net_name: [llength $points]"
+  return $points
+}
+
+# Both rails, each from its feed file, against the level's share of the limit. The worst drop and its
+# place come from the analysis's own voltage file.
+proc check_drop {supply_voltage budget} {
+  global report_dir build_dir
+  file mkdir $report_dir
+  tee -file $report_dir/ir.rpt {report_power -scene typical}
+  set_pdnsim_net_voltage -net VDD -voltage $supply_voltage
+  set_pdnsim_net_voltage -net VSS -voltage 0.0
+  set failed 0
+  foreach net_name {VDD VSS} {
+    set voltages $report_dir/ir_$net_name.csv
+    tee -file $report_dir/ir.rpt -append [list analyze_power_grid -net $net_name -corner typical \
+      -vsrc $build_dir/ir_sources_$net_name.csv -voltage_file $voltages -error_file $report_dir/ir_${net_name}_errors.rpt]
+    set worst 0.0
+    set place ""
+    set reader [open $voltages]
+    gets $reader
+    while {[gets $reader line] >= 0} {
+      set fields [split $line ,]
+      set drop [expr {$net_name eq "VDD" ? $supply_voltage - [lindex $fields end] : [lindex $fields end]}]
+      if {$drop > $worst} {
+        set worst $drop
+        set place "[lindex $fields 0] ([lindex $fields 3], [lindex $fields 4])"
+      }
+    }
+    close $reader
+    set drop_percent [expr {100.0 * $worst / $supply_voltage}]
+    set verdict [expr {$drop_percent <= $budget ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+      set failed 1
+    }
+    tee -file $report_dir/ir.rpt -append [list puts [format "%s ir_drop: %s %.2f%% (%.2f mV) at %s against %.1f%%" \
+      $verdict $net_name $drop_percent [expr {1000.0 * $worst}] $place $budget]]
+  }
+  if {$failed} {
     exit 1
   }
 }

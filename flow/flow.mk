@@ -19,6 +19,9 @@ flow_sdc = constraints/$(1)_func.sdc $(wildcard constraints/$(1)_ports.sdc)
 flow_netlist = $(or $(NETLIST_$(1)),build/$(1)/1_synth.v)
 
 # Stage script, then log name, then any further settings of the stage, then another runner.
+# The drop checks run in OpenROAD, whose grid analysis sign-off uses.
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+
 define run_stage
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	$(4) LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/$(1)_func.sdc NETLIST=$(call flow_netlist,$(1)) \
@@ -93,7 +96,7 @@ build/$(1)/$(1).gds: build/$(1)/14_final.odb flow/stream_out.py
 	  -rd platform=$(PLATFORM_DIR) > build/$(1)/logs/gds.log 2>&1 || (tail -5 build/$(1)/logs/gds.log; exit 1)
 
 build/$(1)/reports/ir.rpt: build/$(1)/14_final.odb flow/power.tcl $(FLOW_SETUP)
-	$$(call run_stage,$(1),power,ir)
+	$$(call run_stage,$(1),power,ir,,$$(OPENROAD_RUN))
 	@grep -E "^(PASS|FAIL) ir_drop" $$@
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_layout,$(partition))))
@@ -139,9 +142,6 @@ build/$(TOP)/$(TOP).gds: build/$(TOP)/14_final.odb flow/stream_out.py $(foreach 
 	$(KLAYOUT) -zz -r flow/stream_out.py -rd def_file=build/$(TOP)/14_final.def -rd gds_file=$@ -rd top=$(TOP) \
 	  -rd platform=$(PLATFORM_DIR) -rd blocks="$(PARTITIONS)" > build/$(TOP)/logs/gds.log 2>&1 \
 	  || (tail -5 build/$(TOP)/logs/gds.log; exit 1)
-
-# The top's drop check runs in OpenROAD, whose grid analysis sign-off uses.
-OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
 build/$(TOP)/reports/ir.rpt: build/$(TOP)/14_final.odb flow/top_power.tcl $(FLOW_SETUP)
 	$(call run_stage,$(TOP),top_power,ir,,$(OPENROAD_RUN))

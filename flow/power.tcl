@@ -1,7 +1,10 @@
 set clock_tree_built 1
 source flow/common.tcl
+
+# The drop check runs in OpenROAD, whose grid analysis sign-off uses, so it reads the final DEF.
 read_libraries {typical}
-read_db $build_dir/14_final.odb
+read_lefs
+read_def $build_dir/14_final.def
 read_spef $build_dir/$level.spef
 read_constraints
 
@@ -24,27 +27,10 @@ foreach inst [$block getInsts] {
 # FEED
 # The budget counts from the partition's M6 supply pins, so sources stand close together along every
 # M6 pin, standing in for the whole pin.
-set feed_pitch 1.08
 set supply_voltage 0.7
-set sources $build_dir/ir_sources.csv
-set file [open $sources w]
-set count 0
-foreach bpin [[$block findBTerm VDD] getBPins] {
-  foreach box [$bpin getBoxes] {
-    if {[[$box getTechLayer] getName] ne "M6"} {
-      continue
-    }
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set x0 [expr {double([$box xMin]) / $dbu}]
-    set x1 [expr {double([$box xMax]) / $dbu}]
-    for {set x [expr {$x0 + $feed_pitch / 2.0}]} {$x < $x1} {set x [expr {$x + $feed_pitch}]} {
-      puts $file [format "%.3f, %.3f, 0.288, %.3f" $x $y $supply_voltage]
-      incr count
-    }
-  }
+foreach net_name {VDD VSS} voltage [list $supply_voltage 0.0] {
+  write_feed_points $net_name M6 1.08 0.288 $voltage $build_dir/ir_sources_$net_name.csv
 }
-close $file
-puts "Feed points on M6: $count"
 
 # STATIC DROP
-check_drop $sources $supply_voltage $ir_drop_budget
+check_drop $supply_voltage $ir_drop_budget
