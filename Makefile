@@ -473,6 +473,11 @@ eco-check-bad-input:
 	grep -q "^FAIL pins: changed data_in\[0\]" build/checks/b0_faults.txt
 	grep -q "^FAIL supply_wires: VDD lost 1 and gained 1 pieces of wiring" build/checks/b0_faults.txt
 	grep -q "^frozen check of small: 4 failed" build/checks/b0_faults.txt
+	! python3 eco/check_frozen.py --level small $(ECO_BAD)/a0_placed_taps.def $(ECO_BAD)/b0_tap_moved.def \
+	  > build/checks/b0_tap_moved.txt 2>&1
+	grep -E "^(FAIL|frozen)" build/checks/b0_tap_moved.txt
+	grep -q "^FAIL taps: moved or changed TAP_TAPCELL_ROW_0_1$$" build/checks/b0_tap_moved.txt
+	grep -q "^frozen check of small: 1 failed" build/checks/b0_tap_moved.txt
 
 # HAND-OFF
 # Every view of every level and revision is copied into build/handoff/REVISION/LEVEL/, A0's from build/LEVEL/

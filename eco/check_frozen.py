@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 import time
@@ -80,6 +81,7 @@ def main():
     started = time.time()
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
+    parser.add_argument("--tap-master", default="TAPCELL_*", help="pattern of the tap and edge cells' masters")
     parser.add_argument("start", help="the routed DEF that the ECO starts from")
     parser.add_argument("final", help="the DEF that the ECO leaves")
     args = parser.parse_args()
@@ -110,6 +112,17 @@ def main():
         result("fixed_instances", "; ".join(faults), False)
     else:
         result("fixed_instances", f"{len(start['fixed'])} unchanged ({kinds})", True)
+
+    # TAPS
+    # Taps and edge cells keep their places whatever their status, since the top's A0 holds them placed.
+    start_taps, final_taps = ({name: place for name, place in layout["places"].items()
+                               if fnmatch.fnmatchcase(place[0], args.tap_master)} for layout in (start, final))
+    missing, added, changed = differences(start_taps, final_taps)
+    faults = [f"{label} {listing(names)}" for label, names in
+              (("missing", missing), ("new", added), ("moved or changed", changed)) if names]
+    if not start_taps:
+        faults.append(f"{args.start} has no instance of {args.tap_master}")
+    result("taps", "; ".join(faults) if faults else f"{len(start_taps)} unchanged", not faults)
 
     # PINS
     missing, added, changed = differences(start["pins"], final["pins"])
