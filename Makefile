@@ -420,14 +420,14 @@ b0_dir = build/$(1)/b0
 define run_b0
 	@mkdir -p $(call b0_dir,$(1))/logs
 	$(4) LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=eco/constraints/$(1)_b0_func.sdc ECO_DIR=$(call b0_dir,$(1)) \
-	  OPENROAD=$(OPENROAD) THREADS=$(THREADS) \
+	  OPENROAD=$(OPENROAD) THREADS=$(THREADS) HOLD_REPAIR=$(PNR_HOLD_REPAIR) \
 	  $(PNR_RUN) -log $(call b0_dir,$(1))/logs/$(3).log eco/$(2).tcl > /dev/null 2>&1 \
 	  || (grep -E "ERROR|Error|^FAIL" $(call b0_dir,$(1))/logs/$(3).log | tail -5; exit 1)
-	@grep -E "^(setup|hold) |^(PASS|FAIL) changed" $(call b0_dir,$(1))/logs/$(3).log || true
+	@grep -E "^(setup|hold) |^(PASS|FAIL) (changed|router)" $(call b0_dir,$(1))/logs/$(3).log || true
 endef
 
-build/%/b0/14_final.odb: build/%/14_final.odb eco/b0.tcl eco/b0_final.tcl eco/constraints/%_b0_func.sdc \
-  $$(call flow_sdc,$$*) $(FLOW_SETUP)
+build/%/b0/14_final.odb: build/%/14_final.odb eco/b0.tcl eco/b0_final.tcl eco/b0_common.tcl eco/constraints/%_b0_func.sdc \
+  $$(call flow_sdc,$$*) $(FLOW_SETUP) $(PNR_HOLD_REPAIR)
 	$(call run_b0,$*,b0,slew,CORNER=slow ROUND=slew START=build/$*/14_final)
 	$(call run_b0,$*,b0,hold,CORNER=fast ROUND=hold START=$(call b0_dir,$*)/eco)
 	$(call run_b0,$*,b0,setup,CORNER=slow ROUND=setup START=$(call b0_dir,$*)/eco)
@@ -440,23 +440,72 @@ $(call b0_dir,$(1))/$(1).def: $(call b0_dir,$(1))/14_final.odb
 
 $(call b0_dir,$(1))/14_final.def $(call b0_dir,$(1))/$(1).v $(call b0_dir,$(1))/$(1).spef: $(call b0_dir,$(1))/14_final.odb ;
 
+# The top's GDS merge runs in its B0 folder, so that it takes the partitions' copies there.
 $(call b0_dir,$(1))/$(1).gds: $(call b0_dir,$(1))/14_final.odb flow/stream_out.py
-	$(KLAYOUT) -zz -r flow/stream_out.py -rd def_file=$(call b0_dir,$(1))/14_final.def -rd gds_file=$$@ -rd top=$(1) \
-	  -rd platform=$(PLATFORM_DIR) > $(call b0_dir,$(1))/logs/gds.log 2>&1 || (tail -5 $(call b0_dir,$(1))/logs/gds.log; exit 1)
+	cd $(call b0_dir,$(1)) && $(KLAYOUT) -zz -r $(CURDIR)/flow/stream_out.py -rd def_file=14_final.def -rd gds_file=$(1).gds \
+	  -rd top=$(1) -rd platform=$(abspath $(PLATFORM_DIR)) $(if $(filter $(TOP),$(1)),-rd blocks="$(PARTITIONS)") \
+	  > logs/gds.log 2>&1 || (tail -5 logs/gds.log; exit 1)
 
 # Macros, taps, pins, the outline and the supply wires, which the sign-off's frozen check does not name.
 $(call b0_dir,$(1))/reports/frozen.txt: build/$(1)/14_final.def $(call b0_dir,$(1))/$(1).def eco/check_frozen.py
 	python3 eco/check_frozen.py --level $(1) build/$(1)/14_final.def $(call b0_dir,$(1))/$(1).def > $$@.new 2>&1; \
 	  status=$$$$?; cat $$@.new; [ $$$$status = 0 ] && mv $$@.new $$@
 endef
-$(foreach partition,$(PARTITIONS),$(eval $(call b0_layout,$(partition))))
+$(foreach level,$(PARTITIONS) $(TOP),$(eval $(call b0_layout,$(level))))
 
-.PHONY: $(addprefix eco-,$(PARTITIONS)) $(addprefix signoff-b0-,$(PARTITIONS)) eco-check-bad-input
+# PARTITION VIEWS OF B0
+# Made as A0's are, from the B0 database and constraints, one corner to a session.
+define b0_views
+$(call b0_dir,$(1))/$(1).lef: $(call b0_dir,$(1))/14_final.odb eco/b0_views.tcl eco/b0_common.tcl $(FLOW_SETUP)
+	$$(call run_b0,$(1),b0_views,abstract_lef)
 
-$(addprefix eco-,$(PARTITIONS)): eco-%: $$(addprefix build/$$*/b0/$$*,.def .gds .v .spef) build/$$*/b0/reports/frozen.txt ;
+$(call b0_dir,$(1))/$(1)_%.lib: $(call b0_dir,$(1))/14_final.odb eco/b0_views.tcl eco/b0_common.tcl $(FLOW_SETUP) \
+  eco/constraints/$(1)_b0_func.sdc
+	$$(call run_b0,$(1),b0_views,abstract_$$*,CORNER=$$*)
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call b0_views,$(partition))))
+
+# The top's B0 is built on copies of the partitions' views, taken in one step, as A0's top is. The split
+# partition needs no change at B0's limits (run record b0-forecast-01), and its A0 views stand in until
+# B0_VIEWS_mrg_split names its B0 folder. The copies stand as build/NAME/ in the top's B0 folder, where
+# its GDS merge finds them.
+B0_VIEWS_mrg_lane ?= $(call b0_dir,mrg_lane)
+B0_VIEWS_mrg_split ?= build/mrg_split
+B0_TOP_VIEWS := $(call b0_dir,$(TOP))/build
+b0_view_files = $(addprefix $(B0_VIEWS_$(1))/,$(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1).gds)
+
+$(B0_TOP_VIEWS)/views.sha256: $(foreach partition,$(PARTITIONS),$(call b0_view_files,$(partition)))
+	rm -rf $(B0_TOP_VIEWS)
+	$(foreach partition,$(PARTITIONS),mkdir -p $(B0_TOP_VIEWS)/$(partition) && \
+	  cp $(call b0_view_files,$(partition)) $(B0_TOP_VIEWS)/$(partition)/ &&) true
+	cd $(B0_TOP_VIEWS) && sha256sum */* > views.sha256.new && mv views.sha256.new views.sha256
+
+build/$(TOP)/b0/14_final.odb: $(B0_TOP_VIEWS)/views.sha256
+
+.PHONY: $(addprefix eco-,$(PARTITIONS) $(TOP)) $(addprefix signoff-b0-,$(PARTITIONS) $(TOP)) eco-check-bad-input
+
+$(addprefix eco-,$(PARTITIONS) $(TOP)): eco-%: $$(addprefix build/$$*/b0/$$*,.def .gds .v .spef) build/$$*/b0/reports/frozen.txt ;
+
+# B0's limits on A0's routed database and on B0's, in every mode at both corners, one to a session.
+.PHONY: $(addprefix b0-timing-,$(PARTITIONS) $(TOP))
+$(addprefix b0-timing-,$(PARTITIONS) $(TOP)): b0-timing-%: build/%/b0/14_final.odb
+	@status=0; \
+	for label in a0 b0; do \
+	  database=$$([ $$label = a0 ] && echo build/$* || echo $(call b0_dir,$*)); \
+	  for mode in func shift capture; do \
+	    for corner in slow fast; do \
+	      log=$(call b0_dir,$*)/logs/timing_$${label}_$${mode}_$$corner.log; \
+	      env LABEL=$$label MODE=$$mode CORNER=$$corner DATABASE=$$database/14_final.odb SPEF=$$database/$*.spef \
+	        LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) ECO_DIR=$(call b0_dir,$*) $(PNR_RUN) -log $$log eco/b0_timing.tcl \
+	        > /dev/null 2>&1 && grep -q "^clock transition" $$log || { echo "FAIL $$log"; status=1; }; \
+	      grep -E "^(setup|hold|worst|data transition|clock transition) " $$log; \
+	    done; \
+	  done; \
+	done; \
+	exit $$status
 
 # B0 is proved equal to A0's routed netlist.
-$(addprefix signoff-b0-,$(PARTITIONS)): signoff-b0-%: eco-% build/%/$$*.v
+$(addprefix signoff-b0-,$(PARTITIONS) $(TOP)): signoff-b0-%: eco-% build/%/$$*.v
 	@$(call signoff_verdict,$*_b0)
 
 # The kept bad B0 layouts must each be refused for the fault that they hold.

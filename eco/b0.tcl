@@ -1,11 +1,9 @@
-set clock_tree_built 1
-source flow/common.tcl
+source eco/b0_common.tcl
 
 # One corner is loaded, as in sign-off, so that the delays of the two corners do not mix.
 set corner $::env(CORNER)
 set round $::env(ROUND)
 set start $::env(START)
-set eco_dir $::env(ECO_DIR)
 read_libraries [list $corner]
 read_db $start.odb
 
@@ -51,8 +49,13 @@ switch -glob $round {
     repair_design -slew_margin $b0_slew_margin -cap_margin 0
   }
   hold* {
+    # Only the ends under the margin are padded. The router's default repair also pads ends that meet it
+    # narrowly, which on the top came to 13.6% of the instances and cost 150 ps of setup (run record
+    # b0-forecast-01).
     set b0_hold_margin 2            ;# ps
-    repair_timing -hold -hold_margin $b0_hold_margin
+    set b0_hold_setup_margin 10     ;# ps, the top's closing margin
+    source $::env(HOLD_REPAIR)
+    repair_hold_only $b0_hold_margin $b0_hold_setup_margin
   }
   setup {
     set b0_setup_margin 5           ;# ps

@@ -1,7 +1,5 @@
-set clock_tree_built 1
-source flow/common.tcl
+source eco/b0_common.tcl
 
-set eco_dir $::env(ECO_DIR)
 set change_limit_percent $::env(CHANGE_LIMIT)
 set build_dir $eco_dir
 set report_dir $eco_dir/reports
@@ -74,6 +72,23 @@ close $writer
 if {$verdict eq "FAIL"} {
   exit 1
 }
+
+# ROUTER VIOLATIONS
+# The database is the last round's, and the router's report of that round must be empty.
+set drc_reports [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} \
+  [glob -nocomplain $report_dir/*_drc.rpt]]
+if {![llength $drc_reports]} {
+  puts "FAIL router_violations: no router report in $report_dir"
+  exit 1
+}
+set reader [open [lindex $drc_reports end]]
+set violations [regexp -all {violation type:} [read $reader]]
+close $reader
+if {$violations} {
+  puts "FAIL router_violations: $violations in [lindex $drc_reports end]"
+  exit 1
+}
+puts "PASS router_violations: none in [lindex $drc_reports end]"
 
 # FILL
 filler_placement $filler_cells
