@@ -412,7 +412,8 @@ clock-latency:
 # B0 is an ECO on a level's routed A0 database, built in build/LEVEL/b0/ from A0's checkpoint, which make
 # rebuilds from A0's own scripts and constraints. Its rounds repair max transition at the slow corner, hold
 # at the fast corner, setup at the slow corner and hold again, each corner in a session of its own. The
-# final stage fails where more than B0_CHANGE_LIMIT percent of A0's placed cells changed.
+# final stage fails where more than B0_CHANGE_LIMIT percent of A0's placed cells changed, or where the last
+# round left router violations.
 B0_CHANGE_LIMIT ?= 4
 b0_dir = build/$(1)/b0
 
@@ -426,8 +427,8 @@ define run_b0
 	@grep -E "^(setup|hold) |^(PASS|FAIL) (changed|router)" $(call b0_dir,$(1))/logs/$(3).log || true
 endef
 
-build/%/b0/14_final.odb: build/%/14_final.odb eco/b0.tcl eco/b0_final.tcl eco/b0_common.tcl eco/constraints/%_b0_func.sdc \
-  $$(call flow_sdc,$$*) $(FLOW_SETUP) $(PNR_HOLD_REPAIR)
+build/%/b0/14_final.odb: build/%/14_final.odb eco/b0.tcl eco/b0_final.tcl eco/b0_common.tcl eco/b0_router.tcl \
+  eco/constraints/%_b0_func.sdc $$(call flow_sdc,$$*) $(FLOW_SETUP) $(PNR_HOLD_REPAIR)
 	$(call run_b0,$*,b0,slew,CORNER=slow ROUND=slew START=build/$*/14_final)
 	$(call run_b0,$*,b0,hold,CORNER=fast ROUND=hold START=$(call b0_dir,$*)/eco)
 	$(call run_b0,$*,b0,setup,CORNER=slow ROUND=setup START=$(call b0_dir,$*)/eco)
@@ -527,6 +528,9 @@ eco-check-bad-input:
 	grep -E "^(FAIL|frozen)" build/checks/b0_tap_moved.txt
 	grep -q "^FAIL taps: moved or changed TAP_TAPCELL_ROW_0_1$$" build/checks/b0_tap_moved.txt
 	grep -q "^frozen check of small: 1 failed" build/checks/b0_tap_moved.txt
+	! tclsh eco/b0_router.tcl tests/cases/b0_router > build/checks/b0_router.txt 2>&1
+	cat build/checks/b0_router.txt
+	grep -q "^FAIL router_violations: 2 in tests/cases/b0_router/hold_again_drc.rpt$$" build/checks/b0_router.txt
 
 # HAND-OFF
 # Every view of every level and revision is copied into build/handoff/REVISION/LEVEL/, A0's from build/LEVEL/

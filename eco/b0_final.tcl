@@ -74,21 +74,10 @@ if {$verdict eq "FAIL"} {
 }
 
 # ROUTER VIOLATIONS
-# The database is the last round's, and the router's report of that round must be empty.
-set drc_reports [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} \
-  [glob -nocomplain $report_dir/*_drc.rpt]]
-if {![llength $drc_reports]} {
-  puts "FAIL router_violations: no router report in $report_dir"
+source eco/b0_router.tcl
+if {![router_violations $report_dir]} {
   exit 1
 }
-set reader [open [lindex $drc_reports end]]
-set violations [regexp -all {violation type:} [read $reader]]
-close $reader
-if {$violations} {
-  puts "FAIL router_violations: $violations in [lindex $drc_reports end]"
-  exit 1
-}
-puts "PASS router_violations: none in [lindex $drc_reports end]"
 
 # FILL
 filler_placement $filler_cells
