@@ -70,11 +70,12 @@ $(addprefix early-,$(LEVELS)): early-%: $$(or $$(EARLY_INPUT_$$*),build/$$*/1_sy
 	signoff run signoff/$*.toml --early $< $(EARLY_FLAGS_$*)
 
 CHECK_DEF ?= $(BUILD)/$(LEVEL).def
+CHECK_REPORT ?= $(BUILD)/reports/floorplan_check.txt
 
 check: $(CHECK_DEF)
-	mkdir -p $(BUILD)/reports
-	LEVEL=$(LEVEL) DEF=$< $(PNR_RUN) checks/floorplan.tcl > $(BUILD)/reports/floorplan_check.txt 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL|floorplan)|Error" $(BUILD)/reports/floorplan_check.txt; exit $$status
+	mkdir -p $(dir $(CHECK_REPORT))
+	LEVEL=$(LEVEL) DEF=$< $(PNR_RUN) checks/floorplan.tcl > $(CHECK_REPORT) 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|floorplan)|Error" $(CHECK_REPORT); exit $$status
 
 # The kept bad floorplan must be refused, or the check has stopped looking. The scan items are held on a small top
 # that the kept generator writes from one plan, with two partitions and a build folder of its own. Its good copy must
@@ -134,6 +135,7 @@ check-bad-input:
 # SIGN-OFF
 # Every level is built, then checked. Under make -j the partitions route side by side and each is signed off
 # once it is routed, while the top, which reads their sign-off runs, routes on their views and follows them.
+# B0 follows once A0 is signed off at every level.
 SIGNOFF_LOGS := build/signoff/logs
 signoff_verdict = mkdir -p $(SIGNOFF_LOGS); \
   signoff run signoff/$(1).toml > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).status; \
@@ -153,6 +155,7 @@ signoff: $(addprefix signoff-,$(LEVELS))
 	  [ "$$(cat $(SIGNOFF_LOGS)/$$level.status)" = 0 ] || status=1; \
 	  $(MAKE) --no-print-directory check LEVEL=$$level || status=1; \
 	done; \
+	$(MAKE) --no-print-directory signoff-b0 || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
@@ -508,6 +511,25 @@ $(addprefix b0-timing-,$(PARTITIONS) $(TOP)): b0-timing-%: build/%/b0/14_final.o
 # B0 is proved equal to A0's routed netlist.
 $(addprefix signoff-b0-,$(PARTITIONS) $(TOP)): signoff-b0-%: eco-% build/%/$$*.v
 	@$(call signoff_verdict,$*_b0)
+
+# Each level of B0_SIGNOFF_LEVELS is signed off, and its B0 layout is held to A0's by the frozen check and to the
+# plan by the floorplan and scan check. The top joins the list once its own B0 stage is built. Old verdicts are
+# removed first, so that a B0 stage that fails leaves its level failed instead of an earlier run's verdict.
+B0_SIGNOFF_LEVELS ?= $(PARTITIONS)
+
+.PHONY: signoff-b0
+
+signoff-b0:
+	@rm -f $(foreach level,$(B0_SIGNOFF_LEVELS),$(SIGNOFF_LOGS)/$(level)_b0.status)
+	@status=0; \
+	$(MAKE) -k --no-print-directory $(addprefix signoff-b0-,$(B0_SIGNOFF_LEVELS)) || status=1; \
+	for level in $(B0_SIGNOFF_LEVELS); do \
+	  [ "$$(cat $(SIGNOFF_LOGS)/$${level}_b0.status 2>/dev/null)" = 0 ] || status=1; \
+	  grep -E "^frozen" build/$$level/b0/reports/frozen.txt || status=1; \
+	  $(MAKE) --no-print-directory check LEVEL=$$level CHECK_DEF=build/$$level/b0/$$level.def \
+	    CHECK_REPORT=build/$$level/b0/reports/floorplan_check.txt || status=1; \
+	done; \
+	exit $$status
 
 # The kept bad B0 layouts must each be refused for the fault that they hold.
 ECO_BAD := tests/cases/b0_frozen
