@@ -458,23 +458,13 @@ endef
 $(foreach level,$(PARTITIONS) $(TOP),$(eval $(call b0_layout,$(level))))
 
 # PARTITION VIEWS OF B0
-# Made as A0's are, from the B0 database and constraints, one corner to a session.
-define b0_views
-$(call b0_dir,$(1))/$(1).lef: $(call b0_dir,$(1))/14_final.odb eco/b0_views.tcl eco/b0_common.tcl $(FLOW_SETUP)
-	$$(call run_b0,$(1),b0_views,abstract_lef)
+# Made as A0's are, by flow/abstract.tcl from the B0 database and constraints, one corner to a session:
+# the hand-off's rules below (handoff_views) write them beside the B0 database.
 
-$(call b0_dir,$(1))/$(1)_%.lib: $(call b0_dir,$(1))/14_final.odb eco/b0_views.tcl eco/b0_common.tcl $(FLOW_SETUP) \
-  eco/constraints/$(1)_b0_func.sdc
-	$$(call run_b0,$(1),b0_views,abstract_$$*,CORNER=$$*)
-endef
-$(foreach partition,$(PARTITIONS),$(eval $(call b0_views,$(partition))))
-
-# The top's B0 is built on copies of the partitions' views, taken in one step, as A0's top is. The split
-# partition needs no change at B0's limits (run record b0-forecast-01), and its A0 views stand in until
-# B0_VIEWS_mrg_split names its B0 folder. The copies stand as build/NAME/ in the top's B0 folder, where
-# its GDS merge finds them.
+# The top's B0 is built on copies of the partitions' B0 views, taken in one step, as A0's top is. The copies
+# stand as build/NAME/ in the top's B0 folder, where its GDS merge finds them.
 B0_VIEWS_mrg_lane ?= $(call b0_dir,mrg_lane)
-B0_VIEWS_mrg_split ?= build/mrg_split
+B0_VIEWS_mrg_split ?= $(call b0_dir,mrg_split)
 B0_TOP_VIEWS := $(call b0_dir,$(TOP))/build
 b0_view_files = $(addprefix $(B0_VIEWS_$(1))/,$(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1).gds)
 
@@ -512,10 +502,13 @@ $(addprefix b0-timing-,$(PARTITIONS) $(TOP)): b0-timing-%: build/%/b0/14_final.o
 $(addprefix signoff-b0-,$(PARTITIONS) $(TOP)): signoff-b0-%: eco-% build/%/$$*.v
 	@$(call signoff_verdict,$*_b0)
 
+# The top's B0 run reads the partitions' B0 reports.
+signoff-b0-$(TOP): $(addprefix signoff-b0-,$(PARTITIONS))
+
 # Each level of B0_SIGNOFF_LEVELS is signed off, and its B0 layout is held to A0's by the frozen check and to the
-# plan by the floorplan and scan check. The top joins the list once its own B0 stage is built. Old verdicts are
-# removed first, so that a B0 stage that fails leaves its level failed instead of an earlier run's verdict.
-B0_SIGNOFF_LEVELS ?= $(PARTITIONS)
+# plan by the floorplan and scan check. Old verdicts are removed first, so that a B0 stage that fails leaves its
+# level failed instead of an earlier run's verdict.
+B0_SIGNOFF_LEVELS ?= $(LEVELS)
 
 .PHONY: signoff-b0
 

@@ -15,8 +15,7 @@ model = ["sim/fakeram7_64x256.sv"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
-# The partitions as the top's B0 takes them, from its copies of their views. The split partition's copies
-# are its A0 views until its own B0 is built, and its A0 sign-off run stands for it.
+# The partitions as the top's B0 takes them, from its copies of their B0 views, with their B0 sign-off runs.
 [[macro]]
 name = "mrg_lane"
 lef = "build/mrg_engine/b0/build/mrg_lane/mrg_lane.lef"
@@ -29,7 +28,7 @@ name = "mrg_split"
 lef = "build/mrg_engine/b0/build/mrg_split/mrg_split.lef"
 gds = "build/mrg_engine/b0/build/mrg_split/mrg_split.gds"
 lib = { slow = "build/mrg_engine/b0/build/mrg_split/mrg_split_slow.lib", typical = "build/mrg_engine/b0/build/mrg_split/mrg_split_typical.lib", fast = "build/mrg_engine/b0/build/mrg_split/mrg_split_fast.lib" }
-report = "build/signoff/mrg_split/report.json"
+report = "build/signoff/mrg_split_b0/report.json"
 
 # Ports that the specification gives no budget, and every port in the test modes, take the tightest budget.
 [[timing.port]]
