@@ -498,22 +498,26 @@ $(addprefix b0-timing-,$(PARTITIONS) $(TOP)): b0-timing-%: build/%/b0/14_final.o
 	done; \
 	exit $$status
 
-# B0 is proved equal to A0's routed netlist.
-$(addprefix signoff-b0-,$(PARTITIONS) $(TOP)): signoff-b0-%: eco-% build/%/$$*.v
+# B0 is proved equal to A0's routed netlist. A B0 verdict is a file that stands until B0's layout, netlist or
+# constraints change, so that a B0 sign-off started by hand is not run again by make signoff.
+$(SIGNOFF_LOGS)/%_b0.status: $$(addprefix build/$$*/b0/$$*,.def .gds .v .spef) build/%/b0/reports/frozen.txt build/%/$$*.v \
+  signoff/%_b0.toml $$(wildcard eco/constraints/$$*_b0_*.sdc)
 	@$(call signoff_verdict,$*_b0)
 
 # The top's B0 run reads the partitions' B0 reports.
-signoff-b0-$(TOP): $(addprefix signoff-b0-,$(PARTITIONS))
+$(SIGNOFF_LOGS)/$(TOP)_b0.status: $(foreach partition,$(PARTITIONS),$(SIGNOFF_LOGS)/$(partition)_b0.status)
+
+$(addprefix signoff-b0-,$(PARTITIONS) $(TOP)): signoff-b0-%: $(SIGNOFF_LOGS)/%_b0.status
+	@grep -E "^SIGNOFF" $(SIGNOFF_LOGS)/$*_b0.log || tail -3 $(SIGNOFF_LOGS)/$*_b0.log
 
 # Each level of B0_SIGNOFF_LEVELS is signed off, and its B0 layout is held to A0's by the frozen check and to the
-# plan by the floorplan and scan check. Old verdicts are removed first, so that a B0 stage that fails leaves its
-# level failed instead of an earlier run's verdict.
+# plan by the floorplan and scan check. A B0 stage that fails fails its level, whatever verdict an earlier run
+# left.
 B0_SIGNOFF_LEVELS ?= $(LEVELS)
 
 .PHONY: signoff-b0
 
 signoff-b0:
-	@rm -f $(foreach level,$(B0_SIGNOFF_LEVELS),$(SIGNOFF_LOGS)/$(level)_b0.status)
 	@status=0; \
 	$(MAKE) -k --no-print-directory $(addprefix signoff-b0-,$(B0_SIGNOFF_LEVELS)) || status=1; \
 	for level in $(B0_SIGNOFF_LEVELS); do \
