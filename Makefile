@@ -177,6 +177,10 @@ CHECK_CORNERS ?= slow fast
 FAR_LANES ?= u_lane0 u_lane3
 SKEW_CLOCK ?= clk
 CHECK_REPORTS := build/mrg_engine/checks
+# Each level's constraints in mode MODE are $(CHECK_SDC_DIR)/LEVEL$(CHECK_SDC_TAG)_MODE.sdc.
+CHECK_SDC_DIR ?= constraints
+CHECK_SDC_TAG ?=
+check_sdc = $(CHECK_SDC_DIR)/$(1)$(CHECK_SDC_TAG)_$(2).sdc
 PARTITIONS ?= mrg_lane mrg_split
 
 # Final views of each level: the routed netlist and parasitics where the level has them (LEVEL.v, LEVEL.spef),
@@ -228,7 +232,7 @@ checks-flat:
 	for mode in $(CHECK_MODES); do \
 	  for corner in $(CHECK_CORNERS); do \
 	    report=$(CHECK_REPORTS)/flat_timing_$${mode}_$${corner}.txt; \
-	    env TOP=mrg_engine MODE=$$mode CORNER=$$corner SDC_$$mode=constraints/mrg_engine_$$mode.sdc $(timing_inputs) \
+	    env TOP=mrg_engine MODE=$$mode CORNER=$$corner SDC_$$mode=$(call check_sdc,mrg_engine,$$mode) $(timing_inputs) \
 	      $(PNR_RUN) checks/flat_timing.tcl > $$report 2>&1 || status=1; \
 	    $(call show_report,$$report); \
 	  done; \
@@ -242,7 +246,7 @@ checks-skew:
 	for corner in $(CHECK_CORNERS); do \
 	  for level in $(LEVELS); do \
 	    report=$(CHECK_REPORTS)/clock_skew_$${level}_$${corner}.txt; \
-	    TOP=$$level CORNER=$$corner SDC_func=constraints/$${level}_func.sdc $(timing_inputs) \
+	    TOP=$$level CORNER=$$corner SDC_func=$(call check_sdc,$$level,func) $(timing_inputs) \
 	      $(PNR_RUN) checks/clock_skew.tcl > $$report 2>&1 || status=1; \
 	    $(call show_report,$$report); \
 	  done; \
@@ -511,8 +515,8 @@ $(addprefix signoff-b0-,$(PARTITIONS) $(TOP)): signoff-b0-%: $(SIGNOFF_LOGS)/%_b
 	@grep -E "^SIGNOFF" $(SIGNOFF_LOGS)/$*_b0.log || tail -3 $(SIGNOFF_LOGS)/$*_b0.log
 
 # Each level of B0_SIGNOFF_LEVELS is signed off, and its B0 layout is held to A0's by the frozen check and to the
-# plan by the floorplan and scan check. A B0 stage that fails fails its level, whatever verdict an earlier run
-# left.
+# plan by the floorplan and scan check; the own checks then run on B0's hierarchy. A B0 stage that fails fails
+# its level, whatever verdict an earlier run left.
 B0_SIGNOFF_LEVELS ?= $(LEVELS)
 
 .PHONY: signoff-b0
@@ -526,7 +530,21 @@ signoff-b0:
 	  $(MAKE) --no-print-directory check LEVEL=$$level CHECK_DEF=build/$$level/b0/$$level.def \
 	    CHECK_REPORT=build/$$level/b0/reports/floorplan_check.txt || status=1; \
 	done; \
+	$(MAKE) --no-print-directory checks-b0 || status=1; \
 	exit $$status
+
+# The own checks on B0: flat timing across B0's hierarchy, clock skew and the areas, on every level's B0
+# layout, routed netlist and extraction, with B0's constraints, into the B0 top's own folder.
+b0_check_inputs = CHECK_REPORTS=$(call b0_dir,$(TOP))/checks CHECK_SDC_DIR=eco/constraints CHECK_SDC_TAG=_b0 \
+  $(foreach level,$(LEVELS),FINAL_DEF_$(level)=$(call b0_dir,$(level))/$(level).def \
+    FINAL_NETLIST_$(level)=$(call b0_dir,$(level))/$(level).v \
+    $(foreach corner,$(CHECK_CORNERS),FINAL_SPEF_$(level)_$(corner)=$(call b0_dir,$(level))/$(level).spef)) \
+  $(foreach partition,$(PARTITIONS),FINAL_LEF_$(partition)=$(call b0_dir,$(partition))/$(partition).lef)
+
+.PHONY: checks-b0
+checks-b0: $(foreach level,$(LEVELS),$(addprefix $(call b0_dir,$(level))/$(level),.def .v .spef)) \
+  $(foreach partition,$(PARTITIONS),$(call b0_dir,$(partition))/$(partition).lef)
+	@$(MAKE) --no-print-directory checks $(b0_check_inputs)
 
 # The kept bad B0 layouts must each be refused for the fault that they hold.
 ECO_BAD := tests/cases/b0_frozen
