@@ -155,10 +155,10 @@ signoff: $(addprefix signoff-,$(LEVELS))
 	  [ "$$(cat $(SIGNOFF_LOGS)/$$level.status)" = 0 ] || status=1; \
 	  $(MAKE) --no-print-directory check LEVEL=$$level || status=1; \
 	done; \
-	$(MAKE) --no-print-directory signoff-b0 || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory signoff-b0 || status=1; \
 	exit $$status
 
 ci:
