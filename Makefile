@@ -135,7 +135,8 @@ check-bad-input:
 # SIGN-OFF
 # Every level is built, then checked. Under make -j the partitions route side by side and each is signed off
 # once it is routed, while the top, which reads their sign-off runs, routes on their views and follows them.
-# B0 follows once A0 is signed off at every level.
+# B0's stages and sign-off runs start once A0 is routed at every level (signoff-b0-runs), side by side with A0's
+# top sign-off, and their verdicts are read once A0's checks are done.
 SIGNOFF_LOGS := build/signoff/logs
 signoff_verdict = mkdir -p $(SIGNOFF_LOGS); \
   signoff run signoff/$(1).toml > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).status; \
@@ -149,7 +150,7 @@ signoff-mrg_lane signoff-mrg_split: signoff-%: synth-% route-%
 signoff-mrg_engine: synth-mrg_engine route-mrg_engine signoff-mrg_lane signoff-mrg_split
 	@$(call signoff_verdict,mrg_engine)
 
-signoff: $(addprefix signoff-,$(LEVELS))
+signoff: $(addprefix signoff-,$(LEVELS)) signoff-b0-runs
 	@status=0; \
 	for level in $(LEVELS); do \
 	  [ "$$(cat $(SIGNOFF_LOGS)/$$level.status)" = 0 ] || status=1; \
@@ -513,6 +514,11 @@ $(SIGNOFF_LOGS)/$(TOP)_b0.status: $(foreach partition,$(PARTITIONS),$(SIGNOFF_LO
 
 $(addprefix signoff-b0-,$(PARTITIONS) $(TOP)): signoff-b0-%: $(SIGNOFF_LOGS)/%_b0.status
 	@grep -E "^SIGNOFF" $(SIGNOFF_LOGS)/$*_b0.log || tail -3 $(SIGNOFF_LOGS)/$*_b0.log
+
+# B0's runs, started beside A0's sign-off. A B0 stage that fails does not stop A0's checks: signoff-b0 counts it.
+.PHONY: signoff-b0-runs
+signoff-b0-runs: $(addprefix route-,$(LEVELS))
+	@$(MAKE) -k --no-print-directory $(B0_SIGNOFF_LEVELS:%=$(SIGNOFF_LOGS)/%_b0.status) || true
 
 # Each level of B0_SIGNOFF_LEVELS is signed off, and its B0 layout is held to A0's by the frozen check and to the
 # plan by the floorplan and scan check; the own checks then run on B0's hierarchy. A B0 stage that fails fails
