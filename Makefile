@@ -247,7 +247,7 @@ checks-skew:
 	for corner in $(CHECK_CORNERS); do \
 	  for level in $(LEVELS); do \
 	    report=$(CHECK_REPORTS)/clock_skew_$${level}_$${corner}.txt; \
-	    TOP=$$level CORNER=$$corner SDC_func=$(call check_sdc,$$level,func) $(timing_inputs) \
+	    TOP=$$level CORNER=$$corner SDC_func=$(CHECK_SDC_DIR)/$${level}$(CHECK_SDC_TAG)_func.sdc $(timing_inputs) \
 	      $(PNR_RUN) checks/clock_skew.tcl > $$report 2>&1 || status=1; \
 	    $(call show_report,$$report); \
 	  done; \
