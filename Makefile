@@ -138,8 +138,12 @@ check-bad-input:
 # B0's stages and sign-off runs start once A0 is routed at every level (signoff-b0-runs), side by side with A0's
 # top sign-off, and their verdicts are read once A0's checks are done.
 SIGNOFF_LOGS := build/signoff/logs
+# A top's run takes about 30 GB at the command's default parallelism and a partition's about 8 GB, so a top's
+# run has the machine to itself and partitions' runs share it (signoff-05: the top's A0 run beside B0's
+# partition runs, and then beside the top's B0 run, ran a 47 GB machine out of memory twice).
 signoff_verdict = mkdir -p $(SIGNOFF_LOGS); \
-  signoff run signoff/$(1).toml > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).status; \
+  flock $(if $(filter $(TOP)%,$(1)),--exclusive,--shared) $(SIGNOFF_LOGS)/signoff.lock signoff run signoff/$(1).toml > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+  echo $$? > $(SIGNOFF_LOGS)/$(1).status; \
   grep -E "^SIGNOFF" $(SIGNOFF_LOGS)/$(1).log || tail -3 $(SIGNOFF_LOGS)/$(1).log
 
 .PHONY: $(addprefix signoff-,$(LEVELS))
