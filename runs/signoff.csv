@@ -31,6 +31,23 @@ mrg_lane,setup_slack_ns,0.050275
 mrg_lane,synth_cells,27906
 mrg_lane,timed_endpoints,66391
 mrg_lane,wire_length_um,344574
+mrg_lane_b0,b0_changed_cells,6
+mrg_lane_b0,bench_cycles,42664
+mrg_lane_b0,bench_disjoint_records_per_cycle_per_lane,0.1426
+mrg_lane_b0,bench_input_records_per_cycle,3.572
+mrg_lane_b0,cell_area_um2,5928.68
+mrg_lane_b0,core_area_um2,36447.7
+mrg_lane_b0,die_area_um2,37278.1
+mrg_lane_b0,excepted_endpoints,503
+mrg_lane_b0,exceptions,7
+mrg_lane_b0,hold_slack_ns,0.009798
+mrg_lane_b0,max_delays_ns,11.111
+mrg_lane_b0,period_ns,1.111
+mrg_lane_b0,power_mw,44.8564
+mrg_lane_b0,setup_slack_ns,0.050275
+mrg_lane_b0,synth_cells,36235
+mrg_lane_b0,timed_endpoints,66391
+mrg_lane_b0,wire_length_um,344567
 mrg_split,bench_cycles,42664
 mrg_split,bench_disjoint_records_per_cycle_per_lane,0.1426
 mrg_split,bench_input_records_per_cycle,3.572
@@ -47,3 +64,20 @@ mrg_split,setup_slack_ns,0.051501
 mrg_split,synth_cells,21768
 mrg_split,timed_endpoints,29989
 mrg_split,wire_length_um,548255
+mrg_split_b0,b0_changed_cells,3
+mrg_split_b0,bench_cycles,42664
+mrg_split_b0,bench_disjoint_records_per_cycle_per_lane,0.1426
+mrg_split_b0,bench_input_records_per_cycle,3.572
+mrg_split_b0,cell_area_um2,4458.93
+mrg_split_b0,core_area_um2,54475.5
+mrg_split_b0,die_area_um2,55520.6
+mrg_split_b0,excepted_endpoints,3195
+mrg_split_b0,exceptions,7
+mrg_split_b0,hold_slack_ns,0.007136
+mrg_split_b0,max_delays_ns,11.111
+mrg_split_b0,period_ns,1.111
+mrg_split_b0,power_mw,79.684
+mrg_split_b0,setup_slack_ns,0.051501
+mrg_split_b0,synth_cells,35347
+mrg_split_b0,timed_endpoints,29989
+mrg_split_b0,wire_length_um,548257
