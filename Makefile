@@ -423,7 +423,8 @@ clock-latency:
 # STEPPING B0
 # B0 is an ECO on a level's routed A0 database, built in build/LEVEL/b0/ from A0's checkpoint, which make
 # rebuilds from A0's own scripts and constraints. Its rounds repair max transition at the slow corner, hold
-# at the fast corner, setup at the slow corner and hold again, each corner in a session of its own. The
+# at the fast corner, setup at the slow corner, hold again, and max transition again on the routed result,
+# each corner in a session of its own. The
 # final stage fails where more than B0_CHANGE_LIMIT percent of A0's placed cells changed, or where the last
 # round left router violations.
 B0_CHANGE_LIMIT ?= 4
@@ -445,6 +446,7 @@ build/%/b0/14_final.odb: build/%/14_final.odb eco/b0.tcl eco/b0_final.tcl eco/b0
 	$(call run_b0,$*,b0,hold,CORNER=fast ROUND=hold START=$(call b0_dir,$*)/eco)
 	$(call run_b0,$*,b0,setup,CORNER=slow ROUND=setup START=$(call b0_dir,$*)/eco)
 	$(call run_b0,$*,b0,hold_again,CORNER=fast ROUND=hold_again START=$(call b0_dir,$*)/eco)
+	$(call run_b0,$*,b0,slew_again,CORNER=slow ROUND=slew_again START=$(call b0_dir,$*)/eco)
 	$(call run_b0,$*,b0_final,14_final,CHANGE_LIMIT=$(B0_CHANGE_LIMIT))
 
 define b0_layout

@@ -44,7 +44,11 @@ global_route -start_incremental
 # at the fast corner, and setup at the slow corner where the new cells cost it. Setup repair moves no
 # cell, copies no gate and leaves the clock tree alone, so that the logic and the tree stay A0's.
 switch -glob $round {
-  slew {
+  slew* {
+    # The test ports are held by case analysis in every mode, and the timer then gives their nets no
+    # transition, while sign-off holds them to the limit too: at the top the test-mode distribution
+    # reached 161 ps against 120 (run record engine-b0-01). They are freed for this repair.
+    unset_case_analysis [get_ports {scan_en test_mode}]
     set b0_slew_margin 5            ;# percent, for the wires that the router lays again
     repair_design -slew_margin $b0_slew_margin -cap_margin 0
   }
@@ -65,6 +69,24 @@ switch -glob $round {
   default {
     error "no ECO round named $round"
   }
+}
+
+# A round that changed no cell leaves the layout as it found it: nothing is placed or routed again.
+set changed_any 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    set changed_any 1
+    break
+  }
+}
+if {!$changed_any} {
+  puts "round $round changed no cell"
+  global_route -end_incremental
+  save_checkpoint eco
+  read_extracted eco $eco_dir/$round.spef
+  report_stage $round extracted
+  exit
 }
 
 # ROUTES OF CHANGED CELLS
