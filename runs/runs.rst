@@ -120,3 +120,21 @@ engine-35  14_final       -0.1/+10.0    -76.7/+1.0    not counted  9,159        
                                                                                  facing by data,
                                                                                  not adopted
 =========  =============  ============  ============  ===========  ============  ================  ===============
+
+Release and B0 runs
+===================
+
+The release build rebuilds every level from a clean checkout and runs sign-off; the B0 rows are the
+ECO stage on its A0 databases. Timing is the B0 stage's own at B0's limits (10 ps hold uncertainty),
+setup at the slow corner and hold at the fast.
+
+============  ==========  ============================  ==========  =========  ===============  ===================
+Run           Level       What                          Setup (ps)  Hold (ps)  Changed cells    Record
+============  ==========  ============================  ==========  =========  ===============  ===================
+signoff-05    all         make signoff at 435fada       as A0       as A0      A0: none; DEFs   signoff-05.rst
+                                                                               byte-identical
+lane-b0-02    mrg_lane    B0 ECO on lane-08             +50.6       +9.8       6 of 36,235      lane-b0-02.rst
+split-b0-01   mrg_split   B0 ECO on split-07            +51.2       +7.2       3 of 35,347      split-b0-01.rst
+                          (first build 49 changes)
+engine-b0-01  mrg_engine  B0 ECO on engine-34           +5.9        +2.1       360 of 58,861    engine-b0-01.rst
+============  ==========  ============================  ==========  =========  ===============  ===================
