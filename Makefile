@@ -251,7 +251,7 @@ checks-skew:
 	for corner in $(CHECK_CORNERS); do \
 	  for level in $(LEVELS); do \
 	    report=$(CHECK_REPORTS)/clock_skew_$${level}_$${corner}.txt; \
-	    TOP=$$level CORNER=$$corner SDC_func=$(CHECK_SDC_DIR)/$${level}$(CHECK_SDC_TAG)_func.sdc $(timing_inputs) \
+	    TOP=$$level CORNER=$$corner SDC_func=$(call check_sdc,$${level},func) $(timing_inputs) \
 	      $(PNR_RUN) checks/clock_skew.tcl > $$report 2>&1 || status=1; \
 	    $(call show_report,$$report); \
 	  done; \
@@ -424,9 +424,8 @@ clock-latency:
 # B0 is an ECO on a level's routed A0 database, built in build/LEVEL/b0/ from A0's checkpoint, which make
 # rebuilds from A0's own scripts and constraints. Its rounds repair max transition at the slow corner, hold
 # at the fast corner, setup at the slow corner, hold again, and max transition again on the routed result,
-# each corner in a session of its own. The
-# final stage fails where more than B0_CHANGE_LIMIT percent of A0's placed cells changed, or where the last
-# round left router violations.
+# each corner in a session of its own. The final stage fails where more than B0_CHANGE_LIMIT percent of A0's
+# placed cells changed, or where the last round left router violations.
 B0_CHANGE_LIMIT ?= 4
 b0_dir = build/$(1)/b0
 

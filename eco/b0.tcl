@@ -80,34 +80,30 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
-if {!$changed_any} {
+if {$changed_any} {
+  # ROUTES OF CHANGED CELLS
+  # place_changed leaves every cell that it locked as placed, so the taps, which A0 holds locked, get
+  # their own status back.
+  set fixed_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] ne "PLACED"} {
+      lappend fixed_cells $inst [$inst getPlacementStatus]
+    }
+  }
+  place_changed $before
+  foreach {inst status} $fixed_cells {
+    $inst setPlacementStatus $status
+  }
+  unroute_changed $before
+  global_route -end_incremental
+  # route_eco takes its top layer from the top's layers, and M7 lies above a partition's own top layer,
+  # so the level's layers are put in their place.
+  set routing_layers(top) $routing_layers($kind)
+  route_eco $round
+} else {
   puts "round $round changed no cell"
   global_route -end_incremental
-  save_checkpoint eco
-  read_extracted eco $eco_dir/$round.spef
-  report_stage $round extracted
-  exit
 }
-
-# ROUTES OF CHANGED CELLS
-# place_changed leaves every cell that it locked as placed, so the taps, which A0 holds locked, get
-# their own status back.
-set fixed_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] ne "PLACED"} {
-    lappend fixed_cells $inst [$inst getPlacementStatus]
-  }
-}
-place_changed $before
-foreach {inst status} $fixed_cells {
-  $inst setPlacementStatus $status
-}
-unroute_changed $before
-global_route -end_incremental
-# route_eco takes its top layer from the top's layers, and M7 lies above a partition's own top layer,
-# so the level's layers are put in their place.
-set routing_layers(top) $routing_layers($kind)
-route_eco $round
 
 save_checkpoint eco
 read_extracted eco $eco_dir/$round.spef
