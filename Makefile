@@ -135,8 +135,8 @@ check-bad-input:
 # SIGN-OFF
 # Every level is built, then checked. Under make -j the partitions route side by side and each is signed off
 # once it is routed, while the top, which reads their sign-off runs, routes on their views and follows them.
-# B0's stages and sign-off runs start once A0 is routed at every level (signoff-b0-runs), side by side with A0's
-# top sign-off, and their verdicts are read once A0's checks are done.
+# A0's own checks (a0-checks) and B0's stages (signoff-b0-layouts) start once A0 is routed at every level, side by
+# side with A0's sign-off runs; B0's sign-off runs (signoff-b0-runs) follow A0's, and B0's verdicts are read last.
 SIGNOFF_LOGS := build/signoff/logs
 # A top's run takes about 30 GB at the command's default parallelism and a partition's about 8 GB, so a top's
 # run has the machine to itself and partitions' runs share it (signoff-05: the top's A0 run beside B0's
@@ -154,15 +154,25 @@ signoff-mrg_lane signoff-mrg_split: signoff-%: synth-% route-%
 signoff-mrg_engine: synth-mrg_engine route-mrg_engine signoff-mrg_lane signoff-mrg_split
 	@$(call signoff_verdict,mrg_engine)
 
-signoff: $(addprefix signoff-,$(LEVELS)) signoff-b0-runs
-	@status=0; \
+# A0's own checks run once A0 is routed, beside A0's sign-off runs, and leave their verdict in a0_checks.status.
+# Should memory run out, the kernel takes their processes before a sign-off run's.
+.PHONY: a0-checks
+a0-checks: $(addprefix route-,$(LEVELS))
+	@mkdir -p $(SIGNOFF_LOGS); echo 500 > /proc/self/oom_score_adj; status=0; \
 	for level in $(LEVELS); do \
-	  [ "$$(cat $(SIGNOFF_LOGS)/$$level.status)" = 0 ] || status=1; \
 	  $(MAKE) --no-print-directory check LEVEL=$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
+	echo $$status > $(SIGNOFF_LOGS)/a0_checks.status
+
+signoff: $(addprefix signoff-,$(LEVELS)) a0-checks signoff-b0-runs
+	@status=0; \
+	for level in $(LEVELS); do \
+	  [ "$$(cat $(SIGNOFF_LOGS)/$$level.status)" = 0 ] || status=1; \
+	done; \
+	[ "$$(cat $(SIGNOFF_LOGS)/a0_checks.status)" = 0 ] || status=1; \
 	$(MAKE) --no-print-directory signoff-b0 || status=1; \
 	exit $$status
 
@@ -522,7 +532,12 @@ $(addprefix signoff-b0-,$(PARTITIONS) $(TOP)): signoff-b0-%: $(SIGNOFF_LOGS)/%_b
 
 # B0's runs, started beside A0's sign-off. A B0 stage that fails does not stop A0's checks: signoff-b0 counts it.
 .PHONY: signoff-b0-runs
-signoff-b0-runs: $(addprefix route-,$(LEVELS))
+# B0's layouts are built beside A0's top sign-off; B0's sign-off runs follow it, so that A0's verdicts come first.
+.PHONY: signoff-b0-layouts
+signoff-b0-layouts: $(addprefix route-,$(LEVELS))
+	@$(MAKE) -k --no-print-directory $(addprefix eco-,$(B0_SIGNOFF_LEVELS)) || true
+
+signoff-b0-runs: signoff-b0-layouts $(addprefix signoff-,$(LEVELS))
 	@$(MAKE) -k --no-print-directory $(B0_SIGNOFF_LEVELS:%=$(SIGNOFF_LOGS)/%_b0.status) || true
 
 # Each level of B0_SIGNOFF_LEVELS is signed off, and its B0 layout is held to A0's by the frozen check and to the
