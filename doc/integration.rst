@@ -66,7 +66,7 @@ max transition, data nets          160 ps   120 ps
 max transition, clock paths        80 ps    80 ps
 =================================  =======  =======
 
-The ECO adds, resizes and moves standard cells and routes only their nets, at most 4% of a level's placed cells. The pins, the outline, the clock tree, the power grid, the macros and the taps stay as A0 routed them, so a chip floorplan, pin assignment and M8 grid made for A0 need no change for B0. In the release build (run record signoff-05) B0 changed 6 of the lane's 36,235 placed cells, 3 of the split partition's 35,347 and 360 of the top's 58,861 (0.61%, mostly hold buffers at the far lanes' outputs into the top's output units), and every level passed the frozen layout check of outline, fixed instances, taps, pins and supply wiring (run records lane-b0-02, split-b0-01 and engine-b0-01). The lane's B0 LEF abstract was byte-identical to A0's when first compared (``make handoff`` at commit 7d6e970).
+The ECO adds, resizes and moves standard cells and routes only their nets, at most 4% of a level's placed cells. The pins, the outline, the clock tree, the power grid, the macros and the taps stay as A0 routed them, so a chip floorplan, pin assignment and M8 grid made for A0 need no change for B0. In the clean-checkout build of run record signoff-06 B0 changed 6 of the lane's 36,235 placed cells, 3 of the split partition's 35,347 and 359 of the top's 58,861 (0.61%, mostly hold buffers at the far lanes' outputs into the top's output units, and 14 transition buffers), and every level passed the frozen layout check of outline, fixed instances, taps, pins and supply wiring (run records signoff-06 and engine-b0-02). The lane's B0 LEF abstract was byte-identical to A0's when first compared (``make handoff`` at commit 7d6e970).
 
 Each revision has its own views, and the top of each revision is timed on the partition views of the same revision:
 
@@ -154,8 +154,8 @@ The manifest, ``build/handoff/MANIFEST.rst``, lists every file with its level, r
 What was not checked
 --------------------
 
-- ``make handoff`` in the release build's checkout (run record signoff-05) wrote all 60 views of both revisions with ``0 missing``; each level's B0 LEF abstract is byte-identical to its A0 one.
-- The top's B0 sign-off and the release build's own top A0 run: see the README's status for which have reported.
+- ``make handoff`` in the checkout of run record signoff-06 wrote all 60 views of both revisions with ``0 missing``; each level's B0 LEF abstract is byte-identical to its A0 one.
+- The sign-off verdicts of each level and revision are in the README's status (run record signoff-06).
 - The top's LEF and Liberty and the lane's B0 LEF and Liberty were read back into OpenROAD without error at commit 7d6e970, and were not compared with the timing of the routed netlists behind them.
 - No memory's own layout, and no timing model of a memory at the slow or fast corner, was available.
 - No chip has read the views: the LEF abstract in a floorplan, the GDS merged with the memories' layouts, or the SDC in the chip's timing.

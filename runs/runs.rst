@@ -137,4 +137,12 @@ lane-b0-02    mrg_lane    B0 ECO on lane-08             +50.6       +9.8       6
 split-b0-01   mrg_split   B0 ECO on split-07            +51.2       +7.2       3 of 35,347      split-b0-01.rst
                           (first build 49 changes)
 engine-b0-01  mrg_engine  B0 ECO on engine-34           +5.9        +2.1       360 of 58,861    engine-b0-01.rst
+signoff-06    all         make signoff at 242908f       as A0       as A0      A0: none; DEFs   signoff-06.rst
+                                                                               byte-identical
+lane-b0-03    mrg_lane    B0 ECO on lane-08, rounds     +46.2       +9.8       6 of 36,235      signoff-06.rst
+                          of 854e6d7
+split-b0-02   mrg_split   B0 ECO on split-07, rounds    +51.2       +7.2       3 of 35,347      signoff-06.rst
+                          of 854e6d7
+engine-b0-02  mrg_engine  B0 ECO on engine-34, rounds   +6.0        +1.9       359 of 58,861    engine-b0-02.rst
+                          of 854e6d7 (signoff-06)
 ============  ==========  ============================  ==========  =========  ===============  ===================

@@ -81,3 +81,20 @@ mrg_split_b0,setup_slack_ns,0.051501
 mrg_split_b0,synth_cells,35347
 mrg_split_b0,timed_endpoints,29989
 mrg_split_b0,wire_length_um,548257
+mrg_engine_b0,b0_changed_cells,359
+mrg_engine_b0,bench_cycles,42664
+mrg_engine_b0,bench_disjoint_records_per_cycle_per_lane,0.1426
+mrg_engine_b0,bench_input_records_per_cycle,3.572
+mrg_engine_b0,cell_area_um2,9710.22
+mrg_engine_b0,core_area_um2,262625
+mrg_engine_b0,die_area_um2,265733
+mrg_engine_b0,excepted_endpoints,7440
+mrg_engine_b0,exceptions,14
+mrg_engine_b0,hold_slack_ns,0.002113
+mrg_engine_b0,max_delays_ns,11.111
+mrg_engine_b0,period_ns,1.111
+mrg_engine_b0,power_mw,286.773
+mrg_engine_b0,setup_slack_ns,0.005437
+mrg_engine_b0,synth_cells,58861
+mrg_engine_b0,timed_endpoints,82887
+mrg_engine_b0,wire_length_um,708657

@@ -10,54 +10,55 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-**Release 1.0, with misses.** Release 1.0 is the commit that first carries this statement; its layouts and figures come from the release build at commit 435fada (runs/signoff-05.rst). What is not signed off:
+**Release 1.0, with misses; A0 signed off at every level from a clean checkout.** Release 1.0 is commit 5d4394e; this status is later. The figures below come from signoff-06: `make -j3 signoff` from a clean checkout at commit 242908f, started at 03:24 on 2026-12-22 with an empty home folder (runs/signoff-06.rst). It rebuilt every level, and the final DEFs of lane-08, split-07 and engine-34 came out byte-identical again, so A0 is those layouts. RTL frozen at commit f0b7255; testbench figures from commit fa91320. Each figure names its run; runs/ holds the records.
 
-- **B0 top (`mrg_engine_b0`): SIGNOFF FAIL on `electrical`**, 9 data pins over B0's 120 ps at the slow corner (worst 161.2 ps at `load_slew40523/A`). Cause: six of them lie on the `test_mode` distribution, which every mode holds by case analysis, so the flow's timer gave those nets no transition and never repaired them, while sign-off judges them; three are nets that the ECO's slew round mended before routing and that came out over the limit once routed. The fix (the slew rounds free the test ports, and a second slew round follows on the routed result) is committed after the release and brings the ECO's own count to 0 pins over 120 ps with 359 changed cells, but has had no sign-off run (runs/engine-b0-01.rst). The same run's `power`, `ir` and `levels` failed only because it started in the same minute as the partitions' B0 runs, which empty their report folders first; run again alone afterwards (`--only power,ir,levels`), all three pass, the drop at 1.64% (11.5 mV) as in A0.
-- **A0 top (`mrg_engine`): the release build's own sign-off run did not finish.** It was killed out of memory twice, beside the B0 runs; a third run, started at 02:04 once the B0 runs had ended, had not ended when this README was committed. The release build's final DEF is byte-identical to engine-34's, which gave SIGNOFF PASS (29 checks) in signoff-04.
+- **A0: SIGNOFF PASS at every level under `make signoff`**: `mrg_lane` (29 checks), `mrg_split` (29) and `mrg_engine` (30, lock and record compared). Every own check passes but one: boundary skew at the far lanes (below).
+- **B0 top (`mrg_engine_b0`)**: SIGNOFF FAIL in signoff-06 on one item only: every check of the design passed, `electrical` with it (no data pin over 120 ps; the 9 pins of signoff-05 mended by the rounds of commit 854e6d7), and the one failing item was the pending list's own row for that miss, which the command flags once nothing fails under it ("nothing fails under the pending row mrg_engine_b0:electrical: remove the row"). The row is removed with this status; a run of the top's B0 without it (about two and a half hours) has not been made, so the B0 top is not signed off. Setup +5.4 ps, hold +2.1 ps at 10 ps, drop 1.64%, 359 changed cells (runs/engine-b0-02.rst).
 - **Boundary skew at the far lanes** fails the own flat timing check in A0 and B0 (signoff/pending), after three attempts.
 
-Signed off: `mrg_lane` and `mrg_split` A0 (SIGNOFF PASS, 29 checks each, under `make signoff`) and B0 (SIGNOFF PASS, 29 checks each, `--record` runs in the release checkout); every other own check passes on A0 and B0.
+Signed off: A0 at every level (signoff-06, under make), and B0's partitions `mrg_lane_b0` and `mrg_split_b0` (SIGNOFF PASS, 30 checks each with their recorded figures compared, signoff-06).
 
-The figures below come from the release build, signoff-05: `make -j3 signoff` from a clean checkout at commit 435fada, started at 21:34 on 2026-12-21 with an empty home folder (runs/signoff-05.rst). It rebuilt every level, and the final DEFs of lane-08, split-07 and engine-34 came out byte-identical, so A0 is those layouts. RTL frozen at commit f0b7255; testbench figures from commit fa91320. Each figure names its run; runs/ holds the records.
+A0 is frozen at commit 242908f, whose clean `make signoff` built and signed off the A0 databases (signoff-06; the same layouts as the release build at 435fada). From here on, a change to A0's RTL, flow scripts or constraints needs a reason from a report, a review row or a failing test, named in its commit.
 
 | Target | Limit | A0 | B0 | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, split PASS (29 checks each, under make); top: the release build's run was killed out of memory twice and not finished, and the same final DEF gave SIGNOFF PASS, 29 checks, in signoff-04 | lane PASS, split PASS (29 checks each, `--record` runs); top **FAIL** on `electrical` (and on `power`, `ir` and `levels` for want of the partitions' reports at its start; see the status above) | signoff-05 |
-| Core clock, setup at SS with 5% OCV and 33 ps uncertainty | slack >= 0 | lane +50.3 ps, split +51.5 ps, top +1.2 ps (sign-off in signoff-04 on the same final DEF, on the partitions' views); flat across the hierarchy +2.1 ps | lane +50.3 ps, split +51.5 ps (sign-off); top +5.8 ps (sign-off); flat +5.9 ps | signoff-05; `make checks`, `make checks-b0`; engine-b0-01 |
-| Hold at FF | slack >= 0 at 5 ps (A0) and 10 ps (B0) of uncertainty | lane +14.8 ps, split +12.1 ps, top +1.6 ps (sign-off in signoff-04 on the same final DEF); flat +1.5 ps at FF (boundary hold of the far lanes +1.5 and +2.9 ps) | lane +9.8 ps, split +7.1 ps (sign-off); top +2.1 ps (sign-off); flat +1.9 ps at FF | signoff-05; `make checks`, `make checks-b0`; engine-b0-01 |
-| Changed instances (B0) | at most 4% of A0's placed cells | | lane 6 of 36,235 (3 added, 3 resized); split 3 of 35,347 (2 added, 1 resized); top 360 of 58,861 (350 added, 6 resized, 4 moved), 0.61% | lane-b0-02, split-b0-01, engine-b0-01 |
-| Max transition | data 160 ps (A0), 120 ps (B0); clock 80 ps | every level passes sign-off's electrical check | lane 112.8 ps, split 113.4 ps worst data pin (slow); top **fails**: 9 pins over 120 ps, worst 161.2 ps | signoff-05, `make b0-timing-LEVEL` |
+| Sign-off verdict | SIGNOFF PASS at every level | lane PASS (29 checks), split PASS (29), top PASS (30), all under make | lane PASS (30), split PASS (30); top: FAIL on the stale pending row alone (every design item passes; see the status above) | signoff-06 |
+| Core clock, setup at SS with 5% OCV and 33 ps uncertainty | slack >= 0 | lane +50.3 ps, split +51.5 ps, top +1.2 ps (sign-off, the top on the partitions' views); flat across the hierarchy +2.1 ps | lane +46.5 ps, split +51.5 ps, top +5.4 ps (sign-off); flat +7.3 ps | signoff-06; own checks under make (A0) and `make checks-b0` (B0) |
+| Hold at FF | slack >= 0 at 5 ps (A0) and 10 ps (B0) of uncertainty | lane +14.8 ps, split +12.1 ps, top +1.6 ps (sign-off); flat +1.5 ps at FF (boundary hold of the far lanes +1.5 and +2.9 ps) | lane +9.8 ps, split +7.1 ps, top +2.1 ps (sign-off); flat +2.0 ps at FF (boundary hold +2.0 and +2.1 ps) | signoff-06; own checks |
+| Changed instances (B0) | at most 4% of A0's placed cells | | lane 6 of 36,235 (3 added, 3 resized); split 3 of 35,347 (2 added, 1 resized); top 359 of 58,861 (346 added, 10 resized, 3 moved), 0.61% | signoff-06, engine-b0-02 |
+| Max transition | data 160 ps (A0), 120 ps (B0); clock 80 ps | every level passes sign-off's electrical check | every level passes sign-off's electrical check at 120 ps (the top's 9 pins of signoff-05 mended by the rounds of 854e6d7) | signoff-06 |
 | Throughput on the workload | >= 3.4 input records per cycle | 3.572 (42,664 cycles for the job) | same RTL | testbench `+test=workload`, sign-off bench |
 | Lane latency, run head to output | <= 7 cycles | 5 cycles | same RTL | lane unit bench |
 | Cells (statement of work) | lane 22,000, split 18,000, top 13,000 | 27,906, 21,768, 37,002 (engine about 170,400) | | synthesis at f0b7255, runs/synth-02.rst |
 | Merge fan-in and SRAM macros | FAN_IN 6 to 8, 48 macros at 8 | FAN_IN = 8, 48 macros | | runs/synth-02.rst, review row DR-17 |
-| Die area (sign-off goals) | lane 37,460, split 55,800, top 267,000 um2 | 37,278, 55,521 and 265,733 um2 | unchanged (frozen outline) | signoff-05 |
-| Utilisation | lane 50%, split 52% | lane 50.7%, split 52.0% | unchanged | floorplan check, signoff-05 |
+| Die area (sign-off goals) | lane 37,460, split 55,800, top 267,000 um2 | 37,278, 55,521 and 265,733 um2 | unchanged (frozen outline) | signoff-06 |
+| Utilisation | lane 50%, split 52% | lane 50.7%, split 52.0% | unchanged | floorplan check, signoff-06 |
 | Outline | about 6:1 | 1,224.1 x 217.08 um, 5.6:1 (review row DR-21) | unchanged | engine-26 |
-| Plain channels | <= 12 um | 9.91 and 9.94 um | 9.91 and 9.94 um | `make checks`, signoff-05 |
-| SLVT share | <= 28% of cells | 3.6% of the engine's cells | 3.6% | `make checks`, signoff-05 |
-| Clock skew in a partition | <= 80 ps | lane 20.7 ps, split 18.9 ps (slow); 16.2 and 17.2 ps (fast) | unchanged (tree frozen): 20.7 and 18.9 ps (slow) | `make checks-skew`, signoff-05 |
-| Clock skew across the hierarchy | <= 100 ps | 77.7 ps slow, 68.9 ps fast; clock transition at most 77.2 ps at the top | 78.0 ps slow, 68.8 ps fast; clock transition 77.2 ps | `make checks-skew`, signoff-05 |
-| Boundary skew at the far lanes | 20 ps, 50 ps for the read ports' landing pairs (plan, review row DR-25) | **fails**: other pairs -38.3 and -34.6 ps (lane credit registers to the port schedulers' credit registers); landing pairs 45.9 and 55.1 ps; boundary hold passes | **fails** as in A0: other pairs -38.3 and -34.6 ps; landing pairs 46.1 and 55.1 ps; boundary hold passes at 10 ps (+1.9 and +2.1 ps) | `make checks`, signoff-05 |
-| Hold buffers | < 10% of cell area | lane 3.4%, split 6.1%, top 7.1% | lane 3.4%, split 6.1%, top 7.4% | `make checks`, signoff-05 |
-| Static IR drop | 1% per partition and 2% at the top, of sign-off's 0.7 V; summed below 3% of 0.63 V (18.9 mV) | lane 0.29%, split 0.57% (4.0 mV), top 1.64% VDD and 1.61% VSS (signoff-04, same final DEF; 15.5 mV summed with the split partition's 4.0 mV) in sign-off; the flow's check (OpenROAD): lane 0.30%/0.29%, split 0.46%/0.60%, top 1.78%/1.75% (VDD/VSS) | top 1.64% (11.5 mV, `--only power,ir,levels` on B0); grid unchanged | signoff-05 |
-| DRC, LVS | clean | clean at every level: partitions in signoff-05, the top with the partitions merged in signoff-04 (same final DEF) | clean at every level (the top's B0 with the partitions' B0 merged in: drc and lvs pass) | signoff-05 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 (top, signoff-04); each partition passes in its own run (signoff-05) | same RTL | signoff-05 |
+| Plain channels | <= 12 um | 9.91 and 9.94 um | 9.91 and 9.94 um | own checks, signoff-06 |
+| SLVT share | <= 28% of cells | 3.6% of the engine's cells | 3.6% | own checks, signoff-06 |
+| Clock skew in a partition | <= 80 ps | lane 20.7 ps, split 18.9 ps (slow); 16.2 and 17.2 ps (fast) | unchanged (tree frozen): 20.7 and 18.9 ps (slow) | own checks, signoff-06 |
+| Clock skew across the hierarchy | <= 100 ps | 77.7 ps slow, 68.9 ps fast; clock transition at most 77.2 ps at the top | 77.8 ps slow, 68.8 ps fast; clock transition 77.2 ps | own checks, signoff-06 |
+| Boundary skew at the far lanes | 20 ps, 50 ps for the read ports' landing pairs (plan, review row DR-25) | **fails**: other pairs -38.3 and -34.6 ps (lane credit registers to the port schedulers' credit registers); landing pairs 45.9 and 55.1 ps; boundary hold passes | **fails** as in A0: other pairs -38.3 and -34.6 ps; landing pairs 45.9 and 55.1 ps; boundary hold passes at 10 ps (+2.0 and +2.1 ps) | own checks, signoff-06 |
+| Hold buffers | < 10% of cell area | lane 3.4%, split 6.1%, top 7.1% | lane 3.4%, split 6.1%, top 7.35% | own checks, signoff-06 |
+| Static IR drop | 1% per partition and 2% at the top, of sign-off's 0.7 V; summed below 3% of 0.63 V (18.9 mV) | lane 0.29%, split 0.57% (4.0 mV), top 1.64% (11.5 mV; 15.5 mV summed with the split partition's 4.0 mV) in sign-off; the flow's check (OpenROAD): lane 0.30%/0.29%, split 0.46%/0.60%, top 1.78%/1.75% (VDD/VSS) | top 1.64% (11.5 mV); grid unchanged | signoff-06 |
+| DRC, LVS | clean | clean at every level, the top with the partitions merged in | clean at every level (the top's B0 with the partitions' B0 merged in) | signoff-06 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 (top); each partition passes in its own run | same RTL | signoff-06 |
 | Coverage | 90% lines and branches | 97.6% lines, 98.3% branches | same RTL | test command at fa91320 |
-| Scan shift through every chain | every chain | lane 4, split 4, top 8 chains, every flop in order | netlists differ from A0 by buffers only; not simulated | `make scan-shift`, signoff-05 |
-| Scan chains and floorplan | 4 per partition, 7 balanced `clk` chains and one `reg_clk` chain at the top | floorplan and scan check: 0 failed at every level | 0 failed at every level, on B0's DEFs | `make check`, signoff-05 |
-| Frozen layout (B0) | outline, macros, taps, pins, supply wires as A0 | | 0 failed at every level | `eco/check_frozen.py`, signoff-05 |
+| Scan shift through every chain | every chain | lane 4, split 4, top 8 chains, every flop in order | netlists differ from A0 by buffers only; not simulated | `make scan-shift`, signoff-06 |
+| Scan chains and floorplan | 4 per partition, 7 balanced `clk` chains and one `reg_clk` chain at the top | floorplan and scan check: 0 failed at every level | 0 failed at every level, on B0's DEFs | `make check`, signoff-06 |
+| Frozen layout (B0) | outline, macros, taps, pins, supply wires as A0 | | 0 failed at every level | `eco/check_frozen.py`, signoff-06 |
 
-Closed: the specification, interface note and review table; the reference models; the RTL at FAN_IN = 8 and its freeze; the testbench with mutants and coverage in CI; constraints by mode; the flow to GDS at every level with scan stitching, clock trees, power grid and partition views; the top's timing closed as sign-off reads it; the top's static drop, mended at the partitions' middles, with the flow's drop check in OpenROAD's grid analysis at every level (runs/engine-34.rst, signoff-05); flat timing with the port reference as the plan defines it (runs/flat-01.rst); the flow's repeated blocks as procs, with byte-identical rebuilds; A0 rebuilt byte for byte from a clean checkout (signoff-05); the B0 forecast (runs/b0-forecast-01.rst); B0's ECO at every level, within 0.61% of the 4% allowance, with its constraints, sign-off configurations, frozen layout check and own checks (lane-b0-02, split-b0-01, engine-b0-01); the hand-off views (`make handoff`) and the integration notes.
+Closed: the specification, interface note and review table; the reference models; the RTL at FAN_IN = 8 and its freeze; the testbench with mutants and coverage in CI; constraints by mode; the flow to GDS at every level with scan stitching, clock trees, power grid and partition views; the top's timing closed as sign-off reads it; the top's static drop, mended at the partitions' middles, with the flow's drop check in OpenROAD's grid analysis at every level (runs/engine-34.rst, signoff-05); flat timing with the port reference as the plan defines it (runs/flat-01.rst); the flow's repeated blocks as procs, with byte-identical rebuilds; A0 rebuilt byte for byte from a clean checkout (signoff-05, signoff-06) and signed off at every level under `make signoff` (signoff-06); the B0 forecast (runs/b0-forecast-01.rst); B0's ECO at every level, within 0.61% of the 4% allowance, with its constraints, sign-off configurations, frozen layout check and own checks (lane-b0-02, split-b0-01, engine-b0-01, engine-b0-02); B0's partitions signed off (signoff-06); the hand-off views (`make handoff`) and the integration notes.
 
 Open, each listed in signoff/pending or the review table:
 
 - Boundary skew at the far lanes fails the own flat timing check in A0 and B0 (the lanes' credit registers against the port schedulers' credit registers, -38.3 and -34.6 ps against 20 ps; the landing pairs 45.9 and 55.1 ps against 50 ps). Three attempts are on record (engine-28's groups, the budget of review row DR-25 with engine-34, engine-35); boundary hold passes at both revisions.
-- The release build's own top A0 sign-off did not finish: it was killed out of memory twice beside the B0 runs (signoff-05), and the top's A0 verdict stands on signoff-04's run on the byte-identical layout. The lock of commit 9177692, which gives a top's run the machine to itself, has not been exercised by a whole `make signoff`, which with it takes about eight hours.
-- The B0 verdicts come from runs with `--record` in the release build's checkout, after the runs under make had failed only on `record` (no rows yet for a B0 level); the rows are committed, and no later `make signoff` has compared them.
-- Thin timing margins at the top (+1.2 ps setup, +1.6 ps hold in A0's sign-off; +5.8 and +2.1 ps in B0's); the top's clock tree, about 267 ps deeper at the slow corner than the plan's latency budget (runs/engine-clock-01.rst); the size over the statement of work; the outline at 5.6:1 (review row DR-21).
-- A0's flow has the same blind spot as B0's first ECO: the test-mode nets, held by case analysis in every mode, are not repaired for transition; A0 passes sign-off's 160 ps there by 0.4 ps (`load_slew23910/A`, 159.6 ps in B0's sign-off run on a net that B0 left as A0 had it).
+- The B0 top has no SIGNOFF PASS: its run in signoff-06 passed every design item and failed only on the pending row of the miss that it cleared; the row is removed, and the top B0 run is due again without it.
+- `make signoff` did not run to its end in signoff-06: A0's part ran under make, and the make process was stopped once only the top's A0 sign-off run was left in it, so that it would not start the top's B0 sign-off run a second time beside the one started by hand (runs/signoff-06.rst). B0's partition stages and sign-off runs, the top's B0 sign-off run and B0's own checks ran by hand in the same checkout, by the make rules' own targets and commands where they serve. A whole `make signoff` takes about six and a half hours, with the top's two sign-off runs one after the other (signoff-06: A0 routed at every level in 98 minutes, the top's A0 run 142 minutes).
+- Thin timing margins at the top (+1.2 ps setup, +1.6 ps hold in A0's sign-off); the top's clock tree, about 267 ps deeper at the slow corner than the plan's latency budget (runs/engine-clock-01.rst); the size over the statement of work; the outline at 5.6:1 (review row DR-21).
+- A0's flow has the blind spot that B0's first ECO had: the test-mode nets, held by case analysis in every mode, are not repaired for transition; A0 passes sign-off's 160 ps there by 0.4 ps (`load_slew23910/A`, 159.6 ps in signoff-05's B0 run on a net that B0 then left as A0 had it). B0's slew rounds free the test ports since commit 854e6d7; A0 is frozen and keeps its flow.
 - The shared ECO procedures leave cells that were LOCKED as PLACED after an ECO placement (found on the lane's B0), which the top's A0 rounds share; the B0 rounds restore the taps' status themselves.
+- The B0 round's changed-cell test in eco/b0.tcl repeats the comparison that the shared procedures in flow/common.tcl make; a shared procedure belongs in common.tcl, which every A0 stage reads, so it waits for the next A0 change that has a reason.
 
 ## RTL freeze and outline
 
@@ -92,7 +93,7 @@ and `bash .ci/run` runs it together with synthesis of every level, the lane's fl
 | `make eco-LEVEL`, `make signoff-b0-LEVEL`, `make checks-b0`, `make b0-timing-LEVEL` | B0: the ECO stage on the level's routed A0 database into `build/LEVEL/b0/`, its sign-off with `signoff/LEVEL_b0.toml`, the own checks on B0's hierarchy, and A0 against B0 at B0's limits in every mode at both corners |
 | `make handoff`, `make picture` | the hand-off views of every level and revision with their manifest in `build/handoff/`, and the layout picture of the README |
 | `make b0-forecast`, `make clock-latency` | the B0 forecast on the routed A0 databases, and the top's clock latency stage by stage (run records b0-forecast-01 and engine-clock-01) |
-| `make -j3 signoff` | every level of A0 from a clean checkout and its sign-off, B0's ECO and sign-off at every level beside A0's top sign-off, and the project's own checks on both (signoff-05: A0 routed at every level in 80 minutes; each top sign-off takes about three hours and has the machine to itself, since two at once with the B0 partitions' runs beside them did not fit in 47 GB, so the whole run takes about eight hours) |
+| `make -j3 signoff` | every level of A0 from a clean checkout and its sign-off; A0's own checks (`a0-checks`) and B0's ECO at every level (`signoff-b0-layouts`) beside A0's sign-off runs; then B0's sign-off runs and own checks. A top's sign-off run holds the machine alone under make (about 30 GB at the command's default parallelism), so the whole run takes about six and a half hours (signoff-06: A0 routed at every level in 98 minutes, the top's A0 run 142 minutes) |
 
 Every result is rebuilt under `build/`, which is not committed.
 
