@@ -145,6 +145,6 @@ split-b0-02   mrg_split   B0 ECO on split-07, rounds    +51.2       +7.2       3
                           of 854e6d7
 engine-b0-02  mrg_engine  B0 ECO on engine-34, rounds   +6.0        +1.9       359 of 58,861    engine-b0-02.rst
                           of 854e6d7 (signoff-06)
-b0-part-01    partitions  B0 scan shift and timing      +50.6/51.2  +9.8/+7.2  as signoff-06    b0-partitions-01.rst
+b0-part-01    partitions  B0 scan shift and timing      +50.6/51.2  +9.8/+7.2  as signoff-06    b0-part-01.rst
                           at a7ed3fe (rebuild)
 ============  ==========  ============================  ==========  =========  ===============  ===================

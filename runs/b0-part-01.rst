@@ -1,5 +1,5 @@
-b0-partitions-01: B0 scan shift and B0 timing of the partitions
-================================================================
+b0-part-01: B0 scan shift and B0 timing of the partitions
+=========================================================
 
 A fresh clone of the project at commit a7ed3fe, with ``build/`` a link to an empty folder on a new
 machine, ran ``env -i PATH=... HOME=EMPTY make -j3 eco-mrg_lane eco-mrg_split eco-mrg_engine`` from

@@ -26,7 +26,7 @@ A0 is frozen at commit 242908f, whose clean `make signoff` built and signed off 
 | Core clock, setup at SS with 5% OCV and 33 ps uncertainty | slack >= 0 | lane +50.3 ps, split +51.5 ps, top +1.2 ps (sign-off, the top on the partitions' views); flat across the hierarchy +2.1 ps | lane +46.5 ps, split +51.5 ps, top +5.4 ps (sign-off); flat +7.3 ps | signoff-06; own checks under make (A0) and `make checks-b0` (B0) |
 | Hold at FF | slack >= 0 at 5 ps (A0) and 10 ps (B0) of uncertainty | lane +14.8 ps, split +12.1 ps, top +1.6 ps (sign-off); flat +1.5 ps at FF (boundary hold of the far lanes +1.5 and +2.9 ps) | lane +9.8 ps, split +7.1 ps, top +2.1 ps (sign-off); flat +2.0 ps at FF (boundary hold +2.0 and +2.1 ps) | signoff-06; own checks |
 | Changed instances (B0) | at most 4% of A0's placed cells | | lane 6 of 36,235 (3 added, 3 resized); split 3 of 35,347 (2 added, 1 resized); top 359 of 58,861 (346 added, 10 resized, 3 moved), 0.61% | signoff-06, engine-b0-02 |
-| Max transition | data 160 ps (A0), 120 ps (B0); clock 80 ps | every level passes sign-off's electrical check | every level passes sign-off's electrical check at 120 ps (the top's 9 pins of signoff-05 mended by the rounds of 854e6d7); `make b0-timing-LEVEL` on the partitions, every mode at both corners: lane 112.8 ps, split 113.4 ps worst data pin | signoff-06, b0-partitions-01 |
+| Max transition | data 160 ps (A0), 120 ps (B0); clock 80 ps | every level passes sign-off's electrical check | every level passes sign-off's electrical check at 120 ps (the top's 9 pins of signoff-05 mended by the rounds of 854e6d7); `make b0-timing-LEVEL` on the partitions, every mode at both corners: lane 112.8 ps, split 113.4 ps worst data pin | signoff-06, b0-part-01 |
 | Throughput on the workload | >= 3.4 input records per cycle | 3.572 (42,664 cycles for the job) | same RTL | testbench `+test=workload`, sign-off bench |
 | Lane latency, run head to output | <= 7 cycles | 5 cycles | same RTL | lane unit bench |
 | Cells (statement of work) | lane 22,000, split 18,000, top 13,000 | 27,906, 21,768, 37,002 (engine about 170,400) | | synthesis at f0b7255, runs/synth-02.rst |
@@ -44,7 +44,7 @@ A0 is frozen at commit 242908f, whose clean `make signoff` built and signed off 
 | DRC, LVS | clean | clean at every level, the top with the partitions merged in | clean at every level (the top's B0 with the partitions' B0 merged in) | signoff-06 |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 (top); each partition passes in its own run | same RTL | signoff-06 |
 | Coverage | 90% lines and branches | 97.6% lines, 98.3% branches | same RTL | test command at fa91320 |
-| Scan shift through every chain | every chain | lane 4, split 4, top 8 chains, every flop in order | lane 4, split 4 chains, every flop in order, on B0's netlists; the top's B0 not simulated | `make scan-shift`, signoff-06; B0: b0-partitions-01 |
+| Scan shift through every chain | every chain | lane 4, split 4, top 8 chains, every flop in order | lane 4, split 4 chains, every flop in order, on B0's netlists; the top's B0 not simulated | `make scan-shift`, signoff-06; B0: b0-part-01 |
 | Scan chains and floorplan | 4 per partition, 7 balanced `clk` chains and one `reg_clk` chain at the top | floorplan and scan check: 0 failed at every level | 0 failed at every level, on B0's DEFs | `make check`, signoff-06 |
 | Frozen layout (B0) | outline, macros, taps, pins, supply wires as A0 | | 0 failed at every level | `eco/check_frozen.py`, signoff-06 |
 
@@ -53,7 +53,7 @@ Closed: the specification, interface note and review table; the reference models
 Open, each listed in signoff/pending or the review table:
 
 - Boundary skew at the far lanes fails the own flat timing check in A0 and B0 (the lanes' credit registers against the port schedulers' credit registers, -38.3 and -34.6 ps against 20 ps; the landing pairs 45.9 and 55.1 ps against 50 ps). Three attempts are on record (engine-28's groups, the budget of review row DR-25 with engine-34, engine-35); boundary hold passes at both revisions.
-- The B0 top has no SIGNOFF PASS: its run in signoff-06 passed every design item and failed only on the pending row of the miss that it cleared; the row is removed, and the top B0 run is due again without it. The top's B0 scan shift and `make b0-timing-mrg_engine` have not been run either; the partitions' have (run record b0-partitions-01, on a rebuild at commit a7ed3fe whose partition DEFs are byte-identical to signoff-06's).
+- The B0 top has no SIGNOFF PASS: its run in signoff-06 passed every design item and failed only on the pending row of the miss that it cleared; the row is removed, and the top B0 run is due again without it. The top's B0 scan shift and `make b0-timing-mrg_engine` have not been run either; the partitions' have (run record b0-part-01, on a rebuild at commit a7ed3fe whose partition DEFs are byte-identical to signoff-06's).
 - `make signoff` did not run to its end in signoff-06: A0's part ran under make, and the make process was stopped once only the top's A0 sign-off run was left in it, so that it would not start the top's B0 sign-off run a second time beside the one started by hand (runs/signoff-06.rst). B0's partition stages and sign-off runs, the top's B0 sign-off run and B0's own checks ran by hand in the same checkout, by the make rules' own targets and commands where they serve. A whole `make signoff` takes about six and a half hours, with the top's two sign-off runs one after the other (signoff-06: A0 routed at every level in 98 minutes, the top's A0 run 142 minutes).
 - Thin timing margins at the top (+1.2 ps setup, +1.6 ps hold in A0's sign-off); the top's clock tree, about 267 ps deeper at the slow corner than the plan's latency budget (runs/engine-clock-01.rst); the size over the statement of work; the outline at 5.6:1 (review row DR-21).
 - A0's flow has the blind spot that B0's first ECO had: the test-mode nets, held by case analysis in every mode, are not repaired for transition; A0 passes sign-off's 160 ps there by 0.4 ps (`load_slew23910/A`, 159.6 ps in signoff-05's B0 run on a net that B0 then left as A0 had it). B0's slew rounds free the test ports since commit 854e6d7; A0 is frozen and keeps its flow.
