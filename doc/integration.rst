@@ -30,7 +30,7 @@ Clocks and resets
 
 `clk` (1.111 ns) is the clock of both read ports and all four record streams, shared with the bridge and the block builder. `reg_clk` (10 ns) clocks the register port and is asynchronous to `clk`. In `shift` and `capture` both run at 10 ns, with `scan_en` and `test_mode` driven by the chip's test control.
 
-`rst_n` is the core reset and also the interface reset of both read ports and the four record streams. The bridge's read port logic and the block builder's stream inputs must be reset with it, so that no response of an earlier request arrives after it rises. `reg_rst_n` resets the register port alone and may come from the register host's own reset. Both are active low. They may be asserted asynchronously and at any time, and the block synchronises their release itself.
+`rst_n` is the core reset and also the interface reset of both read ports and the four record streams. The bridge's read port logic and the block builder's stream inputs must be reset with it, so that no response of an earlier request arrives after it rises. `reg_rst_n` resets the register port alone and may come from the register host's own reset. Both are active low. They may be asserted asynchronously and at any time, and the block synchronises their release itself. Each reset stays low across at least one rising edge of its own clock (`clk` for `rst_n`, `reg_clk` for `reg_rst_n`), and `rst_n` rises synchronously to `clk`, as AXI4 requires of ARESETn.
 
 Port budgets
 ------------

@@ -26,7 +26,7 @@ Each run must be sorted by key ascending and then sequence number descending, an
 Jobs and rounds
 ---------------
 
-A job has a run count C from 1 to 8 and, for each run r below C, a record base address, a length L(r) from 0 to 16,384 records and a fence table address. Runs at and above C are treated as empty. The job has N = L(0) + ... + L(C-1) records.
+A job has a run count C from 1 to FAN_IN, the number of runs that the block is built for (8 as delivered). For each run r below C it has a record base address, a length L(r) from 0 to 16,384 records and a fence table address. Runs at and above C are treated as empty. The job has N = L(0) + ... + L(C-1) records.
 
 The job is processed in R = max(1, ceil(N / 16,384)) rounds. Round n covers the input ranks from 16,384n up to M(n) records later, where M(n) is 16,384 for every round but the last, and the remainder (0 to 16,384) for the last. Within round n, stream k (0 to 3) carries the records of input ranks
 
@@ -40,30 +40,30 @@ Register port
 The register port runs on `reg_clk`. Each access is a four-phase handshake sampled on the rising edge of `reg_clk`:
 
 1. The host drives `csr_write`, `csr_addr` and, for a write, `csr_wdata`, and raises `csr_req`. These stay stable while `csr_req` is high.
-2. The block raises `csr_ack`. For a read, `csr_rdata` is valid while `csr_ack` is high.
+2. The block raises `csr_ack`. For a read, `csr_rdata` is valid and steady while `csr_ack` is high.
 3. The host lowers `csr_req`.
 4. The block lowers `csr_ack`. The host may then raise `csr_req` for the next access.
 
 `csr_ack` rises no earlier than the cycle after `csr_req` is seen high. Every phase may take several cycles. While `reg_rst_n` is low, and until its synchroniser releases, `csr_ack` stays low and no access is taken. A request raised during that time, including in the first cycle after `reg_rst_n` rises, is completed once the register logic leaves reset. `csr_rdata` is zero whenever `csr_ack` is low.
 
-`csr_addr` is a word address. Addresses not listed read as zero and ignore writes.
+`csr_addr` is a word address. Addresses not listed, and bits that a register does not list, read as zero and ignore writes.
 
 =========  ================  ======  =================================================================
 Address    Name              Access  Contents
 =========  ================  ======  =================================================================
 0x00       CONTROL           W       bit 0 START: writing 1 starts a job. Reads as 0.
 0x01       STATUS            R       bit 0 BUSY, bit 1 DONE, bit 2 READ_ERROR, bit 3 SEARCH_ERROR
-0x02       RUN_COUNT         R/W     bits [3:0]: C. Zero gives a job with no records; values above 8 are taken as 8.
+0x02       RUN_COUNT         R/W     bits [3:0]: C. Zero gives a job with no records, and values above FAN_IN are taken as FAN_IN.
 0x03       ERROR_ADDR_LOW    R       bits [31:0] of the address of the first read that failed
 0x04       ERROR_ADDR_HIGH   R       bits [7:0]: bits [39:32] of that address
-0x10+8r    RUN_BASE_LOW(r)   R/W     bits [31:6] of run r's record base address; bits [5:0] read as 0
+0x10+8r    RUN_BASE_LOW(r)   R/W     bits [31:6] of run r's record base address
 0x11+8r    RUN_BASE_HIGH(r)  R/W     bits [7:0]: bits [39:32] of run r's record base address
 0x12+8r    RUN_LENGTH(r)     R/W     bits [14:0]: L(r). Values above 16,384 are taken as 16,384.
-0x13+8r    FENCE_LOW(r)      R/W     bits [31:6] of run r's fence table address; bits [5:0] read as 0
+0x13+8r    FENCE_LOW(r)      R/W     bits [31:6] of run r's fence table address
 0x14+8r    FENCE_HIGH(r)     R/W     bits [7:0]: bits [39:32] of run r's fence table address
 =========  ================  ======  =================================================================
 
-Here r runs from 0 to 7. Every job register (RUN_COUNT and the run registers) resets to zero on `reg_rst_n` and reads back what was written, including the reserved values.
+Here r runs from 0 to 7. Every job register (RUN_COUNT and the run registers) resets to zero on `reg_rst_n` and reads back what was written, including the reserved values. At a FAN_IN below 8, the registers of runs FAN_IN to 7 read as zero and ignore writes.
 
 STATUS
 ~~~~~~
@@ -77,19 +77,21 @@ Bit       Name          Meaning
 3         SEARCH_ERROR  The last job that ended could not place a lane boundary exactly
 ========  ============  =========================================================================
 
-BUSY and DONE are never read as 1 together. When a job ends, BUSY falls and DONE is set at the same `reg_clk` edge, so from a START on one of the two reads 1 until a reset. READ_ERROR, SEARCH_ERROR and the error address are updated at that edge too, and hold until the next START is taken or `reg_rst_n` is asserted. The error address is that of the first read, in order of arrival, whose response was not OKAY, and is zero when there was none.
+BUSY and DONE are never read as 1 together. A job ends once the last transfer of every stream's last segment has taken place and every read of the job has returned. When it ends, BUSY falls and DONE is set at the same `reg_clk` edge, so from a START on one of the two reads 1 until a reset.
+
+READ_ERROR, SEARCH_ERROR and the error address are updated at that edge too, and hold until the next START is taken or `reg_rst_n` is asserted. The error address is that of the first read whose response was not OKAY, in order of arrival (the `rvalid` and `rready` handshake), port 0's first when both ports take one at the same edge. It is zero when there was none.
 
 Starting a job
 ~~~~~~~~~~~~~~
 
-A write of 1 to START is taken when BUSY is 0. Its acknowledge is held back until the core logic is out of reset, so a START written while `rst_n` is low, or in the first cycles after it rises, starts the job once the core is ready. A START written while BUSY is 1 is acknowledged and ignored: the running job is unaffected and no second job is queued.
+A write of 1 to START is taken when BUSY is 0. Its acknowledge is held back until the core logic is out of reset, so a START written while `rst_n` is low, or in the first cycles after it rises, starts the job once the core is ready. A START whose handshake meets `rst_n` or `reg_rst_n` falling either starts its job after the reset or starts none, and STATUS shows which. A START written while BUSY is 1 is acknowledged and ignored: the running job is unaffected and no second job is queued.
 
-When a START is taken, the job registers are copied into the core, BUSY is set and DONE, READ_ERROR and SEARCH_ERROR are cleared. Writes to job registers while BUSY is 1 are accepted and apply to the next job only. A write to a job register in the few cycles while a START is being copied has its acknowledge held back until the copy is made.
+When a START is taken, the job registers are copied into the core, BUSY is set and DONE, READ_ERROR, SEARCH_ERROR and the error address are cleared. Writes to job registers while BUSY is 1 are accepted and apply to the next job only. A write to a job register in the few cycles while a START is being copied has its acknowledge held back until the copy is made.
 
 Read ports
 ----------
 
-Each read port is an AXI4 read-only manager with 512-bit data, on `clk`, reset by `rst_n`. Every request is a single beat: `arlen` = 0, `arsize` = 6 (64 bytes) and `arburst` = 1 (INCR), at a 64-byte aligned address. Record beats carry records 2j and 2j+1 of a run, at the run's base address plus 64j. Fence beats carry fences 4j to 4j+3, at the fence table address plus 64j, fence 4j+i in bytes 16i to 16i+15 with its key byte 0 first, as the table holds them in memory. A beat may hold records or fences that the job does not use, which are ignored.
+Each read port is an AXI4 read-only manager with 512-bit data, on `clk`, reset by `rst_n`. Every request is a single beat: `arlen` = 0, `arsize` = 6 (64 bytes) and `arburst` = 1 (INCR), at a 64-byte aligned address. Record beats carry records 2j and 2j+1 of a run, at the run's base address plus 64j. Fence beats carry fences 4j to 4j+3, at the fence table address plus 64j, fence 4j+i in bytes 16i to 16i+15 with its key byte 0 first, as the table holds them in memory. The block reads only beats that hold records 0 to L(r) - 1 of the runs below C or fences 0 to ceil(L(r) / 64) - 1 of their tables, and a lane's reads fetch only beats that hold records of its own segments. A beat may hold records or fences that the job does not use, which are ignored.
 
 The slave must return `rid` equal to the request's `arid` and keep the order of responses that share an ID. Responses with different IDs may return in any order and with any gaps. The order of requests is not specified. At most one request is issued per port per cycle.
 
@@ -119,7 +121,7 @@ A segment is one or more transfers. Every transfer of a non-empty segment carrie
 Resets
 ------
 
-`rst_n` is the core reset and also the reset of both read ports and of the four record streams. The slave and the sink must be reset with it, so no response of an earlier request arrives after `rst_n` rises. `reg_rst_n` resets the register port. Either can be asserted alone at any time, and each is asserted asynchronously and released synchronously inside the block.
+`rst_n` is the core reset and also the reset of both read ports and of the four record streams. The slave and the sink must be reset with it, so no response of an earlier request arrives after `rst_n` rises. `reg_rst_n` resets the register port. Either can be asserted alone at any time, and each is asserted asynchronously and released synchronously inside the block. Each reset stays low across at least one rising edge of its own clock (`clk` for `rst_n`, `reg_clk` for `reg_rst_n`), and `rst_n` rises synchronously to `clk`, as AXI4 requires of ARESETn.
 
 =================  =========================================================================================
 Reset              Outcome
