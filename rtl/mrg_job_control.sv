@@ -52,6 +52,9 @@ module mrg_job_control
 
   localparam int TOTAL_BITS = $clog2(FAN_IN * MAX_RUN_RECORDS + 1);
   localparam int ROUND_SHIFT = $clog2(ROUND_RECORDS);
+  localparam int ROUNDS = FAN_IN * MAX_RUN_RECORDS / ROUND_RECORDS;
+  localparam int BOUNDARIES = LANES * ROUNDS;               // every boundary of the longest job
+  localparam int INDEX_BITS = $clog2(BOUNDARIES);
 
   // Segments sent to a lane and not yet emitted. This also bounds the
   // straddle flags held by the output stage and the scheduler's two slots.
@@ -92,17 +95,6 @@ module mrg_job_control
     end
   end
 
-  // BOUNDARIES
-  // The split partition holds a boundary on its pins until it is taken. The
-  // segment is sent from the pins one run per cycle, and bound_ready rises
-  // for one cycle after the last run.
-  logic                 bound_take;
-  logic                 bound_allowed;
-  logic                 walking;
-  logic [RUN_BITS-1:0]  walk_run;
-
-  assign bound_take = bound_ready;
-
   // FETCH REQUESTS
   // Every request is passed on to its read port, named by bit 2 of its run,
   // in the cycle after it is taken.
@@ -123,94 +115,171 @@ module mrg_job_control
     end
   end
 
-  // SEGMENTS
-  // Boundary k of a round closes the segment of lane k-1 (of lane 3 for k = 0
-  // of the next round). Its straddle flag belongs to the segment it opens.
-  // A read port's descriptor stage holds one segment until its lane takes it.
-  logic [FAN_IN-1:0][LENGTH_BITS-1:0]   previous;
-  logic                                 previous_straddle;
-  logic [1:0]                           lane;
-  logic [1:0]                           descriptor_busy;
-  logic [LANES-1:0][1:0]                ahead;
-  logic [LANES-1:0][3:0]                emitted;
-  logic [LENGTH_BITS-1:0]               walk_corank;
-  logic [LENGTH_BITS-1:0]               walk_previous;
+  // BOUNDARY TABLE
+  // Every boundary of the job is taken as soon as the split partition offers
+  // it and kept to the end of the job, so that a held stream stops neither
+  // the search nor the other lanes. Boundary j closes segment j, which goes
+  // to lane j mod 4 in round j / 4 and opens at boundary j-1 (at zero for
+  // j = 0). A boundary's straddle flag belongs to the segment it opens.
+  logic [BOUNDARIES-1:0][FAN_IN-1:0][LENGTH_BITS-1:0] table_corank;
+  logic [BOUNDARIES-1:0]                              table_straddle;
+  logic [INDEX_BITS:0]                                taken;          // boundaries in the table
+  logic                                               bound_take;
 
-  assign bound_allowed = running && !descriptor_busy[lane[1]] && ahead[lane] != 2'(SEGMENTS_AHEAD);
-  assign walk_corank = bound_corank[16*built_run(walk_run) +: LENGTH_BITS];
-  assign walk_previous = previous[built_run(walk_run)];
+  assign bound_take = bound_ready;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      walking <= 1'b0;
       bound_ready <= 1'b0;
-      segment_valid <= 1'b0;
+      taken <= '0;
     end else begin
-      bound_ready <= walking && walk_run == RUN_BITS'(FAN_IN - 1);
-      segment_valid <= walking;
-      if (walking) begin
-        if (walk_run == RUN_BITS'(FAN_IN - 1)) begin
-          walking <= 1'b0;
-        end
-      end else if (!bound_ready && bound_valid && bound_allowed) begin
-        walking <= 1'b1;
+      bound_ready <= running && bound_valid && !bound_ready && taken != (INDEX_BITS + 1)'(BOUNDARIES);
+      if (job_load) begin
+        taken <= '0;
+      end else if (bound_take) begin
+        taken <= taken + 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!walking) begin
+    if (bound_take) begin
+      for (int r = 0; r < FAN_IN; r++) begin
+        table_corank[INDEX_BITS'(taken)][r] <= bound_corank[16*r +: LENGTH_BITS];
+      end
+      table_straddle[INDEX_BITS'(taken)] <= bound_straddle;
+    end
+  end
+
+  // LANE CHOICE
+  // A segment is sent once its closing boundary is in the table, its lane has
+  // fewer than SEGMENTS_AHEAD segments sent and not yet emitted, and its read
+  // port's descriptor stage is free. The lanes take turns from the one after
+  // the last served.
+  logic [LANES-1:0][3:0]  sent;
+  logic [LANES-1:0][1:0]  ahead;
+  logic [LANES-1:0][3:0]  emitted;
+  logic [1:0]             descriptor_busy;
+  logic [LANES-1:0]       eligible;
+  logic [1:0]             turn;
+  logic                   choose;
+  logic [1:0]             chosen;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_eligible
+    assign eligible[k] = taken > {sent[k], 2'(k)} && ahead[k] != 2'(SEGMENTS_AHEAD) && !descriptor_busy[k / 2];
+  end
+
+  always_comb begin
+    chosen = turn;
+    for (int step = LANES - 1; step >= 0; step--) begin
+      if (eligible[2'(turn + 2'(step))]) begin
+        chosen = 2'(turn + 2'(step));
+      end
+    end
+  end
+
+  // SEGMENTS
+  // A segment is read from the table one run per cycle and sent from a
+  // register a cycle later, so that the table's read multiplexer has a cycle
+  // of its own.
+  logic                      walking;
+  logic [RUN_BITS-1:0]       walk_run;
+  logic [1:0]                walk_lane;
+  logic [INDEX_BITS-1:0]     walk_close;
+  logic                      walk_first;                 // segment 0 opens at zero
+  logic                      read_valid;
+  logic [1:0]                read_lane;
+  logic [RUN_BITS-1:0]       read_run;
+  logic                      read_last;
+  logic [LENGTH_BITS-1:0]    read_open;
+  logic [LENGTH_BITS-1:0]    read_close;
+  logic                      read_straddle;
+
+  assign choose = running && !walking && eligible != '0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      walking <= 1'b0;
+      read_valid <= 1'b0;
+      segment_valid <= 1'b0;
+      turn <= '0;
+    end else begin
+      read_valid <= walking;
+      segment_valid <= read_valid;
+      if (walking) begin
+        if (walk_run == RUN_BITS'(FAN_IN - 1)) begin
+          walking <= 1'b0;
+        end
+      end else if (choose) begin
+        walking <= 1'b1;
+        turn <= chosen + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || !walking) begin
       walk_run <= '0;
     end else begin
       walk_run <= walk_run + 1'b1;
     end
+    if (choose) begin
+      walk_lane <= chosen;
+      walk_close <= INDEX_BITS'({sent[chosen], chosen});
+      walk_first <= sent[chosen] == '0 && chosen == '0;
+    end
     if (walking) begin
-      segment_lane <= lane;
-      segment_run <= walk_run;
-      segment_start <= walk_previous;
-      segment_count <= SEGMENT_COUNT_BITS'(walk_corank - walk_previous);
-      segment_last <= walk_run == RUN_BITS'(FAN_IN - 1);
-      segment_straddle <= previous_straddle;
+      read_lane <= walk_lane;
+      read_run <= walk_run;
+      read_last <= walk_run == RUN_BITS'(FAN_IN - 1);
+      read_close <= table_corank[walk_close][built_run(walk_run)];
+      read_open <= walk_first ? '0 : table_corank[walk_close - 1'b1][built_run(walk_run)];
+      read_straddle <= !walk_first && table_straddle[walk_close - 1'b1];
+    end
+    if (read_valid) begin
+      segment_lane <= read_lane;
+      segment_run <= read_run;
+      segment_start <= read_open;
+      segment_count <= SEGMENT_COUNT_BITS'(read_close - read_open);
+      segment_last <= read_last;
+      segment_straddle <= read_straddle;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       descriptor_busy <= '0;
+      sent <= '0;
       ahead <= '0;
       emitted <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        if (bound_take && segment_lane[1] == 1'(p)) begin
+        if (choose && chosen[1] == 1'(p)) begin
           descriptor_busy[p] <= 1'b1;
         end else if (descriptor_taken[p]) begin
           descriptor_busy[p] <= 1'b0;
         end
       end
       for (int k = 0; k < LANES; k++) begin
-        ahead[k] <= ahead[k] + 2'(bound_take && segment_lane == 2'(k)) - 2'(segment_done[k]);
+        ahead[k] <= ahead[k] + 2'(choose && chosen == 2'(k)) - 2'(segment_done[k]);
         if (job_load) begin
+          sent[k] <= '0;
           emitted[k] <= '0;
-        end else if (segment_done[k]) begin
-          emitted[k] <= emitted[k] + 1'b1;
+        end else begin
+          if (choose && chosen == 2'(k)) begin
+            sent[k] <= sent[k] + 1'b1;
+          end
+          if (segment_done[k]) begin
+            emitted[k] <= emitted[k] + 1'b1;
+          end
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (job_load) begin
-      previous <= '0;
-      previous_straddle <= 1'b0;
-      lane <= '0;
-    end else begin
-      if (walking) begin
-        previous[walk_run] <= walk_corank;
-      end
-      if (bound_take) begin
-        previous_straddle <= bound_straddle;
-        lane <= lane + 1'b1;
-      end
+    if (reset_n) begin
+      table_room : assert (!(running && bound_valid && !bound_ready && taken == (INDEX_BITS + 1)'(BOUNDARIES)));
     end
   end
 
@@ -226,7 +295,8 @@ module mrg_job_control
 
   logic finishing;
 
-  assign finishing = running && rounds_known && all_emitted && &port_idle && !bound_ready && bracket_valid == '0;
+  assign finishing = running && rounds_known && all_emitted && &port_idle && !bound_ready && !walking && !read_valid
+                   && !segment_valid && bracket_valid == '0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

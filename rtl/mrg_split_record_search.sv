@@ -540,48 +540,62 @@ module mrg_split_record_search
     product_lo <= choose_lo;
     product_hi <= choose_hi;
     product_run <= choose_index[2:0];
-    product_valid <= state == CHOOSE && choose_index < 4'(FAN_IN);
     estimate <= product_lo + 15'(product >> FRACTION_BITS);
     estimate_lo <= product_lo;
     estimate_hi <= product_hi;
     estimate_run <= product_run;
-    estimate_valid <= product_valid;
+  end
+
+  // Every stage down to load is reset. A raw reset over a single edge holds reset_n low for only three
+  // edges, the depth of this pipeline, so a choice in flight would otherwise come out as a load.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      product_valid <= 1'b0;
+      estimate_valid <= 1'b0;
+    end else begin
+      product_valid <= state == CHOOSE && choose_index < 4'(FAN_IN);
+      estimate_valid <= product_valid;
+    end
   end
 
   // A run whose block changes is loaded as soon as the block is chosen.
   always_ff @(posedge clk) begin
-    load <= '0;
-    if (state == LOOP || state == CUT_DONE) begin
-      load_mask <= '0;
-    end else if (estimate_valid) begin
-      int t;
-      logic [8:0] first_block;
-      logic [8:0] last_block;
-      logic [8:0] blocks;
-      logic [8:0] floor_block;
-      logic [8:0] ceiling_block;
-      logic [8:0] guess;
-      logic [7:0] pick;
-      logic       need;
-      logic       go;
-      t = int'(built_run(estimate_run));
-      first_block = 9'(estimate_lo >> 6);
-      last_block = 9'((estimate_hi - 15'd1) >> 6);
-      blocks = last_block - first_block + 9'd1;
-      floor_block = first_block + (blocks >> 2);
-      ceiling_block = last_block - (blocks >> 2);
-      guess = (estimate == '0) ? 9'd0 : 9'((estimate - 15'd1) >> 6);
-      if (estimate_lo != estimate_hi) begin
-        pick = (guess < floor_block) ? floor_block[7:0] : (guess > ceiling_block) ? ceiling_block[7:0] : guess[7:0];
-        need = 1'b1;
-      end else begin
-        pick = 8'((estimate_lo - 15'd1) >> 6);
-        need = above_missing[t] || (below_missing[t] && (open_pass || below_needed));
+    if (!reset_n) begin
+      load <= '0;
+    end else begin
+      load <= '0;
+      if (state == LOOP || state == CUT_DONE) begin
+        load_mask <= '0;
+      end else if (estimate_valid) begin
+        int t;
+        logic [8:0] first_block;
+        logic [8:0] last_block;
+        logic [8:0] blocks;
+        logic [8:0] floor_block;
+        logic [8:0] ceiling_block;
+        logic [8:0] guess;
+        logic [7:0] pick;
+        logic       need;
+        logic       go;
+        t = int'(built_run(estimate_run));
+        first_block = 9'(estimate_lo >> 6);
+        last_block = 9'((estimate_hi - 15'd1) >> 6);
+        blocks = last_block - first_block + 9'd1;
+        floor_block = first_block + (blocks >> 2);
+        ceiling_block = last_block - (blocks >> 2);
+        guess = (estimate == '0) ? 9'd0 : 9'((estimate - 15'd1) >> 6);
+        if (estimate_lo != estimate_hi) begin
+          pick = (guess < floor_block) ? floor_block[7:0] : (guess > ceiling_block) ? ceiling_block[7:0] : guess[7:0];
+          need = 1'b1;
+        end else begin
+          pick = 8'((estimate_lo - 15'd1) >> 6);
+          need = above_missing[t] || (below_missing[t] && (open_pass || below_needed));
+        end
+        go = need && length_run[t] != '0 && !(block_valid[t] && block_run[t] == pick);
+        load_mask[t] <= go;
+        load[t] <= go;
+        load_block <= pick;
       end
-      go = need && length_run[t] != '0 && !(block_valid[t] && block_run[t] == pick);
-      load_mask[t] <= go;
-      load[t] <= go;
-      load_block <= pick;
     end
   end
 
