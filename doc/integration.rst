@@ -48,6 +48,8 @@ register port     5 ns           0              the same at 5 ns, on `reg_clk`
 
 A minimum delay of 0 means that each side meets its own hold with the other's data changing no earlier than the clock edge. Every port is driven by a register, or feeds one, through at most a buffer. `rec*_ready` and `axi*_arready` may also reach the load enable of their own interface's output register inside that budget. The block's timing views assume a BUFx4_ASAP7_75t_R driver and a 5 fF load on each port.
 
+In `shift` and `capture` the test ports take budgets of their own, counted from the same arrival. `scan_en`, `test_mode` and `scan_in[6:0]` are inputs at 778 ps max and 0 min on `clk`, and `scan_out[6:0]` outputs at the same. `scan_in[7]` and `scan_out[7]` are timed on `reg_clk` at 7 ns. The capture mode times the fall of `scan_en` after the last shift edge as data at the 10 ns test period, at every scan flip-flop and clock gate, so the chip's test control must change `scan_en` no earlier than the `clk` edge and no later than 778 ps after it, and hold it until the next edge.
+
 Power
 -----
 

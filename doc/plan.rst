@@ -82,7 +82,7 @@ Split partition:
 Top:
 
 - Register port on `reg_clk`, with the job registers, status and the crossings to `clk`.
-- Job controller. Sequences the fence load and the rounds, turns boundaries into descriptors and fetch ranges, and ends the job.
+- Job controller. Sequences the fence load and the rounds, turns boundaries into descriptors and fetch ranges, and ends the job. It takes every boundary as the split partition offers it and keeps all 32 of a job in a table (8 rounds of 4, 121 bits each), so that a held stream stops neither the search nor the other streams. A segment goes to its lane while the lane has fewer than two segments sent and not yet emitted, which bounds the lane's two descriptors, the fetch scheduler's two segment slots per lane and the output stage's two straddle flags.
 - Fetch schedulers, one per read port. A credit counter per run buffer, one single-beat read per cycle, and an ID per destination.
 - Read steering, one per read port. A landing FIFO of at least two beats, `rready` from a register, and serialisation of beats into records for the lanes and the split partition.
 - Output stages, one per stream. The straddling-key drop, `last` and `empty`, and a skid buffer at the stream port.
@@ -285,6 +285,8 @@ Mode       `scan_en`, `test_mode`      `clk`        `reg_clk`
 `shift`    1, 1                        10 ns        10 ns
 `capture`  0, 1                        10 ns        10 ns
 =========  ==========================  ===========  ===========
+
+In `capture` the constraints leave `scan_en` free, so that its fall after the last shift edge is timed as data at the test period, setup and hold, at every scan flip-flop and clock gate, with the test ports' budgets of the integration notes (section Port budgets).
 
 Signals between the two clocks cross only through `mrg_sync` (level and toggle signals) and `mrg_reset_sync`. A multi-bit value, such as the job registers copied at START, crosses only while its source is held stable.
 

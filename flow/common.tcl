@@ -82,11 +82,12 @@ proc read_constraints {} {
 }
 
 # The flow leaves the scan enable free after the tree, so that the chains' shift paths are timed and
-# repaired with the functional ones. No mode times a change of the enable itself, which is a
-# constant in each of them.
+# repaired with the functional ones. The enable itself changes only at the test period, where the
+# capture mode times it, so only its setup is left out here. Its hold does not depend on the period
+# and is repaired with the rest.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
   # The top's scan inputs shift only at the test clocks' 10 ns. At the core period their 778 ps budget
   # and the hold padding that the 1 ns clock tree needs for them cannot both be met.
   if {$::level eq "mrg_engine"} {
