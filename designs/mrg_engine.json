@@ -72,7 +72,9 @@
       "+test=ranges",
       "+test=resets",
       "+test=registers",
-      "+test=reset_sequence"
+      "+test=reset_sequence",
+      "+test=held_streams",
+      "+test=reset_pulse"
     ],
     "data": [
       "tests/cases"

@@ -561,6 +561,7 @@ module mrg_engine_tb;
   int read_latency;
   int latency_jitter;
   bit reorder;
+  bit jitter_in_order;                         // jitter also applies to in-order returns
   int arready_percent;
   int gap_percent;
   logic [1:0] error_kind [longint unsigned];   // 1: SLVERR with data, 2: SLVERR with zero data, 3: DECERR with data
@@ -647,7 +648,7 @@ module mrg_engine_tb;
           end
         end
         if (arvalid[port] && slave_arready[port]) begin
-          jitter = reorder && latency_jitter > 0 ? 64'(slave_random[port][30:0] % latency_jitter) : 64'd0;
+          jitter = (reorder || jitter_in_order) && latency_jitter > 0 ? 64'(slave_random[port][30:0] % latency_jitter) : 64'd0;
           pending[port].push_back('{address: araddr[port], id: arid[port], due: cycle + 64'(read_latency) + jitter});
           requests_taken++;
           if (!in_job_tables(araddr[port])) begin
@@ -817,6 +818,45 @@ module mrg_engine_tb;
     end else begin
       core_reset_edges = 0;
       core_released_once = 1'b1;
+    end
+  end
+
+  // One-edge core resets
+  // The monitor above needs a second edge in reset, so after a pulse over one edge the outputs are watched here
+  // instead, from the release until the next START is raised. It also marks the first read and the first
+  // bracketing-block read of a job.
+  logic watch_after_pulse;
+  string pulse_name;
+  int pulse_edges;
+  logic [63:0] pulse_edge;
+  logic [63:0] first_read_cycle;
+  logic [63:0] first_bracket_cycle;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pulse_edges++;
+      pulse_edge = cycle;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (arvalid[port]) begin
+          if (first_read_cycle == '1) begin
+            first_read_cycle = cycle;
+          end
+          if (arid[port][5:2] == 4'b0100 && first_bracket_cycle == '1) begin
+            first_bracket_cycle = cycle;
+          end
+          if (watch_after_pulse) begin
+            report_error($sformatf("%s: port %0d read arid %02h araddr %010h %0d cycles after the edge in reset, before any START",
+                                   pulse_name, port, arid[port], araddr[port], cycle - pulse_edge));
+          end
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (watch_after_pulse && rec_valid[lane]) begin
+          report_error($sformatf("%s: stream %0d valid %0d cycles after the edge in reset, before any START", pulse_name,
+                                 lane, cycle - pulse_edge));
+        end
+      end
     end
   end
 
@@ -1052,10 +1092,11 @@ module mrg_engine_tb;
   int forced_ready;
 
   task automatic configure(input int latency, input int jitter, input bit reordered, input int arready,
-                           input int gaps, input int ready, input bit stalls);
+                           input int gaps, input int ready, input bit stalls, input bit ordered_jitter = 1'b0);
     read_latency = forced_latency >= 0 ? forced_latency : latency;
     latency_jitter = jitter;
     reorder = reordered;
+    jitter_in_order = ordered_jitter;
     arready_percent = forced_arready >= 0 ? forced_arready : arready;
     gap_percent = gaps;
     ready_percent = forced_ready >= 0 ? forced_ready : ready;
@@ -1168,22 +1209,25 @@ module mrg_engine_tb;
     end
     configure(60, 40, 1'b1, 90, 5, 90, 1'b0);
     for (int lane = 0; lane < LANES; lane++) begin
-      run_held_job(2 + lane % 2, $sformatf("stream %0d held to the end", lane), lane);
+      run_held_job(2 + lane % 2, $sformatf("stream %0d held to the end", lane), LANES'(1) << lane);
     end
   endtask
 
-  // One stream is held until the others have carried all their segments and every read has returned, and then
-  // drains its buffered records while the read ports are idle. DONE must wait for it.
-  task automatic run_held_job(input int job_index, input string name, input int lane_held);
+  // The held streams wait from START until the others have carried all their segments and every read has returned,
+  // and then drain their buffered records while the read ports are idle. DONE must wait for them.
+  task automatic run_held_job(input int job_index, input string name, input logic [LANES-1:0] lanes_held,
+                              input int bound = 60000);
     stage_job(job_index);
     write_job_registers();
-    held[lane_held] = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      held[lane] = lanes_held[lane];
+    end
     start_job();
     fork
       begin
         logic [63:0] limit;
         int quiet;
-        limit = cycle + 64'd60000;
+        limit = cycle + 64'(bound);
         quiet = 0;
         while (quiet < 1000 && cycle < limit) begin
           bit others_done;
@@ -1197,9 +1241,17 @@ module mrg_engine_tb;
           quiet = others_done && slaves_idle() ? quiet + 1 : 0;
         end
         if (quiet < 1000) begin
-          report_error($sformatf("%s: the streams that were not held did not finish", name));
+          string counts;
+          counts = "";
+          for (int lane = 0; lane < LANES; lane++) begin
+            counts = lane == 0 ? $sformatf("%0d", segments_seen[lane]) : $sformatf("%s, %0d", counts, segments_seen[lane]);
+          end
+          report_error($sformatf("%s: %0d cycles after START, streams 0 to 3 have carried %s of %0d segments and the free ones have not finished",
+                                 name, cycle - job_start_cycle, counts, job_rounds));
         end
-        held[lane_held] = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          held[lane] = 1'b0;
+        end
       end
     join_none
     wait_job_end(name);
@@ -1570,6 +1622,123 @@ module mrg_engine_tb;
     run_job(1, "job after the resets");
   endtask
 
+  // A stream held from START carries none of its segments, so in job 0 the free streams must run four segments
+  // ahead of it and in job 2 eight. Each bound is about three times the job's length with no stream held.
+  task automatic test_held_streams();
+    configure(1, 40, 1'b0, 100, 0, 100, 1'b0, 1'b1);
+    run_held_job(0, "stream 0 held from START", 4'b0001, 60000);
+    run_held_job(0, "streams 1 to 3 held from START", 4'b1110, 60000);
+    run_held_job(1, "stream 2 held from START, three rounds", 4'b0100, 45000);
+    run_held_job(2, "stream 1 held from START, eight rounds", 4'b0010, 120000);
+  endtask
+
+  logic [63:0] pulse_random;
+
+  // Starts job 0 at 400 cycles of latency and applies a core reset over the single clk edge that follows the first
+  // read of the job by the given number of cycles. Job 1 then runs after a pause, at 100 cycles to keep the run
+  // short, and no read or stream output may come between the release and its START.
+  task automatic pulse_and_restart(input int edge_offset, input string name, input bit ahead_of_bracket = 1'b0);
+    logic [31:0] status;
+    logic [63:0] target;
+    int fall_ps;
+    int rise_ps;
+
+    configure(400, 0, 1'b0, 100, 0, 100, 1'b0);
+    stage_job(0);
+    write_job_registers();
+    first_read_cycle = '1;
+    first_bracket_cycle = '1;
+    start_job();
+    wait (first_read_cycle != '1);
+    target = first_read_cycle + 64'(edge_offset);
+    if (cycle >= target) begin
+      report_error($sformatf("%s: the first read came %0d cycles after START, too late for the reset edge", name,
+                             first_read_cycle - job_start_cycle));
+      return;
+    end
+
+    // The edge that sees rst_n low is the target. A task resumes before the cycle count moves on, so cycle names
+    // the edge just taken.
+    fall_ps = 5 + int'(pulse_random[20:0]) % 26;
+    rise_ps = 10 + int'(pulse_random[52:32]) % 291;
+    pulse_random = xorshift(pulse_random);
+    pulse_name = name;
+    do begin
+      @(posedge clk);
+    end while (cycle + 1 < target);
+    pulse_edges = 0;
+    #(real'(fall_ps) / 1000.0);
+    rst_n = 1'b0;
+    abandon_job();
+    @(posedge clk);
+    #(real'(rise_ps) / 1000.0);
+    rst_n = 1'b1;
+    watch_after_pulse = 1'b1;
+    if (pulse_edges != 1 || pulse_edge != target) begin
+      report_error($sformatf("%s: the core reset spanned %0d edges from cycle %0d, meant one at cycle %0d", name,
+                             pulse_edges, pulse_edge, target));
+    end
+    if (ahead_of_bracket && first_bracket_cycle != '1) begin
+      report_error($sformatf("%s: a bracketing-block read came at cycle %0d, before the reset", name, first_bracket_cycle));
+    end
+
+    repeat (100) @(posedge clk);
+    csr_read_word(STATUS, status);
+    if (status[BUSY] || status[DONE]) begin
+      report_error($sformatf("%s: STATUS %08h after a one-edge core reset, expected BUSY and DONE low", name, status));
+    end
+    configure(100, 0, 1'b0, 100, 0, 100, 1'b0);
+    stage_job(1);
+    write_job_registers();
+    watch_after_pulse = 1'b0;
+    start_job();
+    wait_job_end(name);
+    check_errors(name, 0, 0);
+    check_quiet(name, 100);
+  endtask
+
+  task automatic test_reset_pulse();
+    logic [63:0] bracket_offset [2];
+    logic [63:0] job_length;
+    configure(400, 0, 1'b0, 100, 0, 100, 1'b0);
+    pulse_random = 64'h6A09_E667_F3BC_C908 * 64'(seed + 3);
+
+    // Cycle of the first bracketing-block read, counted from the job's first read
+    // Job 0 runs twice from different phases of reg_clk, and both runs must agree for the pulses to land where
+    // they are meant to.
+    for (int pass = 0; pass < 2; pass++) begin
+      repeat (pass * 37) @(posedge clk);
+      first_read_cycle = '1;
+      first_bracket_cycle = '1;
+      run_job(0, "job 0 to find its first bracketing-block read");
+      if (first_bracket_cycle == '1) begin
+        report_error("job 0 made no bracketing-block read");
+        return;
+      end
+      bracket_offset[pass] = first_bracket_cycle - first_read_cycle;
+      job_length = job_end_cycle - first_read_cycle;
+    end
+    if (bracket_offset[0] != bracket_offset[1]) begin
+      report_error($sformatf("job 0's first bracketing-block read came %0d and %0d cycles after its first read",
+                             bracket_offset[0], bracket_offset[1]));
+      return;
+    end
+    $display("reset_pulse: first bracketing-block read %0d cycles after the first read", bracket_offset[0]);
+
+    for (int lead = 1; lead <= 24; lead++) begin
+      pulse_and_restart(int'(bracket_offset[0]) - lead,
+                        $sformatf("one-edge reset %0d cycles before the first bracketing-block read", lead), 1'b1);
+    end
+
+    // A few pulses at random points of job 0
+    for (int trial = 0; trial < 4; trial++) begin
+      int offset;
+      offset = 1 + int'(64'(pulse_random[40:10]) % job_length);
+      pulse_random = xorshift(pulse_random);
+      pulse_and_restart(offset, $sformatf("one-edge reset %0d cycles after the first read", offset));
+    end
+  endtask
+
   function automatic logic [31:0] register_mask(input logic [7:0] address);
     if (address == RUN_COUNT) begin
       return 32'h0000_000F;
@@ -1725,6 +1894,12 @@ module mrg_engine_tb;
     core_released_once = 1'b0;
     register_released_once = 1'b0;
     register_port_checked = 1'b0;
+    watch_after_pulse = 1'b0;
+    pulse_name = "";
+    pulse_edges = 0;
+    pulse_edge = '0;
+    first_read_cycle = '1;
+    first_bracket_cycle = '1;
     previous_ack = 1'b0;
     previous_req = 1'b0;
     for (int run = 0; run < RUNS; run++) begin
@@ -1791,6 +1966,8 @@ module mrg_engine_tb;
       "resets": test_resets();
       "registers": test_registers();
       "reset_sequence": test_reset_sequence();
+      "held_streams": test_held_streams();
+      "reset_pulse": test_reset_pulse();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 
