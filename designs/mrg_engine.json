@@ -72,9 +72,7 @@
       "+test=ranges",
       "+test=resets",
       "+test=registers",
-      "+test=reset_sequence",
-      "+test=held_streams",
-      "+test=reset_pulse"
+      "+test=reset_sequence"
     ],
     "data": [
       "tests/cases"

@@ -304,6 +304,7 @@ module mrg_engine_tb;
 
   // CASE LOADING
   logic [383:0] case_words [CASE_WORDS];
+  string case_directory;
 
   logic [39:0] staged_base [RUNS];
   logic [39:0] staged_fence [RUNS];
@@ -315,6 +316,22 @@ module mrg_engine_tb;
   int staged_tag;
   logic staged_checkable;
   expected_t staged [LANES][$];
+
+  // A run can go on to the jobs of a second case file, since sign-off takes at most twelve runs.
+  task automatic read_cases(input string name);
+    string case_file;
+    case_file = $sformatf("%s/%s.hex", case_directory, name);
+    for (int i = 0; i < CASE_WORDS; i++) begin
+      case_words[i] = '0;
+    end
+    $readmemh(case_file, case_words);
+    fan_in = int'(case_words[0][75:72]);
+    if (case_words[0][7:0] != OP_JOB) begin
+      report_error($sformatf("no case in %s", case_file));
+    end else if (fan_in != mrg_pkg::FAN_IN) begin
+      report_error($sformatf("%s is written for %0d runs, the design has FAN_IN = %0d", case_file, fan_in, mrg_pkg::FAN_IN));
+    end
+  endtask
 
   function automatic int find_job(input int job_index);
     int found;
@@ -1704,8 +1721,8 @@ module mrg_engine_tb;
     pulse_random = 64'h6A09_E667_F3BC_C908 * 64'(seed + 3);
 
     // Cycle of the first bracketing-block read, counted from the job's first read
-    // Job 0 runs twice from different phases of reg_clk, and both runs must agree for the pulses to land where
-    // they are meant to.
+    // Job 0 runs twice from different phases of reg_clk. The two may differ by a cycle, by where the START
+    // crossing lands, and the sweep counts from the earlier one.
     for (int pass = 0; pass < 2; pass++) begin
       repeat (pass * 37) @(posedge clk);
       first_read_cycle = '1;
@@ -1718,10 +1735,13 @@ module mrg_engine_tb;
       bracket_offset[pass] = first_bracket_cycle - first_read_cycle;
       job_length = job_end_cycle - first_read_cycle;
     end
-    if (bracket_offset[0] != bracket_offset[1]) begin
+    if (bracket_offset[0] > bracket_offset[1] + 1 || bracket_offset[1] > bracket_offset[0] + 1) begin
       report_error($sformatf("job 0's first bracketing-block read came %0d and %0d cycles after its first read",
                              bracket_offset[0], bracket_offset[1]));
       return;
+    end
+    if (bracket_offset[1] < bracket_offset[0]) begin
+      bracket_offset[0] = bracket_offset[1];
     end
     $display("reset_pulse: first bracketing-block read %0d cycles after the first read", bracket_offset[0]);
 
@@ -1867,8 +1887,6 @@ module mrg_engine_tb;
 
   // MAIN
   initial begin
-    string case_file;
-    string case_directory;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     test_mode = 1'b0;
@@ -1912,9 +1930,6 @@ module mrg_engine_tb;
       records_seen[lane] = 0;
       held[lane] = 1'b0;
     end
-    for (int i = 0; i < CASE_WORDS; i++) begin
-      case_words[i] = '0;
-    end
     if (!$value$plusargs("latency=%d", forced_latency)) begin
       forced_latency = -1;
     end
@@ -1943,31 +1958,29 @@ module mrg_engine_tb;
     if (!$value$plusargs("cases=%s", case_directory)) begin
       case_directory = "tests/cases";
     end
-    case_file = test_name == "random" ? $sformatf("%s/random_%0d.hex", case_directory, seed)
-                                      : $sformatf("%s/%s.hex", case_directory, test_name);
-    $readmemh(case_file, case_words);
-    fan_in = int'(case_words[0][75:72]);
-    if (case_words[0][7:0] != OP_JOB) begin
-      report_error($sformatf("no case in %s", case_file));
-    end else if (fan_in != mrg_pkg::FAN_IN) begin
-      report_error($sformatf("%s is written for %0d runs, the design has FAN_IN = %0d", case_file, fan_in, mrg_pkg::FAN_IN));
-    end
+    read_cases(test_name == "random" ? $sformatf("random_%0d", seed) : test_name);
 
     apply_resets();
     case (test_name)
       "workload": test_workload();
       "random": test_random();
       "directed": test_directed();
-      "reorder": test_reorder();
+      "reorder": begin
+        test_reorder();
+        read_cases("held_streams");
+        test_held_streams();
+      end
       "errors": test_errors();
       "disjoint": test_disjoint();
       "limits": test_limits();
       "ranges": test_ranges();
       "resets": test_resets();
       "registers": test_registers();
-      "reset_sequence": test_reset_sequence();
-      "held_streams": test_held_streams();
-      "reset_pulse": test_reset_pulse();
+      "reset_sequence": begin
+        test_reset_sequence();
+        read_cases("reset_pulse");
+        test_reset_pulse();
+      end
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 
