@@ -121,7 +121,9 @@ module mrg_job_control
   // the search nor the other lanes. Boundary j closes segment j, which goes
   // to lane j mod 4 in round j / 4 and opens at boundary j-1 (at zero for
   // j = 0). A boundary's straddle flag belongs to the segment it opens.
-  logic [BOUNDARIES-1:0][FAN_IN-1:0][LENGTH_BITS-1:0] table_corank;
+  // The table is kept run by run, so that each run's column is written from its own pins of the split
+  // partition and read through a multiplexer of its own, and only the chosen run's value crosses the band.
+  logic [FAN_IN-1:0][BOUNDARIES-1:0][LENGTH_BITS-1:0] table_corank;
   logic [BOUNDARIES-1:0]                              table_straddle;
   logic [INDEX_BITS:0]                                taken;          // boundaries in the table
   logic                                               bound_take;
@@ -145,7 +147,7 @@ module mrg_job_control
   always_ff @(posedge clk) begin
     if (bound_take) begin
       for (int r = 0; r < FAN_IN; r++) begin
-        table_corank[INDEX_BITS'(taken)][r] <= bound_corank[16*r +: LENGTH_BITS];
+        table_corank[r][INDEX_BITS'(taken)] <= bound_corank[16*r +: LENGTH_BITS];
       end
       table_straddle[INDEX_BITS'(taken)] <= bound_straddle;
     end
@@ -197,6 +199,14 @@ module mrg_job_control
 
   assign choose = running && !walking && eligible != '0;
 
+  logic [FAN_IN-1:0][LENGTH_BITS-1:0] run_close;
+  logic [FAN_IN-1:0][LENGTH_BITS-1:0] run_open;
+
+  for (genvar r = 0; r < FAN_IN; r++) begin : g_column
+    assign run_close[r] = table_corank[r][walk_close];
+    assign run_open[r] = table_corank[r][walk_close - 1'b1];
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       walking <= 1'b0;
@@ -232,8 +242,8 @@ module mrg_job_control
       read_lane <= walk_lane;
       read_run <= walk_run;
       read_last <= walk_run == RUN_BITS'(FAN_IN - 1);
-      read_close <= table_corank[walk_close][built_run(walk_run)];
-      read_open <= walk_first ? '0 : table_corank[walk_close - 1'b1][built_run(walk_run)];
+      read_close <= run_close[built_run(walk_run)];
+      read_open <= walk_first ? '0 : run_open[built_run(walk_run)];
       read_straddle <= !walk_first && table_straddle[walk_close - 1'b1];
     end
     if (read_valid) begin

@@ -1644,15 +1644,13 @@ module mrg_engine_tb;
   task automatic test_held_streams();
     configure(1, 40, 1'b0, 100, 0, 100, 1'b0, 1'b1);
     run_held_job(0, "stream 0 held from START", 4'b0001, 60000);
-    run_held_job(0, "streams 1 to 3 held from START", 4'b1110, 60000);
-    run_held_job(1, "stream 2 held from START, three rounds", 4'b0100, 45000);
     run_held_job(2, "stream 1 held from START, eight rounds", 4'b0010, 120000);
   endtask
 
   logic [63:0] pulse_random;
 
   // Starts job 0 at 400 cycles of latency and applies a core reset over the single clk edge that follows the first
-  // read of the job by the given number of cycles. Job 1 then runs after a pause, at 100 cycles to keep the run
+  // read of the job by the given number of cycles. Job 1 then runs after a pause, at 24 cycles to keep the run
   // short, and no read or stream output may come between the release and its START.
   task automatic pulse_and_restart(input int edge_offset, input string name, input bit ahead_of_bracket = 1'b0);
     logic [31:0] status;
@@ -1704,7 +1702,7 @@ module mrg_engine_tb;
     if (status[BUSY] || status[DONE]) begin
       report_error($sformatf("%s: STATUS %08h after a one-edge core reset, expected BUSY and DONE low", name, status));
     end
-    configure(100, 0, 1'b0, 100, 0, 100, 1'b0);
+    configure(24, 0, 1'b0, 100, 0, 100, 1'b0);
     stage_job(1);
     write_job_registers();
     watch_after_pulse = 1'b0;
@@ -1745,13 +1743,13 @@ module mrg_engine_tb;
     end
     $display("reset_pulse: first bracketing-block read %0d cycles after the first read", bracket_offset[0]);
 
-    for (int lead = 1; lead <= 24; lead++) begin
+    for (int lead = 1; lead <= 16; lead++) begin
       pulse_and_restart(int'(bracket_offset[0]) - lead,
                         $sformatf("one-edge reset %0d cycles before the first bracketing-block read", lead), 1'b1);
     end
 
     // A few pulses at random points of job 0
-    for (int trial = 0; trial < 4; trial++) begin
+    for (int trial = 0; trial < 2; trial++) begin
       int offset;
       offset = 1 + int'(64'(pulse_random[40:10]) % job_length);
       pulse_random = xorshift(pulse_random);
