@@ -10,15 +10,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-**Release 1.0, with misses; A0 signed off at every level from a clean checkout.** Release 1.0 is commit 5d4394e; this status is later. The figures below come from signoff-06: `make -j3 signoff` from a clean checkout at commit 242908f, started at 03:24 on 2026-12-22 with an empty home folder (runs/signoff-06.rst). It rebuilt every level, and the final DEFs of lane-08, split-07 and engine-34 came out byte-identical again, so A0 is those layouts. RTL frozen at commit f0b7255; testbench figures from commit fa91320. Each figure names its run; runs/ holds the records.
+**Not signed off at the present RTL.** The RTL and constraints changed at commits e2091ed, a607d57 and 95ff70f to repair three faults (run record runs/repairs-01.rst): a held stream no longer stops the others (the job controller keeps every boundary of a job), a core reset over one `clk` edge no longer lets a bracketing-block fetch of the abandoned job out, and the capture mode times the scan enable's change at the 10 ns test period. The testbench catches both RTL faults on the RTL before e2091ed, and all twelve runs pass at 95ff70f (workload 3.572 input records per cycle).
 
-- **A0: SIGNOFF PASS at every level under `make signoff`**: `mrg_lane` (29 checks), `mrg_split` (29) and `mrg_engine` (30, lock and record compared). Every own check passes but one: boundary skew at the far lanes (below).
-- **B0 top (`mrg_engine_b0`)**: SIGNOFF FAIL in signoff-06 on one item only: every check of the design passed, `electrical` with it (no data pin over 120 ps; the 9 pins of signoff-05 mended by the rounds of commit 854e6d7), and the one failing item was the pending list's own row for that miss, which the command flags once nothing fails under it ("nothing fails under the pending row mrg_engine_b0:electrical: remove the row"). The row is removed with this status; a run of the top's B0 without it (about two and a half hours) has not been made, so the B0 top is not signed off. Setup +5.4 ps, hold +2.1 ps at 10 ps, drop 1.64%, 359 changed cells (runs/engine-b0-02.rst).
-- **Boundary skew at the far lanes** fails the own flat timing check in A0 and B0 (signoff/pending), after three attempts.
-
-Signed off: A0 at every level (signoff-06, under make), and B0's partitions `mrg_lane_b0` and `mrg_split_b0` (SIGNOFF PASS, 30 checks each with their recorded figures compared, signoff-06).
-
-A0 is frozen at commit 242908f, whose clean `make signoff` built and signed off the A0 databases (signoff-06; the same layouts as the release build at 435fada). From here on, a change to A0's RTL, flow scripts or constraints needs a reason from a report, a review row or a failing test, named in its commit.
+- Layouts of the present RTL: the lane and split partitions were routed at a607d57; the split partition gives SIGNOFF PASS (28 checks, bench of 8481a08), and the lane failed only its gate-level simulation, on a time-out of a bench run that 95ff70f shortened, and has not been run again. The top stopped at global route on congestion in port 0's channel and the north band (43 gcell edges short; 13 with the register port held to the west region) and is open. B0 has not been built on the new A0.
+- The table below gives the figures of the layouts signed off in signoff-06 (`make -j3 signoff` at commit 242908f; A0 SIGNOFF PASS at every level, B0's partitions SIGNOFF PASS, the B0 top with no verdict). Those layouts are of the RTL before e2091ed, which held the two RTL faults above, so they stand as a record and not as the delivered design.
+- Boundary skew at the far lanes failed the own flat timing check in A0 and B0 (signoff/pending), after three attempts.
 
 | Target | Limit | A0 | B0 | Source |
 |---|---|---|---|---|
@@ -52,6 +48,8 @@ Closed: the specification, interface note and review table; the reference models
 
 Open, each listed in signoff/pending or the review table:
 
+- The present RTL (95ff70f) is not laid out at the top: the top's global route overflowed after the job controller's boundary table (about 8,000 more cells in the north band) came in, and no fix has yet been placed and routed (runs/repairs-01.rst). Then every level of A0 and B0 needs its sign-off again, with `--record`, and the README its figures.
+- The interface note's rule for a START whose handshake meets a reset (Starting a job) does not hold in two cases found by reading the register port: with `reg_rst_n` falling while `csr_ack` is high, the job starts at once, and an end that comes while `reg_rst_n` is low is lost, so STATUS reads as if no job ran; with `rst_n` falling late in the handshake, a job that has already issued reads is abandoned and STATUS reads the same. No test covers either case.
 - Boundary skew at the far lanes fails the own flat timing check in A0 and B0 (the lanes' credit registers against the port schedulers' credit registers, -38.3 and -34.6 ps against 20 ps; the landing pairs 45.9 and 55.1 ps against 50 ps). Three attempts are on record (engine-28's groups, the budget of review row DR-25 with engine-34, engine-35); boundary hold passes at both revisions.
 - The B0 top has no SIGNOFF PASS: its run in signoff-06 passed every design item and failed only on the pending row of the miss that it cleared; the row is removed, and the top B0 run is due again without it. The top's B0 scan shift and `make b0-timing-mrg_engine` have not been run either; the partitions' have (run record b0-part-01, on a rebuild at commit a7ed3fe whose partition DEFs are byte-identical to signoff-06's).
 - `make signoff` did not run to its end in signoff-06: A0's part ran under make, and the make process was stopped once only the top's A0 sign-off run was left in it, so that it would not start the top's B0 sign-off run a second time beside the one started by hand (runs/signoff-06.rst). B0's partition stages and sign-off runs, the top's B0 sign-off run and B0's own checks ran by hand in the same checkout, by the make rules' own targets and commands where they serve. A whole `make signoff` takes about six and a half hours, with the top's two sign-off runs one after the other (signoff-06: A0 routed at every level in 98 minutes, the top's A0 run 142 minutes).
