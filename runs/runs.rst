@@ -61,6 +61,8 @@ lane-07    mrg_lane    14_final       +58.5       0                +11.4      no
 split-06   mrg_split   14_final       +40.4       0                +2.8       none                  0      24,806 (52%)      split-05.rst
 lane-08    mrg_lane    14_final       +50.3       0                +14.8      none                  0      18,485 (51%)      lane-06.rst
 split-07   mrg_split   14_final       +51.5       0                +12.1      none                  0      28,323 (52%)      split-05.rst
+lane-09    mrg_lane    14_final       +42.4       0                +15.1      none                  0      18,483 (51%)      repairs-01.rst
+split-08   mrg_split   14_final       +48.4       0                +12.3      none                  0      28,262 (52%)      repairs-01.rst
 =========  ==========  =============  ==========  ===============  =========  ====================  =====  ================  =======================
 
 Top routing runs
