@@ -1640,11 +1640,11 @@ module mrg_engine_tb;
   endtask
 
   // A stream held from START carries none of its segments, so in job 0 the free streams must run four segments
-  // ahead of it and in job 2 eight. Each bound is about three times the job's length with no stream held.
+  // ahead of it and in job 1 eight. Each bound is about three times the job's length with no stream held.
   task automatic test_held_streams();
     configure(1, 40, 1'b0, 100, 0, 100, 1'b0, 1'b1);
     run_held_job(0, "stream 0 held from START", 4'b0001, 60000);
-    run_held_job(2, "stream 1 held from START, eight rounds", 4'b0010, 120000);
+    run_held_job(1, "stream 1 held from START, eight rounds", 4'b0010, 120000);
   endtask
 
   logic [63:0] pulse_random;
