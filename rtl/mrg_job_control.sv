@@ -181,13 +181,15 @@ module mrg_job_control
   end
 
   // SEGMENTS
-  // A segment is read from the table one run per cycle and sent from a
-  // register a cycle later, so that the table's read multiplexer has a cycle
-  // of its own.
+  // A segment is read from the table over two cycles a run, its opening
+  // boundary and then its closing one, through a single read multiplexer,
+  // and each run's entry is sent from a register a cycle later.
   logic                      walking;
+  logic                      walk_phase;                 // 0: opening boundary, 1: closing
   logic [RUN_BITS-1:0]       walk_run;
   logic [1:0]                walk_lane;
   logic [INDEX_BITS-1:0]     walk_close;
+  logic [INDEX_BITS-1:0]     walk_index;
   logic                      walk_first;                 // segment 0 opens at zero
   logic                      read_valid;
   logic [1:0]                read_lane;
@@ -199,12 +201,10 @@ module mrg_job_control
 
   assign choose = running && !walking && eligible != '0;
 
-  logic [FAN_IN-1:0][LENGTH_BITS-1:0] run_close;
-  logic [FAN_IN-1:0][LENGTH_BITS-1:0] run_open;
+  logic [FAN_IN-1:0][LENGTH_BITS-1:0] run_corank;
 
   for (genvar r = 0; r < FAN_IN; r++) begin : g_column
-    assign run_close[r] = table_corank[r][walk_close];
-    assign run_open[r] = table_corank[r][walk_close - 1'b1];
+    assign run_corank[r] = table_corank[r][walk_index];
   end
 
   always_ff @(posedge clk) begin
@@ -214,10 +214,10 @@ module mrg_job_control
       segment_valid <= 1'b0;
       turn <= '0;
     end else begin
-      read_valid <= walking;
+      read_valid <= walking && walk_phase;
       segment_valid <= read_valid;
       if (walking) begin
-        if (walk_run == RUN_BITS'(FAN_IN - 1)) begin
+        if (walk_phase && walk_run == RUN_BITS'(FAN_IN - 1)) begin
           walking <= 1'b0;
         end
       end else if (choose) begin
@@ -230,20 +230,29 @@ module mrg_job_control
   always_ff @(posedge clk) begin
     if (!reset_n || !walking) begin
       walk_run <= '0;
+      walk_phase <= 1'b0;
     end else begin
-      walk_run <= walk_run + 1'b1;
+      walk_phase <= !walk_phase;
+      if (walk_phase) begin
+        walk_run <= walk_run + 1'b1;
+      end
     end
     if (choose) begin
       walk_lane <= chosen;
       walk_close <= INDEX_BITS'({sent[chosen], chosen});
+      walk_index <= INDEX_BITS'({sent[chosen], chosen}) - 1'b1;
       walk_first <= sent[chosen] == '0 && chosen == '0;
+    end else if (walking) begin
+      walk_index <= walk_phase ? walk_close - 1'b1 : walk_close;
     end
-    if (walking) begin
+    if (walking && !walk_phase) begin
+      read_open <= walk_first ? '0 : run_corank[built_run(walk_run)];
+    end
+    if (walking && walk_phase) begin
       read_lane <= walk_lane;
       read_run <= walk_run;
       read_last <= walk_run == RUN_BITS'(FAN_IN - 1);
-      read_close <= run_close[built_run(walk_run)];
-      read_open <= walk_first ? '0 : run_open[built_run(walk_run)];
+      read_close <= run_corank[built_run(walk_run)];
       read_straddle <= !walk_first && table_straddle[walk_close - 1'b1];
     end
     if (read_valid) begin
