@@ -1,6 +1,10 @@
 include = "signoff/mrg_lane.limits.toml"
 design = "designs/mrg_lane.json"
 
+# The testbench carries four copies of the lane's routed netlist in gate-level simulation. At the default
+# 20 minutes, the reorder, limits and reset_sequence runs ran out while the top was routed beside it.
+patience = 3
+
 [files]
 synth = "build/mrg_lane/1_synth.v"
 def = "build/mrg_lane/mrg_lane.def"

@@ -1,6 +1,10 @@
 include = "signoff/mrg_lane.limits.toml"
 design = "designs/mrg_lane.json"
 
+# The testbench carries four copies of the lane's routed netlist in gate-level simulation. At the default
+# 20 minutes, the reorder, limits and reset_sequence runs ran out while the top was routed beside it.
+patience = 3
+
 # B0 is proved equal to A0's routed netlist, which already holds the scan chains.
 [files]
 synth = "build/mrg_lane/mrg_lane.v"
