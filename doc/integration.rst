@@ -1,7 +1,7 @@
 Devizes-MRG integration notes
 =============================
 
-Devizes-MRG is a hard block of 1,224.1 x 217.08 um in ASAP7, placed as a strip between the NoC bridge to the north and the block builder to the south. It takes two AXI4 read ports from the bridge, gives four record streams to the block builder and has a register port on the west edge. The ports and registers are specified in the interface note, and the floorplan, clocking and budgets in the plan. The height follows from the measured area of the partitions at their utilisation targets (plan, section Partition sizes), and the block grew from 205.5 um when the partitions were sized to their routed area. The width and the pin positions below did not change with it.
+Devizes-MRG is a hard block of 1,226.7 x 217.08 um in ASAP7, placed as a strip between the NoC bridge to the north and the block builder to the south. It takes two AXI4 read ports from the bridge, gives four record streams to the block builder and has a register port on the west edge. The ports and registers are specified in the interface note, and the floorplan, clocking and budgets in the plan. The height follows from the measured area of the partitions at their utilisation targets (plan, section Partition sizes), and the block grew from 205.5 um when the partitions were sized to their routed area. Its width grew from 1,224.1 um when the port channels were widened (plan, section Floorplan).
 
 Pins
 ----
@@ -11,12 +11,12 @@ x is measured from the west edge of the block.
 =====  ==============================================  ======  ================================
 Side   Interface                                       Pins    Position
 =====  ==============================================  ======  ================================
-north  read port 0 (`axi0_`)                           584     x 231 to 279 um
-north  read port 1 (`axi1_`)                           584     x 983 to 1,031 um
-south  record stream 0 (`rec0_`)                       260     below lane 0, x 40 to 243 um
-south  record stream 1 (`rec1_`)                       260     below lane 1, x 267 to 470 um
-south  record stream 2 (`rec2_`)                       260     below lane 2, x 792 to 995 um
-south  record stream 3 (`rec3_`)                       260     below lane 3, x 1,019 to 1,222 um
+north  read port 0 (`axi0_`)                           584     x 231 to 277 um
+north  read port 1 (`axi1_`)                           584     x 986 to 1,032 um
+south  record stream 0 (`rec0_`)                       260     below lane 0, x 120 to 168 um
+south  record stream 1 (`rec1_`)                       260     below lane 1, x 343 to 391 um
+south  record stream 2 (`rec2_`)                       260     below lane 2, x 872 to 920 um
+south  record stream 3 (`rec3_`)                       260     below lane 3, x 1,097 to 1,145 um
 west   register port (`csr_`)                          75
 west   `clk`, `reg_clk`, `rst_n`, `reg_rst_n`          4
 west   `scan_en`, `test_mode`, `scan_in`, `scan_out`   18

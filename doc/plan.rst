@@ -347,22 +347,24 @@ The engine is a strip between the NoC bridge to the north and the block builder 
 ===================  ==========  ===============  ===============================================
 Region               Width (um)  x (um)           Contents
 ===================  ==========  ===============  ===============================================
-west region          40          0 to 40          register port, reset synchronisers, clock
+west region          37.6        0 to 37.6        register port, reset synchronisers, clock
                                                   entry, scan ports
-lane 0, R0           203         40 to 243
-port 0 channel       24          243 to 267       landing FIFO, serialisers, fetch scheduler 0
-lane 1, MY           203         267 to 470       mirror of lane 0
-plain channel        10          470 to 480
-split partition      302         480 to 782
-plain channel        10          782 to 792
-lane 2, R0           203         792 to 995
-port 1 channel       24          995 to 1,019     as port 0 channel, for read port 1
-lane 3, MY           203         1,019 to 1,222
+lane 0, R0           203         37.6 to 240.6
+port 0 channel       26.8        240.6 to 267.4   landing FIFO, serialisers, fetch scheduler 0
+lane 1, MY           203         267.4 to 470.5   mirror of lane 0
+plain channel        10          470.5 to 480.4
+split partition      302         480.4 to 782.8
+plain channel        10          782.8 to 792.7
+lane 2, R0           203         792.7 to 995.8
+port 1 channel       26.8        995.8 to 1,022.6 as port 0 channel, for read port 1
+lane 3, MY           203         1,022.6 to 1,225.6
 ===================  ==========  ===============  ===============================================
 
 All partitions have one height, which follows from their area (section Partition sizes). A north band of 20.25 um above them carries the clock trunk, the job controller, the descriptor buses and the split partition's write paths from each port channel across the neighbouring lane. A south band of 12 um below them holds the four output stages directly under their lanes, so that the record streams run straight south. The flow rounds the south band up to eight rows (12.96 um), adds the partitions, the north band and one row, and rounds the sum to the 0.27 um row pitch. The core lies 1.08 um inside the die on every side. With the first partitions, 172.08 um tall, this gave a die of 1,224.1 x 205.5 um, a ratio of 6.0. Of the 20.25 um north band, 19.35 um lies inside the core and takes cells.
 
 The plan first gave the north band 14 um. With the top's buses narrowed as far as they go (job parameters sent one entry a cycle, segments one run a cycle, only key and sequence to the split partition), a 14 um band still left 3% of the top's routing cells over capacity, in the fetch schedulers, which fit neither their 24 um channel nor the band. Trial placements with bands of 16.2, 18.9 and 20.25 um showed 20.25 um as the smallest that routes (run record engine-10), and we took it. The strip stayed at 6:1, as the neighbours require. The two plain channels stay within the 12 um limit. The port channels and the west region hold top logic and are not plain channels.
+
+The port channels were first 24 um wide and the west region 40 um. When the job controller took the table of a whole job's boundaries (section Units), the top's global route stopped with up to 43 gcell edges short of tracks, at the north end of each port channel, where the read port's data comes down from the north edge and the write paths leave for both lanes, and along the band over the split partition (run records repairs-01 and engine-36). Holding the register port to the west region, placing the top at a density of 0.55 and reading the table through one multiplexer brought that down to 5 edges. Widening each port channel by 2.592 um (six steps of the 0.432 um slot pitch) and narrowing the west region by as much then let the route finish. Only lanes 0 and 3 move, which keeps every partition's middle M7 pair clear of the grid's straps (section Power). The die grows to 1,226.7 x 217.08 um, 266,296 um2.
 
 Port 0 serves lanes 0 and 1, and port 1 lanes 2 and 3, so each port's 512-bit data spans only its own pair of lanes. Lanes 1 and 3 are mirrored, so that every lane's write pins, on its east edge before mirroring, face its port channel.
 
@@ -388,7 +390,7 @@ split      23,685        4,462                 28,147      52%          54,129  
 
 For a lane the core height is 36,850 / (203.04 - 2.16) = 183.4 um, and the outline 185.6 um. On the 2.16 um grid, 183.6 um puts the lane at 18,425 / (200.88 x 181.44) = 50.6% and the split partition at 51.7%, both within a point of their targets, while 181.44 um would put the lane at 51.2%. The partitions are therefore 183.6 um tall. Trial routes at that height measure 50.7% in the lane and 52.0% in the split partition.
 
-The die then follows as in section Floorplan: 12.96 + 183.6 + 20.25 + 0.27 = 217.08 um, a die of 1,224.1 x 217.08 um. That is a ratio of 5.6, against the 6:1 that the neighbours set (design review, DR-21).
+The die then follows as in section Floorplan: 12.96 + 183.6 + 20.25 + 0.27 = 217.08 um, a die of 1,226.7 x 217.08 um with the wider port channels. That is a ratio of 5.7, against the 6:1 that the neighbours set (design review, DR-21).
 
 The routed areas include the flow's own repair and hold buffers, and the outline of record holds once the partitions are signed off at 183.6 um.
 
