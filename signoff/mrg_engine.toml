@@ -1,6 +1,10 @@
 include = ["signoff/mrg_engine.limits.toml", "signoff/mrg_engine_partitions_$partitions.toml", "signoff/mrg_engine_feed.toml"]
 design = "designs/mrg_engine.json"
 
+# The top's run shares the machine with a partition's, and the lane's gate-level runs ran out at the default
+# 20 minutes under such a load.
+patience = 2
+
 # The partitions' views exist once their layouts are built; until then (-D partitions=unbuilt) they are black boxes.
 [vars]
 partitions = "built"
