@@ -1,5 +1,12 @@
 [power]
 sources.VDD = [
+  ["M7", 1224.152, 16.071],
+  ["M7", 1224.152, 46.071],
+  ["M7", 1224.152, 76.071],
+  ["M7", 1224.152, 106.071],
+  ["M7", 1224.152, 136.071],
+  ["M7", 1224.152, 166.071],
+  ["M7", 1224.152, 196.071],
   ["M7", 1213.352, 16.071],
   ["M7", 1213.352, 46.071],
   ["M7", 1213.352, 76.071],
@@ -791,13 +798,13 @@ sources.VDD = [
   ["M7", 3.752, 136.071],
   ["M7", 3.752, 166.071],
   ["M7", 3.752, 196.071],
-  ["M7", 141.360, 16.071],
-  ["M7", 141.360, 46.071],
-  ["M7", 141.360, 76.071],
-  ["M7", 141.360, 106.071],
-  ["M7", 141.360, 136.071],
-  ["M7", 141.360, 166.071],
-  ["M7", 141.360, 196.071],
+  ["M7", 138.768, 16.071],
+  ["M7", 138.768, 46.071],
+  ["M7", 138.768, 76.071],
+  ["M7", 138.768, 106.071],
+  ["M7", 138.768, 136.071],
+  ["M7", 138.768, 166.071],
+  ["M7", 138.768, 196.071],
   ["M7", 368.616, 16.071],
   ["M7", 368.616, 46.071],
   ["M7", 368.616, 76.071],
@@ -812,13 +819,13 @@ sources.VDD = [
   ["M7", 893.904, 136.071],
   ["M7", 893.904, 166.071],
   ["M7", 893.904, 196.071],
-  ["M7", 1121.160, 16.071],
-  ["M7", 1121.160, 46.071],
-  ["M7", 1121.160, 76.071],
-  ["M7", 1121.160, 106.071],
-  ["M7", 1121.160, 136.071],
-  ["M7", 1121.160, 166.071],
-  ["M7", 1121.160, 196.071],
+  ["M7", 1123.752, 16.071],
+  ["M7", 1123.752, 46.071],
+  ["M7", 1123.752, 76.071],
+  ["M7", 1123.752, 106.071],
+  ["M7", 1123.752, 136.071],
+  ["M7", 1123.752, 166.071],
+  ["M7", 1123.752, 196.071],
   ["M7", 631.248, 16.071],
   ["M7", 631.248, 46.071],
   ["M7", 631.248, 76.071],
@@ -828,6 +835,13 @@ sources.VDD = [
   ["M7", 631.248, 196.071],
 ]
 sources.VSS = [
+  ["M7", 1223.480, 16.071],
+  ["M7", 1223.480, 46.071],
+  ["M7", 1223.480, 76.071],
+  ["M7", 1223.480, 106.071],
+  ["M7", 1223.480, 136.071],
+  ["M7", 1223.480, 166.071],
+  ["M7", 1223.480, 196.071],
   ["M7", 1212.680, 16.071],
   ["M7", 1212.680, 46.071],
   ["M7", 1212.680, 76.071],
@@ -1619,13 +1633,13 @@ sources.VSS = [
   ["M7", 3.080, 136.071],
   ["M7", 3.080, 166.071],
   ["M7", 3.080, 196.071],
-  ["M7", 142.032, 16.071],
-  ["M7", 142.032, 46.071],
-  ["M7", 142.032, 76.071],
-  ["M7", 142.032, 106.071],
-  ["M7", 142.032, 136.071],
-  ["M7", 142.032, 166.071],
-  ["M7", 142.032, 196.071],
+  ["M7", 139.440, 16.071],
+  ["M7", 139.440, 46.071],
+  ["M7", 139.440, 76.071],
+  ["M7", 139.440, 106.071],
+  ["M7", 139.440, 136.071],
+  ["M7", 139.440, 166.071],
+  ["M7", 139.440, 196.071],
   ["M7", 369.288, 16.071],
   ["M7", 369.288, 46.071],
   ["M7", 369.288, 76.071],
@@ -1640,13 +1654,13 @@ sources.VSS = [
   ["M7", 894.576, 136.071],
   ["M7", 894.576, 166.071],
   ["M7", 894.576, 196.071],
-  ["M7", 1121.832, 16.071],
-  ["M7", 1121.832, 46.071],
-  ["M7", 1121.832, 76.071],
-  ["M7", 1121.832, 106.071],
-  ["M7", 1121.832, 136.071],
-  ["M7", 1121.832, 166.071],
-  ["M7", 1121.832, 196.071],
+  ["M7", 1124.424, 16.071],
+  ["M7", 1124.424, 46.071],
+  ["M7", 1124.424, 76.071],
+  ["M7", 1124.424, 106.071],
+  ["M7", 1124.424, 136.071],
+  ["M7", 1124.424, 166.071],
+  ["M7", 1124.424, 196.071],
   ["M7", 631.920, 16.071],
   ["M7", 631.920, 46.071],
   ["M7", 631.920, 76.071],
