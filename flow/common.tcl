@@ -92,9 +92,6 @@ proc free_scan_enable {} {
   # and the hold padding that the 1 ns clock tree needs for them cannot both be met.
   if {$::level eq "mrg_engine"} {
     set_false_path -setup -from [get_ports {scan_in[*]}]
-    # Scan data shifts at the test period only, where the shift mode times it. With the enable free, a
-    # chain's hops between far regions of the strip would otherwise be timed at the core period.
-    set_false_path -setup -to [get_pins -hierarchical */SI]
   }
 }
 
