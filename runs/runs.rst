@@ -63,6 +63,8 @@ lane-08    mrg_lane    14_final       +50.3       0                +14.8      no
 split-07   mrg_split   14_final       +51.5       0                +12.1      none                  0      28,323 (52%)      split-05.rst
 lane-09    mrg_lane    14_final       +42.4       0                +15.1      none                  0      18,483 (51%)      repairs-01.rst
 split-08   mrg_split   14_final       +48.4       0                +12.3      none                  0      28,262 (52%)      repairs-01.rst
+lane-10    mrg_lane    14_final       +42.4       0                +15.1      none                  0      18,483 (51%)      signoff-07.rst
+split-09   mrg_split   14_final       +48.4       0                +12.3      none                  0      28,262 (52%)      signoff-07.rst
 =========  ==========  =============  ==========  ===============  =========  ====================  =====  ================  =======================
 
 Top routing runs
@@ -121,6 +123,14 @@ engine-34  14_final       +9.1/+10.0    -79.4/-1.0    not counted  8,290        
 engine-35  14_final       -0.1/+10.0    -76.7/+1.0    not counted  9,159         +1.5/+0.8 ps;     engine-35.rst
                                                                                  facing by data,
                                                                                  not adopted
+engine-36  12_grt         +1.5/+10.0    -65.0/+6.1    not counted  not counted   none (trial G;    engine-36.rst
+                                                                                 A to D 13, 8, 5
+                                                                                 and 11 edges)
+engine-37  14_final       +1.5/+10.0    -65.0/+6.1    not counted  142           36 router         engine-37.rst
+                                                                                 violations at
+                                                                                 lane 0's corner;
+                                                                                 +8.2/+2.2 ps
+                                                                                 flow
 =========  =============  ============  ============  ===========  ============  ================  ===============
 
 Release and B0 runs
@@ -149,4 +159,6 @@ engine-b0-02  mrg_engine  B0 ECO on engine-34, rounds   +6.0        +1.9       3
                           of 854e6d7 (signoff-06)
 b0-part-01    partitions  B0 scan shift and timing      +50.6/51.2  +9.8/+7.2  as signoff-06    b0-part-01.rst
                           at a7ed3fe (rebuild)
+lane-b0-04    mrg_lane    B0 ECO on lane-10             +41.2       +10.2      3 of 36,259      signoff-07.rst
+split-b0-03   mrg_split   B0 ECO on split-09            +46.0       +7.3       4 of 35,254      signoff-07.rst
 ============  ==========  ============================  ==========  =========  ===============  ===================

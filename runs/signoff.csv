@@ -15,72 +15,6 @@ mrg_engine,setup_slack_ns,0.001155
 mrg_engine,synth_cells,37002
 mrg_engine,timed_endpoints,82887
 mrg_engine,wire_length_um,708409
-mrg_lane,bench_cycles,42664
-mrg_lane,bench_disjoint_records_per_cycle_per_lane,0.1426
-mrg_lane,bench_input_records_per_cycle,3.572
-mrg_lane,cell_area_um2,5928.37
-mrg_lane,core_area_um2,36447.7
-mrg_lane,die_area_um2,37278.1
-mrg_lane,excepted_endpoints,503
-mrg_lane,exceptions,7
-mrg_lane,hold_slack_ns,0.014798
-mrg_lane,max_delays_ns,11.111
-mrg_lane,period_ns,1.111
-mrg_lane,power_mw,44.8566
-mrg_lane,setup_slack_ns,0.050275
-mrg_lane,synth_cells,27906
-mrg_lane,timed_endpoints,66391
-mrg_lane,wire_length_um,344574
-mrg_lane_b0,b0_changed_cells,6
-mrg_lane_b0,bench_cycles,42664
-mrg_lane_b0,bench_disjoint_records_per_cycle_per_lane,0.1426
-mrg_lane_b0,bench_input_records_per_cycle,3.572
-mrg_lane_b0,cell_area_um2,5928.68
-mrg_lane_b0,core_area_um2,36447.7
-mrg_lane_b0,die_area_um2,37278.1
-mrg_lane_b0,excepted_endpoints,503
-mrg_lane_b0,exceptions,7
-mrg_lane_b0,hold_slack_ns,0.009798
-mrg_lane_b0,max_delays_ns,11.111
-mrg_lane_b0,period_ns,1.111
-mrg_lane_b0,power_mw,44.8564
-mrg_lane_b0,setup_slack_ns,0.050275
-mrg_lane_b0,synth_cells,36235
-mrg_lane_b0,timed_endpoints,66391
-mrg_lane_b0,wire_length_um,344567
-mrg_split,bench_cycles,42664
-mrg_split,bench_disjoint_records_per_cycle_per_lane,0.1426
-mrg_split,bench_input_records_per_cycle,3.572
-mrg_split,cell_area_um2,4458.78
-mrg_split,core_area_um2,54475.5
-mrg_split,die_area_um2,55520.6
-mrg_split,excepted_endpoints,3195
-mrg_split,exceptions,7
-mrg_split,hold_slack_ns,0.012136
-mrg_split,max_delays_ns,11.111
-mrg_split,period_ns,1.111
-mrg_split,power_mw,79.684
-mrg_split,setup_slack_ns,0.051501
-mrg_split,synth_cells,21768
-mrg_split,timed_endpoints,29989
-mrg_split,wire_length_um,548255
-mrg_split_b0,b0_changed_cells,3
-mrg_split_b0,bench_cycles,42664
-mrg_split_b0,bench_disjoint_records_per_cycle_per_lane,0.1426
-mrg_split_b0,bench_input_records_per_cycle,3.572
-mrg_split_b0,cell_area_um2,4458.93
-mrg_split_b0,core_area_um2,54475.5
-mrg_split_b0,die_area_um2,55520.6
-mrg_split_b0,excepted_endpoints,3195
-mrg_split_b0,exceptions,7
-mrg_split_b0,hold_slack_ns,0.007136
-mrg_split_b0,max_delays_ns,11.111
-mrg_split_b0,period_ns,1.111
-mrg_split_b0,power_mw,79.684
-mrg_split_b0,setup_slack_ns,0.051501
-mrg_split_b0,synth_cells,35347
-mrg_split_b0,timed_endpoints,29989
-mrg_split_b0,wire_length_um,548257
 mrg_engine_b0,b0_changed_cells,359
 mrg_engine_b0,bench_cycles,42664
 mrg_engine_b0,bench_disjoint_records_per_cycle_per_lane,0.1426
@@ -98,3 +32,69 @@ mrg_engine_b0,setup_slack_ns,0.005437
 mrg_engine_b0,synth_cells,58861
 mrg_engine_b0,timed_endpoints,82887
 mrg_engine_b0,wire_length_um,708657
+mrg_lane,bench_cycles,42664
+mrg_lane,bench_disjoint_records_per_cycle_per_lane,0.1426
+mrg_lane,bench_input_records_per_cycle,3.572
+mrg_lane,cell_area_um2,5926
+mrg_lane,core_area_um2,36447.7
+mrg_lane,die_area_um2,37278.1
+mrg_lane,excepted_endpoints,503
+mrg_lane,exceptions,6
+mrg_lane,hold_slack_ns,0.015138
+mrg_lane,max_delays_ns,11.111
+mrg_lane,period_ns,1.111
+mrg_lane,power_mw,44.8533
+mrg_lane,setup_slack_ns,0.042432
+mrg_lane,synth_cells,27906
+mrg_lane,timed_endpoints,76827
+mrg_lane,wire_length_um,345134
+mrg_lane_b0,b0_changed_cells,3
+mrg_lane_b0,bench_cycles,42664
+mrg_lane_b0,bench_disjoint_records_per_cycle_per_lane,0.1426
+mrg_lane_b0,bench_input_records_per_cycle,3.572
+mrg_lane_b0,cell_area_um2,5926.17
+mrg_lane_b0,core_area_um2,36447.7
+mrg_lane_b0,die_area_um2,37278.1
+mrg_lane_b0,excepted_endpoints,503
+mrg_lane_b0,exceptions,6
+mrg_lane_b0,hold_slack_ns,0.010138
+mrg_lane_b0,max_delays_ns,11.111
+mrg_lane_b0,period_ns,1.111
+mrg_lane_b0,power_mw,44.8533
+mrg_lane_b0,setup_slack_ns,0.042432
+mrg_lane_b0,synth_cells,36259
+mrg_lane_b0,timed_endpoints,76827
+mrg_lane_b0,wire_length_um,345137
+mrg_split,bench_cycles,42664
+mrg_split,bench_disjoint_records_per_cycle_per_lane,0.1426
+mrg_split,bench_input_records_per_cycle,3.572
+mrg_split,cell_area_um2,4397.46
+mrg_split,core_area_um2,54475.5
+mrg_split,die_area_um2,55520.6
+mrg_split,excepted_endpoints,3247
+mrg_split,exceptions,6
+mrg_split,hold_slack_ns,0.012345
+mrg_split,max_delays_ns,11.111
+mrg_split,period_ns,1.111
+mrg_split,power_mw,79.5851
+mrg_split,setup_slack_ns,0.048448
+mrg_split,synth_cells,21334
+mrg_split,timed_endpoints,33592
+mrg_split,wire_length_um,546340
+mrg_split_b0,b0_changed_cells,4
+mrg_split_b0,bench_cycles,42664
+mrg_split_b0,bench_disjoint_records_per_cycle_per_lane,0.1426
+mrg_split_b0,bench_input_records_per_cycle,3.572
+mrg_split_b0,cell_area_um2,4397.46
+mrg_split_b0,core_area_um2,54475.5
+mrg_split_b0,die_area_um2,55520.6
+mrg_split_b0,excepted_endpoints,3247
+mrg_split_b0,exceptions,6
+mrg_split_b0,hold_slack_ns,0.007345
+mrg_split_b0,max_delays_ns,11.111
+mrg_split_b0,period_ns,1.111
+mrg_split_b0,power_mw,79.5854
+mrg_split_b0,setup_slack_ns,0.048448
+mrg_split_b0,synth_cells,35254
+mrg_split_b0,timed_endpoints,33592
+mrg_split_b0,wire_length_um,546343

@@ -10,53 +10,54 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-**Not signed off at the present RTL.** The RTL and constraints changed at commits e2091ed, a607d57 and 95ff70f to repair three faults (run record runs/repairs-01.rst): a held stream no longer stops the others (the job controller keeps every boundary of a job), a core reset over one `clk` edge no longer lets a bracketing-block fetch of the abandoned job out, and the capture mode times the scan enable's change at the 10 ns test period. The testbench catches both RTL faults on the RTL before e2091ed, and all twelve runs pass at 95ff70f (workload 3.572 input records per cycle).
+**Not signed off.** The RTL and constraints changed at commits e2091ed, a607d57, 95ff70f and 965a018 to repair three faults (run record runs/repairs-01.rst): a held stream no longer stops the others (the job controller keeps every boundary of a job in a table), a core reset over one `clk` edge no longer lets a bracketing-block fetch of the abandoned job out, and the capture mode times the scan enable's change at the 10 ns test period. The testbench catches both RTL faults on the RTL before e2091ed, and all twelve runs pass at 965a018 (workload 3.572 input records per cycle).
 
-- Layouts of the present RTL: the lane and split partitions were routed at a607d57; the split partition gives SIGNOFF PASS (28 checks, bench of 8481a08), and the lane failed only its gate-level simulation, on a time-out of a bench run that 95ff70f shortened, and has not been run again. The top stopped at global route on congestion in port 0's channel and the north band (43 gcell edges short; 13 with the register port held to the west region) and is open. B0 has not been built on the new A0.
-- The table below gives the figures of the layouts signed off in signoff-06 (`make -j3 signoff` at commit 242908f; A0 SIGNOFF PASS at every level, B0's partitions SIGNOFF PASS, the B0 top with no verdict). Those layouts are of the RTL before e2091ed, which held the two RTL faults above, so they stand as a record and not as the delivered design.
-- Boundary skew at the far lanes failed the own flat timing check in A0 and B0 (signoff/pending), after three attempts.
+- Partitions (run record runs/signoff-07.rst): A0 and B0 of the lane and the split partition give SIGNOFF PASS on the present RTL (lane 28 and 29 checks, split 28 and 29), with their scan shift and B0 timing passing.
+- Top: the table's cells overflowed the top's global route at the first floorplan. The register port held to the west region, a top placement density of 0.55, the table read through one multiplexer and port channels 2.592 um wider let the route finish (runs/engine-36.rst). The top was then routed at 0c6280c (engine-37), with 36 router violations left at lane 0's north-east corner, and its own checks fail: flat setup -720.8 ps on scan hops whose setup the flow had left out (timed again in the flow from a7c0a6c, not yet routed) and -19.5 ps on the raw reset into lane 3, hierarchy skew 116.7 ps, one clock pin at 94.4 ps and hold cells at 10.92% of the top's cell area. The top has no sign-off run and B0 was not built on it. Each miss is in signoff/pending.
+- The figures of the top below are engine-37's flow and own checks, not sign-off's. The engine-34 layout signed off in signoff-06 is of the RTL before e2091ed and stands only as a record.
 
 | Target | Limit | A0 | B0 | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | lane PASS (29 checks), split PASS (29), top PASS (30), all under make | lane PASS (30), split PASS (30); top: FAIL on the stale pending row alone (every design item passes; see the status above) | signoff-06 |
-| Core clock, setup at SS with 5% OCV and 33 ps uncertainty | slack >= 0 | lane +50.3 ps, split +51.5 ps, top +1.2 ps (sign-off, the top on the partitions' views); flat across the hierarchy +2.1 ps | lane +46.5 ps, split +51.5 ps, top +5.4 ps (sign-off); flat +7.3 ps | signoff-06; own checks under make (A0) and `make checks-b0` (B0) |
-| Hold at FF | slack >= 0 at 5 ps (A0) and 10 ps (B0) of uncertainty | lane +14.8 ps, split +12.1 ps, top +1.6 ps (sign-off); flat +1.5 ps at FF (boundary hold of the far lanes +1.5 and +2.9 ps) | lane +9.8 ps, split +7.1 ps, top +2.1 ps (sign-off); flat +2.0 ps at FF (boundary hold +2.0 and +2.1 ps) | signoff-06; own checks |
-| Changed instances (B0) | at most 4% of A0's placed cells | | lane 6 of 36,235 (3 added, 3 resized); split 3 of 35,347 (2 added, 1 resized); top 359 of 58,861 (346 added, 10 resized, 3 moved), 0.61% | signoff-06, engine-b0-02 |
-| Max transition | data 160 ps (A0), 120 ps (B0); clock 80 ps | every level passes sign-off's electrical check | every level passes sign-off's electrical check at 120 ps (the top's 9 pins of signoff-05 mended by the rounds of 854e6d7); `make b0-timing-LEVEL` on the partitions, every mode at both corners: lane 112.8 ps, split 113.4 ps worst data pin | signoff-06, b0-part-01 |
+| Sign-off verdict | SIGNOFF PASS at every level | lane PASS (28 checks), split PASS (28); top not run | lane PASS (29), split PASS (29); top not built | signoff-07 |
+| Core clock, setup at SS with 5% OCV and 33 ps uncertainty | slack >= 0 | lane +42.4 ps, split +48.4 ps (sign-off); top +8.2 ps in the flow; flat across the hierarchy **-720.8 ps** (scan hops) and -19.5 ps (raw reset into lane 3) | lane +42.4 ps, split +48.4 ps (sign-off) | signoff-07, engine-37 |
+| Hold at FF | slack >= 0 at 5 ps (A0) and 10 ps (B0) of uncertainty | lane +15.1 ps, split +12.3 ps (sign-off); top +2.2 ps in the flow; flat +2.2 ps | lane +10.1 ps, split +7.3 ps (sign-off) | signoff-07, engine-37 |
+| Changed instances (B0) | at most 4% of A0's placed cells | | lane 3 of 36,259, split 4 of 35,254 | signoff-07 |
+| Max transition | data 160 ps (A0), 120 ps (B0); clock 80 ps | partitions pass sign-off's electrical check; top: one clock pin at 94.4 ps (own check) | partitions pass at 120 ps; `make b0-timing-LEVEL`, every mode at both corners: lane 111.7 ps, split 113.2 ps worst data pin | signoff-07, engine-37 |
 | Throughput on the workload | >= 3.4 input records per cycle | 3.572 (42,664 cycles for the job) | same RTL | testbench `+test=workload`, sign-off bench |
 | Lane latency, run head to output | <= 7 cycles | 5 cycles | same RTL | lane unit bench |
-| Cells (statement of work) | lane 22,000, split 18,000, top 13,000 | 27,906, 21,768, 37,002 (engine about 170,400) | | synthesis at f0b7255, runs/synth-02.rst |
+| Cells (statement of work) | lane 22,000, split 18,000, top 13,000 | 27,906, 21,334, 43,326 in synthesis at 965a018 | | synthesis, signoff-07 |
 | Merge fan-in and SRAM macros | FAN_IN 6 to 8, 48 macros at 8 | FAN_IN = 8, 48 macros | | runs/synth-02.rst, review row DR-17 |
-| Die area (sign-off goals) | lane 37,460, split 55,800, top 267,000 um2 | 37,278, 55,521 and 265,733 um2 | unchanged (frozen outline) | signoff-06 |
+| Die area (sign-off goals) | lane 37,460, split 55,800, top 267,000 um2 | 37,278, 55,521 and 266,296 um2 | unchanged (frozen outline) | signoff-07, engine-37 |
 | Utilisation | lane 50%, split 52% | lane 50.7%, split 52.0% | unchanged | floorplan check, signoff-06 |
-| Outline | about 6:1 | 1,224.1 x 217.08 um, 5.6:1 (review row DR-21) | unchanged | engine-26 |
-| Plain channels | <= 12 um | 9.91 and 9.94 um | 9.91 and 9.94 um | own checks, signoff-06 |
-| SLVT share | <= 28% of cells | 3.6% of the engine's cells | 3.6% | own checks, signoff-06 |
-| Clock skew in a partition | <= 80 ps | lane 20.7 ps, split 18.9 ps (slow); 16.2 and 17.2 ps (fast) | unchanged (tree frozen): 20.7 and 18.9 ps (slow) | own checks, signoff-06 |
-| Clock skew across the hierarchy | <= 100 ps | 77.7 ps slow, 68.9 ps fast; clock transition at most 77.2 ps at the top | 77.8 ps slow, 68.8 ps fast; clock transition 77.2 ps | own checks, signoff-06 |
-| Boundary skew at the far lanes | 20 ps, 50 ps for the read ports' landing pairs (plan, review row DR-25) | **fails**: other pairs -38.3 and -34.6 ps (lane credit registers to the port schedulers' credit registers); landing pairs 45.9 and 55.1 ps; boundary hold passes | **fails** as in A0: other pairs -38.3 and -34.6 ps; landing pairs 45.9 and 55.1 ps; boundary hold passes at 10 ps (+2.0 and +2.1 ps) | own checks, signoff-06 |
-| Hold buffers | < 10% of cell area | lane 3.4%, split 6.1%, top 7.1% | lane 3.4%, split 6.1%, top 7.35% | own checks, signoff-06 |
-| Static IR drop | 1% per partition and 2% at the top, of sign-off's 0.7 V; summed below 3% of 0.63 V (18.9 mV) | lane 0.29%, split 0.57% (4.0 mV), top 1.64% (11.5 mV; 15.5 mV summed with the split partition's 4.0 mV) in sign-off; the flow's check (OpenROAD): lane 0.30%/0.29%, split 0.46%/0.60%, top 1.78%/1.75% (VDD/VSS) | top 1.64% (11.5 mV); grid unchanged | signoff-06 |
-| DRC, LVS | clean | clean at every level, the top with the partitions merged in | clean at every level (the top's B0 with the partitions' B0 merged in) | signoff-06 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 (top); each partition passes in its own run | same RTL | signoff-06 |
-| Coverage | 90% lines and branches | 97.6% lines, 98.3% branches | same RTL | test command at fa91320 |
-| Scan shift through every chain | every chain | lane 4, split 4, top 8 chains, every flop in order | lane 4, split 4 chains, every flop in order, on B0's netlists; the top's B0 not simulated | `make scan-shift`, signoff-06; B0: b0-part-01 |
-| Scan chains and floorplan | 4 per partition, 7 balanced `clk` chains and one `reg_clk` chain at the top | floorplan and scan check: 0 failed at every level | 0 failed at every level, on B0's DEFs | `make check`, signoff-06 |
-| Frozen layout (B0) | outline, macros, taps, pins, supply wires as A0 | | 0 failed at every level | `eco/check_frozen.py`, signoff-06 |
+| Outline | about 6:1 | 1,226.7 x 217.08 um, 5.7:1 (review row DR-21) | unchanged | engine-37 |
+| Plain channels | <= 12 um | 9.91 and 9.94 um | | own checks, engine-37 |
+| SLVT share | <= 28% of cells | 4.5% of the engine's cells | | own checks, engine-37 |
+| Clock skew in a partition | <= 80 ps | lane 21.6 ps, split 21.2 ps (slow); 16.6 and 18.7 ps (fast) | unchanged (tree frozen) | own checks, engine-37 |
+| Clock skew across the hierarchy | <= 100 ps | **116.7 ps** slow, 67.4 ps fast | | own checks, engine-37 |
+| Boundary skew at the far lanes | 20 ps, 50 ps for the read ports' landing pairs (plan, review row DR-25) | **fails**: -34.6 and -30.8 ps (lane output clock gates against the output stages' registers); landing pairs 41.4 and 25.1 ps; boundary hold passes (+16.0 and +2.8 ps) | | own checks, engine-37 |
+| Hold buffers | < 10% of cell area | lane 3.44%, split 6.51%, top **10.92%** | | own checks, engine-37 |
+| Static IR drop | 1% per partition and 2% at the top, of sign-off's 0.7 V; summed below 3% of 0.63 V (18.9 mV) | the flow's check (OpenROAD): lane 0.30%/0.29%, split 0.68%/0.71%, top 1.77%/1.75% (VDD/VSS); the partitions pass sign-off's grid and drop checks | | signoff-07, engine-37 |
+| DRC, LVS | clean | partitions clean in sign-off; top: 36 router violations at lane 0's north-east corner, sign-off not run | partitions clean in sign-off | signoff-07, engine-37 |
+| Mutants | 26 of 30, 14 of 20 | the partitions pass in their own runs; the top's mutants pass in CI | same RTL | signoff-07, CI |
+| Coverage | 90% lines and branches | passes in CI | same RTL | CI |
+| Scan shift through every chain | every chain | lane 4, split 4, top 8 chains, every flop in order | lane 4, split 4 chains, on B0's netlists | `make scan-shift`, signoff-07, engine-37 |
+| Frozen layout (B0) | outline, macros, taps, pins, supply wires as A0 | | 0 failed for the lane and the split partition | `eco/check_frozen.py`, signoff-07 |
 
-Closed: the specification, interface note and review table; the reference models; the RTL at FAN_IN = 8 and its freeze; the testbench with mutants and coverage in CI; constraints by mode; the flow to GDS at every level with scan stitching, clock trees, power grid and partition views; the top's timing closed as sign-off reads it; the top's static drop, mended at the partitions' middles, with the flow's drop check in OpenROAD's grid analysis at every level (runs/engine-34.rst, signoff-05); flat timing with the port reference as the plan defines it (runs/flat-01.rst); the flow's repeated blocks as procs, with byte-identical rebuilds; A0 rebuilt byte for byte from a clean checkout (signoff-05, signoff-06) and signed off at every level under `make signoff` (signoff-06); the B0 forecast (runs/b0-forecast-01.rst); B0's ECO at every level, within 0.61% of the 4% allowance, with its constraints, sign-off configurations, frozen layout check and own checks (lane-b0-02, split-b0-01, engine-b0-01, engine-b0-02); B0's partitions signed off (signoff-06); the hand-off views (`make handoff`) and the integration notes.
+The partitions' figures come from their sign-off runs at 965a018 (split), 48a7ed8 (lane) and fede8d6 (both B0 runs), with `--record` into runs/signoff.csv. The top's come from its route at 0c6280c with the closing rounds of 7f51644.
+
+Closed: the specification, interface note and review table; the reference models; the RTL at FAN_IN = 8 with the three repairs above; the testbench with mutants and coverage in CI; constraints by mode; the flow to GDS at every level with scan stitching, clock trees, power grid and partition views; the partitions' A0 and B0 signed off on the present RTL; B0's ECO, frozen layout check and own checks on the partitions; the hand-off views (`make handoff`) and the integration notes.
 
 Open, each listed in signoff/pending or the review table:
 
-- The present RTL (95ff70f) is not laid out at the top: the top's global route overflowed after the job controller's boundary table (about 8,000 more cells in the north band) came in, and no fix has yet been placed and routed (runs/repairs-01.rst). Then every level of A0 and B0 needs its sign-off again, with `--record`, and the README its figures.
+- The top. It must be routed again on a7c0a6c's flow, which times the scan hops (its clock tree stage ends at -558.3 ps on the raw `rst_n` path to lane 3, which must be mended first), with the corner of lane 0 and port 0's channel given room for its wires, and then closed on hierarchy skew, clock transition and hold-buffer area, signed off with `--record`, and taken through B0 and B0's sign-off (runs/engine-37.rst). The README's table then needs the top's sign-off figures.
+- engine-37's database is not what make builds from any later commit: its hold round ran before the closing rounds lifted the west region (commit 7f51644), and a rebuild with the region lifted gave a different hold round.
 - The interface note's rule for a START whose handshake meets a reset (Starting a job) does not hold in two cases found by reading the register port: with `reg_rst_n` falling while `csr_ack` is high, the job starts at once, and an end that comes while `reg_rst_n` is low is lost, so STATUS reads as if no job ran; with `rst_n` falling late in the handshake, a job that has already issued reads is abandoned and STATUS reads the same. No test covers either case.
-- Boundary skew at the far lanes fails the own flat timing check in A0 and B0 (the lanes' credit registers against the port schedulers' credit registers, -38.3 and -34.6 ps against 20 ps; the landing pairs 45.9 and 55.1 ps against 50 ps). Three attempts are on record (engine-28's groups, the budget of review row DR-25 with engine-34, engine-35); boundary hold passes at both revisions.
-- The B0 top has no SIGNOFF PASS: its run in signoff-06 passed every design item and failed only on the pending row of the miss that it cleared; the row is removed, and the top B0 run is due again without it. The top's B0 scan shift and `make b0-timing-mrg_engine` have not been run either; the partitions' have (run record b0-part-01, on a rebuild at commit a7ed3fe whose partition DEFs are byte-identical to signoff-06's).
-- `make signoff` did not run to its end in signoff-06: A0's part ran under make, and the make process was stopped once only the top's A0 sign-off run was left in it, so that it would not start the top's B0 sign-off run a second time beside the one started by hand (runs/signoff-06.rst). B0's partition stages and sign-off runs, the top's B0 sign-off run and B0's own checks ran by hand in the same checkout, by the make rules' own targets and commands where they serve. A whole `make signoff` takes about six and a half hours, with the top's two sign-off runs one after the other (signoff-06: A0 routed at every level in 98 minutes, the top's A0 run 142 minutes).
-- Thin timing margins at the top (+1.2 ps setup, +1.6 ps hold in A0's sign-off); the top's clock tree, about 267 ps deeper at the slow corner than the plan's latency budget (runs/engine-clock-01.rst); the size over the statement of work; the outline at 5.6:1 (review row DR-21).
-- A0's flow has the blind spot that B0's first ECO had: the test-mode nets, held by case analysis in every mode, are not repaired for transition; A0 passes sign-off's 160 ps there by 0.4 ps (`load_slew23910/A`, 159.6 ps in signoff-05's B0 run on a net that B0 then left as A0 had it). B0's slew rounds free the test ports since commit 854e6d7; A0 is frozen and keeps its flow.
+- Boundary skew at the far lanes fails the own flat timing check. Three attempts are on record (engine-28's groups, the budget of review row DR-25 with engine-34, engine-35); boundary hold passes.
+- `make signoff` has never run to its end in one go (runs/signoff-06.rst); this session's runs were started by hand with the make rules' commands.
+- The top's clock tree, about 267 ps deeper at the slow corner than the plan's latency budget (runs/engine-clock-01.rst); the size over the statement of work; the outline at 5.7:1 (review row DR-21).
+- A0's flow does not repair the test-mode nets for transition, which B0's slew rounds do since commit 854e6d7.
 - The shared ECO procedures leave cells that were LOCKED as PLACED after an ECO placement (found on the lane's B0), which the top's A0 rounds share; the B0 rounds restore the taps' status themselves.
-- The B0 round's changed-cell test in eco/b0.tcl repeats the comparison that the shared procedures in flow/common.tcl make; a shared procedure belongs in common.tcl, which every A0 stage reads, so it waits for the next A0 change that has a reason.
+- The B0 round's changed-cell test in eco/b0.tcl repeats the comparison that the shared procedures in flow/common.tcl make.
 
 ## RTL freeze and outline
 
