@@ -2,9 +2,9 @@
 
 Devizes-MRG is the compaction merge engine of a key-value storage offload processor. It merges up to eight sorted runs of 32-byte records (16-byte key, 56-bit sequence number, type, value handle), read through two 512-bit AXI4 read ports, into one sorted run with only the newest version of each key, and emits it on four 256-bit record streams. It is built in ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C) as four hardened lane partitions (`mrg_lane`), a split partition (`mrg_split`) that finds the exact lane boundaries of every round, and the top (`mrg_engine`), with 48 SRAM macros (FAN_IN = 8).
 
-![Layout of the top with its partitions' GDS merged in (engine-34, A0): partitions grey, SRAM macros blue, the top's own wires by layer, M7 grey](doc/images/mrg_engine_layout.png)
+![Layout of the top with its partitions' GDS merged in (engine-37, A0, not signed off): partitions grey, SRAM macros blue, the top's own wires by layer, M7 grey](doc/images/mrg_engine_layout.png)
 
-The top with its partitions merged in, drawn by `make picture` from engine-34's GDS (drawn again, byte-identical, in the release build): four lanes and the split partition in the middle (grey, 183.6 um tall) with their 48 SRAM macros (blue), the top's north band of port logic and its wiring between and around them. The cell density maps of the routed top, lane and split partition are doc/images/mrg_engine_routed.png, mrg_lane_routed.png and mrg_split_routed.png.
+The top with its partitions merged in, drawn by the picture script of `make picture` from engine-37's GDS (routed at 0c6280c, not signed off): four lanes and the split partition in the middle (grey, 183.6 um tall) with their 48 SRAM macros (blue), the top's north band of port logic and its wiring between and around them. The cell density maps in doc/images (mrg_engine_routed.png, mrg_lane_routed.png, mrg_split_routed.png) are of signoff-06's layouts and were not drawn again.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review of the plan is [doc/design_review.rst](doc/design_review.rst) and the notes for chip integration are [doc/integration.rst](doc/integration.rst).
 
