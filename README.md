@@ -4,7 +4,7 @@ Devizes-MRG is the compaction merge engine of a key-value storage offload proces
 
 ![Layout of the top with its partitions' GDS merged in (engine-37, A0, not signed off): partitions grey, SRAM macros blue, the top's own wires by layer, M7 grey](doc/images/mrg_engine_layout.png)
 
-The top with its partitions merged in, drawn by the picture script of `make picture` from engine-37's GDS (routed at 0c6280c, not signed off): four lanes and the split partition in the middle (grey, 183.6 um tall) with their 48 SRAM macros (blue), the top's north band of port logic and its wiring between and around them. The cell density maps in doc/images (mrg_engine_routed.png, mrg_lane_routed.png, mrg_split_routed.png) are of signoff-06's layouts and were not drawn again.
+The top with its partitions merged in, drawn by the picture script of `make picture` from engine-37's GDS (routed at 0c6280c, not signed off): four lanes and the split partition in the middle (grey, 183.6 um tall) with their 48 SRAM macros (blue), the top's north band of port logic and its wiring between and around them. The cell density maps in doc/images (mrg_engine_routed.png, mrg_lane_routed.png, mrg_split_routed.png) were drawn from engine-34 and its partitions (commit 7213fc0) and were not drawn again.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review of the plan is [doc/design_review.rst](doc/design_review.rst) and the notes for chip integration are [doc/integration.rst](doc/integration.rst).
 
