@@ -11,10 +11,9 @@ Where the wires did not fit
 ---------------------------
 
 The short edges lay in two places. The first was the north end of port 0's channel, where the read
-port's 523 data signals come down from the north edge and the write paths leave for both lanes::
-
-    [INFO GRT-1286] Routing has little room in the area from (242.2, 150.5) to (267.9, 195.5) um:
-    1890 nets must cross its edge, and at these settings the router counts 2105 tracks across it.
+port's 523 data signals come down from the north edge and the write paths leave for both lanes. The
+router counted 1,890 nets crossing the edge of the area from (242.2, 150.5) to (267.9, 195.5) um,
+against 2,105 tracks across it.
 
 The second was the lowest rows of the band over the split partition's west half (x 551 to 557 um),
 where the job controller's nets meet the band's through traffic. Cell area in the band (trial B, per

@@ -40,10 +40,8 @@ The flow's drop check gives 1.77% (VDD) and 1.75% (VSS) at the split partition, 
 
 The 36 router violations (shorts on M2 to M6, end-of-line keep-outs, one cut spacing) lie in one spot
 of about 1.5 x 2.6 um, at x 239.9 to 241.4 um and y 196.5 to 199.1 um, the north-east corner of lane 0
-where the north band meets port 0's channel::
-
-    19 at ( 240.55 196.45 ) - ( 241.43 197.27 ): more nets than tracks
-    6 at ( 239.88 198.86 ) - ( 240.13 199.08 ): more nets than tracks
+where the north band meets port 0's channel. The router gives more nets than tracks as the cause of
+every one of them, 19 in the box from (240.55, 196.45) to (241.43, 197.27) um alone.
 
 The channel's top rows there hold the landing registers of port 0, the split write path's band stage and
 about 20 hold and slew buffers within 5 um of the corner. The wires between the channel and lane 0's
