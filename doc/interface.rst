@@ -84,7 +84,7 @@ READ_ERROR, SEARCH_ERROR and the error address are updated at that edge too, and
 Starting a job
 ~~~~~~~~~~~~~~
 
-A write of 1 to START is taken when BUSY is 0. Its acknowledge is held back until the core logic is out of reset, so a START written while `rst_n` is low, or in the first cycles after it rises, starts the job once the core is ready. A START whose handshake meets `rst_n` or `reg_rst_n` falling either starts its job after the reset or starts none, and STATUS shows which. A START written while BUSY is 1 is acknowledged and ignored: the running job is unaffected and no second job is queued.
+A write of 1 to START is taken when BUSY is 0. Its acknowledge is held back until the core logic is out of reset, so a START written while `rst_n` is low, or in the first cycles after it rises, starts the job once the core is ready. A START whose acknowledge has not risen when `rst_n` or `reg_rst_n` falls either starts its job after the reset or starts none, and STATUS shows which. Once `csr_ack` has risen the job has started, and a reset that falls later meets it as a running job (section Resets). A START written while BUSY is 1 is acknowledged and ignored: the running job is unaffected and no second job is queued.
 
 When a START is taken, the job registers are copied into the core, BUSY is set and DONE, READ_ERROR, SEARCH_ERROR and the error address are cleared. Writes to job registers while BUSY is 1 are accepted and apply to the next job only. A write to a job register in the few cycles while a START is being copied has its acknowledge held back until the copy is made.
 

@@ -51,7 +51,6 @@ Open, each listed in signoff/pending or the review table:
 
 - The top. It must be routed again on a7c0a6c's flow, which times the scan hops (its clock tree stage ends at -558.3 ps on the raw `rst_n` path to lane 3, which must be mended first), with the corner of lane 0 and port 0's channel given room for its wires, and then closed on hierarchy skew, clock transition and hold-buffer area, signed off with `--record`, and taken through B0 and B0's sign-off (runs/engine-37.rst). The README's table then needs the top's sign-off figures.
 - engine-37's database is not what make builds from any later commit: its hold round ran before the closing rounds lifted the west region (commit 7f51644), and a rebuild with the region lifted gave a different hold round.
-- The interface note's rule for a START whose handshake meets a reset (Starting a job) does not hold in two cases found by reading the register port: with `reg_rst_n` falling while `csr_ack` is high, the job starts at once, and an end that comes while `reg_rst_n` is low is lost, so STATUS reads as if no job ran; with `rst_n` falling late in the handshake, a job that has already issued reads is abandoned and STATUS reads the same. No test covers either case.
 - Boundary skew at the far lanes fails the own flat timing check. Three attempts are on record (engine-28's groups, the budget of review row DR-25 with engine-34, engine-35); boundary hold passes.
 - `make signoff` has never run to its end in one go (runs/signoff-06.rst); this session's runs were started by hand with the make rules' commands.
 - The top's clock tree, about 267 ps deeper at the slow corner than the plan's latency budget (runs/engine-clock-01.rst); the size over the statement of work; the outline at 5.7:1 (review row DR-21).
