@@ -21,8 +21,8 @@ set outside [at_mean_arrival clk]
 set budget 778
 
 # JOB
-set_input_delay {*}$outside -max $budget [get_ports {job_start job_length*}]
-set_input_delay {*}$outside -min 0 [get_ports {job_start job_length*}]
+set_input_delay {*}$outside -max $budget [get_ports {job_start length_* request_*}]
+set_input_delay {*}$outside -min 0 [get_ports {job_start length_* request_*}]
 
 # WRITES FROM THE READ PORTS
 set_input_delay {*}$outside -max $budget [get_ports {wr0_* wr1_*}]

@@ -82,7 +82,7 @@ Split partition:
 Top:
 
 - Register port on `reg_clk`, with the job registers, status and the crossings to `clk`.
-- Job controller. Sequences the fence load and the rounds, turns boundaries into descriptors and fetch ranges, and ends the job. It takes every boundary as the split partition offers it and keeps all 32 of a job in a table (8 rounds of 4, 121 bits each), so that a held stream stops neither the search nor the other streams. A segment goes to its lane while the lane has fewer than two segments sent and not yet emitted, which bounds the lane's two descriptors, the fetch scheduler's two segment slots per lane and the output stage's two straddle flags.
+- Job controller. Sequences the fence load and the rounds, turns boundaries into descriptors and fetch ranges, and ends the job. It asks the split partition for one boundary at a time, the lowest that a lane still needs, and keeps them in a store of five entries. Every active lane's opening boundary is kept, and so is its closing one while the lane has room for a segment. A lane without room has its closing boundary fetched ahead only into an empty entry or one that no lane will need again, and that entry gives way to a kept boundary. A lane that cannot send holds at most one kept entry, so when all five are kept some lane can send and free its own. A held stream therefore stops neither the search nor the other streams, and a boundary that a lagging lane needs after its entry went to another is searched again. A segment goes to its lane while the lane has fewer than two segments sent and not yet emitted, which bounds the lane's two descriptors, the fetch scheduler's two segment slots per lane and the output stage's two straddle flags.
 - Fetch schedulers, one per read port. A credit counter per run buffer, one single-beat read per cycle, and an ID per destination.
 - Read steering, one per read port. A landing FIFO of at least two beats, `rready` from a register, and serialisation of beats into records for the lanes and the split partition.
 - Output stages, one per stream. The straddling-key drop, `last` and `empty`, and a skid buffer at the stream port.
@@ -195,7 +195,7 @@ The throughput target does not hold at FAN_IN = 7. On the seven-run workload (re
 
 FAN_IN = 8 is therefore the only accepted value that holds the target, and the design keeps eight runs and 48 macros (design review, DR-17 and DR-20). The units keep their support for an odd FAN_IN. At FAN_IN = 8 that support costs 435 cells in the split partition and 157 at the top, against the same levels before it was added. The lane is unchanged.
 
-The size limits of the sign-off configuration (1.5 times the locked planned size of each level) are met at FAN_IN = 8: lane 27,828 against 66,000, split 21,776 against 54,000 and top 37,102 against 39,000.
+The size limits of the sign-off configuration (1.5 times the locked planned size of each level, buffers and ties aside) are met at FAN_IN = 8: lane 27,900 cells against 66,000, split 21,249 against 54,000 and top 38,788 against 39,000 (27,906, 21,255 and 38,836 with buffers and ties).
 
 Memories
 --------
@@ -250,8 +250,11 @@ Split partition
 Port                   Width  Dir  Use
 =====================  =====  ===  ================================================================
 `job_start`            1      in   one-cycle pulse at the start of a job
-`job_length`           120    in   bits [15r+14:15r]: L(r), 0 to 16,384, zero for unused runs,
-                                   stable from `job_start` to the next `job_start`
+`length_valid`         1      in   a run length of the job, written before `job_start`
+`length_run`           3      in   the run r
+`length_value`         15     in   L(r), 0 to 16,384, zero for unused runs
+`request_valid`        1      in   one-cycle pulse asking for one boundary
+`request_index`        5      in   boundary 4n + k - 1: round n in bits [4:2], k - 1 in bits [1:0]
 `wr0_valid`            1      in   a write from read port 0, for runs 0 to 3
 `wr0_fence`            1      in   1: a fence, 0: a record of a bracketing block
 `wr0_run`              2      in   run within the half (run = `wr0_run` for port 0)
@@ -271,7 +274,7 @@ Port                   Width  Dir  Use
 
 After `job_start` the top writes every fence of every run: run r has ceil(L(r)/64) fences, fence b being the key of record 64b. The split counts them and starts searching when all have arrived. For a fetch request the top writes the records of that block at addresses 0 upwards, and the split counts them to know when the block is loaded. The split never has two requests of one run outstanding. Writes are never refused.
 
-For a job of R rounds, the split gives 4R boundaries in order: for each round n and k = 1 to 4, the boundary at input rank 16,384n + floor(k M(n) / 4), as defined in the interface note. The last is at rank N, with the run lengths as co-ranks. A boundary's co-ranks are the numbers of records of each run whose input rank is below the boundary's rank. `bound_straddle` is 1 when both the record just below and the record just above the boundary exist and have the same key.
+A job of R rounds has 4R boundaries: for each round n and k = 1 to 4, the boundary at input rank 16,384n + floor(k M(n) / 4), as defined in the interface note. The last is at rank N, with the run lengths as co-ranks. The split answers each request with one boundary, and the top sends the next request only after it has taken the last result. The search itself always runs in job order, one boundary from the one before (section Boundary search). A request past the next boundary searches those between and passes them over, and one for a boundary already passed starts again from the first. A request may come at any time after `job_start`, and the split holds it until the lengths are summed. The lengths of a job are all written before its `job_start` and hold until the next job's are written. A boundary's co-ranks are the numbers of records of each run whose input rank is below the boundary's rank. `bound_straddle` is 1 when both the record just below and the record just above the boundary exist and have the same key.
 
 Clocks, resets and modes
 ------------------------
@@ -344,27 +347,27 @@ Floorplan
 
 The engine is a strip between the NoC bridge to the north and the block builder to the south, at about 6:1 as the neighbours set it. From west to east:
 
-===================  ==========  ===============  ===============================================
-Region               Width (um)  x (um)           Contents
-===================  ==========  ===============  ===============================================
-west region          37.6        0 to 37.6        register port, reset synchronisers, clock
-                                                  entry, scan ports
+===================  ==========  ===================  ===============================================
+Region               Width (um)  x (um)               Contents
+===================  ==========  ===================  ===============================================
+west region          37.6        0 to 37.6            register port, reset synchronisers, clock
+                                                      entry, scan ports
 lane 0, R0           203         37.6 to 240.6
-port 0 channel       26.8        240.6 to 267.4   landing FIFO, serialisers, fetch scheduler 0
-lane 1, MY           203         267.4 to 470.5   mirror of lane 0
+port 0 channel       26.8        240.6 to 267.4       landing FIFO, serialisers, fetch scheduler 0
+lane 1, MY           203         267.4 to 470.5       mirror of lane 0
 plain channel        10          470.5 to 480.4
 split partition      302         480.4 to 782.8
 plain channel        10          782.8 to 792.7
 lane 2, R0           203         792.7 to 995.8
-port 1 channel       26.8        995.8 to 1,022.6 as port 0 channel, for read port 1
+port 1 channel       26.8        995.8 to 1,022.6     as port 0 channel, for read port 1
 lane 3, MY           203         1,022.6 to 1,225.6
-===================  ==========  ===============  ===============================================
+===================  ==========  ===================  ===============================================
 
 All partitions have one height, which follows from their area (section Partition sizes). A north band of 20.25 um above them carries the clock trunk, the job controller, the descriptor buses and the split partition's write paths from each port channel across the neighbouring lane. A south band of 12 um below them holds the four output stages directly under their lanes, so that the record streams run straight south. The flow rounds the south band up to eight rows (12.96 um), adds the partitions, the north band and one row, and rounds the sum to the 0.27 um row pitch. The core lies 1.08 um inside the die on every side. With the first partitions, 172.08 um tall, this gave a die of 1,224.1 x 205.5 um, a ratio of 6.0. Of the 20.25 um north band, 19.35 um lies inside the core and takes cells.
 
 The plan first gave the north band 14 um. With the top's buses narrowed as far as they go (job parameters sent one entry a cycle, segments one run a cycle, only key and sequence to the split partition), a 14 um band still left 3% of the top's routing cells over capacity, in the fetch schedulers, which fit neither their 24 um channel nor the band. Trial placements with bands of 16.2, 18.9 and 20.25 um showed 20.25 um as the smallest that routes (run record engine-10), and we took it. The strip stayed at 6:1, as the neighbours require. The two plain channels stay within the 12 um limit. The port channels and the west region hold top logic and are not plain channels.
 
-The port channels were first 24 um wide and the west region 40 um. When the job controller took the table of a whole job's boundaries (section Units), the top's global route stopped with up to 43 gcell edges short of tracks, at the north end of each port channel, where the read port's data comes down from the north edge and the write paths leave for both lanes, and along the band over the split partition (run records repairs-01 and engine-36). Holding the register port to the west region, placing the top at a density of 0.55 and reading the table through one multiplexer brought that down to 5 edges. Widening each port channel by 2.592 um (six steps of the 0.432 um slot pitch) and narrowing the west region by as much then let the route finish. Only lanes 0 and 3 move, which keeps every partition's middle M7 pair clear of the grid's straps (section Power). The die grows to 1,226.7 x 217.08 um, 266,296 um2.
+The port channels were first 24 um wide and the west region 40 um. With a job controller that then kept every boundary of a job in flip-flops, the top's global route stopped with up to 43 gcell edges short of tracks, at the north end of each port channel, where the read port's data comes down from the north edge and the write paths leave for both lanes, and along the band over the split partition (run records repairs-01 and engine-36). Holding the register port to the west region, placing the top at a density of 0.55 and narrowing that table's read path brought that down to 5 edges. Widening each port channel by 2.592 um (six steps of the 0.432 um slot pitch) and narrowing the west region by as much then let the route finish. Only lanes 0 and 3 move, which keeps every partition's middle M7 pair clear of the grid's straps (section Power). The die grows to 1,226.7 x 217.08 um, 266,296 um2.
 
 Port 0 serves lanes 0 and 1, and port 1 lanes 2 and 3, so each port's 512-bit data spans only its own pair of lanes. Lanes 1 and 3 are mirrored, so that every lane's write pins, on its east edge before mirroring, face its port channel.
 

@@ -10,7 +10,7 @@ Bounds
 
 We keep, for every run, a lower bound lo(r) and an upper bound hi(r) with lo(r) <= c(r) <= hi(r). The records below lo(r) precede P and the records from hi(r) on do not. The unknown records of a run, its window, are those from lo(r) to hi(r) - 1.
 
-A boundary starts from the previous boundary of the job, which has rank T' and co-ranks c'(r). Since the boundary advances by at most 4,096 records:
+A boundary starts from the previous boundary of the job, which has rank T' and co-ranks c'(r), and the first from T' = 0 and c'(r) = 0. Since the boundary advances by at most 4,096 records:
 
 - lo(r) = c'(r) and hi(r) = min(L(r), c'(r) + T - T').
 
@@ -168,4 +168,4 @@ The search is written first as a model (model/split_search.py) that counts passe
 - the throughput workload, with exactly one pass for every boundary but the last (at rank N, which needs none);
 - the zero-fence case above, and 40 jobs with swapped records, which must end with positions that add up, never move back and never exceed the lengths.
 
-The model writes 23 case jobs for the split testbench (tests/unit/mrg_split_tb.sv), which checks the RTL's co-ranks, straddle and error flags at every boundary against them. The bench takes fences and fetch requests as the top does, with random delays and random `bound_ready`. It passed all 144 boundaries on every seed tried. It was not run against the top's own fetch scheduler, and the cycle figures assume bracket fetches that reach the split at one record per cycle per port.
+The model writes 23 case jobs for the split testbench (tests/unit/mrg_split_tb.sv), which checks the RTL's co-ranks, straddle and error flags at every boundary against them. The bench takes fences and fetch requests as the top does, with random delays and random `bound_ready`, and asks for the boundaries either in order or, with `+order=shuffled`, last first and then in a random order with repeats (`+order=mixed`, the default, shuffles about one job in three). In order it passed all 144 boundaries on seeds 1 to 4, and shuffled or mixed it passed every request on the same seeds. A search started from zero for a boundary past the first gave wrong positions in three of the cases (equal_order, zero_fences, unequal_lengths), some without the error flag, so the split runs the search in job order whatever the order of requests. It was not run against the top's own fetch scheduler, and the cycle figures assume bracket fetches that reach the split at one record per cycle per port.

@@ -17,7 +17,7 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Input ports' hold counts from the mean clock arrival, which moves once the tree's wires are
-# extracted: the split partition's job_length inputs lost 11 ps of their margin between global
+# extracted: the split partition's job inputs lost 11 ps of their margin between global
 # route and here. The constraints are read again on the extracted wires and hold is repaired.
 read_constraints
 free_scan_enable

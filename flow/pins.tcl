@@ -71,7 +71,7 @@ switch $level {
     set runs [llength [macros_of fakeram_256x128]]
     set west {}
     set east {}
-    foreach bus {job_length bound_corank} {
+    foreach bus {bound_corank} {
       set width [expr {[llength [ports $bus*]] / $runs}]
       lappend west {*}[bus_bits $bus 0 [expr {4 * $width - 1}]]
       lappend east {*}[bus_bits $bus [expr {4 * $width}] [expr {$runs * $width - 1}]]
@@ -80,8 +80,8 @@ switch $level {
     lappend east {*}[ports wr1_*]
     set_io_pin_constraint -pin_names $west -region top:[edge_range 0 $half]
     set_io_pin_constraint -pin_names $east -region top:[edge_range $half $die_width]
-    set_io_pin_constraint -pin_names [ports job_start fetch_* bound_valid bound_ready bound_straddle \
-      bound_error rst_n scan_* test_mode] -region top:*
+    set_io_pin_constraint -pin_names [ports job_start length_* request_* fetch_* bound_valid bound_ready \
+      bound_straddle bound_error rst_n scan_* test_mode] -region top:*
     place_clock_pin
   }
 

@@ -212,7 +212,11 @@ module mrg_engine
 
   // JOB CONTROLLER
   logic                                       split_job_start;
-  logic [FAN_IN*LENGTH_BITS-1:0]              split_job_length;
+  logic                                       split_length_valid;
+  logic [RUN_BITS-1:0]                        split_length_run;
+  logic [LENGTH_BITS-1:0]                     split_length_value;
+  logic                                       request_valid;
+  logic [4:0]                                 request_index;
   logic                                       fetch_valid;
   logic                                       fetch_ready;
   logic [RUN_BITS-1:0]                        fetch_run;
@@ -254,7 +258,11 @@ module mrg_engine
     .search_error      (search_error),
     .error_address     (error_address),
     .job_start         (split_job_start),
-    .job_length        (split_job_length),
+    .job_length_valid  (split_length_valid),
+    .job_length_run    (split_length_run),
+    .job_length_value  (split_length_value),
+    .request_valid     (request_valid),
+    .request_index     (request_index),
     .fetch_valid       (fetch_valid),
     .fetch_ready       (fetch_ready),
     .fetch_run         (fetch_run),
@@ -587,7 +595,11 @@ module mrg_engine
     .scan_in       (4'b0),
     .scan_out      (split_scan_out),
     .job_start     (split_job_start),
-    .job_length    (split_job_length),
+    .length_valid  (split_length_valid),
+    .length_run    (split_length_run),
+    .length_value  (split_length_value),
+    .request_valid (request_valid),
+    .request_index (request_index),
     .wr0_valid     (split_write_band[0][ORDER_BITS+11]),
     .wr0_fence     (split_write_band[0][ORDER_BITS+10]),
     .wr0_run       (split_write_band[0][ORDER_BITS+9 -: 2]),

@@ -17,7 +17,11 @@ module mrg_job_control
 
   // SPLIT PARTITION
   output logic                                           job_start,
-  output logic [FAN_IN*LENGTH_BITS-1:0]                  job_length,
+  output logic                                           job_length_valid,  // the copy's lengths, run by run
+  output logic [RUN_BITS-1:0]                            job_length_run,
+  output logic [LENGTH_BITS-1:0]                         job_length_value,
+  output logic                                           request_valid,
+  output logic [4:0]                                     request_index,
   input  logic                                           fetch_valid,
   output logic                                           fetch_ready,
   input  logic [RUN_BITS-1:0]                            fetch_run,
@@ -53,8 +57,9 @@ module mrg_job_control
   localparam int TOTAL_BITS = $clog2(FAN_IN * MAX_RUN_RECORDS + 1);
   localparam int ROUND_SHIFT = $clog2(ROUND_RECORDS);
   localparam int ROUNDS = FAN_IN * MAX_RUN_RECORDS / ROUND_RECORDS;
-  localparam int BOUNDARIES = LANES * ROUNDS;               // every boundary of the longest job
-  localparam int INDEX_BITS = $clog2(BOUNDARIES);
+  localparam int INDEX_BITS = $clog2(LANES * ROUNDS);        // a boundary of the longest job
+  localparam int ENTRIES = LANES + 1;                         // see the boundary store
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
 
   // Segments sent to a lane and not yet emitted. This also bounds the
   // straddle flags held by the output stage and the scheduler's two slots.
@@ -62,9 +67,6 @@ module mrg_job_control
 
   // JOB START
   logic running;
-  logic [FAN_IN-1:0][LENGTH_BITS-1:0] length;
-
-  assign job_length = length;
 
   // ROUND COUNT
   // The job has max(1, ceil(N / 16,384)) rounds. N is summed as the lengths
@@ -75,9 +77,19 @@ module mrg_job_control
 
   always_ff @(posedge clk) begin
     if (length_write) begin
-      length[length_run] <= length_value;
       total <= (length_run == '0 ? '0 : total) + TOTAL_BITS'(length_value);
     end
+  end
+
+  // The split partition keeps the lengths itself, written as they pass.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      job_length_valid <= 1'b0;
+    end else begin
+      job_length_valid <= length_write;
+    end
+    job_length_run <= length_run;
+    job_length_value <= length_value;
   end
 
   always_ff @(posedge clk) begin
@@ -115,51 +127,229 @@ module mrg_job_control
     end
   end
 
-  // BOUNDARY TABLE
-  // Every boundary of the job is taken as soon as the split partition offers
-  // it and kept to the end of the job, so that a held stream stops neither
-  // the search nor the other lanes. Boundary j closes segment j, which goes
-  // to lane j mod 4 in round j / 4 and opens at boundary j-1 (at zero for
-  // j = 0). A boundary's straddle flag belongs to the segment it opens.
-  // The table is kept run by run, so that each run's column is written from its own pins of the split
-  // partition and read through a multiplexer of its own, and only the chosen run's value crosses the band.
-  logic [FAN_IN-1:0][BOUNDARIES-1:0][LENGTH_BITS-1:0] table_corank;
-  logic [BOUNDARIES-1:0]                              table_straddle;
-  logic [INDEX_BITS:0]                                taken;          // boundaries in the table
-  logic                                               bound_take;
+  // BOUNDARY STORE
+  // Boundary j closes segment j, which goes to lane j mod 4 in round j / 4 and opens at boundary j-1 (at
+  // zero for j = 0). A boundary's straddle flag belongs to the segment it opens. The split partition is
+  // asked for one boundary at a time. Every active lane's opening boundary is kept, and so is its closing
+  // one while the lane has room for a segment. The closing boundary of a lane without room is fetched
+  // ahead only into an empty or dead entry, and gives way to a kept one. A lane that cannot send holds
+  // at most one kept entry, so when all five are kept a lane can send and free its own, and a held stream
+  // stops neither the search nor the other lanes. A boundary that a lagging lane wants again after its
+  // entry was taken for another is searched again.
+  logic [ENTRIES-1:0]                                entry_valid;
+  logic [ENTRIES-1:0][INDEX_BITS-1:0]                entry_index;
+  logic [ENTRIES-1:0][FAN_IN-1:0][LENGTH_BITS-1:0]   entry_corank;   // written whole, under one gate
+  logic [ENTRIES-1:0]                                entry_straddle;
+  logic                                              bound_take;
+  logic                                              pending;        // a request not yet answered
+  logic                                              pending_kept;   // for a boundary that is kept
+  logic [INDEX_BITS-1:0]                             pending_index;
+  logic [1:0]                                        settle;         // lets the lookups see a new entry
 
   assign bound_take = bound_ready;
+
+  // LANE NEEDS
+  logic [LANES-1:0][3:0]             sent;
+  logic [LANES-1:0][1:0]             ahead;
+  logic [LANES-1:0]                  active;         // segments left to send
+  logic [LANES-1:0]                  room;
+  logic [LANES-1:0][INDEX_BITS-1:0]  close_index;
+  logic [LANES-1:0][INDEX_BITS-1:0]  open_index;
+  logic [LANES-1:0]                  open_zero;      // segment 0 opens at zero
+
+  for (genvar k = 0; k < LANES; k++) begin : g_need
+    assign active[k] = rounds_known && sent[k] < rounds;
+    assign room[k] = ahead[k] != 2'(SEGMENTS_AHEAD);
+    assign close_index[k] = INDEX_BITS'({sent[k], 2'(k)});
+    assign open_index[k] = close_index[k] - 1'b1;
+    assign open_zero[k] = close_index[k] == '0;
+  end
+
+  // LOOKUPS
+  // The lowest missing boundary of a lane is its opening one if that is missing, else its closing one.
+  // An entry below every active lane's opening boundary is wanted by no lane again.
+  logic [LANES-1:0]                  open_found;
+  logic [LANES-1:0]                  close_found;
+  logic [LANES-1:0][ENTRY_BITS-1:0]  open_at;
+  logic [LANES-1:0][ENTRY_BITS-1:0]  close_at;
+  logic [LANES-1:0]                  lane_kept_missing;
+  logic [LANES-1:0]                  lane_ahead_missing;
+  logic [LANES-1:0][INDEX_BITS-1:0]  lane_first;
+  logic [INDEX_BITS:0]               floor_index;    // lowest opening boundary of an active lane
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      open_found[k] = open_zero[k];
+      close_found[k] = 1'b0;
+      open_at[k] = '0;
+      close_at[k] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (entry_valid[e] && entry_index[e] == open_index[k]) begin
+          open_found[k] = 1'b1;
+          open_at[k] = ENTRY_BITS'(e);
+        end
+        if (entry_valid[e] && entry_index[e] == close_index[k]) begin
+          close_found[k] = 1'b1;
+          close_at[k] = ENTRY_BITS'(e);
+        end
+      end
+      lane_kept_missing[k] = active[k] && (!open_found[k] || (room[k] && !close_found[k]));
+      lane_ahead_missing[k] = active[k] && open_found[k] && !room[k] && !close_found[k];
+      lane_first[k] = open_found[k] ? close_index[k] : open_index[k];
+    end
+    floor_index = {1'b1, INDEX_BITS'(0)};
+    for (int k = 0; k < LANES; k++) begin
+      if (active[k] && {1'b0, open_index[k]} < floor_index && !open_zero[k]) begin
+        floor_index = {1'b0, open_index[k]};
+      end
+      if (active[k] && open_zero[k]) begin
+        floor_index = '0;
+      end
+    end
+  end
+
+  // LOOKUP REGISTERS
+  logic [LANES-1:0]                  open_hit;
+  logic [LANES-1:0]                  close_hit;
+  logic [LANES-1:0][ENTRY_BITS-1:0]  open_entry;
+  logic [LANES-1:0][ENTRY_BITS-1:0]  close_entry;
+  logic [ENTRIES-1:0]                entry_kept;
+  logic [ENTRIES-1:0]                entry_free;     // empty, or below every lane's next segment
+  logic                              missing;
+  logic                              missing_kept;
+  logic [INDEX_BITS-1:0]             missing_index;
+
+  always_ff @(posedge clk) begin
+    logic [ENTRIES-1:0]    kept;
+    logic                  found;
+    logic                  found_kept;
+    logic [INDEX_BITS-1:0] lowest;
+    kept = '0;
+    found = 1'b0;
+    found_kept = 1'b0;
+    lowest = '0;
+    for (int k = 0; k < LANES; k++) begin
+      if (active[k]) begin
+        kept[open_at[k]] = kept[open_at[k]] || (open_found[k] && !open_zero[k]);
+        kept[close_at[k]] = kept[close_at[k]] || (close_found[k] && room[k]);
+      end
+      if (lane_kept_missing[k] && (!found_kept || lane_first[k] < lowest)) begin
+        found = 1'b1;
+        found_kept = 1'b1;
+        lowest = lane_first[k];
+      end else if (lane_ahead_missing[k] && !found_kept && (!found || close_index[k] < lowest)) begin
+        found = 1'b1;
+        lowest = close_index[k];
+      end
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_free[e] <= !entry_valid[e] || {1'b0, entry_index[e]} < floor_index;
+    end
+    open_hit <= open_found;
+    close_hit <= close_found;
+    open_entry <= open_at;
+    close_entry <= close_at;
+    entry_kept <= kept;
+    missing <= found;
+    missing_kept <= found_kept;
+    missing_index <= lowest;
+  end
+
+  // REQUESTS AND RESULTS
+  // A result goes to a free entry, else to one that is not kept and that no segment is being read from.
+  // A boundary fetched ahead that finds no free entry is dropped.
+  logic                   walking;
+  logic [ENTRY_BITS-1:0]  walk_open;
+  logic [ENTRY_BITS-1:0]  walk_close;
+  logic [ENTRY_BITS-1:0]  victim;
+  logic                   victim_found;
+  logic                   victim_free;
+  logic                   request;
+
+  always_comb begin
+    logic [ENTRIES-1:0] busy;
+    busy = entry_kept;
+    if (walking) begin
+      busy[walk_open] = 1'b1;
+      busy[walk_close] = 1'b1;
+    end
+    victim = '0;
+    victim_found = 1'b0;
+    victim_free = 1'b0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (!busy[e]) begin
+        victim = ENTRY_BITS'(e);
+        victim_found = 1'b1;
+      end
+    end
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (!busy[e] && entry_free[e]) begin
+        victim = ENTRY_BITS'(e);
+        victim_free = 1'b1;
+      end
+    end
+  end
+
+  assign request = running && !pending && settle == '0 && missing && (missing_kept || entry_free != '0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       bound_ready <= 1'b0;
-      taken <= '0;
+      request_valid <= 1'b0;
+      pending <= 1'b0;
+      settle <= '0;
+      entry_valid <= '0;
     end else begin
-      bound_ready <= running && bound_valid && !bound_ready && taken != (INDEX_BITS + 1)'(BOUNDARIES);
+      // A result is not taken while a segment is read, nor while every entry is kept; a lane that can
+      // send then frees one.
+      bound_ready <= running && pending && bound_valid && !bound_ready && !walking
+                     && (victim_found || !pending_kept);
+      request_valid <= 1'b0;
+      if (settle != '0) begin
+        settle <= settle - 1'b1;
+      end
       if (job_load) begin
-        taken <= '0;
+        pending <= 1'b0;
+        entry_valid <= '0;
+        settle <= 2'd3;
       end else if (bound_take) begin
-        taken <= taken + 1'b1;
+        pending <= 1'b0;
+        if (pending_kept || victim_free) begin
+          entry_valid[victim] <= 1'b1;
+        end
+        settle <= 2'd2;
+      end else if (request) begin
+        request_valid <= 1'b1;
+        pending <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (bound_take) begin
+    if (request) begin
+      request_index <= missing_index;
+      pending_index <= missing_index;
+      pending_kept <= missing_kept;
+    end
+    if (bound_take && (pending_kept || victim_free)) begin
+      entry_index[victim] <= pending_index;
       for (int r = 0; r < FAN_IN; r++) begin
-        table_corank[r][INDEX_BITS'(taken)] <= bound_corank[16*r +: LENGTH_BITS];
+        entry_corank[victim][r] <= bound_corank[16*r +: LENGTH_BITS];
       end
-      table_straddle[INDEX_BITS'(taken)] <= bound_straddle;
+      entry_straddle[victim] <= bound_straddle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && bound_take && pending_kept) begin
+      kept_room : assert (victim_found);
     end
   end
 
   // LANE CHOICE
-  // A segment is sent once its closing boundary is in the table, its lane has
-  // fewer than SEGMENTS_AHEAD segments sent and not yet emitted, and its read
-  // port's descriptor stage is free. The lanes take turns from the one after
-  // the last served.
-  logic [LANES-1:0][3:0]  sent;
-  logic [LANES-1:0][1:0]  ahead;
+  // A segment is sent once both its boundaries are stored, its lane has fewer than SEGMENTS_AHEAD
+  // segments sent and not yet emitted, and its read port's descriptor stage is free. The lanes take
+  // turns from the one after the last served.
   logic [LANES-1:0][3:0]  emitted;
   logic [1:0]             descriptor_busy;
   logic [LANES-1:0]       eligible;
@@ -168,7 +358,8 @@ module mrg_job_control
   logic [1:0]             chosen;
 
   for (genvar k = 0; k < LANES; k++) begin : g_eligible
-    assign eligible[k] = taken > {sent[k], 2'(k)} && ahead[k] != 2'(SEGMENTS_AHEAD) && !descriptor_busy[k / 2];
+    assign eligible[k] = active[k] && open_hit[k] && close_hit[k] && ahead[k] != 2'(SEGMENTS_AHEAD)
+                         && !descriptor_busy[k / 2];
   end
 
   always_comb begin
@@ -181,15 +372,12 @@ module mrg_job_control
   end
 
   // SEGMENTS
-  // A segment is read from the table over two cycles a run, its opening
-  // boundary and then its closing one, through a single read multiplexer,
-  // and each run's entry is sent from a register a cycle later.
-  logic                      walking;
+  // A segment is read from the store over two cycles a run, its opening boundary and then its closing
+  // one, through a single read multiplexer, and each run's entry is sent from a register a cycle later.
+  // The lookups are a cycle old, so a lane is not chosen again until its walk has ended.
   logic                      walk_phase;                 // 0: opening boundary, 1: closing
   logic [RUN_BITS-1:0]       walk_run;
   logic [1:0]                walk_lane;
-  logic [INDEX_BITS-1:0]     walk_close;
-  logic [INDEX_BITS-1:0]     walk_index;
   logic                      walk_first;                 // segment 0 opens at zero
   logic                      read_valid;
   logic [1:0]                read_lane;
@@ -198,14 +386,10 @@ module mrg_job_control
   logic [LENGTH_BITS-1:0]    read_open;
   logic [LENGTH_BITS-1:0]    read_close;
   logic                      read_straddle;
+  logic [LENGTH_BITS-1:0]    run_corank;
 
-  assign choose = running && !walking && eligible != '0;
-
-  logic [FAN_IN-1:0][LENGTH_BITS-1:0] run_corank;
-
-  for (genvar r = 0; r < FAN_IN; r++) begin : g_column
-    assign run_corank[r] = table_corank[r][walk_index];
-  end
+  assign choose = running && !walking && settle == '0 && eligible != '0;
+  assign run_corank = entry_corank[walk_phase ? walk_close : walk_open][built_run(walk_run)];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -239,21 +423,19 @@ module mrg_job_control
     end
     if (choose) begin
       walk_lane <= chosen;
-      walk_close <= INDEX_BITS'({sent[chosen], chosen});
-      walk_index <= INDEX_BITS'({sent[chosen], chosen}) - 1'b1;
-      walk_first <= sent[chosen] == '0 && chosen == '0;
-    end else if (walking) begin
-      walk_index <= walk_phase ? walk_close - 1'b1 : walk_close;
+      walk_open <= open_entry[chosen];
+      walk_close <= close_entry[chosen];
+      walk_first <= open_zero[chosen];
     end
     if (walking && !walk_phase) begin
-      read_open <= walk_first ? '0 : run_corank[built_run(walk_run)];
+      read_open <= walk_first ? '0 : run_corank;
     end
     if (walking && walk_phase) begin
       read_lane <= walk_lane;
       read_run <= walk_run;
       read_last <= walk_run == RUN_BITS'(FAN_IN - 1);
-      read_close <= run_corank[built_run(walk_run)];
-      read_straddle <= !walk_first && table_straddle[walk_close - 1'b1];
+      read_close <= run_corank;
+      read_straddle <= !walk_first && entry_straddle[walk_open];
     end
     if (read_valid) begin
       segment_lane <= read_lane;
@@ -296,12 +478,6 @@ module mrg_job_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
-      table_room : assert (!(running && bound_valid && !bound_ready && taken == (INDEX_BITS + 1)'(BOUNDARIES)));
-    end
-  end
-
   // JOB END
   logic all_emitted;
 
@@ -314,7 +490,7 @@ module mrg_job_control
 
   logic finishing;
 
-  assign finishing = running && rounds_known && all_emitted && &port_idle && !bound_ready && !walking && !read_valid
+  assign finishing = running && rounds_known && all_emitted && &port_idle && !pending && !walking && !read_valid
                    && !segment_valid && bracket_valid == '0;
 
   always_ff @(posedge clk) begin

@@ -11,7 +11,11 @@ module mrg_split
 
   // JOB
   input  logic                          job_start,
-  input  logic [FAN_IN*LENGTH_BITS-1:0] job_length,
+  input  logic                          length_valid,     // the job's run lengths, one run at a time
+  input  logic [RUN_BITS-1:0]           length_run,
+  input  logic [LENGTH_BITS-1:0]        length_value,
+  input  logic                          request_valid,    // one boundary at a time
+  input  logic [4:0]                    request_index,
 
   // WRITES FROM READ PORT 0 (RUNS 0-3)
   input  logic                          wr0_valid,
@@ -59,6 +63,12 @@ module mrg_split
   // INPUT REGISTERS
   logic                          job_start_q;
   logic [FAN_IN*LENGTH_BITS-1:0] length_q;
+  logic [FAN_IN-1:0][LENGTH_BITS-1:0] length_run_q;
+  logic                          length_valid_q;
+  logic [RUN_BITS-1:0]           length_run_in;
+  logic [LENGTH_BITS-1:0]        length_value_in;
+  logic                          request_valid_q;
+  logic [4:0]                    request_index_q;
   logic [1:0]                    write_valid;
   logic [1:0]                    write_fence;
   logic [1:0][1:0]               write_run;
@@ -70,20 +80,31 @@ module mrg_split
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       job_start_q <= 1'b0;
+      length_valid_q <= 1'b0;
+      request_valid_q <= 1'b0;
       write_valid <= '0;
     end else begin
       job_start_q <= job_start;
+      length_valid_q <= length_valid;
+      request_valid_q <= request_valid;
       write_valid <= {wr1_valid, wr0_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    length_q <= job_length;
+    length_run_in <= length_run;
+    length_value_in <= length_value;
+    if (length_valid_q) begin
+      length_run_q[length_run_in] <= length_value_in;
+    end
+    request_index_q <= request_index;
     write_fence <= {wr1_fence, wr0_fence};
     write_run <= {wr1_run, wr0_run};
     write_address <= {wr1_address, wr0_address};
     write_data <= {wr1_data[ORDER_BITS-1:0], wr0_data[ORDER_BITS-1:0]};
   end
+
+  assign length_q = length_run_q;
 
   for (genvar h = 0; h < 2; h++) begin : g_write
     record_t record;
@@ -102,6 +123,7 @@ module mrg_split
   logic                          boundary_valid;
   logic                          boundary_ready;
   logic [FAN_IN*LENGTH_BITS-1:0] boundary_corank;
+  logic                          forget;
   logic                          boundary_straddle;
   logic                          boundary_error;
   logic [FAN_IN-1:0]             load;
@@ -116,6 +138,9 @@ module mrg_split
     .reset_n          (reset_n),
     .job_start        (job_start_q),
     .length           (length_q),
+    .request_valid    (request_valid_q),
+    .request_index    (request_index_q),
+    .forget           (forget),
     .total            (total),
     .rank_valid       (rank_valid),
     .rank             (rank),
@@ -184,6 +209,7 @@ module mrg_split
     .clk         (clk),
     .reset_n     (reset_n),
     .job_start   (job_start_q),
+    .forget      (forget),
     .start       (bounds_start),
     .rank        (rank),
     .step        (step),
@@ -314,6 +340,7 @@ module mrg_split
     .clk               (clk),
     .reset_n           (reset_n),
     .job_start         (job_start_q),
+    .forget            (forget),
     .fences_loaded     (fences_loaded),
     .length            (length_q),
     .total             (total),

@@ -9,6 +9,7 @@ module mrg_split_bounds
 
   // BOUNDARY SET-UP
   input  logic                          job_start,
+  input  logic                          forget,        // clears the previous boundary's positions
   input  logic                          start,
   input  logic [RANK_BITS-1:0]          rank,
   input  logic [RANK_BITS-1:0]          step,          // rank less the previous boundary's rank
@@ -154,6 +155,8 @@ module mrg_split_bounds
             own_run_q <= own_run;
             own_position_q <= own_position;
             state <= RESULT_SUM;
+          end else if (forget) begin
+            prev_q <= '0;
           end else if (commit) begin
             prev_q <= commit_run;
           end

@@ -1,4 +1,4 @@
-// Split boundary output: boundary ranks of the job, the boundary register and bracketing block requests.
+// Split boundary output: ranks of the requested boundaries, the boundary register and bracketing block requests.
 module mrg_split_output
   import mrg_pkg::*;
 #(
@@ -9,6 +9,9 @@ module mrg_split_output
 
   input  logic                          job_start,
   input  logic [FAN_IN*LENGTH_BITS-1:0] length,
+  input  logic                          request_valid,
+  input  logic [4:0]                    request_index,  // round and lane of the boundary
+  output logic                          forget,         // the search starts again from the first boundary
 
   // BOUNDARY RANKS
   output logic [RANK_BITS-1:0]          total,
@@ -42,9 +45,9 @@ module mrg_split_output
 
   typedef enum logic [1:0] {
     WAIT_TOTAL,
+    IDLE,
     WAIT_RANK,
-    READY,
-    FINISHED
+    READY
   } state_t;
 
   state_t                             state;
@@ -56,6 +59,11 @@ module mrg_split_output
   logic [1:0]                         lane;          // boundary k - 1 within the round
   logic [RANK_BITS-1:0]               share;         // records of the current round
   logic [1:0]                         settle;
+  logic                               held;          // a request waits for the search
+  logic [4:0]                         held_index;
+  logic [4:0]                         target;
+  logic                               last_valid;
+  logic [4:0]                         last_index;
 
   assign length_run = length;
   assign corank_run = boundary_corank;
@@ -87,18 +95,41 @@ module mrg_split_output
   end
 
   // SEQUENCE OF BOUNDARIES
-  // A result is taken only into an empty boundary register, so that bound_ready drives that register alone.
+  // The top asks for one boundary at a time, in any order, but the search always runs in order, from the
+  // boundary before: its bounds and windows hold only for a step of one boundary. A request past the next
+  // boundary searches the ones between and passes them over, and a request for a boundary already passed
+  // starts again from the job's first. A result is taken only into an empty boundary register, so that
+  // bound_ready drives that register alone.
+  logic [4:0] current;
+  logic       arrived;
+
   assign boundary_ready = !bound_valid;
+  assign current = {round[2:0], lane};
+  assign arrived = current == target;
 
   always_ff @(posedge clk) begin
     if (!reset_n || job_start) begin
-      state <= reset_n ? WAIT_TOTAL : FINISHED;
+      held <= 1'b0;
+    end else if (request_valid) begin
+      held <= 1'b1;
+    end else if (state == IDLE) begin
+      held <= 1'b0;
+    end
+    if (request_valid) begin
+      held_index <= request_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || job_start) begin
+      state <= WAIT_TOTAL;
       rank_valid <= 1'b0;
-      round <= '0;
-      lane <= '0;
       settle <= '0;
       bound_valid <= 1'b0;
+      forget <= 1'b0;
+      last_valid <= 1'b0;
     end else begin
+      forget <= 1'b0;
       if (bound_valid && bound_ready) begin
         bound_valid <= 1'b0;
       end
@@ -106,7 +137,22 @@ module mrg_split_output
         WAIT_TOTAL: begin
           settle <= settle + 2'd1;
           if (settle == 2'd3) begin
+            state <= IDLE;
+          end
+        end
+        IDLE: begin
+          if (held) begin
+            target <= held_index;
+            settle <= '0;
             state <= WAIT_RANK;
+            if (last_valid && held_index > last_index) begin
+              round <= {1'b0, 3'(last_index[4:2] + 3'(last_index[1:0] == 2'd3))};
+              lane <= last_index[1:0] + 2'd1;
+            end else begin
+              round <= '0;
+              lane <= '0;
+              forget <= last_valid;
+            end
           end
         end
         WAIT_RANK: begin
@@ -116,21 +162,31 @@ module mrg_split_output
             state <= READY;
           end
         end
-        READY: begin
+        default: begin
           if (boundary_valid && boundary_ready) begin
-            bound_valid <= 1'b1;
             rank_valid <= 1'b0;
             settle <= '0;
-            lane <= lane + 2'd1;
-            if (lane == 2'd3) begin
-              round <= round + 4'd1;
+            last_valid <= 1'b1;
+            last_index <= current;
+            if (arrived) begin
+              bound_valid <= 1'b1;
+              state <= IDLE;
+            end else begin
+              lane <= lane + 2'd1;
+              if (lane == 2'd3) begin
+                round <= round + 4'd1;
+              end
+              state <= WAIT_RANK;
             end
-            state <= (lane == 2'd3 && round == last_round) ? FINISHED : WAIT_RANK;
           end
         end
-        default: begin
-        end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && !job_start && request_valid) begin
+      one_request : assert (!held && (state == WAIT_TOTAL || state == IDLE));
     end
   end
 

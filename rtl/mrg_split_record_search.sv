@@ -8,6 +8,7 @@ module mrg_split_record_search
   input  logic                          reset_n,
 
   input  logic                          job_start,
+  input  logic                          forget,           // the next rank starts from the runs' starts
   input  logic                          fences_loaded,
   input  logic [FAN_IN*LENGTH_BITS-1:0] length,
   input  logic [RANK_BITS-1:0]          total,
@@ -661,7 +662,11 @@ module mrg_split_record_search
       force_write <= 1'b0;
       case (state)
         IDLE: begin
-          if (rank_valid && fences_loaded) begin
+          if (forget) begin
+            prev_rank <= '0;
+            prev_straddle <= 1'b0;
+            prev_error <= 1'b0;
+          end else if (rank_valid && fences_loaded) begin
             state <= BEGIN;
           end
         end

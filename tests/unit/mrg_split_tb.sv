@@ -9,7 +9,11 @@ module mrg_split_tb;
   logic                          clk = 1'b0;
   logic                          rst_n = 1'b0;
   logic                          job_start = 1'b0;
-  logic [FAN_IN*LENGTH_BITS-1:0] job_length = '0;
+  logic                          length_valid = 1'b0;
+  logic [RUN_BITS-1:0]           length_run = '0;
+  logic [LENGTH_BITS-1:0]        length_value = '0;
+  logic                          request_valid = 1'b0;
+  logic [4:0]                    request_index = '0;
   logic [1:0]                    wr_valid = '0;
   logic [1:0]                    wr_fence = '0;
   logic [1:0][1:0]               wr_run = '0;
@@ -36,7 +40,11 @@ module mrg_split_tb;
     .scan_in       (4'b0),
     .scan_out      (scan_out),
     .job_start     (job_start),
-    .job_length    (job_length),
+    .length_valid  (length_valid),
+    .length_run    (length_run),
+    .length_value  (length_value),
+    .request_valid (request_valid),
+    .request_index (request_index),
     .wr0_valid     (wr_valid[0]),
     .wr0_fence     (wr_fence[0]),
     .wr0_run       (wr_run[0]),
@@ -299,34 +307,80 @@ module mrg_split_tb;
     end
   end
 
+  // REQUEST ORDER
+  int request_order [$];            // boundary index of each request, in the order sent
+
+  task automatic plan_requests(bit shuffle);
+    int count;
+    count = expected_corank.size();
+    request_order.delete();
+    for (int j = 0; j < count; j++) begin
+      request_order.push_back(j);
+    end
+    if (!shuffle || count == 0) begin
+      return;
+    end
+
+    // Last boundary first, the rest shuffled
+    for (int n = count - 2; n > 0; n--) begin
+      int other;
+      int swap;
+      other = $urandom_range(n);
+      swap = request_order[n];
+      request_order[n] = request_order[other];
+      request_order[other] = swap;
+    end
+    request_order.pop_back();
+    request_order.push_front(count - 1);
+
+    // Repeats
+    // A jump followed by its successor checks that the search keeps the positions of a boundary it
+    // reached from the start of every run.
+    request_order.push_back(0);
+    begin
+      int jump;
+      jump = $urandom_range(count - 1);
+      request_order.push_back(jump);
+      if (jump + 1 < count) begin
+        request_order.push_back(jump + 1);
+      end
+    end
+    repeat ($urandom_range(3, 1)) begin
+      request_order.push_back($urandom_range(count - 1));
+    end
+  endtask
+
   // BOUNDARY CHECKS
+  int issued;                       // requests sent in this job
   int received;
   int last_boundary_cycle;
 
   always @(posedge clk) begin
     bound_ready <= ($urandom_range(99) < ready_percent);
     if (bound_valid && bound_ready) begin
-      if (received >= expected_corank.size()) begin
-        $display("ERROR: cycle %0d: boundary %0d beyond the job's %0d", cycle, received, expected_corank.size());
+      if (received >= issued) begin
+        $display("ERROR: cycle %0d: a boundary without a request", cycle);
         errors++;
       end else begin
+        automatic int j;
         automatic bit mismatch;
-        mismatch = bound_straddle != expected_straddle[received] || bound_error != expected_error[received];
+        j = request_order[received];
+        mismatch = bound_straddle != expected_straddle[j] || bound_error != expected_error[j];
         for (int r = 0; r < FAN_IN; r++) begin
-          if (int'(bound_corank[16 * r +: 16]) != expected_corank[received][r]) begin
+          if (int'(bound_corank[16 * r +: 16]) != expected_corank[j][r]) begin
             mismatch = 1'b1;
           end
         end
         if (mismatch) begin
-          $write("ERROR: boundary %0d got", received);
+          $write("ERROR: boundary %0d, request %0d, got", j, received);
           for (int r = 0; r < FAN_IN; r++) begin
             $write(" %0d", bound_corank[16 * r +: 16]);
           end
           $write(" s%0d e%0d, expected", bound_straddle, bound_error);
           for (int r = 0; r < FAN_IN; r++) begin
-            $write(" %0d", expected_corank[received][r]);
+            $write(" %0d", expected_corank[j][r]);
           end
-          $display(" s%0d e%0d", expected_straddle[received], expected_error[received]);
+          $display(" s%0d e%0d", expected_straddle[j], expected_error[j]);
           errors++;
         end
       end
@@ -368,28 +422,62 @@ module mrg_split_tb;
     if (debug && fetch_valid && fetch_ready) begin
       $display("%0d:   fetch run %0d block %0d", cycle, fetch_run, fetch_block);
     end
+    if (debug && request_valid) begin
+      $display("%0d: request boundary %0d", cycle, request_index);
+    end
   end
 
   // JOBS
-  task automatic run_case(string name, string folder);
-    int started;
+  task automatic run_case(string name, string folder, bit shuffle);
+    int    started;
+    string order;
     read_case({folder, "/", name, ".txt"});
-    for (int r = 0; r < FAN_IN; r++) begin
-      job_length[LENGTH_BITS * r +: LENGTH_BITS] <= LENGTH_BITS'(run_length[r]);
-    end
+    plan_requests(shuffle);
+
+    // The job's inputs change on the falling edge. Some simulators run a non-blocking assignment in
+    // an initial block as a blocking one, and a change made on the rising edge could then reach the
+    // split a cycle early.
+    @(negedge clk);
     received <= 0;
-    @(posedge clk);
+    issued <= 0;
+
+    // Lengths run by run, job_start a cycle after the last
+    for (int r = 0; r < FAN_IN; r++) begin
+      repeat ($urandom_range(2)) @(negedge clk);
+      length_valid <= 1'b1;
+      length_run <= RUN_BITS'(r);
+      length_value <= LENGTH_BITS'(run_length[r]);
+      @(negedge clk);
+      length_valid <= 1'b0;
+    end
     job_start <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     job_start <= 1'b0;
     started = cycle;
     queue_fences();
-    while (received < expected_corank.size() && cycle - started < CASE_TIMEOUT) begin
-      @(posedge clk);
+
+    // One request at a time, each sent once the result before it is taken
+    foreach (request_order[n]) begin
+      repeat ($urandom_range(20)) @(negedge clk);
+      request_valid <= 1'b1;
+      request_index <= 5'(request_order[n]);
+      issued <= n + 1;
+      @(negedge clk);
+      request_valid <= 1'b0;
+      while (received <= n && cycle - started < CASE_TIMEOUT) begin
+        @(negedge clk);
+      end
+      if (received <= n) begin
+        $display("ERROR: %s: no result for boundary %0d, request %0d", name, request_order[n], n);
+        errors++;
+        break;
+      end
     end
+
+    // Nothing may follow the last result
     repeat (200) @(posedge clk);
-    if (received != expected_corank.size()) begin
-      $display("ERROR: %s: %0d of %0d boundaries", name, received, expected_corank.size());
+    if (received != request_order.size()) begin
+      $display("ERROR: %s: %0d of %0d boundaries", name, received, request_order.size());
       errors++;
     end
     if (block_run[0].size() + block_run[1].size() != 0) begin
@@ -397,7 +485,13 @@ module mrg_split_tb;
       errors++;
     end
     boundaries += received;
-    $display("case %-26s boundaries %3d  cycles %7d", name, received, last_boundary_cycle - started);
+    order = shuffle ? "" : " serial";
+    if (shuffle) begin
+      foreach (request_order[n]) begin
+        order = $sformatf("%s %0d", order, request_order[n]);
+      end
+    end
+    $display("case %-26s boundaries %3d  cycles %7d  order%s", name, received, last_boundary_cycle - started, order);
   endtask
 
   initial begin
@@ -405,10 +499,20 @@ module mrg_split_tb;
     string list;
     string only;
     string name;
+    string order;
     int    fd;
     int    code;
     if (!$value$plusargs("cases=%s", folder)) begin
       folder = "tests/cases/split";
+    end
+    // Jobs ask for their boundaries in order, or last first and then shuffled with repeats. +order=serial
+    // or +order=shuffled picks one for every job; by default about one job in three is shuffled.
+    if (!$value$plusargs("order=%s", order)) begin
+      order = "mixed";
+    end
+    if (order != "serial" && order != "shuffled" && order != "mixed") begin
+      $display("BENCH FAIL: unknown order %s", order);
+      $finish;
     end
     if (!$value$plusargs("latency=%d", fixed_latency)) begin
       fixed_latency = -1;
@@ -431,7 +535,7 @@ module mrg_split_tb;
     while ($fgets(list, fd) != 0) begin
       code = $sscanf(list, "%s", name);
       if (code == 1 && name.substr(0, 0) != "#" && (only == "" || only == name)) begin
-        run_case(name, folder);
+        run_case(name, folder, order == "shuffled" || (order == "mixed" && $urandom_range(2) == 0));
       end
     end
     $fclose(fd);
