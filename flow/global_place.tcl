@@ -31,5 +31,12 @@ if {$level eq "mrg_engine"} {
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density($kind)
 
+# The region has done its work once the port is placed. Kept as a fence, it would keep the buffers that
+# later stages add on the port's nets out of the rows among its cells, where they are inserted, and
+# legalisation then leaves them overlapping (engine-37, setup round).
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 report_stage 7_gpl
 save_checkpoint 7_gpl

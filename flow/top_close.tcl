@@ -10,13 +10,6 @@ read_libraries [list $corner]
 read_db $build_dir/13_drt.odb
 set_level_routing_layers
 
-# The west region holds the register port through placement. As a fence it would also keep the buffers
-# that these rounds add on the port's nets out of the rows among its cells, where they are inserted, and
-# legalisation then leaves them overlapping (engine-37, setup round), so it is lifted here.
-foreach region [[ord::get_db_block] getRegions] {
-  odb::dbRegion_destroy $region
-}
-
 read_extracted 13_drt $build_dir/$round.spef
 report_stage ${round}_before extracted
 set before [standing_cells]
