@@ -244,7 +244,17 @@ set balance_report [balance_report $partition_insts $added]
 puts [join $balance_report \n]
 
 # TIMING REPAIR
-repair_after_tree
+# The constraints are read again so that the port budgets count from the mean clock arrival. Setup
+# repair keeps the buffers that placement's repair put in: removing them for area took the chain on the
+# raw rst_n from the west edge to lane 3 with it, and the path then missed its one-period bound by
+# 558.3 ps at this stage, where engine-37's closing rounds had left 19.5 ps of it.
+set clock_tree_built 1
+read_constraints
+free_scan_enable
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 # The weak delay cells that every stage bars give the most hold per area, and the port channels,
 # where the read ports' landing registers sit, have little room.
 unset_dont_use [get_lib_cells $hold_cells]
