@@ -55,8 +55,12 @@ set_output_delay {*}$register -min 0 [get_ports {scan_out[7]}]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # The register port reset is bounded by its own clock period for the same reason.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
-# Each partition synchronises the raw core reset itself, so its reset pin takes the same bound.
-set_max_delay $core_period -ignore_clock_latency -to [get_pins {u_lane0/rst_n u_lane1/rst_n u_lane2/rst_n u_lane3/rst_n u_split/rst_n}]
+# Each partition synchronises the raw core reset itself, and its path from the pin to the synchroniser
+# (under 50 ps in lane-10) must fit in the same period. The partitions' timing models give rst_n a
+# negative setup, which would let the top spend the whole period and more, so the top stops 100 ps
+# short at their pins. The flat timing check times the whole path against the period.
+set_max_delay [expr {$core_period - 100}] -ignore_clock_latency -from [get_ports rst_n] \
+  -to [get_pins {u_lane0/rst_n u_lane1/rst_n u_lane2/rst_n u_lane3/rst_n u_split/rst_n}]
 
 # CLOCK CROSSINGS
 # reg_clk and clk are asynchronous and meet only at synchronisers, so a crossing is bounded by one core period.

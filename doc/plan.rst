@@ -195,7 +195,7 @@ The throughput target does not hold at FAN_IN = 7. On the seven-run workload (re
 
 FAN_IN = 8 is therefore the only accepted value that holds the target, and the design keeps eight runs and 48 macros (design review, DR-17 and DR-20). The units keep their support for an odd FAN_IN. At FAN_IN = 8 that support costs 435 cells in the split partition and 157 at the top, against the same levels before it was added. The lane is unchanged.
 
-The size limits of the sign-off configuration (1.5 times the locked planned size of each level, buffers and ties aside) are met at FAN_IN = 8: lane 27,900 cells against 66,000, split 21,249 against 54,000 and top 38,788 against 39,000 (27,906, 21,255 and 38,836 with buffers and ties).
+The size limits of the sign-off configuration (1.5 times the locked planned size of each level, buffers and ties aside) are met at FAN_IN = 8: lane 27,900 cells against 66,000, split 21,249 against 54,000 and top 38,357 against 39,000 (27,906, 21,255 and 38,405 with buffers and ties).
 
 Memories
 --------

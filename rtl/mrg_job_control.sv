@@ -215,44 +215,54 @@ module mrg_job_control
   logic [LANES-1:0][ENTRY_BITS-1:0]  close_entry;
   logic [ENTRIES-1:0]                entry_kept;
   logic [ENTRIES-1:0]                entry_free;     // empty, or below every lane's next segment
-  logic                              missing;
-  logic                              missing_kept;
-  logic [INDEX_BITS-1:0]             missing_index;
+  logic [LANES-1:0]                  kept_missing;
+  logic [LANES-1:0]                  ahead_missing;
+  logic [LANES-1:0][INDEX_BITS-1:0]  lane_missing_index;
 
   always_ff @(posedge clk) begin
-    logic [ENTRIES-1:0]    kept;
-    logic                  found;
-    logic                  found_kept;
-    logic [INDEX_BITS-1:0] lowest;
-    kept = '0;
-    found = 1'b0;
-    found_kept = 1'b0;
-    lowest = '0;
-    for (int k = 0; k < LANES; k++) begin
-      if (active[k]) begin
-        kept[open_at[k]] = kept[open_at[k]] || (open_found[k] && !open_zero[k]);
-        kept[close_at[k]] = kept[close_at[k]] || (close_found[k] && room[k]);
-      end
-      if (lane_kept_missing[k] && (!found_kept || lane_first[k] < lowest)) begin
-        found = 1'b1;
-        found_kept = 1'b1;
-        lowest = lane_first[k];
-      end else if (lane_ahead_missing[k] && !found_kept && (!found || close_index[k] < lowest)) begin
-        found = 1'b1;
-        lowest = close_index[k];
-      end
-    end
     for (int e = 0; e < ENTRIES; e++) begin
+      logic kept;
+      kept = 1'b0;
+      for (int k = 0; k < LANES; k++) begin
+        if (active[k] && entry_index[e] == open_index[k] && !open_zero[k]) begin
+          kept = 1'b1;
+        end
+        if (active[k] && room[k] && entry_index[e] == close_index[k]) begin
+          kept = 1'b1;
+        end
+      end
+      entry_kept[e] <= entry_valid[e] && kept;
       entry_free[e] <= !entry_valid[e] || {1'b0, entry_index[e]} < floor_index;
     end
     open_hit <= open_found;
     close_hit <= close_found;
     open_entry <= open_at;
     close_entry <= close_at;
-    entry_kept <= kept;
-    missing <= found;
-    missing_kept <= found_kept;
-    missing_index <= lowest;
+    kept_missing <= lane_kept_missing;
+    ahead_missing <= lane_ahead_missing;
+    lane_missing_index <= lane_first;
+  end
+
+  // LOWEST MISSING BOUNDARY
+  // A kept boundary goes first, and one fetched ahead only when no kept one is missing.
+  logic                   missing;
+  logic                   missing_kept;
+  logic [INDEX_BITS-1:0]  missing_index;
+
+  always_comb begin
+    missing = 1'b0;
+    missing_kept = 1'b0;
+    missing_index = '0;
+    for (int k = 0; k < LANES; k++) begin
+      if (kept_missing[k] && (!missing_kept || lane_missing_index[k] < missing_index)) begin
+        missing = 1'b1;
+        missing_kept = 1'b1;
+        missing_index = lane_missing_index[k];
+      end else if (ahead_missing[k] && !missing_kept && (!missing || lane_missing_index[k] < missing_index)) begin
+        missing = 1'b1;
+        missing_index = lane_missing_index[k];
+      end
+    end
   end
 
   // REQUESTS AND RESULTS
