@@ -65,6 +65,7 @@ lane-09    mrg_lane    14_final       +42.4       0                +15.1      no
 split-08   mrg_split   14_final       +48.4       0                +12.3      none                  0      28,262 (52%)      repairs-01.rst
 lane-10    mrg_lane    14_final       +42.4       0                +15.1      none                  0      18,483 (51%)      signoff-07.rst
 split-09   mrg_split   14_final       +48.4       0                +12.3      none                  0      28,262 (52%)      signoff-07.rst
+split-10   mrg_split   14_final       +48.4       0                +10.6      none                  0      28,209 (52%)      signoff-08.rst
 =========  ==========  =============  ==========  ===============  =========  ====================  =====  ================  =======================
 
 Top routing runs
@@ -130,6 +131,10 @@ engine-37  14_final       +1.5/+10.0    -65.0/+6.1    not counted  142          
                                                                                  violations at
                                                                                  lane 0's corner;
                                                                                  +8.2/+2.2 ps
+                                                                                 flow
+engine-38  14_final       +8.1/+10.0    -26.0/+10.7   69,352       16,824        none; no router   engine-38.rst
+                                                                                 violation;
+                                                                                 +5.8/+0.1 ps
                                                                                  flow
 =========  =============  ============  ============  ===========  ============  ================  ===============
 

@@ -65,36 +65,36 @@ mrg_lane_b0,setup_slack_ns,0.042432
 mrg_lane_b0,synth_cells,36259
 mrg_lane_b0,timed_endpoints,76827
 mrg_lane_b0,wire_length_um,345137
-mrg_split,bench_cycles,42664
+mrg_split,bench_cycles,42709
 mrg_split,bench_disjoint_records_per_cycle_per_lane,0.1426
 mrg_split,bench_input_records_per_cycle,3.572
-mrg_split,cell_area_um2,4397.46
+mrg_split,cell_area_um2,4344.99
 mrg_split,core_area_um2,54475.5
 mrg_split,die_area_um2,55520.6
-mrg_split,excepted_endpoints,3247
+mrg_split,excepted_endpoints,3277
 mrg_split,exceptions,6
-mrg_split,hold_slack_ns,0.012345
+mrg_split,hold_slack_ns,0.010551
 mrg_split,max_delays_ns,11.111
 mrg_split,period_ns,1.111
-mrg_split,power_mw,79.5851
-mrg_split,setup_slack_ns,0.048448
-mrg_split,synth_cells,21334
-mrg_split,timed_endpoints,33592
-mrg_split,wire_length_um,546340
-mrg_split_b0,b0_changed_cells,4
-mrg_split_b0,bench_cycles,42664
+mrg_split,power_mw,79.1428
+mrg_split,setup_slack_ns,0.048374
+mrg_split,synth_cells,21255
+mrg_split,timed_endpoints,34261
+mrg_split,wire_length_um,532530
+mrg_split_b0,b0_changed_cells,5
+mrg_split_b0,bench_cycles,42709
 mrg_split_b0,bench_disjoint_records_per_cycle_per_lane,0.1426
 mrg_split_b0,bench_input_records_per_cycle,3.572
-mrg_split_b0,cell_area_um2,4397.46
+mrg_split_b0,cell_area_um2,4345.13
 mrg_split_b0,core_area_um2,54475.5
 mrg_split_b0,die_area_um2,55520.6
-mrg_split_b0,excepted_endpoints,3247
+mrg_split_b0,excepted_endpoints,3277
 mrg_split_b0,exceptions,6
-mrg_split_b0,hold_slack_ns,0.007345
+mrg_split_b0,hold_slack_ns,0.00482
 mrg_split_b0,max_delays_ns,11.111
 mrg_split_b0,period_ns,1.111
-mrg_split_b0,power_mw,79.5854
-mrg_split_b0,setup_slack_ns,0.048448
-mrg_split_b0,synth_cells,35254
-mrg_split_b0,timed_endpoints,33592
-mrg_split_b0,wire_length_um,546343
+mrg_split_b0,power_mw,79.1428
+mrg_split_b0,setup_slack_ns,0.048364
+mrg_split_b0,synth_cells,34934
+mrg_split_b0,timed_endpoints,34261
+mrg_split_b0,wire_length_um,532532
