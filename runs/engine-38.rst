@@ -73,8 +73,24 @@ reference of global routing's session, taken from its own clock arrivals, lay la
 one. The next step is a hold round that removes hold cells from ends that keep their margin without
 them, as a scripted stage on the routed database; it was not written in this session.
 
+B0 on this layout
+-----------------
+
+``make eco-mrg_engine`` built B0 on this layout with the partitions' B0 views: 456 changed instances of
+69,352 (0.66%, against 4%) and no router violation, but it fails on two counts. Its last slew round ends
+at -12.1 ps setup at the slow corner (-14.8 ps and -0.9 ps hold in the final stage's session of both
+corners), and the frozen layout check fails::
+
+    FAIL taps: moved or changed TAP_TAPCELL_ROW_29_7848, TAP_TAPCELL_ROW_771_9565
+
+Every tap of the top's A0 database is PLACED rather than locked (10,184 in the final DEF), because the
+A0 closing rounds' ECO placement leaves the cells that it locked as placed, the open item that the B0
+rounds work round by restoring each cell's status. The B0 rounds restore the status that they found,
+so the top's taps stay movable, and two moved by 0.1 um. The A0 rounds must give the taps their locked
+status back, which changes A0's database; it was not done in this session, and B0's sign-off was not
+run.
+
 Not run here
 ------------
 
-The top's A0 sign-off is in run record signoff-08. B0 of the top was built on this layout (the same
-record); its sign-off did not fit in the session.
+The top's A0 sign-off is in run record signoff-08.

@@ -166,4 +166,7 @@ b0-part-01    partitions  B0 scan shift and timing      +50.6/51.2  +9.8/+7.2  a
                           at a7ed3fe (rebuild)
 lane-b0-04    mrg_lane    B0 ECO on lane-10             +41.2       +10.2      3 of 36,259      signoff-07.rst
 split-b0-03   mrg_split   B0 ECO on split-09            +46.0       +7.3       4 of 35,254      signoff-07.rst
+split-b0-04   mrg_split   B0 ECO on split-10            +48.4       +4.8       5 of 34,934      signoff-08.rst
+engine-b0-03  mrg_engine  B0 ECO on engine-38           -12.1       +14.6      456 of 69,352    engine-38.rst;
+                                                                               taps moved
 ============  ==========  ============================  ==========  =========  ===============  ===================

@@ -32,7 +32,7 @@ mrg_engine_b0,setup_slack_ns,0.005437
 mrg_engine_b0,synth_cells,58861
 mrg_engine_b0,timed_endpoints,82887
 mrg_engine_b0,wire_length_um,708657
-mrg_lane,bench_cycles,42664
+mrg_lane,bench_cycles,42709
 mrg_lane,bench_disjoint_records_per_cycle_per_lane,0.1426
 mrg_lane,bench_input_records_per_cycle,3.572
 mrg_lane,cell_area_um2,5926
@@ -43,13 +43,13 @@ mrg_lane,exceptions,6
 mrg_lane,hold_slack_ns,0.015138
 mrg_lane,max_delays_ns,11.111
 mrg_lane,period_ns,1.111
-mrg_lane,power_mw,44.8533
+mrg_lane,power_mw,44.8493
 mrg_lane,setup_slack_ns,0.042432
 mrg_lane,synth_cells,27906
 mrg_lane,timed_endpoints,76827
 mrg_lane,wire_length_um,345134
 mrg_lane_b0,b0_changed_cells,3
-mrg_lane_b0,bench_cycles,42664
+mrg_lane_b0,bench_cycles,42709
 mrg_lane_b0,bench_disjoint_records_per_cycle_per_lane,0.1426
 mrg_lane_b0,bench_input_records_per_cycle,3.572
 mrg_lane_b0,cell_area_um2,5926.17
@@ -60,7 +60,7 @@ mrg_lane_b0,exceptions,6
 mrg_lane_b0,hold_slack_ns,0.010138
 mrg_lane_b0,max_delays_ns,11.111
 mrg_lane_b0,period_ns,1.111
-mrg_lane_b0,power_mw,44.8533
+mrg_lane_b0,power_mw,44.8493
 mrg_lane_b0,setup_slack_ns,0.042432
 mrg_lane_b0,synth_cells,36259
 mrg_lane_b0,timed_endpoints,76827

@@ -2,73 +2,77 @@
 
 Devizes-MRG is the compaction merge engine of a key-value storage offload processor. It merges up to eight sorted runs of 32-byte records (16-byte key, 56-bit sequence number, type, value handle), read through two 512-bit AXI4 read ports, into one sorted run with only the newest version of each key, and emits it on four 256-bit record streams. It is built in ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C) as four hardened lane partitions (`mrg_lane`), a split partition (`mrg_split`) that finds the exact lane boundaries of every round, and the top (`mrg_engine`), with 48 SRAM macros (FAN_IN = 8).
 
-![Layout of the top with its partitions' GDS merged in (engine-37, A0, not signed off): partitions grey, SRAM macros blue, the top's own wires by layer, M7 grey](doc/images/mrg_engine_layout.png)
+![Layout of the top with its partitions' GDS merged in (engine-38, A0, not signed off): partitions grey, SRAM macros blue, the top's own wires by layer, M7 grey](doc/images/mrg_engine_layout.png)
 
-The top with its partitions merged in, drawn by the picture script of `make picture` from engine-37's GDS (routed at 0c6280c, not signed off): four lanes and the split partition in the middle (grey, 183.6 um tall) with their 48 SRAM macros (blue), the top's north band of port logic and its wiring between and around them. The cell density maps in doc/images (mrg_engine_routed.png, mrg_lane_routed.png, mrg_split_routed.png) were drawn from engine-34 and its partitions (commit 7213fc0) and were not drawn again.
+The top with its partitions merged in, drawn by the picture script of `make picture` from engine-38's GDS (routed at f254aa9, not signed off): four lanes and the split partition in the middle (grey, 183.6 um tall) with their 48 SRAM macros (blue), the top's north band of port logic and its wiring between and around them. The cell density maps in doc/images (mrg_engine_routed.png, mrg_lane_routed.png, mrg_split_routed.png) were drawn from engine-34 and its partitions (commit 7213fc0) and were not drawn again.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review of the plan is [doc/design_review.rst](doc/design_review.rst) and the notes for chip integration are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Not signed off.** The RTL and constraints changed at commits e2091ed, a607d57, 95ff70f and 965a018 to repair three faults (run record runs/repairs-01.rst): a held stream no longer stops the others (the job controller keeps every boundary of a job in a table), a core reset over one `clk` edge no longer lets a bracketing-block fetch of the abandoned job out, and the capture mode times the scan enable's change at the 10 ns test period. The testbench catches both RTL faults on the RTL before e2091ed, and all twelve runs pass at 965a018 (workload 3.572 input records per cycle).
+**Not signed off.** The figures below come from commit f254aa9 and the runs of run records store-01, engine-38 and signoff-08.
 
-- Partitions (run record runs/signoff-07.rst): A0 and B0 of the lane and the split partition give SIGNOFF PASS on the present RTL (lane 28 and 29 checks, split 28 and 29), with their scan shift and B0 timing passing.
-- Top: the table's cells overflowed the top's global route at the first floorplan. The register port held to the west region, a top placement density of 0.55, the table read through one multiplexer and port channels 2.592 um wider let the route finish (runs/engine-36.rst). The top was then routed at 0c6280c (engine-37), with 36 router violations left at lane 0's north-east corner, and its own checks fail: flat setup -720.8 ps on scan hops whose setup the flow had left out (timed again in the flow from a7c0a6c, not yet routed) and -19.5 ps on the raw reset into lane 3, hierarchy skew 116.7 ps, one clock pin at 94.4 ps and hold cells at 10.92% of the top's cell area. The top has no sign-off run and B0 was not built on it. Each miss is in signoff/pending.
-- The figures of the top below are engine-37's flow and own checks, not sign-off's. The engine-34 layout signed off in signoff-06 is of the RTL before e2091ed and stands only as a record.
+The RTL last changed at bd6230e and f254aa9: the job controller keeps five boundaries instead of a table of all 32, and the split partition searches a boundary when the top asks for it, always in job order (run record store-01). The top's synthesized netlist comes to 38,357 cells without buffers and ties, which sign-off's size check passes against 39,000, where the table's 43,278 failed. A held stream still stops none of the others, and all twelve testbench runs pass (workload 3.572 input records per cycle). The earlier repairs (runs/repairs-01.rst) stand: a held stream no longer stops the others, a core reset over one `clk` edge lets no bracketing-block fetch of the abandoned job out, and the capture mode times the scan enable's change at the 10 ns test period.
+
+- Partitions (run record signoff-08): A0 and B0 of the lane and of the split partition give SIGNOFF PASS on the present RTL (lane 28 and 29 checks, split 28 and 29). The lane's layouts are byte-identical to signoff-07's; the split partition was routed again (split-10) for its new ports.
+- Top (run record engine-38): routed by make at f254aa9 with no router violation, flow +5.8 ps setup and +0.1 ps hold, drop 1.78%/1.76%. Flat timing passes setup and hold in every mode, with the scan hops and the raw reset into lane 3 that failed on engine-37, and so do clock transition and the scan shift of all 8 chains. Three own checks fail: hold cells at 12.76% of the top's cell area, clock skew across the hierarchy at the fast corner by 0.3 ps (100.3 ps), and boundary skew as before. Each miss is in signoff/pending.
+- Top A0 sign-off (run record signoff-08, started with `--record` on engine-38) had not ended when this session stopped, so it has no verdict. Of its groups that had reported, every one passed (slack, corners, LVS, DRC, placement, grid, power, macros, crossings, gatesim and mutants among them) but electrical, which fails on the scan enable's distribution (3 pins over 160 ps, and `scan_en` meets logic with no port buffer). The timing audit groups (exceptions, clocks, constrained, sdc), IR drop and routing had not reported.
+- B0 of the top was built on engine-38 but fails its frozen layout check on two moved taps and ends at -12.1 ps setup; it was not signed off.
 
 | Target | Limit | A0 | B0 | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | lane PASS (28 checks), split PASS (28); top not run | lane PASS (29), split PASS (29); top not built | signoff-07 |
-| Core clock, setup at SS with 5% OCV and 33 ps uncertainty | slack >= 0 | lane +42.4 ps, split +48.4 ps (sign-off); top +8.2 ps in the flow; flat across the hierarchy **-720.8 ps** (scan hops) and -19.5 ps (raw reset into lane 3) | lane +42.4 ps, split +48.4 ps (sign-off) | signoff-07, engine-37 |
-| Hold at FF | slack >= 0 at 5 ps (A0) and 10 ps (B0) of uncertainty | lane +15.1 ps, split +12.3 ps (sign-off); top +2.2 ps in the flow; flat +2.2 ps | lane +10.1 ps, split +7.3 ps (sign-off) | signoff-07, engine-37 |
-| Changed instances (B0) | at most 4% of A0's placed cells | | lane 3 of 36,259, split 4 of 35,254 | signoff-07 |
-| Max transition | data 160 ps (A0), 120 ps (B0); clock 80 ps | partitions pass sign-off's electrical check; top: one clock pin at 94.4 ps (own check) | partitions pass at 120 ps; `make b0-timing-LEVEL`, every mode at both corners: lane 111.7 ps, split 113.2 ps worst data pin | signoff-07, engine-37 |
-| Throughput on the workload | >= 3.4 input records per cycle | 3.572 (42,664 cycles for the job) | same RTL | testbench `+test=workload`, sign-off bench |
+| Sign-off verdict | SIGNOFF PASS at every level | lane PASS (28 checks), split PASS (28); top **FAIL** on electrical (scan enable's slew), run not ended | lane PASS (29), split PASS (29); top built, not signed off (frozen check and setup fail) | signoff-08 |
+| Core clock, setup at SS with 5% OCV and 33 ps uncertainty | slack >= 0 | lane +42.4 ps, split +48.4 ps (sign-off); top sign-off's slack check passes (figure not written, run not ended), flow +5.8 ps; flat across the hierarchy +6.2 ps | lane +42.4 ps, split +48.4 ps (sign-off); top **-12.1 ps** in the ECO's last round | signoff-08, engine-38 |
+| Hold at FF | slack >= 0 at 5 ps (A0) and 10 ps (B0) of uncertainty | lane +15.1 ps, split +10.6 ps (sign-off); top sign-off's slack check passes, flow +0.1 ps; flat +2.8 ps | lane +10.1 ps, split +4.8 ps (sign-off) | signoff-08, engine-38 |
+| Changed instances (B0) | at most 4% of A0's placed cells | | lane 3 of 36,259, split 5 of 34,934, top 456 of 69,352 | signoff-08, engine-38 |
+| Max transition | data 160 ps (A0), 120 ps (B0); clock 80 ps | partitions pass sign-off's electrical check; top **3 pins over 160 ps** on the scan enable's distribution (386 ps at SS, sign-off's electrical check); clock pins 74.4 ps worst (own check) | partitions pass at 120 ps; `make b0-timing-mrg_split`, every mode at both corners: 113.3 ps worst data pin (lane 111.7 ps, signoff-07) | signoff-08, engine-38 |
+| Throughput on the workload | >= 3.4 input records per cycle | 3.572 (42,709 cycles for the job) | same RTL | testbench `+test=workload`, sign-off bench |
 | Lane latency, run head to output | <= 7 cycles | 5 cycles | same RTL | lane unit bench |
-| Cells (statement of work) | lane 22,000, split 18,000, top 13,000 | 27,906, 21,334, 43,326 in synthesis at 965a018 | | synthesis, signoff-07 |
+| Cells (statement of work) | lane 22,000, split 18,000, top 13,000 | 27,906, 21,255, 38,405 in synthesis (sign-off's size check passes at every level: top 38,357 without buffers and ties against 39,000) | | synthesis, store-01 |
 | Merge fan-in and SRAM macros | FAN_IN 6 to 8, 48 macros at 8 | FAN_IN = 8, 48 macros | | runs/synth-02.rst, review row DR-17 |
-| Die area (sign-off goals) | lane 37,460, split 55,800, top 267,000 um2 | 37,278, 55,521 and 266,296 um2 | unchanged (frozen outline) | signoff-07, engine-37 |
-| Utilisation | lane 50%, split 52% | lane 50.7%, split 52.0% | unchanged | floorplan check, signoff-06 |
-| Outline | about 6:1 | 1,226.7 x 217.08 um, 5.7:1 (review row DR-21) | unchanged | engine-37 |
-| Plain channels | <= 12 um | 9.91 and 9.94 um | | own checks, engine-37 |
-| SLVT share | <= 28% of cells | 4.5% of the engine's cells | | own checks, engine-37 |
-| Clock skew in a partition | <= 80 ps | lane 21.6 ps, split 21.2 ps (slow); 16.6 and 18.7 ps (fast) | unchanged (tree frozen) | own checks, engine-37 |
-| Clock skew across the hierarchy | <= 100 ps | **116.7 ps** slow, 67.4 ps fast | | own checks, engine-37 |
-| Boundary skew at the far lanes | 20 ps, 50 ps for the read ports' landing pairs (plan, review row DR-25) | **fails**: -34.6 and -30.8 ps (lane output clock gates against the output stages' registers); landing pairs 41.4 and 25.1 ps; boundary hold passes (+16.0 and +2.8 ps) | | own checks, engine-37 |
-| Hold buffers | < 10% of cell area | lane 3.44%, split 6.51%, top **10.92%** | | own checks, engine-37 |
-| Static IR drop | 1% per partition and 2% at the top, of sign-off's 0.7 V; summed below 3% of 0.63 V (18.9 mV) | the flow's check (OpenROAD): lane 0.30%/0.29%, split 0.68%/0.71%, top 1.77%/1.75% (VDD/VSS); the partitions pass sign-off's grid and drop checks | | signoff-07, engine-37 |
-| DRC, LVS | clean | partitions clean in sign-off; top: 36 router violations at lane 0's north-east corner, sign-off not run | partitions clean in sign-off | signoff-07, engine-37 |
-| Mutants | 26 of 30, 14 of 20 | the partitions pass in their own runs; the top's mutants pass in CI | same RTL | signoff-07, CI |
-| Coverage | 90% lines and branches | passes in CI | same RTL | CI |
-| Scan shift through every chain | every chain | lane 4, split 4, top 8 chains, every flop in order | lane 4, split 4 chains, on B0's netlists | `make scan-shift`, signoff-07, engine-37 |
-| Frozen layout (B0) | outline, macros, taps, pins, supply wires as A0 | | 0 failed for the lane and the split partition | `eco/check_frozen.py`, signoff-07 |
+| Die area (sign-off goals) | lane 37,460, split 55,800, top 267,000 um2 | 37,278, 55,521 and 266,296 um2 | unchanged (frozen outline) | signoff-08, engine-38 |
+| Utilisation | lane 50%, split 52% | lane 50.7%, split 51.8% | unchanged | lane-10, split-10 |
+| Outline | about 6:1 | 1,226.7 x 217.08 um, 5.7:1 (review row DR-21) | unchanged | engine-38 |
+| Plain channels | <= 12 um | 9.91 and 9.94 um | | own checks, engine-38 |
+| SLVT share | <= 28% of cells | 3.7% of the engine's cells | | own checks, engine-38 |
+| Clock skew in a partition | <= 80 ps | lane 21.6 ps, split 19.4 ps (slow); 16.6 and 15.4 ps (fast) | unchanged (tree frozen) | own checks, engine-38 |
+| Clock skew across the hierarchy | <= 100 ps | 95.8 ps slow, **100.3 ps** fast | | own checks, engine-38 |
+| Boundary skew at the far lanes | 20 ps, 50 ps for the read ports' landing pairs (plan, review row DR-25) | **fails**: -31.3 and -24.3 ps (output stages' registers against the lanes' output clock gates); landing pairs 29.7 and 29.8 ps; boundary hold passes (+7.4 and +4.7 ps) | | own checks, engine-38 |
+| Hold buffers | < 10% of cell area | lane 3.44%, split 6.12%, top **12.76%** | | own checks, engine-38 |
+| Static IR drop | 1% per partition and 2% at the top, of sign-off's 0.7 V; summed below 3% of 0.63 V (18.9 mV) | the flow's check (OpenROAD): lane 0.30%/0.29%, split 0.38%/0.50%, top 1.78%/1.76% (VDD/VSS); the top's sign-off drop check had not reported | | signoff-08, engine-38 |
+| DRC, LVS | clean | partitions clean in sign-off; top: no router violation, sign-off's DRC and LVS pass | partitions clean in sign-off | signoff-08, engine-38 |
+| Mutants | 26 of 30, 14 of 20 | pass in every level's sign-off and in CI | same RTL | signoff-08, CI |
+| Coverage | 90% lines and branches | passes in every level's sign-off and in CI | same RTL | signoff-08, CI |
+| Scan shift through every chain | every chain | lane 4, split 4, top 8 chains, every flop in order | lane 4 chains (signoff-07, the same netlist), split 4 chains on split-b0-04 | `make scan-shift`, engine-38, signoff-08 |
+| Frozen layout (B0) | outline, macros, taps, pins, supply wires as A0 | | 0 failed for the lane and the split partition; top **fails** on 2 moved taps | `eco/check_frozen.py`, signoff-08, engine-38 |
 
-The partitions' figures come from their sign-off runs at 965a018 (split), 48a7ed8 (lane) and fede8d6 (both B0 runs), with `--record` into runs/signoff.csv. The top's come from its route at 0c6280c with the closing rounds of 7f51644.
+The partitions' figures come from their sign-off runs in signoff-08 (split at bd6230e, lane at f254aa9), with `--record` into runs/signoff.csv. The top's come from engine-38, routed at f254aa9, and its own checks on that layout. CI (`.ci/run`) passed on a clean clone of 685be75 with an empty HOME: 14 passed, 0 failed; the commits after it change only records and documents.
 
-Closed: the specification, interface note and review table; the reference models; the RTL at FAN_IN = 8 with the three repairs above; the testbench with mutants and coverage in CI; constraints by mode; the flow to GDS at every level with scan stitching, clock trees, power grid and partition views; the partitions' A0 and B0 signed off on the present RTL; B0's ECO, frozen layout check and own checks on the partitions; the hand-off views (`make handoff`) and the integration notes.
+Closed: the specification, interface note and review table; the reference models; the RTL at FAN_IN = 8 with the repairs above and the boundary store; the testbench with mutants and coverage in CI; constraints by mode; the flow to GDS at every level with scan stitching, clock trees, power grid and partition views; the partitions' A0 and B0 signed off on the present RTL; B0's ECO, frozen layout check and own checks on the partitions; the hand-off views (`make handoff`) and the integration notes. No ECO script or patch of an earlier layout is left that the present layouts do not use.
 
 Open, each listed in signoff/pending or the review table:
 
-- The top. It must be routed again on a7c0a6c's flow, which times the scan hops (its clock tree stage ends at -558.3 ps on the raw `rst_n` path to lane 3, which must be mended first), with the corner of lane 0 and port 0's channel given room for its wires, and then closed on hierarchy skew, clock transition and hold-buffer area, signed off with `--record`, and taken through B0 and B0's sign-off (runs/engine-37.rst). The README's table then needs the top's sign-off figures.
-- engine-37's database is not what make builds from any later commit: its hold round ran before the closing rounds lifted the west region (commit 7f51644), and a rebuild with the region lifted gave a different hold round.
+- The top's hold cells, 12.76% of its cell area against under 10%. Global routing padded 848 ends with 10,919 hold cells, record stream outputs among the worst, which hold with tens of picoseconds to spare on the final wires (run record engine-38). The next step is a scripted round on the routed database that takes hold cells out of ends that keep their margin without them.
+- Clock skew across the hierarchy at the fast corner, 100.3 ps against 100 ps (engine-38).
 - Boundary skew at the far lanes fails the own flat timing check. Three attempts are on record (engine-28's groups, the budget of review row DR-25 with engine-34, engine-35); boundary hold passes.
+- B0 of the top: built on engine-38 (456 changed instances), it fails the frozen layout check on two taps that moved by 0.1 um and ends at -12.1 ps setup, so it was not signed off. The top's A0 closing rounds leave every tap placed rather than locked (the shared ECO procedures leave the cells that they locked as placed), and the A0 rounds must give them back their status.
 - `make signoff` has never run to its end in one go (runs/signoff-06.rst); this session's runs were started by hand with the make rules' commands.
 - The top's clock tree, about 267 ps deeper at the slow corner than the plan's latency budget (runs/engine-clock-01.rst); the size over the statement of work; the outline at 5.7:1 (review row DR-21).
-- A0's flow does not repair the test-mode nets for transition, which B0's slew rounds do since commit 854e6d7.
-- The shared ECO procedures leave cells that were LOCKED as PLACED after an ECO placement (found on the lane's B0), which the top's A0 rounds share; the B0 rounds restore the taps' status themselves.
+- The top's A0 sign-off fails its electrical check on the scan enable's distribution: 3 pins over 160 ps (386 ps at the slow corner), and `scan_en` meets logic with no port buffer. A0's flow repairs no transition on the test-mode nets, which their case analysis hides from its timer, where B0's slew rounds take that analysis off first (commit 854e6d7). The A0 rounds must do the same, which changes A0's database.
 - The B0 round's changed-cell test in eco/b0.tcl repeats the comparison that the shared procedures in flow/common.tcl make.
+- The top's synthesized size passes sign-off's bound with 643 cells to spare, and the fetch schedulers' count moves by a few hundred cells between syntheses of RTL that differs elsewhere (run record store-01).
 
-## RTL freeze and outline
+## RTL and outline
 
-The RTL was frozen at commit f0b7255, after the last changes that the runs called for: the reset synchroniser's test-mode bypass written as an OR (the sign-off crossing check had found the raw reset at top registers), STATUS BUSY and DONE made exclusive (review row DR-19), and support for an odd FAN_IN from the trial at seven runs. The outline follows from the measured areas at the utilisation targets:
+The RTL last changed at commit f254aa9 (the job controller's boundary store, from bd6230e, with the split partition's boundary requests). Before that it changed at e2091ed, 95ff70f and 965a018 for the repairs of run record repairs-01, after the freeze at f0b7255 from which the outline was derived. The outlines have not changed since, and the present layouts still meet the utilisation targets:
 
 | Level | Standard cells (sign-off) | Macros | Cells, taps and macros | Core | Die | Utilisation |
 |---|---|---|---|---|---|---|
-| `mrg_lane` | 5,928 um2 | 12,449 um2 (8 x fakeram7_64x256) | 18,485 um2 | 200.88 x 181.44 um | 203.04 x 183.6 um | 50.7% (target 50%) |
-| `mrg_split` | 4,459 um2 | 23,685 um2 (8 x fakeram7_64x256, 8 x fakeram_256x128) | 28,323 um2 | 300.24 x 181.44 um | 302.4 x 183.6 um | 52.0% (target 52%) |
-| `mrg_engine` | 9,806 um2 of its own cells | five partitions | | | 1,224.1 x 217.08 um | |
+| `mrg_lane` | 5,926 um2 | 12,449 um2 (8 x fakeram7_64x256) | 18,483 um2 | 200.88 x 181.44 um | 203.04 x 183.6 um | 50.7% (target 50%) |
+| `mrg_split` | 4,345 um2 | 23,685 um2 (8 x fakeram7_64x256, 8 x fakeram_256x128) | 28,209 um2 | 300.24 x 181.44 um | 302.4 x 183.6 um | 51.8% (target 52%) |
+| `mrg_engine` | 10,780 um2 of its own cells | five partitions | | | 1,226.7 x 217.08 um | |
 
-The partitions keep the plan's widths, so the strip's channels and pin regions stay, and take one height on the 2.16 um grid of the macro origins (the derivation is in runs/lane-06.rst). The lane and split figures come from lane-08 and split-07, the top's from engine-26.
+The partitions keep the plan's widths, so the strip's channels and pin regions stay, and take one height on the 2.16 um grid of the macro origins (the derivation is in runs/lane-06.rst). The lane's figures come from lane-10, the split partition's from split-10 and the top's from engine-38 (own area check).
 
 ## Building and testing
 
