@@ -83,12 +83,12 @@ corners), and the frozen layout check fails::
 
     FAIL taps: moved or changed TAP_TAPCELL_ROW_29_7848, TAP_TAPCELL_ROW_771_9565
 
-Every tap of the top's A0 database is PLACED rather than locked (10,184 in the final DEF), because the
-A0 closing rounds' ECO placement leaves the cells that it locked as placed, the open item that the B0
-rounds work round by restoring each cell's status. The B0 rounds restore the status that they found,
-so the top's taps stay movable, and two moved by 0.1 um. The A0 rounds must give the taps their locked
-status back, which changes A0's database; it was not done in this session, and B0's sign-off was not
-run.
+Every tap of the top's A0 database is PLACED rather than locked (10,184 in the final DEF). The B0 rounds
+restore the status that they found, so the top's taps stay movable, and two moved by 0.1 um. The likely
+cause is the open item that the shared ECO placement leaves the cells that it locked as placed, which
+the top's A0 closing rounds share; the stage at which the taps lost their lock was not traced. The A0
+flow must leave the taps locked, which changes A0's database; it was not done in this session, and B0's
+sign-off was not run.
 
 Not run here
 ------------

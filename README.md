@@ -55,7 +55,7 @@ Open, each listed in signoff/pending or the review table:
 - The top's hold cells, 12.76% of its cell area against under 10%. Global routing padded 848 ends with 10,919 hold cells, record stream outputs among the worst, which hold with tens of picoseconds to spare on the final wires (run record engine-38). The next step is a scripted round on the routed database that takes hold cells out of ends that keep their margin without them.
 - Clock skew across the hierarchy at the fast corner, 100.3 ps against 100 ps (engine-38).
 - Boundary skew at the far lanes fails the own flat timing check. Three attempts are on record (engine-28's groups, the budget of review row DR-25 with engine-34, engine-35); boundary hold passes.
-- B0 of the top: built on engine-38 (456 changed instances), it fails the frozen layout check on two taps that moved by 0.1 um and ends at -12.1 ps setup, so it was not signed off. The top's A0 closing rounds leave every tap placed rather than locked (the shared ECO procedures leave the cells that they locked as placed), and the A0 rounds must give them back their status.
+- B0 of the top: built on engine-38 (456 changed instances), it fails the frozen layout check on two taps that moved by 0.1 um and ends at -12.1 ps setup, so it was not signed off. Every tap of the top's A0 database is placed rather than locked, likely through the shared ECO placement's known fault (not traced), and the A0 flow must leave them locked.
 - `make signoff` has never run to its end in one go (runs/signoff-06.rst); this session's runs were started by hand with the make rules' commands.
 - The top's clock tree, about 267 ps deeper at the slow corner than the plan's latency budget (runs/engine-clock-01.rst); the size over the statement of work; the outline at 5.7:1 (review row DR-21).
 - The top's A0 sign-off fails its electrical check on the scan enable's distribution: 3 pins over 160 ps (386 ps at the slow corner), and `scan_en` meets logic with no port buffer. A0's flow repairs no transition on the test-mode nets, which their case analysis hides from its timer, where B0's slew rounds take that analysis off first (commit 854e6d7). The A0 rounds must do the same, which changes A0's database.
