@@ -112,14 +112,14 @@ build/$(TOP)/10_stitch.odb: build/$(TOP)/9_repair.odb flow/top_stitch.tcl $(FLOW
 build/$(TOP)/11_cts.odb: build/$(TOP)/10_stitch.odb flow/top_cts.tcl flow/top_clock.tcl $(FLOW_SETUP) $(call flow_sdc,$(TOP))
 	$(call run_stage,$(TOP),top_cts,11_cts)
 
-build/$(TOP)/12_grt.odb: build/$(TOP)/11_cts.odb flow/global_route.tcl $(FLOW_SETUP)
-	$(call run_stage,$(TOP),global_route,12_grt)
+build/$(TOP)/12_grt.odb: build/$(TOP)/11_cts.odb flow/top_global_route.tcl $(PNR_HOLD_REPAIR) $(FLOW_SETUP)
+	$(call run_stage,$(TOP),top_global_route,12_grt,HOLD_REPAIR=$(PNR_HOLD_REPAIR))
 
 # ECO rounds on the extracted wires follow the detailed route and save the same checkpoint: the clock
 # balance and slew, then hold at the fast corner, setup at the slow one and hold again, each corner in
 # a session of its own, and last the router's violations that those rounds left.
 build/$(TOP)/13_drt.odb: build/$(TOP)/12_grt.odb flow/top_detail_route.tcl flow/top_eco.tcl flow/top_close.tcl \
-  flow/top_clean.tcl flow/top_clock.tcl $(FLOW_SETUP)
+  flow/top_clean.tcl flow/top_clock.tcl flow/top_round.tcl $(FLOW_SETUP)
 	$(call run_stage,$(TOP),top_detail_route,13_drt)
 	$(call run_stage,$(TOP),top_eco,13_eco)
 	$(call run_stage,$(TOP),top_close,13_close_hold,CORNER=fast ROUND=13_close_hold)

@@ -1,5 +1,6 @@
 set clock_tree_built 1
 source flow/common.tcl
+source flow/top_round.tcl
 
 # One corner is loaded, as in sign-off. With both loaded, the port budgets' reference register is the
 # one nearest the mean arrival at both corners at once, which stood 48 ps early at the slow corner
@@ -110,6 +111,7 @@ if {$corner eq "fast"} {
 }
 
 place_changed $before
+fix_taps
 unroute_changed $before
 global_route -end_incremental
 route_eco $round

@@ -9,6 +9,12 @@ set_level_routing_layers
 # PORT BUFFERS
 buffer_input_ports
 
+# The scan enable switches between shift and capture, so it gets a port buffer too. Its first loads
+# are scan flip-flops' enables and the buffers that feed the partitions.
+set scan_enable_buffer [insert_buffer -net [get_nets scan_en] -buffer_cell $port_buffer \
+  -buffer_name scan_enable_buffer -net_name scan_enable]
+set_dont_touch $scan_enable_buffer
+
 proc clock_cell {master name input x y} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]

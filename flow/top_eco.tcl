@@ -1,6 +1,7 @@
 set clock_tree_built 1
 source flow/common.tcl
 source flow/top_clock.tcl
+source flow/top_round.tcl
 open_checkpoint 13_drt
 free_scan_enable
 
@@ -87,9 +88,14 @@ close $report
 # REPAIR
 remove_fillers
 global_route -start_incremental
+# The test ports are held by case analysis, and the timer then gives the nets behind them no
+# transition, while sign-off holds them to the limit too. On engine-38 an inverter on the test-mode
+# reset path drove 190 um of wire at 386 ps. They are freed for this repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $routed_slew_margin -cap_margin $cap_margin
 # Setup and hold are repaired after this round, one corner to a session, as sign-off times them.
 place_changed $before
+fix_taps
 
 # ROUTES OF CHANGED CELLS
 unroute_changed $before
