@@ -116,8 +116,8 @@ build/$(TOP)/12_grt.odb: build/$(TOP)/11_cts.odb flow/top_global_route.tcl $(PNR
 	$(call run_stage,$(TOP),top_global_route,12_grt,HOLD_REPAIR=$(PNR_HOLD_REPAIR))
 
 # ECO rounds on the extracted wires follow the detailed route and save the same checkpoint: the clock
-# balance and slew, then hold at the fast corner, setup at the slow one and hold again, each corner in
-# a session of its own, and last the router's violations that those rounds left.
+# balance and slew, then hold at the fast corner and setup at the slow one, twice, and hold once more,
+# each corner in a session of its own, and last the router's violations that those rounds left.
 build/$(TOP)/13_drt.odb: build/$(TOP)/12_grt.odb flow/top_detail_route.tcl flow/top_eco.tcl flow/top_close.tcl \
   flow/top_clean.tcl flow/top_clock.tcl flow/top_round.tcl $(FLOW_SETUP)
 	$(call run_stage,$(TOP),top_detail_route,13_drt)
@@ -125,6 +125,8 @@ build/$(TOP)/13_drt.odb: build/$(TOP)/12_grt.odb flow/top_detail_route.tcl flow/
 	$(call run_stage,$(TOP),top_close,13_close_hold,CORNER=fast ROUND=13_close_hold)
 	$(call run_stage,$(TOP),top_close,13_close_setup,CORNER=slow ROUND=13_close_setup)
 	$(call run_stage,$(TOP),top_close,13_close_last,CORNER=fast ROUND=13_close_last)
+	$(call run_stage,$(TOP),top_close,13_close_setup_again,CORNER=slow ROUND=13_close_setup_again)
+	$(call run_stage,$(TOP),top_close,13_close_final,CORNER=fast ROUND=13_close_final)
 	$(call run_stage,$(TOP),top_clean,13_clean)
 
 build/$(TOP)/14_final.odb: build/$(TOP)/13_drt.odb flow/final.tcl $(FLOW_SETUP)

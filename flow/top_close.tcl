@@ -18,6 +18,7 @@ global_route -start_incremental
 
 set close_setup_margin 10
 set close_hold_margin 3
+set hold_pad_cell BUFx2_ASAP7_75t_R      ;# about 10 ps at the fast corner, 25 at the slow one
 set hold_record $build_dir/13_close_hold.txt
 
 proc ps {seconds} {
@@ -85,6 +86,28 @@ if {$corner eq "slow"} {
     remove_buffers {*}$removed
   }
 
+  # A delay cell costs about three times its fast delay at the slow corner, a pad buffer about 2.4
+  # times. On the ends that still miss, delay cells become pad buffers, and the next fast round pads
+  # them again with buffers. Port 0's read data needs about 120 ps at the fast corner, where the
+  # landing registers clock 126 ps after the port reference and at the slow corner 117 ps before it.
+  set swapped {}
+  set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $close_setup_margin]
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if {[regexp {^(.*)/Y$} [get_full_name $pin] -> inst] && [is_hold_cell $inst] && $inst ni $swapped} {
+        set master [[[ord::get_db_block] findInst $inst] getMaster]
+        if {[string match $hold_cells [$master getName]]} {
+          lappend swapped $inst
+        }
+      }
+    }
+  }
+  foreach inst $swapped {
+    replace_cell $inst $hold_pad_cell
+  }
+  puts "Delay cells swapped for pad buffers: [llength $swapped]"
+
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $close_setup_margin -skip_cell_moves -skip_buffer_removal
 }
@@ -93,7 +116,6 @@ if {$corner eq "slow"} {
 # Only the ends that miss the margin get delay, one small buffer a pass ahead of the end, so that an end
 # that misses by a few picoseconds does not take a delay cell's 190 ps at the slow corner.
 if {$corner eq "fast"} {
-  set hold_pad_cell BUFx2_ASAP7_75t_R      ;# about 10 ps at the fast corner, 25 at the slow one
   set hold_count 0
   for {set pass 0} {$pass < 10} {incr pass} {
     set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
@@ -110,7 +132,7 @@ if {$corner eq "fast"} {
   puts "Hold cells added: $hold_count"
 }
 
-place_changed $before
+place_changed [unlock_resized $before]
 fix_taps
 unroute_changed $before
 global_route -end_incremental

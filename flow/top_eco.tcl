@@ -94,7 +94,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $routed_slew_margin -cap_margin $cap_margin
 # Setup and hold are repaired after this round, one corner to a session, as sign-off times them.
-place_changed $before
+place_changed [unlock_resized $before]
 fix_taps
 
 # ROUTES OF CHANGED CELLS

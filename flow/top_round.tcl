@@ -9,3 +9,17 @@ proc fix_taps {} {
     }
   }
 }
+
+# RESIZED CELLS
+# place_changed holds every standing cell in place, and a cell that a round gave a wider master then
+# overlaps its neighbour (a delay cell swapped for a pad buffer did). Cells whose master changed are
+# placed with the new ones.
+proc unlock_resized {standing} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $standing $name] && [lindex [dict get $standing $name] 1] ne [[$inst getMaster] getName]} {
+      dict unset standing $name
+    }
+  }
+  return $standing
+}
