@@ -117,9 +117,10 @@ build/$(TOP)/12_grt.odb: build/$(TOP)/11_cts.odb flow/top_global_route.tcl $(PNR
 
 # ECO rounds on the extracted wires follow the detailed route and save the same checkpoint: the clock
 # balance and slew, then hold at the fast corner and setup at the slow one, twice, and hold once more,
-# each corner in a session of its own, and last the router's violations that those rounds left.
+# each corner in a session of its own, a trim of pad buffers on ends that miss setup, and last the
+# router's violations that those rounds left.
 build/$(TOP)/13_drt.odb: build/$(TOP)/12_grt.odb flow/top_detail_route.tcl flow/top_eco.tcl flow/top_close.tcl \
-  flow/top_clean.tcl flow/top_clock.tcl flow/top_round.tcl $(FLOW_SETUP)
+  flow/top_clean.tcl flow/top_clock.tcl flow/top_round.tcl flow/top_trim.tcl $(FLOW_SETUP)
 	$(call run_stage,$(TOP),top_detail_route,13_drt)
 	$(call run_stage,$(TOP),top_eco,13_eco)
 	$(call run_stage,$(TOP),top_close,13_close_hold,CORNER=fast ROUND=13_close_hold)
@@ -127,7 +128,8 @@ build/$(TOP)/13_drt.odb: build/$(TOP)/12_grt.odb flow/top_detail_route.tcl flow/
 	$(call run_stage,$(TOP),top_close,13_close_last,CORNER=fast ROUND=13_close_last)
 	$(call run_stage,$(TOP),top_close,13_close_setup_again,CORNER=slow ROUND=13_close_setup_again)
 	$(call run_stage,$(TOP),top_close,13_close_final,CORNER=fast ROUND=13_close_final)
-	$(call run_stage,$(TOP),top_clean,13_clean)
+	$(call run_stage,$(TOP),top_trim,13_trim,ROUND=13_trim)
+	$(call run_stage,$(TOP),top_clean,13_clean,LAST_ROUND=13_trim)
 
 build/$(TOP)/14_final.odb: build/$(TOP)/13_drt.odb flow/final.tcl $(FLOW_SETUP)
 	$(call run_stage,$(TOP),final,14_final)

@@ -25,7 +25,7 @@ proc violations {report} {
   return $found
 }
 
-set report $report_dir/13_close_last_drc.rpt
+set report $report_dir/$::env(LAST_ROUND)_drc.rpt
 set found [violations $report]
 puts "Violations left by the last round: [llength $found]"
 if {![llength $found]} {

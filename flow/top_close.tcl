@@ -87,12 +87,14 @@ if {$corner eq "slow"} {
   }
 
   # A delay cell costs about three times its fast delay at the slow corner, a pad buffer about 2.4
-  # times. On the ends that still miss, delay cells become pad buffers, and the next fast round pads
-  # them again with buffers. Port 0's read data needs about 120 ps at the fast corner, where the
-  # landing registers clock 126 ps after the port reference and at the slow corner 117 ps before it.
+  # times. On the ends within reach of the next fast round's pad buffers, delay cells become pad
+  # buffers, and that round pads them again with buffers. Port 0's read data needs about 120 ps at the
+  # fast corner, where the landing registers clock 126 ps after the port reference and at the slow
+  # corner 117 ps before it, and one pad buffer cost such an end 42 ps at the slow corner.
+  set swap_margin 50                     ;# ps
   set swapped {}
   set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $close_setup_margin]
+    -slack_max $swap_margin]
   foreach end $ends {
     foreach pin [[$end path] pins] {
       if {[regexp {^(.*)/Y$} [get_full_name $pin] -> inst] && [is_hold_cell $inst] && $inst ni $swapped} {
@@ -114,23 +116,22 @@ if {$corner eq "slow"} {
 
 # HOLD
 # Only the ends that miss the margin get delay, one small buffer a pass ahead of the end, so that an end
-# that misses by a few picoseconds does not take a delay cell's 190 ps at the slow corner.
-if {$corner eq "fast"} {
-  set hold_count 0
-  for {set pass 0} {$pass < 10} {incr pass} {
-    set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max $close_hold_margin]
-    if {![llength $ends]} {
-      break
-    }
-    foreach end $ends {
-      insert_buffer -load_pins [list [$end endpoint]] -buffer_cell $hold_pad_cell \
-        -buffer_name hold -net_name hold_net
-      incr hold_count
-    }
+# that misses by a few picoseconds does not take a delay cell's 190 ps at the slow corner. The slow
+# rounds pad too, since two of port 1's scheduler registers missed hold at the slow corner alone.
+set hold_count 0
+for {set pass 0} {$pass < 10} {incr pass} {
+  set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $close_hold_margin]
+  if {![llength $ends]} {
+    break
   }
-  puts "Hold cells added: $hold_count"
+  foreach end $ends {
+    insert_buffer -load_pins [list [$end endpoint]] -buffer_cell $hold_pad_cell \
+      -buffer_name hold -net_name hold_net
+    incr hold_count
+  }
 }
+puts "Hold cells added: $hold_count"
 
 place_changed [unlock_resized $before]
 fix_taps
