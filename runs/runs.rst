@@ -136,6 +136,10 @@ engine-38  14_final       +8.1/+10.0    -26.0/+10.7   69,352       16,824       
                                                                                  violation;
                                                                                  +5.8/+0.1 ps
                                                                                  flow
+engine-39  14_final       +14.0/+10.1   -0.7/+10.0    65,296       12,656        none; no router   engine-39.rst
+                                                                                 violation;
+                                                                                 +6.2/+1.6 ps
+                                                                                 flat
 =========  =============  ============  ============  ===========  ============  ================  ===============
 
 Release and B0 runs
@@ -169,4 +173,5 @@ split-b0-03   mrg_split   B0 ECO on split-09            +46.0       +7.3       4
 split-b0-04   mrg_split   B0 ECO on split-10            +48.4       +4.8       5 of 34,934      signoff-08.rst
 engine-b0-03  mrg_engine  B0 ECO on engine-38           -12.1       +14.6      456 of 69,352    engine-38.rst;
                                                                                taps moved
+engine-b0-04  mrg_engine  B0 ECO on engine-39           -13.1       -0.9       664 of 65,296    engine-39.rst
 ============  ==========  ============================  ==========  =========  ===============  ===================
