@@ -363,6 +363,24 @@ four-state-bad-input:
 	  sim/*.sv $(addprefix build/four_state/bad/,$(call design_files,mrg_engine)) $(FOUR_STATE_BENCH)
 	grep -q "unknown after reset: csr_ack" build/four_state/bad/check.log
 
+# The workload at another FAN_IN, on a copy of the RTL whose package is changed and case files written for that
+# run count. At FAN_IN = 7 the bench fails on the rate, which the plan states as a miss (section Choice of FAN_IN).
+TRIAL_FAN_IN ?= 7
+TRIAL_DIR = build/fan_in_$(TRIAL_FAN_IN)
+
+.PHONY: workload-trial
+
+workload-trial:
+	rm -rf $(TRIAL_DIR)
+	mkdir -p $(TRIAL_DIR)
+	cp -r rtl $(TRIAL_DIR)/
+	sed -i 's/localparam int FAN_IN = 8;/localparam int FAN_IN = $(TRIAL_FAN_IN);/' $(TRIAL_DIR)/rtl/mrg_pkg.sv
+	grep -q "localparam int FAN_IN = $(TRIAL_FAN_IN);" $(TRIAL_DIR)/rtl/mrg_pkg.sv
+	python3 model/gen_cases.py --fan-in $(TRIAL_FAN_IN) --cases $(TRIAL_DIR)/cases > $(TRIAL_DIR)/cases.log
+	$(SIMULATE) $(TRIAL_DIR)/workload.log mrg_engine_tb "BENCH PASS" sim/*.sv \
+	  $(addprefix $(TRIAL_DIR)/,$(call design_files,mrg_engine)) tb/mrg_engine_tb.sv +test=workload \
+	  +cases=$(TRIAL_DIR)/cases; status=$$?; grep -E "^(FIGURE|workload: round)" $(TRIAL_DIR)/workload.log; exit $$status
+
 # Every scan chain of each level's final netlist is shifted through in shift mode, the top with its partitions'
 # netlists. Each chain's output must match its input after the length in its chains file, and each flop must hold
 # its bit in the file's order. The kept generator exchanges the scan inputs of two flops of the lane's chain 1 in

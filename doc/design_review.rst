@@ -98,7 +98,7 @@ Testbench runs are named by their plusarg. Rows whose check comes from a later s
      - The first reasons for keeping FAN_IN = 8 did not hold: the macro count follows FAN_IN, FAN_IN = 7 meets the throughput target (0.121 records per cycle needed per run against 0.135 measured) and would remove about 19,600 of the 52,000 cells over plan. FAN_IN = 6 fails it (4 x 6 x 0.135 = 3.24).
      - medium
      - Closed, FAN_IN stays at 8. The units were made to build for an odd FAN_IN (run index bit 2 still names the port, port 1 takes runs 4 to 6) and the design was tried at FAN_IN = 7. It synthesizes to 152,249 cells against 170,190 at 8, but the run buffers' supply was not the only bound, and the seven-run workload misses the target (DR-20). FAN_IN = 8 is the only accepted value that holds 3.4 records per cycle, so the sizing rule gives 8.
-     - Run synth-02 (the three levels at FAN_IN = 7 and 8). `+test=workload` at seven runs on the FAN_IN = 7 package (2.298 records per cycle) and at eight runs on the same RTL at FAN_IN = 8 (3.572).
+     - Run synth-02 (the three levels at FAN_IN = 7 and 8). `+test=workload` at seven runs on the FAN_IN = 7 package and at eight runs on the same RTL at FAN_IN = 8, last in run workload-01 (2.288 and 3.572 records per cycle).
    * - DR-18
      - The plan's outline sum 20.25 + 172 + 12 gives 204.25 um, not the 205.5 um that the flow builds.
      - low
@@ -110,10 +110,10 @@ Testbench runs are named by their plusarg. Rows whose check comes from a later s
      - Fixed. BUSY now holds until the register side's copy of the core's job-active flag has fallen, and DONE and the error outcome are set in the cycle in which BUSY falls. A core reset before that abandons the job.
      - Register port unit bench: every STATUS read checked for both bits, and STATUS read back to back across twelve job ends at different phases (the old RTL failed ten). Top testbench: every STATUS read of every run checked, and six jobs in `+test=registers` read back to back over the job end
    * - DR-20
-     - Seven runs of the workload (key 7i + r). The co-ranks at rank 4,096k are about 4,096k / 7, not multiples of 64, so the lane boundaries fall inside blocks. A boundary then needs up to 12 record probes instead of 1, and about one per round a second pass with its own fetch. A round takes 6,450 to 8,670 cycles against the 4,820 that 3.4 records per cycle allow, and the block takes in 2.30 records per cycle. The plan's one pass per boundary held only because eight runs put every boundary on a block edge.
+     - Seven runs of the workload (key 7i + r). The co-ranks at rank 4,096k are about 4,096k / 7, not multiples of 64, so the lane boundaries fall inside blocks. A boundary then needs up to 12 record probes instead of 1, and about one per round a second pass with its own fetch. A round takes 6,484 to 8,228 cycles against the 4,820 that 3.4 records per cycle allow, and the block takes in 2.288 records per cycle (run workload-01). The plan's one pass per boundary held only because eight runs put every boundary on a block edge.
      - high
      - FAN_IN stays at 8 (DR-17). The plan and the search notes state that the single pass rests on boundaries at block edges.
-     - `+test=workload` at seven runs on the FAN_IN = 7 package, and the search model's throughput test at seven runs (6,487 to 8,427 cycles a round), both in run synth-02
+     - `+test=workload` at seven runs on the FAN_IN = 7 package (``make workload-trial``, run workload-01), and the search model's throughput test at seven runs (6,487 to 8,427 cycles a round, run synth-02)
    * - DR-21
      - The outlines of 203 x 172 and 302 x 172 um rest on 5,000 and 3,300 um2 of cells. The routed partitions hold 5,976 and 4,462 um2 of cells and taps, so lane-05 sits at 54% and split-04 at 55% against the targets of 50% and 52%.
      - medium

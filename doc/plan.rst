@@ -191,7 +191,7 @@ engine     4 lanes, split and top       170,190         152,249
 
 Seven runs save 17,941 cells, 10.5% of the engine, and leave it 28% over the planned 118,600 against 44% at eight. The lane and the split partition come within 1% and 6% of the scaled estimates. A trial floorplan at seven runs placed both partitions 164.16 um tall at 49% and 51% before the clock tree, 19.4 um lower than eight runs need (section Partition sizes).
 
-The throughput target does not hold at FAN_IN = 7. On the seven-run workload (record i of run r has key 7i + r) the testbench measures 2.30 input records per cycle over rounds 1 to 5, against 3.4. The run buffers are not the cause, since each run needs only 3.4 / 28 = 0.121 records per cycle. The boundary search is. With eight runs every lane boundary of the workload falls on a block edge of every run, and one record pass places it (section Boundary search). With seven runs the co-ranks at rank 4,096k are no longer multiples of 64 (about 4,096k / 7), so the boundaries fall inside blocks. The search model then needs 6 to 12 fence probes per boundary instead of 5 and up to 12 record probes instead of 1, and about one boundary per round takes a second pass with a block fetch of its own. A round of the workload takes 6,450 to 8,670 cycles in the engine testbench, and its four boundaries 6,500 to 8,400 in the search model (rounds 1 to 5), against the 4,820 cycles that 3.4 records per cycle allow, so the lanes wait for boundaries.
+The throughput target does not hold at FAN_IN = 7. On the seven-run workload (record i of run r has key 7i + r) the testbench measures 2.288 input records per cycle over rounds 1 to 5, against 3.4, so FAN_IN = 7 misses the target (run record workload-01, ``make workload-trial``). The run buffers are not the cause, since each run needs only 3.4 / 28 = 0.121 records per cycle. The boundary search is. With eight runs every lane boundary of the workload falls on a block edge of every run, and one record pass places it (section Boundary search). With seven runs the co-ranks at rank 4,096k are no longer multiples of 64 (about 4,096k / 7), so the boundaries fall inside blocks. The search model then needs 6 to 12 fence probes per boundary instead of 5 and up to 12 record probes instead of 1, and about one boundary per round takes a second pass with a block fetch of its own. A round of the workload takes 6,484 to 8,228 cycles in the engine testbench, and its four boundaries 6,500 to 8,400 in the search model (rounds 1 to 5), against the 4,820 cycles that 3.4 records per cycle allow, so the lanes wait for boundaries. The split partition searches a boundary only when the job controller asks for it, and the request's round trip adds about 8 cycles to each boundary while the lanes wait.
 
 FAN_IN = 8 is therefore the only accepted value that holds the target, and the design keeps eight runs and 48 macros (design review, DR-17 and DR-20). The units keep their support for an odd FAN_IN. At FAN_IN = 8 that support costs 435 cells in the split partition and 157 at the top, against the same levels before it was added. The lane is unchanged.
 
@@ -558,7 +558,7 @@ Lane latency from a leaf head to the lane output is one cycle per tree level, on
 Measurement
 ~~~~~~~~~~~
 
-The testbench measures throughput on eight equal, interleaved runs of 16,384 records (record i of run r has key 8i + r), with 400 cycles of read latency and in-order returns. The window runs from the cycle in which round 0's last segment has completed on all four streams to the cycle in which round 6's has. Rounds 1 to 6 lie in it, 6 x 16,384 = 98,304 input records, while the lanes are in steady state. The bench prints the ratio as `FIGURE input_records_per_cycle` and the whole job's cycles, from START to DONE, as `FIGURE cycles`. At 3.4 the window may take at most 98,304 / 3.4 = 28,913 cycles, and the read ports alone need 6 x 4,608 = 27,648. On the RTL with the odd-FAN_IN support, at FAN_IN = 8, the run measures 3.572 input records per cycle and 42,664 cycles for the job.
+The testbench measures throughput on eight equal, interleaved runs of 16,384 records (record i of run r has key 8i + r), with 400 cycles of read latency and in-order returns. The window runs from the cycle in which round 0's last segment has completed on all four streams to the cycle in which round 6's has. Rounds 1 to 6 lie in it, 6 x 16,384 = 98,304 input records, while the lanes are in steady state. The bench prints the ratio as `FIGURE input_records_per_cycle` and the whole job's cycles, from START to DONE, as `FIGURE cycles`. At 3.4 the window may take at most 98,304 / 3.4 = 28,913 cycles, and the read ports alone need 6 x 4,608 = 27,648. At FAN_IN = 8 the run measures 3.572 input records per cycle (run record workload-01).
 
 Stepping B0
 -----------

@@ -26,7 +26,7 @@ The RTL last changed at bd6230e and f254aa9: the job controller keeps five bound
 | Hold at FF | slack >= 0 at 5 ps (A0) and 10 ps (B0) of uncertainty | lane +15.1 ps, split +10.6 ps (sign-off); top sign-off's slack check passes; flat +1.6 ps | lane +10.1 ps, split +4.8 ps (sign-off); top **-0.9 ps**, and -0.7 ps at SS | signoff-08, signoff-09, engine-39 |
 | Changed instances (B0) | at most 4% of A0's placed cells | | lane 3 of 36,259, split 5 of 34,934, top 664 of 65,296 | signoff-08, engine-39 |
 | Max transition | data 160 ps (A0), 120 ps (B0); clock 80 ps | partitions pass sign-off's electrical check; top **2 data pins over 160 ps** (172.3 ps at SS, sign-off's electrical check); clock pins: **one at 95.4 ps** (`clock_repeater25967/A`, own check) | partitions pass at 120 ps; `make b0-timing-mrg_split`, every mode at both corners: 113.3 ps worst data pin (lane 111.7 ps, signoff-07); top **3 data pins over 120 ps** (172.4 ps) and the same clock pin | signoff-08, signoff-09, engine-39 |
-| Throughput on the workload | >= 3.4 input records per cycle | 3.572 (42,709 cycles for the job) | same RTL | testbench `+test=workload`, sign-off bench |
+| Throughput on the workload | >= 3.4 input records per cycle | 3.572 | same RTL | testbench `+test=workload`, sign-off bench |
 | Lane latency, run head to output | <= 7 cycles | 5 cycles | same RTL | lane unit bench |
 | Cells (statement of work) | lane 22,000, split 18,000, top 13,000 | 27,906, 21,255, 38,405 in synthesis (sign-off's size check passes at every level: top 38,357 without buffers and ties against 39,000) | | synthesis, store-01 |
 | Merge fan-in and SRAM macros | FAN_IN 6 to 8, 48 macros at 8 | FAN_IN = 8, 48 macros | | runs/synth-02.rst, review row DR-17 |
