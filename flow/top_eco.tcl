@@ -17,10 +17,11 @@ set before [standing_cells]
 # On the extracted wires a few long clock nets (the trunk's last leg to lane 0, the feeds from the north
 # band to the south roots and a landing root's wire to its tree) reached 86 to 107 ps at the slow corner
 # against 80. Their drivers take the trunk's buffer, and a net that reaches further than a buffer drives
-# within the limit gets a second one midway to its farthest load. The balance below then counts the
-# changed delays.
+# within the limit gets repeaters toward its farthest load, at most 45 um apart. The balance below then
+# counts the changed delays.
 set clock_slew_target 72            ;# ps, 10% inside the 80 ps limit
 set clock_repeater_reach 70.0       ;# um; a resized driver alone still gave 83 to 85 ps over 85 um (engine-32)
+set clock_segment 45.0              ;# um between repeaters
 set clock_repeaters 0
 set clock_resized 0
 set dbu [$block getDbUnitsPerMicron]
@@ -33,7 +34,6 @@ foreach net [$block getNets] {
     continue
   }
   set worst 0.0
-  set farthest ""
   set reach -1
   set driver_x [[$driver getBBox] xMin]
   set driver_y [[$driver getBBox] yMin]
@@ -45,10 +45,7 @@ foreach net [$block getNets] {
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     set worst [expr {max($worst, [get_property $pin slew_max])}]
     set distance [expr {abs([[$inst getBBox] xMin] - $driver_x) + abs([[$inst getBBox] yMin] - $driver_y)}]
-    if {$distance > $reach} {
-      set reach $distance
-      set farthest $inst
-    }
+    set reach [expr {max($reach, $distance)}]
   }
   if {$worst <= $clock_slew_target} {
     continue
@@ -58,11 +55,9 @@ foreach net [$block getNets] {
     incr clock_resized
   }
   if {$reach > $clock_repeater_reach * $dbu} {
-    set x [expr {($driver_x + [[$farthest getBBox] xMin]) / 2.0 / $dbu}]
-    set y [expr {($driver_y + [[$farthest getBBox] yMin]) / 2.0 / $dbu}]
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell $clock_root_buffer -location [list $x $y] \
-      -buffer_name clock_repeater -net_name clock_repeater_net
-    incr clock_repeaters
+    set count [expr {int(ceil($reach / ($clock_segment * $dbu))) - 1}]
+    repeat_far_loads $net $clock_root_buffer clock_repeater $count
+    incr clock_repeaters $count
   }
 }
 puts "Clock drivers resized: $clock_resized, repeaters added: $clock_repeaters"
@@ -93,12 +88,59 @@ global_route -start_incremental
 # reset path drove 190 um of wire at 386 ps. They are freed for this repair.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $routed_slew_margin -cap_margin $cap_margin
+
+# LONG DATA NETS
+# The repair above only sizes the driver of a long net with one or two loads. On engine-39 two 188 um nets
+# from the south band to the north band, over lane 2 where the top has only M7 and no cell can stand,
+# stayed at 171 ps against 160 behind its largest buffers. A net that is still over 90% of the limit gets
+# M7 five times as wide, the first width that the layer's width table allows above its own, and is routed
+# again. On those two nets that gave 68 and 72 ps.
+set data_slew_target 144            ;# ps
+set data_wide_reach 70.0            ;# um
+create_ndr -name wide_m7 -width {M7 0.16} -spacing {M7 0.064}
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set worst 0.0
+  set reach 0
+  set driver_x [[$driver getBBox] xMin]
+  set driver_y [[$driver getBBox] yMin]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    set reach [expr {max($reach, abs([[$inst getBBox] xMin] - $driver_x) + abs([[$inst getBBox] yMin] - $driver_y))}]
+  }
+  if {$worst > $data_slew_target && $reach > $data_wide_reach * $dbu} {
+    lappend wide_nets [list $net [$net getName] [format %.1f $worst]]
+  }
+}
+foreach wide $wide_nets {
+  assign_ndr -ndr wide_m7 -net [lindex $wide 1]
+}
+puts "Nets given wide M7: [llength $wide_nets] ([lmap wide $wide_nets {lrange $wide 1 2}])"
+
 # Setup and hold are repaired after this round, one corner to a session, as sign-off times them.
 place_changed [unlock_resized $before]
 fix_taps
 
 # ROUTES OF CHANGED CELLS
 unroute_changed $before
+foreach wide $wide_nets {
+  set wire [[lindex $wide 0] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 global_route -end_incremental
 route_eco 13_eco
 

@@ -23,3 +23,41 @@ proc unlock_resized {standing} {
   }
   return $standing
 }
+
+# FAR LOADS
+# Repeaters evenly spaced toward a net's farthest load, each taking only the loads beyond it. On engine-39
+# one clock repeater midway, taking every load, drove a near delay cell behind it as well, and the 58 um
+# from the driver to it, laid in short jogs, reached 95 ps against 80.
+proc repeat_far_loads {net cell name count} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set driver [driver_of $net]
+  set driver_x [[$driver getBBox] xMin]
+  set driver_y [[$driver getBBox] yMin]
+  set reach 0
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set distance [expr {abs([$box xMin] - $driver_x) + abs([$box yMin] - $driver_y)}]
+    if {[$iterm isInputSignal] && $distance > $reach} {
+      set reach $distance
+      set far_x [$box xMin]
+      set far_y [$box yMin]
+    }
+  }
+
+  # The farthest repeater first, so that each nearer one takes the next as a load.
+  for {set step $count} {$step >= 1} {incr step -1} {
+    set fraction [expr {double($step) / ($count + 1)}]
+    set far_pins {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set distance [expr {abs([$box xMin] - $driver_x) + abs([$box yMin] - $driver_y)}]
+      if {[$iterm isInputSignal] && $distance > $fraction * $reach} {
+        lappend far_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set x [expr {($driver_x + $fraction * ($far_x - $driver_x)) / $dbu}]
+    set y [expr {($driver_y + $fraction * ($far_y - $driver_y)) / $dbu}]
+    insert_buffer -load_pins $far_pins -buffer_cell $cell -location [list $x $y] -buffer_name $name \
+      -net_name ${name}_net
+  }
+}
