@@ -476,6 +476,20 @@ build/%/b0/14_final.odb: build/%/14_final.odb eco/b0.tcl eco/b0_final.tcl eco/b0
 	$(call run_b0,$*,b0,slew_again,CORNER=slow ROUND=slew_again START=$(call b0_dir,$*)/eco)
 	$(call run_b0,$*,b0_final,14_final,CHANGE_LIMIT=$(B0_CHANGE_LIMIT))
 
+# The top also misses hold at the slow corner, on a read port's ready input at 10 ps (engine-b0-04), which
+# the rounds above never repair, and its last slew round rebuffers nets after the last fast hold round. It
+# takes a hold round at the slow corner after the first fast one, and a last fast one.
+build/$(TOP)/b0/14_final.odb: build/$(TOP)/14_final.odb eco/b0.tcl eco/b0_final.tcl eco/b0_common.tcl \
+  eco/b0_router.tcl eco/constraints/$(TOP)_b0_func.sdc $(call flow_sdc,$(TOP)) $(FLOW_SETUP) $(PNR_HOLD_REPAIR)
+	$(call run_b0,$(TOP),b0,slew,CORNER=slow ROUND=slew START=build/$(TOP)/14_final)
+	$(call run_b0,$(TOP),b0,hold,CORNER=fast ROUND=hold START=$(call b0_dir,$(TOP))/eco)
+	$(call run_b0,$(TOP),b0,hold_slow,CORNER=slow ROUND=hold_slow START=$(call b0_dir,$(TOP))/eco)
+	$(call run_b0,$(TOP),b0,setup,CORNER=slow ROUND=setup START=$(call b0_dir,$(TOP))/eco)
+	$(call run_b0,$(TOP),b0,hold_again,CORNER=fast ROUND=hold_again START=$(call b0_dir,$(TOP))/eco)
+	$(call run_b0,$(TOP),b0,slew_again,CORNER=slow ROUND=slew_again START=$(call b0_dir,$(TOP))/eco)
+	$(call run_b0,$(TOP),b0,hold_last,CORNER=fast ROUND=hold_last START=$(call b0_dir,$(TOP))/eco)
+	$(call run_b0,$(TOP),b0_final,14_final,CHANGE_LIMIT=$(B0_CHANGE_LIMIT))
+
 define b0_layout
 $(call b0_dir,$(1))/$(1).def: $(call b0_dir,$(1))/14_final.odb
 	cp $(call b0_dir,$(1))/14_final.def $$@
