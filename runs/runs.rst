@@ -140,6 +140,10 @@ engine-39  14_final       +14.0/+10.1   -0.7/+10.0    65,296       12,656       
                                                                                  violation;
                                                                                  +6.2/+1.6 ps
                                                                                  flat
+engine-40  14_final       as engine-39  as engine-39  63,149       10,510        none; no router   engine-40.rst
+                                                                                 violation;
+                                                                                 +23.7/+3.0 ps
+                                                                                 flat
 =========  =============  ============  ============  ===========  ============  ================  ===============
 
 Release and B0 runs
