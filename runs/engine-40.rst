@@ -71,3 +71,38 @@ Own checks
 - Plain channels, SLVT share and the partitions' own skew and hold cells pass as before.
 
 Sign-off of this layout is run record signoff-10.
+
+B0 on this layout (engine-b0-05)
+--------------------------------
+
+``make eco-mrg_engine`` at 470b5e2 built B0 on this layout with the partitions' B0 views. The top's B0
+recipe now has a hold round at the slow corner after the first fast one, and a last fast round after
+the second slew round, since engine-b0-04 had missed hold by 0.7 ps at the slow corner and no round
+repaired it there.
+
+=====================  ==========  ==========  ======================================================
+Round                  Setup (ps)  Hold (ps)   Notes
+=====================  ==========  ==========  ======================================================
+slew (slow)            +23.7       +9.1 slow   3 buffers, 2 resized
+hold (fast)                        +1.9 fast   301 pad buffers
+hold (slow)            -20.0       +8.8 slow   no end under the margin; no cell changed
+setup (slow)           +6.0                    17 cells resized
+hold (fast)                        +1.8 fast   15 pad buffers
+slew (slow)            +4.0                    no cell changed
+hold (fast)                        +1.9 fast   8 pad buffers
+=====================  ==========  ==========  ======================================================
+
+431 of 63,149 instances changed (0.68%, against 2,525), with no router violation, and the frozen layout
+check passes (outline, 10,189 fixed instances, 10,184 taps, 2,307 pins and the supply wires unchanged).
+``make b0-timing-mrg_engine`` passes in every mode at both corners at B0's limits: setup +4.0 ps at the
+slow corner, hold +8.9 ps at the slow corner and +1.9 ps at the fast corner, data transition 113.6 ps
+worst (against 120) and clock transition 72.9 ps worst. Engine-b0-04's misses (-13.1 ps setup on
+``axi0_arready``, -0.7 and -0.9 ps hold, three data pins and one clock pin over their limits) are gone.
+
+``make checks-b0`` and the scan shift of the B0 netlists (``make scan-shift SCAN_LEVELS=mrg_engine`` with
+every level's B0 netlist) on this B0: flat timing passes setup and hold in every mode at both corners at
+B0's constraints (+4.0 ps setup, +8.9 ps hold at the slow corner, +1.9 ps at the fast one), hold cells
+come to 8.60% of the top's cell area (881.4 um2 in 10,834 cells), and the scan shift passes all 8 chains.
+Boundary skew fails as in A0 (-57.5 and -28.9 ps, landing pairs 31.9 and 37.4 ps, boundary hold +2.2
+and +2.1 ps at 10 ps), and hierarchy skew at the slow corner (127.5 ps), since the clock tree is A0's.
+B0's sign-off is in run record signoff-10.

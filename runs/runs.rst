@@ -178,4 +178,6 @@ split-b0-04   mrg_split   B0 ECO on split-10            +48.4       +4.8       5
 engine-b0-03  mrg_engine  B0 ECO on engine-38           -12.1       +14.6      456 of 69,352    engine-38.rst;
                                                                                taps moved
 engine-b0-04  mrg_engine  B0 ECO on engine-39           -13.1       -0.9       664 of 65,296    engine-39.rst
+engine-b0-05  mrg_engine  B0 ECO on engine-40, rounds   +4.0        +1.9       431 of 63,149    engine-40.rst
+                          of 470b5e2
 ============  ==========  ============================  ==========  =========  ===============  ===================
