@@ -51,8 +51,8 @@ corners        PASS, 14 of 14      7,862
 =============  ==================  =========
 
 Grid, macros, routing, the drop check (ir) and the timing audit (clocks, sdc, constrained, exceptions)
-had not reported. The audit runs one mode at a time at the slow corner; in the B0 run below, func took
-an hour. The run has no verdict, and its figures were not written to runs/signoff.csv.
+had not reported. In both runs the audits' files showed one mode at a time at the slow corner, and in the
+B0 run below the audit of func took an hour (19:04 to 20:04). The run has no verdict, and its figures were not written to runs/signoff.csv.
 
 B0
 --

@@ -52,7 +52,7 @@ Closed: the specification, interface note and review table; the reference models
 
 Open, each listed in signoff/pending or the review table:
 
-- The top's A0 and B0 sign-off (signoff-10): every group that reported passed, but the runs had not ended at landing. The timing audit groups take about an hour per mode at the slow corner on this design, one after the other, so each top run needs about four hours beside another; the next session should start them first, one at a time with the machine to itself.
+- The top's A0 and B0 sign-off (signoff-10): every group that reported passed, but the runs had not ended at landing. The B0 run's timing audit took an hour for func at the slow corner, and the audits' files showed one mode at a time, so the top's runs did not end within the session beside each other; the next session should start them first, one at a time with the machine to itself.
 - Clock skew across the hierarchy at the slow corner: 127.4 ps (A0) and 127.5 ps (B0) against 100 ps, from the south band's reset synchroniser (`u_south_reset/stage2`, 969.1 ps) to lane 0's leaves (1,096.5 ps); the fast corner passes at 95.7 ps. The port channels' landing branches are also held about 40 ps ahead of the rest.
 - Boundary skew at both far lanes fails the own flat timing check: lane 0 at -57.5 ps (engine-39: -16.6 ps), lane 3 at -28.9 ps; landing pairs and boundary hold pass. Three attempts are on record (engine-28's groups, the budget of review row DR-25 with engine-34, engine-35).
 - Throughput at FAN_IN = 7: 2.288 input records per cycle against 3.4 (run record workload-01). FAN_IN = 8 meets it, and the design is built at 8.
