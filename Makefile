@@ -467,28 +467,28 @@ define run_b0
 	@grep -E "^(setup|hold) |^(PASS|FAIL) (changed|router)" $(call b0_dir,$(1))/logs/$(3).log || true
 endef
 
+# The rounds in order, each a name and the corner it repairs at. The top also misses hold at the slow
+# corner, on a read port's ready input at 10 ps (engine-b0-04), which the other rounds never repair, and its
+# last slew round rebuffers nets after the last fast hold round: it takes a hold round at the slow corner
+# after the first fast one, and a last fast one.
+B0_ROUNDS := slew:slow hold:fast setup:slow hold_again:fast slew_again:slow
+B0_ROUNDS_$(TOP) := slew:slow hold:fast hold_slow:slow setup:slow hold_again:fast slew_again:slow hold_last:fast
+b0_rounds = $(or $(B0_ROUNDS_$(1)),$(B0_ROUNDS))
+
+define newline
+
+
+endef
+
+# Level, then the round's name and corner; the first round starts from A0's routed database.
+run_b0_round = $(call run_b0,$(1),b0,$(firstword $(subst :, ,$(2))),CORNER=$(lastword $(subst :, ,$(2))) \
+  ROUND=$(firstword $(subst :, ,$(2))) \
+  START=$(if $(filter $(2),$(firstword $(call b0_rounds,$(1)))),build/$(1)/14_final,$(call b0_dir,$(1))/eco))
+
 build/%/b0/14_final.odb: build/%/14_final.odb eco/b0.tcl eco/b0_final.tcl eco/b0_common.tcl eco/b0_router.tcl \
   eco/constraints/%_b0_func.sdc $$(call flow_sdc,$$*) $(FLOW_SETUP) $(PNR_HOLD_REPAIR)
-	$(call run_b0,$*,b0,slew,CORNER=slow ROUND=slew START=build/$*/14_final)
-	$(call run_b0,$*,b0,hold,CORNER=fast ROUND=hold START=$(call b0_dir,$*)/eco)
-	$(call run_b0,$*,b0,setup,CORNER=slow ROUND=setup START=$(call b0_dir,$*)/eco)
-	$(call run_b0,$*,b0,hold_again,CORNER=fast ROUND=hold_again START=$(call b0_dir,$*)/eco)
-	$(call run_b0,$*,b0,slew_again,CORNER=slow ROUND=slew_again START=$(call b0_dir,$*)/eco)
+	$(foreach round,$(call b0_rounds,$*),$(call run_b0_round,$*,$(round))$(newline))
 	$(call run_b0,$*,b0_final,14_final,CHANGE_LIMIT=$(B0_CHANGE_LIMIT))
-
-# The top also misses hold at the slow corner, on a read port's ready input at 10 ps (engine-b0-04), which
-# the rounds above never repair, and its last slew round rebuffers nets after the last fast hold round. It
-# takes a hold round at the slow corner after the first fast one, and a last fast one.
-build/$(TOP)/b0/14_final.odb: build/$(TOP)/14_final.odb eco/b0.tcl eco/b0_final.tcl eco/b0_common.tcl \
-  eco/b0_router.tcl eco/constraints/$(TOP)_b0_func.sdc $(call flow_sdc,$(TOP)) $(FLOW_SETUP) $(PNR_HOLD_REPAIR)
-	$(call run_b0,$(TOP),b0,slew,CORNER=slow ROUND=slew START=build/$(TOP)/14_final)
-	$(call run_b0,$(TOP),b0,hold,CORNER=fast ROUND=hold START=$(call b0_dir,$(TOP))/eco)
-	$(call run_b0,$(TOP),b0,hold_slow,CORNER=slow ROUND=hold_slow START=$(call b0_dir,$(TOP))/eco)
-	$(call run_b0,$(TOP),b0,setup,CORNER=slow ROUND=setup START=$(call b0_dir,$(TOP))/eco)
-	$(call run_b0,$(TOP),b0,hold_again,CORNER=fast ROUND=hold_again START=$(call b0_dir,$(TOP))/eco)
-	$(call run_b0,$(TOP),b0,slew_again,CORNER=slow ROUND=slew_again START=$(call b0_dir,$(TOP))/eco)
-	$(call run_b0,$(TOP),b0,hold_last,CORNER=fast ROUND=hold_last START=$(call b0_dir,$(TOP))/eco)
-	$(call run_b0,$(TOP),b0_final,14_final,CHANGE_LIMIT=$(B0_CHANGE_LIMIT))
 
 define b0_layout
 $(call b0_dir,$(1))/$(1).def: $(call b0_dir,$(1))/14_final.odb

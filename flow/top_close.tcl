@@ -7,14 +7,7 @@ source flow/top_round.tcl
 # on engine-27.
 set corner $::env(CORNER)
 set round $::env(ROUND)
-read_libraries [list $corner]
-read_db $build_dir/13_drt.odb
-set_level_routing_layers
-
-read_extracted 13_drt $build_dir/$round.spef
-report_stage ${round}_before extracted
-set before [standing_cells]
-global_route -start_incremental
+set before [open_round [list $corner] $round]
 
 set close_setup_margin 10
 set close_hold_margin 3
@@ -23,10 +16,6 @@ set hold_record $build_dir/13_close_hold.txt
 
 proc ps {seconds} {
   return [sta::time_sta_ui $seconds]
-}
-
-proc is_hold_cell {name} {
-  return [string match hold* $name]
 }
 
 # SETUP
@@ -51,16 +40,10 @@ if {$corner eq "slow"} {
   foreach end $ends {
     set need [expr {$close_setup_margin - [ps [$end slack]]}]
     set cells {}
-    set output_arrival ""
-    foreach pin [[$end path] pins] {
-      set name [get_full_name $pin]
-      if {[regexp {^(.*)/(Y|A)$} $name -> inst pin_name] && [is_hold_cell $inst] && [dict exists $hold_slack $inst]} {
-        set arrival [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
-        if {$pin_name eq "Y"} {
-          set output_arrival $arrival
-        } elseif {$output_arrival ne "" && $inst ni $removed} {
-          lappend cells [list $inst [expr {$output_arrival - $arrival}]]
-        }
+    foreach stage [hold_stages [$end path]] {
+      set inst [lindex $stage 0]
+      if {[dict exists $hold_slack $inst] && $inst ni $removed} {
+        lappend cells $stage
       }
     }
     foreach cell [lsort -real -decreasing -index 1 $cells] {
@@ -133,15 +116,7 @@ for {set pass 0} {$pass < 10} {incr pass} {
 }
 puts "Hold cells added: $hold_count"
 
-place_changed [unlock_resized $before]
-fix_taps
-unroute_changed $before
-global_route -end_incremental
-route_eco $round
-
-save_checkpoint 13_drt
-read_extracted 13_drt $build_dir/$round.spef
-report_stage $round extracted
+close_round $before $round
 
 # The hold slack through each hold cell, for the next slow round.
 if {$corner eq "fast"} {

@@ -5,14 +5,7 @@ free_scan_enable
 
 # DETAILED ROUTE
 # The top routes up to M7, the layer on which it crosses the partitions. M1 serves only for pin access.
-set bottom [lindex $detail_routing_layers 0]
-set top [lindex [split $routing_layers(top) -] end]
-# A run that stops converging can be ended cleanly by creating the stop file, and the violations left
-# are then saved with the database.
-set stop_file $build_dir/13_drt.stop
-file delete $stop_file
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc $report_dir/13_drt_drc.rpt -droute_stop_file $stop_file -verbose 1
+route_eco 13_drt
 
 # ANTENNAS
 # The kit's LEF holds no antenna rules, so repair_antennas has nothing to act on. The check is kept

@@ -33,20 +33,7 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
     continue
   }
-  set worst 0.0
-  set reach -1
-  set driver_x [[$driver getBBox] xMin]
-  set driver_y [[$driver getBBox] yMin]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-    set distance [expr {abs([[$inst getBBox] xMin] - $driver_x) + abs([[$inst getBBox] yMin] - $driver_y)}]
-    set reach [expr {max($reach, $distance)}]
-  }
+  lassign [net_slew_and_reach $net] worst reach
   if {$worst <= $clock_slew_target} {
     continue
   }
@@ -107,19 +94,7 @@ foreach net [$block getNets] {
   if {$driver eq "NULL"} {
     continue
   }
-  set worst 0.0
-  set reach 0
-  set driver_x [[$driver getBBox] xMin]
-  set driver_y [[$driver getBBox] yMin]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-    set reach [expr {max($reach, abs([[$inst getBBox] xMin] - $driver_x) + abs([[$inst getBBox] yMin] - $driver_y))}]
-  }
+  lassign [net_slew_and_reach $net] worst reach
   if {$worst > $data_slew_target && $reach > $data_wide_reach * $dbu} {
     lappend wide_nets [list $net [$net getName] [format %.1f $worst]]
   }
@@ -129,21 +104,6 @@ foreach wide $wide_nets {
 }
 puts "Nets given wide M7: [llength $wide_nets] ([lmap wide $wide_nets {lrange $wide 1 2}])"
 
-# Setup and hold are repaired after this round, one corner to a session, as sign-off times them.
-place_changed [unlock_resized $before]
-fix_taps
-
-# ROUTES OF CHANGED CELLS
-unroute_changed $before
-foreach wide $wide_nets {
-  set wire [[lindex $wide 0] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-route_eco 13_eco
-
-save_checkpoint 13_drt
-read_extracted 13_drt $build_dir/13_eco.spef
-report_stage 13_eco extracted
+# Setup and hold are repaired after this round, one corner to a session, as sign-off times them. The
+# wide nets are routed again with the changed cells' nets.
+close_round $before 13_eco [lmap wide $wide_nets {lindex $wide 0}]

@@ -24,6 +24,39 @@ proc unlock_resized {standing} {
   return $standing
 }
 
+# LOADS OF A NET
+# A net's input pins, in the net's own order, each with its distance from the driver: the Manhattan
+# distance between the two instances' lower left corners, in database units.
+proc net_loads {net} {
+  set driver [driver_of $net]
+  set driver_x [[$driver getBBox] xMin]
+  set driver_y [[$driver getBBox] yMin]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list $iterm [expr {abs([$box xMin] - $driver_x) + abs([$box yMin] - $driver_y)}]]
+    }
+  }
+  return $loads
+}
+
+proc load_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# The worst transition at a net's loads, and the distance to its farthest load.
+proc net_slew_and_reach {net} {
+  set worst 0.0
+  set reach 0
+  foreach load [net_loads $net] {
+    lassign $load iterm distance
+    set worst [expr {max($worst, [get_property [load_pin $iterm] slew_max])}]
+    set reach [expr {max($reach, $distance)}]
+  }
+  return [list $worst $reach]
+}
+
 # FAR LOADS
 # Repeaters evenly spaced toward a net's farthest load, each taking only the loads beyond it. On engine-39
 # one clock repeater midway, taking every load, drove a near delay cell behind it as well, and the 58 um
@@ -34,25 +67,25 @@ proc repeat_far_loads {net cell name count} {
   set driver_x [[$driver getBBox] xMin]
   set driver_y [[$driver getBBox] yMin]
   set reach 0
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set distance [expr {abs([$box xMin] - $driver_x) + abs([$box yMin] - $driver_y)}]
-    if {[$iterm isInputSignal] && $distance > $reach} {
+  foreach load [net_loads $net] {
+    lassign $load iterm distance
+    if {$distance > $reach} {
       set reach $distance
-      set far_x [$box xMin]
-      set far_y [$box yMin]
+      set far_box [[$iterm getInst] getBBox]
     }
   }
+  set far_x [$far_box xMin]
+  set far_y [$far_box yMin]
 
-  # The farthest repeater first, so that each nearer one takes the next as a load.
+  # The farthest repeater first, so that each nearer one takes the next as a load: the loads are read
+  # again for each, since the one before took its far loads off the net.
   for {set step $count} {$step >= 1} {incr step -1} {
     set fraction [expr {double($step) / ($count + 1)}]
     set far_pins {}
-    foreach iterm [$net getITerms] {
-      set box [[$iterm getInst] getBBox]
-      set distance [expr {abs([$box xMin] - $driver_x) + abs([$box yMin] - $driver_y)}]
-      if {[$iterm isInputSignal] && $distance > $fraction * $reach} {
-        lappend far_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    foreach load [net_loads $net] {
+      lassign $load iterm distance
+      if {$distance > $fraction * $reach} {
+        lappend far_pins [load_pin $iterm]
       }
     }
     set x [expr {($driver_x + $fraction * ($far_x - $driver_x)) / $dbu}]
@@ -60,4 +93,62 @@ proc repeat_far_loads {net cell name count} {
     insert_buffer -load_pins $far_pins -buffer_cell $cell -location [list $x $y] -buffer_name $name \
       -net_name ${name}_net
   }
+}
+
+# HOLD CELLS ON A PATH
+# The hold cells that a path passes through, each with its delay on the path (the arrival at its output
+# less that at its input), in the path's order, which runs from the end back to the start.
+proc is_hold_cell {name} {
+  return [string match hold* $name]
+}
+
+proc hold_stages {path} {
+  set stages {}
+  set output_arrival ""
+  foreach pin [$path pins] {
+    if {[regexp {^(.*)/(Y|A)$} [get_full_name $pin] -> inst pin_name] && [is_hold_cell $inst]} {
+      set arrival [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
+      if {$pin_name eq "Y"} {
+        set output_arrival $arrival
+      } elseif {$output_arrival ne ""} {
+        lappend stages [list $inst [expr {$output_arrival - $arrival}]]
+      }
+    }
+  }
+  return $stages
+}
+
+# OPENING AND CLOSING A ROUND
+# A closing round reads the routed checkpoint at the corners it repairs, with its extracted wires, and
+# returns the standing cells, so that only the cells it changes are placed and routed again.
+proc open_round {corners round} {
+  global build_dir
+  read_libraries $corners
+  read_db $build_dir/13_drt.odb
+  set_level_routing_layers
+  read_extracted 13_drt $build_dir/$round.spef
+  report_stage ${round}_before extracted
+  set standing [standing_cells]
+  global_route -start_incremental
+  return $standing
+}
+
+# The changed cells are placed, their nets and any further nets given lose their wires and are routed
+# again, and the checkpoint is saved and extracted.
+proc close_round {standing round {nets_to_reroute {}}} {
+  global build_dir
+  place_changed [unlock_resized $standing]
+  fix_taps
+  unroute_changed $standing
+  foreach net $nets_to_reroute {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  route_eco $round
+  save_checkpoint 13_drt
+  read_extracted 13_drt $build_dir/$round.spef
+  report_stage $round extracted
 }
