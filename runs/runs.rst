@@ -144,6 +144,8 @@ engine-40  14_final       as engine-39  as engine-39  63,149       10,510       
                                                                                  violation;
                                                                                  +23.7/+3.0 ps
                                                                                  flat
+engine-41  14_final       as engine-39  as engine-39  63,149       10,510        DEF identical to  engine-41.rst
+                                                                                 engine-40's
 =========  =============  ============  ============  ===========  ============  ================  ===============
 
 Release and B0 runs
@@ -180,4 +182,7 @@ engine-b0-03  mrg_engine  B0 ECO on engine-38           -12.1       +14.6      4
 engine-b0-04  mrg_engine  B0 ECO on engine-39           -13.1       -0.9       664 of 65,296    engine-39.rst
 engine-b0-05  mrg_engine  B0 ECO on engine-40, rounds   +4.0        +1.9       431 of 63,149    engine-40.rst
                           of 470b5e2
+engine-b0-06  mrg_engine  B0 ECO on engine-41, rounds   +4.0        +1.9       431 of 63,149    engine-41.rst
+                          of 37bf0dc; DEF identical
+                          to engine-b0-05's
 ============  ==========  ============================  ==========  =========  ===============  ===================
