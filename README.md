@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-**Not signed off.** The partitions give SIGNOFF PASS in A0 and B0; the top's A0 and B0 sign-off runs had no verdict at landing, though every group that had reported passed. The partitions' figures come from commit f254aa9 and run record signoff-08, the top's from commit d2397a2 (A0) and 470b5e2 (B0) and run records engine-40 and signoff-10.
+**Not signed off.** The partitions give SIGNOFF PASS in A0 and B0; the top's A0 and B0 sign-off runs had no verdict at landing, though every group that had reported passed. The partitions' figures come from commit f254aa9 and run record signoff-08, the top's from commit d2397a2 (A0) and 470b5e2 (B0) and run records engine-40 and signoff-10. At 37bf0dc the top's routed rounds share their steps in flow/top_round.tcl and B0's rounds are one list per level; the top rebuilt there gives the same DEFs, netlists and GDS (dates aside) in A0 and B0 (run record engine-41), so those figures stand for the present flow.
 
 The RTL last changed at bd6230e and f254aa9: the job controller keeps five boundaries instead of a table of all 32, and the split partition searches a boundary when the top asks for it, always in job order (run record store-01). The top's synthesized netlist comes to 38,357 cells without buffers and ties, which sign-off's size check passes against 39,000. A held stream stops none of the others, a core reset over one `clk` edge lets no bracketing-block fetch of the abandoned job out, the capture mode times the scan enable's change at the 10 ns test period (runs/repairs-01.rst), and all twelve testbench runs pass (workload 3.572 input records per cycle). At FAN_IN = 7 the workload takes in 2.288 input records per cycle, a miss of the 3.4 target that the plan states (run record workload-01); FAN_IN stays at 8.
 
@@ -46,7 +46,7 @@ The RTL last changed at bd6230e and f254aa9: the job controller keeps five bound
 | Scan shift through every chain | every chain | lane 4, split 4, top 8 chains, every flop in order | lane 4 chains (signoff-07, the same netlist), split 4 chains on split-b0-04, top 8 chains with every level's B0 netlist | `make scan-shift`, engine-40, signoff-08 |
 | Frozen layout (B0) | outline, macros, taps, pins, supply wires as A0 | | 0 failed at every level (top: 10,184 taps and 2,307 pins unchanged) | `eco/check_frozen.py`, signoff-08, engine-40 |
 
-The partitions' figures come from their sign-off runs in signoff-08 (split at bd6230e, lane at f254aa9), with `--record` into runs/signoff.csv. The top's come from engine-40 (A0 routed at d2397a2, B0 built at 470b5e2), its own checks and its sign-off runs in signoff-10, with `--record`. CI (`.ci/run`) passed on a clean clone of 698bea9 with an empty HOME: 14 passed, 0 failed, in about 22 minutes, beside both sign-off runs; the commits after it change only records and documents.
+The partitions' figures come from their sign-off runs in signoff-08 (split at bd6230e, lane at f254aa9), with `--record` into runs/signoff.csv. The top's come from engine-40 (A0 routed at d2397a2, B0 built at 470b5e2), its own checks and its sign-off runs in signoff-10, with `--record`. CI (`.ci/run`) passed on a clean clone of c9d81d5 with an empty HOME: 14 passed, 0 failed, in about 21 minutes, beside both sign-off runs of signoff-11; the commits after it change only records and documents.
 
 Closed: the specification, interface note and review table; the reference models; the RTL at FAN_IN = 8 with the repairs above and the boundary store; the testbench with mutants and coverage in CI; constraints by mode; the flow to GDS at every level with scan stitching, clock trees, power grid and partition views; the partitions' A0 and B0 signed off on the present RTL; B0's ECO, frozen layout check and own checks; the hand-off views (`make handoff`) and the integration notes. No ECO script or patch of an earlier layout is left that the present layouts do not use.
 
@@ -58,7 +58,7 @@ Open, each listed in signoff/pending or the review table:
 - Throughput at FAN_IN = 7: 2.288 input records per cycle against 3.4 (run record workload-01). FAN_IN = 8 meets it, and the design is built at 8.
 - `make signoff` has never run to its end in one go (runs/signoff-06.rst); this session's runs were started by hand with the make rules' commands.
 - The top's clock tree, about 267 ps deeper at the slow corner than the plan's latency budget (runs/engine-clock-01.rst); the size over the statement of work; the outline at 5.7:1 (review row DR-21).
-- The B0 round's changed-cell test in eco/b0.tcl repeats the comparison that the shared procedures in flow/common.tcl make, and the top's closing rounds (flow/top_close.tcl, flow/top_trim.tcl, flow/top_eco.tcl) repeat their opening and closing steps and the walk over hold cells on a path.
+- The B0 round's changed-cell test in eco/b0.tcl repeats the comparison that `unroute_changed` in flow/common.tcl makes. A shared procedure there would change an input of every stage of every level, and no rebuild of every level has been run to show the layouts unchanged (run record engine-41).
 - The top's synthesized size passes sign-off's bound with 643 cells to spare, and the fetch schedulers' count moves by a few hundred cells between syntheses of RTL that differs elsewhere (run record store-01).
 
 ## RTL and outline
