@@ -1,6 +1,10 @@
 include = ["signoff/mrg_engine.limits.toml", "signoff/mrg_engine_feed.toml"]
 design = "designs/mrg_engine.json"
 
+# The timing audit of the top runs one mode at a time at the slow corner. With the A0 run beside it, its
+# func session ran out at the default 60 minutes in B0's run of signoff-11; A0's took 56 minutes.
+patience = 3
+
 # B0 is proved equal to A0's routed netlist, which already holds the scan chains.
 [files]
 synth = "build/mrg_engine/mrg_engine.v"
