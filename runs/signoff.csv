@@ -1,37 +1,33 @@
 name,figure,value
-mrg_engine,bench_cycles,42664
+mrg_engine,bench_cycles,42709
 mrg_engine,bench_disjoint_records_per_cycle_per_lane,0.1426
 mrg_engine,bench_input_records_per_cycle,3.572
-mrg_engine,cell_area_um2,9685.19
-mrg_engine,core_area_um2,262625
-mrg_engine,die_area_um2,265733
-mrg_engine,excepted_endpoints,7440
-mrg_engine,exceptions,14
-mrg_engine,hold_slack_ns,0.001603
-mrg_engine,max_delays_ns,11.111
+mrg_engine,cell_area_um2,10226.2
+mrg_engine,core_area_um2,263182
+mrg_engine,die_area_um2,266296
+mrg_engine,excepted_endpoints,9104
+mrg_engine,exceptions,13
+mrg_engine,hold_slack_ns,0.003072
+mrg_engine,max_delays_ns,22.022
 mrg_engine,period_ns,1.111
-mrg_engine,power_mw,286.766
-mrg_engine,setup_slack_ns,0.001155
-mrg_engine,synth_cells,37002
-mrg_engine,timed_endpoints,82887
-mrg_engine,wire_length_um,708409
-mrg_engine_b0,b0_changed_cells,359
-mrg_engine_b0,bench_cycles,42664
+mrg_engine,power_mw,286.864
+mrg_engine,setup_slack_ns,0.023954
+mrg_engine,synth_cells,38405
+mrg_engine,timed_endpoints,99248
+mrg_engine,wire_length_um,766517
+mrg_engine_b0,b0_changed_cells,435
+mrg_engine_b0,bench_cycles,42709
 mrg_engine_b0,bench_disjoint_records_per_cycle_per_lane,0.1426
 mrg_engine_b0,bench_input_records_per_cycle,3.572
-mrg_engine_b0,cell_area_um2,9710.22
-mrg_engine_b0,core_area_um2,262625
-mrg_engine_b0,die_area_um2,265733
-mrg_engine_b0,excepted_endpoints,7440
-mrg_engine_b0,exceptions,14
-mrg_engine_b0,hold_slack_ns,0.002113
-mrg_engine_b0,max_delays_ns,11.111
+mrg_engine_b0,cell_area_um2,10249.9
+mrg_engine_b0,core_area_um2,263182
+mrg_engine_b0,die_area_um2,266296
+mrg_engine_b0,hold_slack_ns,0.002011
 mrg_engine_b0,period_ns,1.111
-mrg_engine_b0,power_mw,286.773
-mrg_engine_b0,setup_slack_ns,0.005437
-mrg_engine_b0,synth_cells,58861
-mrg_engine_b0,timed_endpoints,82887
-mrg_engine_b0,wire_length_um,708657
+mrg_engine_b0,power_mw,286.879
+mrg_engine_b0,setup_slack_ns,0.0045
+mrg_engine_b0,synth_cells,63149
+mrg_engine_b0,wire_length_um,767851
 mrg_lane,bench_cycles,42709
 mrg_lane,bench_disjoint_records_per_cycle_per_lane,0.1426
 mrg_lane,bench_input_records_per_cycle,3.572

@@ -10,22 +10,22 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-**Not signed off.** The partitions give SIGNOFF PASS in A0 and B0; the top's A0 and B0 sign-off runs had no verdict at landing, though every group that had reported passed. The partitions' figures come from commit f254aa9 and run record signoff-08, the top's from commit d2397a2 (A0) and 470b5e2 (B0) and run records engine-40 and signoff-10. At 37bf0dc the top's routed rounds share their steps in flow/top_round.tcl and B0's rounds are one list per level; the top rebuilt there gives the same DEFs, netlists and GDS (dates aside) in A0 and B0 (run record engine-41), so those figures stand for the present flow.
+**A0 signed off at every level; B0 not signed off at the top.** The partitions give SIGNOFF PASS in A0 and B0, and the top gives SIGNOFF PASS in A0 (run record signoff-11, 29 checks). The top's B0 run failed only on its timing audit, whose func session at the slow corner ran out at the default 60 minutes; every other group passed, and the B0 configuration now allows three times as long (373c145), but no whole B0 run has been made with it. The partitions' figures come from commit f254aa9 and run record signoff-08, the top's from commit d2397a2 (A0) and 470b5e2 (B0) and run records engine-40 and signoff-11. At 37bf0dc the top's routed rounds share their steps in flow/top_round.tcl and B0's rounds are one list per level; the top rebuilt there gives the same DEFs, netlists and GDS (dates aside) in A0 and B0 (run record engine-41), so those figures stand for the present flow.
 
 The RTL last changed at bd6230e and f254aa9: the job controller keeps five boundaries instead of a table of all 32, and the split partition searches a boundary when the top asks for it, always in job order (run record store-01). The top's synthesized netlist comes to 38,357 cells without buffers and ties, which sign-off's size check passes against 39,000. A held stream stops none of the others, a core reset over one `clk` edge lets no bracketing-block fetch of the abandoned job out, the capture mode times the scan enable's change at the 10 ns test period (runs/repairs-01.rst), and all twelve testbench runs pass (workload 3.572 input records per cycle). At FAN_IN = 7 the workload takes in 2.288 input records per cycle, a miss of the 3.4 target that the plan states (run record workload-01); FAN_IN stays at 8.
 
 - Partitions (run record signoff-08): A0 and B0 of the lane and of the split partition give SIGNOFF PASS on the present RTL (lane 28 and 29 checks, split 28 and 29). Their layouts have not changed since.
-- Top A0 (run record engine-40): routed again from its global-route stage, with clock repeaters at most 45 um apart ahead of a long clock net's far loads and wide M7 on long data nets over lane 2. No router violation, drop 1.78%/1.76%, no clock or data pin over its limit, flat timing +23.7 ps setup and +3.0 ps hold in every mode at both corners, hold cells 8.39%, scan shift of all 8 chains. Sign-off (signoff-10): every group that reported passed, electrical (19 of 19), slack (63 of 63), corners, DRC, LVS, gatesim, mutants and crossings among them. The run had not ended at landing: the grid, macros, routing and drop checks and the timing audit (clocks, sdc, constrained, exceptions) had not reported, so it has no verdict. A first run had failed electrical only on a pending row that the run had read before the row was removed.
-- Top B0 (engine-b0-05, 431 changed instances, frozen layout check passes): B0's timing passes in every mode at both corners (+4.0 ps setup, +1.9 ps hold at 10 ps, 113.6 ps worst data pin), hold cells 8.60%, scan shift of all 8 chains. Sign-off (signoff-10): every group that reported passed, electrical at 120 ps (19 of 19), slack (63 of 63), corners, macros, DRC, LVS, the frozen check, gatesim and mutants among them. The run had not ended at landing: the routing and drop checks and the timing audit (clocks, sdc, constrained, exceptions) had not reported, the audit having finished func at the slow corner alone, so it has no verdict.
+- Top A0 (run record engine-40): routed again from its global-route stage, with clock repeaters at most 45 um apart ahead of a long clock net's far loads and wide M7 on long data nets over lane 2. No router violation, drop 1.78%/1.76%, no clock or data pin over its limit, flat timing +23.7 ps setup and +3.0 ps hold in every mode at both corners, hold cells 8.39%, scan shift of all 8 chains. Sign-off (signoff-11): SIGNOFF PASS, 29 checks, setup +23.95 ps (func, SS), hold +3.07 ps (FF), drop 1.63% (11.43 mV), no router violation.
+- Top B0 (engine-b0-05, 431 changed instances, frozen layout check passes): B0's timing passes in every mode at both corners (+4.0 ps setup, +1.9 ps hold at 10 ps, 113.6 ps worst data pin), hold cells 8.60%, scan shift of all 8 chains. Sign-off (signoff-11): SIGNOFF FAIL on clocks, sdc, constrained and exceptions, whose one audit session (func, slow corner) ran out at 60 minutes beside the A0 run; the other 26 groups passed, electrical at 120 ps (19 of 19), slack (63 of 63, setup +4.5 ps, hold +2.0 ps), routing, drop 1.63%, DRC, LVS and the frozen check among them.
 - Own checks that fail at the top, A0 and B0 alike: clock skew across the hierarchy at the slow corner (127.4 ps against 100 ps) and boundary skew at both far lanes.
 
 | Target | Limit | A0 | B0 | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | lane PASS (28 checks), split PASS (28), top **not signed off**: every reported group passes, run not ended (signoff-10) | lane PASS (29), split PASS (29), top **not signed off**: every reported group passes, run not ended (signoff-10) | signoff-08, signoff-10 |
-| Core clock, setup at SS with 5% OCV and 33 ps uncertainty | slack >= 0 | lane +42.4 ps, split +48.4 ps, top sign-off's slack check passes (63 of 63 items); flat across the hierarchy +23.7 ps | lane +42.4 ps, split +48.4 ps, top sign-off's slack check passes (63 of 63 items); flat +4.0 ps | signoff-08, signoff-10, engine-40 |
-| Hold at FF | slack >= 0 at 5 ps (A0) and 10 ps (B0) of uncertainty | lane +15.1 ps, split +10.6 ps, top in sign-off's slack check; flat +3.0 ps | lane +10.1 ps, split +4.8 ps, top in sign-off's slack check; flat +1.9 ps, and +8.9 ps at SS | signoff-08, signoff-10, engine-40 |
+| Sign-off verdict | SIGNOFF PASS at every level | lane PASS (28 checks), split PASS (28), top PASS (29) | lane PASS (29), split PASS (29), top **FAIL**: the timing audit ran out of time, every other group passes (signoff-11) | signoff-08, signoff-11 |
+| Core clock, setup at SS with 5% OCV and 33 ps uncertainty | slack >= 0 | lane +42.4 ps, split +48.4 ps, top +23.95 ps in sign-off; flat across the hierarchy +23.7 ps | lane +42.4 ps, split +48.4 ps, top +4.5 ps in sign-off; flat +4.0 ps | signoff-08, signoff-11, engine-40 |
+| Hold at FF | slack >= 0 at 5 ps (A0) and 10 ps (B0) of uncertainty | lane +15.1 ps, split +10.6 ps, top +3.07 ps in sign-off; flat +3.0 ps | lane +10.1 ps, split +4.8 ps, top +2.0 ps in sign-off; flat +1.9 ps, and +8.9 ps at SS | signoff-08, signoff-11, engine-40 |
 | Changed instances (B0) | at most 4% of A0's placed cells | | lane 3 of 36,259, split 5 of 34,934, top 431 of 63,149 | signoff-08, engine-40 |
-| Max transition | data 160 ps (A0), 120 ps (B0); clock 80 ps | every level passes sign-off's electrical check (top 19 of 19 items in signoff-10); clock pins 72.9 ps worst at the top (own check) | partitions pass at 120 ps; top passes sign-off's electrical check (19 of 19); `make b0-timing-mrg_engine`: 113.6 ps worst data pin, 72.9 ps worst clock pin | signoff-08, signoff-10, engine-40 |
+| Max transition | data 160 ps (A0), 120 ps (B0); clock 80 ps | every level passes sign-off's electrical check (top 19 of 19 items in signoff-11); clock pins 72.9 ps worst at the top (own check) | partitions pass at 120 ps; top passes sign-off's electrical check (19 of 19); `make b0-timing-mrg_engine`: 113.6 ps worst data pin, 72.9 ps worst clock pin | signoff-08, signoff-11, engine-40 |
 | Throughput on the workload | >= 3.4 input records per cycle | 3.572 | same RTL | testbench `+test=workload`, sign-off bench |
 | Lane latency, run head to output | <= 7 cycles | 5 cycles | same RTL | lane unit bench |
 | Cells (statement of work) | lane 22,000, split 18,000, top 13,000 | 27,906, 21,255, 38,405 in synthesis (sign-off's size check passes at every level: top 38,357 without buffers and ties against 39,000) | | synthesis, store-01 |
@@ -39,20 +39,20 @@ The RTL last changed at bd6230e and f254aa9: the job controller keeps five bound
 | Clock skew across the hierarchy | <= 100 ps | **127.4 ps** slow, 95.7 ps fast | **127.5 ps** slow (tree frozen) | own checks, engine-40 |
 | Boundary skew at the far lanes | 20 ps, 50 ps for the read ports' landing pairs (plan, review row DR-25) | **fails** at both: lane 0 -57.5 ps (its buffers' credit registers to port 0's), lane 3 -28.9 ps (output stage to lane 3's output clock gate); landing pairs 32.2 and 37.4 ps; boundary hold passes (+5.4 and +3.1 ps) | the same pairs; boundary hold +2.2 and +2.1 ps at 10 ps | own checks, engine-40 |
 | Hold buffers | < 10% of cell area | lane 3.44%, split 6.12%, top 8.39% | top 8.60% | own checks, engine-40 |
-| Static IR drop | 1% per partition and 2% at the top, of sign-off's 0.7 V; summed below 3% of 0.63 V (18.9 mV) | the flow's check (OpenROAD): lane 0.30%/0.29%, split 0.38%/0.50%, top 1.78%/1.76% (VDD/VSS); the top's sign-off drop check had not reported at landing | | signoff-08, signoff-10, engine-40 |
-| DRC, LVS | clean | partitions clean in sign-off; top: no router violation; sign-off's DRC and LVS pass | partitions clean in sign-off; top: sign-off's DRC and LVS pass | signoff-08, signoff-10, engine-40 |
-| Mutants | 26 of 30, 14 of 20 | pass in every level's sign-off and in CI | same RTL | signoff-08, signoff-10, CI |
-| Coverage | 90% lines and branches | passes in every level's sign-off and in CI | same RTL | signoff-08, signoff-10, CI |
+| Static IR drop | 1% per partition and 2% at the top, of sign-off's 0.7 V; summed below 3% of 0.63 V (18.9 mV) | the flow's check (OpenROAD): lane 0.30%/0.29%, split 0.38%/0.50%, top 1.78%/1.76% (VDD/VSS); sign-off's drop check: top 1.63% (11.43 mV) | top 1.63% in sign-off | signoff-08, signoff-11, engine-40 |
+| DRC, LVS | clean | partitions clean in sign-off; top: sign-off's routing, DRC and LVS pass, no router violation | partitions clean in sign-off; top: sign-off's routing, DRC and LVS pass | signoff-08, signoff-11, engine-40 |
+| Mutants | 26 of 30, 14 of 20 | pass in every level's sign-off and in CI | same RTL | signoff-08, signoff-11, CI |
+| Coverage | 90% lines and branches | passes in every level's sign-off and in CI | same RTL | signoff-08, signoff-11, CI |
 | Scan shift through every chain | every chain | lane 4, split 4, top 8 chains, every flop in order | lane 4 chains (signoff-07, the same netlist), split 4 chains on split-b0-04, top 8 chains with every level's B0 netlist | `make scan-shift`, engine-40, signoff-08 |
 | Frozen layout (B0) | outline, macros, taps, pins, supply wires as A0 | | 0 failed at every level (top: 10,184 taps and 2,307 pins unchanged) | `eco/check_frozen.py`, signoff-08, engine-40 |
 
-The partitions' figures come from their sign-off runs in signoff-08 (split at bd6230e, lane at f254aa9), with `--record` into runs/signoff.csv. The top's come from engine-40 (A0 routed at d2397a2, B0 built at 470b5e2), its own checks and its sign-off runs in signoff-10, with `--record`. CI (`.ci/run`) passed on a clean clone of c9d81d5 with an empty HOME: 14 passed, 0 failed, in about 21 minutes, beside both sign-off runs of signoff-11; the commits after it change only records and documents.
+The partitions' figures come from their sign-off runs in signoff-08 (split at bd6230e, lane at f254aa9), with `--record` into runs/signoff.csv. The top's come from engine-40 (A0 routed at d2397a2, B0 built at 470b5e2), its own checks and its sign-off runs in signoff-11, with `--record` (B0's audit figures missing, as its audit did not end). CI (`.ci/run`) passed on a clean clone of c9d81d5 with an empty HOME: 14 passed, 0 failed, in about 21 minutes, beside both sign-off runs of signoff-11; the commits after it change only records and documents.
 
-Closed: the specification, interface note and review table; the reference models; the RTL at FAN_IN = 8 with the repairs above and the boundary store; the testbench with mutants and coverage in CI; constraints by mode; the flow to GDS at every level with scan stitching, clock trees, power grid and partition views; the partitions' A0 and B0 signed off on the present RTL; B0's ECO, frozen layout check and own checks; the hand-off views (`make handoff`) and the integration notes. No ECO script or patch of an earlier layout is left that the present layouts do not use.
+Closed: the specification, interface note and review table; the reference models; the RTL at FAN_IN = 8 with the repairs above and the boundary store; the testbench with mutants and coverage in CI; constraints by mode; the flow to GDS at every level with scan stitching, clock trees, power grid and partition views; the partitions' A0 and B0 and the top's A0 signed off on the present RTL; B0's ECO, frozen layout check and own checks; the hand-off views (`make handoff`) and the integration notes. No ECO script or patch of an earlier layout is left that the present layouts do not use.
 
 Open, each listed in signoff/pending or the review table:
 
-- The top's A0 and B0 sign-off (signoff-10): every group that reported passed, but the runs had not ended at landing. The B0 run's timing audit took an hour for func at the slow corner, and the audits' files showed one mode at a time, so the top's runs did not end within the session beside each other; the next session should start them first, one at a time with the machine to itself.
+- The top's B0 sign-off (signoff-11): the timing audit's func session at the slow corner ran out at 60 minutes, failing clocks, sdc, constrained and exceptions; every other group passed. The configuration now has patience 3. A whole top run takes about six hours (signoff-11: A0 5 h 50 min, B0 5 h 40 min, beside each other), since the audit runs its three modes one after another at about an hour each; the next session should start the B0 run first.
 - Clock skew across the hierarchy at the slow corner: 127.4 ps (A0) and 127.5 ps (B0) against 100 ps, from the south band's reset synchroniser (`u_south_reset/stage2`, 969.1 ps) to lane 0's leaves (1,096.5 ps); the fast corner passes at 95.7 ps. The port channels' landing branches are also held about 40 ps ahead of the rest.
 - Boundary skew at both far lanes fails the own flat timing check: lane 0 at -57.5 ps (engine-39: -16.6 ps), lane 3 at -28.9 ps; landing pairs and boundary hold pass. Three attempts are on record (engine-28's groups, the budget of review row DR-25 with engine-34, engine-35).
 - Throughput at FAN_IN = 7: 2.288 input records per cycle against 3.4 (run record workload-01). FAN_IN = 8 meets it, and the design is built at 8.
@@ -95,7 +95,7 @@ and `bash .ci/run` runs it together with synthesis of every level, the lane's fl
 | `make eco-LEVEL`, `make signoff-b0-LEVEL`, `make checks-b0`, `make b0-timing-LEVEL` | B0: the ECO stage on the level's routed A0 database into `build/LEVEL/b0/`, its sign-off with `signoff/LEVEL_b0.toml`, the own checks on B0's hierarchy, and A0 against B0 at B0's limits in every mode at both corners |
 | `make handoff`, `make picture` | the hand-off views of every level and revision with their manifest in `build/handoff/`, and the layout picture of the README |
 | `make b0-forecast`, `make clock-latency` | the B0 forecast on the routed A0 databases, and the top's clock latency stage by stage (run records b0-forecast-01 and engine-clock-01) |
-| `make -j3 signoff` | every level of A0 from a clean checkout and its sign-off; A0's own checks (`a0-checks`) and B0's ECO at every level (`signoff-b0-layouts`) beside A0's sign-off runs; then B0's sign-off runs and own checks. A top's sign-off run holds the machine alone under make (about 30 GB at the command's default parallelism), so the whole run takes about six and a half hours (signoff-06: A0 routed at every level in 98 minutes, the top's A0 run 142 minutes) |
+| `make -j3 signoff` | every level of A0 from a clean checkout and its sign-off; A0's own checks (`a0-checks`) and B0's ECO at every level (`signoff-b0-layouts`) beside A0's sign-off runs; then B0's sign-off runs and own checks. A top's sign-off run holds the machine alone under make (about 30 GB at the command's default parallelism), so the whole run takes longer than one session (signoff-06: A0 routed at every level in 98 minutes, the top's A0 run 142 minutes; signoff-11: the top's A0 and B0 runs 5 h 50 min and 5 h 40 min beside each other, about an hour of each in every mode's timing audit) |
 
 Every result is rebuilt under `build/`, which is not committed.
 
