@@ -46,7 +46,7 @@ The RTL last changed at bd6230e and f254aa9: the job controller keeps five bound
 | Scan shift through every chain | every chain | lane 4, split 4, top 8 chains, every flop in order | lane 4 chains (signoff-07, the same netlist), split 4 chains on split-b0-04, top 8 chains with every level's B0 netlist | `make scan-shift`, engine-40, signoff-08 |
 | Frozen layout (B0) | outline, macros, taps, pins, supply wires as A0 | | 0 failed at every level (top: 10,184 taps and 2,307 pins unchanged) | `eco/check_frozen.py`, signoff-08, engine-40 |
 
-The partitions' figures come from their sign-off runs in signoff-08 (split at bd6230e, lane at f254aa9), with `--record` into runs/signoff.csv. The top's come from engine-40 (A0 routed at d2397a2, B0 built at 470b5e2), its own checks and its sign-off runs in signoff-11, with `--record` (B0's audit figures missing, as its audit did not end). CI (`.ci/run`) passed on a clean clone of c9d81d5 with an empty HOME: 14 passed, 0 failed, in about 21 minutes, beside both sign-off runs of signoff-11; the commits after it change only records and documents.
+The partitions' figures come from their sign-off runs in signoff-08 (split at bd6230e, lane at f254aa9), with `--record` into runs/signoff.csv. The top's come from engine-40 (A0 routed at d2397a2, B0 built at 470b5e2), its own checks and its sign-off runs in signoff-11, with `--record` (B0's audit figures missing, as its audit did not end). CI (`.ci/run`) passed on a clean clone of d611434 with an empty HOME: 14 passed, 0 failed, in about 20 minutes; the commits after it change only documents.
 
 Closed: the specification, interface note and review table; the reference models; the RTL at FAN_IN = 8 with the repairs above and the boundary store; the testbench with mutants and coverage in CI; constraints by mode; the flow to GDS at every level with scan stitching, clock trees, power grid and partition views; the partitions' A0 and B0 and the top's A0 signed off on the present RTL; B0's ECO, frozen layout check and own checks; the hand-off views (`make handoff`) and the integration notes. No ECO script or patch of an earlier layout is left that the present layouts do not use.
 
