@@ -46,13 +46,13 @@ The RTL last changed at bd6230e and f254aa9: the job controller keeps five bound
 | Scan shift through every chain | every chain | lane 4, split 4, top 8 chains, every flop in order | lane 4 chains (signoff-07, the same netlist), split 4 chains on split-b0-04, top 8 chains with every level's B0 netlist | `make scan-shift`, engine-40, signoff-08 |
 | Frozen layout (B0) | outline, macros, taps, pins, supply wires as A0 | | 0 failed at every level (top: 10,184 taps and 2,307 pins unchanged) | `eco/check_frozen.py`, signoff-08, engine-40 |
 
-The partitions' figures come from their sign-off runs in signoff-08 (split at bd6230e, lane at f254aa9), with `--record` into runs/signoff.csv. The top's come from engine-40 (A0 routed at d2397a2, B0 built at 470b5e2), its own checks and its sign-off runs in signoff-11, with `--record` (B0's audit figures missing, as its audit did not end). CI (`.ci/run`) passed on a clean clone of d611434 with an empty HOME: 14 passed, 0 failed, in about 20 minutes; the commits after it change only documents.
+The partitions' figures come from their sign-off runs in signoff-08 (split at bd6230e, lane at f254aa9), with `--record` into runs/signoff.csv. The top's come from engine-40 (A0 routed at d2397a2, B0 built at 470b5e2), its own checks and its sign-off runs in signoff-11, with `--record` (B0's audit figures missing, as its audit did not end). CI (`.ci/run`) passed on a clean clone of a965ca4 with an empty HOME: 14 passed, 0 failed, in about 18 minutes; the commits after it change only documents.
 
 Closed: the specification, interface note and review table; the reference models; the RTL at FAN_IN = 8 with the repairs above and the boundary store; the testbench with mutants and coverage in CI; constraints by mode; the flow to GDS at every level with scan stitching, clock trees, power grid and partition views; the partitions' A0 and B0 and the top's A0 signed off on the present RTL; B0's ECO, frozen layout check and own checks; the hand-off views (`make handoff`) and the integration notes. No ECO script or patch of an earlier layout is left that the present layouts do not use.
 
 Open, each listed in signoff/pending or the review table:
 
-- The top's B0 sign-off (signoff-11): the timing audit's func session at the slow corner ran out at 60 minutes, failing clocks, sdc, constrained and exceptions; every other group passed. The configuration now has patience 3. A whole top run takes about six hours (signoff-11: A0 5 h 50 min, B0 5 h 40 min, beside each other), since the audit runs its three modes one after another at about an hour each; the next session should start the B0 run first.
+- The top's B0 sign-off (signoff-11): the timing audit's func session at the slow corner ran out at 60 minutes, failing clocks, sdc, constrained and exceptions; every other group passed. The configuration now has patience 3, and signoff/pending lists the four groups, whose rows must go before the next B0 run starts. A whole top run takes about six hours (signoff-11: A0 5 h 50 min, B0 5 h 40 min, beside each other), since the audit runs its three modes one after another at about an hour each; the next session should start the B0 run first.
 - Clock skew across the hierarchy at the slow corner: 127.4 ps (A0) and 127.5 ps (B0) against 100 ps, from the south band's reset synchroniser (`u_south_reset/stage2`, 969.1 ps) to lane 0's leaves (1,096.5 ps); the fast corner passes at 95.7 ps. The port channels' landing branches are also held about 40 ps ahead of the rest.
 - Boundary skew at both far lanes fails the own flat timing check: lane 0 at -57.5 ps (engine-39: -16.6 ps), lane 3 at -28.9 ps; landing pairs and boundary hold pass. Three attempts are on record (engine-28's groups, the budget of review row DR-25 with engine-34, engine-35).
 - Throughput at FAN_IN = 7: 2.288 input records per cycle against 3.4 (run record workload-01). FAN_IN = 8 meets it, and the design is built at 8.
